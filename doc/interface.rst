@@ -1,0 +1,213 @@
+Borax-ADM interface specification
+=================================
+
+This page gives what is seen at the ports and in the registers of ``borax_adm``, in
+enough detail to verify the block from it. The function behind the registers is in
+the Borax-ADM specification.
+
+Ports
+-----
+
+=================  ===  =====  =====  ========  ===================================================
+Port               Dir  Width  Edge   Clock     Description
+=================  ===  =====  =====  ========  ===================================================
+``adc_clk``        in   1      west   -         sample clock, 80 MHz, sent with the converter data
+``adc_rst_n``      in   1      west   adc_clk   reset, active low, asserted asynchronously
+``adc_meas``       in   12     west   adc_clk   measurement sample, two's complement
+``adc_ref``        in   12     west   adc_clk   reference sample, two's complement
+``cfg_clk``        in   1      north  -         40 MHz, adc_clk divided by two, edge-aligned
+``cfg_rst_n``      in   1      north  cfg_clk   reset, active low, asserted asynchronously
+``s_axi_*``        -    -      north  cfg_clk   AXI4-Lite slave, 16-bit address, 32-bit data
+``res_valid``      out  1      north  cfg_clk   a record is on ``res_data``
+``res_ready``      in   1      north  cfg_clk   the sink takes the record
+``res_data``       out  96     north  cfg_clk   the record
+``irq``            out  1      north  cfg_clk   level interrupt, active high
+``ts_clk``         in   1      north  -         10 MHz instrument time base, asynchronous
+``ts_rst_n``       in   1      north  ts_clk    reset, active low, asserted asynchronously
+``ts_sync``        in   1      north  ts_clk    window start; its rising edge counts
+``scan_en``        in   1      south  -         scan shift enable
+``test_mode``      in   1      south  -         1 in test: gates open, reset synchronizers bypassed
+``scan_in``        in   8      south  adc_clk   scan chain inputs
+``scan_out``       out  8      south  adc_clk   scan chain outputs
+=================  ===  =====  =====  ========  ===================================================
+
+The AXI4-Lite set is ``awaddr[15:0]``, ``awprot[2:0]``, ``awvalid``, ``awready``,
+``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``, ``bresp[1:0]``, ``bvalid``,
+``bready``, ``araddr[15:0]``, ``arprot[2:0]``, ``arvalid``, ``arready``, ``rdata[31:0]``,
+``rresp[1:0]``, ``rvalid`` and ``rready``, each with the prefix ``s_axi_``. The protection
+bits are not used.
+
+Host bus
+--------
+
+The slave handles one transfer at a time. A write is accepted when both ``awvalid`` and
+``wvalid`` are high, in either order, and ``awready`` and ``wready`` rise together for one
+cycle. A read is accepted with ``arready``. When a read and a write are presented in the
+same cycle, the write goes first. ``bvalid`` and ``rvalid`` stay high until the master
+takes the response. Address bits 1:0 are ignored.
+
+Responses are OKAY, or SLVERR for an address that maps to nothing, a write to a
+read-only register or a capture buffer, a read of a capture buffer while a capture
+runs, and every transfer that was accepted but not finished when the adc_clk logic
+was reset. A read with SLVERR returns zero. In a register write, a byte whose
+``wstrb`` bit is 0 keeps its old value. In a table write, ``wstrb`` becomes the SRAM's
+byte mask.
+
+A register access takes about six cfg_clk cycles from acceptance to response. A table
+access also waits while post-processing holds that table.
+
+Address map
+-----------
+
+============  ==========================================================
+Address       Contents
+============  ==========================================================
+0x0000-0x00FF registers (below)
+0x2000-0x27FF correction table of tone 0 (512 words)
+0x2800-0x2FFF tone 1
+0x3000-0x37FF tone 2
+0x3800-0x3FFF tone 3
+0x8000-0x83FF capture buffer 0: ``Mc`` of the captured tone (256 words, read only)
+0x8400-0x87FF capture buffer 1: ``R`` of the captured tone (256 words, read only)
+============  ==========================================================
+
+A table's word ``w`` (address base + 4w) is entry ``{range, bin}``, with ``range`` in bit 8.
+Capture word ``e`` holds entry ``e`` of the capture, with I in bits 15:0 and Q in bits 31:16.
+With five tones, tone 4's table lies at 0x4000-0x47FF.
+
+Registers
+---------
+
+=======  ================  ======  ===========  ============================================
+Offset   Name              Access  Reset        Fields
+=======  ================  ======  ===========  ============================================
+0x000    ``ID``            RO      0xB0AD01NN   15:8 version 1, 7:0 ``NUM_TONES``
+0x004    ``CTRL``          RW      0            0 ``RUN``, 1 ``SYNC_MODE``, 2 ``DARK``,
+                                                3 ``DC_FREEZE``, 4 ``LEAK_CLEAR``
+0x008    ``WIN_LEN``       RW      1024         13:0, a write is clamped to 1,024..8,192
+0x00C    ``DC_SHIFT``      RW      12           4:0, a write is clamped to 8..16
+0x010    ``OVR_THRESH``    RW      2040         10:0
+0x014    ``LMS_MU``        RW      4            3:0
+0x018    ``RANGE_THRESH``  RW      0x4000       15:0
+0x01C    ``RESID_THRESH``  RW      0x2000       15:0
+0x020    ``FTW0``          RW      0            31:0, tone 0; ``FTWt`` at 0x020 + 4t
+0x044    ``RATIO1``        RW      0x0100       15:0, tone 1; ``RATIOt`` at 0x040 + 4t, t >= 1
+0x060    ``CAPTURE``       RW      0            0 ``ARM`` (reads 1 while a capture runs),
+                                                10:8 ``TONE``
+0x064    ``CAPTURE_COUNT`` RO      0            8:0 entries written by the last capture
+0x070    ``STATUS``        W1C/RO  0            0 ``CAPTURE_DONE``, 1 ``RECORD_LOST``,
+                                                2 ``WINDOW_SHORT``, 3 ``UNWRAP_ERROR``,
+                                                4 ``OVERRANGE`` (write 1 to clear);
+                                                16 ``RUNNING``, 17 ``POST_BUSY``,
+                                                18 ``CAPTURE_BUSY`` (read only)
+0x074    ``IRQ_ENABLE``    RW      0            4:0, one per ``STATUS`` bit 4:0
+0x078    ``LOST_COUNT``    RW0     0            15:0, saturates; any write clears it
+0x07C    ``SHORT_COUNT``   RW0     0            15:0, saturates; any write clears it
+0x080    ``RECORD_COUNT``  RW0     0            31:0, wraps; any write clears it
+0x0A0    ``LEAK_I0``       RO      0            23:0 sign-extended, tone 0 estimate I;
+                                                ``LEAK_It`` at 0x0A0 + 8t, ``LEAK_Qt`` at
+                                                0x0A4 + 8t
+=======  ================  ======  ===========  ============================================
+
+``RUN`` starts windows, ``SYNC_MODE`` selects sync-started windows, ``DARK`` marks the
+windows that start while it is set as dark, ``DC_FREEZE`` holds both DC estimates, and
+while ``LEAK_CLEAR`` is set every window's cancellation starts from a zero estimate.
+``RECORD_COUNT`` counts records that post-processing produced, delivered or lost.
+Writing ``CAPTURE`` with ``ARM`` = 1 while no capture runs clears ``CAPTURE_COUNT``, takes
+``TONE`` and starts a capture. Each kept window then writes one entry, and after 256
+entries the capture ends and sets ``CAPTURE_DONE``. Writing ``ARM`` = 0 while it runs
+stops it without ``CAPTURE_DONE``; writing ``ARM`` = 1 while it runs changes nothing.
+
+``irq`` is high while any ``STATUS`` bit 4:0 and its ``IRQ_ENABLE`` bit are both set.
+
+Record
+------
+
+==============  =====  ===============================================================
+Bits            Name   Meaning
+==============  =====  ===============================================================
+31:0            ``DISTANCE``   turns of the finest tone's wavelength, 16 fractional bits
+47:32           ``LEVEL``      corrected magnitude of the finest tone
+63:48           ``FLAGS``      below
+95:64           ``TIMESTAMP``  ts_clk count at the window's start
+==============  =====  ===============================================================
+
+==========  ================  =======================================================
+Flag bit    Name              Set when
+==========  ================  =======================================================
+0           ``DARK``          the window was dark
+1           ``OVR_MEAS``      a measurement sample of the window was over range
+2           ``OVR_REF``       a reference sample of the window was over range
+3           ``SHORT_BEFORE``  a window was discarded since the previous record
+4           ``LOST_BEFORE``   a record was lost since the previous record
+5 to 8      ``UNWRAP_ERR``    step t (tone t-1 to tone t) is inconsistent, bit 4+t
+11:9        -                 0
+15:12       ``SEQ``           records produced before this one, modulo 16
+==========  ================  =======================================================
+
+``res_valid`` stays high, with ``res_data`` unchanged, until ``res_ready`` takes the
+record. The record FIFO holds four records. A record that finds it full is lost:
+``LOST_COUNT`` counts it, ``RECORD_LOST`` is set and the next record has ``LOST_BEFORE``.
+
+Where requests meet
+-------------------
+
+=========================================  =========================================================
+Case                                       Outcome
+=========================================  =========================================================
+Firmware and post-processing on one table  The firmware access waits for a cycle in which
+                                           post-processing holds neither port of that table. A
+                                           firmware write and the correction of the same window may
+                                           come in either order; the record then uses the old or
+                                           the new word, and the order is free.
+Capture write and firmware read            A capture buffer read while a capture runs gets SLVERR
+                                           and touches no SRAM. After the capture ends, reads
+                                           return the entries.
+Settings written mid-window                ``FTW``, ``WIN_LEN``, ``DARK``, ``OVR_THRESH``, ``LMS_MU``,
+                                           ``RANGE_THRESH``, ``RESID_THRESH``, ``RATIO`` and
+                                           ``LEAK_CLEAR`` take effect from the next window's start.
+                                           ``DC_SHIFT`` and ``DC_FREEZE`` act at once. ``RUN`` and
+                                           ``SYNC_MODE`` act from the next strobe.
+A full record FIFO                         The new record is lost (see Record). Records in the FIFO
+                                           are kept.
+``STATUS`` write and a hardware event      The event wins: the bit stays set.
+Counter write and a counted event          The write clears, and the event is counted after it, so
+                                           the counter reads 1.
+A read and a write in the same cycle       The write goes first.
+=========================================  =========================================================
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a two-stage
+synchronizer in its own domain. ``test_mode`` bypasses the synchronizers. No port
+accepts a transfer while the logic behind it is in reset: the AXI ready signals stay
+low while the cfg_clk or the adc_clk logic is in reset, and ``res_valid`` is low while
+the cfg_clk logic is in reset.
+
+================  ==========  ==============================================================
+Reset             Minimum     Effect of this reset alone
+================  ==========  ==============================================================
+``adc_rst_n``     16 adc_clk  All adc_clk logic returns to reset: windows stop, registers
+                  cycles      take their reset values, leakage estimates, status and counters
+                              clear, post-processing stops and its record is not produced, a
+                              capture stops. SRAM contents are kept. Every AXI transfer that
+                              was accepted and not yet answered gets SLVERR. Records already in
+                              the FIFO are delivered. A record in transfer to the FIFO arrives
+                              whole or not at all.
+``cfg_rst_n``     8 cfg_clk   The AXI slave, the record FIFO and ``irq`` clear; a transfer in
+                  cycles      progress gets no response. A write that the adc_clk side has
+                              already taken stays done; one not yet taken is dropped whole.
+                              Windows keep running. Records produced while the cfg_clk logic
+                              is in reset are lost and counted.
+``ts_rst_n``      4 ts_clk    The timestamp counter and the sync capture clear. The reset
+                  cycles      starts no window, and a ``ts_sync`` edge during it is ignored.
+                              Windows keep running.
+================  ==========  ==============================================================
+
+The minimum lengths cover the synchronizers and the synchronous clears of the
+registers that launch a request or a valid between cfg_clk and adc_clk, with every
+regional gate held open during an adc_clk reset. Resets may overlap in any order.
+After each reset ends the block accepts an AXI transfer presented in the next cycle:
+the ready signal rises once the logic is out of reset, and the transfer then completes
+normally.

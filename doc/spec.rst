@@ -1,0 +1,328 @@
+Borax-ADM specification
+=======================
+
+Borax-ADM measures distance by the phase of four modulation tones. The converter
+delivers the measurement channel (light returned from the target) and the reference
+channel (light taken inside the instrument) as two 12-bit samples on every adc_clk
+edge at 80 MHz. For every window of 1,024 to 8,192 samples the block demodulates each
+tone in both channels, removes the optical crosstalk, corrects the cyclic error,
+resolves the integer order of each finer tone from the coarser one and emits one
+96-bit record of distance, level, flags and timestamp. Firmware configures it over
+AXI4-Lite and reads the records on a valid/ready stream. Ports, registers and the
+record are listed in the Borax-ADM interface specification. This document gives the
+function exactly, so that the reference model and the RTL give the same bits, and
+then the clocking, memories and floorplan.
+
+Design parameters
+-----------------
+
+=====================  ======  ===========================================================
+Parameter              Value   Meaning
+=====================  ======  ===========================================================
+``NUM_TONES``          4       Tones per channel. The plan accepts 4 or 5; only 4 gives the
+                               six SRAM macros that fit the outline.
+Sample width           12      Two's complement, both channels.
+NCO phase              32      Phase accumulator width, one turn is 2^32.
+Sine and cosine        14      Signed, amplitude 8,191.
+Accumulator            40      Signed, one full-width adder.
+Phasor                 16      Signed I and Q after normalization.
+Phase unit             16      One turn is 2^16.
+Window length          1,024 to 8,192 samples.
+=====================  ======  ===========================================================
+
+Signal chain
+------------
+
+The chain below runs once per sample in the input conditioning and the demodulator
+bank, and once per window and tone in post-processing. All arithmetic is integer.
+``>>>`` is an arithmetic (flooring) right shift, ``sat16`` clamps to -32,768..32,767 and
+``clamp16u`` to 0..65,535.
+
+Input conditioning
+~~~~~~~~~~~~~~~~~~
+
+Each channel keeps a DC estimate ``dc`` of 28 bits (the offset times 2^16), cleared by
+the adc_clk reset. For each sample ``x``::
+
+    y  = clamp12(x - (dc >>> 16))                     clamp12: -2,048..2,047
+    dc = dc + (((x << 16) - dc) >>> DC_SHIFT)        unless DC_FREEZE is set
+
+``y`` uses the estimate from before the update of the same sample. ``DC_SHIFT`` lies
+between 8 and 16. A channel is over range for a window when any of its raw samples in
+the window has ``x > OVR_THRESH`` or ``x < -OVR_THRESH``.
+
+Oscillators
+~~~~~~~~~~~
+
+Each tone ``t`` has a frequency word ``FTW[t]``. Within a window the k-th sample
+(k = 0 for the first) is mixed with the phase ``p = (k * FTW[t]) mod 2^32``. Sine and
+cosine come from an eighth-wave table addressed by the top 11 bits of ``p``::
+
+    o = p[31:29]    i = p[28:21]    j = (o is odd) ? 255 - i : i
+    S = round(8191 * sin((2j + 1) * pi / 2048))
+    C = round(8191 * cos((2j + 1) * pi / 2048))
+
+``round`` takes halves away from zero (no entry of this table falls on a half). The
+octant then gives:
+
+======  ========  ========
+o       sin       cos
+======  ========  ========
+0       S         C
+1       C         S
+2       C         -S
+3       S         -C
+4       -S        -C
+5       -C        -S
+6       -C        S
+7       -S        C
+======  ========  ========
+
+Mixers and accumulators
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each tone there are four products per sample, each 12 x 14 bits: ``ym * cos``,
+``ym * sin``, ``yr * cos`` and ``yr * sin``, where ``ym`` and ``yr`` are the
+conditioned measurement and reference samples. Each product is summed over the
+window into its own 40-bit accumulator, giving ``acc_mc``, ``acc_ms``, ``acc_rc`` and
+``acc_rs``. With a tone ``x = A cos(2 pi f n - theta)`` the cosine sum approaches
+``N A 8191/2 cos(theta)`` and the sine sum ``N A 8191/2 sin(theta)``, so the phase of
+the phasor (cos sum, sin sum) is the delay phase ``theta``. At the end of a window the
+four sums of every tone are copied into holding registers, exactly and with no carry
+pending, and the accumulators restart from the next window's first product.
+
+Normalization
+~~~~~~~~~~~~~
+
+Once per window post-processing computes ``recip = floor(2^30 / count)``, where
+``count`` is the number of samples that the window really held (a window cut by a sync
+holds fewer than ``WIN_LEN``). Each sum then becomes::
+
+    n(acc) = sat16((acc * recip) >>> 39)
+
+The measurement phasor is ``M = (n(acc_mc), n(acc_ms))`` and the reference phasor
+``R = (n(acc_rc), n(acc_rs))``. A full-scale tone (A = 2,047) gives a magnitude of
+about 16,380, which leaves room for the gain of the CORDIC below.
+
+CORDIC
+~~~~~~
+
+One CORDIC does all angle work, 16 iterations with 20-bit X and Y and a 16-bit angle Z
+(one turn is 2^16, so Z wraps). The angles are ``a[i] = round(2^16 * atan(2^-i) / (2 pi))``
+for i = 0..15, with ``a[0] = 8192``.
+
+*Vectoring* of ``(x0, y0)`` gives a magnitude and a phase::
+
+    X = 4 * x0    Y = 4 * y0    Z = 0
+    if X < 0:  X = -X  Y = -Y  Z = 0x8000
+    for i in 0..15:
+        if Y >= 0:  X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + a[i]
+        else:       X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - a[i]
+    magnitude = clamp16u(X >>> 2)    phase = Z mod 2^16
+
+*Rotation* of ``(x0, y0)`` by the angle ``z0`` (counter-clockwise positive)::
+
+    X = 4 * x0    Y = 4 * y0    Z = z0
+    if Z[15:14] is 01 or 10:  X = -X  Y = -Y  Z = (Z + 0x8000) mod 2^16
+    for i in 0..15:
+        if Z (as signed 16 bits) >= 0:  X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - a[i]
+        else:                           X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + a[i]
+    result = (sat16(X >>> 2), sat16(Y >>> 2))
+
+Both modes keep the CORDIC gain of about 1.647. We do not compensate it: the
+cancellation works in the rotated scale, and the level is a relative figure.
+
+Crosstalk cancellation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Leakage from the transmitter into the measurement path is fixed in the reference
+frame, not in the NCO frame, because the NCO phase restarts at every window. So the
+measurement phasor is first rotated into the reference frame, and the per-tone
+leakage estimate ``L`` (24 bits per component, eight of them fractional) is subtracted
+there::
+
+    (magR, phiR) = vector(R)
+    Mr = rotate(M, (-phiR) mod 2^16)
+    Mc = (sat16(Mr.x - (L.x >>> 8)), sat16(Mr.y - (L.y >>> 8)))
+
+In a dark window (the target beam blanked, so the measurement channel sees only the
+leakage) the estimate then moves toward ``Mr``::
+
+    L.x = sat24(L.x + (((Mr.x << 8) - L.x) >>> LMS_MU))       and the same for y
+
+The record of a dark window carries ``Mc`` computed with the estimate from before the
+update. Estimates are cleared by the adc_clk reset and by ``LEAK_CLEAR``.
+
+Cyclic-error correction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``(mag, phi) = vector(Mc)``. Each tone has a table of 512 words, addressed by
+``{range, bin}``: ``range`` is 1 when ``mag >= RANGE_THRESH``, ``bin = phi[15:8]``. A
+word holds a phase correction in bits 15:0 and a gain correction in bits 31:16, both
+signed. Post-processing reads bin ``k`` on port 0 and bin ``k + 1`` (wrapping within the
+range, so bin 255 pairs with bin 0) on port 1 in the same cycle, and interpolates by the
+phase fraction ``f = phi[7:0]``::
+
+    pc   = p0 + (((p1 - p0) * f) >>> 8)
+    gc   = g0 + (((g1 - g0) * f) >>> 8)
+    phi' = (phi - pc) mod 2^16
+    mag' = clamp16u(mag + ((mag * gc) >>> 15))
+
+A table of zeros changes nothing.
+
+Synthetic-wavelength unwrap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tone 0 has the longest wavelength and each later tone a shorter one. ``RATIO[t]`` is
+the wavelength of tone ``t-1`` over that of tone ``t``, unsigned with eight fractional
+bits. The distance ``D`` is kept in turns of the current tone's wavelength with 16
+fractional bits (32 bits unsigned, all sums modulo 2^32)::
+
+    tone 0:     D = phi'[0]
+    tone t>0:   P = (D * RATIO[t]) >> 8                  (low 32 bits)
+                n = ((P - phi'[t] + 0x8000) mod 2^32) >> 16
+                D = (n << 16) + phi'[t]
+                r = P - D, read as signed 32 bits
+                step error t = (|r| > RESID_THRESH)
+
+``n`` is the integer order of tone ``t``, the nearest one to the coarser tone's
+prediction. The rounding keeps ``|r|`` at or below half a turn (0x8000), so a residual
+above ``RESID_THRESH`` means the tones disagree. An example with ``RATIO[1] = 0x0A00``
+(ten): a coarse phase of 0x4CCD (0.3 turn) predicts 3.0 turns of tone 1; a tone-1 phase
+of 0xFF00 gives ``n = 2`` and ``D = 0x0002FF00``, with ``r = 0x102``.
+
+Record
+~~~~~~
+
+After the last tone the record holds ``DISTANCE = D`` (turns of the finest tone, 16
+fractional bits), ``LEVEL = mag'`` of the finest tone, the flags and the timestamp. The
+fields are listed in the interface specification, section Record.
+
+Windows
+-------
+
+``window_ctrl`` counts samples and issues the window strobe, one register whose output,
+through its buffer tree, reaches every NCO phase register and every accumulator in
+the next cycle. Settings that shape a window (``FTW``, ``WIN_LEN``, ``DARK`` and the
+post-processing settings) are staged at its start, so a window runs with one set
+whatever firmware writes meanwhile.
+
+Free-running mode (``SYNC_MODE`` = 0)
+    Windows of ``WIN_LEN`` samples follow each other with no gap while ``RUN`` is set.
+
+Sync mode (``SYNC_MODE`` = 1)
+    Each rising edge of ``ts_sync``, taken by ``ts_clk`` at edge E, starts a window. The
+    pulse crosses to adc_clk in a two-stage synchronizer, the edge is detected at the
+    third adc_clk edge after E, the strobe register is set at the fourth, and the
+    window's first sample is the one that the input register takes at the fifth. This
+    is one edge inside the limit of six. A window that reaches ``WIN_LEN`` samples ends
+    there, and the next starts with the next sync.
+
+A sync that arrives while a window runs ends it on the same strobe that starts the new
+one. A window that has reached 1,024 samples is then kept with its count. A shorter one
+is discarded: no dump, no leakage update, no capture, no record. The next record has
+``SHORT_BEFORE`` set, and ``SHORT_COUNT`` counts it. Clearing ``RUN`` starts no new
+window and lets a running one end normally.
+
+Every kept window gives exactly one record, dark windows included. At each end strobe
+``window_ctrl`` copies the window's context (dark flag, overrange flags, count,
+timestamp, the short-window flag and the staged post-processing settings) beside the
+holding registers. Post-processing reads only the context and the holding registers,
+so the next window can start at once. It finishes long before the next kept window
+ends, since no kept window is shorter than 1,024 samples.
+
+Sample alignment
+~~~~~~~~~~~~~~~~
+
+The samples and the oscillators meet in the mixers in step, and the accumulators
+restart from the first product of the new window, not from the strobe. Products still
+in the mixer pipeline when a window starts belong to the window that issued their
+phases. After idle, when ``u_cg_demod`` has been shut, the products left in the mixer
+registers are stale; they are never added, because the accumulator restarts from the
+first product of the new window, and the gate stays open until the last product of a
+window has been added.
+
+Timestamp
+~~~~~~~~~
+
+``ts_timebase`` counts ``ts_clk`` rising edges in 32 bits. The count is zero while
+``ts_rst_n`` is low and for the first two rising edges after it rises, and increments
+at every later rising edge. A sync-started window's timestamp is the count just after
+edge E. A free-running window takes the count that the adc_clk side holds at its start
+strobe, which trails the counter by about three adc_clk cycles. The count crosses as a
+Gray code with one synchronizer per bit.
+
+Post-processing
+---------------
+
+``postproc`` runs the tones in order 0 to ``NUM_TONES - 1`` on one shared datapath, about
+95 cycles a tone: reciprocal (once a window), normalization of four sums, vectoring of
+R, rotation of M, cancellation and leakage update, vectoring of Mc, table reads and
+interpolation, and the unwrap step. The record is then handed to ``result_port``. From
+the end of a window to ``res_valid`` takes at most 150 adc_clk cycles per tone. When
+capture is armed, the selected tone's ``Mc`` and ``R`` are written to the capture
+buffers as the tone passes.
+
+Memories
+--------
+
+===================  =====================================  ============================================
+Instance             Macro                                  Use
+===================  =====================================  ============================================
+``u_table_0..3``     sky130_sram_2kbyte_1rw1r_32x512_8      Correction table per tone. Port 0: bin k and
+                                                            firmware; port 1: bin k+1.
+``u_capture_0``      sky130_sram_1kbyte_1rw1r_32x256_8      Captured ``Mc`` of one tone (port 0 writes,
+                                                            port 1 firmware reads).
+``u_capture_1``      sky130_sram_1kbyte_1rw1r_32x256_8      Captured ``R`` of the same tone.
+===================  =====================================  ============================================
+
+Every SRAM clock pin is on adc_clk behind its regional gate. Read data comes after the
+falling edge, so each ``dout`` bit goes straight into a register placed at the macro's
+pin, which has half a cycle. The SRAM Liberty is typical only, so every SRAM path
+figure in this project is an estimate.
+
+Clocks and modes
+----------------
+
+=======  =====  ===========  ============  =================================================
+Clock    Edge   Func period  Shift period  Domain
+=======  =====  ===========  ============  =================================================
+adc_clk  west   12.5 ns      50 ns         all units but those below
+cfg_clk  north  25 ns        50 ns         ``axil_slave``, ``result_port``, ``irq_ctrl``
+ts_clk   north  100 ns       50 ns         ``ts_timebase``
+=======  =====  ===========  ============  =================================================
+
+cfg_clk is adc_clk divided by two in the SoC and edge-aligned at the pins. Paths
+between the two are timed as synchronous both ways, with no synchronizer. A request
+from cfg_clk is held for one cfg_clk cycle, and the adc_clk side reads the cfg_clk
+phase from a toggle register in the cfg_clk domain, so that it takes the request once.
+ts_clk is asynchronous to both: its crossings are the sync pulse, the Gray timestamp
+and the reset state, each bounded to one adc_clk period.
+
+The shift mode drives all three clocks from one 20 MHz test clock. ``test_mode`` and
+``scan_en`` are 1, and every clock gate is forced open through its test enable. There
+are eight scan chains.
+
+Clock gating
+------------
+
+The adc_clk trunk runs from the west pin to five regional gates. Each enable is
+registered one cycle ahead in a flop beside the gate.
+
+================  ========================================  ==================================================
+Gate              Region                                    Open while
+================  ========================================  ==================================================
+``u_cg_demod``    oscillators, mixers, accumulators         a window runs, a synchronized start is pending, or
+                                                            the last products of a window are still in flight
+``u_cg_post``     post-processing datapath, leakage         post-processing is busy or about to start
+``u_cg_table``    table macros and their port registers     post-processing reads tables, or firmware accesses
+                                                            a table
+``u_cg_capture``  capture buffers and their port registers  a capture write or a firmware read of a buffer
+``u_cg_host``     configuration registers                   a firmware access is in progress
+================  ========================================  ==================================================
+
+``window_ctrl`` and ``status_regs`` stay on the ungated trunk, since they open the gates
+or are set by hardware while no gate is open. During an adc_clk reset every gate's
+enable flop is set, so registers behind the gates that are cleared synchronously see
+clock edges. Synthesis adds finer gates below the regional ones and on enabled
+registers in every domain.
