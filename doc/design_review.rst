@@ -1,0 +1,102 @@
+Borax-ADM design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the requirements
+and the plan, and who worked concrete cases through it. A second review of the plan
+added cases C1 to C3. Each row gives the failing case, its severity, the fix that the
+plan or the design now carries, and the bench run or flow run that covers it. Bench
+runs are the ``+test=`` runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The strobe that dumps window W also starts W+1, so post-processing of W would
+       read W+1's dark flag, length, overrange and timestamp. A sync that cuts a window
+       to 13 samples would rescale W's later tones.
+     - serious
+     - ``window_ctrl`` copies the context at each end strobe, normalization uses the
+       counted length, and a window under 1,024 samples is discarded and flagged in
+       the next record.
+     - bench ``windows``: dark and lit windows alternate, the length changes every
+       window, syncs cut windows at 24, 299, 300, 1,023 and 1,024 samples, every
+       record against the model.
+   * - R2
+     - The NCO phase restarts every window, so a fixed leakage appears rotated by a
+       different angle in each window and the LMS estimate converges to a wrong value.
+     - serious
+     - The measurement phasor is rotated into the reference frame before the estimate
+       is subtracted and updated, one more CORDIC pass a tone.
+     - bench ``leak``: sync-started windows at irregular starts with 10% leakage,
+       records against the model and against the leakage-free distance in the model's
+       own test.
+   * - R3
+     - A split accumulator dumps while its carry is still pending, so about half the
+       windows would come out 2^20 short.
+     - serious
+     - Each accumulator has one full-width 40-bit adder and each NCO one 32-bit
+       adder, so the holding register takes the exact sum.
+     - bench ``carry``, whose sums cross bit 19 on the last sample, and every record
+       of every run compared bit for bit.
+   * - R4
+     - With ``window_ctrl`` behind ``u_cg_demod`` a sync-mode window ends, the gate
+       shuts and no window ever starts again; status behind ``u_cg_host`` misses a
+       capture that ends while the bus is idle.
+     - serious
+     - ``window_ctrl`` and ``status_regs`` are on the ungated trunk, ``u_cg_demod`` also
+       opens on a pending start, and the gate model really gates in RTL simulation.
+     - bench ``gates``: syncs every 2,000 cycles with the six-edge start checked, a
+       capture ended with the bus idle and seen by ``irq``, and the workload with every
+       gate forced open giving the same records.
+   * - R5
+     - Three macro rows with channels are 1,410 um tall and do not fit a 48% 3:2 core.
+     - serious
+     - Two rows of table, table and capture buffer along the north and south edges,
+       port-0 edges facing a central band for all logic.
+     - the floorplan check in CI and the global-route overflow at the first placement.
+   * - R6
+     - A reset of one domain alone, just before the other domain's edge, leaves a
+       cfg_clk to adc_clk transfer half done: a FIFO pointer between values, a table
+       read with no response, or a write done for a transfer that no longer exists.
+     - serious
+     - Launch registers are cleared synchronously in their own clock, the slave answers
+       every accepted transfer with SLVERR on an adc_clk reset, and the adc_clk side
+       drops requests older than a cfg_clk reset.
+     - bench ``resets``: each reset alone at its minimum length, started in every cycle
+       of a register write and of a record hand-over.
+   * - R7
+     - The gating share sits near the 85% limit if only the regional gates count.
+     - minor
+     - Synthesis gates the enabled registers of every domain; the share is counted at
+       synthesis and on the routed netlist.
+     - the gating-share script on the synthesized netlist in CI and on the routed
+       netlist.
+   * - C1
+     - After idle, the first products added to a new window are stale ones left in
+       the gated mixer registers.
+     - serious
+     - A start marker travels with the samples through the mixer pipeline and the
+       accumulators restart from the first product of the new window; the gate stays
+       open until the last product is added.
+     - bench ``align`` and ``gates`` (windows after idle against the model).
+   * - C2
+     - An asynchronous reset assertion clears a request's payload at once while its
+       valid bit clears only at the next edge, so the other domain takes a corrupt
+       write.
+     - serious
+     - Reset assertion is synchronized as well as its release, and the launch
+       registers, their payload and the phase toggle clear synchronously.
+     - bench ``resets`` (reset asserted in every cycle of a write).
+   * - C3
+     - A synchronously cleared crossing register behind a regional gate sees no edge
+       during an adc_clk reset, because the reset shuts its gate.
+     - serious
+     - Every gate's enable flop is set by the adc_clk reset, so the gates stay open
+       during it, and the minimum reset length includes the clearing edges.
+     - bench ``resets`` (record hand-over cut by an adc_clk reset).
