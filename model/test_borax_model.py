@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+"""Checks of the reference model against floating point and the specification's examples."""
+
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import borax_model as model  # noqa: E402
+import make_cases as cases  # noqa: E402
+
+# Flooring in the normalization and in the CORDIC biases each phasor by a few LSB
+# at these levels (a 300-LSB finest tone); 12 LSB is 0.02 % of a turn.
+DISTANCE_TOLERANCE = 12
+
+# The estimate's own rounding adds a few LSB after cancellation
+LEAK_TOLERANCE = 16
+
+
+def run_scene(delay, meas_amp=(520, 470, 330, 300), leak=0.0, dark=(), lms_mu=1,
+              noise=0.0, dc=(0.0, 0.0), windows=6, tables=None, leak_clear=False, seed=7):
+    ftws, ratios = cases.tone_words()
+    starts = [cases.FIRST_START + 1024 * i for i in range(windows)]
+    num_samples = starts[-1] + 1024 + cases.TAIL
+    ctrl = [cases.RUN_SYNC | (model.CTRL_DARK if i in dark else 0)
+            | (model.CTRL_LEAK_CLEAR if leak_clear else 0) for i in range(windows)]
+    writes = cases.config_writes(ftws, ratios, lms_mu=lms_mu, ctrl=ctrl[0]) + cases.timeline(ctrl, starts)
+    plan, _ = model.plan_windows(starts, writes, num_samples)
+    scene = cases.Scene(num_samples, ftws)
+    scene.ref_amp = [420, 400, 380, 360]
+    scene.meas_amp = list(meas_amp)
+    scene.leak_amp = [leak * a for a in meas_amp]
+    scene.ref_phase = [0.13, 0.71, 0.32, 0.58]
+    scene.leak_phase = [0.21, 0.93, 0.44, 0.05]
+    scene.delay[:] = delay
+    scene.dc = dc
+    scene.noise = noise
+    cases.blank(scene, plan)
+    meas, ref = scene.render(np.random.default_rng(seed))
+    result, _ = model.run(meas, ref, starts, writes, tables or cases.zero_tables())
+    kept = [w for w in result if w.get("record") is not None]
+    return kept, cases.ideal_distance(ftws, delay)
+
+
+def delay_for(turns_of_tone0):
+    ftws, _ = cases.tone_words()
+    return turns_of_tone0 * 2.0 ** 32 / ftws[0]
+
+
+def distance_ok(value, ideal, tolerance=DISTANCE_TOLERANCE):
+    return abs(cases.distance_error(value, ideal)) <= tolerance
+
+
+# Tables and CORDIC
+def test_oscillator_table():
+    assert model.EIGHTH_SIN[0] == 13 and model.EIGHTH_COS[0] == 8191
+    for j in range(256):
+        angle = (2 * j + 1) * math.pi / 2048
+        assert abs(model.EIGHTH_SIN[j] - 8191 * math.sin(angle)) <= 0.5
+        assert abs(model.EIGHTH_COS[j] - 8191 * math.cos(angle)) <= 0.5
+    for address in range(2048):
+        angle = (2 * address + 1) * math.pi / 2048
+        assert abs(model.SIN_LUT[address] - 8191 * math.sin(angle)) <= 0.5
+        assert abs(model.COS_LUT[address] - 8191 * math.cos(angle)) <= 0.5
+
+
+def test_cordic_against_float():
+    rng = np.random.default_rng(3)
+    gain = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(16))
+    for _ in range(2000):
+        x, y = (int(v) for v in rng.integers(-23000, 23001, 2))
+        if math.hypot(x, y) < 4000:
+            continue
+        mag, phase = model.vector(x, y)
+        ideal_phase = math.atan2(y, x) / (2 * math.pi) * 65536
+        assert abs(((phase - ideal_phase + 32768) % 65536) - 32768) <= 4
+        assert abs(mag - gain * math.hypot(x, y)) <= 3
+        angle = int(rng.integers(0, 65536))
+        rx, ry = model.rotate(x, y, angle)
+        turn = angle / 65536 * 2 * math.pi
+        ix = gain * (x * math.cos(turn) - y * math.sin(turn))
+        iy = gain * (x * math.sin(turn) + y * math.cos(turn))
+        if max(abs(ix), abs(iy)) < 32000:
+            assert abs(rx - ix) <= 12 and abs(ry - iy) <= 12, (x, y, angle, rx - ix, ry - iy)
+
+
+def test_sums_match_plain_integers():
+    rng = np.random.default_rng(5)
+    y_meas = rng.integers(-2048, 2048, 1500)
+    y_ref = rng.integers(-2048, 2048, 1500)
+    ftws = [0x04C00F3B, 0x9E3779B9, 0xFFFFFFFF, 0x00200001]
+    sums = model.window_sums(y_meas, y_ref, 200, 1200, ftws)
+    for tone, ftw in enumerate(ftws):
+        plain = [0, 0, 0, 0]
+        for k in range(1200):
+            address = ((k * ftw) % (1 << 32)) >> 21
+            octant, index = address >> 8, address & 0xFF
+            j = 255 - index if octant % 2 else index
+            s, c = model.EIGHTH_SIN[j], model.EIGHTH_COS[j]
+            sine, cosine = [(s, c), (c, s), (c, -s), (s, -c), (-s, -c), (-c, -s), (-c, s), (-s, c)][octant]
+            ym, yr = int(y_meas[200 + k]), int(y_ref[200 + k])
+            plain = [plain[0] + ym * cosine, plain[1] + ym * sine, plain[2] + yr * cosine, plain[3] + yr * sine]
+        assert list(sums[tone]) == plain
+
+
+def test_unwrap_example():
+    assert model.unwrap_step(0x4CCD, 0x0A00, 0xFF00) == (0x0002FF00, 0x102)
+
+
+def test_correction_interpolates_and_wraps():
+    table = [0] * 512
+    table[256 + 255] = (100 << 16) | (0x10000 - 200)
+    table[256 + 0] = (300 << 16) | 600
+    mag_c, phi_c, lookup = model.correct(table, 20000, 0xFF40, range_thresh=0x4000)
+    assert lookup["range"] == 1 and lookup["bin"] == 255
+    assert lookup["pc"] == -200 + ((800 * 0x40) >> 8) and lookup["gc"] == 100 + ((200 * 0x40) >> 8)
+    assert phi_c == (0xFF40 - lookup["pc"]) & 0xFFFF
+    assert mag_c == 20000 + ((20000 * lookup["gc"]) >> 15)
+    assert model.correct(table, 0x3FFF, 0xFF40, range_thresh=0x4000)[2]["pc"] == 0
+    assert model.correct([0] * 512, 1234, 4321, 0)[:2] == (1234, 4321)
+
+
+def test_dc_loop():
+    samples = np.full(20000, 100, dtype=np.int64)
+    conditioned, before = model.condition(samples, 10, False)
+    assert conditioned[0] == 100 and before[0] == 0
+    assert before[1] == (100 << 16) >> 10
+    assert abs(int(conditioned[-1])) <= 1
+    frozen, _ = model.condition(samples, 10, True)
+    assert np.all(frozen == 100)
+    clipped, _ = model.condition(np.array([-2048, 2047] * 5000, dtype=np.int64) - 50, 8, False)
+    assert clipped.min() >= -2048 and clipped.max() <= 2047
+
+
+# End-to-end against floating point
+def test_clean_distance():
+    for turns in np.linspace(0.02, 0.98, 25):
+        kept, ideal = run_scene(delay_for(turns), windows=2)
+        for window in kept:
+            assert distance_ok(window["distance"], ideal), (turns, window["distance"], ideal)
+            assert window["flags"] & 0x0FF0 == 0
+    for turns in (0.11, 0.52, 0.87):
+        kept, ideal = run_scene(delay_for(turns), meas_amp=(300, 300, 300, 900), windows=1)
+        assert distance_ok(kept[0]["distance"], ideal, 6), (turns, kept[0]["distance"], ideal)
+
+
+def test_level_scales_with_amplitude():
+    levels = []
+    for scale in (0.5, 1.0, 1.5):
+        amps = [a * scale for a in (400, 350, 300, 250)]
+        kept, _ = run_scene(delay_for(0.37), meas_amp=amps, windows=2)
+        levels.append(kept[-1]["level"])
+    gain = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(16))
+    assert abs(levels[1] - 250 * 8 * gain ** 2) / levels[1] < 0.01
+    assert abs(levels[0] / levels[1] - 0.5) < 0.005
+    assert abs(levels[2] / levels[1] - 1.5) < 0.005
+
+
+def test_leak_cancellation():
+    delay = delay_for(0.37)
+    _, ideal = run_scene(delay, windows=1)
+    untrained, _ = run_scene(delay, leak=0.1, windows=4)
+    assert min(abs(cases.distance_error(w["distance"], ideal)) for w in untrained) > 200
+    trained, _ = run_scene(delay, leak=0.1, dark=range(10), lms_mu=1, windows=13)
+    for window in trained[10:]:
+        assert not window["flags"] & model.FLAG_DARK
+        assert distance_ok(window["distance"], ideal, LEAK_TOLERANCE), (window["distance"], ideal)
+    cleared, _ = run_scene(delay, leak=0.1, dark=range(10), lms_mu=1, windows=13, leak_clear=True)
+    assert all(abs(cases.distance_error(w["distance"], ideal)) > 200 for w in cleared[10:])
+
+
+def test_dark_record_uses_old_estimate():
+    kept, _ = run_scene(delay_for(0.37), leak=0.1, dark=(1, 2), lms_mu=0, windows=4)
+    first_dark, second_dark = kept[1], kept[2]
+    assert first_dark["leak_before"] == [[0, 0]] * model.NUM_TONES
+    for tone in range(model.NUM_TONES):
+        trace = first_dark["trace"][tone]
+        assert trace["Mc"] == trace["Mr"]
+        assert first_dark["leak_after"][tone] == [trace["Mr"][0] << 8, trace["Mr"][1] << 8]
+    assert second_dark["leak_before"] == first_dark["leak_after"]
+
+
+# Windows and flags
+def test_window_rules():
+    ftws, ratios = cases.tone_words()
+    gaps = [1024, 1023, 24, 1024, 300, 1500, 1024]
+    starts = [cases.FIRST_START]
+    for gap in gaps:
+        starts.append(starts[-1] + gap)
+    writes = cases.config_writes(ftws, ratios, win_len=1200)
+    num_samples = starts[-1] + 1200 + cases.TAIL
+    rng = np.random.default_rng(11)
+    meas = rng.integers(-500, 500, num_samples)
+    ref = rng.integers(-500, 500, num_samples)
+    result, _ = model.run(meas, ref, starts, writes, cases.zero_tables())
+    assert [w["count"] for w in result] == [1024, 1023, 24, 1024, 300, 1200, 1024, 1200]
+    assert [w["record"] is not None for w in result] == [True, False, False, True, False, True, True, True]
+    flags = [w["flags"] for w in result if w["record"] is not None]
+    assert [(f >> 3) & 1 for f in flags] == [0, 1, 1, 0, 0]
+    assert [f >> 12 for f in flags] == [0, 1, 2, 3, 4]
+
+
+def test_sequence_wraps_and_overrange():
+    ftws, ratios = cases.tone_words()
+    starts = [cases.FIRST_START + 1024 * i for i in range(17)]
+    num_samples = starts[-1] + 1024 + cases.TAIL
+    writes = cases.config_writes(ftws, ratios, ovr_thresh=1000)
+    meas = np.zeros(num_samples, dtype=np.int64)
+    ref = np.zeros(num_samples, dtype=np.int64)
+    meas[starts[2] + 5] = 1001
+    meas[starts[3] + 5] = 1000
+    ref[starts[4] - 1] = -1001
+    ref[starts[5] + 1023] = -1001
+    result, _ = model.run(meas, ref, starts, writes, cases.zero_tables())
+    flags = [w["flags"] for w in result]
+    assert [f >> 12 for f in flags] == [n % 16 for n in range(17)]
+    assert [(f >> 1) & 3 for f in flags[:7]] == [0, 0, 1, 2, 0, 2, 0]
+
+
+def test_checks_reject_bad_input():
+    assert distance_ok(1000, 1000.4)
+    assert not distance_ok(1000 + 50, 1000.0)
+    assert not distance_ok(0xFFFFFFF0, 40.0)
+    try:
+        cases.check_case("bad", [0] * 3000, [0] * 3000, [300, 310], [], [])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("starts 10 apart were accepted")
+    try:
+        cases.check_case("bad", [0] * 3000, [0] * 3000, [300], [(100, model.REG_CTRL, 3)], [])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a start 200 samples after a write was accepted")
+
+
+# Case folders as the testbench reads them
+def test_case_files_reproduce():
+    root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    names = sorted(cases.CASES)
+    missing = [name for name in names if not os.path.isdir(os.path.join(root, name))]
+    assert not missing, "case folders missing: %s" % missing
+    for name in names:
+        case = model.load_case(os.path.join(root, name))
+        windows, _ = model.run(case["meas"], case["ref"], case["starts"], case["writes"], case["tables"])
+        assert model.records(windows) == case["expect"], name
+        assert all(r >> 64 == 0 for r in case["expect"])
+
+
+def main():
+    failed = 0
+    tests = [(name, func) for name, func in sorted(globals().items()) if name.startswith("test_")]
+    for name, func in tests:
+        try:
+            func()
+            print("PASS %s" % name)
+        except Exception as error:  # noqa: BLE001
+            failed += 1
+            print("FAIL %s: %r" % (name, error))
+    print("%d of %d checks failed" % (failed, len(tests)))
+    return 1 if failed or not tests else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
