@@ -84,8 +84,8 @@ Offset   Name              Access  Reset        Fields
 0x000    ``ID``            RO      0xB0AD01NN   15:8 version 1, 7:0 ``NUM_TONES``
 0x004    ``CTRL``          RW      0            0 ``RUN``, 1 ``SYNC_MODE``, 2 ``DARK``,
                                                 3 ``DC_FREEZE``, 4 ``LEAK_CLEAR``
-0x008    ``WIN_LEN``       RW      1024         13:0, a write is clamped to 1,024..8,192
-0x00C    ``DC_SHIFT``      RW      12           4:0, a write is clamped to 8..16
+0x008    ``WIN_LEN``       RW      1024         13:0, the written field is clamped to 1,024..8,192
+0x00C    ``DC_SHIFT``      RW      12           4:0, the written field is clamped to 8..16
 0x010    ``OVR_THRESH``    RW      2040         10:0
 0x014    ``LMS_MU``        RW      4            3:0
 0x018    ``RANGE_THRESH``  RW      0x4000       15:0
@@ -111,7 +111,7 @@ Offset   Name              Access  Reset        Fields
 
 ``RUN`` starts windows, ``SYNC_MODE`` selects sync-started windows, ``DARK`` marks the
 windows that start while it is set as dark, ``DC_FREEZE`` holds both DC estimates, and
-while ``LEAK_CLEAR`` is set every window's cancellation starts from a zero estimate.
+while ``LEAK_CLEAR`` is set every window clears its estimates before its cancellation.
 ``RECORD_COUNT`` counts records that post-processing produced, delivered or lost.
 Writing ``CAPTURE`` with ``ARM`` = 1 while no capture runs clears ``CAPTURE_COUNT``, takes
 ``TONE`` and starts a capture. Each kept window then writes one entry, and after 256

@@ -48,7 +48,8 @@ the adc_clk reset. For each sample ``x``::
     dc = dc + (((x << 16) - dc) >>> DC_SHIFT)        unless DC_FREEZE is set
 
 ``y`` uses the estimate from before the update of the same sample. ``DC_SHIFT`` lies
-between 8 and 16. A channel is over range for a window when any of its raw samples in
+between 8 and 16. The loop runs on every sample from the end of the adc_clk reset,
+whether a window runs or not, on the ungated trunk. A channel is over range for a window when any of its raw samples in
 the window has ``x > OVR_THRESH`` or ``x < -OVR_THRESH``.
 
 Oscillators
@@ -129,7 +130,9 @@ for i = 0..15, with ``a[0] = 8192``.
         else:                           X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + a[i]
     result = (sat16(X >>> 2), sat16(Y >>> 2))
 
-Both modes keep the CORDIC gain of about 1.647. We do not compensate it: the
+``a[15]`` rounds to 0 and the other angles are even or sum to an even value, so a
+vectoring phase is always even: the phase unit is 2^-16 turn and its resolution
+2^-15 turn. Both modes keep the CORDIC gain of about 1.647. We do not compensate it: the
 cancellation works in the rotated scale, and the level is a relative figure.
 
 Crosstalk cancellation
@@ -151,7 +154,9 @@ leakage) the estimate then moves toward ``Mr``::
     L.x = sat24(L.x + (((Mr.x << 8) - L.x) >>> LMS_MU))       and the same for y
 
 The record of a dark window carries ``Mc`` computed with the estimate from before the
-update. Estimates are cleared by the adc_clk reset and by ``LEAK_CLEAR``.
+update. Estimates are cleared by the adc_clk reset, and at the start of each tone's
+cancellation in every window whose staged ``LEAK_CLEAR`` is set (the estimate is then
+zero for the subtraction, and a dark window trains it from zero).
 
 Cyclic-error correction
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,8 +207,10 @@ Windows
 -------
 
 ``window_ctrl`` counts samples and issues the window strobe, one register whose output,
-through its buffer tree, reaches every NCO phase register and every accumulator in
-the next cycle. Settings that shape a window (``FTW``, ``WIN_LEN``, ``DARK`` and the
+through its buffer tree, reaches every NCO phase register and the marker register
+beside it in the next cycle. The markers (restart, and dump for a kept window) then
+travel with each tone's sine and cosine, so every accumulator restarts and dumps on
+exactly the product of the window boundary. Settings that shape a window (``FTW``, ``WIN_LEN``, ``DARK`` and the
 post-processing settings) are staged at its start, so a window runs with one set
 whatever firmware writes meanwhile.
 
@@ -219,10 +226,11 @@ Sync mode (``SYNC_MODE`` = 1)
     there, and the next starts with the next sync.
 
 A sync that arrives while a window runs ends it on the same strobe that starts the new
-one. A window that has reached 1,024 samples is then kept with its count. A shorter one
-is discarded: no dump, no leakage update, no capture, no record. The next record has
+one. A window that has reached 1,024 samples is then kept with its count. A shorter one,
+whatever ``WIN_LEN`` is, is discarded: no dump, no leakage update, no capture, no record. The next record has
 ``SHORT_BEFORE`` set, and ``SHORT_COUNT`` counts it. Clearing ``RUN`` starts no new
-window and lets a running one end normally.
+window and lets a running one end normally. ``RUN`` and ``SYNC_MODE`` are read at each
+strobe decision, and a sync edge is ignored while ``RUN`` is 0 or in free-running mode.
 
 Every kept window gives exactly one record, dark windows included. At each end strobe
 ``window_ctrl`` copies the window's context (dark flag, overrange flags, count,
@@ -233,6 +241,28 @@ ends, since no kept window is shorter than 1,024 samples.
 
 Sample alignment
 ~~~~~~~~~~~~~~~~
+
+The strobe fires at every window boundary, including an end with no new start. With
+``S`` the adc_clk edge that sets the strobe, the pipeline loads as follows (``k`` counts
+the window's samples from 0):
+
+==============  ===============================================================
+adc_clk edge    Loads
+==============  ===============================================================
+S               strobe; staged settings, timestamp, and the context of a kept
+                ending window
+S+1             NCO phase registers cleared (phase of sample 0); ``OVR_THRESH``
+                staged
+S+1+k           input register takes sample k; NCO phase ``k * FTW``
+S+2+k           conditioned sample and DC update; table lookup; overrange flag
+S+3+k           sample register of the bank; sine and cosine
+S+4+k           mixer partial products
+S+5+k           mixer product
+S+6+k           accumulator adds product k (k = 0 restarts the sum)
+==============  ===============================================================
+
+The last sample of a window is taken at the end strobe S', its product is added and
+the holding registers written at S'+5, and post-processing starts in the cycle after.
 
 The samples and the oscillators meet in the mixers in step, and the accumulators
 restart from the first product of the new window, not from the strobe. Products still
@@ -326,3 +356,63 @@ or are set by hardware while no gate is open. During an adc_clk reset every gate
 enable flop is set, so registers behind the gates that are cleared synchronously see
 clock edges. Synthesis adds finer gates below the regional ones and on enabled
 registers in every domain.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall, sized for 48% utilization, which we take as
+standard-cell area (taps, tree and repair buffers included, fill and decap not) over
+the core area less the macro area. The macros are large against the logic:
+
+===================================  ==================  =========  ===============
+Macro                                Size (um)           Count      Area (mm2)
+===================================  ==================  =========  ===============
+sky130_sram_2kbyte_1rw1r_32x512_8    683.10 x 416.54     4          1.138
+sky130_sram_1kbyte_1rw1r_32x256_8    479.78 x 397.50     2          0.381
+===================================  ==================  =========  ===============
+
+With about 0.6 mm2 of cells, 48% needs 1.25 mm2 of free core, so the core is about
+2.77 mm2: 2,040 by 1,360 um at 3:2. Both macros have pins on all four edges, so none
+may sit flush with the core edge or with another macro. Three rows of macros would be
+1,410 um tall with their channels and do not fit. We therefore place two rows of
+table, table and capture buffer, one along the north edge (R0) and one along the south
+edge (MX), each 30 + 683.1 + 60 + 683.1 + 60 + 479.8 + 30 = 2,026 um long. The port-0
+data edges face the central band, which is 1,360 - 2 x (416.5 + 30), about 467 um tall,
+and holds all the logic and the trunk.
+
+===================  ==========================  ====================================================
+Region               Place                       Contents
+===================  ==========================  ====================================================
+North macro row      north edge                  two tables and capture buffer 0
+South macro row      south edge, mirrored        two tables and capture buffer 1
+Converter entry      west end of the band        ``adc_frontend`` beside the ``adc_*`` pins, the adc_clk
+                                                 root buffer, ``window_ctrl``
+Demodulator bank     west half of the band       one stripe per tone, each NCO among its mixers and
+                                                 accumulators, the strobe tree from the bank's centre
+Datapath             middle of the band          ``postproc`` and its units, table port logic
+Host                 band, under the north pins  AXI slave, registers, status, record FIFO, time base
+Capture control      east end of the band        ``capture_ctrl``, between the capture buffers
+===================  ==========================  ====================================================
+
+ADC data and adc_clk enter on the west edge. AXI4-Lite with cfg_clk, the result
+stream, ts_clk, the sync pulse and the interrupt leave on the north edge, over the
+north row's channels and end gaps. The scan ports are on the south edge. Each table's
+port 1 faces away from the band, so its ``dout1`` registers sit in the 30 um gap at its
+pins. The channels between macros carry soft blockages, except for their port-register
+rows. Signals route on met1 to met4, and met5 carries power.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 straps and met5 straps running east-west, with met5 over
+every macro joining its met4 supply pins (vccd1 and vssd1). The met5 straps are fed at
+their west and east ends, where the SoC grid meets them, and the static drop is held to
+3% of the supply on each rail with every SRAM taken at 4 mW.
+
+Scan
+----
+
+Flops become scan flops after the floorplan, and eight chains are stitched by
+location after the first global placement. A chain that passes from one clock tree to
+another does so through a lockup latch, and no chain ends on a synchronizer's first
+stage. ``scan_en`` has its own buffer tree.
