@@ -1,0 +1,138 @@
+# Borax-ADM build
+
+DESIGN  := borax_adm
+BUILD   ?= build
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS    := $(BUILD)/logs
+KEYS    := $(BUILD)/keys
+
+include tools/tools.mk
+
+# kit
+PDK_ROOT   ?= /opt/pdk
+KIT        := $(PDK_ROOT)/sky130A/libs.ref
+LIB_SLOW   := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF   := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF   := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS  := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+SRAM_LIBS  := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+SIGNOFF_HOME ?= /opt/signoff
+
+# Probes and low-power cells are used by no step. Synthesis also leaves out the scan flops,
+# which come in after the floorplan, and the flops without a single-output scan twin.
+DONT_USE       := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
+SYNTH_DONT_USE := $(DONT_USE) sky130_fd_sc_hd__*edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dfxbp_* \
+                  sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_*
+
+# design sources, from design.json once it lists them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FUNC  := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/interfaces.sdc
+
+NETLIST   := $(RESULTS)/$(DESIGN).synth.v
+FLOORPLAN := $(RESULTS)/1_floorplan.odb
+GLOBAL    := $(RESULTS)/2_global.odb
+DETAIL    := $(RESULTS)/3_detail.odb
+
+.PHONY: all synth floorplan global place synth-report check-floorplan check-floorplan-wrong-setting clean FORCE
+
+# Every check runs, and make fails at the end if any target is missed.
+all: place
+	@status=0; \
+	$(MAKE) --no-print-directory synth-report || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+global: $(GLOBAL)
+place: $(DETAIL)
+
+# Stage keys hold a hash of everything a stage reads, and are rewritten only when that
+# changes, so a stage reruns on new content and never on a new date alone.
+define key
+	@mkdir -p $(@D)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+SETUP_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/check_stage.tcl
+
+$(KEYS)/synth.key: FORCE
+	$(call key,cat $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk; \
+	    echo '$(RTL_FILES) $(LIB_SLOW) $(SRAMS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS)')
+
+$(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
+	$(call key,cat $< $(SETUP_SCRIPTS) $(SDC_FILES) flow/floorplan.tcl flow/scan_swap.tcl \
+	    flow/trunk_plan.tcl flow/place_gates.tcl; echo '$(DONT_USE)')
+
+$(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
+	$(call key,cat $< $(SETUP_SCRIPTS) flow/global_place.tcl flow/scan_stitch.tcl)
+
+$(KEYS)/detail.key: $(KEYS)/place.key FORCE
+	$(call key,cat $< $(SETUP_SCRIPTS) flow/detail_place.tcl)
+
+# run-time Liberty of the SRAMs
+# The views set a 0.04 ns slew limit on address and mask pins that no cell meets and that
+# stops timing repair, so the flow reads a copy without it.
+$(BUILD)/lib/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# synthesis
+$(NETLIST): $(KEYS)/synth.key $(SRAM_LIBS)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	printf '%s\n' $(RTL_FILES) > $(RESULTS)/rtl_files.f
+	$(SYNTH_RUN) $@.tmp $(REPORTS)/synth_cells.rpt $(RESULTS)/rtl_files.f $(SDC_FUNC) > $(LOGS)/1_synth.log 2>&1 \
+	    || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	mv $@.tmp $@
+
+STAGE_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEFS="$(SRAM_LEFS)" LIB_SLOW="$(LIB_SLOW)" \
+            SRAM_LIBS="$(SRAM_LIBS)" DONT_USE="$(DONT_USE)" RESULTS=$(RESULTS) REPORTS=$(REPORTS) SDC=$(SDC_FUNC)
+
+synth-report: $(NETLIST)
+	$(STAGE_ENV) NETLIST=$(NETLIST) $(PNR_RUN) flow/synth_report.tcl > $(LOGS)/1_synth_report.log 2>&1 \
+	    || { tail -20 $(LOGS)/1_synth_report.log; exit 1; }
+	CHECK_LIBS="$(LIB_SLOW) $(SRAM_LIBS)" CHECK_NETLIST=$(NETLIST) CHECK_TOP=$(DESIGN) \
+	    CHECK_REPORT=$(REPORTS)/synth_gating.rpt $(PNR_RUN) scripts/gating_share.tcl > $(LOGS)/1_synth_gating.log 2>&1 \
+	    || { tail -20 $(LOGS)/1_synth_gating.log; exit 1; }
+	@cat $(REPORTS)/synth_summary.rpt $(REPORTS)/synth_gating.rpt
+
+# layout stages
+$(FLOORPLAN): $(KEYS)/floorplan.key | $(NETLIST)
+	$(STAGE_ENV) NETLIST=$(NETLIST) $(PNR_RUN) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
+	    || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+$(GLOBAL): $(KEYS)/place.key | $(FLOORPLAN)
+	$(STAGE_ENV) $(PNR_RUN) flow/global_place.tcl > $(LOGS)/3_global_place.log 2>&1 \
+	    || { tail -20 $(LOGS)/3_global_place.log; exit 1; }
+
+$(DETAIL): $(KEYS)/detail.key | $(GLOBAL)
+	$(STAGE_ENV) $(PNR_RUN) flow/detail_place.tcl > $(LOGS)/4_detail_place.log 2>&1 \
+	    || { tail -20 $(LOGS)/4_detail_place.log; exit 1; }
+
+# floorplan and scan targets on the placed design
+CHECK_ENV = CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" CHECK_SETTINGS=flow/settings.tcl
+
+check-floorplan: $(DETAIL)
+	$(CHECK_ENV) CHECK_DEF=$(RESULTS)/3_detail.def CHECK_REPORT=$(REPORTS)/check_floorplan.rpt \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# The check must fail when the flow's settings miss a target, here by offering the router met5.
+check-floorplan-wrong-setting: $(DETAIL)
+	@if $(CHECK_ENV) CHECK_DEF=$(RESULTS)/3_detail.def CHECK_OVERRIDE='set routing_layers met1-met5' \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_wrong_setting.log 2>&1; then \
+	    echo "the floorplan check passed a wrong setting"; exit 1; fi
+	@grep "FAIL" $(LOGS)/check_floorplan_wrong_setting.log
+
+clean:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(KEYS) $(BUILD)/lib
+
+FORCE:
+
+# checks of the built design, and the other tool includes
+-include scripts/checks.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))

@@ -1,0 +1,33 @@
+# Borax-ADM functional mode
+
+# clocks
+create_clock -name adc_clk -period 12.5 -waveform {0 6.25} [get_ports adc_clk]
+set_clock_uncertainty -setup 0.35 [get_clocks adc_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks adc_clk]
+
+# cfg_clk is the SoC's divide-by-two of adc_clk and reaches our pin edge-aligned with it, so it is a
+# clock of its own at its port, related to adc_clk, and the paths between the two are timed both ways.
+create_clock -name cfg_clk -period 25.0 -waveform {0 12.5} [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.7 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks cfg_clk]
+
+create_clock -name ts_clk -period 100.0 -waveform {0 50} [get_ports ts_clk]
+set_clock_uncertainty -setup 0.7 [get_clocks ts_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ts_clk]
+
+# test controls
+# Functional operation holds test_mode and scan_en low: the resets pass through their synchronizers,
+# every clock gate follows its enable and every scan flop takes its functional input.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] interfaces.sdc]
+
+# ts_clk crossings
+# ts_clk is asynchronous to adc_clk. Every crossing ends in a synchronizer (sync pulse, Gray timestamp,
+# reset state flags), so setup is bounded by one adc_clk period from launch to capture and hold is not checked.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks adc_clk]
+set_false_path -hold -from [get_clocks ts_clk] -to [get_clocks adc_clk]
+# Same bound for the few adc_clk signals that the time base samples through its own synchronizers.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks ts_clk]
+set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks ts_clk]

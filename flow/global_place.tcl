@@ -1,0 +1,38 @@
+# Global placement, scan stitching and design repair
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] check_stage.tcl]
+read_db $results/1_floorplan.odb
+strict_sdc $::env(SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc units {value} { expr {round($value * $::dbu)} }
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# first placement
+global_placement -timing_driven -density $placement_density
+
+# scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_placement -incremental -timing_driven -density $placement_density
+
+# repair
+# scan_en is held by case analysis in the functional constraints, so its tree needs -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+global_connect
+
+# checks
+check_supplies
+check_power_grid -net $power_net -floorplanning
+check_power_grid -net $ground_net -floorplanning
+check_constrained $reports/global_check_setup.rpt
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+write_db $results/2_global.odb
+write_def $results/2_global.def

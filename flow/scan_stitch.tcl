@@ -1,0 +1,185 @@
+# Scan chains stitched by location after the first global placement
+#
+# The scan flops are cut into vertical stripes of equal count, one chain a stripe, and each
+# stripe is walked clock domain by clock domain in a serpentine over rows of flops. A lockup
+# latch is put wherever a chain passes from one clock tree to another, and no chain ends on
+# the first stage of a synchronizer.
+
+set scan_masters [lmap family [dict values $scan_twins] {string cat $family _}]
+proc is_scan_flop {inst} {
+    set name [[$inst getMaster] getName]
+    foreach prefix $::scan_masters { if {[string match "${prefix}*" $name]} { return 1 } }
+    return 0
+}
+
+# The clock port behind a pin, through buffers, inverters and clock gates.
+array set clock_root {}
+proc clock_root_of {net} {
+    if {$net eq "NULL"} { return "" }
+    set name [$net getName]
+    if {[info exists ::clock_root($name)]} { return $::clock_root($name) }
+    set root ""
+    foreach bterm [$net getBTerms] { set root [$bterm getName] }
+    if {$root eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[regexp {__s?dlclkp_} $master]} {
+                set root [clock_root_of [[$driver findITerm CLK] getNet]]
+            } elseif {[regexp {__(clk)?(buf|inv)_|__clkdlybuf} $master]} {
+                set root [clock_root_of [[$driver findITerm A] getNet]]
+            }
+        }
+    }
+    set ::clock_root($name) $root
+    return $root
+}
+
+# The flop behind a data pin, through buffers; empty for logic, ports and constants.
+proc flop_behind {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[is_scan_flop $driver]} { return $driver }
+        if {[regexp {__buf_} $master]} { return [flop_behind [[$driver findITerm A] getNet]] }
+    }
+    return ""
+}
+
+proc is_constant {net} {
+    if {$net eq "NULL"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match "*__conb_*" [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# scan flops with their clock domain
+set flops {}
+set domains {}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set root [clock_root_of [[$inst findITerm CLK] getNet]]
+    if {$root eq ""} { error "scan: no clock port found behind [$inst getName]" }
+    lappend flops $inst
+    dict set domains $inst $root
+}
+set clock_order [lsort -unique [dict values $domains]]
+puts "scan: [llength $flops] flops in clock domains $clock_order"
+
+# A first stage takes data from another clock domain, or a constant as in a reset synchronizer.
+set first_stages {}
+foreach inst $flops {
+    set data [[$inst findITerm D] getNet]
+    set source [flop_behind $data]
+    if {($source ne "" && [dict get $domains $source] ne [dict get $domains $inst]) || [is_constant $data]} {
+        dict set first_stages $inst 1
+    }
+}
+puts "scan: [dict size $first_stages] synchronizer first stages kept off the chain ends"
+
+# stripes by x, equal in count
+set by_x [lsort -real -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0]}]]
+set count [llength $by_x]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $count / $scan_chains}]
+    set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+    set stripe [lmap item [lrange $by_x $first $last] {lindex $item 0}]
+
+    # serpentine over rows of flops, domain by domain
+    set order {}
+    foreach domain $clock_order {
+        set rows {}
+        foreach inst $stripe {
+            if {[dict get $domains $inst] ne $domain} continue
+            lassign [$inst getLocation] x y
+            dict lappend rows [expr {$y / [units [expr {4 * $row_height}]]}] [list $inst $x]
+        }
+        set reverse 0
+        foreach row [lsort -integer [dict keys $rows]] {
+            set sorted [lsort -integer -index 1 [dict get $rows $row]]
+            if {$reverse} { set sorted [lreverse $sorted] }
+            lappend order {*}[lmap item $sorted {lindex $item 0}]
+            set reverse [expr {!$reverse}]
+        }
+    }
+
+    # The last flop drives scan_out, so a first stage there swaps with the nearest flop before it.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![dict exists $first_stages [lindex $order $index]]} break
+    }
+    if {$index < 0} { error "scan: chain $chain holds only synchronizer first stages" }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    lappend chains $order
+}
+
+# Chain i runs from scan_in[i] to scan_out[i], and the stripes go to the chains west to east.
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_inputs [$block findBTerm "scan_in\[$chain\]"]
+    lappend scan_outputs [$block findBTerm "scan_out\[$chain\]"]
+}
+if {"NULL" in [concat $scan_inputs $scan_outputs]} {
+    error "scan: $scan_chains chains need scan_in and scan_out ports 0 to [expr {$scan_chains - 1}]"
+}
+
+# stitching
+set lockup_master [[ord::get_db] findMaster $lockup_latch]
+set lockups 0
+set chain_file [open $results/scan_chains.txt w]
+foreach order $chains scan_input $scan_inputs scan_output $scan_outputs {
+    set previous_net [$scan_input getNet]
+    if {$previous_net eq "NULL"} {
+        set previous_net [odb::dbNet_create $block [$scan_input getName]]
+        $scan_input connect $previous_net
+    }
+    set previous_domain ""
+    set previous_flop ""
+    puts $chain_file "chain [$scan_input getName] [$scan_output getName] [llength $order]"
+    foreach inst $order {
+        set domain [dict get $domains $inst]
+        if {$previous_domain ne "" && $domain ne $previous_domain} {
+            # Lockup latch: open while the launching clock is low, so the next tree
+            # captures the old value however late the launching edge comes.
+            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+            set latch_net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
+            [$latch findITerm Q] connect $latch_net
+            lassign [$previous_flop getLocation] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            set previous_net $latch_net
+            puts $chain_file "  lockup [$latch getName]"
+            incr lockups
+        }
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous_net
+        puts $chain_file "  [$inst getName] $domain"
+        set previous_net [[$inst findITerm Q] getNet]
+        set previous_domain $domain
+        set previous_flop $inst
+    }
+
+    # scan_out leaves its tie cell for the last flop of the chain.
+    set tied [$scan_output getNet]
+    if {$tied ne "NULL"} {
+        $scan_output disconnect
+        set loads 0
+        foreach iterm [$tied getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+        if {![llength [$tied getBTerms]] && !$loads} {
+            foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $tied
+        }
+    }
+    $scan_output connect $previous_net
+}
+close $chain_file
+global_connect
+puts "scan: [llength $chains] chains of [lmap order $chains {llength $order}] flops, $lockups lockup latches"

@@ -1,0 +1,64 @@
+# Flow settings for borax_adm, by stage
+
+# design
+set design borax_adm
+set threads 8
+
+# floorplan
+# Utilization counts standard cells and taps over the core less the macros.
+set target_utilization 0.48
+set utilization_tolerance 0.01
+set aspect_ratio 1.5
+set core_margin 10.0
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# macro rows, west to east
+set table_master sky130_sram_2kbyte_1rw1r_32x512_8
+set capture_master sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_end_gap 30.0
+set macro_channel 60.0
+set macro_edge_gap 30.0
+# A macro's top edge sits 0.8 um above a multiple of 6.9 um, where sky130 SRAM pins were seen to route.
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+set macro_halo 5.0
+# Rows at each end of a channel stay open for the registers at the macro pins.
+set channel_register_rows 8
+
+# pins
+set pin_layers_vertical {met2 met4}
+set pin_layers_horizontal {met3}
+set pin_edge_keepout 2.0
+set west_pins {{adc_meas[*]} {adc_clk adc_rst_n} {adc_ref[*]}}
+set north_pins {ts_clk ts_rst_n ts_sync cfg_clk cfg_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* irq
+    res_valid res_ready {res_data[*]}}
+set south_pins {{scan_in[*]} scan_en test_mode {scan_out[*]}}
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set met4_strap {1.6 27.14 13.57}
+set met5_strap {1.6 27.2 13.6}
+
+# scan
+set scan_chains 8
+set lockup_latch sky130_fd_sc_hd__dlxtn_1
+set scan_twins {
+    sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+    sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+    sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+    sky130_fd_sc_hd__dfrtn sky130_fd_sc_hd__sdfrtn
+    sky130_fd_sc_hd__dfbbn sky130_fd_sc_hd__sdfbbn
+    sky130_fd_sc_hd__dfbbp sky130_fd_sc_hd__sdfbbp
+    sky130_fd_sc_hd__dfxbp sky130_fd_sc_hd__sdfxbp
+    sky130_fd_sc_hd__dfrbp sky130_fd_sc_hd__sdfrbp
+    sky130_fd_sc_hd__dfsbp sky130_fd_sc_hd__sdfsbp
+}
+
+# placement
+set placement_density 0.55
+set routing_layers met1-met4
+set clock_routing_layers met3-met4
