@@ -108,11 +108,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
-    # The last flop drives scan_out, so a first stage there swaps with the nearest flop before it.
+    # The last flop drives scan_out. It must be no synchronizer first stage, and it must have a
+    # reset, so that scan_out is known from reset on in functional mode; the nearest such flop
+    # before the end takes its place.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![dict exists $first_stages [lindex $order $index]]} break
+        set last [lindex $order $index]
+        if {![dict exists $first_stages $last] && [regexp {__sdf[rs]} [[$last getMaster] getName]]} break
     }
-    if {$index < 0} { error "scan: chain $chain holds only synchronizer first stages" }
+    if {$index < 0} { error "scan: chain $chain has no flop with a reset to end on" }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     lappend chains $order
 }

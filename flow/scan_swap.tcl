@@ -32,3 +32,27 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped to their scan twins"
 if {$swapped == 0} { error "scan: no flop found to swap" }
 global_connect
+
+# Clock gates: the fine gates of synthesis take their twins with a test enable, on test_mode
+# like the regional gates, so that every flop behind them shifts.
+set test_mode [[$block findBTerm test_mode] getNet]
+if {$test_mode eq "NULL"} { error "scan: test_mode drives nothing" }
+set gates 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__dlclkp_(\d+)$} $master_name -> drive]} continue
+    set twin [[ord::get_db] findMaster "sky130_fd_sc_hd__sdlclkp_$drive"]
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { lappend connections [[$iterm getMTerm] getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    set gate [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections { [$gate findITerm $pin] connect $net }
+    [$gate findITerm SCE] connect $test_mode
+    incr gates
+}
+puts "scan: $gates clock gates swapped to their twins with a test enable"
+global_connect
