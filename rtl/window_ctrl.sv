@@ -11,6 +11,7 @@ module window_ctrl #(
 ) (
   input  logic                    clk,
   input  logic                    arst_n,
+  input  logic                    test_mode,
   input  logic                    set_run,
   input  logic                    set_sync_mode,
   input  logic                    set_dark,
@@ -49,6 +50,8 @@ module window_ctrl #(
   output logic                    running
 );
 
+  logic        clk_stage;
+  logic        clk_context;
   logic        sync_level;
   logic        sync_previous;
   logic        sync_seen;
@@ -189,8 +192,31 @@ module window_ctrl #(
   // has been added, five edges after its strobe.
   assign demod_gate_en = start_next || running || window_strobe || (strobe_delay != 3'd0);
 
+  // clocks of the staged settings and the context
+  // The two banks load only at a strobe, so each gets a fine gate of its own rather than
+  // a multiplexer on every bit.
+  clock_gate #(
+    .REGISTERED(1'b0)
+  ) u_cg_stage (
+    .clk(clk),
+    .arst_n(arst_n),
+    .enable_next(start_next),
+    .test_en(test_mode),
+    .gclk(clk_stage)
+  );
+
+  clock_gate #(
+    .REGISTERED(1'b0)
+  ) u_cg_context (
+    .clk(clk),
+    .arst_n(arst_n),
+    .enable_next(keep_next),
+    .test_en(test_mode),
+    .gclk(clk_context)
+  );
+
   // staging at the start strobe
-  always_ff @(posedge clk or negedge arst_n) begin
+  always_ff @(posedge clk_stage or negedge arst_n) begin
     if (!arst_n) begin
       window_ftw <= '0;
       win_len <= 14'd1024;
@@ -236,7 +262,7 @@ module window_ctrl #(
   end
 
   // context of a kept window
-  always_ff @(posedge clk or negedge arst_n) begin
+  always_ff @(posedge clk_context or negedge arst_n) begin
     if (!arst_n) begin
       ctx_dark <= 1'b0;
       ctx_short_before <= 1'b0;
