@@ -1,0 +1,99 @@
+# Back end: clock trees, routing, ECO, fill and GDS, hand-off views and the layout picture
+
+LIB_FAST    := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RCX_DIR     := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_SLOW    := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_TYPICAL := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+RCX_FAST    := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+CELL_GDS    := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS    := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
+FLOW_HOME   ?= /opt/orfs/flow
+KLAYOUT     ?= klayout
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+# The SRAM LEFs give their inputs no gate area, so nothing holds the nets into them to the antenna
+# rules. Sign-off reads these run-time copies, and the router takes the same figure.
+SRAM_GATE_AREA    := 0.06
+SRAM_ANTENNA_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/lef/$(sram).lef)
+
+CTS    := $(RESULTS)/4_cts.odb
+ROUTE  := $(RESULTS)/5_route.odb
+ECO    := $(RESULTS)/5_eco.odb
+FINAL  := $(RESULTS)/6_final.odb
+GDS    := $(RESULTS)/6_final.gds
+PICTURE := $(BUILD)/layout.png
+CORNERS := slow typical fast
+VIEWS  := $(RESULTS)/$(DESIGN).lef $(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc \
+          $(foreach corner,$(CORNERS),$(RESULTS)/$(DESIGN).$(corner).lib $(RESULTS)/$(DESIGN).$(corner).spef)
+
+BACK_ENV = $(STAGE_ENV) LIB_FAST="$(LIB_FAST)" RCX_RULES=$(RCX_SLOW) RCX_RULES_MIN=$(RCX_FAST) \
+           DONT_USE="$(DONT_USE)" SRAM_GATE_AREA=$(SRAM_GATE_AREA) SDC_SHIFT=$(SDC_SHIFT) \
+           KLAYOUT=$(KLAYOUT) KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" SRAM_GDS="$(SRAM_GDS)"
+VIEW_LIBS_slow     = $(LIB_SLOW)
+VIEW_LIBS_typical  = $(LIB_TYPICAL)
+VIEW_LIBS_fast     = $(LIB_FAST)
+VIEW_RULES_slow    = $(RCX_SLOW)
+VIEW_RULES_typical = $(RCX_TYPICAL)
+VIEW_RULES_fast    = $(RCX_FAST)
+
+.PHONY: cts route eco finish gds views picture
+cts: $(CTS)
+route: $(ROUTE)
+eco: $(ECO)
+finish gds: $(GDS)
+views: $(VIEWS) $(GDS)
+picture: $(PICTURE)
+
+$(KEYS)/cts.key: $(KEYS)/detail.key FORCE
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl flow/trunk_plan.tcl flow/cts.tcl; echo '$(LIB_FAST) $(RCX_SLOW)')
+
+$(KEYS)/route.key: $(KEYS)/cts.key FORCE
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl flow/route.tcl; echo '$(SRAM_GATE_AREA)')
+
+$(KEYS)/eco.key: $(KEYS)/route.key FORCE
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl flow/eco.tcl; echo '$(RCX_FAST)')
+
+$(KEYS)/finish.key: $(KEYS)/eco.key FORCE
+	$(call key,cat $< flow/settings.tcl flow/finish.tcl; echo '$(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)')
+
+# run-time SRAM LEFs with the gate area on every input
+$(BUILD)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA $(SRAM_GATE_AREA) ;' $< > $@
+
+# stages
+$(CTS): $(KEYS)/cts.key | $(DETAIL) $(SRAM_LIBS)
+	@mkdir -p $(LOGS)
+	$(BACK_ENV) $(PNR_RUN) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
+
+$(ROUTE): $(KEYS)/route.key | $(CTS)
+	$(BACK_ENV) $(PNR_RUN) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }
+
+$(ECO): $(KEYS)/eco.key | $(ROUTE)
+	$(BACK_ENV) $(PNR_RUN) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -20 $(LOGS)/7_eco.log; exit 1; }
+
+$(GDS): $(KEYS)/finish.key $(SRAM_ANTENNA_LEFS) | $(ECO)
+	$(BACK_ENV) $(PNR_RUN) flow/finish.tcl > $(LOGS)/8_finish.log 2>&1 || { tail -20 $(LOGS)/8_finish.log; exit 1; }
+
+$(FINAL) $(RESULTS)/6_final.def $(RESULTS)/$(DESIGN).final.v: $(GDS)
+
+# hand-off views, each corner and mode in a session of its own
+$(RESULTS)/$(DESIGN).%.lib: $(FINAL)
+	$(BACK_ENV) VIEW=corner VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES_$*) \
+	    $(PNR_RUN) flow/views.tcl > $(LOGS)/9_view_$*.log 2>&1 || { tail -20 $(LOGS)/9_view_$*.log; exit 1; }
+
+$(RESULTS)/$(DESIGN).%.spef: $(RESULTS)/$(DESIGN).%.lib ;
+
+$(RESULTS)/$(DESIGN).lef: $(FINAL)
+	$(BACK_ENV) VIEW=abstract $(PNR_RUN) flow/views.tcl > $(LOGS)/9_view_abstract.log 2>&1 \
+	    || { tail -20 $(LOGS)/9_view_abstract.log; exit 1; }
+
+$(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc: $(RESULTS)/$(DESIGN).%.sdc: $(FINAL) $(SDC_FILES)
+	$(BACK_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(PNR_RUN) flow/views.tcl \
+	    > $(LOGS)/9_view_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/9_view_$*_sdc.log; exit 1; }
+
+# layout picture, drawn by OpenROAD from the DEF
+$(PICTURE): $(RESULTS)/6_final.def
+	$(BACK_ENV) VIEW=picture PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/views.tcl \
+	    > $(LOGS)/9_view_picture.log 2>&1 || { tail -20 $(LOGS)/9_view_picture.log; exit 1; }
