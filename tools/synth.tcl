@@ -34,6 +34,9 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc_file
 
 # The regional gates are instantiated by hand and one of them may sit open for long stretches.
 set_dont_touch [get_cells -hierarchical {u_cg_*.u_icg}]
+# The reset bypass multiplexers stay single cells, so that case analysis on test_mode cuts the
+# reset pins off every register but the synchronizers.
+set_dont_touch [get_cells -hierarchical {u_*_rst.u_*_bypass}]
 
 synthesize
 report_results
