@@ -37,10 +37,11 @@ FLOORPLAN := $(RESULTS)/1_floorplan.odb
 GLOBAL    := $(RESULTS)/2_global.odb
 DETAIL    := $(RESULTS)/3_detail.odb
 
-.PHONY: all synth floorplan global place synth-report check-floorplan check-floorplan-wrong-setting clean FORCE
+.PHONY: all synth floorplan global place synth-report check-floorplan check-floorplan-wrong-setting clean FORCE signoff
 
-# Every check runs, and make fails at the end if any target is missed.
-all: place
+# Every result from committed files: the layout to GDS, the hand-off views and the picture,
+# with the synthesis report and the floorplan check.
+all: views picture
 	@status=0; \
 	$(MAKE) --no-print-directory synth-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -129,10 +130,30 @@ check-floorplan-wrong-setting: $(DETAIL)
 	    echo "the floorplan check passed a wrong setting"; exit 1; fi
 	@grep "FAIL" $(LOGS)/check_floorplan_wrong_setting.log
 
+# reference model and the bench's cases
+.PHONY: model-test cases ci
+model-test:
+	python3 model/test_borax_model.py
+
+cases:
+	python3 model/make_cases.py tests/cases
+
+# sign-off: the command's whole run on the final layout, then the project's own checks
+signoff: views picture
+	signoff run signoff/borax_adm.toml; \
+	status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# landing checks, the README's test command
+ci:
+	CI_OUT=$(BUILD)/ci scripts/landing_checks.sh
+
 clean:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(KEYS) $(BUILD)/lib
 
 FORCE:
 
 # checks of the built design, and the other tool includes
+include flow/back.mk
 -include scripts/checks.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))

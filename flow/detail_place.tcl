@@ -6,7 +6,7 @@ read_db $results/2_global.odb
 strict_sdc $::env(SDC)
 
 # Tie cells beside some cells break the kit's npc.2 rule, so they keep a site free on each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -108,12 +108,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
-    # The last flop drives scan_out. It must be no synchronizer first stage, and it must have a
-    # reset, so that scan_out is known from reset on in functional mode; the nearest such flop
-    # before the end takes its place.
+    # The last flop drives scan_out, which is timed on adc_clk. It must be an adc_clk flop with a
+    # reset, so that scan_out is known from reset on in functional mode and no ts_clk crossing
+    # source reaches a port, and no synchronizer first stage; the nearest such flop before the
+    # end takes its place.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
         set last [lindex $order $index]
-        if {![dict exists $first_stages $last] && [regexp {__sdf[rs]} [[$last getMaster] getName]]} break
+        if {[dict exists $first_stages $last]} continue
+        if {[dict get $domains $last] ne "adc_clk"} continue
+        if {[regexp {__sdf[rs]} [[$last getMaster] getName]]} break
     }
     if {$index < 0} { error "scan: chain $chain has no flop with a reset to end on" }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]

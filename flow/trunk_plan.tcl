@@ -9,11 +9,15 @@
 # long way to the clk1 pins on the far edges of the macros.
 set trunk_insertion 3.0
 
+# The first plan put u_cg_post at 0.50, west of most of its registers, whose tree then took
+# 1.7 ns against 0.9 planned and set insertion at 3.64 ns and skew at 0.88 ns. This revision,
+# made before the next placement, moves it to 0.70 and takes each region's latency from the
+# trees of that run.
 # gate          core width share  band offset  region latency  target arrival
 set trunk_plan {
-    u_cg_demod      0.25            0.0          1.0             2.0
-    u_cg_post       0.50            0.0          0.9             2.1
-    u_cg_table      0.36            0.0          1.4             1.6
-    u_cg_capture    0.86            0.0          1.2             1.8
-    u_cg_host       0.55            120.0        0.8             2.2
+    u_cg_demod      0.25            0.0          1.35            1.65
+    u_cg_post       0.70            0.0          1.45            1.55
+    u_cg_table      0.36            0.0          1.45            1.55
+    u_cg_capture    0.86            0.0          0.95            2.05
+    u_cg_host       0.55            120.0        0.9             2.1
 }

@@ -35,8 +35,21 @@ module reset_sync (
     .q(srst_release)
   );
 
-  assign arst_n = test_mode ? rst_n : arst_release;
+  // test bypass
+  // Each bypass is one kit multiplexer that synthesis keeps, so that with test_mode at 0 the
+  // pin reaches no register but the synchronizers, which the crossing analysis traces.
+  sky130_fd_sc_hd__mux2_1 u_arst_bypass (
+    .A0(arst_release),
+    .A1(rst_n),
+    .S(test_mode),
+    .X(arst_n)
+  );
 
-  assign srst_n = test_mode ? rst_n : srst_release;
+  sky130_fd_sc_hd__mux2_1 u_srst_bypass (
+    .A0(srst_release),
+    .A1(rst_n),
+    .S(test_mode),
+    .X(srst_n)
+  );
 
 endmodule
