@@ -1,0 +1,47 @@
+# Equivalence of the placed netlist with the RTL, included by the Makefile
+
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S  ?= 600
+EQCHECK_DIR      = $(BUILD)/eqcheck
+EQCHECK_INPUTS   = $(EQCHECK_DIR)/inputs
+EQCHECK_LIBS     = $(LIB_SLOW) $(SRAM_LIBS)
+
+# The bad input turns the gate in front of this port into its dual.
+EQCHECK_BREAK_PORT ?= s_axi_awready
+
+EQCHECK_PROVE = python3 tools/eqcheck/prove.py --job tools/eqcheck/borax_adm.yaml --workdir $(EQCHECK_DIR) \
+                --lib $(EQCHECK_LIBS) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)
+EQCHECK_NETLIST = $(PNR) -threads $(EQCHECK_THREADS) -no_splash -exit tools/eqcheck/netlist.tcl
+
+.PHONY: eqcheck eqcheck-bad
+
+eqcheck: $(EQCHECK_INPUTS)/netlist.v $(EQCHECK_INPUTS)/reference.v
+	@$(EQCHECK_PROVE) --netlist netlist.v --out proof
+
+eqcheck-bad: $(EQCHECK_INPUTS)/netlist_bad.v $(EQCHECK_INPUTS)/reference.v
+	@$(EQCHECK_PROVE) --netlist netlist_bad.v --out proof_bad --expect different
+
+# reference
+# Written from the same sources as synthesis, without the scan outputs that only the stitched
+# chains drive. The findings list what the RTL leaves open, such as x in case defaults.
+$(EQCHECK_INPUTS)/reference.v: $(KEYS)/synth.key $(SRAM_LIBS) tools/eqcheck.mk
+	@test -n "$(RTL_FILES)" || { echo "FAIL: no RTL files, design.json lists none"; exit 1; }
+	@mkdir -p $(@D) $(LOGS)
+	@rm -f $@ $@.boxes $@.findings
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	    --threads $(EQCHECK_THREADS) --findings $@.findings -o $@ $(RTL_FILES) > $(LOGS)/eqcheck_reference.log 2>&1 \
+	    || { tail -20 $(LOGS)/eqcheck_reference.log; rm -f $@; exit 1; }
+
+# netlists of the placed design
+$(EQCHECK_INPUTS)/netlist.v: $(DETAIL) tools/eqcheck/netlist.tcl
+	@mkdir -p $(@D) $(LOGS)
+	EQCHECK_ODB=$(DETAIL) EQCHECK_NETLIST_FILE=$@.tmp EQCHECK_BREAK_PORT= $(EQCHECK_NETLIST) > $(LOGS)/eqcheck_netlist.log 2>&1 \
+	    || { tail -20 $(LOGS)/eqcheck_netlist.log; exit 1; }
+	mv $@.tmp $@
+
+$(EQCHECK_INPUTS)/netlist_bad.v: $(DETAIL) tools/eqcheck/netlist.tcl tools/eqcheck.mk
+	@mkdir -p $(@D) $(LOGS)
+	EQCHECK_ODB=$(DETAIL) EQCHECK_NETLIST_FILE=$@.tmp EQCHECK_BREAK_PORT=$(EQCHECK_BREAK_PORT) $(EQCHECK_NETLIST) \
+	    > $(LOGS)/eqcheck_netlist_bad.log 2>&1 || { tail -20 $(LOGS)/eqcheck_netlist_bad.log; exit 1; }
+	@grep 'broken' $(LOGS)/eqcheck_netlist_bad.log
+	mv $@.tmp $@
