@@ -23,6 +23,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] interfaces.sdc]
 
+# converter
+# The converter sends adc_clk with its data, so the budget counts from the adc_clk pin.
+set_input_delay -clock adc_clk -max 5.0 [get_ports {adc_meas[*] adc_ref[*]}]
+set_input_delay -clock adc_clk -min 0.0 [get_ports {adc_meas[*] adc_ref[*]}]
+
 # ts_clk crossings
 # ts_clk is asynchronous to adc_clk. Every crossing ends in a synchronizer (sync pulse, Gray timestamp,
 # reset state flags), so setup is bounded by one adc_clk period from launch to capture and hold is not checked.

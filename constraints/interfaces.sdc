@@ -20,11 +20,6 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/sky130_sram_2kbyte_1r
 
 source /opt/signoff/sdc.tcl
 
-# converter
-# The converter sends adc_clk with its data, so the budget counts from the adc_clk pin.
-set_input_delay -clock adc_clk -max 5.0 [get_ports {adc_meas[*] adc_ref[*]}]
-set_input_delay -clock adc_clk -min 0.0 [get_ports {adc_meas[*] adc_ref[*]}]
-
 # AXI4-Lite
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awprot[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
     s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arprot[*] s_axi_arvalid s_axi_rready}]

@@ -26,3 +26,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {adc_rst_n cfg_rst_n ts_rst_n}]
 
 source [file join [file dirname [info script]] interfaces.sdc]
+
+# converter
+# In shift the test clock, not the converter, drives adc_clk, so the converter budget counts
+# from the mean clock arrival like every other port.
+set converter_clock [at_mean_arrival adc_clk]
+set_input_delay {*}$converter_clock -max 5.0 [get_ports {adc_meas[*] adc_ref[*]}]
+set_input_delay {*}$converter_clock -min 0.0 [get_ports {adc_meas[*] adc_ref[*]}]

@@ -33,10 +33,9 @@ puts "scan: $swapped flops swapped to their scan twins"
 if {$swapped == 0} { error "scan: no flop found to swap" }
 global_connect
 
-# Clock gates: the fine gates of synthesis take their twins with a test enable, on test_mode
-# like the regional gates, so that every flop behind them shifts.
-set test_mode [[$block findBTerm test_mode] getNet]
-if {$test_mode eq "NULL"} { error "scan: test_mode drives nothing" }
+# Clock gates: the fine gates of synthesis take their twins with a test enable on scan_en, so
+# that every flop behind them shifts. Not on test_mode: these gates carry their registers'
+# enables, which must still hold while test_mode alone is set.
 set gates 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -51,7 +50,7 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     set gate [odb::dbInst_create $block $twin $name]
     foreach {pin net} $connections { [$gate findITerm $pin] connect $net }
-    [$gate findITerm SCE] connect $test_mode
+    [$gate findITerm SCE] connect $scan_enable
     incr gates
 }
 puts "scan: $gates clock gates swapped to their twins with a test enable"

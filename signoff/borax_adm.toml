@@ -52,6 +52,12 @@ name = "irq"
 output_ns = [0.0, 11.25]
 
 [[timing.port]]
+name = ["adc_meas*", "adc_ref*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+against = "mean"
+
+[[timing.port]]
 name = "res_*"
 modes = ["shift"]
 input_ns = [0.0, 6.25]
@@ -69,10 +75,10 @@ modes = ["shift"]
 input_ns = [0.0, 45.0]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops and the test enables of synthesis's clock gates are put in after the floorplan, and the eight chains are stitched after placement; functional mode holds scan_en and test_mode at 0"
+reason = "the scan flops, and the test enables of synthesis's clock gates on scan_en, are put in after the floorplan, and the eight chains are stitched after placement"
 
 # asynchronous resets
 [[crossing]]
