@@ -131,12 +131,16 @@ check-floorplan-wrong-setting: $(DETAIL)
 	@grep "FAIL" $(LOGS)/check_floorplan_wrong_setting.log
 
 # reference model and the bench's cases
-.PHONY: model-test cases ci
+.PHONY: model-test cases bench ci
 model-test:
 	python3 model/test_borax_model.py
 
 cases:
 	python3 model/make_cases.py tests/cases
+
+# the top-level bench in the simulator, every run that design.json lists
+bench:
+	BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh
 
 # sign-off: the command's whole run on the final layout, then the project's own checks
 signoff: views picture

@@ -76,24 +76,25 @@ $(ECO): $(KEYS)/eco.key | $(ROUTE)
 $(GDS): $(KEYS)/finish.key $(SRAM_ANTENNA_LEFS) | $(ECO)
 	$(BACK_ENV) $(PNR_RUN) flow/finish.tcl > $(LOGS)/8_finish.log 2>&1 || { tail -20 $(LOGS)/8_finish.log; exit 1; }
 
+# The finish stage writes the final database, DEF and netlist with the GDS, so the views hang on it.
 $(FINAL) $(RESULTS)/6_final.def $(RESULTS)/$(DESIGN).final.v: $(GDS)
 
 # hand-off views, each corner and mode in a session of its own
-$(RESULTS)/$(DESIGN).%.lib: $(FINAL)
+$(RESULTS)/$(DESIGN).%.lib: $(GDS)
 	$(BACK_ENV) VIEW=corner VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES_$*) \
 	    $(PNR_RUN) flow/views.tcl > $(LOGS)/9_view_$*.log 2>&1 || { tail -20 $(LOGS)/9_view_$*.log; exit 1; }
 
 $(RESULTS)/$(DESIGN).%.spef: $(RESULTS)/$(DESIGN).%.lib ;
 
-$(RESULTS)/$(DESIGN).lef: $(FINAL)
+$(RESULTS)/$(DESIGN).lef: $(GDS)
 	$(BACK_ENV) VIEW=abstract $(PNR_RUN) flow/views.tcl > $(LOGS)/9_view_abstract.log 2>&1 \
 	    || { tail -20 $(LOGS)/9_view_abstract.log; exit 1; }
 
-$(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc: $(RESULTS)/$(DESIGN).%.sdc: $(FINAL) $(SDC_FILES)
+$(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc: $(RESULTS)/$(DESIGN).%.sdc: $(GDS) $(SDC_FILES)
 	$(BACK_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(PNR_RUN) flow/views.tcl \
 	    > $(LOGS)/9_view_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/9_view_$*_sdc.log; exit 1; }
 
 # layout picture, drawn by OpenROAD from the DEF
-$(PICTURE): $(RESULTS)/6_final.def
+$(PICTURE): $(GDS)
 	$(BACK_ENV) VIEW=picture PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/views.tcl \
 	    > $(LOGS)/9_view_picture.log 2>&1 || { tail -20 $(LOGS)/9_view_picture.log; exit 1; }

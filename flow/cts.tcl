@@ -379,9 +379,13 @@ foreach branch $branches {
 # cfg_clk is edge-aligned with adc_clk at the pins, so its registers are delayed to adc_clk's common
 # insertion and the crossings see no skew between the two trees. ts_clk is too, since in shift mode
 # one test clock drives all three pins and its crossings into adc_clk are timed for hold.
-foreach clock {cfg_clk ts_clk} {
+# Most of cfg_clk's adc_clk partners (the host request logic, status and the record hand-over)
+# hang on the ungated taps, which come out early, while the cfg_clk tree spreads late; its mean
+# aims 0.1 ns early so that both ends stay within 0.5 ns of their partners.
+set cfg_clk_lead 0.1
+foreach clock {cfg_clk ts_clk} lead [list $cfg_clk_lead 0.0] {
     set net [$block findNet $clock]
-    delay_to $net [clock_sinks $net] $insertion $clock
+    delay_to $net [clock_sinks $net] [expr {$insertion - $lead}] $clock
 }
 
 # clock report

@@ -10,14 +10,16 @@
 set trunk_insertion 3.0
 
 # The first plan put u_cg_post at 0.50, west of most of its registers, whose tree then took
-# 1.7 ns against 0.9 planned and set insertion at 3.64 ns and skew at 0.88 ns. This revision,
-# made before the next placement, moves it to 0.70 and takes each region's latency from the
-# trees of that run.
+# 1.7 ns against 0.9 planned and set insertion at 3.64 ns and skew at 0.88 ns. The second moved
+# it to 0.70. Over the two layouts since, the region trees took 1.35 and 1.17 ns (demod), 1.7 and
+# 1.6 ns (post), 1.35 and 1.53 ns (table), 0.95 and 1.04 ns (capture), and 0.9 and 1.4 ns (host).
+# A tree that comes out later than its plan cannot be sped up, while an early one takes delay
+# cells, so this third plan takes the longer latency of each region.
 # gate          core width share  band offset  region latency  target arrival
 set trunk_plan {
     u_cg_demod      0.25            0.0          1.35            1.65
-    u_cg_post       0.70            0.0          1.45            1.55
-    u_cg_table      0.36            0.0          1.45            1.55
-    u_cg_capture    0.86            0.0          0.95            2.05
-    u_cg_host       0.55            120.0        0.9             2.1
+    u_cg_post       0.70            0.0          1.70            1.30
+    u_cg_table      0.36            0.0          1.55            1.45
+    u_cg_capture    0.86            0.0          1.05            1.95
+    u_cg_host       0.55            120.0        1.40            1.60
 }

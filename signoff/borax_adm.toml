@@ -55,7 +55,6 @@ output_ns = [0.0, 11.25]
 name = ["adc_meas*", "adc_ref*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
-against = "mean"
 
 [[timing.port]]
 name = "res_*"
@@ -126,6 +125,9 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of a respons
 # The SoC grid meets the met5 straps at both edges of the block, so each strap is fed 1 um inside
 # the die at its west and east end.
 [power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 corner = "tt_025C_1v80"
 sources.VDD = [
     ["met5", 1.00, 38.08], ["met5", 2048.52, 38.08], ["met5", 1.00, 65.28], ["met5", 2048.52, 65.28],
