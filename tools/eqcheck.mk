@@ -13,7 +13,11 @@ EQCHECK_PROVE = python3 tools/eqcheck/prove.py --job tools/eqcheck/borax_adm.yam
                 --lib $(EQCHECK_LIBS) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)
 EQCHECK_NETLIST = $(PNR) -threads $(EQCHECK_THREADS) -no_splash -exit tools/eqcheck/netlist.tcl
 
-.PHONY: eqcheck eqcheck-bad
+.PHONY: eqcheck eqcheck-bad equivalence equivalence-bad
+
+# names that the rest of the project uses
+equivalence: eqcheck
+equivalence-bad: eqcheck-bad
 
 eqcheck: $(EQCHECK_INPUTS)/netlist.v $(EQCHECK_INPUTS)/reference.v
 	@$(EQCHECK_PROVE) --netlist netlist.v --out proof
