@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Landing checks, in order, with one line a check and a count at the end.
+# A check that fails while signoff/pending lists its key is open, not failed.
+set -u
+cd "$(dirname "$0")/.."
+
+out=${CI_OUT:-build/ci}
+mkdir -p "$out"
+
+# own keys in signoff/pending have no colon
+open_keys=$(grep -v '^[[:space:]]*#' signoff/pending 2>/dev/null | awk 'NF && $1 !~ /:/ {print $1}')
+
+passed=0
+failed=0
+opened=0
+summary=()
+
+run() {
+    local key=$1
+    shift
+    local log="$out/$key.log"
+    local start=$SECONDS
+    echo "=== $key: $*"
+    if "$@" > "$log" 2>&1; then
+        result=PASS
+        passed=$((passed + 1))
+    elif grep -qxF "$key" <<< "$open_keys"; then
+        result=OPEN
+        opened=$((opened + 1))
+    else
+        result=FAIL
+        failed=$((failed + 1))
+    fi
+    tail -n 15 "$log"
+    echo "$result: $key ($((SECONDS - start)) s, log $log)"
+    summary+=("$result $key")
+}
+
+signoff_only() {
+    signoff run signoff/borax_adm.toml --out "$out/$1" "${@:2}"
+}
+
+run model make model-test
+run function signoff_only function --only lock,design,bench,coverage,mutants
+run place make place
+run gating_share_synth make check-gating-synth
+run floorplan make check-floorplan
+run floorplan_bad_input make check-floorplan-wrong-setting
+run own_checks_bad_inputs make check-bad-gating check-bad-scan check-bad-xprop check-bad-util
+run xprop make check-xprop
+run equivalence make equivalence
+run equivalence_bad_input make equivalence-bad
+run early signoff_only early --early build/results/3_detail.def
+
+echo
+printf '%s\n' "${summary[@]}"
+echo "$opened open (listed in signoff/pending)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
