@@ -53,8 +53,10 @@ was reset. A read with SLVERR returns zero. In a register write, a byte whose
 ``wstrb`` bit is 0 keeps its old value. In a table write, ``wstrb`` becomes the SRAM's
 byte mask.
 
-A register access takes about six cfg_clk cycles from acceptance to response. A table
-access also waits while post-processing holds that table.
+A register access raises ``bvalid`` or ``rvalid`` at the second cfg_clk edge after the
+handshake, and the ready signals rise again one cycle after the response is taken. A
+table access also waits while post-processing holds that table, up to about 20 cfg_clk
+cycles in all.
 
 Address map
 -----------
@@ -114,7 +116,7 @@ windows that start while it is set as dark, ``DC_FREEZE`` holds both DC estimate
 while ``LEAK_CLEAR`` is set every window clears its estimates before its cancellation.
 ``RECORD_COUNT`` counts records that post-processing produced, delivered or lost.
 Writing ``CAPTURE`` with ``ARM`` = 1 while no capture runs clears ``CAPTURE_COUNT``, takes
-``TONE`` and starts a capture. Each kept window then writes one entry, and after 256
+``TONE`` and starts a capture; ``TONE`` is stored only by such a write. Each kept window then writes one entry, and after 256
 entries the capture ends and sets ``CAPTURE_DONE``. Writing ``ARM`` = 0 while it runs
 stops it without ``CAPTURE_DONE``; writing ``ARM`` = 1 while it runs changes nothing.
 
