@@ -380,6 +380,13 @@ edge (MX), each 30 + 683.1 + 60 + 683.1 + 60 + 479.8 + 30 = 2,026 um long. The p
 data edges face the central band, which is 1,360 - 2 x (416.5 + 30), about 467 um tall,
 and holds all the logic and the trunk.
 
+The synthesized design came out at 0.34 mm2 of cells, not 0.6. At 48% that would ask
+for a core about 1,890 um wide, narrower than a macro row, so the macro rows set the
+outline: the narrowest 3:2 core that holds a row is 2,029 by 1,344 um (die 2,049.5 by
+1,366.4 um), and utilization as defined above comes to about 37% on the routed layout.
+The die area that 48% would give with these cells, about 2.52 mm2 against our 2.80 mm2,
+needs a macro arrangement narrower than 1,920 um.
+
 ===================  ==========================  ====================================================
 Region               Place                       Contents
 ===================  ==========================  ====================================================

@@ -1,0 +1,21 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. Slack is at ss_100C_1v60 (setup) and
+ff_n40C_1v95 (hold), functional mode, from the flow's own extraction unless the row says
+sign-off. Overflow is global-route overflow against real capacity; DRC counts the
+router's markers. Area is standard-cell area with taps. Each run has a record beside
+this file.
+
+====  ======================  ===============  ==========  =======  ==========  ========  =====  ==========
+Run   What changed            Stage reached    WNS (ns)    TNS      Hold (ns)   Overflow  DRC    Area (um2)
+====  ======================  ===============  ==========  =======  ==========  ========  =====  ==========
+01    first synthesis         synthesis        -          -        -           -         -      342,644
+02    first floorplan         detailed place   -0.231      -0.404   -           -         -      not taken
+03    fine gates in RTL       synthesis        -          -        -           -         -      342,839
+04    first full pass         sign-off         +0.887 [s]  0        +0.101 [s]  0         0      428,687
+05    trunk plan 2 and 3      routed           +0.535      0        +0.111      0         0      447,566
+06    cfg_clk aim, release    sign-off         see record  0        see record  0         0      see record
+====  ======================  ===============  ==========  =======  ==========  ========  =====  ==========
+
+[s] from the sign-off command's own extraction.
