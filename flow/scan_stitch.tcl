@@ -100,12 +100,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             dict lappend rows [expr {$y / [units [expr {4 * $row_height}]]}] [list $inst $x]
         }
         set reverse 0
+        set segment {}
         foreach row [lsort -integer [dict keys $rows]] {
             set sorted [lsort -integer -index 1 [dict get $rows $row]]
             if {$reverse} { set sorted [lreverse $sorted] }
-            lappend order {*}[lmap item $sorted {lindex $item 0}]
+            lappend segment {*}[lmap item $sorted {lindex $item 0}]
             set reverse [expr {!$reverse}]
         }
+
+        # A lockup latch follows the last flop of a domain, and a synchronizer's first stage may
+        # feed nothing but its second stage, so no first stage ends a segment.
+        for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
+            if {![dict exists $first_stages [lindex $segment $index]]} break
+        }
+        if {$index >= 0} {
+            set segment [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
+        }
+        lappend order {*}$segment
     }
 
     # The last flop drives scan_out, which is timed on adc_clk. It must be an adc_clk flop with a
