@@ -64,6 +64,17 @@ def make_tables(rng):
     return tables
 
 
+# Every word drawn on its own, so that a read of the wrong bin moves the
+# corrected phase by hundreds of units
+def rough_tables(rng, phase_spread=1000, gain_spread=1500):
+    tables = []
+    for _ in range(NUM_TONES):
+        phase = rng.integers(-phase_spread, phase_spread + 1, 512)
+        gain = rng.integers(-gain_spread, gain_spread + 1, 512)
+        tables.append([((int(g) & 0xFFFF) << 16) | (int(p) & 0xFFFF) for p, g in zip(phase, gain)])
+    return tables
+
+
 def zero_tables():
     return [[0] * 512 for _ in range(NUM_TONES)]
 
@@ -204,8 +215,10 @@ def case_workload(root):
     starts = [FIRST_START + 1024 * i for i in range(10)]
     num_samples = starts[-1] + 1024 + TAIL
     ctrl = [RUN_SYNC | (model.CTRL_DARK if i == 1 else 0) for i in range(len(starts))]
-    writes = config_writes(ftws, ratios, lms_mu=0) + timeline(ctrl, starts)
-    tables = make_tables(rng)
+    # A tight residual threshold, so that each step's flag follows the low
+    # bits of the corrected phases and thus every table read
+    writes = config_writes(ftws, ratios, lms_mu=0, resid_thresh=0x0600) + timeline(ctrl, starts)
+    tables = rough_tables(rng)
 
     windows, _ = model.plan_windows(starts, writes, num_samples)
     scene = Scene(num_samples, ftws)
@@ -214,8 +227,9 @@ def case_workload(root):
     scene.leak_amp = [0.1 * a for a in scene.meas_amp]
     scene.ref_phase = list(rng.uniform(0, 1, NUM_TONES))
     scene.leak_phase = list(rng.uniform(0, 1, NUM_TONES))
-    delay = 0.37 * 2.0 ** 32 / ftws[0]
-    scene.delay[:] = delay
+    # The target creeps by about three table bins of tone 0 a window
+    delays = [(0.37 + 0.011 * i) * 2.0 ** 32 / ftws[0] for i in range(len(starts))]
+    scene.delay = hold_per_window(delays, starts, num_samples)
     scene.dc = (45.0, -60.0)
     scene.noise = 1.0
     blank(scene, windows)
@@ -230,7 +244,7 @@ def case_workload(root):
 
     windows, _ = model.run(meas, ref, starts, writes, tables)
     expected = write_case(root, "workload", meas, ref, starts, writes, tables, windows)
-    summarize("workload", windows, [ideal_distance(ftws, delay)] * len(windows))
+    summarize("workload", windows, [ideal_distance(ftws, d) for d in delays])
     return expected
 
 
@@ -433,13 +447,45 @@ def describe_carry(label, window_start, count, before, product):
     return 19 in bits, top
 
 
+def steer_low_sum(channels, channel, start, count, ftw, dc_shift):
+    """Shape a window's samples for a tone that the window lacks: its cosine
+    sum normalizes to 0, and its sine sum lies in [0, K), K being the number
+    of odd products in it. Dropping any product's lowest bit then turns the
+    normalized sine sum from 0 into -1."""
+    sine, cosine = model.oscillator(count, ftw)
+    x = channels[channel]
+    by_cosine = [k for k in range(64, count - 64) if abs(int(cosine[k])) > 4000 and abs(int(sine[k])) < 300]
+    by_sine = [k for k in range(64, count - 64) if abs(int(sine[k])) > 4000 and abs(int(cosine[k])) < 300]
+    fine = [k for k in range(64, count - 64) if 8 < abs(int(sine[k])) < 200]
+    for attempt in range(400):
+        y, _ = model.condition(x, dc_shift, False)
+        cosine_sum = int(np.sum(y[start:start + count] * cosine))
+        products = y[start:start + count] * sine
+        sine_sum = int(np.sum(products))
+        odd = int(np.sum(products % 2 != 0))
+        if not 0 <= cosine_sum < (1 << 19):
+            k = by_cosine[(attempt * 37) % len(by_cosine)]
+            error, osc = (1 << 18) - cosine_sum, int(cosine[k])
+        elif odd < 8 or not 0 <= sine_sum < odd:
+            error = odd // 2 - sine_sum
+            near = fine if abs(error) < 4000 else by_sine
+            k = near[(attempt * 37) % len(near)]
+            osc = int(sine[k])
+        else:
+            return cosine_sum, sine_sum, odd
+        step = int(round(error / osc)) or (1 if error * osc > 0 else -1)
+        x[start + k] = int(np.clip(x[start + k] + step, -1950, 1950))
+    raise AssertionError("carry case: could not steer the sums of the missing tone")
+
+
 def case_carry(root):
     rng = np.random.default_rng(4404)
     ftws, ratios = tone_words((0x1D3F59, 0x0B92E7, 0x2C4A1B, 0x17E6D3))
     dc_shift = 14
-    starts = [FIRST_START, FIRST_START + 8192, FIRST_START + 8192 + 1024]
+    starts = [FIRST_START, FIRST_START + 8192, FIRST_START + 8192 + 1024, FIRST_START + 8192 + 2048]
     num_samples = starts[-1] + 1024 + TAIL
-    settings = [{model.REG_WIN_LEN: 8192}, {model.REG_WIN_LEN: 1024}, {model.REG_WIN_LEN: 1024}]
+    settings = [{model.REG_WIN_LEN: 8192}, {model.REG_WIN_LEN: 1024}, {model.REG_WIN_LEN: 1024},
+                {model.REG_WIN_LEN: 1024}]
     writes = config_writes(ftws, ratios, win_len=8192, dc_shift=dc_shift) + schedule_writes(settings, starts)
     tables = make_tables(rng)
 
@@ -460,6 +506,12 @@ def case_carry(root):
     scene.dc = (12.0, -9.0)
     scene.noise = 2.0
     meas, ref = scene.render(rng)
+
+    # Window 3 has no tone 2 on the measurement channel, so the lowest bit of
+    # every product decides its normalized sine sum
+    scene.meas_amp[2] = 0
+    quiet, _ = scene.render(np.random.default_rng(44))
+    meas[starts[3] - 256:] = quiet[starts[3] - 256:]
     channels = {"meas": meas, "ref": ref}
 
     events = [("tone 0 acc_mc, window 0", "meas", 0, 0, 0, 1 << 35),
@@ -469,6 +521,7 @@ def case_carry(root):
     for label, channel, number, tone, column, crossing in events:
         count = 8192 if number == 0 else 1024
         steer_last_product(channels, channel, starts[number], count, ftws[tone], column, crossing, dc_shift)
+    steer_low_sum(channels, "meas", starts[3], 1024, ftws[2], dc_shift)
 
     # Check every event again on the final stimulus
     windows, signals = model.run(meas, ref, starts, writes, tables)
@@ -484,6 +537,12 @@ def case_carry(root):
             raise AssertionError("carry case: %s does not ripple" % label)
         if crossing < 0 and (carry19 or before < 0 or before + product >= 0):
             raise AssertionError("carry case: %s does not borrow" % label)
+    products = model.window_products(signals["y_meas"], signals["y_ref"], starts[3], 1024, ftws[2])[:, 1]
+    odd = int(np.sum(products % 2 != 0))
+    cosine_sum, sine_sum = windows[3]["sums"][2][:2]
+    if not (0 <= cosine_sum < (1 << 19) and 0 <= sine_sum < odd):
+        raise AssertionError("carry case: the sums of window 3 moved")
+    print("  tone 2, window 3: acc_mc %d, acc_ms %d with %d odd products" % (cosine_sum, sine_sum, odd))
     print("  sums of window 0 (hex, 40 bits):")
     for tone in range(NUM_TONES):
         print("    tone %d: %s" % (tone, " ".join("%010x" % (v & MASK40) for v in windows[0]["sums"][tone])))

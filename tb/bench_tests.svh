@@ -514,7 +514,8 @@
   // A ts_clk reset starts no window: neither a ts_sync edge inside it, nor
   // the release while ts_sync is still high after an edge taken before it
   task automatic resets_ts_sync();
-    int base;
+    int          base;
+    int unsigned first;
     reg_write(RegCtrl, CtrlRun | CtrlSyncMode);
     write_expect(RegShortCount, 32'h0, 4'hF, Okay);
     write_expect(RegRecordCount, 32'h0, 4'hF, Okay);
@@ -548,6 +549,23 @@
     if (rec_count != base + 1) fail($sformatf("one ts_sync edge before a ts_rst_n held high through it gave %0d records, not 1",
                                              rec_count - base));
     reg_check(RegShortCount, 0, "SHORT_COUNT: the release of ts_rst_n with ts_sync high must not cut the window");
+
+    // ts_rst_n a fifth of a period after the capturing ts_clk edge clears the
+    // capture before the next adc_clk edge can take it
+    base = rec_count;
+    at_drive();
+    clear_syncs();
+    first = cycle + 60;
+    add_sync(first);
+    wait_until_cycle(first - 5);
+    ts_rst_n = 1'b0;
+    repeat (4) at_ts_fall();
+    ts_rst_n = 1'b1;
+    wait_cycles(1500 + 200 * num_tones);
+    checks++;
+    if (sync_next != 1) fail("ts_clk edge for the capture cleared by ts_rst_n was not placed");
+    checks++;
+    if (rec_count != base) fail("a sync capture cleared by ts_rst_n before adc_clk could take it started a window");
     reg_write(RegCtrl, 0);
   endtask
 
@@ -811,6 +829,46 @@
     rec_mode = RecLog;
   endtask
 
+  // cfg_clk reset while a table read waits on post-processing. The read is
+  // cut with no answer, and the transfer presented at the release must
+  // complete, so the adc_clk side has to drop the orphaned access. Windows
+  // run free at 1,024 samples, so tone 3's table is held at a fixed place in
+  // every period; the read is swept across it.
+  task automatic resets_cfg_table_wait();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    bit          accepted;
+    int          accepts;
+    int          base;
+    int unsigned first_rise;
+    int unsigned present_edge;
+    rec_mode = RecLog;
+    reg_write(RegWinLen, 1024);
+    reg_write(RegCtrl, CtrlRun);
+    base = rec_count;
+    wait_records(base + 1, 3000, "cfg_rst_n during a table wait: first free-running record");
+    first_rise = rec_log_edge[base];
+    for (int step = 0; step < 24; step++) begin
+      present_edge = first_rise + 1024 * (step + 1) - 66 + 2 * step;
+      while (cycle + 1 < present_edge) at_drive();
+      accepts = accept_count;
+      axi_now = 1'b1;
+      fork
+        axi_read(TableBase + 16'h1800 + 16'(4 * step), data, response, done, accepted);
+        begin
+          wait (accept_count != accepts);
+          pulse_cfg_reset(axi_accept_edge, 16);
+        end
+      join
+      checks++;
+      if (done) fail($sformatf("cfg_rst_n at step %0d: the table read cut by it was answered", step));
+      read_after_reset($sformatf("cfg_rst_n during a table wait, step %0d", step));
+    end
+    reg_write(RegCtrl, 0);
+    wait_cycles(1200 + 200 * num_tones);
+  endtask
+
   task automatic test_resets();
     power_up(1'b0);
     read_id();
@@ -838,6 +896,8 @@
     resets_sweep_table_read();
     step_note("resets_sweep_cfg_record");
     resets_sweep_cfg_record();
+    step_note("resets_cfg_table_wait");
+    resets_cfg_table_wait();
   endtask
 
   // Register map
