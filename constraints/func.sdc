@@ -33,6 +33,3 @@ set_input_delay -clock adc_clk -min 0.0 [get_ports {adc_meas[*] adc_ref[*]}]
 # reset state flags), so setup is bounded by one adc_clk period from launch to capture and hold is not checked.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks ts_clk] -to [get_clocks adc_clk]
-# Same bound for the few adc_clk signals that the time base samples through its own synchronizers.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks ts_clk]
-set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks ts_clk]
