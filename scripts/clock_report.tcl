@@ -55,7 +55,10 @@ set bare_clock_nets {}
 foreach line [split $annotation "\n"] {
     if {![regexp {^ (\S+)$} $line -> name]} continue
     set pin [sta::find_pin $name]
-    if {$pin ne "NULL" && $pin ne "" && [sta::is_clock $pin]} {
+    if {$pin eq "NULL" || $pin eq "" || ![sta::is_clock $pin]} continue
+    # A dummy load of the tree drives a net with no load, which no extraction annotates.
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
+    if {[llength $loads] > 0} {
         lappend bare_clock_nets $name
     }
 }
