@@ -1,8 +1,8 @@
 Run 06: fourth trunk plan, whole sign-off
 =========================================
 
-This run rebuilt the layout from a clean build folder, at commit c40481a for the flow and
-the RTL frozen at 781fa61, with the fourth trunk plan (every adc_clk sink aimed at
+This run rebuilt the layout from a clean build folder, at commit c40481a (whose layout inputs are those of 61fc3e8), with
+the RTL frozen at 781fa61 and the fourth trunk plan (every adc_clk sink aimed at
 3.2 ns) and the scan stitching that keeps synchronizer first stages off the ends of a
 chain's domain stretches. A whole ``signoff run --record`` followed, with the project's
 checks on the same layout.
