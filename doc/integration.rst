@@ -10,18 +10,22 @@ Hand-off views
 
 ``make views`` builds them from a clean checkout into ``build/results``:
 
-===============================  ==============================================================
-File                             Content
-===============================  ==============================================================
-``6_final.gds``                  layout, with the kit's cells and the six SRAM macros merged
-``borax_adm.lef``                abstract: outline, pins on met2 to met4, obstructions, supply pins
-``borax_adm.{slow,typical,fast}.lib``  timing model per corner (ss_100C_1v60, tt_025C_1v80,
-                                 ff_n40C_1v95), each written in a session of its own
-``borax_adm.final.v``            final netlist, with scan and clock tree
-``borax_adm.{slow,typical,fast}.spef``  extracted parasitics per corner
-``borax_adm.{func,shift}.sdc``   constraints of both modes
-``doc/trunk_plan.rst``           the adc_clk trunk plan and the built arrivals
-===============================  ==============================================================
+=========================================  ==================================================
+File                                       Content
+=========================================  ==================================================
+``6_final.gds``                            layout, with the kit's cells and the six SRAM
+                                           macros merged
+``borax_adm.lef``                          abstract: outline, pins on met2 to met4,
+                                           obstructions, supply pins
+``borax_adm.{slow,typical,fast}.lib``      timing model per corner (ss_100C_1v60,
+                                           tt_025C_1v80, ff_n40C_1v95), each written in a
+                                           session of its own
+``borax_adm.final.v``                      final netlist, with scan and clock tree
+``borax_adm.{slow,typical,fast}.spef``     extracted parasitics per corner
+``borax_adm.{func,shift}.sdc``             constraints of both modes
+=========================================  ==================================================
+
+The adc_clk trunk plan, with the built arrivals, is the Borax-ADM clock trunk plan.
 
 The SRAM timing views are typical only, so every path figure into or out of a macro in
 these models is an estimate.

@@ -61,17 +61,17 @@ cycles in all.
 Address map
 -----------
 
-============  ==========================================================
-Address       Contents
-============  ==========================================================
-0x0000-0x00FF registers (below)
-0x2000-0x27FF correction table of tone 0 (512 words)
-0x2800-0x2FFF tone 1
-0x3000-0x37FF tone 2
-0x3800-0x3FFF tone 3
-0x8000-0x83FF capture buffer 0: ``Mc`` of the captured tone (256 words, read only)
-0x8400-0x87FF capture buffer 1: ``R`` of the captured tone (256 words, read only)
-============  ==========================================================
+=============  ==========================================================
+Address        Contents
+=============  ==========================================================
+0x0000-0x00FF  registers (below)
+0x2000-0x27FF  correction table of tone 0 (512 words)
+0x2800-0x2FFF  tone 1
+0x3000-0x37FF  tone 2
+0x3800-0x3FFF  tone 3
+0x8000-0x83FF  capture buffer 0: ``Mc`` of the captured tone (256 words, read only)
+0x8400-0x87FF  capture buffer 1: ``R`` of the captured tone (256 words, read only)
+=============  ==========================================================
 
 A table's word ``w`` (address base + 4w) is entry ``{range, bin}``, with ``range`` in bit 8.
 Capture word ``e`` holds entry ``e`` of the capture, with I in bits 15:0 and Q in bits 31:16.
@@ -80,44 +80,44 @@ With five tones, tone 4's table lies at 0x4000-0x47FF.
 Registers
 ---------
 
-=======  ================  ======  ===========  ============================================
-Offset   Name              Access  Reset        Fields
-=======  ================  ======  ===========  ============================================
-0x000    ``ID``            RO      0xB0AD01NN   15:8 version 1, 7:0 ``NUM_TONES``
-0x004    ``CTRL``          RW      0            0 ``RUN``, 1 ``SYNC_MODE``, 2 ``DARK``,
-                                                3 ``DC_FREEZE``, 4 ``LEAK_CLEAR``
-0x008    ``WIN_LEN``       RW      1024         13:0, the written field is clamped to 1,024..8,192
-0x00C    ``DC_SHIFT``      RW      12           4:0, the written field is clamped to 8..16
-0x010    ``OVR_THRESH``    RW      2040         10:0
-0x014    ``LMS_MU``        RW      4            3:0
-0x018    ``RANGE_THRESH``  RW      0x4000       15:0
-0x01C    ``RESID_THRESH``  RW      0x2000       15:0
-0x020    ``FTW0``          RW      0            31:0, tone 0; ``FTWt`` at 0x020 + 4t
-0x044    ``RATIO1``        RW      0x0100       15:0, tone 1; ``RATIOt`` at 0x040 + 4t, t >= 1
-0x060    ``CAPTURE``       RW      0            0 ``ARM`` (reads 1 while a capture runs),
-                                                10:8 ``TONE``
-0x064    ``CAPTURE_COUNT`` RO      0            8:0 entries written by the last capture
-0x070    ``STATUS``        W1C/RO  0            0 ``CAPTURE_DONE``, 1 ``RECORD_LOST``,
-                                                2 ``WINDOW_SHORT``, 3 ``UNWRAP_ERROR``,
-                                                4 ``OVERRANGE`` (write 1 to clear);
-                                                16 ``RUNNING``, 17 ``POST_BUSY``,
-                                                18 ``CAPTURE_BUSY`` (read only)
-0x074    ``IRQ_ENABLE``    RW      0            4:0, one per ``STATUS`` bit 4:0
-0x078    ``LOST_COUNT``    RW0     0            15:0, saturates; any write clears it
-0x07C    ``SHORT_COUNT``   RW0     0            15:0, saturates; any write clears it
-0x080    ``RECORD_COUNT``  RW0     0            31:0, wraps; any write clears it
-0x0A0    ``LEAK_I0``       RO      0            23:0 sign-extended, tone 0 estimate I;
-                                                ``LEAK_It`` at 0x0A0 + 8t, ``LEAK_Qt`` at
-                                                0x0A4 + 8t
-=======  ================  ======  ===========  ============================================
+=======  ==================  ======  ===========  ============================================
+Offset   Name                Access  Reset        Fields
+=======  ==================  ======  ===========  ============================================
+0x000    ``ID``              RO      0xB0AD01NN   15:8 version 1, 7:0 ``NUM_TONES``
+0x004    ``CTRL``            RW      0            0 ``RUN``, 1 ``SYNC_MODE``, 2 ``DARK``,
+                                                  3 ``DC_FREEZE``, 4 ``LEAK_CLEAR``
+0x008    ``WIN_LEN``         RW      1024         13:0, the written field is clamped to 1,024..8,192
+0x00C    ``DC_SHIFT``        RW      12           4:0, the written field is clamped to 8..16
+0x010    ``OVR_THRESH``      RW      2040         10:0
+0x014    ``LMS_MU``          RW      4            3:0
+0x018    ``RANGE_THRESH``    RW      0x4000       15:0
+0x01C    ``RESID_THRESH``    RW      0x2000       15:0
+0x020    ``FTW0``            RW      0            31:0, tone 0; ``FTWt`` at 0x020 + 4t
+0x044    ``RATIO1``          RW      0x0100       15:0, tone 1; ``RATIOt`` at 0x040 + 4t, t >= 1
+0x060    ``CAPTURE``         RW      0            0 ``ARM`` (reads 1 while a capture runs),
+                                                  10:8 ``TONE``
+0x064    ``CAPTURE_COUNT``   RO      0            8:0 entries written by the last capture
+0x070    ``STATUS``          W1C/RO  0            0 ``CAPTURE_DONE``, 1 ``RECORD_LOST``,
+                                                  2 ``WINDOW_SHORT``, 3 ``UNWRAP_ERROR``,
+                                                  4 ``OVERRANGE`` (write 1 to clear);
+                                                  16 ``RUNNING``, 17 ``POST_BUSY``,
+                                                  18 ``CAPTURE_BUSY`` (read only)
+0x074    ``IRQ_ENABLE``      RW      0            4:0, one per ``STATUS`` bit 4:0
+0x078    ``LOST_COUNT``      RW0     0            15:0, saturates; any write clears it
+0x07C    ``SHORT_COUNT``     RW0     0            15:0, saturates; any write clears it
+0x080    ``RECORD_COUNT``    RW0     0            31:0, wraps; any write clears it
+0x0A0    ``LEAK_I0``         RO      0            23:0 sign-extended, tone 0 estimate I;
+                                                  ``LEAK_It`` at 0x0A0 + 8t, ``LEAK_Qt`` at
+                                                  0x0A4 + 8t
+=======  ==================  ======  ===========  ============================================
 
 ``RUN`` starts windows, ``SYNC_MODE`` selects sync-started windows, ``DARK`` marks the
 windows that start while it is set as dark, ``DC_FREEZE`` holds both DC estimates, and
 while ``LEAK_CLEAR`` is set every window clears its estimates before its cancellation.
 ``RECORD_COUNT`` counts records that post-processing produced, delivered or lost.
 Writing ``CAPTURE`` with ``ARM`` = 1 while no capture runs clears ``CAPTURE_COUNT``, takes
-``TONE`` and starts a capture; ``TONE`` is stored only by such a write. Each kept window then writes one entry, and after 256
-entries the capture ends and sets ``CAPTURE_DONE``. Writing ``ARM`` = 0 while it runs
+``TONE`` and starts a capture; ``TONE`` is stored only by such a write. Each kept window
+then writes one entry, and after 256 entries the capture ends and sets ``CAPTURE_DONE``. Writing ``ARM`` = 0 while it runs
 stops it without ``CAPTURE_DONE``; writing ``ARM`` = 1 while it runs changes nothing.
 
 ``irq`` is high while any ``STATUS`` bit 4:0 and its ``IRQ_ENABLE`` bit are both set.
@@ -125,14 +125,14 @@ stops it without ``CAPTURE_DONE``; writing ``ARM`` = 1 while it runs changes not
 Record
 ------
 
-==============  =====  ===============================================================
-Bits            Name   Meaning
-==============  =====  ===============================================================
+==============  =============  ===========================================================
+Bits            Name           Meaning
+==============  =============  ===========================================================
 31:0            ``DISTANCE``   turns of the finest tone's wavelength, 16 fractional bits
 47:32           ``LEVEL``      corrected magnitude of the finest tone
 63:48           ``FLAGS``      below
 95:64           ``TIMESTAMP``  ts_clk count at the window's start
-==============  =====  ===============================================================
+==============  =============  ===========================================================
 
 ==========  ================  =======================================================
 Flag bit    Name              Set when

@@ -16,19 +16,18 @@ then the clocking, memories and floorplan.
 Design parameters
 -----------------
 
-=====================  ======  ===========================================================
-Parameter              Value   Meaning
-=====================  ======  ===========================================================
-``NUM_TONES``          4       Tones per channel. The plan accepts 4 or 5; only 4 gives the
-                               six SRAM macros that fit the outline.
-Sample width           12      Two's complement, both channels.
-NCO phase              32      Phase accumulator width, one turn is 2^32.
-Sine and cosine        14      Signed, amplitude 8,191.
-Accumulator            40      Signed, one full-width adder.
-Phasor                 16      Signed I and Q after normalization.
-Phase unit             16      One turn is 2^16.
-Window length          1,024 to 8,192 samples.
-=====================  ======  ===========================================================
+===============  ========  ==================================================================================================
+Parameter        Value     Meaning
+===============  ========  ==================================================================================================
+``NUM_TONES``    4         Tones per channel. The plan accepts 4 or 5; only 4 gives the six SRAM macros that fit the outline.
+Sample width     12        Two's complement, both channels.
+NCO phase        32        Phase accumulator width, one turn is 2^32.
+Sine and cosine  14        Signed, amplitude 8,191.
+Accumulator      40        Signed, one full-width adder.
+Phasor           16        Signed I and Q after normalization.
+Phase unit       16        One turn is 2^16.
+Window length    1,024 to  8,192 samples.
+===============  ========  ==================================================================================================
 
 Signal chain
 ------------
@@ -66,18 +65,18 @@ cosine come from an eighth-wave table addressed by the top 11 bits of ``p``::
 ``round`` takes halves away from zero (no entry of this table falls on a half). The
 octant then gives:
 
-======  ========  ========
-o       sin       cos
-======  ========  ========
-0       S         C
-1       C         S
-2       C         -S
-3       S         -C
-4       -S        -C
-5       -C        -S
-6       -C        S
-7       -S        C
-======  ========  ========
+=  ===  ===
+o  sin  cos
+=  ===  ===
+0  S    C
+1  C    S
+2  C    -S
+3  S    -C
+4  -S   -C
+5  -C   -S
+6  -C   S
+7  -S   C
+=  ===  ===
 
 Mixers and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,20 +245,18 @@ The strobe fires at every window boundary, including an end with no new start. W
 ``S`` the adc_clk edge that sets the strobe, the pipeline loads as follows (``k`` counts
 the window's samples from 0):
 
-==============  ===============================================================
-adc_clk edge    Loads
-==============  ===============================================================
-S               strobe; staged settings, timestamp, and the context of a kept
-                ending window
-S+1             NCO phase registers cleared (phase of sample 0); ``OVR_THRESH``
-                staged
-S+1+k           input register takes sample k; NCO phase ``k * FTW``
-S+2+k           conditioned sample and DC update; table lookup; overrange flag
-S+3+k           sample register of the bank; sine and cosine
-S+4+k           mixer partial products
-S+5+k           mixer product
-S+6+k           accumulator adds product k (k = 0 restarts the sum)
-==============  ===============================================================
+============  ===========================================================================
+adc_clk edge  Loads
+============  ===========================================================================
+S             strobe; staged settings, timestamp, and the context of a kept ending window
+S+1           NCO phase registers cleared (phase of sample 0); ``OVR_THRESH`` staged
+S+1+k         input register takes sample k; NCO phase ``k * FTW``
+S+2+k         conditioned sample and DC update; table lookup; overrange flag
+S+3+k         sample register of the bank; sine and cosine
+S+4+k         mixer partial products
+S+5+k         mixer product
+S+6+k         accumulator adds product k (k = 0 restarts the sum)
+============  ===========================================================================
 
 The last sample of a window is taken at the end strobe S', its product is added and
 the holding registers written at S'+5, and post-processing starts in the cycle after.
@@ -296,15 +293,13 @@ buffers as the tone passes.
 Memories
 --------
 
-===================  =====================================  ============================================
-Instance             Macro                                  Use
-===================  =====================================  ============================================
-``u_table_0..3``     sky130_sram_2kbyte_1rw1r_32x512_8      Correction table per tone. Port 0: bin k and
-                                                            firmware; port 1: bin k+1.
-``u_capture_0``      sky130_sram_1kbyte_1rw1r_32x256_8      Captured ``Mc`` of one tone (port 0 writes,
-                                                            port 1 firmware reads).
-``u_capture_1``      sky130_sram_1kbyte_1rw1r_32x256_8      Captured ``R`` of the same tone.
-===================  =====================================  ============================================
+================  =================================  =======================================================================
+Instance          Macro                              Use
+================  =================================  =======================================================================
+``u_table_0..3``  sky130_sram_2kbyte_1rw1r_32x512_8  Correction table per tone. Port 0: bin k and firmware; port 1: bin k+1.
+``u_capture_0``   sky130_sram_1kbyte_1rw1r_32x256_8  Captured ``Mc`` of one tone (port 0 writes, port 1 firmware reads).
+``u_capture_1``   sky130_sram_1kbyte_1rw1r_32x256_8  Captured ``R`` of the same tone.
+================  =================================  =======================================================================
 
 Every SRAM clock pin is on adc_clk behind its regional gate. Read data comes after the
 falling edge, so each ``dout`` bit goes straight into a register placed at the macro's
@@ -314,13 +309,13 @@ figure in this project is an estimate.
 Clocks and modes
 ----------------
 
-=======  =====  ===========  ============  =================================================
+=======  =====  ===========  ============  =============================================
 Clock    Edge   Func period  Shift period  Domain
-=======  =====  ===========  ============  =================================================
+=======  =====  ===========  ============  =============================================
 adc_clk  west   12.5 ns      50 ns         all units but those below
 cfg_clk  north  25 ns        50 ns         ``axil_slave``, ``result_port``, ``irq_ctrl``
 ts_clk   north  100 ns       50 ns         ``ts_timebase``
-=======  =====  ===========  ============  =================================================
+=======  =====  ===========  ============  =============================================
 
 cfg_clk is adc_clk divided by two in the SoC and edge-aligned at the pins. Paths
 between the two are timed as synchronous both ways, with no synchronizer. A request
@@ -339,17 +334,15 @@ Clock gating
 The adc_clk trunk runs from the west pin to five regional gates. Each enable is
 registered one cycle ahead in a flop beside the gate.
 
-================  ========================================  ==================================================
+================  ========================================  ====================================================================================================
 Gate              Region                                    Open while
-================  ========================================  ==================================================
-``u_cg_demod``    oscillators, mixers, accumulators         a window runs, a synchronized start is pending, or
-                                                            the last products of a window are still in flight
+================  ========================================  ====================================================================================================
+``u_cg_demod``    oscillators, mixers, accumulators         a window runs, a synchronized start is pending, or the last products of a window are still in flight
 ``u_cg_post``     post-processing datapath, leakage         post-processing is busy or about to start
-``u_cg_table``    table macros and their port registers     post-processing reads tables, or firmware accesses
-                                                            a table
+``u_cg_table``    table macros and their port registers     post-processing reads tables, or firmware accesses a table
 ``u_cg_capture``  capture buffers and their port registers  a capture write or a firmware read of a buffer
 ``u_cg_host``     configuration registers                   a firmware access is in progress
-================  ========================================  ==================================================
+================  ========================================  ====================================================================================================
 
 ``window_ctrl`` and ``status_regs`` stay on the ungated trunk, since they open the gates
 or are set by hardware while no gate is open. During an adc_clk reset every gate's
@@ -364,12 +357,12 @@ The die is a 3:2 rectangle, wider than tall, sized for 48% utilization, which we
 standard-cell area (taps, tree and repair buffers included, fill and decap not) over
 the core area less the macro area. The macros are large against the logic:
 
-===================================  ==================  =========  ===============
-Macro                                Size (um)           Count      Area (mm2)
-===================================  ==================  =========  ===============
-sky130_sram_2kbyte_1rw1r_32x512_8    683.10 x 416.54     4          1.138
-sky130_sram_1kbyte_1rw1r_32x256_8    479.78 x 397.50     2          0.381
-===================================  ==================  =========  ===============
+=================================  ===============  =====  ==========
+Macro                              Size (um)        Count  Area (mm2)
+=================================  ===============  =====  ==========
+sky130_sram_2kbyte_1rw1r_32x512_8  683.10 x 416.54  4      1.138
+sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.50  2      0.381
+=================================  ===============  =====  ==========
 
 With about 0.6 mm2 of cells, 48% needs 1.25 mm2 of free core, so the core is about
 2.77 mm2: 2,040 by 1,360 um at 3:2. Both macros have pins on all four edges, so none
@@ -387,19 +380,17 @@ outline: the narrowest 3:2 core that holds a row is 2,029 by 1,344 um (die 2,049
 The die area that 48% would give with these cells, about 2.52 mm2 against our 2.80 mm2,
 needs a macro arrangement narrower than 1,920 um.
 
-===================  ==========================  ====================================================
-Region               Place                       Contents
-===================  ==========================  ====================================================
-North macro row      north edge                  two tables and capture buffer 0
-South macro row      south edge, mirrored        two tables and capture buffer 1
-Converter entry      west end of the band        ``adc_frontend`` beside the ``adc_*`` pins, the adc_clk
-                                                 root buffer, ``window_ctrl``
-Demodulator bank     west half of the band       one stripe per tone, each NCO among its mixers and
-                                                 accumulators, the strobe tree from the bank's centre
-Datapath             middle of the band          ``postproc`` and its units, table port logic
-Host                 band, under the north pins  AXI slave, registers, status, record FIFO, time base
-Capture control      east end of the band        ``capture_ctrl``, between the capture buffers
-===================  ==========================  ====================================================
+================  ==========================  =======================================================================================================
+Region            Place                       Contents
+================  ==========================  =======================================================================================================
+North macro row   north edge                  two tables and capture buffer 0
+South macro row   south edge, mirrored        two tables and capture buffer 1
+Converter entry   west end of the band        ``adc_frontend`` beside the ``adc_*`` pins, the adc_clk root buffer, ``window_ctrl``
+Demodulator bank  west half of the band       one stripe per tone, each NCO among its mixers and accumulators, the strobe tree from the bank's centre
+Datapath          middle of the band          ``postproc`` and its units, table port logic
+Host              band, under the north pins  AXI slave, registers, status, record FIFO, time base
+Capture control   east end of the band        ``capture_ctrl``, between the capture buffers
+================  ==========================  =======================================================================================================
 
 ADC data and adc_clk enter on the west edge. AXI4-Lite with cfg_clk, the result
 stream, ts_clk, the sync pulse and the interrupt leave on the north edge, over the
