@@ -16,6 +16,7 @@ Run  What changed           Stage reached   WNS (ns)      TNS     Hold (ns)   Ov
 04   first full pass        sign-off        +0.887 [s]    0       +0.101 [s]  0         0    428,687
 05   trunk plans 2 and 3    routed          +0.535        0       +0.111      0         0    not taken
 06   plan 4, clean rebuild  sign-off        +0.364 [s]    0       +0.069 [s]  0         0    427,092
+07
 ===  =====================  ==============  ============  ======  ==========  ========  ===  ==========
 
 [s] from the sign-off command's own extraction.
