@@ -7,16 +7,16 @@ sign-off. Overflow is global-route overflow against real capacity; DRC counts th
 router's markers. Area is standard-cell area with taps. Each run has a record beside
 this file.
 
-===  =====================  ==============  ============  ======  ==========  ========  ===  ==========
-Run  What changed           Stage reached   WNS (ns)      TNS     Hold (ns)   Overflow  DRC  Area (um2)
-===  =====================  ==============  ============  ======  ==========  ========  ===  ==========
-01   first synthesis        synthesis       -          -  -       -           -         3    42,644
-02   first floorplan        detailed place  -0.231        -0.404  -           -         -    not taken
-03   fine gates in RTL      synthesis       -          -  -       -           -         3    42,839
-04   first full pass        sign-off        +0.887 [s]    0       +0.101 [s]  0         0    428,687
-05   trunk plans 2 and 3    routed          +0.535        0       +0.111      0         0    not taken
-06   plan 4, clean rebuild  sign-off        +0.364 [s]    0       +0.069 [s]  0         0    427,092
-07
-===  =====================  ==============  ============  ======  ==========  ========  ===  ==========
+===  =====================  ===============  ==========  ======  ==========  ========  ===  ==========
+Run  What changed           Stage reached    WNS (ns)    TNS     Hold (ns)   Overflow  DRC  Area (um2)
+===  =====================  ===============  ==========  ======  ==========  ========  ===  ==========
+01   first synthesis        synthesis        -           -       -           -         -    342,644
+02   first floorplan        detailed place   -0.231      -0.404  -           -         -    not taken
+03   fine gates in RTL      synthesis        -           -       -           -         -    342,839
+04   first full pass        sign-off         +0.887 [s]  0       +0.101 [s]  0         0    428,687
+05   trunk plans 2 and 3    routed           +0.535      0       +0.111      0         0    not taken
+06   plan 4, clean rebuild  sign-off         +0.364 [s]  0       +0.069 [s]  0         0    427,092
+07   SRAM clock diodes      routed, dropped  +0.258      0       +0.118      0         0    not taken
+===  =====================  ===============  ==========  ======  ==========  ========  ===  ==========
 
 [s] from the sign-off command's own extraction.
