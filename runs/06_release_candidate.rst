@@ -56,23 +56,23 @@ Sign-off verdict and check lines:
 The record check failed only because its pending row was still listed while the run wrote
 ``runs/signoff.csv``; the row is now removed. The antenna check stays open (signoff/pending).
 
-========================================  =====================  ==============
-Figure (sign-off's extraction)            Value                  Limit
-========================================  =====================  ==============
-setup slack func, ss / tt / ff            +0.364 / +3.511 / +4.  390 ns  0
-setup slack shift, ss / ff                +2.087 / +3.581 ns     0
-hold slack func, ff / tt / ss             +0.115 / +0.208 / +0.  442 ns  0
-hold slack shift, ff / tt / ss            +0.069 / +0.141 / +0.  374 ns  0
+========================================  ===========================  ==========
+Figure (sign-off's extraction)            Value                        Limit
+========================================  ===========================  ==========
+setup slack func, ss / tt / ff            +0.364 / +3.511 / +4.390 ns  0
+setup slack shift, ss / ff                +2.087 / +3.581 ns           0
+hold slack func, ff / tt / ss             +0.115 / +0.208 / +0.442 ns  0
+hold slack shift, ff / tt / ss            +0.069 / +0.141 / +0.374 ns  0
 clock latency, skew (sign-off's figures)  3.259 ns, 0.583 ns
-clock slew at typical                     108 ps                 150 ps
+clock slew at typical                     108 ps                       150 ps
 port skew                                 0.304 ns
-static IR drop                            0.20% (3.7 mV)         3%
-power, workload                           60.1 mW (25.8 mW of S  RAM, estimate)
+static IR drop                            0.20% (3.7 mV)               3%
+power of the workload                     60.1 mW, 25.8 mW of it SRAM
 DRC, LVS, router markers                  0, clean, 0
-coverage lines, branches                  97.8%, 96.4%           90%, 90%
-mutants all, control                      26 of 30, 14 of 20     26, 14
-record latency                            85.5 cycles a tone     150
-========================================  =====================  ==============
+coverage of lines, branches               97.8%, 96.4%                 90%, 90%
+mutants caught, all and control           26 of 30, 14 of 20           26, 14
+record latency, cycles a tone             85.5                         150
+========================================  ===========================  ==========
 
 The project's checks on the same layout (``make checks``):
 
