@@ -103,9 +103,9 @@ changes.
 
 - `antenna`: six nets break a met4 side-area ratio in sign-off's check while the router's
   own check passes them: the clock leaf net into `u_table_0.u_sram/clk0` (7135 against
-  3487) and five nets 0.4 to 5% over. The clock trees are held as built, so antenna repair
-  leaves their nets alone; a diode at each SRAM clock pin and a repair margin set from
-  sign-off's count are the next work.
+  3487) and five nets 0.4 to 5% over. The router's check does not see them, so its repair
+  leaves them alone. A diode beside each SRAM clock pin did not help (run 07); a diode on
+  the pin's own wire, or a router check that counts as sign-off's does, is the next work.
 - `utilization`: 37% against 48%, for the reason under Outline. Adding logic to reach a
   size is out of scope; only a narrower macro arrangement would close it, which the plan's
   floorplan does not allow.
