@@ -102,3 +102,9 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_record_cycles_per_tone"
 max = 150
+
+# the outline that 48% utilization gives: 0.45 mm2 of standard cells with taps over a
+# free area of about 0.93 mm2, beside 1.52 mm2 of macros, in a 3:2 die of about 1,940 by 1,295 um
+[[goal]]
+figure = "die_area_um2"
+max = 2520000
