@@ -1,29 +1,27 @@
 # Checks that stop a stage
 
-proc check_macros {north_row south_row} {
+proc check_macros {placements} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set grid [[[ord::get_db] getTech] getManufacturingGrid]
     set boxes {}
-    foreach row [list $north_row $south_row] orient {R0 MX} {
-        foreach inst $row {
-            set name [$inst getName]
-            set box [$inst getBBox]
-            if {![$inst isFixed]} { error "macro $name is not fixed" }
-            if {[$inst getOrient] ne $orient} { error "macro $name is [$inst getOrient], planned $orient" }
-            lassign [$inst getLocation] x y
-            if {$x % $grid || $y % $grid} { error "macro $name is off the manufacturing grid" }
-            if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-                error "macro $name lies outside the core"
-            }
-            foreach {other other_box} $boxes {
-                if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
-                    [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-                    error "macro $name overlaps $other"
-                }
-            }
-            lappend boxes $name $box
+    foreach {inst orient} $placements {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isFixed]} { error "macro $name is not fixed" }
+        if {[$inst getOrient] ne $orient} { error "macro $name is [$inst getOrient], planned $orient" }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} { error "macro $name is off the manufacturing grid" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
         }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macro $name overlaps $other"
+            }
+        }
+        lappend boxes $name $box
     }
 }
 

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 
-# macro rows
+# macros
 set tables {}
 set captures {}
 foreach entry [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]] {
@@ -60,29 +60,35 @@ foreach entry [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getNam
 if {[llength $tables] != 4 || [llength $captures] != 2} {
     error "expected four tables and two capture buffers, found [llength $tables] and [llength $captures]"
 }
-set north_row [list [lindex $tables 0] [lindex $tables 1] [lindex $captures 0]]
-set south_row [list [lindex $tables 2] [lindex $tables 3] [lindex $captures 1]]
+lassign $tables table_0 table_1 table_2 table_3
+lassign $captures capture_0 capture_1
+set north_row [list $table_0 $table_1]
+set south_row [list $table_2 $table_3]
+set table_width [microns [[$table_0 getMaster] getWidth]]
+set table_height [microns [[$table_0 getMaster] getHeight]]
+# turned a quarter turn, so the capture buffer's height is its master's width
+set capture_width [microns [[$capture_0 getMaster] getHeight]]
+set capture_height [microns [[$capture_0 getMaster] getWidth]]
 
-set row_width [expr {2 * $macro_channel}]
-foreach inst $north_row { set row_width [expr {$row_width + [microns [[$inst getMaster] getWidth]]}] }
+# The core must hold two tables, the channel, the corridor and the capture column side by side.
+set least_width [expr {$table_west_gap + 2 * $table_width + $table_channel + $corridor_width + $capture_width + $capture_east_strip}]
 
-# Outline for a core size and its share of taps, with the macros placed and the rows cut.
+# Outline for a free area, with the macros placed and the rows cut.
 proc build_outline {free_area} {
-    global core_margin aspect_ratio row_height site_width site macro_area row_width macro_end_gap
-    global macro_edge_gap macro_channel macro_top_grid macro_top_offset macro_halo north_row south_row
-    global tap_master tap_distance block
+    global core_margin aspect_ratio row_height site_width site macro_area least_width block
+    global table_west_gap table_channel capture_width capture_height capture_east_strip capture_gap capture_orient
+    global table_width table_height macro_edge_gap macro_top_grid macro_top_offset macro_halo
+    global table_0 table_1 table_2 table_3 capture_0 capture_1 tap_master tap_distance
 
     # The die is exactly 3:2, so the core area is h * (aspect * h + 2 * margin * (aspect - 1)) for a core h tall.
     set area [expr {$free_area + $macro_area}]
     set extra [expr {2 * $core_margin * ($aspect_ratio - 1)}]
     set height [expr {(-$extra + sqrt($extra * $extra + 4 * $aspect_ratio * $area)) / (2 * $aspect_ratio)}]
 
-    # The core is never narrower than the macro row with its end gaps. A design too small for that
-    # gets the narrowest core that holds the row and misses the utilization, which the floorplan check reports.
-    set least_width [expr {$row_width + 2 * $macro_end_gap}]
+    # A core too narrow for the macros gets the least width and misses the utilization, which the floorplan check reports.
     set least_height [expr {($least_width + 2 * $core_margin) / $aspect_ratio - 2 * $core_margin}]
     if {$height < $least_height} {
-        puts [format "WARNING: %.0f um2 of free core gives a core %.1f um tall, below the %.1f um that the macro rows need" \
+        puts [format "WARNING: %.0f um2 of free core gives a core %.1f um tall, below the %.1f um that the macros need" \
             $free_area $height $least_height]
         set height $least_height
     }
@@ -94,8 +100,7 @@ proc build_outline {free_area} {
     set core [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
     initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core
     set box [$block getCoreArea]
-    set core [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
-    set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] llx lly urx ury
 
     # Tracks as the kit draws them
     make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
@@ -105,37 +110,53 @@ proc build_outline {free_area} {
     make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
     make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 
-    # The row is centred, so both end gaps are equal and at least the planned width.
-    set end_gap [expr {floor(($core_width - $row_width) / 2 / $site_width) * $site_width}]
-    if {$end_gap < $macro_end_gap} {
-        error [format "macro row of %.1f um leaves end gaps of %.1f um in a core %.1f um wide" $row_width $end_gap $core_width]
+    # The width left over widens the corridor.
+    if {$urx - $llx < $least_width - 1e-6} {
+        error [format "core of %.1f um is narrower than the %.1f um that the macros need" [expr {$urx - $llx}] $least_width]
     }
-    set top [expr {[lindex $core 3] - $macro_edge_gap}]
-    set top [expr {floor(($top - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
-    set bottom [expr {[lindex $core 1] + $macro_edge_gap}]
-    set bottom [expr {ceil(($bottom - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
 
-    # North row upright, south row mirrored, so that both port-0 data edges face the band.
-    set x [expr {[lindex $core 0] + $end_gap}]
-    foreach north $north_row south $south_row {
-        set north_height [microns [[$north getMaster] getHeight]]
-        $north setPlacementStatus PLACED
-        $south setPlacementStatus PLACED
-        $north setOrient R0
-        $north setLocation [units $x] [units [expr {$top - $north_height}]]
-        $north setPlacementStatus FIRM
-        $south setOrient MX
-        $south setLocation [units $x] [units $bottom]
-        $south setPlacementStatus FIRM
-        set x [expr {$x + [microns [[$north getMaster] getWidth]] + $macro_channel}]
+    # table rows
+    set top [expr {$ury - $macro_edge_gap}]
+    set top [expr {floor(($top - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
+    set bottom [expr {$lly + $macro_edge_gap}]
+    set bottom [expr {ceil(($bottom - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
+    set x [expr {$llx + $table_west_gap}]
+    foreach north [list $table_0 $table_1] south [list $table_2 $table_3] {
+        foreach inst [list $north $south] orient {R0 MX} y [list [expr {$top - $table_height}] $bottom] {
+            $inst setPlacementStatus PLACED
+            $inst setOrient $orient
+            $inst setLocation [units [snap_site $x]] [units $y]
+            $inst setPlacementStatus FIRM
+        }
+        set x [expr {$x + $table_width + $table_channel}]
+    }
+
+    # capture column, u_capture_1 on the south edge gap and u_capture_0 above it
+    # The two stand a whole number of met5 strap pitches apart, so that the straps lie over the
+    # supply bars of both alike.
+    set strap_pitch [lindex $::met5_strap 1]
+    set x [expr {floor(($urx - $capture_east_strip - $capture_width - $llx) / $site_width) * $site_width + $llx}]
+    set y [expr {ceil(($lly + $macro_edge_gap - $lly) / $row_height) * $row_height + $lly}]
+    set step [expr {ceil(($capture_height + $capture_gap) / $strap_pitch) * $strap_pitch}]
+    foreach inst [list $capture_1 $capture_0] {
+        $inst setPlacementStatus PLACED
+        $inst setOrient $capture_orient
+        $inst setLocation [units $x] [units $y]
+        $inst setPlacementStatus FIRM
+        set y [expr {$y + $step}]
     }
 
     tapcell -tapcell_master $tap_master -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
-    return $core
+    return [list $llx $lly $urx $ury]
+}
+
+proc snap_site {x} {
+    expr {$::core_margin + round(($x - $::core_margin) / $::site_width) * $::site_width}
 }
 
 # Taps take a share of the rows, found by a first outline and taken into the second.
-set free_area [expr {($cell_area + $scan_growth) / $target_utilization}]
+set routed_area [expr {($cell_area + $scan_growth) * $routed_growth}]
+set free_area [expr {$routed_area / $utilization_aim}]
 build_outline $free_area
 set tap_area 0.0
 foreach inst [$block getInsts] {
@@ -145,7 +166,7 @@ foreach inst [$block getInsts] {
     }
 }
 set tap_share [expr {$tap_area / $free_area}]
-set free_area [expr {($cell_area + $scan_growth) / ($target_utilization - $tap_share)}]
+set free_area [expr {$routed_area / ($utilization_aim - $tap_share)}]
 set core [build_outline $free_area]
 lassign $core core_llx core_lly core_urx core_ury
 
@@ -156,51 +177,51 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
-set utilization [expr {($cell_area + $scan_growth + $tap_area) / ($core_area - $macro_area)}]
+set free_core [expr {$core_area - $macro_area}]
 set die [$block getDieArea]
-puts [format "die %.2f x %.2f um, core %.2f x %.2f um, utilization %.4f with scan flops and %.0f um2 of taps" \
+puts [format "die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um" \
     [microns [expr {[$die xMax] - [$die xMin]}]] [microns [expr {[$die yMax] - [$die yMin]}]] \
-    [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}] $utilization $tap_area]
+    [expr {[microns [expr {[$die xMax] - [$die xMin]}]] * [microns [expr {[$die yMax] - [$die yMin]}]]}] \
+    [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}]]
+puts [format "utilization %.4f now, %.4f planned after routing, with %.0f um2 of taps" \
+    [expr {($cell_area + $scan_growth + $tap_area) / $free_core}] [expr {($routed_area + $tap_area) / $free_core}] $tap_area]
+
+# regions
+set band_bottom [microns [[$table_2 getBBox] yMax]]
+set band_top [microns [[$table_0 getBBox] yMin]]
+set corridor_west [microns [[$table_1 getBBox] xMax]]
+set corridor_east [microns [[$capture_0 getBBox] xMin]]
+set pocket_bottom [microns [[$capture_0 getBBox] yMax]]
+puts [format "band %.1f x %.1f um, corridor %.1f um, pocket %.1f x %.1f um, neck %.1f um tall" \
+    [expr {$corridor_east - $core_llx}] [expr {$band_top - $band_bottom}] [expr {$corridor_east - $corridor_west}] \
+    [expr {$core_urx - $corridor_west}] [expr {$core_ury - $pocket_bottom}] [expr {$pocket_bottom - $band_top}]]
 
 # macro keep-outs
-# A hard halo round each macro keeps its pins reachable; the channels get soft blockages
-# that leave the rows at both ends for the port registers.
-foreach inst [concat $north_row $south_row] {
+# A hard halo round each macro keeps its pins reachable. The table channels get soft blockages
+# that leave their band ends open for the port registers.
+foreach inst [concat $tables $captures] {
     set box [$inst getBBox]
     set halo [units $macro_halo]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 set open_depth [units [expr {$channel_register_rows * $row_height}]]
-foreach row [list $north_row $south_row] {
-    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-        set west_box [$west getBBox]
-        set east_box [$east getBBox]
-        set y_min [expr {max([$west_box yMin], [$east_box yMin]) + $open_depth}]
-        set y_max [expr {min([$west_box yMax], [$east_box yMax]) - $open_depth}]
-        set blockage [odb::dbBlockage_create $block [expr {[$west_box xMax] + [units $macro_halo]}] $y_min \
-            [expr {[$east_box xMin] - [units $macro_halo]}] $y_max]
-        $blockage setSoft
-    }
+foreach {west east} [list $table_0 $table_1 $table_2 $table_3] {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set y_min [expr {max([$west_box yMin], [$east_box yMin])}]
+    set y_max [expr {min([$west_box yMax], [$east_box yMax])}]
+    if {$west eq $table_0} { set y_max [expr {$y_max - $open_depth}] } else { set y_min [expr {$y_min + $open_depth}] }
+    set blockage [odb::dbBlockage_create $block [expr {[$west_box xMax] + [units $macro_halo]}] $y_min \
+        [expr {[$east_box xMin] - [units $macro_halo]}] $y_max]
+    $blockage setSoft
 }
-foreach inst [concat $north_row $south_row] { $inst setPlacementStatus FIRM }
-check_macros $north_row $south_row
+foreach inst [concat $tables $captures] { $inst setPlacementStatus FIRM }
+check_macros [list $table_0 R0 $table_1 R0 $table_2 MX $table_3 MX $capture_0 $capture_orient $capture_1 $capture_orient]
 
 # pins
-# North and south pins go over the end gaps and channels of their macro row, in the order of the list,
-# shared out by the width of each stretch; west pins stay within the band.
-proc open_stretches {row core_llx core_urx} {
-    set stretches {}
-    set x $core_llx
-    foreach inst $row {
-        set box [$inst getBBox]
-        lappend stretches [list [expr {$x + $::pin_edge_keepout}] [expr {[microns [$box xMin]] - $::pin_edge_keepout}]]
-        set x [microns [$box xMax]]
-    }
-    lappend stretches [list [expr {$x + $::pin_edge_keepout}] [expr {$core_urx - $::pin_edge_keepout}]]
-    return $stretches
-}
-
+# The north pins sit over the pocket, the test pins over the corridor's south end, and the
+# converter pins and adc_clk on the west edge within the band.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -211,28 +232,11 @@ proc port_names {patterns} {
     return $names
 }
 
-proc constrain_edge {edge stretches names} {
-    set total 0.0
-    foreach stretch $stretches { set total [expr {$total + [lindex $stretch 1] - [lindex $stretch 0]}] }
-    set first 0
-    set covered 0.0
-    foreach stretch $stretches {
-        lassign $stretch begin end
-        set covered [expr {$covered + $end - $begin}]
-        set last [expr {round([llength $names] * $covered / $total)}]
-        set group [lrange $names $first [expr {$last - 1}]]
-        if {[llength $group]} {
-            set_io_pin_constraint -pin_names $group -region [format "%s:%.2f-%.2f" $edge $begin $end]
-        }
-        set first $last
-    }
-}
+set_io_pin_constraint -pin_names [port_names $north_pins] -region [format "top:%.2f-%.2f" \
+    [expr {$corridor_west + $pin_edge_keepout}] [expr {$core_urx - $pin_edge_keepout}]]
+set_io_pin_constraint -pin_names [port_names $south_pins] -region [format "bottom:%.2f-%.2f" \
+    [expr {$corridor_west + $pin_edge_keepout}] [expr {$corridor_east - $pin_edge_keepout}]]
 
-constrain_edge top [open_stretches $north_row $core_llx $core_urx] [port_names $north_pins]
-constrain_edge bottom [open_stretches $south_row $core_llx $core_urx] [port_names $south_pins]
-
-set band_bottom [microns [[[lindex $south_row 0] getBBox] yMax]]
-set band_top [microns [[[lindex $north_row 0] getBBox] yMin]]
 set band_middle [expr {($band_bottom + $band_top) / 2}]
 set band_step [expr {($band_top - $band_bottom) / 6}]
 lassign [lmap group $west_pins {port_names $group}] upper middle lower
@@ -251,16 +255,43 @@ add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^vssd1$}
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
+# A turned capture buffer's met4 supply bars run east-west, beside the met5 straps and never across
+# them, so the met5 straps are laid out to lie over them: a power strap over the power bar at one
+# long edge and a ground strap over the ground bar at the other. The table grid does not mind where
+# the straps lie, since the tables' bars run north-south.
+proc turned_bars {inst net_pin} {
+    set master [$inst getMaster]
+    set width [microns [$master getWidth]]
+    lassign [$inst getLocation] x y
+    set centres {}
+    foreach mpin [[$master findMTerm $net_pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "met4"} continue
+            # R270 takes a master point (u, v) to (v, width - u) from the instance origin.
+            if {[$inst getOrient] ne "R270"} { error "power grid: [$inst getName] is [$inst getOrient], the grid expects R270" }
+            lappend centres [expr {[microns $y] + $width - ([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+        }
+    }
+    return [lsort -real $centres]
+}
+lassign $met5_strap met5_width met5_pitch
+set power_bar [lindex [turned_bars $capture_1 vccd1] end]
+set ground_bar [lindex [turned_bars $capture_1 vssd1] 0]
+set power_offset [expr {fmod($power_bar - $core_lly, $met5_pitch)}]
+set pair_offset [expr {fmod($ground_bar - $power_bar + 100 * $met5_pitch, $met5_pitch)}]
+puts [format "power grid: met5 power straps at %.3f um and ground straps %.3f um above them, each %.2f um" \
+    $power_offset $pair_offset $met5_pitch]
+
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
 lassign $met4_strap width pitch offset
 add_pdn_stripe -grid core_grid -layer met4 -width $width -pitch $pitch -offset $offset
-lassign $met5_strap width pitch offset
-add_pdn_stripe -grid core_grid -layer met5 -width $width -pitch $pitch -offset $offset -extend_to_boundary
+add_pdn_stripe -grid core_grid -layer met5 -width $met5_width -pitch $met5_pitch -offset $power_offset \
+    -spacing [expr {$pair_offset - $met5_width}] -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
-# The met5 straps run on over every macro and join its met4 supply bars there.
+# The met5 straps run on over every macro and join its met4 supply bars.
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells [list $table_master $capture_master] \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_connect -grid macro_grid -layers {met4 met5}

@@ -76,9 +76,6 @@ foreach net [$block getNets] {
 
 # global route
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-# Capacity is held back on the lower layers, where the cells' pins crowd, so that detailed
-# routing finds room where the global routes go.
-set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
 foreach {layer share} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }

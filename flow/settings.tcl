@@ -5,8 +5,12 @@ set design borax_adm
 set threads 8
 
 # floorplan
-# Utilization counts standard cells and taps over the core less the macros.
+# Utilization counts standard cells and taps over the core less the macros, on the routed database.
+# The outline is sized for the cells that the tree, the port buffers and repair add after it: the
+# first full pass grew the scan netlist's cell area by 11% (runs, record 06).
 set target_utilization 0.48
+set utilization_aim 0.485
+set routed_growth 1.11
 set utilization_tolerance 0.01
 set aspect_ratio 1.5
 set core_margin 10.0
@@ -14,17 +18,24 @@ set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
-# macro rows, west to east
+# macros
+# Tables in two rows in the west part of the die, north R0 and south MX, port-0 edges facing the band.
+# The capture buffers stand in a column at the east edge, turned a quarter turn with their port-0
+# edges facing west. Widths in um, west to east.
 set table_master sky130_sram_2kbyte_1rw1r_32x512_8
 set capture_master sky130_sram_1kbyte_1rw1r_32x256_8
-set macro_end_gap 30.0
-set macro_channel 60.0
-set macro_edge_gap 30.0
-# A macro's top edge sits 0.8 um above a multiple of 6.9 um, where sky130 SRAM pins were seen to route.
+set table_west_gap 15.0
+set table_channel 40.0
+set corridor_width 90.0
+set capture_east_strip 5.0
+set capture_gap 20.0
+set capture_orient R270
+set macro_edge_gap 17.0
+# A table's top edge sits 0.8 um above a multiple of 6.9 um, where sky130 SRAM pins were seen to route.
 set macro_top_grid 6.9
 set macro_top_offset 0.8
 set macro_halo 5.0
-# Rows at each end of a channel stay open for the registers at the macro pins.
+# Rows at the band ends of the table channel stay open for the registers at the macro pins.
 set channel_register_rows 8
 
 # pins
@@ -41,7 +52,8 @@ set power_net VDD
 set ground_net VSS
 set rail_width 0.48
 set met4_strap {1.6 27.14 13.57}
-set met5_strap {1.6 27.2 13.6}
+# met5 width and pitch; the floorplan sets the offsets from the capture buffers' supply bars
+set met5_strap {1.6 26.6}
 
 # scan
 set scan_chains 8
@@ -62,3 +74,8 @@ set scan_twins {
 set placement_density 0.55
 set routing_layers met1-met4
 set clock_routing_layers met3-met4
+
+# routing
+# Capacity is held back on the lower layers, where the cells' pins crowd, so that detailed
+# routing finds room where the global routes go.
+set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
