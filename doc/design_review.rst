@@ -3,7 +3,7 @@ Borax-ADM design review
 
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and who worked concrete cases through it. A second review of the plan
-added cases C1 to C3. Each row gives the failing case, its severity, the fix that the
+added cases C1 to C3, and the revision of the floorplan finding F3. Each row gives the failing case, its severity, the fix that the
 plan or the design now carries, and the bench run or flow run that covers it. Bench
 runs are the ``+test=`` runs of the top-level testbench.
 
@@ -100,3 +100,14 @@ runs are the ``+test=`` runs of the top-level testbench.
      - Every gate's enable flop is set by the adc_clk reset, so the gates stay open
        during it, and the minimum reset length includes the clearing edges.
      - bench ``resets`` (record hand-over cut by an adc_clk reset).
+   * - F3
+     - Capture port 1 in a thin east gap, and the farthest clock pin: with the capture
+       buffers turned a quarter turn at the east edge of the die, port 1's pins land in
+       a thin gap and ``clk1`` becomes the farthest clock pin of the block.
+     - minor
+     - The capture buffers use port 0 alone for capture writes and firmware reads, with
+       port 1 tied off. The port registers sit in ``capture_ctrl`` and drive the pins
+       directly, and the capture write goes first where a read meets it.
+     - bench ``gates``: reads back to back across the end of a capture, the last of
+       them accepted as the last write is registered, each refused or giving the stored
+       entry, then all 512 entries read back.

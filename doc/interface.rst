@@ -163,8 +163,14 @@ Firmware and post-processing on one table  The firmware access waits for a cycle
                                            come in either order; the record then uses the old or
                                            the new word, and the order is free.
 Capture write and firmware read            A capture buffer read while a capture runs gets SLVERR
-                                           and touches no SRAM. After the capture ends, reads
-                                           return the entries.
+                                           and touches no SRAM. Capture writes and firmware reads
+                                           share one SRAM port, and the capture write goes first.
+                                           The last write of a capture is registered at the
+                                           adc_clk edge that ends the capture. A read decoded in
+                                           the cycle after that edge, the earliest that is not
+                                           refused, loads the port three edges after the write
+                                           and returns the entry just written. Every later read
+                                           returns the stored entries.
 Settings written mid-window                ``FTW``, ``WIN_LEN``, ``DARK``, ``OVR_THRESH``, ``LMS_MU``,
                                            ``RANGE_THRESH``, ``RESID_THRESH``, ``RATIO`` and
                                            ``LEAK_CLEAR`` take effect from the next window's start.

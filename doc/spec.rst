@@ -297,9 +297,20 @@ Memories
 Instance          Macro                              Use
 ================  =================================  =======================================================================
 ``u_table_0..3``  sky130_sram_2kbyte_1rw1r_32x512_8  Correction table per tone. Port 0: bin k and firmware; port 1: bin k+1.
-``u_capture_0``   sky130_sram_1kbyte_1rw1r_32x256_8  Captured ``Mc`` of one tone (port 0 writes, port 1 firmware reads).
-``u_capture_1``   sky130_sram_1kbyte_1rw1r_32x256_8  Captured ``R`` of the same tone.
+``u_capture_0``   sky130_sram_1kbyte_1rw1r_32x256_8  Captured ``Mc`` of one tone. Port 0: capture writes and firmware reads.
+``u_capture_1``   sky130_sram_1kbyte_1rw1r_32x256_8  Captured ``R`` of the same tone, on port 0 alike.
 ================  =================================  =======================================================================
+
+The capture buffers use port 0 alone. Port 1 is tied off (``csb1`` high, ``clk1`` and
+``addr1`` low, ``dout1`` open), so that a buffer can be turned at the east edge of the
+die, where port 1's pins would land in a thin gap and ``clk1`` would be the farthest
+clock pin. ``capture_ctrl`` registers the port's select, write enable, address and data
+right at the macro pins, one set for both buffers: a write selects both, a firmware
+read only the buffer it addresses. A firmware read is admitted only while no capture
+runs, and the last write of a capture is registered in the cycle that ends the
+capture, so the write always comes first. For example, with the last write registered
+at edge E, a read decoded in the cycle after E loads the port at E+3, the SRAM takes it
+at E+4 and the read data register at E+5, long after the write at E+1.
 
 Every SRAM clock pin is on adc_clk behind its regional gate. Read data comes after the
 falling edge, so each ``dout`` bit goes straight into a register placed at the macro's

@@ -171,13 +171,12 @@ module borax_adm #(
   logic [7:0]               capture_read_address;
   logic                     capture_read_ack;
   logic [31:0]              capture_read_data;
-  logic                     capture_write_enable;
-  logic [7:0]               capture_write_address;
+  logic                     capture_select_n_mc;
+  logic                     capture_select_n_r;
+  logic                     capture_write_n;
+  logic [7:0]               capture_address;
   logic [31:0]              capture_write_mc;
   logic [31:0]              capture_write_r;
-  logic                     capture_read_mc;
-  logic                     capture_read_r;
-  logic [7:0]               capture_read_port_address;
   logic [31:0]              capture_data_mc;
   logic [31:0]              capture_data_r;
 
@@ -519,13 +518,12 @@ module borax_adm #(
     .capture_read_ack(capture_read_ack),
     .capture_read_data(capture_read_data),
     .capture_gate_en(capture_gate_en),
-    .write_enable(capture_write_enable),
-    .write_address(capture_write_address),
+    .select_n_mc(capture_select_n_mc),
+    .select_n_r(capture_select_n_r),
+    .write_n(capture_write_n),
+    .address(capture_address),
     .write_data_mc(capture_write_mc),
     .write_data_r(capture_write_r),
-    .read_enable_mc(capture_read_mc),
-    .read_enable_r(capture_read_r),
-    .read_address(capture_read_port_address),
     .read_data_mc(capture_data_mc),
     .read_data_r(capture_data_r)
   );
@@ -533,22 +531,20 @@ module borax_adm #(
   capture_ram u_capture_0 (
     .clk(clk_capture),
     .arst_n(adc_arst_n),
-    .write_enable(capture_write_enable),
-    .write_address(capture_write_address),
+    .select_n(capture_select_n_mc),
+    .write_n(capture_write_n),
+    .address(capture_address),
     .write_data(capture_write_mc),
-    .read_enable(capture_read_mc),
-    .read_address(capture_read_port_address),
     .read_data(capture_data_mc)
   );
 
   capture_ram u_capture_1 (
     .clk(clk_capture),
     .arst_n(adc_arst_n),
-    .write_enable(capture_write_enable),
-    .write_address(capture_write_address),
+    .select_n(capture_select_n_r),
+    .write_n(capture_write_n),
+    .address(capture_address),
     .write_data(capture_write_r),
-    .read_enable(capture_read_r),
-    .read_address(capture_read_port_address),
     .read_data(capture_data_r)
   );
 

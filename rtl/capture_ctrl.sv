@@ -1,8 +1,10 @@
 // Capture of one tone's Mc and R phasors, one entry a kept window.
-// The arm state, tone and entry count sit on the ungated trunk. The SRAM port
-// registers run on clk_capture, which stays open while a capture write is pending or
-// in flight and through each firmware read of a buffer (port 1), whose steps are
-// sequenced on the trunk so that every one of them sees a clock edge.
+// The arm state, tone and entry count sit on the ungated trunk. Capture writes and
+// firmware reads share port 0 of both buffers, whose registers run on clk_capture. The
+// gate stays open while a write is pending or in flight and through each firmware read,
+// whose steps are sequenced on the trunk so that every one of them sees a clock edge.
+// A read is admitted only while no capture runs, and the last write of a capture is
+// registered in the cycle that ends it, so that write always reaches port 0 first.
 
 module capture_ctrl (
   input  logic        clk,
@@ -30,13 +32,12 @@ module capture_ctrl (
 
   output logic        capture_gate_en,
 
-  output logic        write_enable,
-  output logic [7:0]  write_address,
+  output logic        select_n_mc,
+  output logic        select_n_r,
+  output logic        write_n,
+  output logic [7:0]  address,
   output logic [31:0] write_data_mc,
   output logic [31:0] write_data_r,
-  output logic        read_enable_mc,
-  output logic        read_enable_r,
-  output logic [7:0]  read_address,
   input  logic [31:0] read_data_mc,
   input  logic [31:0] read_data_r
 );
@@ -55,6 +56,7 @@ module capture_ctrl (
   logic write_take;
   logic last_entry;
   logic pending_stale;
+  logic read_issue;
 
   // firmware control, TONE taken only while no capture runs
   assign capture_start = capture_control_write && capture_control_arm && !cap_armed;
@@ -127,32 +129,32 @@ module capture_ctrl (
 
   assign capture_read_data = capture_read_buffer ? read_data_r : read_data_mc;
 
-  // SRAM port registers
+  // port 0 registers, straight at the macro pins
+  assign read_issue = read_state == READ_ISSUE;
+
   always_ff @(posedge clk_capture or negedge arst_n) begin
     if (!arst_n) begin
-      write_enable <= 1'b0;
-      read_enable_mc <= 1'b0;
-      read_enable_r <= 1'b0;
+      select_n_mc <= 1'b1;
+      select_n_r <= 1'b1;
+      write_n <= 1'b1;
     end else begin
-      write_enable <= write_take;
-      read_enable_mc <= (read_state == READ_ISSUE) && !capture_read_buffer;
-      read_enable_r <= (read_state == READ_ISSUE) && capture_read_buffer;
+      select_n_mc <= !(write_take || (read_issue && !capture_read_buffer));
+      select_n_r <= !(write_take || (read_issue && capture_read_buffer));
+      write_n <= !write_take;
     end
   end
 
   always_ff @(posedge clk_capture) begin
     if (write_take) begin
-      write_address <= capture_count[7:0];
+      address <= capture_count[7:0];
       write_data_mc <= cap_mc;
       write_data_r <= cap_r;
-    end
-
-    if (read_state == READ_ISSUE) begin
-      read_address <= capture_read_address;
+    end else if (read_issue) begin
+      address <= capture_read_address;
     end
   end
 
-  assign capture_gate_en = cap_pending || write_enable || read_enable_mc || read_enable_r
-                           || capture_read_req || (read_state != READ_IDLE);
+  assign capture_gate_en = cap_pending || !select_n_mc || !select_n_r || capture_read_req
+                           || (read_state != READ_IDLE);
 
 endmodule

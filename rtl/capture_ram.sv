@@ -1,33 +1,34 @@
-// Capture buffer: port 0 writes, port 1 reads into a register at the macro pins
+// Capture buffer: the SRAM on port 0 alone, with its read data register at the macro pins
 
 module capture_ram (
   input  logic        clk,
   input  logic        arst_n,
-  input  logic        write_enable,
-  input  logic [7:0]  write_address,
+  input  logic        select_n,
+  input  logic        write_n,
+  input  logic [7:0]  address,
   input  logic [31:0] write_data,
-  input  logic        read_enable,
-  input  logic [7:0]  read_address,
   output logic [31:0] read_data
 );
 
   logic        read_pending;
   logic [31:0] sram_dout;
 
+  // Port 1 is tied off. With the macro turned at the east edge its pins would sit in
+  // the thin east gap, and clk1 would be the farthest clock pin of the block.
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0(clk),
-    .csb0(!write_enable),
-    .web0(1'b0),
+    .csb0(select_n),
+    .web0(write_n),
     .wmask0(4'hF),
-    .addr0(write_address),
+    .addr0(address),
     .din0(write_data),
+    .dout0(sram_dout),
+    .clk1(1'b0),
+    .csb1(1'b1),
+    .addr1(8'd0),
     /* verilator lint_off PINCONNECTEMPTY */
-    .dout0(),
+    .dout1()
     /* verilator lint_on PINCONNECTEMPTY */
-    .clk1(clk),
-    .csb1(!read_enable),
-    .addr1(read_address),
-    .dout1(sram_dout)
   );
 
   // dout is valid only after a read edge
@@ -35,7 +36,7 @@ module capture_ram (
     if (!arst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= read_enable;
+      read_pending <= !select_n && write_n;
     end
   end
 
