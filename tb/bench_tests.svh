@@ -274,6 +274,9 @@
     return value;
   endfunction
 
+  // irq edge of the idle capture, counted from its stream start
+  int unsigned capture_irq_offset = 0;
+
   // A capture armed with the bus idle: 256 windows in sync mode, each three
   // samples after the last one's end, so that each sees the repeating pattern
   // turned further; then irq. Capture buffer 1 must hold the reference phasor
@@ -311,6 +314,7 @@
     // The bus stays idle until irq
     deadline = cycle + 257 * 1027 + 4000;
     while (irq !== 1'b1 && cycle < deadline) at_sample();
+    capture_irq_offset = cycle - 1 - first;
     checks++;
     if (irq !== 1'b1) fail("capture: irq did not rise after 256 windows with the bus idle");
     checks++;
@@ -375,6 +379,126 @@
     reg_check_masked(RegStatus, 32'h17, 32'h0, "capture: STATUS after clearing CAPTURE_DONE");
   endtask
 
+  // Capture write and firmware read on port 0
+  //
+  // The same 256 windows again, on a pattern turned by five samples, so that every
+  // entry of buffer 1 differs from the one that the idle capture left. The idle
+  // capture's irq edge gives the end of this one: irq rises at the first cfg_clk edge
+  // at least two adc_clk edges after the edge that registers the last write. A read
+  // accepted four edges before irq is admitted in the cycle after that edge when the
+  // edge falls between two cfg_clk edges, and is refused otherwise. Refused reads
+  // come back to back up to that read, which must give SLVERR or the stored entry,
+  // and every read after it must give the stored entry.
+
+  task automatic capture_read_at(input int unsigned accept_edge, input logic [15:0] address,
+                                 output logic [31:0] data, output logic [1:0] response);
+    bit done;
+    bit accepted;
+    while (cycle + 4 < accept_edge) at_drive();
+    axi_now = 1'b1;
+    axi_read(address, data, response, done, accepted);
+    checks++;
+    if (!done || axi_accept_edge != accept_edge)
+      fail($sformatf("capture read of %04h aimed at edge %0d: accepted at %0d, done %b", address, accept_edge,
+                     axi_accept_edge, done));
+  endtask
+
+  task automatic gates_capture_collision();
+    localparam int Refused = 6;
+    localparam int Spacing = 10;
+    localparam int AimBeforeIrq = 4;
+    int          tone;
+    int          mismatches;
+    int          worst;
+    int unsigned first;
+    int unsigned aim;
+    logic [23:0] turned [1024];
+    logic [31:0] ftw;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] entry_first;
+    logic [1:0]  response;
+    logic [15:0] address;
+    tone = num_tones - 1;
+    ftw = case_register(RegFtw0 + 16'(4 * tone), 0);
+    for (int index = 0; index < 1024; index++) turned[index] = pattern[(index + 5) % 1024];
+    pattern = turned;
+    write_expect(RegStatus, 32'h1F, 4'hF, Okay);
+    reg_write(RegIrqEnable, 32'h1);
+    reg_write(RegCapture, 32'h1 | (tone << 8));
+    reg_write(RegCtrl, CtrlRun | CtrlSyncMode | CtrlDcFreeze);
+    at_drive();
+    first = cycle + 48;
+    start_stream(first, 0, 1'b1);
+    clear_syncs();
+    for (int window = 0; window < 260; window++) add_sync(first + 64 + 1027 * window);
+    aim = first + capture_irq_offset - AimBeforeIrq;
+
+    // refused while the capture runs
+    wait_until_cycle(aim - Spacing * Refused - 40);
+    checks++;
+    if (irq !== 1'b0) fail("capture collision: irq high before the last reads were refused");
+    for (int step = Refused; step >= 1; step--) begin
+      address = Capture0Base + 16'((step % 2) * 16'h0400 + 255 * 4);
+      capture_read_at(aim - Spacing * step, address, data, response);
+      checks++;
+      if (response !== SlvErr)
+        fail($sformatf("capture collision: read of %04h accepted %0d edges before the aimed one gave %b with %08h while the capture ran",
+                       address, Spacing * step, response, data));
+    end
+
+    // the aimed read, then more back to back
+    expected = reference_phasor((64 + 1027 * 255) % 1024, ftw);
+    capture_read_at(aim, Capture1Base + 16'(255 * 4), data, response);
+    checks++;
+    if (!(response === SlvErr && data === 32'h0) && !(response === Okay && data === expected))
+      fail($sformatf("capture collision: read of entry 255 accepted as the capture ended gave %b with %08h, the stored entry is %08h",
+                     response, data, expected));
+    $display("capture collision: the read of entry 255 accepted at edge %0d, %0d before irq, was %s", aim, AimBeforeIrq,
+             (response === Okay) ? "admitted and returned the stored entry" : "refused");
+    for (int entry = 255; entry > 251; entry--) begin
+      read_expect(Capture0Base + 16'(entry * 4), data, Okay);
+      if (entry == 255) entry_first = data;
+      checks++;
+      if (distance16(data[15:0], entry_first[15:0]) > 16 || distance16(data[31:16], entry_first[31:16]) > 16)
+        fail($sformatf("capture collision: buffer 0 entry %0d reads %08h just after the capture, entry 255 %08h",
+                       entry, data, entry_first));
+      expected = reference_phasor((64 + 1027 * (entry - 1)) % 1024, ftw);
+      read_expect(Capture1Base + 16'((entry - 1) * 4), data, Okay);
+      checks++;
+      if (data !== expected)
+        fail($sformatf("capture collision: buffer 1 entry %0d reads %08h just after the capture, stored %08h",
+                       entry - 1, data, expected));
+    end
+    checks++;
+    if (irq !== 1'b1) fail("capture collision: irq low after the reads that followed the end of the capture");
+    reg_write(RegCtrl, CtrlSyncMode | CtrlDcFreeze);
+    wait_cycles(1100 + 200 * num_tones);
+    stop_stream();
+    reg_check(RegCaptureCount, 256, "capture collision: CAPTURE_COUNT");
+
+    // every entry intact
+    mismatches = 0;
+    worst = 0;
+    for (int entry = 0; entry < 256; entry++) begin
+      reg_read(Capture1Base + 16'(entry * 4), data);
+      expected = reference_phasor((64 + 1027 * entry) % 1024, ftw);
+      if (data !== expected) begin
+        if (mismatches == 0)
+          fail($sformatf("capture collision: buffer 1 entry %0d is %08h, expected %08h", entry, data, expected));
+        mismatches++;
+      end
+      reg_read(Capture0Base + 16'(entry * 4), data);
+      if (worst < distance16(data[15:0], entry_first[15:0])) worst = distance16(data[15:0], entry_first[15:0]);
+      if (worst < distance16(data[31:16], entry_first[31:16])) worst = distance16(data[31:16], entry_first[31:16]);
+    end
+    checks += 2;
+    if (mismatches != 0) fail($sformatf("capture collision: %0d of 256 entries of buffer 1 differ", mismatches));
+    if (worst > 16) fail($sformatf("capture collision: buffer 0 entries differ by up to %0d in I or Q", worst));
+    write_expect(RegStatus, 32'h1, 4'hF, Okay);
+    reg_write(RegIrqEnable, 32'h0);
+  endtask
+
   task automatic test_gates();
     power_up(1'b0);
     read_id();
@@ -383,6 +507,7 @@
     rec_mode = RecLog;
     gates_sync_idle();
     gates_capture_idle();
+    gates_capture_collision();
 
     // Every gate forced open: resets held while test_mode changes
     at_sample();

@@ -791,7 +791,7 @@ module tb_borax_adm;
     #0;
     case (test_name)
       "workload": watchdog_us = 3000.0;
-      "gates":    watchdog_us = 8000.0;
+      "gates":    watchdog_us = 12000.0;
       default:    watchdog_us = 4000.0;
     endcase
     $display("test %s, adc_clk period %0.3f ns", test_name, period_ns);
