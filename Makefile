@@ -13,8 +13,13 @@ include tools/tools.mk
 PDK_ROOT   ?= /opt/pdk
 KIT        := $(PDK_ROOT)/sky130A/libs.ref
 LIB_SLOW   := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-TECH_LEF   := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF   := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The layout reads the same technology and cell LEFs as the sign-off's antenna and DRC checks.
+# The kit's own cell LEF gives the diode's pin a gate area, so the router's antenna check
+# counted each diode as a load and passed nets that sign-off fails.
+FLOW_HOME  ?= /opt/orfs/flow
+PLATFORM   := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF   := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF   := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
 SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS  := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
 SRAM_LIBS  := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)

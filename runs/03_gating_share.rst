@@ -15,5 +15,5 @@ all flops                                  6,340   6,341
 share                                      77.9%   90.7%
 =========================================  ======  ======
 
-The script that counts it is ``scripts/gating_share.tcl``; ``tests/bad/gating_low.v``
+The script that counts it is ``scripts/gating_share.tcl``; ``tests/cases/bad/gating_low.v``
 makes it fail.

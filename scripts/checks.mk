@@ -69,10 +69,10 @@ check-clocks:
 
 check-bad-clocks:
 	$(call expect_failure,clock_weak_tree, \
-	    $(CLOCK_REPORT) CHECK_PLAN=$(CHECK_PLAN) CHECK_EDIT=tests/bad/clock_weak_demod_tree.tcl \
+	    $(CLOCK_REPORT) CHECK_PLAN=$(CHECK_PLAN) CHECK_EDIT=tests/cases/bad/clock_weak_demod_tree.tcl \
 	    $(CHECK_TCL) scripts/clock_report.tcl,FAIL: adc_clk skew)
 	$(call expect_failure,clock_unreachable_plan, \
-	    $(CLOCK_REPORT) CHECK_PLAN=tests/bad/trunk_plan_unreachable.tcl \
+	    $(CLOCK_REPORT) CHECK_PLAN=tests/cases/bad/trunk_plan_unreachable.tcl \
 	    $(CHECK_TCL) scripts/clock_report.tcl,FAIL: u_cg_demod arrives)
 
 # gating share
@@ -90,7 +90,7 @@ check-gating-synth:
 
 check-bad-gating:
 	$(call expect_failure,gating_low, \
-	    CHECK_NETLIST=tests/bad/gating_low.v CHECK_TOP=gating_low $(GATING),FAIL: gating share)
+	    CHECK_NETLIST=tests/cases/bad/gating_low.v CHECK_TOP=gating_low $(GATING),FAIL: gating share)
 
 # scan shift
 # The chains are traced first, and their lengths go into the testbench's include.
@@ -117,7 +117,7 @@ check-bad-scan:
 	$(need_simulator)
 	$(call expect_failure,scan_gate_without_test_enable, \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan CHECK_OUT=$(CHECK_OUT)/bad \
-	    CHECK_FINAL_NETLIST=tests/bad/scan_gate_without_test_enable.v,FAIL: scan shift)
+	    CHECK_FINAL_NETLIST=tests/cases/bad/scan_gate_without_test_enable.v,FAIL: scan shift)
 
 # four-state run from reset
 XPROP_SIM = $(SIM_RUN) $(SIM_CELLS) $(CELL_MODELS) $(SRAM_MODELS)
@@ -136,7 +136,7 @@ check-xprop-netlist:
 check-bad-xprop:
 	$(need_simulator)
 	$(call expect_failure,xprop_unknown_outputs, \
-	    $(XPROP_SIM) tests/bad/xprop_unknown_outputs.sv tests/xprop/tb_xprop.sv $(SIM_TOP) tb_xprop, \
+	    $(XPROP_SIM) tests/cases/bad/xprop_unknown_outputs.sv tests/xprop/tb_xprop.sv $(SIM_TOP) tb_xprop, \
 	    FAIL: control outputs unknown)
 
 # utilization and outline
@@ -147,7 +147,7 @@ check-util:
 
 check-bad-util:
 	$(call expect_failure,util_square, \
-	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=tests/bad/util_square.def $(CHECK_TCL) scripts/utilization.tcl, \
+	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=tests/cases/bad/util_square.def $(CHECK_TCL) scripts/utilization.tcl, \
 	    FAIL: the outline)
 
 check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks
