@@ -53,6 +53,11 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
+def round_shift(value, bits):
+    """value / 2^bits rounded to nearest, halves upward."""
+    return (((value << 1) >> bits) + 1) >> 1
+
+
 def round_away(value):
     return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
 
@@ -98,10 +103,18 @@ def oscillator(count, ftw):
 
 
 # CORDIC
+CORDIC_STEPS = 16
+XY_GUARD = 6
+Z_GUARD = 6
+Z_TURN = 1 << (16 + Z_GUARD)
+Z_MASK = Z_TURN - 1
+Z_HALF = Z_TURN >> 1
+
+
 def _atan_table():
     table = []
-    for i in range(16):
-        exact = 65536 * math.atan(2.0 ** -i) / (2 * math.pi)
+    for i in range(CORDIC_STEPS):
+        exact = Z_TURN * math.atan(2.0 ** -i) / (2 * math.pi)
         if abs(abs(exact - math.floor(exact)) - 0.5) < 1e-6:
             raise ValueError("CORDIC angle %d falls on a half" % i)
         table.append(round_away(exact))
@@ -109,42 +122,42 @@ def _atan_table():
 
 
 ATAN = _atan_table()
-assert ATAN[0] == 8192
+assert ATAN[0] == Z_TURN >> 3
 
-CORDIC_LIMIT = 1 << 19
+CORDIC_LIMIT = 1 << (16 + XY_GUARD + 1)
 
 
-def _check20(x, y):
+def _check_xy(x, y):
     if not (-CORDIC_LIMIT <= x < CORDIC_LIMIT and -CORDIC_LIMIT <= y < CORDIC_LIMIT):
-        raise OverflowError("CORDIC X or Y leaves 20 bits: %d %d" % (x, y))
+        raise OverflowError("CORDIC X or Y leaves %d bits: %d %d" % (17 + XY_GUARD + 1, x, y))
 
 
 def vector(x0, y0):
-    x, y, z = 4 * x0, 4 * y0, 0
+    x, y, z = x0 << XY_GUARD, y0 << XY_GUARD, 0
     if x < 0:
-        x, y, z = -x, -y, 0x8000
-    _check20(x, y)
-    for i in range(16):
+        x, y, z = -x, -y, Z_HALF
+    _check_xy(x, y)
+    for i in range(CORDIC_STEPS):
         if y >= 0:
             x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
         else:
             x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
-        _check20(x, y)
-    return clamp16u(x >> 2), z & MASK16
+        _check_xy(x, y)
+    return clamp16u(round_shift(x, XY_GUARD)), round_shift(z & Z_MASK, Z_GUARD) & MASK16
 
 
 def rotate(x0, y0, z0):
-    x, y, z = 4 * x0, 4 * y0, z0 & MASK16
-    if (z >> 14) in (1, 2):
-        x, y, z = -x, -y, (z + 0x8000) & MASK16
-    _check20(x, y)
-    for i in range(16):
-        if signed(z, 16) >= 0:
-            x, y, z = x - (y >> i), y + (x >> i), (z - ATAN[i]) & MASK16
+    x, y, z = x0 << XY_GUARD, y0 << XY_GUARD, (z0 & MASK16) << Z_GUARD
+    if (z >> (14 + Z_GUARD)) in (1, 2):
+        x, y, z = -x, -y, (z + Z_HALF) & Z_MASK
+    _check_xy(x, y)
+    for i in range(CORDIC_STEPS):
+        if signed(z, 16 + Z_GUARD) >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), (z - ATAN[i]) & Z_MASK
         else:
-            x, y, z = x + (y >> i), y - (x >> i), (z + ATAN[i]) & MASK16
-        _check20(x, y)
-    return sat16(x >> 2), sat16(y >> 2)
+            x, y, z = x + (y >> i), y - (x >> i), (z + ATAN[i]) & Z_MASK
+        _check_xy(x, y)
+    return sat16(round_shift(x, XY_GUARD)), sat16(round_shift(y, XY_GUARD))
 
 
 # Registers
@@ -241,7 +254,7 @@ def window_products(y_meas, y_ref, start, count, ftw):
 
 # Post-processing
 def normalize(acc, recip):
-    return sat16((acc * recip) >> 39)
+    return sat16(round_shift(acc * recip, 39))
 
 
 def table_fields(word):
@@ -254,7 +267,7 @@ def correct(tone_table, mag, phi, range_thresh):
     fraction = phi & 0xFF
     p0, g0 = table_fields(tone_table[(range_bit << 8) | bin0])
     p1, g1 = table_fields(tone_table[(range_bit << 8) | ((bin0 + 1) & 0xFF)])
-    pc = p0 + (((p1 - p0) * fraction) >> 8)
+    pc = p0 + round_shift((p1 - p0) * fraction, 8)
     gc = g0 + (((g1 - g0) * fraction) >> 8)
     phi_c = (phi - pc) & MASK16
     mag_c = clamp16u(mag + ((mag * gc) >> 15))
@@ -288,11 +301,11 @@ def postprocess(sums, count, context, leak, tables, num_tones=NUM_TONES):
         mag_r, phi_r = vector(*r)
         mr = rotate(m[0], m[1], (-phi_r) & MASK16)
         lx, ly = leak[tone]
-        mc_vec = (sat16(mr[0] - (lx >> 8)), sat16(mr[1] - (ly >> 8)))
+        mc_vec = (sat16(mr[0] - round_shift(lx, 8)), sat16(mr[1] - round_shift(ly, 8)))
         if context["dark"]:
             mu = context["lms_mu"]
-            leak[tone] = [saturate(lx + (((mr[0] << 8) - lx) >> mu), 24),
-                          saturate(ly + (((mr[1] << 8) - ly) >> mu), 24)]
+            leak[tone] = [saturate(lx + round_shift((mr[0] << 8) - lx, mu), 24),
+                          saturate(ly + round_shift((mr[1] << 8) - ly, mu), 24)]
 
         # Cyclic-error correction
         mag, phi = vector(*mc_vec)

@@ -11,16 +11,17 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import borax_model as model  # noqa: E402
 import make_cases as cases  # noqa: E402
 
-# Flooring in the normalization and in the CORDIC biases each phasor by a few LSB
-# at these levels (a 300-LSB finest tone); 12 LSB is 0.02 % of a turn.
-DISTANCE_TOLERANCE = 12
+# At these levels (a 300-LSB finest tone) one unit of the 16-bit phasors moves the
+# phase by about 4 LSB, which sets the spread; 8 LSB is 0.012 % of a turn.
+DISTANCE_TOLERANCE = 8
 
 # The estimate's own rounding adds a few LSB after cancellation
 LEAK_TOLERANCE = 16
 
 
 def run_scene(delay, meas_amp=(520, 470, 330, 300), leak=0.0, dark=(), lms_mu=1,
-              noise=0.0, dc=(0.0, 0.0), windows=6, tables=None, leak_clear=False, seed=7):
+              noise=0.0, dc=(0.0, 0.0), windows=6, tables=None, leak_clear=False, seed=7,
+              ref_phase=(0.13, 0.71, 0.32, 0.58)):
     ftws, ratios = cases.tone_words()
     starts = [cases.FIRST_START + 1024 * i for i in range(windows)]
     num_samples = starts[-1] + 1024 + cases.TAIL
@@ -32,7 +33,7 @@ def run_scene(delay, meas_amp=(520, 470, 330, 300), leak=0.0, dark=(), lms_mu=1,
     scene.ref_amp = [420, 400, 380, 360]
     scene.meas_amp = list(meas_amp)
     scene.leak_amp = [leak * a for a in meas_amp]
-    scene.ref_phase = [0.13, 0.71, 0.32, 0.58]
+    scene.ref_phase = list(ref_phase)
     scene.leak_phase = [0.21, 0.93, 0.44, 0.05]
     scene.delay[:] = delay
     scene.dc = dc
@@ -53,6 +54,19 @@ def distance_ok(value, ideal, tolerance=DISTANCE_TOLERANCE):
     return abs(cases.distance_error(value, ideal)) <= tolerance
 
 
+def lowest_bit_toggles(words):
+    ones = sum(word & 1 for word in words)
+    return 0 < ones < len(words)
+
+
+def mean_within(errors, limit):
+    return len(errors) > 0 and abs(float(np.mean(errors))) <= limit
+
+
+def cordic_gain():
+    return math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(model.CORDIC_STEPS))
+
+
 # Tables and CORDIC
 def test_oscillator_table():
     assert model.EIGHTH_SIN[0] == 13 and model.EIGHTH_COS[0] == 8191
@@ -68,22 +82,78 @@ def test_oscillator_table():
 
 def test_cordic_against_float():
     rng = np.random.default_rng(3)
-    gain = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(16))
+    gain = cordic_gain()
     for _ in range(2000):
         x, y = (int(v) for v in rng.integers(-23000, 23001, 2))
         if math.hypot(x, y) < 4000:
             continue
         mag, phase = model.vector(x, y)
         ideal_phase = math.atan2(y, x) / (2 * math.pi) * 65536
-        assert abs(((phase - ideal_phase + 32768) % 65536) - 32768) <= 4
-        assert abs(mag - gain * math.hypot(x, y)) <= 3
+        assert abs(((phase - ideal_phase + 32768) % 65536) - 32768) <= 1
+        assert abs(mag - gain * math.hypot(x, y)) <= 1
         angle = int(rng.integers(0, 65536))
         rx, ry = model.rotate(x, y, angle)
         turn = angle / 65536 * 2 * math.pi
         ix = gain * (x * math.cos(turn) - y * math.sin(turn))
         iy = gain * (x * math.sin(turn) + y * math.cos(turn))
         if max(abs(ix), abs(iy)) < 32000:
-            assert abs(rx - ix) <= 12 and abs(ry - iy) <= 12, (x, y, angle, rx - ix, ry - iy)
+            assert abs(rx - ix) <= 2 and abs(ry - iy) <= 2, (x, y, angle, rx - ix, ry - iy)
+
+
+# Every bit of the phase word is used: vectoring gives odd phases as often as even
+# ones, close to atan2, and rotation by one unit more moves the result. Below a
+# magnitude of about 1,000 the truncated shifts of the iterations add a fraction of
+# a unit, so the bound there is 1.5 units.
+def test_phase_resolution():
+    rng = np.random.default_rng(11)
+    for magnitude, bound in ((800, 1.5), (3000, 1.0), (20000, 1.0)):
+        phases = []
+        for turn in rng.uniform(0, 2 * math.pi, 4096):
+            x, y = round(magnitude * math.cos(turn)), round(magnitude * math.sin(turn))
+            phase = model.vector(x, y)[1]
+            ideal = math.atan2(y, x) / (2 * math.pi) * 65536
+            assert abs(((phase - ideal + 32768) % 65536) - 32768) <= bound, (magnitude, turn, phase, ideal)
+            phases.append(phase)
+        odd = sum(phase & 1 for phase in phases)
+        assert lowest_bit_toggles(phases) and 1800 < odd < 2300, (magnitude, odd)
+    for angle in range(1, 65536, 257):
+        assert model.rotate(16000, 0, angle) != model.rotate(16000, 0, angle - 1), angle
+    distances = [run_scene(delay_for((k + 0.5) / 64), windows=1)[0][0]["distance"] for k in range(64)]
+    assert lowest_bit_toggles(distances)
+
+
+# Rounding leaves no mean error: over a sweep of target positions and reference
+# phases the distance error averages to a small fraction of an LSB, where the
+# earlier flooring gave about +1 LSB. The sweep's own spread (about 2 LSB a window)
+# leaves a standard error of 0.09 LSB on the mean of 512 windows.
+BIAS_LIMIT = 0.3
+
+
+def test_rounding_bias():
+    rng = np.random.default_rng(23)
+    errors = []
+    for k in range(512):
+        kept, ideal = run_scene(delay_for((k + 0.5) / 512), windows=1, ref_phase=rng.uniform(0, 1, 4))
+        errors.append(cases.distance_error(kept[0]["distance"], ideal) + round(ideal) - ideal)
+    assert mean_within(errors, BIAS_LIMIT), float(np.mean(errors))
+
+    # normalization, against the exact quotient
+    sums = rng.integers(-(1 << 39), 1 << 39, 4000) >> rng.integers(8, 20, 4000)
+    recip = (1 << 30) // 1500
+    quotients = [int(acc) * recip / 2.0 ** 39 for acc in sums]
+    assert mean_within([model.normalize(int(acc), recip) - q for acc, q in zip(sums, quotients)], 0.02)
+
+    # table interpolation, against the exact straight line
+    table = [0] * 512
+    for k in range(256):
+        table[k] = int(rng.integers(-3000, 3001)) & 0xFFFF
+    pc_errors = []
+    for phi in range(0, 65536, 7):
+        p0 = model.signed(table[phi >> 8], 16)
+        p1 = model.signed(table[((phi >> 8) + 1) & 0xFF], 16)
+        exact = p0 + (p1 - p0) * (phi & 0xFF) / 256
+        pc_errors.append(model.correct(table, 0, phi, 1)[2]["pc"] - exact)
+    assert mean_within(pc_errors, 0.02)
 
 
 def test_sums_match_plain_integers():
@@ -152,7 +222,7 @@ def test_level_scales_with_amplitude():
         amps = [a * scale for a in (400, 350, 300, 250)]
         kept, _ = run_scene(delay_for(0.37), meas_amp=amps, windows=2)
         levels.append(kept[-1]["level"])
-    gain = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(16))
+    gain = cordic_gain()
     assert abs(levels[1] - 250 * 8 * gain ** 2) / levels[1] < 0.01
     assert abs(levels[0] / levels[1] - 0.5) < 0.005
     assert abs(levels[2] / levels[1] - 1.5) < 0.005
@@ -223,6 +293,10 @@ def test_checks_reject_bad_input():
     assert distance_ok(1000, 1000.4)
     assert not distance_ok(1000 + 50, 1000.0)
     assert not distance_ok(0xFFFFFFF0, 40.0)
+    assert lowest_bit_toggles([4, 7, 8]) and not lowest_bit_toggles([2, 4, 0x8000])
+    assert not lowest_bit_toggles([1, 3]) and not lowest_bit_toggles([])
+    assert mean_within([0.5, -0.4], BIAS_LIMIT) and not mean_within([1.0, 0.2, 0.1], BIAS_LIMIT)
+    assert not mean_within([], BIAS_LIMIT)
     try:
         cases.check_case("bad", [0] * 3000, [0] * 3000, [300, 310], [], [])
     except ValueError:

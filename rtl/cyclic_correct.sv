@@ -104,13 +104,14 @@ module cyclic_correct (
     end
   end
 
-  // interpolated corrections
+  // interpolated corrections, the phase rounded to nearest and the gain floored
   logic signed [26:0] phase_sum;
   logic signed [26:0] gain_sum;
   logic signed [15:0] phase_correction;
   logic signed [15:0] gain_correction;
 
-  assign phase_sum = (27'(phase0) <<< 8) + (27'(phase_step_high) <<< 4) + 27'(phase_step_low);
+  // The half for rounding fills the empty low byte of phase0, so that it costs no adder
+  assign phase_sum = $signed({{3{phase0[15]}}, phase0, 8'h80}) + (27'(phase_step_high) <<< 4) + 27'(phase_step_low);
 
   assign gain_sum = (27'(gain0) <<< 8) + (27'(gain_step_high) <<< 4) + 27'(gain_step_low);
 

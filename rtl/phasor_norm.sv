@@ -1,7 +1,7 @@
 // Scales the window sums by the reciprocal of the counted window length. A restoring
 // divider forms recip = floor(2^30 / count) once a window, one quotient bit a cycle,
 // and a four-stage pipeline then takes one 40-bit sum a cycle and returns
-// sat16((sum * recip) >>> 39) four cycles later.
+// sat16((sum * recip + 2^38) >>> 39), the product rounded to nearest, four cycles later.
 
 module phasor_norm (
   input  logic        clk,
@@ -65,7 +65,8 @@ module phasor_norm (
     end
   end
 
-  // partial products
+  // partial products; the rounding constant 2^38 of the whole product enters as 2^18
+  // in the upper-by-lower product, whose sum has room for it
   logic               product_valid;
   logic signed [30:0] product_high_high;
   logic signed [31:0] product_high_low;
@@ -75,7 +76,7 @@ module phasor_norm (
   always_ff @(posedge clk) begin
     if (input_valid) begin
       product_high_high <= $signed(sum_held[39:20]) * $signed({1'b0, recip[20:11]});
-      product_high_low <= $signed(sum_held[39:20]) * $signed({1'b0, recip[10:0]});
+      product_high_low <= $signed(sum_held[39:20]) * $signed({1'b0, recip[10:0]}) + 32'sd262144;
       product_low_high <= sum_held[19:0] * recip[20:11];
       product_low_low <= sum_held[19:0] * recip[10:0];
     end

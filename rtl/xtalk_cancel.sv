@@ -39,13 +39,21 @@ module xtalk_cancel #(
     end
   end
 
-  // subtraction
+  // subtraction of the estimate rounded to whole units
+  // The 0x7F below the measurement rounds a half of the estimate upward and keeps it to
+  // one adder: (256 r + 127 - L) >>> 8 equals r - ((L + 128) >>> 8).
+  logic signed [24:0] difference_i_fine;
+  logic signed [24:0] difference_q_fine;
   logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
 
-  assign difference_i = 17'($signed(rotated_x)) - 17'($signed(leak_i_tone[23:8]));
+  assign difference_i_fine = $signed({rotated_x[15], rotated_x, 8'h7F}) - 25'(leak_i_tone);
 
-  assign difference_q = 17'($signed(rotated_y)) - 17'($signed(leak_q_tone[23:8]));
+  assign difference_q_fine = $signed({rotated_y[15], rotated_y, 8'h7F}) - 25'(leak_q_tone);
+
+  assign difference_i = difference_i_fine[24:8];
+
+  assign difference_q = difference_q_fine[24:8];
 
   logic signed [23:0] base_i;
   logic signed [23:0] base_q;
@@ -83,15 +91,30 @@ module xtalk_cancel #(
     end
   end
 
-  // estimate update
+  // estimate update, the step error / 2^LMS_MU rounded to nearest
+  // The error is shifted with one more bit and the estimate carries a one in that bit, so
+  // one adder rounds halves upward. With LMS_MU at 0 the shifted error is even, so that
+  // one is dropped again.
+  logic signed [25:0] error_i_scaled;
+  logic signed [25:0] error_q_scaled;
+  logic signed [26:0] updated_i_fine;
+  logic signed [26:0] updated_q_fine;
   logic signed [25:0] updated_i;
   logic signed [25:0] updated_q;
   logic signed [23:0] next_i;
   logic signed [23:0] next_q;
 
-  assign updated_i = 26'(base_i) + 26'(error_i >>> lms_mu);
+  assign error_i_scaled = $signed({error_i, 1'b0}) >>> lms_mu;
 
-  assign updated_q = 26'(base_q) + 26'(error_q >>> lms_mu);
+  assign error_q_scaled = $signed({error_q, 1'b0}) >>> lms_mu;
+
+  assign updated_i_fine = $signed({{2{base_i[23]}}, base_i, 1'b1}) + 27'(error_i_scaled);
+
+  assign updated_q_fine = $signed({{2{base_q[23]}}, base_q, 1'b1}) + 27'(error_q_scaled);
+
+  assign updated_i = updated_i_fine[26:1];
+
+  assign updated_q = updated_q_fine[26:1];
 
   always_comb begin
     next_i = base_i;

@@ -235,7 +235,7 @@
 
   function automatic logic [15:0] normalize(longint sum, int count);
     longint value;
-    value = (sum * longint'((64'd1 << 30) / count)) >>> 39;
+    value = (sum * longint'((64'd1 << 30) / count) + (64'sd1 <<< 38)) >>> 39;
     if (value > 32767) value = 32767;
     if (value < -32768) value = -32768;
     return 16'(value);
