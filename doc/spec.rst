@@ -35,7 +35,10 @@ Signal chain
 The chain below runs once per sample in the input conditioning and the demodulator
 bank, and once per window and tone in post-processing. All arithmetic is integer.
 ``>>>`` is an arithmetic (flooring) right shift, ``sat16`` clamps to -32,768..32,767 and
-``clamp16u`` to 0..65,535.
+``clamp16u`` to 0..65,535. ``rnd(v, k)`` is ``v / 2^k`` rounded to nearest with halves
+upward, that is ``(v + 2^(k-1)) >>> k``, and ``rnd(v, 0) = v``. Every step that sets the
+phase of a tone rounds this way, so that none adds a mean error to the distance. The
+level, the unwrap prediction and the DC loop keep flooring shifts.
 
 Input conditioning
 ~~~~~~~~~~~~~~~~~~
@@ -98,7 +101,7 @@ Once per window post-processing computes ``recip = floor(2^30 / count)``, where
 ``count`` is the number of samples that the window really held (a window cut by a sync
 holds fewer than ``WIN_LEN``). Each sum then becomes::
 
-    n(acc) = sat16((acc * recip) >>> 39)
+    n(acc) = sat16(rnd(acc * recip, 39))
 
 The measurement phasor is ``M = (n(acc_mc), n(acc_ms))`` and the reference phasor
 ``R = (n(acc_rc), n(acc_rs))``. A full-scale tone (A = 2,047) gives a magnitude of
@@ -107,32 +110,41 @@ about 16,380, which leaves room for the gain of the CORDIC below.
 CORDIC
 ~~~~~~
 
-One CORDIC does all angle work, 16 iterations with 20-bit X and Y and a 16-bit angle Z
-(one turn is 2^16, so Z wraps). The angles are ``a[i] = round(2^16 * atan(2^-i) / (2 pi))``
-for i = 0..15, with ``a[0] = 8192``.
+One CORDIC does all angle work, 16 iterations with 24-bit X and Y and a 22-bit angle Z.
+X and Y carry six guard bits, and Z six bits below the phase unit (one turn is 2^22, so
+Z wraps). The angles are ``a[i] = round(2^22 * atan(2^-i) / (2 pi))`` for i = 0..15, with
+``a[0] = 524,288`` and ``a[15] = 20``.
 
 *Vectoring* of ``(x0, y0)`` gives a magnitude and a phase::
 
-    X = 4 * x0    Y = 4 * y0    Z = 0
-    if X < 0:  X = -X  Y = -Y  Z = 0x8000
+    X = 64 * x0    Y = 64 * y0    Z = 0
+    if X < 0:  X = -X  Y = -Y  Z = 0x200000
     for i in 0..15:
         if Y >= 0:  X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + a[i]
         else:       X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - a[i]
-    magnitude = clamp16u(X >>> 2)    phase = Z mod 2^16
+    magnitude = clamp16u(rnd(X, 6))    phase = rnd(Z mod 2^22, 6) mod 2^16
 
-*Rotation* of ``(x0, y0)`` by the angle ``z0`` (counter-clockwise positive)::
+*Rotation* of ``(x0, y0)`` by the angle ``z0`` (16 bits, counter-clockwise positive)::
 
-    X = 4 * x0    Y = 4 * y0    Z = z0
-    if Z[15:14] is 01 or 10:  X = -X  Y = -Y  Z = (Z + 0x8000) mod 2^16
+    X = 64 * x0    Y = 64 * y0    Z = 64 * z0
+    if Z[21:20] is 01 or 10:  X = -X  Y = -Y  Z = (Z + 0x200000) mod 2^22
     for i in 0..15:
-        if Z (as signed 16 bits) >= 0:  X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - a[i]
+        if Z (as signed 22 bits) >= 0:  X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - a[i]
         else:                           X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + a[i]
-    result = (sat16(X >>> 2), sat16(Y >>> 2))
+    result = (sat16(rnd(X, 6)), sat16(rnd(Y, 6)))
 
-``a[15]`` rounds to 0 and the other angles are even or sum to an even value, so a
-vectoring phase is always even: the phase unit is 2^-16 turn and its resolution
-2^-15 turn. Both modes keep the CORDIC gain of about 1.647. We do not compensate it: the
-cancellation works in the rotated scale, and the level is a relative figure.
+The phase unit is 2^-16 turn and so is the resolution: every phase value occurs. Each
+iteration adds or subtracts ``a[i]``, so the parity of Z after the last one is fixed by
+the table. Without bits below the phase unit that would leave every phase even, and the
+six fractional bits of Z move this fixed bit out of the result. Against ``atan2`` of the
+input the vectoring phase is within one unit for magnitudes of 3,000 and more, and within
+1.5 units down to 800, where the flooring shifts of the iterations start to show (the
+model's own test). Both modes keep the CORDIC gain of about 1.647. We do not compensate
+it: the cancellation works in the rotated scale, and the level is a relative figure.
+
+In the RTL a vectoring pass loads Z with 32, half a phase unit, so that the top 16 bits
+of Z at the end are already rounded. A rotation cannot do the same, because the sign of
+Z steers it.
 
 Crosstalk cancellation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -145,12 +157,12 @@ there::
 
     (magR, phiR) = vector(R)
     Mr = rotate(M, (-phiR) mod 2^16)
-    Mc = (sat16(Mr.x - (L.x >>> 8)), sat16(Mr.y - (L.y >>> 8)))
+    Mc = (sat16(Mr.x - rnd(L.x, 8)), sat16(Mr.y - rnd(L.y, 8)))
 
 In a dark window (the target beam blanked, so the measurement channel sees only the
 leakage) the estimate then moves toward ``Mr``::
 
-    L.x = sat24(L.x + (((Mr.x << 8) - L.x) >>> LMS_MU))       and the same for y
+    L.x = sat24(L.x + rnd((Mr.x << 8) - L.x, LMS_MU))       and the same for y
 
 The record of a dark window carries ``Mc`` computed with the estimate from before the
 update. Estimates are cleared by the adc_clk reset, and at the start of each tone's
@@ -167,7 +179,7 @@ signed. Post-processing reads bin ``k`` on port 0 and bin ``k + 1`` (wrapping wi
 range, so bin 255 pairs with bin 0) on port 1 in the same cycle, and interpolates by the
 phase fraction ``f = phi[7:0]``::
 
-    pc   = p0 + (((p1 - p0) * f) >>> 8)
+    pc   = p0 + rnd((p1 - p0) * f, 8)
     gc   = g0 + (((g1 - g0) * f) >>> 8)
     phi' = (phi - pc) mod 2^16
     mag' = clamp16u(mag + ((mag * gc) >>> 15))
@@ -201,6 +213,13 @@ Record
 After the last tone the record holds ``DISTANCE = D`` (turns of the finest tone, 16
 fractional bits), ``LEVEL = mag'`` of the finest tone, the flags and the timestamp. The
 fields are listed in the interface specification, section Record.
+
+Every bit of ``DISTANCE`` is significant, so its resolution is 2^-16 turn of the finest
+tone. Rounding leaves no bias that the model can find: over 512 windows at spread target
+positions and reference phases, with a finest tone of 300 LSB, the mean error is +0.16
+LSB and the spread about 2 LSB a window (model test ``test_rounding_bias``, which fails
+above 0.3 LSB). The flooring arithmetic of the first full pass gave +1.08 LSB in the same
+test.
 
 Windows
 -------

@@ -111,9 +111,13 @@ changes.
   floorplan does not allow.
 - The clock insertion and skew pass with 63 ps and 24 ps to spare, and moved by up to
   0.3 ns between layouts (run 05).
-- Weak points found along the way: the CORDIC's vectoring phase is always even, so its
-  resolution is 2^-15 turn; the flooring shifts bias the distance by a few LSB; mutant
-  survivors 0, 3, 6, 18, 90, 91, 93, 96, 97 and 104 are reasoned to change no port under
+- RTL changed after freeze, for the review of the first full pass: the CORDIC keeps six
+  bits below the phase unit, so every phase bit is significant (it was always even,
+  2^-15 turn), and the steps that set a tone's phase round to nearest instead of flooring
+  (the distance was biased by about +1 LSB). The figures above are from run 06, before
+  this change. The change has been through the model test, the bench and synthesis, but
+  not yet through a layout or a whole sign-off run.
+- Weak points found along the way: mutant survivors 0, 3, 6, 18, 90, 91, 93, 96, 97 and 104 are reasoned to change no port under
   legal inputs but are not proved (the prover cannot model the kit multiplexers of the
   reset bypass); the control-mutant draw sits exactly at its bar; the bench does not test a
   wide write's clamp of `WIN_LEN` or `DC_SHIFT`; the model covers sync mode only.
