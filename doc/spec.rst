@@ -301,10 +301,12 @@ Instance          Macro                              Use
 ``u_capture_1``   sky130_sram_1kbyte_1rw1r_32x256_8  Captured ``R`` of the same tone, on port 0 alike.
 ================  =================================  =======================================================================
 
-The capture buffers use port 0 alone. Port 1 is tied off (``csb1`` high, ``clk1`` and
-``addr1`` low, ``dout1`` open), so that a buffer can be turned at the east edge of the
-die, where port 1's pins would land in a thin gap and ``clk1`` would be the farthest
-clock pin. ``capture_ctrl`` registers the port's select, write enable, address and data
+The capture buffers use port 0 alone. Port 1 is idle (``csb1`` high, ``addr1`` low,
+``dout1`` open), so that a buffer can be turned at the east edge of the die, where port
+1's pins land in a thin strip. Its ``clk1`` takes the port-0 clock all the same, because
+a clock pin tied low leaves the macro's port-1 registers unclocked, and timing analysis
+reports that as an unconstrained pin. The clock tree reaches it through the gap between
+the buffers and the south edge gap. ``capture_ctrl`` registers the port's select, write enable, address and data
 right at the macro pins, one set for both buffers: a write selects both, a firmware
 read only the buffer it addresses. A firmware read is admitted only while no capture
 runs, and the last write of a capture is registered in the cycle that ends the

@@ -13,8 +13,9 @@ module capture_ram (
   logic        read_pending;
   logic [31:0] sram_dout;
 
-  // Port 1 is tied off. With the macro turned at the east edge its pins would sit in
-  // the thin east gap, and clk1 would be the farthest clock pin of the block.
+  // Port 1 stays idle, because with the macro turned at the east edge its pins sit in
+  // the thin east strip. Its clock pin still takes the port-0 clock: a tied clock pin
+  // leaves the port-1 registers unclocked, and timing analysis reports it as a gap.
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0(clk),
     .csb0(select_n),
@@ -23,7 +24,7 @@ module capture_ram (
     .addr0(address),
     .din0(write_data),
     .dout0(sram_dout),
-    .clk1(1'b0),
+    .clk1(clk),
     .csb1(1'b1),
     .addr1(8'd0),
     /* verilator lint_off PINCONNECTEMPTY */
