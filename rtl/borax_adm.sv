@@ -129,7 +129,8 @@ module borax_adm #(
   logic                     ev_unwrap_err;
   logic                     ev_overrange;
   logic                     rec_req;
-  logic [95:0]              rec_data;
+  logic [1:0]               rec_part;
+  logic [31:0]              rec_word;
   logic                     rec_ack;
   logic                     rec_dropped;
 
@@ -418,7 +419,8 @@ module borax_adm #(
     .ev_unwrap_err(ev_unwrap_err),
     .ev_overrange(ev_overrange),
     .rec_req(rec_req),
-    .rec_data(rec_data),
+    .rec_part(rec_part),
+    .rec_word(rec_word),
     .rec_ack(rec_ack),
     .rec_dropped(rec_dropped)
   );
@@ -689,7 +691,8 @@ module borax_adm #(
     .test_mode(test_mode),
     .adc_srst_n(adc_srst_n),
     .rec_req(rec_req),
-    .rec_data(rec_data),
+    .rec_part(rec_part),
+    .rec_word(rec_word),
     .rec_ack(rec_ack),
     .rec_dropped(rec_dropped),
     .res_valid(res_valid),

@@ -1,7 +1,8 @@
 // Record assembly and the four-phase hand-over to the record FIFO in the cfg_clk
-// domain. Every register here launches or feeds rec_req and rec_data, so all of them
+// domain. Every register here launches or feeds rec_req and the record, so all of them
 // are cleared synchronously by the adc_clk srst_n, never asynchronously. A record
-// that meets the cfg_clk logic in reset is counted as lost.
+// that meets the cfg_clk logic in reset is counted as lost. The FIFO reads the held
+// record as three 32-bit words, which it selects with rec_part.
 
 module record_build #(
   parameter int NUM_TONES = 4
@@ -20,7 +21,8 @@ module record_build #(
   input  logic [31:0]          timestamp,
   output logic                 ready,
   output logic                 rec_req,
-  output logic [95:0]          rec_data,
+  input  logic [1:0]           rec_part,
+  output logic [31:0]          rec_word,
   input  logic                 rec_ack,
   input  logic                 rec_dropped,
   output logic                 ev_record,
@@ -45,8 +47,19 @@ module record_build #(
   logic [NUM_TONES-1:1] record_errors;
   logic [15:0]          record_level;
   logic [31:0]          record_distance;
+  logic [95:0]          rec_data;
 
   assign rec_data = {record_timestamp, record_sequence, 3'd0, 4'(record_errors), record_flags, record_level, record_distance};
+
+  // The word mux sits here, beside the held record, so that only one word's wires run
+  // to the FIFO in the host pocket.
+  always_comb begin
+    case (rec_part)
+      2'd1:    rec_word = rec_data[63:32];
+      2'd2:    rec_word = rec_data[95:64];
+      default: rec_word = rec_data[31:0];
+    endcase
+  end
 
   assign ready = (state == IDLE);
 

@@ -1,6 +1,7 @@
 // Record FIFO on cfg_clk with a valid/ready output.
 // Records arrive from adc_clk by a four-phase hand-over: a held request with its
-// data, acknowledged once the record is stored, or dropped when the FIFO is full.
+// record, read as three words and acknowledged once stored, or dropped when the FIFO
+// is full.
 // All registers are cleared synchronously so that the acknowledge and the state
 // behind it never change between the two domains' edges.
 
@@ -12,7 +13,8 @@ module result_port (
   input  logic        adc_srst_n,
 
   input  logic        rec_req,
-  input  logic [95:0] rec_data,
+  output logic [1:0]  rec_part,
+  input  logic [31:0] rec_word,
   output logic        rec_ack,
   output logic        rec_dropped,
 
@@ -27,15 +29,23 @@ module result_port (
   logic [2:0]  fill;
   logic        full;
   logic        filled;
+  logic        loading;
+  logic        held;
   logic        take;
+  logic        load;
   logic        push;
   logic        pop;
 
   assign full = fill[2];
 
-  assign take = !rec_ack && rec_req && adc_srst_n;
+  assign held = rec_req && adc_srst_n;
 
-  assign push = take && !full;
+  assign take = !rec_ack && held && !loading;
+
+  // A record is read one word a cycle, words 0 to 2, from the cycle that takes it.
+  assign load = (take && !full) || (loading && held);
+
+  assign push = load && (rec_part == 2'd2);
 
   assign filled = fill != 3'd0;
 
@@ -46,11 +56,28 @@ module result_port (
     if (!srst_n) begin
       rec_ack <= 1'b0;
       rec_dropped <= 1'b0;
-    end else if (take) begin
+    end else if (take && full) begin
       rec_ack <= 1'b1;
-      rec_dropped <= full;
+      rec_dropped <= 1'b1;
+    end else if (push) begin
+      rec_ack <= 1'b1;
+      rec_dropped <= 1'b0;
     end else if (!rec_req) begin
       rec_ack <= 1'b0;
+    end
+  end
+
+  // word select; a request withdrawn part way, by the adc_clk reset, leaves the entry unused
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      loading <= 1'b0;
+      rec_part <= 2'd0;
+    end else if (loading && !held) begin
+      loading <= 1'b0;
+      rec_part <= 2'd0;
+    end else if (load) begin
+      loading <= !push;
+      rec_part <= push ? 2'd0 : rec_part + 2'd1;
     end
   end
 
@@ -78,24 +105,26 @@ module result_port (
   end
 
   // storage
-  // Each word loads once a record, so it gets a fine clock gate of its own rather than a
-  // multiplexer on each of its 96 bits.
+  // Each word of an entry loads once a record, so it gets a fine clock gate of its own
+  // rather than a multiplexer on each of its bits.
   for (genvar word = 0; word < 4; word++) begin : g_entry
-    logic clk_entry;
+    for (genvar part = 0; part < 3; part++) begin : g_part
+      logic clk_part;
 
-    clock_gate #(
-      .REGISTERED(1'b0)
-    ) u_cg_entry (
-      .clk(clk),
-      .arst_n(arst_n),
-      .enable_next(push && (write_pointer == 2'(word))),
-      .test_en(test_mode),
-      .gclk(clk_entry)
-    );
+      clock_gate #(
+        .REGISTERED(1'b0)
+      ) u_cg_part (
+        .clk(clk),
+        .arst_n(arst_n),
+        .enable_next(load && (write_pointer == 2'(word)) && (rec_part == 2'(part))),
+        .test_en(test_mode),
+        .gclk(clk_part)
+      );
 
-    always_ff @(posedge clk_entry) begin
-      if (push && (write_pointer == 2'(word))) begin
-        entry[word] <= rec_data;
+      always_ff @(posedge clk_part) begin
+        if (load && (write_pointer == 2'(word)) && (rec_part == 2'(part))) begin
+          entry[word][32*part +: 32] <= rec_word;
+        end
       end
     end
   end
