@@ -115,8 +115,8 @@ changes.
   bits below the phase unit, so every phase bit is significant (it was always even,
   2^-15 turn), and the steps that set a tone's phase round to nearest instead of flooring
   (the distance was biased by about +1 LSB). The figures above are from run 06, before
-  this change. The change has been through the model test, the bench and synthesis, but
-  not yet through a layout or a whole sign-off run.
+  this change. The change has been through the model test, the bench and the flow up to
+  the clock tree (run 08, setup +0.234 ns there), but not routed or signed off.
 - Weak points found along the way: mutant survivors 0, 3, 6, 18, 90, 91, 93, 96, 97 and 104 are reasoned to change no port under
   legal inputs but are not proved (the prover cannot model the kit multiplexers of the
   reset bypass); the control-mutant draw sits exactly at its bar; the bench does not test a
