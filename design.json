@@ -81,6 +81,7 @@
       "+test=windows",
       "+test=leak",
       "+test=carry",
+      "+test=swing",
       "+test=align",
       "+test=gates",
       "+test=resets",

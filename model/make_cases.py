@@ -447,11 +447,15 @@ def describe_carry(label, window_start, count, before, product):
     return 19 in bits, top
 
 
+HALF_UNIT = 1 << 18
+
+
 def steer_low_sum(channels, channel, start, count, ftw, dc_shift):
     """Shape a window's samples for a tone that the window lacks: its cosine
-    sum normalizes to 0, and its sine sum lies in [0, K), K being the number
-    of odd products in it. Dropping any product's lowest bit then turns the
-    normalized sine sum from 0 into -1."""
+    sum normalizes to 0, and its sine sum lies in [2^18, 2^18 + K), K being the
+    number of odd products in it. Normalization rounds 2^18 (half a unit in a
+    window of 1,024) upward, so dropping any product's lowest bit turns the
+    normalized sine sum from 1 into 0."""
     sine, cosine = model.oscillator(count, ftw)
     x = channels[channel]
     by_cosine = [k for k in range(64, count - 64) if abs(int(cosine[k])) > 4000 and abs(int(sine[k])) < 300]
@@ -463,11 +467,11 @@ def steer_low_sum(channels, channel, start, count, ftw, dc_shift):
         products = y[start:start + count] * sine
         sine_sum = int(np.sum(products))
         odd = int(np.sum(products % 2 != 0))
-        if not 0 <= cosine_sum < (1 << 19):
+        if not -(1 << 18) <= cosine_sum < (1 << 18):
             k = by_cosine[(attempt * 37) % len(by_cosine)]
-            error, osc = (1 << 18) - cosine_sum, int(cosine[k])
-        elif odd < 8 or not 0 <= sine_sum < odd:
-            error = odd // 2 - sine_sum
+            error, osc = -cosine_sum, int(cosine[k])
+        elif odd < 8 or not HALF_UNIT <= sine_sum < HALF_UNIT + odd:
+            error = HALF_UNIT + odd // 2 - sine_sum
             near = fine if abs(error) < 4000 else by_sine
             k = near[(attempt * 37) % len(near)]
             osc = int(sine[k])
@@ -540,7 +544,7 @@ def case_carry(root):
     products = model.window_products(signals["y_meas"], signals["y_ref"], starts[3], 1024, ftws[2])[:, 1]
     odd = int(np.sum(products % 2 != 0))
     cosine_sum, sine_sum = windows[3]["sums"][2][:2]
-    if not (0 <= cosine_sum < (1 << 19) and 0 <= sine_sum < odd):
+    if not (-(1 << 18) <= cosine_sum < (1 << 18) and HALF_UNIT <= sine_sum < HALF_UNIT + odd):
         raise AssertionError("carry case: the sums of window 3 moved")
     print("  tone 2, window 3: acc_mc %d, acc_ms %d with %d odd products" % (cosine_sum, sine_sum, odd))
     print("  sums of window 0 (hex, 40 bits):")
@@ -612,6 +616,50 @@ def case_fifo(root):
     return expected
 
 
+# Rotation near full scale
+SQUARE_AMPLITUDE = 1800
+SWING_TONE = 3
+
+
+def case_swing(root):
+    """A full-scale square wave at the finest tone on the measurement channel, opposite in
+    phase to the reference, so that the rotated phasor lands between -32,768 and
+    -28,672 in X, close to the CORDIC's saturation limit but inside it. The finest
+    tone's phase and level go straight into the record."""
+    rng = np.random.default_rng(7707)
+    ftws, ratios = tone_words()
+    starts = [FIRST_START + 1024 * n for n in range(4)]
+    num_samples = starts[-1] + 1024 + TAIL
+    writes = config_writes(ftws, ratios)
+    tables = zero_tables()
+
+    scene = Scene(num_samples, ftws)
+    scene.ref_amp = [420, 400, 380, 360]
+    scene.ref_phase = [0.11, 0.37, 0.62, 0.85]
+    scene.noise = 1.0
+    _, ref = scene.render(rng)
+    n = np.arange(num_samples, dtype=np.uint64)
+    turns = ((n * np.uint64(ftws[SWING_TONE])) & np.uint64(model.MASK32)).astype(np.float64) / 2.0 ** 32
+    square = np.cos(2 * np.pi * (turns - scene.ref_phase[SWING_TONE] - 0.5)) >= 0
+    meas = np.where(square, SQUARE_AMPLITUDE, -SQUARE_AMPLITUDE).astype(np.int64)
+
+    windows, _ = model.run(meas, ref, starts, writes, tables)
+    print("swing:")
+    for window in windows:
+        sums = window["sums"][SWING_TONE]
+        recip = (1 << 30) // window["count"]
+        m = [model.normalize(value, recip) for value in sums[:2]]
+        r = [model.normalize(value, recip) for value in sums[2:]]
+        _, phi_r = model.vector(*r)
+        rotated = model.rotate(m[0], m[1], (-phi_r) & model.MASK16)
+        print("  w at %d: M %s, R %s, rotated M %s" % (window["start"], m, r, rotated))
+        if not -32768 < rotated[0] < -28672:
+            raise AssertionError("swing case: rotated X %d is not near the negative limit" % rotated[0])
+    expected = write_case(root, "swing", meas, ref, starts, writes, tables, windows)
+    summarize("swing", windows)
+    return expected
+
+
 CASES = {
     "workload": case_workload,
     "windows": case_windows,
@@ -619,6 +667,7 @@ CASES = {
     "carry": case_carry,
     "align": case_align,
     "fifo": case_fifo,
+    "swing": case_swing,
 }
 
 

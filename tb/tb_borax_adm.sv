@@ -796,7 +796,7 @@ module tb_borax_adm;
     endcase
     $display("test %s, adc_clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "workload", "windows", "leak", "carry", "align", "gates", "resets", "axi", "fifo", "freerun": test_go = 1'b1;
+      "workload", "windows", "leak", "carry", "swing", "align", "gates", "resets", "axi", "fifo", "freerun": test_go = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -814,7 +814,7 @@ module tb_borax_adm;
 
   initial begin : run_cases
     wait (test_go);
-    if (test_name == "windows" || test_name == "leak" || test_name == "carry") begin
+    if (test_name == "windows" || test_name == "leak" || test_name == "carry" || test_name == "swing") begin
       test_case_run(test_name);
       finish_run();
     end
