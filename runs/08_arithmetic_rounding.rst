@@ -26,13 +26,44 @@ Figure                                                 Before           After
 vectoring phases that are odd, magnitude 20,000        0                about half
 phase error against atan2, magnitude 3,000, largest    4.0 units        0.94 units
 mean distance error over 512 windows (model test)      +1.08 LSB        +0.16 LSB
-bench runs passing against the new cases               2 of 10          10 of 10
+bench runs passing against the new cases               2 of 10          11 of 11
 record latency (bench, cycles per tone)                -                86.5
 =====================================================  ===============  ==========
 
 The "before" bench figure is the old RTL run against the regenerated cases, on the
 trunk as it was before its last two commits. Only the ``axi`` and ``freerun`` runs pass
 there. The model test and ``signoff --only bench,design`` pass on the new RTL.
+
+Mutants
+-------
+
+The first mutant run on the new RTL caught 22 of 30 over all modules. Two of the
+survivors came from the change itself:
+
+- The carry case had a window without tone 2 whose sine sum lay in [0, K), K being the
+  number of odd products, so that dropping any product's lowest bit turned the floored
+  normalization from 0 into -1. Rounding gives 0 on both sides, and mutant 13 (bit 0 of
+  a tone-2 product stuck at 0 in its accumulator) survived. The case now puts that sum
+  in [2^18, 2^18 + K), where rounding gives 1 and any dropped bit gives 0.
+- Mutant 29 moves the negative saturation limit of the CORDIC's X output from -32,768
+  to -28,672. No run drove a rotated phasor that far. The new ``swing`` run puts a
+  full-scale square wave on the finest tone, opposite to the reference, so the rotated
+  X sits at about -30,200. A hand-made copy of the RTL with that limit fails ``swing``
+  on all four records.
+
+=============================  ========  ==============  ==========
+Draw                           abe1c5b   first try       now
+=============================  ========  ==============  ==========
+all modules (bar 26 of 30)     25        22              24
+control logic (bar 14 of 20)   14        14              14
+=============================  ========  ==============  ==========
+
+Mutant 14, an inverted bit 10 of a tone-1 mixer partial product, still survives. It
+moves the tone-1 sums by a small fraction of a normalized unit, and a tone-1 phase
+reaches the record only through the integer order of the next tone. The trunk caught it
+in the ``align`` run by a flooring boundary that rounding no longer meets. We have no
+run that reaches it yet. Both the trunk and this change fail the bar for the draw over
+all modules.
 
 Synthesis and clock tree
 ------------------------
@@ -72,4 +103,5 @@ Global routing ends with congestion on this floorplan, on the reference build as
 so there are no routed figures. The sign-off layout, timing and ``rtl`` checks need the
 final layout and were not run. An attempt at ``--only rtl`` stopped at once on the
 missing layout views. Equivalence of the synthesized netlist rests on the synthesis tool's own
-proof in its log. A separate equivalence run was not made.
+proof in its log and on the project's equivalence check of the synthesized netlist,
+which passes (``make ci``, with its bad input told apart).

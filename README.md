@@ -115,11 +115,18 @@ changes.
   bits below the phase unit, so every phase bit is significant (it was always even,
   2^-15 turn), and the steps that set a tone's phase round to nearest instead of flooring
   (the distance was biased by about +1 LSB). The figures above are from run 06, before
-  this change. The change has been through the model test, the bench and the flow up to
-  the clock tree (run 08, setup +0.234 ns there), but not routed or signed off.
-- Weak points found along the way: mutant survivors 0, 3, 6, 18, 90, 91, 93, 96, 97 and 104 are reasoned to change no port under
-  legal inputs but are not proved (the prover cannot model the kit multiplexers of the
-  reset bypass); the control-mutant draw sits exactly at its bar; the bench does not test a
+  this change. The change has been through the model test, the bench, the project's
+  equivalence check and the flow up to the clock tree (run 08, setup +0.234 ns there),
+  but not routed or signed off.
+- Mutants after the rounding change (run 08): 24 of 30 over all modules, under the bar
+  of 26, and 14 of 20 in control logic. The trunk just before it caught 25 of 30 on the
+  same draw, so that check failed there too. The new survivor is 14, an inverted bit of a
+  tone-1 mixer partial product. It moves the sum by a small fraction of a unit, and a
+  tone-1 phase reaches the record only through the integer order, so no run reaches it
+  now that normalization rounds. Survivors 0, 5, 6, 18, 19, 90, 91, 93, 97, 98 and 105
+  are the ones the trunk's draw leaves as well. None of them is proved harmless, because
+  the prover cannot model the kit multiplexers of the reset bypass.
+- Weak points found along the way: the control-mutant draw sits exactly at its bar; the bench does not test a
   wide write's clamp of `WIN_LEN` or `DC_SHIFT`; the model covers sync mode only.
 - Not run: `make model` (no protocol of this block needs a model check), the hand-off
   Liberty's `[[rebuilt]]` comparison, metal fill density, and seven-macro floorplans.
