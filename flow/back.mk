@@ -25,7 +25,11 @@ GDS    := $(RESULTS)/6_final.gds
 PICTURE := $(BUILD)/layout.png
 CORNERS := slow typical fast
 VIEWS  := $(RESULTS)/$(DESIGN).lef $(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc \
-          $(foreach corner,$(CORNERS),$(RESULTS)/$(DESIGN).$(corner).lib $(RESULTS)/$(DESIGN).$(corner).spef)
+          $(foreach corner,$(CORNERS),$(RESULTS)/$(DESIGN).$(corner).lib $(RESULTS)/$(DESIGN).$(corner).spef) \
+          $(RESULTS)/$(DESIGN).final.v
+
+# The timing models are written from copies of the SDC files without set_driving_cell.
+VIEW_SDC_DIR := $(BUILD)/views/constraints
 
 BACK_ENV = $(STAGE_ENV) LIB_FAST="$(LIB_FAST)" RCX_RULES=$(RCX_SLOW) RCX_RULES_MIN=$(RCX_FAST) \
            DONT_USE="$(DONT_USE)" SRAM_GATE_AREA=$(SRAM_GATE_AREA) SDC_SHIFT=$(SDC_SHIFT) \
@@ -80,17 +84,24 @@ $(GDS): $(KEYS)/finish.key $(SRAM_ANTENNA_LEFS) | $(ECO)
 $(FINAL) $(RESULTS)/6_final.def $(RESULTS)/$(DESIGN).final.v: $(GDS)
 
 # hand-off views, each corner and mode in a session of its own
-$(RESULTS)/$(DESIGN).%.lib: $(GDS)
+$(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	@! grep -n 'set_driving_cell' $@ || { echo "FAIL: $@ still sets a driving cell"; rm -f $@; exit 1; }
+
+$(RESULTS)/$(DESIGN).%.lib: $(GDS) flow/views.tcl $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES)))
 	$(BACK_ENV) VIEW=corner VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES_$*) \
+	    VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(SDC_FUNC)) \
 	    $(PNR_RUN) flow/views.tcl > $(LOGS)/9_view_$*.log 2>&1 || { tail -20 $(LOGS)/9_view_$*.log; exit 1; }
 
 $(RESULTS)/$(DESIGN).%.spef: $(RESULTS)/$(DESIGN).%.lib ;
 
-$(RESULTS)/$(DESIGN).lef: $(GDS)
+$(RESULTS)/$(DESIGN).lef: $(GDS) flow/views.tcl
 	$(BACK_ENV) VIEW=abstract $(PNR_RUN) flow/views.tcl > $(LOGS)/9_view_abstract.log 2>&1 \
 	    || { tail -20 $(LOGS)/9_view_abstract.log; exit 1; }
 
-$(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc: $(RESULTS)/$(DESIGN).%.sdc: $(GDS) $(SDC_FILES)
+$(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc: $(RESULTS)/$(DESIGN).%.sdc: $(GDS) flow/views.tcl $(SDC_FILES) \
+        $(RESULTS)/$(DESIGN).slow.spef $(RESULTS)/$(DESIGN).fast.spef
 	$(BACK_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(PNR_RUN) flow/views.tcl \
 	    > $(LOGS)/9_view_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/9_view_$*_sdc.log; exit 1; }
 
