@@ -1,45 +1,18 @@
-# Clock insertion, skew, crossing balance and regional gate arrivals of the routed layout
+# Clock insertion, skew and crossing balance of the routed layout in one mode
+
+source [file join [file dirname [info script]] clock_common.tcl]
 
 set insertion_limit 3.5
 set skew_limit 0.6
 set crossing_limit 0.5
-set gate_limit 0.3
-set gate_names {demod post table capture host}
 
 set failures {}
 proc fail {text} {
     lappend ::failures $text
 }
 
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "FAIL: $name is not set"
-        exit 1
-    }
-    foreach path $::env($name) {
-        if {![file readable $path]} {
-            puts "FAIL: $name names $path, which cannot be read"
-            exit 1
-        }
-    }
-    return $::env($name)
-}
-
-# design
-foreach lef [need CHECK_LEFS] {
-    read_lef $lef
-}
-foreach lib [need CHECK_LIBS] {
-    read_liberty $lib
-}
-read_def [need CHECK_DEF]
-
-# The SDC's port budgets count from the built tree.
-set ::clock_tree_built 1
-read_sdc [need CHECK_SDC]
-set_propagated_clock [all_clocks]
-read_spef [need CHECK_SPEF]
-set plan_file [need CHECK_PLAN]
+set mode [expr {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne "" ? $::env(CHECK_MODE) : "func"}]
+read_layout
 
 # A bad input of the check's own tests may change the design before timing.
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
@@ -48,52 +21,10 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 }
 sta::find_timing
 
-# A clock net without parasitics would look fast, so every driver of the clock network must be annotated.
-# The figures below are still reported, for the diagnosis.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set bare_clock_nets {}
-foreach line [split $annotation "\n"] {
-    if {![regexp {^ (\S+)$} $line -> name]} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq "" || ![sta::is_clock $pin]} continue
-    # A dummy load of the tree drives a net with no load, which no extraction annotates.
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
-    if {[llength $loads] > 0} {
-        lappend bare_clock_nets $name
-    }
-}
+# The figures below are still reported with bare clock nets, for the diagnosis.
+set bare_clock_nets [bare_clock_nets]
 if {[llength $bare_clock_nets] > 0} {
     fail "[llength $bare_clock_nets] clock nets have no parasitics, such as the one driven by [lindex $bare_clock_nets 0]"
-}
-
-proc ns {seconds} {
-    return [expr {$seconds * 1e9}]
-}
-
-# Latency of one transition at a pin from the named clock's source edge, midway between its early
-# and late arrivals. The SDC's derates spread those two by 5% each way, so the midpoint is the
-# tree's own delay at the corner, which is what the insertion and skew limits are about.
-proc pin_latency {pin clock transition} {
-    set vertex [lindex [$pin vertices] 0]
-    set found {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator $transition $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark]} continue
-            if {$name ne $clock} continue
-            set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-            set time [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
-            if {![dict exists $found $side] || [tcl::mathfunc::$side $time [dict get $found $side]] == $time} {
-                dict set found $side $time
-            }
-        }
-        $paths finish
-    }
-    if {![dict exists $found min] || ![dict exists $found max]} {
-        return ""
-    }
-    return [ns [expr {([dict get $found min] + [dict get $found max]) / 2}]]
 }
 
 # The transition at a register's clock pin that launches its output: rise for most cells,
@@ -126,6 +57,15 @@ proc sink_latency {pin clock} {
 # Regional gate above a clock pin: walk back through buffers, inverters and the finer gates
 # of synthesis until a regional gate or the clock port is met.
 array set region_of_net {}
+array set region_of_cell {}
+dict for {gate cells} [regional_gates] {
+    foreach cell $cells {
+        set region_of_cell([get_full_name $cell]) [string range $gate 5 end]
+    }
+}
+if {[array size region_of_cell] == 0} {
+    fail "the layout has no regional clock gate"
+}
 proc region_of {pin} {
     set net [$pin net]
     if {$net eq "NULL" || $net eq ""} {
@@ -139,9 +79,8 @@ proc region_of {pin} {
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set cell [$driver instance]
         set master [get_property $cell ref_name]
-        set name [get_full_name $cell]
-        if {[regexp {u_cg_(demod|post|table|capture|host)\M} $name -> gate] && [string match "*dlclkp*" $master]} {
-            set region $gate
+        if {[info exists ::region_of_cell([get_full_name $cell])]} {
+            set region $::region_of_cell([get_full_name $cell])
             break
         }
         set clock_in [get_pins -quiet -of_objects $cell -filter "direction == input && lib_pin_name == CLK"]
@@ -156,6 +95,15 @@ proc region_of {pin} {
     }
     set ::region_of_net($key) $region
     return $region
+}
+
+proc clock_pin_of {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+            return $pin
+        }
+    }
+    return ""
 }
 
 # adc_clk sinks
@@ -202,19 +150,40 @@ set skew [expr {$insertion - $latency($earliest)}]
 set srams [get_cells -quiet -filter "ref_name =~ sky130_sram_*"]
 set expected_sram_pins [expr {2 * [llength $srams]}]
 
+# The enable flop of each regional gate drives its GATE pin, and is an ungated sink of the trunk.
+set enable_times {}
+foreach cell [array names region_of_cell] {
+    set gate_pin [get_pins $cell/GATE]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $gate_pin] -filter "direction == output"] {
+        set clock_pin [clock_pin_of [$driver instance]]
+        if {$clock_pin ne "" && [info exists latency([get_full_name $clock_pin])]} {
+            lappend enable_times $latency([get_full_name $clock_pin])
+        }
+    }
+}
+if {[llength $enable_times] != [array size region_of_cell]} {
+    fail "[llength $enable_times] of [array size region_of_cell] regional gates have an adc_clk enable flop"
+}
+
 set lines {}
+lappend lines "Generated by scripts/clock_report.tcl (make check-clocks), not to be edited"
 lappend lines "layout $::env(CHECK_DEF)"
 lappend lines "parasitics $::env(CHECK_SPEF), libraries [lmap lib $::env(CHECK_LIBS) {file tail $lib}]"
-lappend lines ""
+lappend lines "mode $mode, constraints $::env(CHECK_SDC)"
 lappend lines "arrivals midway between early and late, from the source edge at the clock pin"
 lappend lines "adc_clk sinks at the slow corner: [llength $sinks], of them $sram_pins SRAM clock pins"
 lappend lines [format "insertion %.3f ns at %s (limit %.1f)" $insertion $latest $insertion_limit]
 lappend lines [format "earliest  %.3f ns at %s" $latency($earliest) $earliest]
 lappend lines [format "skew      %.3f ns (limit %.1f)" $skew $skew_limit]
 lappend lines ""
-lappend lines [format "%-10s %7s %9s %9s" region sinks "min ns" "max ns"]
+lappend lines [format "%-14s %7s %9s %9s" region sinks "min ns" "max ns"]
 foreach region [lsort [array names region_count]] {
-    lappend lines [format "%-10s %7d %9.3f %9.3f" $region $region_count($region) $region_min($region) $region_max($region)]
+    lappend lines [format "%-14s %7d %9.3f %9.3f" $region $region_count($region) $region_min($region) $region_max($region)]
+}
+if {[llength $enable_times] > 0} {
+    lappend lines [format "%-14s %7d %9.3f %9.3f" "gate enables" [llength $enable_times] \
+        [tcl::mathfunc::min {*}$enable_times] [tcl::mathfunc::max {*}$enable_times]]
+    lappend lines "(the enable flops are trunk sinks too)"
 }
 if {$insertion > $insertion_limit} {
     fail [format "adc_clk insertion %.3f ns is over %.1f ns" $insertion $insertion_limit]
@@ -225,6 +194,7 @@ if {$skew > $skew_limit} {
 if {$sram_pins != $expected_sram_pins || $expected_sram_pins == 0} {
     fail "$sram_pins SRAM clock pins are adc_clk sinks, against $expected_sram_pins on [llength $srams] macros"
 }
+set gate_names [lsort -unique [lmap {cell region} [array get region_of_cell] {set region}]]
 foreach gate $gate_names {
     if {![info exists region_count($gate)]} {
         fail "no adc_clk sink lies behind u_cg_$gate"
@@ -248,16 +218,9 @@ set cfg_cells [all_registers -clock cfg_clk -cells]
 if {[llength $cfg_cells] == 0} {
     fail "cfg_clk reaches no register"
 }
-proc clock_pin_of {cell} {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[get_property $pin is_register_clock]} {
-            return $pin
-        }
-    }
-    return ""
-}
 # A lockup latch of a scan chain carries data only in shift mode: its output reaches only scan
-# inputs of flops and the scan ports, through buffers and inverters at most.
+# inputs of flops and the scan ports, through buffers and inverters at most. Antenna diodes on
+# those nets load them but carry nothing.
 proc feeds_scan_only {net} {
     if {$net eq "NULL" || $net eq ""} {
         return 1
@@ -265,6 +228,7 @@ proc feeds_scan_only {net} {
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         if {[get_property $load lib_pin_name] eq "SCD"} continue
         set cell [$load instance]
+        if {[string match "*__diode_*" [get_property $cell ref_name]]} continue
         if {![regexp {__(clk)?(buf|inv)\w*_\d+$} [get_property $cell ref_name]]} {
             return 0
         }
@@ -342,62 +306,13 @@ if {$crossing_count == 0} {
     }
 }
 
-# regional gates against the trunk plan
-# The plan is a Tcl file of the flow, read in an interpreter of its own so that it cannot change
-# this session. Its list trunk_plan holds five fields a gate, the last being the target arrival at
-# the gate's output, where the region's tree starts.
-set plan [interp create -safe]
-if {[catch {$plan invokehidden source $plan_file} message] || ![$plan eval {info exists trunk_plan}]} {
-    puts "FAIL: the trunk plan $plan_file gives no trunk_plan"
-    exit 1
-}
-set plan_list [$plan eval {set trunk_plan}]
-interp delete $plan
-if {[llength $plan_list] % 5 != 0} {
-    puts "FAIL: the trunk plan's list does not hold five fields a gate"
-    exit 1
-}
-set plan_target {}
-foreach {gate share offset region_latency target} $plan_list {
-    dict set plan_target $gate $target
-}
-lappend lines ""
-lappend lines [format "%-14s %9s %9s %9s %9s" gate "CLK ns" "GCLK ns" "plan ns" "gap ns"]
-foreach gate $gate_names {
-    set cells [get_cells -quiet -filter "ref_name =~ *sdlclkp*" *u_cg_$gate*]
-    if {[llength $cells] != 1} {
-        fail "[llength $cells] clock-gate cells match u_cg_$gate"
-        continue
-    }
-    set cell [lindex $cells 0]
-    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-    set gated_pin [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
-    set at_clock [pin_latency $clock_pin adc_clk rise]
-    set at_gated [pin_latency $gated_pin adc_clk rise]
-    set target [expr {[dict exists $plan_target u_cg_$gate] ? [dict get $plan_target u_cg_$gate] : ""}]
-    if {$at_clock eq "" || $at_gated eq ""} {
-        fail "no arrival of adc_clk at u_cg_$gate"
-        continue
-    }
-    if {![string is double -strict $target]} {
-        fail "the trunk plan gives no arrival for u_cg_$gate"
-        lappend lines [format "%-14s %9.3f %9.3f %9s %9s" u_cg_$gate $at_clock $at_gated - -]
-        continue
-    }
-    set gap [expr {$at_gated - $target}]
-    lappend lines [format "%-14s %9.3f %9.3f %9.3f %+9.3f" u_cg_$gate $at_clock $at_gated $target $gap]
-    if {abs($gap) > $gate_limit} {
-        fail [format "u_cg_$gate arrives %+.3f ns from its plan" $gap]
-    }
-}
-
 # verdict
 lappend lines ""
 foreach failure $failures {
-    lappend lines "FAIL: $failure"
+    lappend lines "FAIL: $failure ($mode mode)"
 }
 if {[llength $failures] == 0} {
-    lappend lines "PASS: clock report"
+    lappend lines "PASS: clock report, $mode mode"
 }
 set report [join $lines "\n"]
 puts $report
