@@ -10,20 +10,23 @@ CHECK_FINAL_NETLIST ?= $(RESULTS)/$(DESIGN).final.v
 CHECK_ROUTED_DEF    ?= $(RESULTS)/6_final.def
 CHECK_SLOW_SPEF     ?= $(RESULTS)/$(DESIGN).slow.spef
 CHECK_PLAN          ?= flow/trunk_plan.tcl
+CHECK_VIEWS         ?= $(RESULTS)
 CHECK_RTL           ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # kit views
 CHECK_LEFS      = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
-CHECK_LIBS      = $(LIB_SLOW) $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+CHECK_SRAM_LIBS = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+CHECK_LIBS      = $(LIB_SLOW) $(CHECK_SRAM_LIBS)
 CELL_MODELS     = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODELS     = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/verilog/$(sram).v)
 
 CHECK_ENV_VIEWS = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)"
 
-.PHONY: checks check-clocks check-gating check-gating-synth check-scan check-xprop check-xprop-netlist \
-        check-util check-bad check-bad-clocks check-bad-gating check-bad-scan check-bad-xprop check-bad-util
+.PHONY: checks check-clocks check-gates check-gating check-gating-synth check-model check-scan check-xprop \
+        check-xprop-netlist check-util check-bad check-bad-clocks check-bad-gates check-bad-gating \
+        check-bad-model check-bad-scan check-bad-xprop check-bad-util release-reports
 
-checks: check-clocks check-gating check-scan check-xprop check-xprop-netlist check-util
+checks: check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist check-util
 
 # Each check reads only what exists: a missing checkpoint or tool fails it, and never starts the flow.
 # $(1) name, $(2) inputs that must exist, $(3) command, $(4) report that the command writes
@@ -60,20 +63,46 @@ define need_simulator
 endef
 
 # clock tree
-CLOCK_REPORT = $(CHECK_ENV_VIEWS) CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_SPEF=$(CHECK_SLOW_SPEF) CHECK_SDC=$(SDC_FUNC)
+# One session a mode, since a session holds one set of constraints, and one report of both.
+CLOCK_REPORT = $(CHECK_ENV_VIEWS) CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_SPEF=$(CHECK_SLOW_SPEF)
+CLOCK_MODES  = func:$(SDC_FUNC) shift:$(SDC_SHIFT)
 
 check-clocks:
-	$(call run_check,clock_report,$(CHECK_ROUTED_DEF) $(CHECK_SLOW_SPEF) $(CHECK_PLAN), \
-	    $(CLOCK_REPORT) CHECK_PLAN=$(CHECK_PLAN) CHECK_REPORT=$(CHECK_OUT)/clock_report.rpt \
-	    $(CHECK_TCL) scripts/clock_report.tcl,$(CHECK_OUT)/clock_report.rpt)
+	@mkdir -p $(CHECK_OUT)
+	@rm -f $(CHECK_OUT)/clock_report.rpt
+	@for input in $(CHECK_ROUTED_DEF) $(CHECK_SLOW_SPEF); do \
+	    [ -r "$$input" ] || { echo "FAIL: clock_report cannot run, $$input is missing"; exit 1; }; \
+	done
+	@status=0; \
+	for entry in $(CLOCK_MODES); do \
+	    mode=$${entry%%:*}; rpt=$(CHECK_OUT)/clock_report_$$mode.rpt; rm -f $$rpt; \
+	    $(CLOCK_REPORT) CHECK_MODE=$$mode CHECK_SDC=$${entry#*:} CHECK_REPORT=$$rpt \
+	        $(CHECK_TCL) scripts/clock_report.tcl > $(CHECK_OUT)/clock_report_$$mode.log 2>&1 || status=1; \
+	    if [ -s $$rpt ]; then cat $$rpt >> $(CHECK_OUT)/clock_report.rpt; echo >> $(CHECK_OUT)/clock_report.rpt; \
+	    else tail -20 $(CHECK_OUT)/clock_report_$$mode.log; echo "FAIL: clock_report wrote nothing in $$mode mode"; status=1; fi; \
+	done; \
+	cat $(CHECK_OUT)/clock_report.rpt 2>/dev/null; \
+	[ $$status -eq 0 ] || echo "FAIL: clock_report (logs $(CHECK_OUT)/clock_report_*.log)"; \
+	exit $$status
 
 check-bad-clocks:
 	$(call expect_failure,clock_weak_tree, \
-	    $(CLOCK_REPORT) CHECK_PLAN=$(CHECK_PLAN) CHECK_EDIT=tests/bad/clock_weak_demod_tree.tcl \
+	    $(CLOCK_REPORT) CHECK_SDC=$(SDC_FUNC) CHECK_EDIT=tests/bad/clock_weak_demod_tree.tcl \
 	    $(CHECK_TCL) scripts/clock_report.tcl,FAIL: adc_clk skew)
-	$(call expect_failure,clock_unreachable_plan, \
-	    $(CLOCK_REPORT) CHECK_PLAN=tests/bad/trunk_plan_unreachable.tcl \
-	    $(CHECK_TCL) scripts/clock_report.tcl,FAIL: u_cg_demod arrives)
+
+# regional gates against the trunk plan
+GATE_ARRIVAL = $(CLOCK_REPORT) CHECK_SDC=$(SDC_FUNC) $(CHECK_TCL) scripts/gate_arrival.tcl
+
+check-gates:
+	$(call run_check,gate_arrival,$(CHECK_ROUTED_DEF) $(CHECK_SLOW_SPEF) $(CHECK_PLAN), \
+	    CHECK_PLAN=$(CHECK_PLAN) CHECK_REPORT=$(CHECK_OUT)/gate_arrival.rpt $(GATE_ARRIVAL),$(CHECK_OUT)/gate_arrival.rpt)
+
+check-bad-gates:
+	$(call expect_failure,gate_unreachable_plan, \
+	    CHECK_PLAN=tests/cases/bad/trunk_plan_unreachable.tcl $(GATE_ARRIVAL),FAIL: u_cg_demod arrives)
+	$(call expect_failure,gate_missing_from_plan, \
+	    CHECK_PLAN=tests/cases/bad/trunk_plan_without_host.tcl $(GATE_ARRIVAL), \
+	    FAIL: u_cg_host is in the layout but not in the trunk plan)
 
 # gating share
 GATING = $(CHECK_ENV_VIEWS) $(CHECK_TCL) scripts/gating_share.tcl
@@ -91,6 +120,83 @@ check-gating-synth:
 check-bad-gating:
 	$(call expect_failure,gating_low, \
 	    CHECK_NETLIST=tests/bad/gating_low.v CHECK_TOP=gating_low $(GATING),FAIL: gating share)
+
+# timing models against flat timing
+# At each corner the final netlist is timed flat with that corner's SPEF, and the corner's Liberty
+# model in a wrapper, both under the hand-off SDC of the functional mode, and the worst slack of
+# every port check must agree within MODEL_TOLERANCE. The model's tables interpolate slew and
+# load between their index points and see each port's net as a lumped load, which put the
+# parts apart by up to 16 ps on the first layout checked. At the slow and the fast corner the
+# flat timing under the hand-off SDC must also agree with the block's own SDC, on the checks
+# that each corner decides.
+MODEL_TOLERANCE := 0.025
+MODEL_CORNERS   := slow typical fast
+MODEL_OUT        = $(CHECK_OUT)/model
+MODEL_SDC        = $(CHECK_VIEWS)/$(DESIGN).func.sdc
+MODEL_LIBS_slow     = $(LIB_SLOW)
+MODEL_LIBS_typical  = $(LIB_TYPICAL)
+MODEL_LIBS_fast     = $(LIB_FAST)
+MODEL_SDC_CHECKS_slow = setup output_max
+MODEL_SDC_CHECKS_fast = hold output_min
+MODEL_ALL_CHECKS := setup hold output_max output_min
+# The resets' bound ignores the clock latency, which a Liberty arc cannot say: the model's arc
+# counts from the clock pin and so gives the SoC the capture latency more than the block allows.
+MODEL_LEAVE_OUT := adc_rst_n:setup cfg_rst_n:setup ts_rst_n:setup
+MODEL_LEAVE_OUT_REASON := the reset bound ignores the clock latency, so the SoC must bound these ports itself
+MODEL_INPUTS     = $(CHECK_FINAL_NETLIST) $(MODEL_SDC) $(CHECK_VIEWS)/$(DESIGN).lef \
+                   $(foreach corner,$(MODEL_CORNERS),$(CHECK_VIEWS)/$(DESIGN).$(corner).lib $(CHECK_VIEWS)/$(DESIGN).$(corner).spef)
+
+PORT_TIMING = CHECK_TOP=$(DESIGN) CHECK_TOLERANCE=$(MODEL_TOLERANCE) $(CHECK_TCL) scripts/port_timing.tcl
+# $(1) corner, $(2) SDC, $(3) table
+MODEL_FLAT = CHECK_SIDE=flat CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(MODEL_LIBS_$(1)) $(CHECK_SRAM_LIBS)" \
+             CHECK_NETLIST=$(CHECK_FINAL_NETLIST) CHECK_SPEF=$(CHECK_VIEWS)/$(DESIGN).$(1).spef CHECK_SDC=$(2) \
+             CHECK_TABLE=$(3) CHECK_WRAPPER=$(MODEL_OUT)/wrapper.v $(PORT_TIMING)
+# $(1) corner, $(2) Liberty of the model, $(3) table
+MODEL_SIDE = CHECK_SIDE=model CHECK_LEFS="$(TECH_LEF) $(CHECK_VIEWS)/$(DESIGN).lef" \
+             CHECK_LIBS="$(MODEL_LIBS_$(1)) $(2)" CHECK_WRAPPER=$(MODEL_OUT)/wrapper.v CHECK_SDC=$(MODEL_SDC) \
+             CHECK_TABLE=$(3) CHECK_AGAINST=$(MODEL_OUT)/$(1).flat.txt \
+             CHECK_COMPARE="$(MODEL_ALL_CHECKS)" CHECK_LEAVE_OUT="$(MODEL_LEAVE_OUT)" \
+             CHECK_LEAVE_OUT_REASON="$(MODEL_LEAVE_OUT_REASON)" $(PORT_TIMING)
+
+# $(1) corner: flat table, model against it, and at slow and fast the block's own SDC against it
+define model_corner
+	$(MODEL_FLAT_$(1)) > $(MODEL_OUT)/$(1).flat.log 2>&1 || { tail -5 $(MODEL_OUT)/$(1).flat.log; echo "FAIL: flat timing at $(1)"; status=1; }; \
+	CHECK_TITLE="$(1): the timing model $(DESIGN).$(1).lib against flat timing" CHECK_REPORT=$(MODEL_OUT)/$(1).rpt \
+	    $(call MODEL_SIDE,$(1),$(CHECK_VIEWS)/$(DESIGN).$(1).lib,$(MODEL_OUT)/$(1).model.txt) > $(MODEL_OUT)/$(1).model.log 2>&1 || status=1; \
+	$(if $(MODEL_SDC_CHECKS_$(1)),CHECK_AGAINST=$(MODEL_OUT)/$(1).flat.txt CHECK_COMPARE="$(MODEL_SDC_CHECKS_$(1))" \
+	    CHECK_TITLE="$(1): flat timing under constraints/func.sdc against the hand-off SDC" \
+	    CHECK_REPORT=$(MODEL_OUT)/$(1).sdc.rpt $(call MODEL_FLAT,$(1),$(SDC_FUNC),$(MODEL_OUT)/$(1).own.txt) \
+	    > $(MODEL_OUT)/$(1).sdc.log 2>&1 || status=1;)
+endef
+$(foreach corner,$(MODEL_CORNERS),$(eval MODEL_FLAT_$(corner) = $$(call MODEL_FLAT,$(corner),$$(MODEL_SDC),$$(MODEL_OUT)/$(corner).flat.txt)))
+
+check-model:
+	@mkdir -p $(MODEL_OUT)
+	@rm -f $(MODEL_OUT)/*.rpt $(CHECK_OUT)/timing_model.rpt
+	@for input in $(MODEL_INPUTS); do \
+	    [ -r "$$input" ] || { echo "FAIL: timing_model cannot run, $$input is missing"; exit 1; }; \
+	done
+	@status=0; \
+	$(foreach corner,$(MODEL_CORNERS),$(call model_corner,$(corner))) \
+	for corner in $(MODEL_CORNERS); do \
+	    for part in $$corner $$corner.sdc; do \
+	        [ -s $(MODEL_OUT)/$$part.rpt ] && { cat $(MODEL_OUT)/$$part.rpt; echo; } >> $(CHECK_OUT)/timing_model.rpt; \
+	    done; \
+	    [ -s $(MODEL_OUT)/$$corner.rpt ] || { tail -5 $(MODEL_OUT)/$$corner.model.log; echo "FAIL: no model report at $$corner"; status=1; }; \
+	done; \
+	cat $(CHECK_OUT)/timing_model.rpt 2>/dev/null; \
+	[ $$status -eq 0 ] || echo "FAIL: timing_model (logs in $(MODEL_OUT))"; \
+	exit $$status
+
+# A copy of the slow model whose irq clock-to-output is 0.2 ns later must fail against the same
+# flat table, so check-model runs first.
+check-bad-model:
+	@mkdir -p $(MODEL_OUT)/bad
+	tclsh tests/cases/bad/timing_model_late_irq.tcl $(CHECK_VIEWS)/$(DESIGN).slow.lib $(MODEL_OUT)/bad/$(DESIGN).slow.lib
+	@[ -r $(MODEL_OUT)/slow.flat.txt ] || { echo "FAIL: timing_model_late_irq cannot run, run check-model first"; exit 1; }
+	$(call expect_failure,timing_model_late_irq, \
+	    $(call MODEL_SIDE,slow,$(MODEL_OUT)/bad/$(DESIGN).slow.lib,$(MODEL_OUT)/bad/slow.model.txt), \
+	    FAIL: irq output_max)
 
 # scan shift
 # The chains are traced first, and their lengths go into the testbench's include.
@@ -150,4 +256,4 @@ check-bad-util:
 	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=tests/bad/util_square.def $(CHECK_TCL) scripts/utilization.tcl, \
 	    FAIL: the outline)
 
-check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks
+check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model

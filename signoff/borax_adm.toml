@@ -73,6 +73,24 @@ name = "ts_sync"
 modes = ["shift"]
 input_ns = [0.0, 45.0]
 
+# Hand-off views of the release layout, committed by make release-views: each rebuild must give them again.
+# The GDS, SPEF and final netlist are built for the hand-off but not committed, for their size.
+[[rebuilt]]
+committed = "views/borax_adm.*.lib"
+built = "$build/results/borax_adm.*.lib"
+
+[[rebuilt]]
+committed = "views/borax_adm.lef"
+built = "$build/results/borax_adm.lef"
+
+[[rebuilt]]
+committed = "views/borax_adm.func.sdc"
+built = "$build/results/borax_adm.func.sdc"
+
+[[rebuilt]]
+committed = "views/borax_adm.shift.sdc"
+built = "$build/results/borax_adm.shift.sdc"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
