@@ -87,7 +87,7 @@ check-clocks:
 
 check-bad-clocks:
 	$(call expect_failure,clock_weak_tree, \
-	    $(CLOCK_REPORT) CHECK_SDC=$(SDC_FUNC) CHECK_EDIT=tests/bad/clock_weak_demod_tree.tcl \
+	    $(CLOCK_REPORT) CHECK_SDC=$(SDC_FUNC) CHECK_EDIT=tests/cases/bad/clock_weak_demod_tree.tcl \
 	    $(CHECK_TCL) scripts/clock_report.tcl,FAIL: adc_clk skew)
 
 # regional gates against the trunk plan
@@ -119,7 +119,7 @@ check-gating-synth:
 
 check-bad-gating:
 	$(call expect_failure,gating_low, \
-	    CHECK_NETLIST=tests/bad/gating_low.v CHECK_TOP=gating_low $(GATING),FAIL: gating share)
+	    CHECK_NETLIST=tests/cases/bad/gating_low.v CHECK_TOP=gating_low $(GATING),FAIL: gating share)
 
 # timing models against flat timing
 # At each corner the final netlist is timed flat with that corner's SPEF, and the corner's Liberty
@@ -223,7 +223,7 @@ check-bad-scan:
 	$(need_simulator)
 	$(call expect_failure,scan_gate_without_test_enable, \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan CHECK_OUT=$(CHECK_OUT)/bad \
-	    CHECK_FINAL_NETLIST=tests/bad/scan_gate_without_test_enable.v,FAIL: scan shift)
+	    CHECK_FINAL_NETLIST=tests/cases/bad/scan_gate_without_test_enable.v,FAIL: scan shift)
 
 # four-state run from reset
 XPROP_SIM = $(SIM_RUN) $(SIM_CELLS) $(CELL_MODELS) $(SRAM_MODELS)
@@ -242,7 +242,7 @@ check-xprop-netlist:
 check-bad-xprop:
 	$(need_simulator)
 	$(call expect_failure,xprop_unknown_outputs, \
-	    $(XPROP_SIM) tests/bad/xprop_unknown_outputs.sv tests/xprop/tb_xprop.sv $(SIM_TOP) tb_xprop, \
+	    $(XPROP_SIM) tests/cases/bad/xprop_unknown_outputs.sv tests/xprop/tb_xprop.sv $(SIM_TOP) tb_xprop, \
 	    FAIL: control outputs unknown)
 
 # utilization and outline
@@ -253,7 +253,7 @@ check-util:
 
 check-bad-util:
 	$(call expect_failure,util_square, \
-	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=tests/bad/util_square.def $(CHECK_TCL) scripts/utilization.tcl, \
+	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=tests/cases/bad/util_square.def $(CHECK_TCL) scripts/utilization.tcl, \
 	    FAIL: the outline)
 
 check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model
