@@ -103,6 +103,9 @@ check-bad-gates:
 	$(call expect_failure,gate_missing_from_plan, \
 	    CHECK_PLAN=tests/cases/bad/trunk_plan_without_host.tcl $(GATE_ARRIVAL), \
 	    FAIL: u_cg_host is in the layout but not in the trunk plan)
+	$(call expect_failure,gate_missing_from_layout, \
+	    CHECK_PLAN=tests/cases/bad/trunk_plan_extra_gate.tcl $(GATE_ARRIVAL), \
+	    FAIL: u_cg_spare of the trunk plan is not in the layout)
 
 # gating share
 GATING = $(CHECK_ENV_VIEWS) $(CHECK_TCL) scripts/gating_share.tcl

@@ -115,6 +115,7 @@ if {[llength $sinks] == 0} {
 set latest ""
 set earliest ""
 set sram_pins 0
+set sram_rows {}
 array set region_count {}
 foreach pin $sinks {
     set time [sink_latency $pin adc_clk]
@@ -127,10 +128,11 @@ foreach pin $sinks {
     if {$earliest eq "" || $time < $latency($earliest)} {
         set earliest $name
     }
+    set region [region_of $pin]
     if {[string match "sky130_sram_*" [get_property [$pin instance] ref_name]]} {
         incr sram_pins
+        lappend sram_rows [list $name $region $time]
     }
-    set region [region_of $pin]
     if {![info exists region_count($region)]} {
         set region_count($region) 0
         set region_min($region) $time
@@ -184,6 +186,12 @@ if {[llength $enable_times] > 0} {
     lappend lines [format "%-14s %7d %9.3f %9.3f" "gate enables" [llength $enable_times] \
         [tcl::mathfunc::min {*}$enable_times] [tcl::mathfunc::max {*}$enable_times]]
     lappend lines "(the enable flops are trunk sinks too)"
+}
+lappend lines ""
+lappend lines [format "%-36s %-8s %9s %9s" "SRAM clock pin" region "at ns" "to latest"]
+foreach row [lsort -dictionary -index 0 $sram_rows] {
+    lassign $row name region time
+    lappend lines [format "%-36s %-8s %9.3f %+9.3f" $name $region $time [expr {$time - $insertion}]]
 }
 if {$insertion > $insertion_limit} {
     fail [format "adc_clk insertion %.3f ns is over %.1f ns" $insertion $insertion_limit]
