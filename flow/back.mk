@@ -105,6 +105,21 @@ $(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc: $(RESULTS)/$(DESIG
 	$(BACK_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(PNR_RUN) flow/views.tcl \
 	    > $(LOGS)/9_view_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/9_view_$*_sdc.log; exit 1; }
 
+# committed hand-off views
+# Sign-off compares a rebuild with these (signoff/borax_adm.toml, rebuilt). They are copied from
+# the views already built and never start the flow. The GDS and the SPEF files are left out for
+# their size (about 90 MB and 70 MB a corner).
+RELEASE_VIEWS := $(foreach corner,$(CORNERS),$(DESIGN).$(corner).lib) $(DESIGN).lef $(DESIGN).func.sdc \
+                 $(DESIGN).shift.sdc $(DESIGN).final.v
+
+.PHONY: release-views
+release-views:
+	@for view in $(RELEASE_VIEWS); do \
+	    [ -s $(RESULTS)/$$view ] || { echo "FAIL: release-views cannot run, $(RESULTS)/$$view is missing"; exit 1; }; \
+	done
+	@mkdir -p views
+	cp $(addprefix $(RESULTS)/,$(RELEASE_VIEWS)) views/
+
 # layout picture, drawn by OpenROAD from the DEF
 $(PICTURE): $(GDS)
 	$(BACK_ENV) VIEW=picture PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/views.tcl \

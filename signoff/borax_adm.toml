@@ -73,8 +73,8 @@ name = "ts_sync"
 modes = ["shift"]
 input_ns = [0.0, 45.0]
 
-# Hand-off views of the release layout, committed by make release-views: each rebuild must give them again.
-# The GDS, SPEF and final netlist are built for the hand-off but not committed, for their size.
+# Hand-off views, copied into views/ by make release-views. A rebuild must give them again.
+# The GDS and the SPEF files are built for the hand-off but not committed, for their size.
 [[rebuilt]]
 committed = "views/borax_adm.*.lib"
 built = "$build/results/borax_adm.*.lib"
@@ -90,6 +90,10 @@ built = "$build/results/borax_adm.func.sdc"
 [[rebuilt]]
 committed = "views/borax_adm.shift.sdc"
 built = "$build/results/borax_adm.shift.sdc"
+
+[[rebuilt]]
+committed = "views/borax_adm.final.v"
+built = "$build/results/borax_adm.final.v"
 
 [[inserted]]
 hold = { scan_en = 0 }
