@@ -18,17 +18,53 @@ File                                       Content
 ``borax_adm.lef``                          abstract: outline, pins on met2 to met4,
                                            obstructions, supply pins
 ``borax_adm.{slow,typical,fast}.lib``      timing model per corner (ss_100C_1v60,
-                                           tt_025C_1v80, ff_n40C_1v95), each written in a
-                                           session of its own
+                                           tt_025C_1v80, ff_n40C_1v95)
 ``borax_adm.final.v``                      final netlist, with scan and clock tree
 ``borax_adm.{slow,typical,fast}.spef``     extracted parasitics per corner
-``borax_adm.{func,shift}.sdc``             constraints of both modes
+``borax_adm.{func,shift}.sdc``             constraints of each mode at the block's pins
 =========================================  ==================================================
 
-The adc_clk trunk plan, with the built arrivals, is the Borax-ADM clock trunk plan.
+Each timing model is written in a session that loads only its own corner, after that
+corner's parasitics are read, and from a copy of the functional SDC with the
+``set_driving_cell`` lines taken out. With a driving cell in place every arc from an
+input would include that cell's delay, which the SoC adds again with its own driver.
+
+The SDC of each mode names ports and clocks only, so it can be read against the abstract.
+The block's own SDC counts some port budgets from the clock at a register inside the
+block. For the hand-off the built tree's arrival at that register is folded into the
+budget, so that it counts from the clock pin: an input delay grows by the arrival and an
+output delay shrinks by it. The late arrival at ss_100C_1v60 is folded into every ``-max``
+budget and the early one at ff_n40C_1v95 into every ``-min`` budget. The SRAMs' wider
+derate is left out, because it acts inside the block and is already in the models.
+
+The Liberty models, the abstract, both SDC files and the final netlist of the last
+released layout are committed in ``views/`` by ``make release-views``, and sign-off
+compares every rebuild with them (Liberty figures within 1%, the rest exactly). The GDS
+and the SPEF files are too large to commit (about 90 MB and 70 MB a corner) and must be
+taken from a build.
 
 The SRAM timing views are typical only, so every path figure into or out of a macro in
-these models is an estimate.
+these models is an estimate. The adc_clk trunk plan, with the built arrivals, is the
+Borax-ADM clock trunk plan.
+
+Timing model accuracy
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-model`` times the final netlist flat, with each corner's SPEF, and the same
+corner's model in a wrapper, both under the hand-off functional SDC. The worst slack of
+every port check (input setup and hold, output maximum and minimum delay) must agree
+within 25 ps. The model's tables interpolate slew and load between their index points
+and see each port's net as a lumped load, which accounts for the difference. At the slow
+and fast corners the flat timing under the hand-off SDC is also compared with the block's
+own SDC, on the checks that each corner decides, within the same 25 ps. This shows that
+folding the arrivals into the budgets kept each port's slack.
+
+The setup check of the three reset inputs is left out of that comparison. The block
+bounds each reset at 12.5 ns from the pin to its first registers with the clock latency
+ignored, which a Liberty arc cannot express: the model counts from the clock pin and so
+allows the SoC the capture register's clock latency more than the block does. The SoC
+must time ``adc_rst_n``, ``cfg_rst_n`` and ``ts_rst_n`` against the block's own bound and
+not rely on the model's setup arcs for them.
 
 Clocks
 ------

@@ -40,7 +40,10 @@ tap. The trees behind synthesis's fine gates are built first, so that the upper 
 balance them. cfg_clk and ts_clk are delayed to adc_clk's insertion, cfg_clk within
 0.5 ns of it at the crossing registers.
 
-``make check-clocks`` reports each gate's built arrival against its target (within
-0.3 ns), the insertion (at most 3.5 ns) and the skew over all sinks (at most 0.6 ns) on
-the routed layout with extracted parasitics. The README gives the figures of the last
-run.
+``make check-gates`` reports each gate's planned and built location and its built
+arrival against its target (within 0.3 ns), and fails on a gate that the plan or the
+layout lacks. ``make check-clocks`` reports the insertion (at most 3.5 ns) and the skew
+over all sinks (at most 0.6 ns) in both modes, with every SRAM clock pin's arrival. Both
+read the routed layout with the slow corner's extracted parasitics. ``make
+release-reports`` copies their reports into ``reports/``, and the README gives the
+figures of the last run.
