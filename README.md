@@ -36,6 +36,7 @@ estimates, since the SRAM views are typical only.
 | cfg_clk insertion against adc_clk at crossing registers (project) | within 0.5 ns | -0.293 ns worst | yes |
 | each regional gate against its plan (project) | within 0.3 ns | -0.110 to +0.104 ns | yes |
 | flops behind clock gates, routed netlist (project) | >= 85% | 90.7% | yes |
+| timing models against flat timing, ports, three corners (project, run 08) | within 25 ps | 16 ps worst | yes |
 | utilization, 3:2 outline (project) | 48% | 36.95%, outline 1.4999 | no |
 | static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.20% | yes |
 | record latency from window end | <= 150 cycles a tone | 85.5 | yes |
@@ -85,7 +86,8 @@ KLayout, Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make ci` | the test command: the landing checks (below), one line each and a count |
 | `make` | every result from committed files: synthesis to GDS, views and the picture |
 | `make signoff` | `make`, then a whole `signoff run signoff/borax_adm.toml` and the project's own checks |
-| `make checks` | the project's own checks of the routed layout |
+| `make checks` | the project's own checks of the routed layout, the gate arrivals, clock trees, gating share and timing models among them |
+| `make release-views release-reports` | copy the built views into `views/` and the reports of those checks into `reports/`, for the layout to be handed off |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 
 `make ci` runs the model's test, `signoff run --only lock,design,bench,mutants`, the flow
@@ -117,5 +119,8 @@ changes.
   legal inputs but are not proved (the prover cannot model the kit multiplexers of the
   reset bypass); the control-mutant draw sits exactly at its bar; the bench does not test a
   wide write's clamp of `WIN_LEN` or `DC_SHIFT`; the model covers sync mode only.
-- Not run: `make model` (no protocol of this block needs a model check), the hand-off
-  Liberty's `[[rebuilt]]` comparison, metal fill density, and seven-macro floorplans.
+- The committed views and reports (run 08) are of run 06's layout. The RTL of the capture
+  buffers has changed since, so sign-off's `rebuilt` check fails on a new layout until
+  `make views release-views release-reports` is run on it.
+- Not run: `make model` (no protocol of this block needs a model check), metal fill
+  density, and seven-macro floorplans.
