@@ -1,4 +1,4 @@
-"""Bit-exact reference model of Borax-ADM in sync mode."""
+"""Bit-exact reference model of Borax-ADM, sync-started and free-running windows."""
 
 import math
 
@@ -325,6 +325,8 @@ def plan_windows(starts, writes, num_samples, num_tones=NUM_TONES):
     writes is a list of (index, address, data); a write applies to windows
     that start after its index.
     """
+    if free_running(writes):
+        return plan_free_windows(starts, writes, num_samples, num_tones)
     regs = Registers(num_tones)
     pending = sorted(writes, key=lambda w: w[0])
     position = 0
@@ -365,6 +367,80 @@ def plan_windows(starts, writes, num_samples, num_tones=NUM_TONES):
         count = end - start
         windows.append({"start": start, "count": count, "kept": count >= MIN_KEPT,
                         "complete": end <= num_samples, "context": context})
+    return windows, initial
+
+
+# Free-running mode
+def free_run_write(writes):
+    """The write that sets RUN with SYNC_MODE clear, or None.
+
+    Its index is the first sample of the first window: the bench times the
+    write so that the window starts there.
+    """
+    for write in sorted(writes, key=lambda w: w[0]):
+        index, address, data = write
+        if address & 0xFFFC == REG_CTRL and data & CTRL_RUN:
+            return None if data & CTRL_SYNC_MODE else write
+    return None
+
+
+def free_running(writes):
+    return free_run_write(writes) is not None
+
+
+def free_starts(writes, num_samples, num_tones=NUM_TONES):
+    """Starts of back-to-back windows from the RUN write until RUN is cleared.
+
+    A window takes the WIN_LEN and CTRL written before its start; a write at
+    the RUN write's own index counts for the first window.
+    """
+    first = free_run_write(writes)
+    if first is None:
+        raise ValueError("no write sets RUN in free-running mode")
+    regs = Registers(num_tones)
+    pending = sorted(writes, key=lambda w: w[0])
+    position = 0
+    starts = []
+    start = first[0]
+    while start < num_samples:
+        while position < len(pending) and (pending[position][0] < start or pending[position][0] == first[0]):
+            regs.write(pending[position][1], pending[position][2])
+            position += 1
+        if not regs.ctrl & CTRL_RUN:
+            break
+        if regs.ctrl & CTRL_SYNC_MODE:
+            raise NotImplementedError("a change from free-running to sync mode is not modelled")
+        starts.append(start)
+        start += regs.win_len
+    return starts
+
+
+def plan_free_windows(starts, writes, num_samples, num_tones=NUM_TONES):
+    """Windows of a free-running run; starts must be those that free_starts gives."""
+    expected = free_starts(writes, num_samples, num_tones)
+    if list(starts) != expected:
+        raise ValueError("free-running starts %s differ from the model's %s" % (list(starts)[:4], expected[:4]))
+    first_index = free_run_write(writes)[0]
+    regs = Registers(num_tones)
+    pending = sorted(writes, key=lambda w: w[0])
+    position = 0
+    while position < len(pending) and pending[position][0] == 0:
+        regs.write(pending[position][1], pending[position][2])
+        position += 1
+    initial = {"dc_shift": regs.dc_shift, "dc_freeze": bool(regs.ctrl & CTRL_DC_FREEZE)}
+
+    windows = []
+    for start in starts:
+        while position < len(pending) and (pending[position][0] < start or pending[position][0] == first_index):
+            regs.write(pending[position][1], pending[position][2])
+            position += 1
+        context = regs.stage()
+        windows.append({"start": start, "count": context["win_len"], "kept": True,
+                        "complete": start + context["win_len"] <= num_samples, "context": context})
+    for _, address, data in pending[position:]:
+        regs.write(address, data)
+    if regs.dc_shift != initial["dc_shift"] or bool(regs.ctrl & CTRL_DC_FREEZE) != initial["dc_freeze"]:
+        raise NotImplementedError("DC_SHIFT and DC_FREEZE act at once; only index-0 writes are modelled")
     return windows, initial
 
 

@@ -134,7 +134,11 @@ def check_case(name, meas, ref, starts, writes, windows):
         raise ValueError("%s: %d samples" % (name, len(meas)))
     if starts != sorted(starts) or any(b - a < 24 for a, b in zip(starts, starts[1:])):
         raise ValueError("%s: starts out of order or closer than 24" % name)
-    for index, _, _ in writes:
+    run_write = model.free_run_write(writes)
+    for write in writes:
+        if write == run_write:
+            continue
+        index = write[0]
         for start in starts:
             if 0 <= start - index <= WRITE_GUARD:
                 raise ValueError("%s: start %d within %d samples after write at %d"
@@ -612,6 +616,69 @@ def case_fifo(root):
     return expected
 
 
+# Free-running windows whose lengths come from clamped WIN_LEN writes. The
+# written values carry bits above each field, so that a clamp of the whole
+# word gives other lengths and another DC loop.
+FREE_DC_SHIFT = 0x25
+FREE_PLAN = [
+    (0x00000200, False),
+    (0x00010500, True),
+    (0xFFFFFFFF, False),
+    (0x00000000, True),
+    (1500, False),
+]
+
+
+def case_freerun(root):
+    rng = np.random.default_rng(7707)
+    ftws, ratios = tone_words((0x1E2D3C, 0x0A1B2C, 0x2F0E1D, 0x123456))
+    free = model.CTRL_RUN
+    settings = [{model.REG_WIN_LEN: win_len, model.REG_CTRL: free | (model.CTRL_DARK if dark else 0)}
+                for win_len, dark in FREE_PLAN]
+    writes = config_writes(ftws, ratios, win_len=FREE_PLAN[0][0], dc_shift=FREE_DC_SHIFT, ctrl=0)
+    writes.append((FIRST_START, model.REG_CTRL, settings[0][model.REG_CTRL]))
+
+    # Starts follow from the clamped lengths, so the timed writes are placed
+    # one window at a time
+    starts = [FIRST_START]
+    for number in range(1, len(FREE_PLAN)):
+        registers = model.Registers()
+        registers.write(model.REG_WIN_LEN, FREE_PLAN[number - 1][0])
+        starts.append(starts[-1] + registers.win_len)
+    writes += schedule_writes(settings, starts)
+    stop_index = starts[-1] + 300
+    writes.append((stop_index, model.REG_CTRL, 0))
+    registers = model.Registers()
+    registers.write(model.REG_WIN_LEN, FREE_PLAN[-1][0])
+    num_samples = starts[-1] + registers.win_len + TAIL
+    if model.free_starts(writes, num_samples) != starts:
+        raise AssertionError("freerun case: starts %s, model %s" % (starts, model.free_starts(writes, num_samples)))
+    tables = make_tables(rng)
+
+    turns = list(np.linspace(0.21, 0.79, len(starts)))
+    delays = [t * 2.0 ** 32 / ftws[0] for t in turns]
+    windows, initial = model.plan_windows(starts, writes, num_samples)
+    scene = Scene(num_samples, ftws)
+    scene.ref_amp = [410, 400, 390, 380]
+    scene.meas_amp = [490, 450, 410, 370]
+    scene.leak_amp = [0.1 * a for a in scene.meas_amp]
+    scene.ref_phase = list(rng.uniform(0, 1, NUM_TONES))
+    scene.leak_phase = list(rng.uniform(0, 1, NUM_TONES))
+    scene.delay = hold_per_window(delays, starts, num_samples)
+    scene.dc = (55.0, -40.0)
+    scene.noise = 1.0
+    blank(scene, windows)
+    meas, ref = scene.render(rng)
+
+    windows, _ = model.run(meas, ref, starts, writes, tables)
+    if [w["count"] for w in windows] != [1024, 1280, 8192, 1024, 1500] or initial["dc_shift"] != 8:
+        raise AssertionError("freerun case: clamped lengths %s, DC_SHIFT %d"
+                             % ([w["count"] for w in windows], initial["dc_shift"]))
+    expected = write_case(root, "freerun", meas, ref, starts, writes, tables, windows)
+    summarize("freerun", windows, [ideal_distance(ftws, d) for d in delays])
+    return expected
+
+
 CASES = {
     "workload": case_workload,
     "windows": case_windows,
@@ -619,6 +686,7 @@ CASES = {
     "carry": case_carry,
     "align": case_align,
     "fifo": case_fifo,
+    "freerun": case_freerun,
 }
 
 

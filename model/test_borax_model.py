@@ -202,6 +202,54 @@ def test_window_rules():
     assert [f >> 12 for f in flags] == [0, 1, 2, 3, 4]
 
 
+def test_register_clamps():
+    registers = model.Registers()
+    for written, win_len in ((0, 1024), (1023, 1024), (1024, 1024), (8192, 8192), (8193, 8192),
+                             (0x3FFF, 8192), (0xFFFFFFFF, 8192), (0x00004000, 1024), (0x00015000, 4096)):
+        registers.write(model.REG_WIN_LEN, written)
+        assert registers.win_len == win_len, (hex(written), registers.win_len)
+    for written, dc_shift in ((0, 8), (7, 8), (8, 8), (16, 16), (17, 16), (0x1F, 16), (0x25, 8),
+                              (0xFFFFFFFF, 16), (0x2C, 12)):
+        registers.write(model.REG_DC_SHIFT, written)
+        assert registers.dc_shift == dc_shift, (hex(written), registers.dc_shift)
+
+
+# A free-running run gives the records of a sync-mode run whose syncs fall on
+# the same starts
+def test_free_running_matches_sync():
+    ftws, ratios = cases.tone_words()
+    lengths = [1024, 2000, 1100, 8192, 1024]
+    free_ctrl = model.CTRL_RUN
+    writes = cases.config_writes(ftws, ratios, win_len=lengths[0], ctrl=0)
+    writes.append((cases.FIRST_START, model.REG_CTRL, free_ctrl))
+    starts = [cases.FIRST_START]
+    for length in lengths[:-1]:
+        starts.append(starts[-1] + length)
+    settings = [{model.REG_WIN_LEN: length} for length in lengths]
+    timed = cases.schedule_writes(settings, starts)
+    writes += timed + [(starts[-1] + 100, model.REG_CTRL, 0)]
+    num_samples = starts[-1] + lengths[-1] + cases.TAIL
+    assert model.free_starts(writes, num_samples) == starts
+    rng = np.random.default_rng(12)
+    meas = rng.integers(-600, 600, num_samples)
+    ref = rng.integers(-600, 600, num_samples)
+    free, _ = model.run(meas, ref, starts, writes, cases.zero_tables())
+    synced = cases.config_writes(ftws, ratios, win_len=lengths[0]) + timed
+    sync, _ = model.run(meas, ref, starts, synced, cases.zero_tables())
+    assert [w["count"] for w in free] == lengths
+    assert model.records(free) == model.records(sync)
+
+    # Without the stop, windows go on to the end of the stream
+    endless = [w for w in writes if w[0] != starts[-1] + 100]
+    assert len(model.free_starts(endless, num_samples)) > len(starts)
+    try:
+        model.run(meas, ref, starts[:-1], writes, cases.zero_tables())
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("free-running starts that the writes do not give were accepted")
+
+
 def test_sequence_wraps_and_overrange():
     ftws, ratios = cases.tone_words()
     starts = [cases.FIRST_START + 1024 * i for i in range(17)]
