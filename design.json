@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=axi",
       "+test=fifo",
-      "+test=freerun"
+      "+test=freerun",
+      "+test=freerun_model"
     ]
   },
   "spec": "doc/spec.rst",

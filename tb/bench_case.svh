@@ -72,20 +72,31 @@
     write_index = 0;
     win_len = 1024;
     ctrl = '0;
+    case_free = 1'b0;
+    free_run_write = -1;
     for (int index = 1; index < case_write_count; index++)
       if (case_writes[index][79:48] < case_writes[index - 1][79:48])
         fail($sformatf("case %s: timed writes out of order at line %0d", case_name, index));
     for (int index = 1; index < case_start_count; index++)
       if (case_starts[index] < case_starts[index - 1] + 24)
         fail($sformatf("case %s: starts %0d and %0d are closer than 24 samples", case_name, index - 1, index));
+    for (int index = 0; index < case_write_count; index++) begin
+      address = case_writes[index][47:32] & 16'hFFFC;
+      data = case_writes[index][31:0];
+      if (address == RegCtrl && data[0] && free_run_write < 0) begin
+        case_free = !data[1];
+        free_run_write = case_free ? index : case_write_count;
+      end
+    end
+    if (case_free) begin
+      find_free_windows();
+      return;
+    end
     for (int start = 0; start < case_start_count; start++) begin
       while (write_index < case_write_count && case_writes[write_index][79:48] <= case_starts[start]) begin
         address = case_writes[write_index][47:32] & 16'hFFFC;
         data = case_writes[write_index][31:0];
-        if (address == RegCtrl) begin
-          ctrl = data;
-          if (data[0] && !data[1]) fail($sformatf("case %s: free-running mode is not supported in cases", case_name));
-        end
+        if (address == RegCtrl) ctrl = data;
         if (address == RegWinLen) win_len = clamp(int'(data[13:0]), 1024, 8192);
         write_index++;
       end
@@ -128,6 +139,65 @@
     end
   endfunction
 
+  // Free-running windows follow each other from the sample index of the RUN
+  // write until a start finds RUN clear. Each takes the WIN_LEN written before
+  // its start, clamped to the field's range. The case's starts must agree.
+  function automatic void find_free_windows();
+    int          write_index;
+    int          win_len;
+    int          start;
+    logic [31:0] ctrl;
+    logic [15:0] address;
+    logic [31:0] data;
+    write_index = 0;
+    win_len = 1024;
+    ctrl = '0;
+    kept_total = 0;
+    case_shorts = 0;
+    start = int'(case_writes[free_run_write][79:48]);
+    while (start < case_samples) begin
+      while (write_index < case_write_count &&
+             (int'(case_writes[write_index][79:48]) < start || write_index == free_run_write)) begin
+        address = case_writes[write_index][47:32] & 16'hFFFC;
+        data = case_writes[write_index][31:0];
+        if (address == RegCtrl) ctrl = data;
+        if (address == RegWinLen) win_len = clamp(int'(data[13:0]), 1024, 8192);
+        write_index++;
+      end
+      if (!ctrl[0]) break;
+      if (ctrl[1]) fail($sformatf("case %s: a change to sync mode during free-running windows", case_name));
+      checks++;
+      if (kept_total >= case_start_count || int'(case_starts[kept_total]) != start) begin
+        fail($sformatf("case %s: free-running window %0d starts at %0d, starts.hex says %0d", case_name, kept_total,
+                       start, (kept_total < case_start_count) ? int'(case_starts[kept_total]) : -1));
+        break;
+      end
+      if (kept_total < MaxRecords) begin
+        kept_start[kept_total] = kept_total;
+        kept_length[kept_total] = win_len;
+      end
+      start_runs[kept_total] = 1'b1;
+      start_length[kept_total] = win_len;
+      kept_total++;
+      start += win_len;
+    end
+    checks++;
+    if (kept_total != case_records || kept_total != case_start_count) begin
+      fail($sformatf("case %s: the writes give %0d free-running windows, info.hex %0d starts and %0d records",
+                     case_name, kept_total, case_start_count, case_records));
+      if (kept_total < case_records) case_records = kept_total;
+    end
+  endfunction
+
+  // The clamped registers read back as the field's clamp of the written word
+  task automatic clamp_readback(logic [15:0] address, logic [31:0] data);
+    address = address & 16'hFFFC;
+    if (address == RegWinLen)
+      reg_check(address, clamp(int'(data[13:0]), 1024, 8192), $sformatf("%s: WIN_LEN written %08h", case_name, data));
+    if (address == RegDcShift)
+      reg_check(address, clamp(int'(data[4:0]), 8, 16), $sformatf("%s: DC_SHIFT written %08h", case_name, data));
+  endtask
+
   // Every table word, before the stream
   task automatic load_tables();
     logic [15:0] address;
@@ -138,8 +208,11 @@
   endtask
 
   task automatic case_setup_writes();
-    for (int index = 0; index < case_write_count; index++)
-      if (case_writes[index][79:48] == 0) reg_write(case_writes[index][47:32], case_writes[index][31:0]);
+    for (int index = 0; index < case_write_count; index++) begin
+      if (case_writes[index][79:48] != 0) continue;
+      reg_write(case_writes[index][47:32], case_writes[index][31:0]);
+      clamp_readback(case_writes[index][47:32], case_writes[index][31:0]);
+    end
   endtask
 
   // The stream starts a little ahead, so that the first ts_clk edge can be
@@ -148,18 +221,35 @@
     at_drive();
     case_t0 = cycle + 48;
     clear_syncs();
-    for (int start = 0; start < case_start_count; start++) add_sync(case_t0 + case_starts[start]);
+    if (!case_free)
+      for (int start = 0; start < case_start_count; start++) add_sync(case_t0 + case_starts[start]);
     rec_next = 0;
     rec_skipped = 0;
     rec_lost_flags = 0;
+    free_stamp_next = 0;
     start_stream(case_t0, case_samples, 1'b0);
   endtask
 
+  // The write that sets RUN in free-running mode is timed to the edge: its
+  // handshake comes FreeStartDelay edges before the first sample of the first
+  // window, as the interface specification gives.
   task automatic case_timed_writes();
+    int unsigned handshake;
     for (int index = 0; index < case_write_count; index++) begin
       if (case_writes[index][79:48] == 0) continue;
+      if (case_free && index == free_run_write) begin
+        handshake = case_t0 + case_writes[index][79:48] - FreeStartDelay;
+        while (cycle + WriteAcceptLead < handshake) at_drive();
+        reg_write(case_writes[index][47:32], case_writes[index][31:0]);
+        checks++;
+        if (axi_accept_edge != handshake)
+          fail($sformatf("%s: RUN write accepted at edge %0d, the case needs %0d", case_name, axi_accept_edge,
+                         handshake));
+        continue;
+      end
       while (cycle + 2 < case_t0 + case_writes[index][79:48]) at_drive();
       reg_write(case_writes[index][47:32], case_writes[index][31:0]);
+      clamp_readback(case_writes[index][47:32], case_writes[index][31:0]);
     end
   endtask
 

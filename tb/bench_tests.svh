@@ -1099,6 +1099,8 @@
   task automatic axi_read_write();
     int          position;
     logic [31:0] patterns [6];
+    logic [31:0] wide_lengths [8];
+    logic [31:0] wide_shifts [8];
     logic [31:0] value;
     logic [31:0] expected;
     logic [15:0] address;
@@ -1144,6 +1146,23 @@
     reg_check(RegDcShift, 16, "DC_SHIFT written 17");
     reg_write(RegDcShift, 16);
     reg_check(RegDcShift, 16, "DC_SHIFT written 16");
+
+    // Wide words: bits above the field are dropped before the clamp
+    wide_lengths = '{32'h00000000, 32'h000003FF, 32'h00003FFF, 32'hFFFFFFFF, 32'h00004000, 32'h00015000,
+                     32'h80002001, 32'h000104D2};
+    wide_shifts = '{32'h00000020, 32'h000000E3, 32'hFFFFFFFF, 32'h0000003B, 32'h0000002C, 32'h12345669,
+                    32'h00000100, 32'h7FFFFFF0};
+    foreach (wide_lengths[which]) begin
+      reg_write(RegWinLen, wide_lengths[which]);
+      reg_check(RegWinLen, clamp_field(RegWinLen, wide_lengths[which]),
+                $sformatf("WIN_LEN written %08h", wide_lengths[which]));
+    end
+    foreach (wide_shifts[which]) begin
+      reg_write(RegDcShift, wide_shifts[which]);
+      reg_check(RegDcShift, clamp_field(RegDcShift, wide_shifts[which]),
+                $sformatf("DC_SHIFT written %08h", wide_shifts[which]));
+    end
+    reg_write(RegWinLen, 1024);
     reg_write(RegDcShift, 12);
 
   endtask
@@ -1602,6 +1621,19 @@
     case_wait_records();
     rec_mode = RecLog;
     case_final_checks();
+  endtask
+
+  // Free-running windows from the model's case, whose WIN_LEN and DC_SHIFT
+  // writes are clamped
+
+  task automatic test_freerun_model();
+    test_case_run("freerun");
+    checks++;
+    if (!case_free) fail("freerun case: no write sets RUN in free-running mode");
+    checks++;
+    if (rec_next != case_records || free_stamp_next != case_start_count)
+      fail($sformatf("freerun case: %0d of %0d records, %0d of %0d starts passed", rec_next, case_records,
+                     free_stamp_next, case_start_count));
   endtask
 
   // Free-running windows

@@ -12,6 +12,13 @@ module tb_borax_adm;
   localparam int MaxErrors  = 10;
   localparam int AxiTimeout = 3000;
 
+  // A write that sets RUN in free-running mode starts the first window with
+  // the sample taken FreeStartDelay adc_clk edges after its handshake. The
+  // bench's master, called at a drive point, is accepted WriteAcceptLead
+  // edges later on an idle bus.
+  localparam int FreeStartDelay  = 4;
+  localparam int WriteAcceptLead = 6;
+
   // Register map
   localparam logic [15:0] RegId           = 16'h0000;
   localparam logic [15:0] RegCtrl         = 16'h0004;
@@ -363,6 +370,25 @@ module tb_borax_adm;
   int          kept_start [MaxRecords];
   int          kept_length [MaxRecords];
   int          case_t0 = 0;
+  bit          case_free = 1'b0;
+  int          free_run_write = -1;
+
+  // Counts around each free-running start. The strobe edge, one before the
+  // first sample, takes a count that has passed two synchronizer stages, so
+  // any count from five edges to one edge before the first sample is right.
+  int unsigned ts_history [16];
+  int unsigned free_stamp_low [MaxStarts];
+  int unsigned free_stamp_high [MaxStarts];
+  int          free_stamp_next = 0;
+
+  always @(negedge adc_clk) begin
+    ts_history[cycle % 16] = ts_count;
+    if (case_free && free_stamp_next < case_start_count && cycle == case_t0 + case_starts[free_stamp_next]) begin
+      free_stamp_low[free_stamp_next] = ts_history[(cycle - 5) % 16];
+      free_stamp_high[free_stamp_next] = ts_history[(cycle - 1) % 16];
+      free_stamp_next++;
+    end
+  end
 
   // Records: each one taken is logged; in strict and tolerant mode it is
   // also compared with the model
@@ -404,6 +430,13 @@ module tb_borax_adm;
     logic [95:0] mask;
     want = case_expect[index];
     want[95:64] = sync_stamp[kept_start[index]];
+    if (case_free) begin
+      checks++;
+      if (got[95:64] < free_stamp_low[kept_start[index]] || got[95:64] > free_stamp_high[kept_start[index]])
+        fail($sformatf("%s record %0d: timestamp %08h outside %08h..%08h, the counts around its start", case_name,
+                       index, got[95:64], free_stamp_low[kept_start[index]], free_stamp_high[kept_start[index]]));
+      want[95:64] = got[95:64];
+    end
     mask = {96{1'b1}};
     if (allow_lost) mask[FlagLostBefore] = 1'b0;
     checks++;
@@ -796,7 +829,8 @@ module tb_borax_adm;
     endcase
     $display("test %s, adc_clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "workload", "windows", "leak", "carry", "align", "gates", "resets", "axi", "fifo", "freerun": test_go = 1'b1;
+      "workload", "windows", "leak", "carry", "align", "gates", "resets", "axi", "fifo", "freerun", "freerun_model":
+        test_go = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -864,6 +898,14 @@ module tb_borax_adm;
     wait (test_go);
     if (test_name == "freerun") begin
       test_freerun();
+      finish_run();
+    end
+  end
+
+  initial begin : run_freerun_model
+    wait (test_go);
+    if (test_name == "freerun_model") begin
+      test_freerun_model();
       finish_run();
     end
   end
