@@ -86,8 +86,8 @@ Offset   Name                Access  Reset        Fields
 0x000    ``ID``              RO      0xB0AD01NN   15:8 version 1, 7:0 ``NUM_TONES``
 0x004    ``CTRL``            RW      0            0 ``RUN``, 1 ``SYNC_MODE``, 2 ``DARK``,
                                                   3 ``DC_FREEZE``, 4 ``LEAK_CLEAR``
-0x008    ``WIN_LEN``         RW      1024         13:0, the written field is clamped to 1,024..8,192
-0x00C    ``DC_SHIFT``        RW      12           4:0, the written field is clamped to 8..16
+0x008    ``WIN_LEN``         RW      1024         13:0, clamped to 1,024..8,192 (below)
+0x00C    ``DC_SHIFT``        RW      12           4:0, clamped to 8..16 (below)
 0x010    ``OVR_THRESH``      RW      2040         10:0
 0x014    ``LMS_MU``          RW      4            3:0
 0x018    ``RANGE_THRESH``    RW      0x4000       15:0
@@ -111,9 +111,22 @@ Offset   Name                Access  Reset        Fields
                                                   0x0A4 + 8t
 =======  ==================  ======  ===========  ============================================
 
+A write to ``WIN_LEN`` or ``DC_SHIFT`` stores a clamped field. The write data is first
+merged with the old value under ``wstrb``, the bits above the field (31:14 of ``WIN_LEN``,
+31:5 of ``DC_SHIFT``) are then dropped, and a field below the range stores the lower
+bound and one above it the upper bound. The register reads the stored value, and the
+windows that follow use it. For example, ``WIN_LEN`` written 0x00015000 reads 4,096,
+0x00004000 reads 1,024 and 0xFFFFFFFF reads 8,192, and ``DC_SHIFT`` written 0x25 reads 8.
+
 ``RUN`` starts windows, ``SYNC_MODE`` selects sync-started windows, ``DARK`` marks the
 windows that start while it is set as dark, ``DC_FREEZE`` holds both DC estimates, and
 while ``LEAK_CLEAR`` is set every window clears its estimates before its cancellation.
+In free-running mode a ``CTRL`` write that sets ``RUN`` while no window runs starts the
+first window at once: its first sample is the one that the input register takes at the
+fourth adc_clk edge after the write's handshake, the edge at which ``bvalid`` rises. Each
+window then starts with the sample after the last one of the window before, and takes
+``WIN_LEN`` and the other staged settings at its start. Its timestamp is the count that
+the adc_clk side holds at its start (see the specification, section Timestamp).
 ``RECORD_COUNT`` counts records that post-processing produced, delivered or lost.
 Writing ``CAPTURE`` with ``ARM`` = 1 while no capture runs clears ``CAPTURE_COUNT``, takes
 ``TONE`` and starts a capture; ``TONE`` is stored only by such a write. Each kept window

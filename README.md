@@ -115,7 +115,10 @@ changes.
   resolution is 2^-15 turn; the flooring shifts bias the distance by a few LSB; mutant
   survivors 0, 3, 6, 18, 90, 91, 93, 96, 97 and 104 are reasoned to change no port under
   legal inputs but are not proved (the prover cannot model the kit multiplexers of the
-  reset bypass); the control-mutant draw sits exactly at its bar; the bench does not test a
-  wide write's clamp of `WIN_LEN` or `DC_SHIFT`; the model covers sync mode only.
+  reset bypass); the control-mutant draw sits exactly at its bar; the model takes `DC_SHIFT`
+  and `DC_FREEZE` only as writes before the stream, so only the lower `DC_SHIFT` clamp is
+  seen in records (bench `freerun_model`) and the upper one only by read-back; a free-running
+  window's timestamp is checked within five adc_clk edges of its start, not exactly; the
+  model has no change between free-running and sync mode, nor a second `RUN` in one case.
 - Not run: `make model` (no protocol of this block needs a model check), the hand-off
   Liberty's `[[rebuilt]]` comparison, metal fill density, and seven-macro floorplans.
