@@ -128,10 +128,13 @@ changes.
   now that normalization rounds. Survivors 0, 5, 6, 18, 19, 90, 91, 93, 97, 98 and 105
   are the ones the trunk's draw leaves as well. None of them is proved harmless, because
   the prover cannot model the kit multiplexers of the reset bypass.
-- Weak points found along the way: the control-mutant draw sits exactly at its bar; the bench does not test a
-  wide write's clamp of `WIN_LEN` or `DC_SHIFT`; the model covers sync mode only.
+- Weak points found along the way: the control-mutant draw sits exactly at its bar; the model
+  takes `DC_SHIFT` and `DC_FREEZE` only as writes before the stream, so only the lower
+  `DC_SHIFT` clamp is seen in records (bench `freerun_model`) and the upper one only by
+  read-back; a free-running window's timestamp is checked within five adc_clk edges of its
+  start, not exactly; the model has no change between free-running and sync mode, nor a
+  second `RUN` in one case.
 - The committed views and reports (run 09) are of run 06's layout. The RTL of the capture
   buffers has changed since, so sign-off's `rebuilt` check fails on a new layout until
   `make views release-views release-reports` is run on it.
-- Not run: `make model` (no protocol of this block needs a model check), metal fill
-  density, and seven-macro floorplans.
+- Not run: metal fill density, and seven-macro floorplans.
