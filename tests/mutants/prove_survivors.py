@@ -64,7 +64,7 @@ clk2fflogic
 techmap
 opt
 setundef -undriven -init -zero
-abc -g AND
+aigmap
 opt_clean
 write_aiger -zinit {aiger}
 """
@@ -93,7 +93,7 @@ def prove(entry, files, out, seconds):
     proof_log = os.path.join(folder, "dprove.log")
     try:
         result = subprocess.run(["yosys-abc", "-c", f"read {aiger}; print_stats; dprove"], capture_output=True,
-                                text=True, timeout=seconds, env=env)
+                                text=True, timeout=seconds, env=env, cwd=folder)
         text = result.stdout + result.stderr
     except subprocess.TimeoutExpired:
         text = f"no verdict within {seconds} s\n"
