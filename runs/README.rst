@@ -17,6 +17,7 @@ Run  What changed           Stage reached    WNS (ns)    TNS     Hold (ns)   Ove
 05   trunk plans 2 and 3    routed           +0.535      0       +0.111      0         0    not taken
 06   plan 4, clean rebuild  sign-off         +0.364 [s]  0       +0.069 [s]  0         0    427,092
 07   SRAM clock diodes      routed, dropped  +0.258      0       +0.118      0         0    not taken
+09   mutant survivors       RTL proofs       -           -       -           -         -    -
 ===  =====================  ===============  ==========  ======  ==========  ========  ===  ==========
 
 [s] from the sign-off command's own extraction.

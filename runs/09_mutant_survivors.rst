@@ -1,0 +1,140 @@
+Run 09: survivors of the mutant draw
+====================================
+
+Merging the capture buffers on port 0 added one survivor to sign-off's draw of all modules,
+so the ``mutants`` check fell from 26 to 25 of 30 caught against a bar of 26. We went
+through each survivor for a bench run that could catch it, and found none: by our reading
+of the RTL, each one changes a register whose difference cannot reach a port. For the six
+whose difference stays inside one module, we ran a sequential equivalence check of the
+module against a hand-written copy of the mutant, and five were proved. The other six
+survivors stay open.
+
+Commands, on the merge of main (commit ``026f682``) and the proof script of this run::
+
+    signoff run signoff/borax_adm.toml --only mutants -j 4 --out <build>/so-mut
+    make mutant-proofs
+    make mutant-proofs-bad
+
+The sign-off's own equivalence step did not try any survivor (its notes: "the design has
+a loop or a cell that the prover cannot model" and "a cell that cannot be modelled,
+$mem_v2"), so it sets none aside.
+
+Proofs
+------
+
+``tests/mutants/prove_survivors.py`` writes the module twice, once as it stands and once
+with the edits that ``tests/mutants/survivors.json`` gives for the mutant, joins both in a
+Yosys miter whose output rises when any output of the module differs, and runs ABC's
+``dprove`` on it. Every clock becomes an input sampled by one global clock, so the claim
+holds for any order of edges, including a stopped ``clk_post``. Registers start at zero, as
+in the sign-off's own mutant proofs, and the reset and all other inputs are free. The edits
+were checked against the sign-off's mutated netlist, in which each of these mutants is one
+multiplexer input or enable. The bad input ``tests/cases/bad/mutant_visible.json`` sets the
+same bit as mutant 3 on the load path of the product register, where the next stage reads
+it, and ``make mutant-proofs-bad`` passes only when the proof finds it different.
+
+The equivalence tool of the flow was tried first on mutant 3 and gave no answer (see the
+tools README). Yosys and ABC stand in for this step.
+
+Results
+-------
+
+Numbers are this run's. The draw of the last run before the merge used the same numbers,
+except that its 18, 96, 97 and 104 are this run's 19, 97, 98 and 105. Mutant 18 is new, in
+the capture buffer code that the merge brought in.
+
+=======  =======  ===========================  =========================================  ========================
+Mutant   Before   Place                        Change                                     Outcome
+=======  =======  ===========================  =========================================  ========================
+0        0        ``postproc.sv:231``          ``result_count[1]`` inverted while          open, no verdict
+                                               ``norm_valid`` is low
+3        3        ``phasor_norm.sv:76``        ``product_high_low[27]`` set while          proved, ``phasor_norm``
+                                               ``input_valid`` is low
+6        6        ``axil_slave.sv:73``         ``idle`` ignores ``waiting``                open
+18       (new)    ``capture_ram.sv:39``        ``u_capture_1`` read flag ignores           open
+                                               ``select_n``
+19       18       ``sync_bit.sv:15``           ``g_gray[20]`` first stage not reset        open
+90       90       ``record_build.sv:78``       ``record_level`` loads on ``start`` in      proved, ``postproc``
+                                               every state
+91       91       ``window_ctrl.sv:294``       next ``ctx_ovr_meas`` inverted              open
+93       93       ``phasor_norm.sv:76``        ``product_low_high`` loads every cycle      proved, ``phasor_norm``
+97       96       ``postproc.sv:139``          ``record_start`` ignores ``record_ready``   open
+98       97       ``phasor_norm.sv:90``        ``partial_low`` loads every cycle           proved, ``phasor_norm``
+105      104      ``record_build.sv:78``       ``record_timestamp`` loads on ``start`` in  proved, ``postproc``
+                                               every state
+=======  =======  ===========================  =========================================  ========================
+
+Miter sizes (after Yosys merges the registers that both copies share) and ``dprove`` times, on
+one thread:
+
+===========  ============================  ==========  ==================
+Module       Miter                         Mutants     Time each
+===========  ============================  ==========  ==================
+phasor_norm  1,151 registers, 21,206 gates  3, 93, 98   8 to 26 s
+postproc     6,447 registers, 81,237 gates  90, 105     about 14 s
+===========  ============================  ==========  ==================
+
+Mutants 3, 93 and 98 sit in ``phasor_norm.sv``, whose CORDIC neighbours are being reworked
+on another branch. Their edits must still match the file once that lands, or the script
+stops with the count of matches. No survivor lies in ``cordic.sv``, ``cyclic_correct.sv``
+or ``xtalk_cancel.sv``.
+
+Mutant 0 got no verdict. ``dprove`` stopped undecided after 456 s, its bounded search at
+frame 43. On the same miter ABC's PDR was at frame 54 after 476 s, and k-induction to depth
+24 had no answer after 5 minutes, so both were stopped. The proof stays in the list, and
+``make mutant-proofs`` fails on it until a proof is found. The mutant changes
+``result_count`` only in the four idle cycles at the start of each ``NORM`` pass, an even
+count, so the count is back to its own value when the first result arrives. An invariant
+of that kind is what the search did not find.
+
+Open survivors
+--------------
+
+These six are not proved and no bench run catches them. The reasons below are our reading
+of the RTL and were not checked by a tool.
+
+- 0: see above.
+- 6: from the second ``cfg_clk`` edge of a transfer until its response, ``host_busy`` is
+  high as well, so ``can_accept`` stays low without ``waiting``. The one gap is the
+  ``adc_clk`` logic entering its reset on a ``cfg_clk`` edge, where ``adc_live`` still
+  keeps the ready outputs low. A proof needs both host-bus domains with ``cfg_clk`` tied to
+  ``adc_clk``, which the module proofs here do not model.
+- 18: with the flag on, the R buffer's read register also loads after a read, but every
+  firmware read loads it again in ``READ_LOAD`` before ``host_regs`` takes it in
+  ``READ_DONE``. A proof needs the SRAM and the gated capture clock in one model.
+- 19: during an ``adc_clk`` reset the first stage follows bit 20 of the Gray count, which
+  changes the synchronized count in the first cycle after the reset alone. That bit first
+  rises after about 0.05 s of ``ts_clk``, beyond the bench's 40 s budget, and no window can
+  end in that cycle.
+- 91: between loads ``ctx_ovr_meas`` now toggles every cycle. The record takes the flag a
+  fixed number of cycles after the load, and that count is odd, so the flag comes out
+  right. Only a change in the length of the post-processing chain would show it.
+- 97: ``record_build`` is back in its idle state a few cycles after each record, while the
+  next record is at least one kept window (1,024 samples) away, so ``record_ready`` is
+  always high in the ``RECORD`` state.
+
+Before and after
+----------------
+
+=====================================  ==============  ==============
+Figure                                 Before merge    This run
+=====================================  ==============  ==============
+all draw, caught (bar 26 of 30)        26 of 30        25 of 30
+control draw, caught (bar 14 of 20)    14 of 20        14 of 20
+survivors proved to change no output   0               5 of 11
+survivors open                         10              6
+=====================================  ==============  ==============
+
+The sign-off counts only its own proofs, so its figures do not move. The ``mutants`` check
+fails on the all draw, and ``signoff/pending`` lists that item with this record's reason,
+as it lists ``mutant_proofs`` for mutant 0.
+The bench was not changed.
+
+A second run of the ``mutants`` check with these changes drew the same 50 mutants with the
+same eleven survivors, and reported the check open::
+
+    OPEN  mutants      1 of 2 items passed, 146 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Not tried: a proof of the whole top with both host-bus clocks, the SRAM models and the
+kit cells, which the open survivors other than 0 would need, and a second seed of the draw.
