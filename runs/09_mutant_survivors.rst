@@ -43,36 +43,38 @@ Numbers are this run's. The draw of the last run before the merge used the same 
 except that its 18, 96, 97 and 104 are this run's 19, 97, 98 and 105. Mutant 18 is new, in
 the capture buffer code that the merge brought in.
 
-=======  =======  ===========================  =========================================  ========================
-Mutant   Before   Place                        Change                                     Outcome
-=======  =======  ===========================  =========================================  ========================
-0        0        ``postproc.sv:231``          ``result_count[1]`` inverted while          open, no verdict
-                                               ``norm_valid`` is low
-3        3        ``phasor_norm.sv:76``        ``product_high_low[27]`` set while          proved, ``phasor_norm``
-                                               ``input_valid`` is low
-6        6        ``axil_slave.sv:73``         ``idle`` ignores ``waiting``                open
-18       (new)    ``capture_ram.sv:39``        ``u_capture_1`` read flag ignores           open
-                                               ``select_n``
-19       18       ``sync_bit.sv:15``           ``g_gray[20]`` first stage not reset        open
-90       90       ``record_build.sv:78``       ``record_level`` loads on ``start`` in      proved, ``postproc``
-                                               every state
-91       91       ``window_ctrl.sv:294``       next ``ctx_ovr_meas`` inverted              open
-93       93       ``phasor_norm.sv:76``        ``product_low_high`` loads every cycle      proved, ``phasor_norm``
-97       96       ``postproc.sv:139``          ``record_start`` ignores ``record_ready``   open
-98       97       ``phasor_norm.sv:90``        ``partial_low`` loads every cycle           proved, ``phasor_norm``
-105      104      ``record_build.sv:78``       ``record_timestamp`` loads on ``start`` in  proved, ``postproc``
-                                               every state
-=======  =======  ===========================  =========================================  ========================
+======  ======  ======================  ======================================  =======================
+Mutant  Before  Place                   Change                                  Outcome
+======  ======  ======================  ======================================  =======================
+0       0       ``postproc.sv:231``     ``result_count[1]`` inverted while      open, no verdict
+                                        ``norm_valid`` is low
+3       3       ``phasor_norm.sv:76``   ``product_high_low[27]`` set while      proved, ``phasor_norm``
+                                        ``input_valid`` is low
+6       6       ``axil_slave.sv:73``    ``idle`` ignores ``waiting``            open
+18      (new)   ``capture_ram.sv:39``   ``u_capture_1`` read flag ignores       open
+                                        ``select_n``
+19      18      ``sync_bit.sv:15``      ``g_gray[20]`` first stage not reset    open
+90      90      ``record_build.sv:78``  ``record_level`` loads on ``start``     proved, ``postproc``
+                                        in every state
+91      91      ``window_ctrl.sv:294``  next ``ctx_ovr_meas`` inverted          open
+93      93      ``phasor_norm.sv:76``   ``product_low_high`` loads every cycle  proved, ``phasor_norm``
+97      96      ``postproc.sv:139``     ``record_start`` ignores                open
+                                        ``record_ready``
+98      97      ``phasor_norm.sv:90``   ``partial_low`` loads every cycle       proved, ``phasor_norm``
+105     104     ``record_build.sv:78``  ``record_timestamp`` loads on           proved, ``postproc``
+                                        ``start`` in every state
+======  ======  ======================  ======================================  =======================
 
 Miter sizes (after Yosys merges the registers that both copies share) and ``dprove`` times, on
 one thread:
 
-===========  ============================  ==========  ==================
-Module       Miter                         Mutants     Time each
-===========  ============================  ==========  ==================
-phasor_norm  1,151 registers, 21,206 gates  3, 93, 98   8 to 26 s
-postproc     6,447 registers, 81,237 gates  90, 105     about 14 s
-===========  ============================  ==========  ==================
+===========  ==============================  ==========  ==========
+Module       Miter                           Mutants     Time each
+===========  ==============================  ==========  ==========
+phasor_norm  1,151 registers, about 21,100   3, 93, 98   8 to 26 s
+             to 21,200 gates
+postproc     6,447 registers, 81,237 gates   90, 105     about 14 s
+===========  ==============================  ==========  ==========
 
 Mutants 3, 93 and 98 sit in ``phasor_norm.sv``, whose CORDIC neighbours are being reworked
 on another branch. Their edits must still match the file once that lands, or the script
@@ -127,8 +129,7 @@ survivors open                         10              6
 
 The sign-off counts only its own proofs, so its figures do not move. The ``mutants`` check
 fails on the all draw, and ``signoff/pending`` lists that item with this record's reason,
-as it lists ``mutant_proofs`` for mutant 0.
-The bench was not changed.
+as it lists ``mutant_proofs`` for mutant 0. The bench was not changed.
 
 A second run of the ``mutants`` check with these changes drew the same 50 mutants with the
 same eleven survivors, and reported the check open::
