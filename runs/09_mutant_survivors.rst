@@ -87,7 +87,19 @@ frame 43. On the same miter ABC's PDR was at frame 54 after 476 s, and k-inducti
 ``make mutant-proofs`` fails on it until a proof is found. The mutant changes
 ``result_count`` only in the four idle cycles at the start of each ``NORM`` pass, an even
 count, so the count is back to its own value when the first result arrives. An invariant
-of that kind is what the search did not find.
+of that kind is what the search did not find. A further try with ``clk_post`` taken as
+``adc_clk`` (3,052 registers) had no verdict after 10 minutes either.
+
+The whole list, ``make mutant-proofs`` on commit ``885caaa``, gave five passes and one
+failure, as expected::
+
+    FAIL mutant 0 in postproc: undecided (6447 registers, 81237 gates; no verdict ...)
+    PASS mutant 3 in phasor_norm: equivalent (1151 registers, 21206 gates); ...
+    PASS mutant 90 in postproc: equivalent (6447 registers, 81237 gates); ...
+    PASS mutant 93 in phasor_norm: equivalent (1151 registers, 21117 gates); ...
+    PASS mutant 98 in phasor_norm: equivalent (1151 registers, 21084 gates); ...
+    PASS mutant 105 in postproc: equivalent (6447 registers, 81237 gates); ...
+    FAIL: 1 of 6 mutants were not found equivalent
 
 Open survivors
 --------------
