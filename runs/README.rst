@@ -19,6 +19,7 @@ Run  What changed           Stage reached    WNS (ns)    TNS     Hold (ns)   Ove
 07   SRAM clock diodes      routed, dropped  +0.258      0       +0.118      0         0    not taken
 08   arithmetic rounding    clock tree       +0.234 [c]  0       +0.101 [c]  -         -    not taken
 09   hand-off views         views, reports   +0.215      0       +0.115      -         0    not taken
+10   mutant survivors       RTL proofs       -           -       -           -         -    -
 ===  =====================  ===============  ==========  ======  ==========  ========  ===  ==========
 
 [s] from the sign-off command's own extraction. [c] after the clock tree, on placement
