@@ -198,7 +198,7 @@ puts [format "band %.1f x %.1f um, corridor %.1f um, pocket %.1f x %.1f um, neck
 
 # macro keep-outs
 # A hard halo round each macro keeps its pins reachable. The table channels get soft blockages
-# that leave their band ends open for the port registers.
+# that leave their ends at the die edges open for the registers at the far-side port-1 pins.
 foreach inst [concat $tables $captures] {
     set box [$inst getBBox]
     set halo [units $macro_halo]
@@ -216,6 +216,36 @@ foreach {west east} [list $table_0 $table_1 $table_2 $table_3] {
         [expr {[$east_box xMin] - [units $macro_halo]}] $y_max]
     $blockage setSoft
 }
+# The west gap beside each table is kept in the same way: the demodulator bank at the band's
+# west end would otherwise fill it and send its nets up the gap.
+foreach table [list $table_0 $table_2] {
+    set box [$table getBBox]
+    set y_min [$box yMin]
+    set y_max [$box yMax]
+    if {$table eq $table_0} { set y_max [expr {$y_max - $open_depth}] } else { set y_min [expr {$y_min + $open_depth}] }
+    set blockage [odb::dbBlockage_create $block [units $core_llx] $y_min [expr {[$box xMin] - [units $macro_halo]}] $y_max]
+    $blockage setSoft
+}
+# The gap between the capture buffers carries their control and clock nets.
+set blockage [odb::dbBlockage_create $block [expr {[[$capture_1 getBBox] xMin] - [units $macro_halo]}] \
+    [[$capture_1 getBBox] yMax] [units $core_urx] [[$capture_0 getBBox] yMin]]
+$blockage setSoft
+# The placer spreads cells evenly over all free area, so the band's logic would spill into
+# the pocket, the corridor and the edge gaps, and its nets would crowd the neck and the
+# gaps. Partial blockages hold the pocket to the host logic, keep the neck for wires, leave
+# the corridor's south end to the capture buffer's port registers and the edge gaps to the
+# tables' far-side registers.
+foreach {name x_min y_min x_max y_max density} [list \
+        pocket $corridor_west $pocket_bottom $core_urx $core_ury $pocket_max_density \
+        neck $corridor_west $band_top $corridor_east $pocket_bottom $neck_max_density \
+        corridor_south $corridor_west $core_lly $corridor_east $band_bottom $corridor_south_max_density \
+        north_gap $core_llx [microns [[$table_0 getBBox] yMax]] $corridor_west $core_ury $edge_gap_max_density \
+        south_gap $core_llx $core_lly $corridor_west [microns [[$table_2 getBBox] yMin]] $edge_gap_max_density] {
+    set blockage [odb::dbBlockage_create $block [units $x_min] [units $y_min] [units $x_max] [units $y_max]]
+    $blockage setMaxDensity $density
+    puts [format "%s: at most %g%% cells over %.1f x %.1f um" $name $density [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+}
+
 foreach inst [concat $tables $captures] { $inst setPlacementStatus FIRM }
 check_macros [list $table_0 R0 $table_1 R0 $table_2 MX $table_3 MX $capture_0 $capture_orient $capture_1 $capture_orient]
 

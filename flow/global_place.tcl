@@ -18,6 +18,14 @@ global_placement -timing_driven -density $placement_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $placement_density
 
+# The partial blockages only steer global placement. The legalizer would count the taps
+# under them as misplaced, so they go once the cells are spread.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # repair
 # scan_en is held by case analysis in the functional constraints, so its tree needs -case_ports.
 estimate_parasitics -placement

@@ -71,11 +71,15 @@ set scan_twins {
 }
 
 # placement
-set placement_density 0.55
+set placement_density 0.62
+set pocket_max_density 30
+set neck_max_density 20
+set corridor_south_max_density 15
+set edge_gap_max_density 30
 set routing_layers met1-met4
 set clock_routing_layers met3-met4
 
 # routing
 # Capacity is held back on the lower layers, where the cells' pins crowd, so that detailed
 # routing finds room where the global routes go.
-set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
+set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
