@@ -387,7 +387,8 @@ Floorplan
 
 The die is a 3:2 rectangle, wider than tall, sized for 48% utilization, which we take as
 standard-cell area (taps, tree and repair buffers included, fill and decap not) over
-the core area less the macro area. The macros are large against the logic:
+the core area less the macro area, on the routed layout. The macros are large against
+the logic:
 
 =================================  ===============  =====  ==========
 Macro                              Size (um)        Count  Area (mm2)
@@ -396,48 +397,93 @@ sky130_sram_2kbyte_1rw1r_32x512_8  683.10 x 416.54  4      1.138
 sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.50  2      0.381
 =================================  ===============  =====  ==========
 
-With about 0.6 mm2 of cells, 48% needs 1.25 mm2 of free core, so the core is about
-2.77 mm2: 2,040 by 1,360 um at 3:2. Both macros have pins on all four edges, so none
-may sit flush with the core edge or with another macro. Three rows of macros would be
-1,410 um tall with their channels and do not fit. We therefore place two rows of
-table, table and capture buffer, one along the north edge (R0) and one along the south
-edge (MX), each 30 + 683.1 + 60 + 683.1 + 60 + 479.8 + 30 = 2,026 um long. The port-0
-data edges face the central band, which is 1,360 - 2 x (416.5 + 30), about 467 um tall,
-and holds all the logic and the trunk.
+Why the first arrangement was replaced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The synthesized design came out at 0.34 mm2 of cells, not 0.6. At 48% that would ask
-for a core about 1,890 um wide, narrower than a macro row, so the macro rows set the
-outline: the narrowest 3:2 core that holds a row is 2,029 by 1,344 um (die 2,049.5 by
-1,366.4 um), and utilization as defined above comes to about 37% on the routed layout.
-The die area that 48% would give with these cells, about 2.52 mm2 against our 2.80 mm2,
-needs a macro arrangement narrower than 1,920 um.
+The first floorplan stood all six macros upright in two rows of table, table and
+capture buffer along the north (R0) and south (MX) edges. A row with its 30 um end gaps
+and 60 um channels is 2,026 um long, which set the least core width. Run 06 (the first
+clean rebuild) had 0.45 mm2 of standard cells with taps, tree and repair buffers, so
+its 2,049.5 by 1,366.4 um die (2.80 mm2) came to 36.95% utilization. 48% needs a free
+core of about 0.93 mm2, that is a core of about 1,915 by 1,277 um, which is narrower
+than the three upright macros of one row (1,846 um) with any usable gaps. The capture
+buffers are therefore turned a quarter turn (397.5 um wide, 479.78 um tall) and stacked
+at the east edge, and each row holds only the two tables.
 
-================  ==========================  =======================================================================================================
-Region            Place                       Contents
-================  ==========================  =======================================================================================================
-North macro row   north edge                  two tables and capture buffer 0
-South macro row   south edge, mirrored        two tables and capture buffer 1
-Converter entry   west end of the band        ``adc_frontend`` beside the ``adc_*`` pins, the adc_clk root buffer, ``window_ctrl``
-Demodulator bank  west half of the band       one stripe per tone, each NCO among its mixers and accumulators, the strobe tree from the bank's centre
-Datapath          middle of the band          ``postproc`` and its units, table port logic
-Host              band, under the north pins  AXI slave, registers, status, record FIFO, time base
-Capture control   east end of the band        ``capture_ctrl``, between the capture buffers
-================  ==========================  =======================================================================================================
+Arrangement
+~~~~~~~~~~~
 
-ADC data and adc_clk enter on the west edge. AXI4-Lite with cfg_clk, the result
-stream, ts_clk, the sync pulse and the interrupt leave on the north edge, over the
-north row's channels and end gaps. The scan ports are on the south edge. Each table's
-port 1 faces away from the band, so its ``dout1`` registers sit in the 30 um gap at its
-pins. The channels between macros carry soft blockages, except for their port-register
-rows. Signals route on met1 to met4, and met5 carries power.
+==================  ========================================  ===================================================================
+Region              Place                                     Contents
+==================  ========================================  ===================================================================
+North macro row     north edge, west part, R0                 ``u_table_0``, ``u_table_1``, port-0 edges facing the band
+South macro row     south edge, west part, MX                 ``u_table_2``, ``u_table_3``, port-0 edges facing the band
+Capture column      east edge, R270                           ``u_capture_1`` on the south edge gap, ``u_capture_0`` above it
+Corridor            between the table rows and the column     open to placement; joins the band, the pocket and the south edge
+Band                between the table rows                    ``adc_frontend``, demodulator bank, ``postproc``, table port logic,
+                                                              ``host_regs``, ``status_regs``, ``ts_timebase``, ``capture_ctrl``
+North-east pocket   above the column, under the north pins    ``axil_slave``, ``result_port``, ``irq_ctrl``, the cfg_clk tree
+==================  ========================================  ===================================================================
+
+The data flow runs west to east. The converter pins and adc_clk enter on the west edge
+within the band, the demodulator bank fills the band's west half, post-processing and
+the table port logic its middle, and ``capture_ctrl`` its east end beside the capture
+buffers. The record leaves through the neck (the corridor between ``u_table_1`` and the
+column) to the FIFO in the pocket and out of the north edge, where the AXI4-Lite port,
+cfg_clk, the result stream, ts_clk, the sync pulse and the interrupt sit over the
+pocket. The scan ports are on the south edge over the corridor's south end.
+
+The capture buffers use port 0 alone (see Memories), with their port-0 edges facing
+west into the corridor, so port 1's pins land in the 5 um east strip and the capture
+gap, where only the idle port's tie nets and ``clk1`` run.
+
+Sizes, from the routing demand of the first global routes (run 12):
+
+==========================  =========  ====================================================
+Dimension                   Value      Set by
+==========================  =========  ====================================================
+Die                         1,934.98   least core width of the arrangement, 3:2 outline
+                            x 1,290.24
+Core                        1,914.52   10.2 um core margin
+                            x 1,267.52
+West end gap                15 um      ``u_table_0``'s side pins and part of its far-side
+                                       nets (26 nets against 48 vertical tracks)
+Table channel               40 um      side pins of both tables and far-side returns
+Corridor                    90.7 um    the neck's nets, about 210 against 285 tracks
+Capture gap                 20 um      the capture buffers' control pins and ``clk1``
+East strip                  5 um       tie nets of the idle port 1
+Band                        1,512 x    all datapath logic, at about 60% cell density
+                            395 um
+Pocket                      493 x      host logic under the north pins
+                            263 um
+==========================  =========  ====================================================
+
+With 0.44 mm2 of cells this gives 48.5% utilization on the routed layout and 2.497 mm2
+of die, under the goal of 2.52 mm2. Each table's port 1 faces away from the band, so its
+``dout1`` registers sit in the edge gap at its pins and its returns split between both
+side exits. The neck is the only way between the band and the pocket. Only the register
+requests and responses, one 32-bit word of the record (the FIFO reads a record as three
+words), the interrupt and status flags and the ts nets cross it.
+
+The band is far denser than the whole core. The placer spreads cells evenly over every
+free area, so global placement gets partial blockages that hold the pocket to 30% cells,
+the neck to 20%, the corridor's south end to 15% and the edge gaps above and below the
+tables to 30%, and soft blockages keep the table channel, the west gap beside each table
+(except rows at their die-edge ends, for the far-side registers) and the capture gap
+free. The partial blockages are removed before legalization. Signals route on met1 to
+met4, and met5 carries power.
 
 Power grid
 ----------
 
 The grid has met1 rails, met4 straps and met5 straps running east-west, with met5 over
-every macro joining its met4 supply pins (vccd1 and vssd1). The met5 straps are fed at
-their west and east ends, where the SoC grid meets them, and the static drop is held to
-3% of the supply on each rail with every SRAM taken at 4 mW.
+every table joining its met4 supply pins (vccd1 and vssd1). Turned a quarter turn, a
+capture buffer's met4 supply bars run east-west as well, parallel to the met5 straps,
+so the straps are offset so that one VDD strap lies over each buffer's power bar and
+one VSS strap over its ground bar, and one macro grid joins every macro from met4 to
+met5. The met5 straps are fed at their west and east ends, where the SoC grid meets
+them, and the static drop is held to 3% of the supply on each rail with every SRAM
+taken at 4 mW.
 
 Scan
 ----
