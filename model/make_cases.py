@@ -661,6 +661,9 @@ def case_swing(root):
             raise AssertionError("swing case: rotated X %d is not near the negative limit" % rotated[0])
     expected = write_case(root, "swing", meas, ref, starts, writes, tables, windows)
     summarize("swing", windows)
+    return expected
+
+
 # Free-running windows whose lengths come from clamped WIN_LEN writes. The
 # written values carry bits above each field, so that a clamp of the whole
 # word gives other lengths and another DC loop.
