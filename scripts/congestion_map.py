@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Draws a placed DEF's cell density and a global route's overflow as one PNG."""
 
+import os
 import re
 import struct
 import sys
@@ -83,7 +84,8 @@ def write_png(path, width, height, pixels):
 
 def main():
     if len(sys.argv) < 5:
-        sys.exit("usage: congestion_map.py DEF CONGESTION_REPORT OUT.png LEF...")
+        sys.exit("usage: congestion_map.py DEF CONGESTION_REPORT OUT.png LEF... (MAP_SCALE=N enlarges)")
+    scale = int(os.environ.get("MAP_SCALE", "1"))
     def_path, report_path, out_path = sys.argv[1:4]
     sizes = read_sizes(sys.argv[4:])
     die, cells = read_def(def_path, sizes)
@@ -124,9 +126,9 @@ def main():
             if overflow[row][column]:
                 strength = min(1.0, overflow[row][column] / 20.0)
                 colour = (255, int(200 * (1 - strength)), 0)
-            line.extend(colour)
-        pixels.append(line)
-    write_png(out_path, columns, rows, pixels)
+            line.extend(colour * scale)
+        pixels.extend([line] * scale)
+    write_png(out_path, columns * scale, rows * scale, pixels)
     total = sum(spot[6] for spot in spots)
     print(f"congestion map: {len(cells)} cells, {len(spots)} overflowing gcells, overflow {total}, {columns}x{rows} tiles of {tile:g} um")
 
