@@ -3,8 +3,9 @@ Borax-ADM design review
 
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and who worked concrete cases through it. A second review of the plan
-added cases C1 to C3, and the revision of the floorplan finding F3. Each row gives the failing case, its severity, the fix that the
-plan or the design now carries, and the bench run or flow run that covers it. Bench
+added cases C1 to C3. A review of the revised floorplan, after the first floorplan
+could not reach 48%, added findings F1 to F7. Each row gives the failing case, its
+severity, the fix that the plan or the design now carries, and the bench run or flow run that covers it. Bench
 runs are the ``+test=`` runs of the top-level testbench.
 
 .. list-table::
@@ -100,14 +101,68 @@ runs are the ``+test=`` runs of the top-level testbench.
      - Every gate's enable flop is set by the adc_clk reset, so the gates stay open
        during it, and the minimum reset length includes the clearing edges.
      - bench ``resets`` (record hand-over cut by an adc_clk reset).
+   * - F1
+     - The neck between the band and the host pocket (the corridor between
+       ``u_table_1`` and the capture column) cannot carry the host traffic as first
+       drawn: about 245 nets against about 200 raw vertical tracks.
+     - serious
+     - Corridor about 90 um wide; ``host_regs``, ``u_cg_host``, ``status_regs`` and
+       ``ts_timebase`` in the band; the record goes to the FIFO as three 32-bit words,
+       since the first global route counted more than 70% of the neck's tracks.
+     - run 12: the first global route counted 312 nets against 277 tracks (113%); with
+       the three-word record and the placement blockages, 212 against 285 (74%), and
+       the layout routed with no violation.
+   * - F2
+     - The band must hold far more than 48% cell density.
+     - serious
+     - The band's density is a planned figure; the corridor, the table channel's
+       die-edge ends and the pocket take cells under partial blockages; the west gap
+       and the capture gap are kept for the macros' nets.
+     - run 12: band density 51.5% in the first placement and 60.4% in the layout that
+       routed, with congestion maps of both.
    * - F3
      - Capture port 1 in a thin east gap, and the farthest clock pin: with the capture
        buffers turned a quarter turn at the east edge of the die, port 1's pins land in
        a thin gap and ``clk1`` becomes the farthest clock pin of the block.
-     - minor
-     - The capture buffers use port 0 alone for capture writes and firmware reads, with
-       port 1 tied off. The port registers sit in ``capture_ctrl`` and drive the pins
-       directly, and the capture write goes first where a read meets it.
+     - serious
+     - The capture buffers use port 0 alone for capture writes and firmware reads,
+       port 1 idle. The port registers sit in ``capture_ctrl`` and drive the pins
+       directly, and the capture write goes first where a read meets it. ``clk1`` still
+       takes the port-0 clock, because a tied clock pin leaves the port-1 registers
+       unclocked in timing analysis.
      - bench ``gates``: reads back to back across the end of a capture, the last of
        them accepted as the last write is registered, each refused or giving the stored
-       entry, then all 512 entries read back.
+       entry, then all 512 entries read back. The clock report
+       (``reports/clock_report.rpt``) lists every SRAM clock pin's arrival.
+   * - F4
+     - Turned a quarter turn, each capture buffer's met4 supply strips run east-west,
+       parallel to the met5 straps, so no via4 forms and both supplies stay open.
+     - serious
+     - The met5 straps are offset so that a VDD strap lies over each buffer's power bar
+       and a VSS strap over its ground bar, and one macro grid joins every macro.
+     - the floorplan stage's ``check_power_grid`` on both supply nets (passes, or the
+       stage stops); sign-off's ``grid``, ``lvs`` and ``ir`` checks (run 14); run 11
+       counts the vias over the buffers' bars.
+   * - F5
+     - The corridor was soft-blocked while units were planned in it, and the column
+       and pocket heights were unset.
+     - minor
+     - The corridor is open to placement (a partial blockage keeps only the neck for
+       wires), the gap between the capture buffers is 20 um and the pocket 263 um.
+     - ``make check-floorplan`` holds the placed design to these figures.
+   * - F6
+     - A 17 um edge gap cannot return a whole table's far-side nets.
+     - minor
+     - Each table's returns split between both side exits; ``u_table_1``'s east exit
+       counts in the neck.
+     - run 12: the cut lines of the edge gaps and the channel at global route, all
+       under their tracks in the layout that routed (west gap 26 of 48, channel 73 of
+       129, north gaps at most 50 of 100).
+   * - F7
+     - The SoC grid's drop adds to the block's, and the regional gates' enable flops
+       could sit 1 ns before the other sinks.
+     - minor
+     - The integration notes state the block's drop from its feed points and the share
+       it assumes; the enable flops are aimed with every other adc_clk sink.
+     - the clock report counts the enable flops among all sinks; the integration notes
+       carry the IR figure of the release run.
