@@ -1,18 +1,19 @@
 # Floorplan and scan targets, held on a placed DEF and on the flow's settings
-# Inputs come from the environment: CHECK_LEFS, CHECK_DEF, CHECK_SETTINGS, CHECK_REPORT, and
-# CHECK_OVERRIDE (Tcl run after the settings, to see the check fail on a wrong one).
+# Inputs come from the environment: CHECK_LEFS, CHECK_DEF, CHECK_SETTINGS, CHECK_REPORT,
+# CHECK_OVERRIDE (Tcl run after the settings) and CHECK_EDIT (Tcl run on the layout once it is
+# read), the last two to see the check fail on a wrong setting or a bad layout.
 
 # targets of the specification
 set target_utilization 0.48
-# Placement repair adds buffers after the outline is sized, so the placed figure may stand a
-# little above the target; the routed figure is held to one point elsewhere.
-set utilization_low 0.47
-set utilization_high 0.50
 set target_aspect 1.5
 set aspect_tolerance 0.005
+set die_area_limit 2520000.0
 set target_chains 8
 set target_routing_layers met1-met4
 set scan_enable_fanout 64
+# The pocket above the capture column holds the host logic under the north pins.
+set pocket_low 250.0
+set pocket_high 290.0
 set edge_of {
     adc_* left
     s_axi_* top cfg_* top res_* top ts_* top irq top
@@ -23,6 +24,18 @@ set failures {}
 set lines {}
 proc fail {text} { lappend ::failures $text; lappend ::lines "FAIL: $text" }
 proc pass {text} { lappend ::lines "pass: $text" }
+proc finish {} {
+    lappend ::lines [expr {[llength $::failures] ? "FAIL: [llength $::failures] floorplan checks failed" : "PASS: floorplan and scan targets"}]
+    set report [join $::lines "\n"]
+    puts $report
+    if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
+        file mkdir [file dirname $::env(CHECK_REPORT)]
+        set out [open $::env(CHECK_REPORT) w]
+        puts $out $report
+        close $out
+    }
+    exit [expr {[llength $::failures] > 0}]
+}
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL: $name is not set"
@@ -54,6 +67,10 @@ if {![regexp {^met[1-4]-met[1-4]$} $clock_layers]} {
 # layout
 foreach lef [need CHECK_LEFS] { read_lef $lef }
 read_def [need CHECK_DEF]
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    puts "layout changed by $::env(CHECK_EDIT) before the checks"
+    source $::env(CHECK_EDIT)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {$value / double($::dbu)} }
@@ -65,14 +82,20 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # outline
+set die_area [area $die]
 set aspect [expr {double([width $die]) / [height $die]}]
 if {abs($aspect - $target_aspect) > $aspect_tolerance * $target_aspect} {
     fail [format "die %.2f x %.2f um has an aspect of %.4f, not %.1f" [microns [width $die]] [microns [height $die]] $aspect $target_aspect]
 } else {
     pass [format "die %.2f x %.2f um, aspect %.4f" [microns [width $die]] [microns [height $die]] $aspect]
 }
+if {$die_area > $die_area_limit} {
+    fail [format "die area %.0f um2 exceeds the goal of %.0f um2" $die_area $die_area_limit]
+} else {
+    pass [format "die area %.0f um2, goal at most %.0f um2" $die_area $die_area_limit]
+}
 
-# utilization: standard cells with taps over the core less the macros
+# standard cells and macros
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -87,59 +110,186 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
 }
-set utilization [expr {$cell_area / ([area $core] - $macro_area)}]
-if {$utilization < $utilization_low || $utilization > $utilization_high} {
-    fail [format "utilization %.4f lies outside %.2f to %.2f" $utilization $utilization_low $utilization_high]
-} else {
-    pass [format "utilization %.4f" $utilization]
-}
 
-# macro rows and orientation
-set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set north {}
-set south {}
+# The placed figure is reported but not held. The clock tree, port buffers and repair still
+# have to come in, and the outline is sized for an estimate of their share, so a window here
+# would only repeat that estimate. scripts/utilization.tcl holds 48% on the routed database.
+lappend lines [format "note: utilization %.4f at placement, held after routing" \
+    [expr {$cell_area / ([area $core] - $macro_area)}]]
+
+# plan of the floorplan, from the flow's settings
+foreach name {table_master capture_master table_west_gap table_channel corridor_width capture_east_strip
+        capture_gap capture_orient macro_edge_gap macro_top_grid macro_halo channel_register_rows met5_strap} {
+    set $name [settings eval [list set $name]]
+}
+set strap_pitch [lindex $met5_strap 1]
+set first_row [lindex [$block getRows] 0]
+set site_width [microns [[$first_row getSite] getWidth]]
+set row_height [microns [[$first_row getSite] getHeight]]
+proc near {value target step} { expr {$value >= $target - 1e-3 && $value < $target + $step - 1e-3} }
+if {$capture_gap != 20.0} { fail "setting capture_gap is $capture_gap um, planned 20 um" }
+
+# macros by master and instance name
+set table {}
+set capture {}
+set stray 0
 foreach inst $macros {
-    set box [$inst getBBox]
-    set row [expr {([$box yMin] + [$box yMax]) / 2 > $core_middle ? "north" : "south"}]
-    set planned [expr {$row eq "north" ? "R0" : "MX"}]
-    if {[$inst getOrient] ne $planned} {
-        fail "[$inst getName] in the $row row is [$inst getOrient], planned $planned"
-    }
-    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
-        fail "[$inst getName] lies outside the core"
-    }
-    lappend $row [list [$box xMin] $inst]
-}
-foreach row {north south} {
-    set order [lmap item [lsort -integer -index 0 [set $row]] {[[lindex $item 1] getMaster] getName}]
-    if {[llength $order] != 3 || ![string match "*2kbyte*" [lindex $order 0]] || ![string match "*2kbyte*" [lindex $order 1]] ||
-        ![string match "*1kbyte*" [lindex $order 2]]} {
-        fail "$row row holds $order, planned table, table, capture buffer"
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master eq $table_master && [regexp {^u_table_([0-3])\.} $name -> index] && ![dict exists $table $index]} {
+        dict set table $index $inst
+    } elseif {$master eq $capture_master && [regexp {^u_capture_([01])\.} $name -> index] && ![dict exists $capture $index]} {
+        dict set capture $index $inst
     } else {
-        pass "$row row: table, table, capture buffer, [expr {$row eq "north" ? "R0" : "MX"}]"
+        fail "macro $name of $master is not in the plan"
+        incr stray
     }
+}
+if {[dict size $table] != 4 || [dict size $capture] != 2} {
+    fail "found [dict size $table] tables and [dict size $capture] capture buffers, planned 4 and 2"
+    finish
+}
+proc box_of {inst} {
+    set box [expr {[string match *Rect* $inst] ? $inst : [$inst getBBox]}]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}
+}
+foreach index {0 1 2 3} { set table_box($index) [box_of [dict get $table $index]] }
+foreach index {0 1} { set capture_box($index) [box_of [dict get $capture $index]] }
+lassign [box_of $core] core_llx core_lly core_urx core_ury
+set macro_faults $stray
+
+# table rows: u_table_0 and u_table_1 north, u_table_2 and u_table_3 south beneath them
+foreach index {0 1 2 3} {
+    set inst [dict get $table $index]
+    set planned [expr {$index < 2 ? "R0" : "MX"}]
+    if {[$inst getOrient] ne $planned} {
+        fail "[$inst getName] is [$inst getOrient], planned $planned"
+        incr macro_faults
+    }
+    lassign $table_box($index) llx lly urx ury
+    if {$index < 2} {
+        set edge_gap [expr {$core_ury - $ury}]
+        set side north
+    } else {
+        set edge_gap [expr {$lly - $core_lly}]
+        set side south
+    }
+    if {![near $edge_gap $macro_edge_gap $macro_top_grid]} {
+        fail [format "[$inst getName] stands %.2f um from the $side core edge, planned %.1f um to the next %.1f um step" \
+            $edge_gap $macro_edge_gap $macro_top_grid]
+        incr macro_faults
+    }
+}
+foreach {north south} {0 2 1 3} {
+    if {abs([lindex $table_box($north) 0] - [lindex $table_box($south) 0]) > 1e-3} {
+        fail "u_table_$north and u_table_$south do not stand one above the other"
+        incr macro_faults
+    }
+}
+foreach {west east} {0 1 2 3} {
+    set west_gap [expr {[lindex $table_box($west) 0] - $core_llx}]
+    set channel [expr {[lindex $table_box($east) 0] - [lindex $table_box($west) 2]}]
+    if {abs($west_gap - $table_west_gap) > $site_width} {
+        fail [format "u_table_$west leaves a west gap of %.2f um, planned %.1f um" $west_gap $table_west_gap]
+        incr macro_faults
+    }
+    if {abs($channel - $table_channel) > $site_width} {
+        fail [format "the channel between u_table_$west and u_table_$east is %.2f um, planned %.1f um" $channel $table_channel]
+        incr macro_faults
+    }
+}
+set band_bottom [lindex $table_box(2) 3]
+set band_top [lindex $table_box(0) 1]
+set corridor_west [expr {max([lindex $table_box(1) 2], [lindex $table_box(3) 2])}]
+
+# capture column: turned, u_capture_1 on the south edge gap and u_capture_0 above it
+foreach index {0 1} {
+    set inst [dict get $capture $index]
+    if {[$inst getOrient] ne $capture_orient} {
+        fail "[$inst getName] is [$inst getOrient], planned $capture_orient"
+        incr macro_faults
+    }
+    set strip [expr {$core_urx - [lindex $capture_box($index) 2]}]
+    if {![near $strip $capture_east_strip $site_width]} {
+        fail [format "[$inst getName] leaves an east strip of %.2f um, planned %.1f um" $strip $capture_east_strip]
+        incr macro_faults
+    }
+}
+if {abs([lindex $capture_box(0) 0] - [lindex $capture_box(1) 0]) > 1e-3} {
+    fail "the capture buffers do not stand in one column"
+    incr macro_faults
+}
+set south_gap [expr {[lindex $capture_box(1) 1] - $core_lly}]
+if {![near $south_gap $macro_edge_gap $row_height]} {
+    fail [format "u_capture_1 stands %.2f um from the south core edge, planned %.1f um to the next row" $south_gap $macro_edge_gap]
+    incr macro_faults
+}
+# The gap is rounded up so that the two buffers stand a whole number of met5 strap pitches apart.
+set capture_spacing [expr {[lindex $capture_box(0) 1] - [lindex $capture_box(1) 3]}]
+if {![near $capture_spacing $capture_gap $strap_pitch]} {
+    fail [format "the capture buffers are %.2f um apart, planned %.1f um up to the next %.1f um strap pitch" \
+        $capture_spacing $capture_gap $strap_pitch]
+    incr macro_faults
+}
+set corridor_east [lindex $capture_box(0) 0]
+set pocket_bottom [lindex $capture_box(0) 3]
+
+foreach inst [concat [dict values $table] [dict values $capture]] {
+    lassign [box_of $inst] llx lly urx ury
+    if {$llx < $core_llx || $lly < $core_lly || $urx > $core_urx || $ury > $core_ury} {
+        fail "[$inst getName] lies outside the core"
+        incr macro_faults
+    }
+}
+if {!$macro_faults} {
+    pass [format "tables north R0 and south MX, west gap %.2f um, channel %.2f um; capture buffers %s in the east column, %.2f um apart" \
+        [expr {[lindex $table_box(0) 0] - $core_llx}] [expr {[lindex $table_box(1) 0] - [lindex $table_box(0) 2]}] \
+        $capture_orient $capture_spacing]
 }
 
-# keep-outs: a hard blockage over each macro and its halo, a soft one in each channel,
-# no cell within a halo, no row under a macro
+# corridor and pocket
+set corridor [expr {$corridor_east - $corridor_west}]
+if {$corridor < $corridor_width - 1e-3} {
+    fail [format "the corridor is %.2f um wide, planned at least %.1f um" $corridor $corridor_width]
+} else {
+    pass [format "corridor %.2f um wide" $corridor]
+}
+set pocket [expr {$core_ury - $pocket_bottom}]
+if {$pocket < $pocket_low || $pocket > $pocket_high} {
+    fail [format "the pocket is %.1f um tall, planned %.0f to %.0f um" $pocket $pocket_low $pocket_high]
+} else {
+    pass [format "pocket %.1f x %.1f um" [expr {$core_urx - $corridor_west}] $pocket]
+}
+
+# keep-outs: a hard blockage over each macro and its halo, no cell within a halo, no row under a macro
 set hard {}
 set soft {}
+set partial {}
 foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} { lappend soft [$blockage getBBox] } else { lappend hard [$blockage getBBox] }
-}
-proc covers {outer inner} {
-    expr {[$outer xMin] <= [$inner xMin] && [$outer yMin] <= [$inner yMin] && [$outer xMax] >= [$inner xMax] && [$outer yMax] >= [$inner yMax]}
+    set density [$blockage getMaxDensity]
+    if {[$blockage isSoft]} {
+        lappend soft [$blockage getBBox]
+    } elseif {$density > 0 && $density < 100} {
+        lappend partial [$blockage getBBox]
+    } else {
+        lappend hard [$blockage getBBox]
+    }
 }
 proc overlaps {a b} {
     expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
 }
+proc units {value} { expr {round($value * $::dbu)} }
 set keepout_faults 0
-foreach inst $macros {
+set halo [units $macro_halo]
+foreach inst [concat [dict values $table] [dict values $capture]] {
     set box [$inst getBBox]
-    set guarded 0
-    foreach blockage $hard { if {[covers $blockage $box] && [width $blockage] > [width $box]} { set guarded $blockage } }
-    if {$guarded eq 0} {
-        fail "[$inst getName] has no hard keep-out round it"
+    set guarded ""
+    foreach blockage $hard {
+        if {[$blockage xMin] <= [$box xMin] - $halo && [$blockage yMin] <= [$box yMin] - $halo &&
+            [$blockage xMax] >= [$box xMax] + $halo && [$blockage yMax] >= [$box yMax] + $halo} { set guarded $blockage }
+    }
+    if {$guarded eq ""} {
+        fail "[$inst getName] has no hard keep-out reaching $macro_halo um round it"
         incr keepout_faults
         continue
     }
@@ -158,22 +308,73 @@ foreach inst $macros {
         }
     }
 }
-foreach row {north south} {
-    set sorted [lmap item [lsort -integer -index 0 [set $row]] {[lindex $item 1] getBBox}]
-    foreach west [lrange $sorted 0 end-1] east [lrange $sorted 1 end] {
-        set found 0
-        foreach blockage $soft {
-            if {[$blockage xMin] >= [$west xMax] && [$blockage xMax] <= [$east xMin] && [height $blockage] > 0} { set found 1 }
-        }
-        if {!$found} {
-            fail [format "the $row channel at x %.1f um has no soft blockage" [microns [$west xMax]]]
+
+# Soft blockages fill the west gap and the channel beside each table, less the register rows
+# at the die-edge end, and the gap between the capture buffers.
+proc soft_found {x_min y_min x_max y_max} {
+    set x_min [units $x_min]
+    set y_min [units $y_min]
+    set x_max [units $x_max]
+    set y_max [units $y_max]
+    foreach blockage $::soft {
+        if {abs([$blockage xMin] - $x_min) <= 1 && abs([$blockage yMin] - $y_min) <= 1 &&
+            abs([$blockage xMax] - $x_max) <= 1 && abs([$blockage yMax] - $y_max) <= 1} { return 1 }
+    }
+    return 0
+}
+set open_depth [expr {$channel_register_rows * $row_height}]
+foreach {west east} {0 1 2 3} {
+    lassign $table_box($west) west_llx west_lly west_urx west_ury
+    lassign $table_box($east) east_llx
+    if {$west == 0} {
+        set y_min $west_lly
+        set y_max [expr {$west_ury - $open_depth}]
+    } else {
+        set y_min [expr {$west_lly + $open_depth}]
+        set y_max $west_ury
+    }
+    foreach {name x_min x_max} [list "west gap of u_table_$west" $core_llx [expr {$west_llx - $macro_halo}] \
+            "channel between u_table_$west and u_table_$east" [expr {$west_urx + $macro_halo}] [expr {$east_llx - $macro_halo}]] {
+        if {![soft_found $x_min $y_min $x_max $y_max]} {
+            fail [format "the $name has no soft blockage over %.2f to %.2f um in x and %.2f to %.2f um in y" \
+                $x_min $x_max $y_min $y_max]
             incr keepout_faults
         }
     }
 }
-if {!$keepout_faults} { pass "keep-outs round [llength $macros] macros and soft blockages in the channels" }
+set x_min [expr {[lindex $capture_box(1) 0] - $macro_halo}]
+if {![soft_found $x_min [lindex $capture_box(1) 3] $core_urx [lindex $capture_box(0) 1]]} {
+    fail "the gap between the capture buffers has no soft blockage"
+    incr keepout_faults
+}
+if {!$keepout_faults} {
+    pass "hard keep-outs round [llength $macros] macros, soft blockages in the west gaps, the channels and the capture gap"
+}
 
-# pin sides, and north and south pins clear of the macros
+# The corridor stays open to placement: the capture buffers' port registers sit at its south
+# end and the trunk runs through it. Partial blockages may steer cells, but none may shut it.
+set corridor_box [odb::Rect]
+$corridor_box init [units [expr {$corridor_west + $macro_halo}]] [units $core_lly] \
+    [units [expr {$corridor_east - $macro_halo}]] [units $core_ury]
+set shut 0
+foreach blockage [concat $hard $soft] { if {[overlaps $blockage $corridor_box]} { incr shut } }
+set corridor_cells 0
+foreach cell $cells { if {[overlaps [$cell getBBox] $corridor_box]} { incr corridor_cells } }
+if {$shut} {
+    fail "$shut hard or soft blockages lie over the corridor"
+} elseif {!$corridor_cells} {
+    fail "no cell is placed in the corridor"
+} else {
+    pass "corridor open to placement, $corridor_cells cells in it"
+}
+
+# pins: each port on its planned edge, within its planned stretch, on met1 to met4
+# The west pins stand within the band, the north pins over the pocket from the corridor's west
+# edge to the core's east edge, the test pins over the corridor's south end.
+set stretch [dict create \
+    left [list $band_bottom $band_top "the band"] \
+    top [list $corridor_west $core_urx "the pocket"] \
+    bottom [list $corridor_west $corridor_east "the corridor"]]
 set pin_faults 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -191,14 +392,17 @@ foreach bterm [$block getBTerms] {
         incr pin_faults
         continue
     }
-    if {$edge in {top bottom}} {
-        foreach item [set [expr {$edge eq "top" ? "north" : "south"}]] {
-            set macro_box [[lindex $item 1] getBBox]
-            if {[$box xMax] > [$macro_box xMin] && [$box xMin] < [$macro_box xMax]} {
-                fail "port $name lies over [[lindex $item 1] getName], not over a channel or end gap"
-                incr pin_faults
-            }
-        }
+    lassign [dict get $stretch $edge] low high region
+    if {$edge eq "left"} {
+        set from [microns [$box yMin]]
+        set to [microns [$box yMax]]
+    } else {
+        set from [microns [$box xMin]]
+        set to [microns [$box xMax]]
+    }
+    if {$from < $low || $to > $high} {
+        fail [format "port $name at %.2f to %.2f um on the $edge edge is not beside $region (%.2f to %.2f um)" $from $to $low $high]
+        incr pin_faults
     }
     foreach pin $pins {
         foreach pin_box [$pin getBoxes] {
@@ -207,7 +411,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-if {!$pin_faults} { pass "every signal port on its planned edge, on met1 to met4" }
+if {!$pin_faults} { pass "every signal port on its planned edge and stretch, on met1 to met4" }
 
 # signal wiring stays on met1 to met4
 set high_wires 0
@@ -285,13 +489,4 @@ if {$direct > $scan_enable_fanout} {
 }
 
 # report
-lappend lines [expr {[llength $failures] ? "FAIL: [llength $failures] floorplan checks failed" : "PASS: floorplan and scan targets"}]
-set report [join $lines "\n"]
-puts $report
-if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
-    file mkdir [file dirname $::env(CHECK_REPORT)]
-    set out [open $::env(CHECK_REPORT) w]
-    puts $out $report
-    close $out
-}
-exit [expr {[llength $failures] > 0}]
+finish

@@ -7,6 +7,7 @@ CHECK_TCL       = $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit
 # checkpoints of the flow
 CHECK_SYNTH_NETLIST ?= $(RESULTS)/$(DESIGN).synth.v
 CHECK_FINAL_NETLIST ?= $(RESULTS)/$(DESIGN).final.v
+CHECK_PLACED_DEF    ?= $(RESULTS)/3_detail.def
 CHECK_ROUTED_DEF    ?= $(RESULTS)/6_final.def
 CHECK_SLOW_SPEF     ?= $(RESULTS)/$(DESIGN).slow.spef
 CHECK_PLAN          ?= flow/trunk_plan.tcl
@@ -24,7 +25,7 @@ CHECK_ENV_VIEWS = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)"
 
 .PHONY: checks check-clocks check-gates check-gating check-gating-synth check-model check-scan check-xprop \
         check-xprop-netlist check-util check-bad check-bad-clocks check-bad-gates check-bad-gating \
-        check-bad-model check-bad-scan check-bad-xprop check-bad-util release-reports
+        check-bad-floorplan check-bad-model check-bad-scan check-bad-xprop check-bad-util release-reports
 
 checks: check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist check-util
 
@@ -274,4 +275,17 @@ check-bad-util:
 	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=tests/cases/bad/util_square.def $(CHECK_TCL) scripts/utilization.tcl, \
 	    FAIL: the outline)
 
-check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model
+# floorplan check on the placed layout with a macro turned and a pin moved
+FLOORPLAN_CHECK = CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(CHECK_PLACED_DEF) \
+                  $(CHECK_TCL) scripts/check_floorplan.tcl
+
+check-bad-floorplan:
+	$(call expect_failure,floorplan_capture_turned, \
+	    CHECK_EDIT=tests/cases/bad/floorplan_capture_turned.tcl $(FLOORPLAN_CHECK), \
+	    FAIL: u_capture_0.u_sram is R90)
+	$(call expect_failure,floorplan_pin_over_table, \
+	    CHECK_EDIT=tests/cases/bad/floorplan_pin_over_table.tcl $(FLOORPLAN_CHECK), \
+	    FAIL: port test_mode)
+
+check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model \
+           check-bad-floorplan
