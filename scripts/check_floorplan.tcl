@@ -11,7 +11,9 @@ set die_area_limit 2520000.0
 set target_chains 8
 set target_routing_layers met1-met4
 set scan_enable_fanout 64
-# The pocket above the capture column holds the host logic under the north pins.
+set capture_gap_target 20.0
+# The pocket above the capture column holds the host logic under the north pins and is
+# planned about 270 um tall.
 set pocket_low 250.0
 set pocket_high 290.0
 set edge_of {
@@ -127,7 +129,7 @@ set first_row [lindex [$block getRows] 0]
 set site_width [microns [[$first_row getSite] getWidth]]
 set row_height [microns [[$first_row getSite] getHeight]]
 proc near {value target step} { expr {$value >= $target - 1e-3 && $value < $target + $step - 1e-3} }
-if {$capture_gap != 20.0} { fail "setting capture_gap is $capture_gap um, planned 20 um" }
+if {$capture_gap != $capture_gap_target} { fail "setting capture_gap is $capture_gap um, the target is $capture_gap_target um" }
 
 # macros by master and instance name
 set table {}
