@@ -11,15 +11,28 @@ aim them. It is written before the placement that uses it.
 ==================  ===============  ===========  ==============  ==============
 Gate                x (core width)   y (band)     Region latency  Target arrival
 ==================  ===============  ===========  ==============  ==============
-``u_cg_demod``      0.25             centre       1.35 ns         1.85 ns
-``u_cg_post``       0.70             centre       1.70 ns         1.50 ns
-``u_cg_table``      0.36             centre       1.55 ns         1.65 ns
-``u_cg_capture``    0.86             centre       1.05 ns         2.15 ns
-``u_cg_host``       0.55             +120 um      1.40 ns         1.80 ns
+``u_cg_demod``      0.20             centre       1.35 ns         1.85 ns
+``u_cg_table``      0.42             centre       1.55 ns         1.65 ns
+``u_cg_post``       0.56             centre       1.70 ns         1.50 ns
+``u_cg_host``       0.74             +100 um      1.40 ns         1.80 ns
+``u_cg_capture``    0.76             -60 um       1.05 ns         2.15 ns
 ==================  ===============  ===========  ==============  ==============
 
-Each gate's enable flop sits beside it. This is the fourth revision, each made before the
-placement that used it (runs 04 and 05):
+This is the fifth plan, written for the 48% outline before its first placement. The core
+is 1,914.5 um wide, and the band 1,512 by 395 um between the table rows. The trunk runs
+east along the band's centre line from the adc_clk pin at the band's west edge to the
+band's east end at about 0.76 of the core width, where ``u_cg_capture`` sits south of the
+centre line toward the capture buffers' port-0 clock pins and ``u_cg_host`` north of it,
+beside the neck to the host pocket. The demodulator bank fills the band's west part, the
+table port logic and post-processing its middle. The farthest SRAM clock pins are the
+tables' ``clk1`` on their far edges: ``u_table_1`` and ``u_table_3`` at the east end of
+the table rows, about 2.2 mm of wire from the root, reached through the table channel
+and the edge gaps. Each gate's enable flop sits beside the gate and is an adc_clk sink
+like any other, aimed at 3.2 ns with the rest. Region latencies are those that the
+fourth plan measured on the first floorplan.
+
+The earlier plans were for the first floorplan, each made before the placement that
+used it (runs 04 and 05):
 
 - The first plan placed ``u_cg_post`` at 0.50 of the core width with a region latency of
   0.9 ns. Its 1,495 registers were placed between 0.55 and 0.87, so its tree took 1.7 ns
@@ -33,12 +46,39 @@ placement that used it (runs 04 and 05):
   skew reached 0.61 ns. The fourth plan aims every sink at 3.2 ns, 0.3 ns under the
   limit.
 
-The farthest sinks are the SRAM clock pins of the east macros, about 2.6 mm of wire from
-the root. The trunk is a chain of inverters about 450 um apart on the gates' centre
-line, each gate on its own tap, and the ungated registers of each stretch on a shared
-tap. The trees behind synthesis's fine gates are built first, so that the upper trees
-balance them. cfg_clk and ts_clk are delayed to adc_clk's insertion, cfg_clk within
-0.5 ns of it at the crossing registers.
+The trunk is a chain of inverters about 450 um apart on the gates' centre line, each gate
+on its own tap, and the ungated registers of each stretch on a shared tap. The trees
+behind synthesis's fine gates are built first, so that the upper trees balance them.
+cfg_clk and ts_clk are delayed to adc_clk's insertion, cfg_clk within 0.5 ns of it at the
+crossing registers.
+
+Built figures
+-------------
+
+From ``reports/gate_arrival.rpt`` and ``reports/clock_report.rpt`` of the layout that the
+README's table names (slow corner, extracted parasitics):
+
+==================  ===========  ==========  ==========
+Gate                Target       Built       Gap
+==================  ===========  ==========  ==========
+``u_cg_demod``      1.850 ns     1.970 ns    +0.120 ns
+``u_cg_post``       1.500 ns     1.606 ns    +0.106 ns
+``u_cg_table``      1.650 ns     1.790 ns    +0.140 ns
+``u_cg_host``       1.800 ns     1.839 ns    +0.039 ns
+``u_cg_capture``    2.150 ns     1.983 ns    -0.167 ns
+==================  ===========  ==========  ==========
+
+adc_clk insertion is 3.362 ns (limit 3.5 ns, 0.138 ns to spare) and the skew over all
+5,824 sinks is 0.376 ns (limit 0.6 ns, 0.224 ns to spare). The SRAM clock pins arrive
+between 3.189 ns (``u_table_1`` clk1) and 3.250 ns (``u_capture_0`` clk1), and the worst
+cfg_clk crossing pair is 0.234 ns apart (limit 0.5 ns). The shorter trunk of the smaller
+die brought the gated regions in at 3.0 to 3.26 ns. The remaining margin on insertion is
+set by the ungated registers on the trunk's own taps at the band's east end
+(``status_regs``, latest at 3.362 ns), whose leaf trees are built after the regions and
+are not aimed; the margin on skew by the earliest sinks, the scan lockup latches and the
+post-processing registers nearest ``u_cg_post``, at 2.99 to 3.01 ns. Runs on the first
+floorplan moved these figures by up to 0.3 ns between layouts, so the margins are not a
+guarantee for a layout that moves cells.
 
 ``make check-gates`` reports each gate's planned and built location and its built
 arrival against its target (within 0.3 ns), and fails on a gate that the plan or the
