@@ -135,6 +135,11 @@ check-floorplan-wrong-setting: $(DETAIL)
 	    echo "the floorplan check passed a wrong setting"; exit 1; fi
 	@grep "FAIL" $(LOGS)/check_floorplan_wrong_setting.log
 
+# sign-off's met5 feed points, written into signoff/borax_adm.toml from the final layout's straps
+.PHONY: power-sources
+power-sources:
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/borax_adm.toml
+
 # reference model and the bench's cases
 .PHONY: model-test cases bench ci
 model-test:
