@@ -274,4 +274,41 @@ check-bad-util:
 	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=tests/cases/bad/util_square.def $(CHECK_TCL) scripts/utilization.tcl, \
 	    FAIL: the outline)
 
-check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model
+check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model check-bad-capture-access \
+           check-bad-capture-supply
+
+# Pin access of the capture buffers in each candidate orientation of u_capture_0, routed on the clock
+# tree layout with the capture nets alone, and the via4 cuts on their supply bars in the routed layout.
+CAPTURE_PLACED_DEF ?= $(RESULTS)/4_cts.def
+CAPTURE_ORIENTS     = R270 MXR90
+# The open global router ended in congestion (GRT-0116) with these few nets, so the router runs it.
+CAPTURE_TCL         = $(PNR) -threads $(CHECK_THREADS) -no_splash -exit
+
+.PHONY: capture-access capture-supply check-bad-capture-access check-bad-capture-supply
+
+capture-access:
+	@mkdir -p $(CHECK_OUT)
+	@[ -r "$(CAPTURE_PLACED_DEF)" ] || { echo "FAIL: capture-access cannot run, $(CAPTURE_PLACED_DEF) is missing"; exit 1; }
+	@for orient in $(CAPTURE_ORIENTS); do \
+	    CAPTURE_ORIENT=$$orient CHECK_THREADS=$(CHECK_THREADS) CHECK_OUT=$(CHECK_OUT) CHECK_LEFS="$(CHECK_LEFS)" \
+	        CHECK_DEF=$(CAPTURE_PLACED_DEF) $(CAPTURE_TCL) scripts/capture_access.tcl > $(CHECK_OUT)/capture_access_$$orient.log 2>&1; \
+	    status=$$?; \
+	    grep -e '^capture access:' -e '^FAIL' $(CHECK_OUT)/capture_access_$$orient.log; \
+	    [ $$status -eq 0 ] || { echo "FAIL: capture-access $$orient (log $(CHECK_OUT)/capture_access_$$orient.log)"; exit 1; }; \
+	done
+
+capture-supply:
+	$(call run_check,capture_supply,$(CHECK_ROUTED_DEF), \
+	    CHECK_OUT=$(CHECK_OUT) CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_ROUTED_DEF) $(CHECK_TCL) scripts/capture_supply.tcl,$(CHECK_OUT)/capture_supply.rpt)
+
+check-bad-capture-access:
+	$(call expect_failure,capture_access_square, \
+	    CAPTURE_ORIENT=R270 CHECK_THREADS=$(CHECK_THREADS) CHECK_OUT=$(CHECK_OUT)/bad CHECK_LEFS="$(CHECK_LEFS)" \
+	    CHECK_DEF=tests/cases/bad/util_square.def $(CAPTURE_TCL) scripts/capture_access.tcl, \
+	    is not a sky130_sram_1kbyte_1rw1r_32x256_8)
+
+check-bad-capture-supply:
+	$(call expect_failure,capture_supply_square, \
+	    CHECK_OUT=$(CHECK_OUT)/bad CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=tests/cases/bad/util_square.def \
+	    $(CHECK_TCL) scripts/capture_supply.tcl, \
+	    is not a sky130_sram_1kbyte_1rw1r_32x256_8)

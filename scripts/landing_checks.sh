@@ -46,7 +46,7 @@ run place make place
 run gating_share_synth make check-gating-synth
 run floorplan make check-floorplan
 run floorplan_bad_input make check-floorplan-wrong-setting
-run own_checks_bad_inputs make check-bad-gating check-bad-scan check-bad-xprop check-bad-util
+run own_checks_bad_inputs make check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-capture-access check-bad-capture-supply
 run xprop make check-xprop
 run equivalence make equivalence
 run equivalence_bad_input make equivalence-bad

@@ -1,0 +1,148 @@
+# Pin access of the capture buffers in one orientation of u_capture_0, on the nets of the two buffers alone
+
+source [file join [file dirname [info script]] capture_common.tcl]
+set_thread_count [need CHECK_THREADS]
+
+set orient [need CAPTURE_ORIENT]
+if {$orient ni {R270 MXR90}} {
+    puts "FAIL: orientation $orient is not one of R270 and MXR90"
+    exit 1
+}
+set out [need CHECK_OUT]
+file mkdir $out
+set captures [read_capture_layout]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set capture_0 [lindex $captures 0]
+
+# turn u_capture_0 in its own box
+set box [$capture_0 getBBox]
+set before [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+$capture_0 setPlacementStatus PLACED
+$capture_0 setOrient $orient
+$capture_0 setLocation [lindex $before 0] [lindex $before 1]
+$capture_0 setPlacementStatus FIRM
+set box [$capture_0 getBBox]
+set after [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+if {$after ne $before} {
+    puts "FAIL: u_capture_0 moved from {$before} to {$after} when turned to $orient"
+    exit 1
+}
+
+# nets of the two buffers
+foreach inst $captures {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set kept([$net getName]) $net
+    }
+}
+if {[array size kept] == 0} {
+    puts "FAIL: no signal net reaches the capture buffers"
+    exit 1
+}
+
+# The other nets are taken out, so that only the capture nets are routed. Their cells stay, with
+# their pin shapes as obstructions.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[info exists kept([$net getName])]} continue
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "capture access: [array size kept] capture nets kept, $removed other nets removed"
+
+# legalize
+detailed_placement
+check_placement
+
+# route
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+global_route -critical_nets_percentage 0 -guide_file $out/capture_access_$orient.guide
+set drc_report $out/capture_access_${orient}_drc.rpt
+file delete $drc_report
+detailed_route -no_timing -skip_antennas -output_drc $drc_report -verbose 1
+
+# violations
+if {![file exists $drc_report]} {
+    puts "FAIL: the router wrote no violation report $drc_report"
+    exit 1
+}
+set violations 0
+set stream [open $drc_report]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*violation type:} $line]} { incr violations }
+}
+close $stream
+
+# A pin counts as reached when a wire or via shape of its net on the pin's layer overlaps it.
+proc shape_layers {shape} {
+    if {![$shape isVia]} {
+        return [list [[$shape getTechLayer] getName]]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} { set via [$shape getVia] }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# A port-1 output has no load, so its net has one terminal and nothing to route.
+set to_route 0
+set routed 0
+set length 0
+set pins 0
+set unreached {}
+foreach name [lsort [array names kept]] {
+    set net $kept($name)
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr to_route
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        incr routed
+        set length [expr {$length + [$wire getLength]}]
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            lappend shapes [list [shape_layers $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ni $captures} continue
+        incr pins
+        set reached 0
+        foreach pin_shape [pin_shapes $iterm] {
+            lassign $pin_shape layer pin_x0 pin_y0 pin_x1 pin_y1
+            foreach item $shapes {
+                lassign $item layers x0 y0 x1 y1
+                if {$layer ni $layers} continue
+                if {$x0 <= $pin_x1 && $x1 >= $pin_x0 && $y0 <= $pin_y1 && $y1 >= $pin_y0} {
+                    set reached 1
+                    break
+                }
+            }
+            if {$reached} break
+        }
+        if {!$reached} {
+            lappend unreached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+
+set report $out/capture_access_$orient.rpt
+set summary [format "orientation %s nets %d to_route %d routed %d pins %d unreached %d violations %d length_um %.1f" \
+    $orient [array size kept] $to_route $routed $pins [llength $unreached] $violations [expr {double($length) / $dbu}]]
+set stream [open $report w]
+puts $stream $summary
+foreach pin $unreached {
+    puts $stream "unreached $pin"
+}
+close $stream
+write_def $out/capture_access_$orient.def
+
+puts "capture access: $summary"
+if {$orient eq $capture_orient && ($routed < $to_route || [llength $unreached] > 0 || $violations > 0)} {
+    puts "FAIL: the capture buffers as built ($orient) do not route cleanly, see $report"
+    exit 1
+}
