@@ -20,6 +20,7 @@ Run  What changed           Stage reached    WNS (ns)    TNS     Hold (ns)   Ove
 08   arithmetic rounding    clock tree       +0.234 [c]  0       +0.101 [c]  -         -    not taken
 09   hand-off views         views, reports   +0.215      0       +0.115      -         0    not taken
 10   mutant survivors       RTL proofs       -           -       -           -         -    -
+11   capture pin access     capture nets     -           -       -           -         0    -
 ===  =====================  ===============  ==========  ======  ==========  ========  ===  ==========
 
 [s] from the sign-off command's own extraction. [c] after the clock tree, on placement
