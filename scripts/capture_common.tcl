@@ -25,6 +25,10 @@ proc read_capture_layout {} {
         }
         lappend captures $inst
     }
+    if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+        puts "layout changed by $::env(CHECK_EDIT)"
+        source $::env(CHECK_EDIT)
+    }
     return $captures
 }
 

@@ -9,17 +9,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # grid connection
+# A failed grid check is held until the cuts are counted, so that both are reported.
 set grid_lines {}
+set grid_failures 0
 foreach net_name [list $power_net $ground_net] {
     if {[$block findNet $net_name] eq "NULL"} {
         puts "FAIL: supply net $net_name is missing"
         exit 1
     }
     if {[catch {check_power_grid -net $net_name -error_file $out/capture_supply_$net_name.rpt} message]} {
-        puts "FAIL: check_power_grid on $net_name: $message"
-        exit 1
+        lappend grid_lines "check_power_grid $net_name failed: $message"
+        incr grid_failures
+    } else {
+        lappend grid_lines "check_power_grid $net_name passed"
     }
-    lappend grid_lines "check_power_grid $net_name passed"
 }
 
 # via4 cuts of the supply nets, by location
@@ -87,5 +90,10 @@ close $stream
 
 if {$starved > 0} {
     puts "FAIL: $starved supply pins of the capture buffers have no via4 cut"
+}
+if {$grid_failures > 0} {
+    puts "FAIL: check_power_grid failed on $grid_failures supply nets, see $report"
+}
+if {$starved > 0 || $grid_failures > 0} {
     exit 1
 }

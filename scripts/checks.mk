@@ -275,7 +275,7 @@ check-bad-util:
 	    FAIL: the outline)
 
 check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model check-bad-capture-access \
-           check-bad-capture-supply
+           check-bad-capture-supply check-bad-capture-walled check-bad-capture-cuts
 
 # Pin access of the capture buffers in each candidate orientation of u_capture_0, routed on the clock
 # tree layout with the capture nets alone, and the via4 cuts on their supply bars in the routed layout.
@@ -284,7 +284,8 @@ CAPTURE_ORIENTS     = R270 MXR90
 # The open global router ended in congestion (GRT-0116) with these few nets, so the router runs it.
 CAPTURE_TCL         = $(PNR) -threads $(CHECK_THREADS) -no_splash -exit
 
-.PHONY: capture-access capture-supply check-bad-capture-access check-bad-capture-supply
+.PHONY: capture-access capture-supply check-bad-capture-access check-bad-capture-supply \
+        check-bad-capture-walled check-bad-capture-cuts
 
 capture-access:
 	@mkdir -p $(CHECK_OUT)
@@ -312,3 +313,19 @@ check-bad-capture-supply:
 	    CHECK_OUT=$(CHECK_OUT)/bad CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=tests/cases/bad/util_square.def \
 	    $(CHECK_TCL) scripts/capture_supply.tcl, \
 	    is not a sky130_sram_1kbyte_1rw1r_32x256_8)
+
+# the same two on the built layouts, edited
+check-bad-capture-walled:
+	@[ -r "$(CAPTURE_PLACED_DEF)" ] || { echo "FAIL: capture_access_walled cannot run, $(CAPTURE_PLACED_DEF) is missing"; exit 1; }
+	$(call expect_failure,capture_access_walled, \
+	    CAPTURE_ORIENT=R270 CHECK_THREADS=$(CHECK_THREADS) CHECK_OUT=$(CHECK_OUT)/bad CHECK_LEFS="$(CHECK_LEFS)" \
+	    CHECK_DEF=$(CAPTURE_PLACED_DEF) CHECK_EDIT=tests/cases/bad/capture_access_walled.tcl \
+	    $(CAPTURE_TCL) scripts/capture_access.tcl, \
+	    do not route cleanly)
+
+check-bad-capture-cuts:
+	@[ -r "$(CHECK_ROUTED_DEF)" ] || { echo "FAIL: capture_supply_no_via4 cannot run, $(CHECK_ROUTED_DEF) is missing"; exit 1; }
+	$(call expect_failure,capture_supply_no_via4, \
+	    CHECK_OUT=$(CHECK_OUT)/bad CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_ROUTED_DEF) \
+	    CHECK_EDIT=tests/cases/bad/capture_supply_no_via4.tcl $(CHECK_TCL) scripts/capture_supply.tcl, \
+	    supply pins of the capture buffers have no via4 cut)
