@@ -42,14 +42,22 @@ if {[array size kept] == 0} {
     exit 1
 }
 
-# The other nets are taken out, so that only the capture nets are routed. Their cells stay, with
-# their pin shapes as obstructions.
+# By default the other nets are taken out, so that only the capture nets are routed. Their cells
+# stay, with their pin shapes as obstructions. The scope "all" routes every net, for the
+# congestion that the rest of the design puts around the buffers.
+set scope [expr {[info exists ::env(CAPTURE_SCOPE)] ? $::env(CAPTURE_SCOPE) : "capture"}]
+if {$scope ni {capture all}} {
+    puts "FAIL: scope $scope is not capture or all"
+    exit 1
+}
 set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[info exists kept([$net getName])]} continue
-    odb::dbNet_destroy $net
-    incr removed
+if {$scope eq "capture"} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[info exists kept([$net getName])]} continue
+        odb::dbNet_destroy $net
+        incr removed
+    }
 }
 puts "capture access: [array size kept] capture nets kept, $removed other nets removed"
 
@@ -59,8 +67,8 @@ check_placement
 
 # route
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-global_route -critical_nets_percentage 0 -guide_file $out/capture_access_$orient.guide
-set drc_report $out/capture_access_${orient}_drc.rpt
+global_route -critical_nets_percentage 0 -guide_file $out/capture_access_${orient}_$scope.guide
+set drc_report $out/capture_access_${orient}_${scope}_drc.rpt
 file delete $drc_report
 detailed_route -no_timing -skip_antennas -output_drc $drc_report -verbose 1
 
@@ -69,10 +77,21 @@ if {![file exists $drc_report]} {
     puts "FAIL: the router wrote no violation report $drc_report"
     exit 1
 }
+# A violation counts against the capture nets when one of its sources is a capture net.
 set violations 0
+set capture_violations 0
 set stream [open $drc_report]
 foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*violation type:} $line]} { incr violations }
+    if {[regexp {^\s*violation type:} $line]} {
+        incr violations
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && [info exists kept($name)]} {
+                incr capture_violations
+                break
+            }
+        }
+    }
 }
 close $stream
 
@@ -130,19 +149,20 @@ foreach name [lsort [array names kept]] {
     }
 }
 
-set report $out/capture_access_$orient.rpt
-set summary [format "orientation %s nets %d to_route %d routed %d pins %d unreached %d violations %d length_um %.1f" \
-    $orient [array size kept] $to_route $routed $pins [llength $unreached] $violations [expr {double($length) / $dbu}]]
+set report $out/capture_access_${orient}_$scope.rpt
+set summary [format "orientation %s scope %s nets %d to_route %d routed %d pins %d unreached %d violations %d on_capture_nets %d length_um %.1f" \
+    $orient $scope [array size kept] $to_route $routed $pins [llength $unreached] $violations $capture_violations \
+    [expr {double($length) / $dbu}]]
 set stream [open $report w]
 puts $stream $summary
 foreach pin $unreached {
     puts $stream "unreached $pin"
 }
 close $stream
-write_def $out/capture_access_$orient.def
+write_def $out/capture_access_${orient}_$scope.def
 
 puts "capture access: $summary"
-if {$orient eq $capture_orient && ($routed < $to_route || [llength $unreached] > 0 || $violations > 0)} {
+if {$scope eq "capture" && $orient eq $capture_orient && ($routed < $to_route || [llength $unreached] > 0 || $violations > 0)} {
     puts "FAIL: the capture buffers as built ($orient) do not route cleanly, see $report"
     exit 1
 }

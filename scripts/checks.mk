@@ -281,6 +281,8 @@ check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-
 # tree layout with the capture nets alone, and the via4 cuts on their supply bars in the routed layout.
 CAPTURE_PLACED_DEF ?= $(RESULTS)/4_cts.def
 CAPTURE_ORIENTS     = R270 MXR90
+# capture: the capture nets alone; all: every net, with the rest of the design's congestion
+CAPTURE_SCOPE      ?= capture
 # The open global router ended in congestion (GRT-0116) with these few nets, so the router runs it.
 CAPTURE_TCL         = $(PNR) -threads $(CHECK_THREADS) -no_splash -exit
 
@@ -291,11 +293,12 @@ capture-access:
 	@mkdir -p $(CHECK_OUT)
 	@[ -r "$(CAPTURE_PLACED_DEF)" ] || { echo "FAIL: capture-access cannot run, $(CAPTURE_PLACED_DEF) is missing"; exit 1; }
 	@for orient in $(CAPTURE_ORIENTS); do \
-	    CAPTURE_ORIENT=$$orient CHECK_THREADS=$(CHECK_THREADS) CHECK_OUT=$(CHECK_OUT) CHECK_LEFS="$(CHECK_LEFS)" \
-	        CHECK_DEF=$(CAPTURE_PLACED_DEF) $(CAPTURE_TCL) scripts/capture_access.tcl > $(CHECK_OUT)/capture_access_$$orient.log 2>&1; \
+	    CAPTURE_ORIENT=$$orient CAPTURE_SCOPE=$(CAPTURE_SCOPE) CHECK_THREADS=$(CHECK_THREADS) CHECK_OUT=$(CHECK_OUT) \
+	        CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CAPTURE_PLACED_DEF) \
+	        $(CAPTURE_TCL) scripts/capture_access.tcl > $(CHECK_OUT)/capture_access_$${orient}_$(CAPTURE_SCOPE).log 2>&1; \
 	    status=$$?; \
-	    grep -e '^capture access:' -e '^FAIL' $(CHECK_OUT)/capture_access_$$orient.log; \
-	    [ $$status -eq 0 ] || { echo "FAIL: capture-access $$orient (log $(CHECK_OUT)/capture_access_$$orient.log)"; exit 1; }; \
+	    grep -e '^capture access:' -e '^FAIL' $(CHECK_OUT)/capture_access_$${orient}_$(CAPTURE_SCOPE).log; \
+	    [ $$status -eq 0 ] || { echo "FAIL: capture-access $$orient (log $(CHECK_OUT)/capture_access_$${orient}_$(CAPTURE_SCOPE).log)"; exit 1; }; \
 	done
 
 capture-supply:
