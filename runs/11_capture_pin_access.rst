@@ -5,8 +5,9 @@ The capture buffers stand a quarter turn round (R270) in the east column, port-0
 edge facing west. Port 1 is idle but still wired: ``csb1`` is tied high, ``addr1`` low,
 and ``clk1`` takes the port-0 clock, so its pins need access too. We wanted to know
 whether the turned pins are all reachable, whether the mirrored quarter turn (MXR90) of
-``u_capture_0`` would serve better, and whether the met5 straps really feed the turned
-buffers' east-west met4 supply bars (review finding F4).
+``u_capture_0`` would serve better, and whether the met5 straps feed the turned buffers.
+Their met4 supply bars run east-west, beside the east-west met5 straps and never across
+them, so the floorplan offsets the straps to lie along the bars.
 
 Scripts at commit 7b6d418. Inputs were the clock tree layout (``4_cts.def``) and the
 routed layout (``6_final.def``) of a build of the 48% floorplan, copied into the build
