@@ -287,5 +287,61 @@ check-bad-floorplan:
 	    CHECK_EDIT=tests/cases/bad/floorplan_pin_over_table.tcl $(FLOORPLAN_CHECK), \
 	    FAIL: port test_mode)
 
-check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model \
-           check-bad-floorplan
+check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model check-bad-capture-access \
+           check-bad-capture-supply check-bad-capture-walled check-bad-capture-cuts check-bad-floorplan
+
+# Pin access of the capture buffers in each candidate orientation of u_capture_0, routed on the clock
+# tree layout with the capture nets alone, and the via4 cuts on their supply bars in the routed layout.
+CAPTURE_PLACED_DEF ?= $(RESULTS)/4_cts.def
+CAPTURE_ORIENTS     = R270 MXR90
+# capture: the capture nets alone; all: every net, with the rest of the design's congestion
+CAPTURE_SCOPE      ?= capture
+# The open global router ended in congestion (GRT-0116) with these few nets, so the router runs it.
+CAPTURE_TCL         = $(PNR) -threads $(CHECK_THREADS) -no_splash -exit
+
+.PHONY: capture-access capture-supply check-bad-capture-access check-bad-capture-supply \
+        check-bad-capture-walled check-bad-capture-cuts
+
+capture-access:
+	@mkdir -p $(CHECK_OUT)
+	@[ -r "$(CAPTURE_PLACED_DEF)" ] || { echo "FAIL: capture-access cannot run, $(CAPTURE_PLACED_DEF) is missing"; exit 1; }
+	@for orient in $(CAPTURE_ORIENTS); do \
+	    CAPTURE_ORIENT=$$orient CAPTURE_SCOPE=$(CAPTURE_SCOPE) CHECK_THREADS=$(CHECK_THREADS) CHECK_OUT=$(CHECK_OUT) \
+	        CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CAPTURE_PLACED_DEF) \
+	        $(CAPTURE_TCL) scripts/capture_access.tcl > $(CHECK_OUT)/capture_access_$${orient}_$(CAPTURE_SCOPE).log 2>&1; \
+	    status=$$?; \
+	    grep -e '^capture access:' -e '^FAIL' $(CHECK_OUT)/capture_access_$${orient}_$(CAPTURE_SCOPE).log; \
+	    [ $$status -eq 0 ] || { echo "FAIL: capture-access $$orient (log $(CHECK_OUT)/capture_access_$${orient}_$(CAPTURE_SCOPE).log)"; exit 1; }; \
+	done
+
+capture-supply:
+	$(call run_check,capture_supply,$(CHECK_ROUTED_DEF), \
+	    CHECK_OUT=$(CHECK_OUT) CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_ROUTED_DEF) $(CHECK_TCL) scripts/capture_supply.tcl,$(CHECK_OUT)/capture_supply.rpt)
+
+check-bad-capture-access:
+	$(call expect_failure,capture_access_square, \
+	    CAPTURE_ORIENT=R270 CHECK_THREADS=$(CHECK_THREADS) CHECK_OUT=$(CHECK_OUT)/bad CHECK_LEFS="$(CHECK_LEFS)" \
+	    CHECK_DEF=tests/cases/bad/util_square.def $(CAPTURE_TCL) scripts/capture_access.tcl, \
+	    is not a sky130_sram_1kbyte_1rw1r_32x256_8)
+
+check-bad-capture-supply:
+	$(call expect_failure,capture_supply_square, \
+	    CHECK_OUT=$(CHECK_OUT)/bad CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=tests/cases/bad/util_square.def \
+	    $(CHECK_TCL) scripts/capture_supply.tcl, \
+	    is not a sky130_sram_1kbyte_1rw1r_32x256_8)
+
+# the same two on the built layouts, edited
+check-bad-capture-walled:
+	@[ -r "$(CAPTURE_PLACED_DEF)" ] || { echo "FAIL: capture_access_walled cannot run, $(CAPTURE_PLACED_DEF) is missing"; exit 1; }
+	$(call expect_failure,capture_access_walled, \
+	    CAPTURE_ORIENT=R270 CHECK_THREADS=$(CHECK_THREADS) CHECK_OUT=$(CHECK_OUT)/bad CHECK_LEFS="$(CHECK_LEFS)" \
+	    CHECK_DEF=$(CAPTURE_PLACED_DEF) CHECK_EDIT=tests/cases/bad/capture_access_walled.tcl \
+	    $(CAPTURE_TCL) scripts/capture_access.tcl, \
+	    do not route cleanly)
+
+check-bad-capture-cuts:
+	@[ -r "$(CHECK_ROUTED_DEF)" ] || { echo "FAIL: capture_supply_no_via4 cannot run, $(CHECK_ROUTED_DEF) is missing"; exit 1; }
+	$(call expect_failure,capture_supply_no_via4, \
+	    CHECK_OUT=$(CHECK_OUT)/bad CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_ROUTED_DEF) \
+	    CHECK_EDIT=tests/cases/bad/capture_supply_no_via4.tcl $(CHECK_TCL) scripts/capture_supply.tcl, \
+	    supply pins of the capture buffers have no via4 cut)
