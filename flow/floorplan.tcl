@@ -77,7 +77,7 @@ set least_width [expr {$table_west_gap + 2 * $table_width + $table_channel + $co
 proc build_outline {free_area} {
     global core_margin aspect_ratio row_height site_width site macro_area least_width block
     global table_west_gap table_channel capture_width capture_height capture_east_strip capture_gap capture_orient
-    global table_width table_height macro_edge_gap macro_top_grid macro_top_offset macro_halo
+    global table_width table_height macro_edge_gap macro_south_gap macro_top_grid macro_top_offset macro_halo
     global table_0 table_1 table_2 table_3 capture_0 capture_1 tap_master tap_distance
 
     # The die is exactly 3:2, so the core area is h * (aspect * h + 2 * margin * (aspect - 1)) for a core h tall.
@@ -118,7 +118,7 @@ proc build_outline {free_area} {
     # table rows
     set top [expr {$ury - $macro_edge_gap}]
     set top [expr {floor(($top - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
-    set bottom [expr {$lly + $macro_edge_gap}]
+    set bottom [expr {$lly + $macro_south_gap}]
     set bottom [expr {ceil(($bottom - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
     set x [expr {$llx + $table_west_gap}]
     foreach north [list $table_0 $table_1] south [list $table_2 $table_3] {
@@ -136,7 +136,7 @@ proc build_outline {free_area} {
     # supply bars of both alike.
     set strap_pitch [lindex $::met5_strap 1]
     set x [expr {floor(($urx - $capture_east_strip - $capture_width - $llx) / $site_width) * $site_width + $llx}]
-    set y [expr {ceil(($lly + $macro_edge_gap - $lly) / $row_height) * $row_height + $lly}]
+    set y [expr {ceil(($lly + $macro_south_gap - $lly) / $row_height) * $row_height + $lly}]
     set step [expr {ceil(($capture_height + $capture_gap) / $strap_pitch) * $strap_pitch}]
     foreach inst [list $capture_1 $capture_0] {
         $inst setPlacementStatus PLACED

@@ -31,6 +31,9 @@ set capture_east_strip 5.0
 set capture_gap 20.0
 set capture_orient R270
 set macro_edge_gap 17.0
+# Rows in a gap under 14 um get no taps and are removed, so the south gap is wider: the far-side
+# read registers of the south tables and the idle port's ties of u_capture_1 need rows there.
+set macro_south_gap 24.0
 # A table's top edge sits 0.8 um above a multiple of 6.9 um, where sky130 SRAM pins were seen to route.
 set macro_top_grid 6.9
 set macro_top_offset 0.8

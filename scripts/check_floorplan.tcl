@@ -121,7 +121,7 @@ lappend lines [format "note: utilization %.4f at placement, held after routing" 
 
 # plan of the floorplan, from the flow's settings
 foreach name {table_master capture_master table_west_gap table_channel corridor_width capture_east_strip
-        capture_gap capture_orient macro_edge_gap macro_top_grid macro_halo channel_register_rows met5_strap} {
+        capture_gap capture_orient macro_edge_gap macro_south_gap macro_top_grid macro_halo channel_register_rows met5_strap} {
     set $name [settings eval [list set $name]]
 }
 set strap_pitch [lindex $met5_strap 1]
@@ -176,9 +176,10 @@ foreach index {0 1 2 3} {
         set edge_gap [expr {$lly - $core_lly}]
         set side south
     }
-    if {![near $edge_gap $macro_edge_gap $macro_top_grid]} {
+    set planned_gap [expr {$index < 2 ? $macro_edge_gap : $macro_south_gap}]
+    if {![near $edge_gap $planned_gap $macro_top_grid]} {
         fail [format "[$inst getName] stands %.2f um from the $side core edge, planned %.1f um to the next %.1f um step" \
-            $edge_gap $macro_edge_gap $macro_top_grid]
+            $edge_gap $planned_gap $macro_top_grid]
         incr macro_faults
     }
 }
@@ -222,8 +223,8 @@ if {abs([lindex $capture_box(0) 0] - [lindex $capture_box(1) 0]) > 1e-3} {
     incr macro_faults
 }
 set south_gap [expr {[lindex $capture_box(1) 1] - $core_lly}]
-if {![near $south_gap $macro_edge_gap $row_height]} {
-    fail [format "u_capture_1 stands %.2f um from the south core edge, planned %.1f um to the next row" $south_gap $macro_edge_gap]
+if {![near $south_gap $macro_south_gap $row_height]} {
+    fail [format "u_capture_1 stands %.2f um from the south core edge, planned %.1f um to the next row" $south_gap $macro_south_gap]
     incr macro_faults
 }
 # The gap is rounded up so that the two buffers stand a whole number of met5 strap pitches apart.
