@@ -62,6 +62,35 @@ foreach inst [$block getInsts] {
     }
 }
 puts "SRAM inputs buffered: $buffered"
+
+# SRAM output buffers
+# The SRAM outputs may drive 27.6 fF, and their nets are not repaired once placed: a port-1
+# read register away from its table's far edge loads the pin with up to 86 fF of wire. Each
+# output with a load further than the reach below gets a buffer beside the pin.
+set sram_output_buffer sky130_fd_sc_hd__buf_4
+set sram_output_reach 40.0
+set buffered 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set far 0
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            lassign [$load getAvgXY] found load_x load_y
+            if {$found && abs($load_x / double($dbu) - $x) + abs($load_y / double($dbu) - $y) > $sram_output_reach} { set far 1 }
+        }
+        if {!$far} continue
+        insert_buffer -buffer_cell $sram_output_buffer -net [sta::db_to_sta_net $net] -location [list $x $y] \
+            -buffer_name sram_output -net_name sram_output
+        incr buffered
+    }
+}
+puts "SRAM outputs buffered: $buffered"
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 check_placement
