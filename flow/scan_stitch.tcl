@@ -71,11 +71,14 @@ set clock_order [lsort -unique [dict values $domains]]
 puts "scan: [llength $flops] flops in clock domains $clock_order"
 
 # A first stage takes data from another clock domain, or a constant as in a reset synchronizer.
+# The synchronizer wrappers also name it, which catches a stage whose source lies behind logic
+# that the trace does not follow.
 set first_stages {}
 foreach inst $flops {
     set data [[$inst findITerm D] getNet]
     set source [flop_behind $data]
-    if {($source ne "" && [dict get $domains $source] ne [dict get $domains $inst]) || [is_constant $data]} {
+    if {($source ne "" && [dict get $domains $source] ne [dict get $domains $inst]) || [is_constant $data] ||
+        [string match {*.first_stage*} [$inst getName]]} {
         dict set first_stages $inst 1
     }
 }
