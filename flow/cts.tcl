@@ -311,7 +311,14 @@ set leaf_nets {}
 foreach net $tree_roots {
     lappend leaf_nets {*}[gated_below $net]
 }
-set tree_options {-max_skew 0.3 -max_slew 0.18 -sink_clustering_size 32}
+# The tree is built of the kit's clock buffers and inverters only. Left to choose, the builder
+# took low-power inverters and double-stage buffers into a trunk tap's tree, which came out
+# 0.45 ns later after routing than its estimate and set the insertion at 3.68 ns.
+set tree_cells {
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+}
+set tree_options [list -max_skew 0.3 -max_slew 0.18 -sink_clustering_size 32 -buf_list $tree_cells]
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $tree_roots {$net getName}] {*}$tree_options
 estimate_parasitics -placement

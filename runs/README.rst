@@ -21,7 +21,12 @@ Run  What changed           Stage reached    WNS (ns)    TNS     Hold (ns)   Ove
 09   hand-off views         views, reports   +0.215      0       +0.115      -         0    not taken
 10   mutant survivors       RTL proofs       -           -       -           -         -    -
 11   capture pin access     capture nets     -           -       -           -         0    -
+12   48% floorplan, a to h  global route     -           -       -           277       -    not taken
+13   antenna cause          analysis         -           -       -           -         -    -
+14   first 48% sign-off     sign-off         +0.502 [s]  0       +0.092 [s]  277 [g]   0    425,880
 ===  =====================  ===============  ==========  ======  ==========  ========  ===  ==========
 
 [s] from the sign-off command's own extraction. [c] after the clock tree, on placement
-parasitics, since global routing ended in congestion.
+parasitics, since global routing ended in congestion. [g] at the placement's global
+route in the demand report (run 12); the flow's own route left 459 gcells congested and
+detailed routing cleared them.
