@@ -88,7 +88,8 @@
       "+test=axi",
       "+test=fifo",
       "+test=freerun",
-      "+test=freerun_model"
+      "+test=freerun_model",
+      "+test=order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -727,6 +727,53 @@ def case_freerun(root):
     return expected
 
 
+# Weak return near an order boundary
+ORDER_WINDOWS = 8
+ORDER_MARGIN = 1024
+
+
+def case_order(root):
+    """A faint measurement return of a few LSB on an offset that the slowest DC
+    loop leaves in place, so that tone 1's phasor is a few LSB long and its phase
+    follows the lowest bits of its sums. Tone 2's table holds half a turn in
+    every bin, which moves its order onto a rounding point, and each window's
+    delay is drawn until the order lies within ORDER_MARGIN units of it. A small
+    error in the tone-1 phase then changes the integer order and the distance."""
+    rng = np.random.default_rng(8808)
+    ftws, ratios = tone_words()
+    starts = [FIRST_START + 1024 * n for n in range(ORDER_WINDOWS)]
+    num_samples = starts[-1] + 1024 + TAIL
+    writes = config_writes(ftws, ratios, dc_shift=16)
+    tables = zero_tables()
+    tables[2] = [0x8000] * 512
+
+    scene = Scene(num_samples, ftws)
+    scene.ref_amp = [420, 400, 380, 360]
+    scene.meas_amp = [1.2, 0.8, 1.2, 1.2]
+    scene.ref_phase = [0.1, 0.3, 0.5, 0.7]
+    scene.dc = (4.0, 0.0)
+    turns = list(rng.uniform(0, 1, ORDER_WINDOWS))
+
+    # Draw one window at a time; a window's records depend on no later window
+    for number in range(ORDER_WINDOWS):
+        for _ in range(200):
+            delays = [t * 2.0 ** 32 / ftws[0] for t in turns]
+            scene.delay = hold_per_window(delays, starts, num_samples)
+            meas, ref = scene.render(rng)
+            windows, _ = model.run(meas, ref, starts, writes, tables)
+            if abs(windows[number]["trace"][2]["residual"]) > 32768 - ORDER_MARGIN:
+                break
+            turns[number:] = rng.uniform(0, 1, ORDER_WINDOWS - number)
+        else:
+            raise AssertionError("order case: window %d never came near an order boundary" % number)
+    if meas.min() < 0 or meas.max() > 8:
+        raise AssertionError("order case: measurement samples span %d..%d" % (meas.min(), meas.max()))
+    expected = write_case(root, "order", meas, ref, starts, writes, tables, windows)
+    summarize("order", windows)
+    print("  tone 2 residuals: %s" % [w["trace"][2]["residual"] for w in windows])
+    return expected
+
+
 CASES = {
     "workload": case_workload,
     "windows": case_windows,
@@ -736,6 +783,7 @@ CASES = {
     "fifo": case_fifo,
     "swing": case_swing,
     "freerun": case_freerun,
+    "order": case_order,
 }
 
 
