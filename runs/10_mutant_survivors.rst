@@ -151,3 +151,52 @@ same eleven survivors, and reported the check open::
 
 Not tried: a proof of the whole top with both host-bus clocks, the SRAM models and the
 kit cells, which the open survivors other than 0 would need, and a second seed of the draw.
+
+Order case for mutant 14
+------------------------
+
+A later draw of all modules, on the layout changes after this run, caught 24 of 30. One
+new survivor was mutant 14 (``mixer.sv:16``), bit 10 of ``partial_low`` inverted in the
+``mc`` mixer of tone 1. It moves tone 1's measurement cosine sum by 1,024 per sample. With
+the signal levels of the other cases, that is well under one LSB of the normalized sum, and
+a shift of a few units in tone 1's phase changes a record only when tone 2's integer order
+sits on a rounding point.
+
+The new ``order`` case (``model/make_cases.py``, ``+test=order``) makes that happen. The
+measurement channel carries a return of about one LSB per tone on an offset of 4, which
+the slowest DC loop (``DC_SHIFT`` 16) does not remove within the stream, so every sample
+lies in 0 to 8. Tone 1's phasor is then a few LSB long. Tone 2's table holds half a turn in
+every bin, and each of the eight windows gets a delay drawn until the residual of tone 2
+lies within 1,024 units of a half turn. No other case's files changed (``make cases`` into
+a scratch folder, compared file by file).
+
+Before the sign-off run, the mutant was applied by hand to a scratch copy of the RTL, and
+the bench was built against it. ``order`` failed on records 1, 3, 4 and 5, the same four
+windows that the model gives with the mutant's sums, and every other run passed. On the
+RTL as it stands, ``order`` passes::
+
+    BENCH FAIL [order t=395750.0ns cycle=31660] order record 1: got ts=00000ec1 flags=1040
+        level=001b distance=000921c7, model ts=00000ec1 flags=1040 level=001b distance=000721c7
+    BENCH FAIL: 4 of 21435 checks failed in test order
+
+``signoff run signoff/borax_adm.toml --only bench,coverage,mutants`` then gave:
+
+======================================  ===============  ==============
+Figure                                  Before (main)    With ``order``
+======================================  ===============  ==============
+all draw, caught (bar 26 of 30)         24 of 30         25 of 30
+control draw, caught (bar 14 of 20)     14 of 20         14 of 20
+bench runs passing                      12 of 12         13 of 13
+bench simulation time, all runs         not read         23.5 s
+======================================  ===============  ==============
+
+Mutant 14 is caught by ``test=order``. The survivors of the all draw are 0, 5 (the former
+3, proved), 6, 18 and 19, so the ``mutants`` check stays open and the pending row stays.
+
+Mutant 19 was looked at again and stays open. The synchronized count is loaded into the
+timestamp only on a window start, which needs ``RUN``. ``RUN`` is cleared by the same
+``adc_clk`` reset that the synchronizer takes, so a bus write must come after the release
+before any start, while the mutant changes the count only in the first cycle after it.
+It also needs bit 20 of the Gray count to be high at the reset, which is about 0.1 s of
+``ts_clk`` at 100 ns. No bench test was written for it. This reading was not checked by a
+proof, which would need the host registers and the window control together.
