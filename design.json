@@ -81,15 +81,14 @@
       "+test=windows",
       "+test=leak",
       "+test=carry",
-      "+test=swing",
+      "+test=swing +then=order",
       "+test=align",
       "+test=gates",
       "+test=resets",
       "+test=axi",
       "+test=fifo",
       "+test=freerun",
-      "+test=freerun_model",
-      "+test=order"
+      "+test=freerun_model"
     ]
   },
   "spec": "doc/spec.rst",

@@ -848,11 +848,15 @@ module tb_borax_adm;
     end
   end
 
+  // A second case may follow in the same run, after a full reset
+  string next_case = "";
+
   initial begin : run_cases
     wait (test_go);
     if (test_name == "windows" || test_name == "leak" || test_name == "carry" || test_name == "swing" ||
         test_name == "order") begin
       test_case_run(test_name);
+      if ($value$plusargs("then=%s", next_case)) test_case_run(next_case);
       finish_run();
     end
   end
