@@ -162,7 +162,8 @@ the signal levels of the other cases, that is well under one LSB of the normaliz
 a shift of a few units in tone 1's phase changes a record only when tone 2's integer order
 sits on a rounding point.
 
-The new ``order`` case (``model/make_cases.py``, ``+test=order``) makes that happen. The
+The new ``order`` case (``model/make_cases.py``) makes that happen. It runs after the
+``swing`` case in one bench run (``+test=swing +then=order``), with a full reset between. The
 measurement channel carries a return of about one LSB per tone on an offset of 4, which
 the slowest DC loop (``DC_SHIFT`` 16) does not remove within the stream, so every sample
 lies in 0 to 8. Tone 1's phasor is then a few LSB long. Tone 2's table holds half a turn in
@@ -171,27 +172,33 @@ lies within 1,024 units of a half turn. No other case's files changed (``make ca
 a scratch folder, compared file by file).
 
 Before the sign-off run, the mutant was applied by hand to a scratch copy of the RTL, and
-the bench was built against it. ``order`` failed on records 1, 3, 4 and 5, the same four
-windows that the model gives with the mutant's sums, and every other run passed. On the
-RTL as it stands, ``order`` passes::
+the bench was built against it. The run failed on records 1, 3, 4 and 5 of ``order``, the
+same four windows that the model gives with the mutant's sums, and every other run passed::
 
-    BENCH FAIL [order t=395750.0ns cycle=31660] order record 1: got ts=00000ec1 flags=1040
+    BENCH FAIL [swing t=828275.0ns cycle=66262] order record 1: got ts=00000ec1 flags=1040
         level=001b distance=000921c7, model ts=00000ec1 flags=1040 level=001b distance=000721c7
-    BENCH FAIL: 4 of 21435 checks failed in test order
+    BENCH FAIL: 4 of 40823 checks failed in test swing
 
-``signoff run signoff/borax_adm.toml --only bench,coverage,mutants`` then gave:
+On the RTL as it stands, the run passes.
+
+A first sign-off run with ``order`` as a run of its own caught mutant 14 too, but its
+``design`` check failed on 13 runs against a limit of 12, so the case was moved behind
+``swing``. ``signoff run signoff/borax_adm.toml --only lock,design,bench,coverage,mutants``
+on that layout passed ``lock``, ``design``, ``bench`` and ``coverage``, and gave:
 
 ======================================  ===============  ==============
 Figure                                  Before (main)    With ``order``
 ======================================  ===============  ==============
 all draw, caught (bar 26 of 30)         24 of 30         25 of 30
 control draw, caught (bar 14 of 20)     14 of 20         14 of 20
-bench runs passing                      12 of 12         13 of 13
-bench simulation time, all runs         not read         23.5 s
+bench runs passing                      12 of 12         12 of 12
+bench simulation time, all runs         not read         22.2 s
 ======================================  ===============  ==============
 
-Mutant 14 is caught by ``test=order``. The survivors of the all draw are 0, 5 (the former
-3, proved), 6, 18 and 19, so the ``mutants`` check stays open and the pending row stays.
+Mutant 14 is caught by ``test=swing,then=order``. The survivors of the all draw are 0, 5
+(the former 3, proved), 6, 18 and 19, so the ``mutants`` check stays open and the pending
+row stays. The before column is the sign-off's run on main's head, except the bench count,
+which is ``tests/run_bench.sh`` on the same commit.
 
 Mutant 19 was looked at again and stays open. The synchronized count is loaded into the
 timestamp only on a window start, which needs ``RUN``. ``RUN`` is cleared by the same
