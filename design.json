@@ -81,7 +81,7 @@
       "+test=windows",
       "+test=leak",
       "+test=carry",
-      "+test=swing",
+      "+test=swing +then=order",
       "+test=align",
       "+test=gates",
       "+test=resets",
