@@ -153,7 +153,8 @@ bench:
 	BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh
 
 # Survivors of the sign-off's mutant draw that no bench run can reach, each proved to change no
-# output of its module. The bad input is a mutant that does change one, and must not pass.
+# output of its module or of its harness. The bad inputs are mutants that do change one, and must
+# not pass.
 .PHONY: mutant-proofs mutant-proofs-bad
 mutant-proofs:
 	python3 tests/mutants/prove_survivors.py --out $(BUILD)/mutant_proofs
@@ -164,9 +165,11 @@ mutant-proofs-bad:
 	    --out $(BUILD)/mutant_proofs_bad > $(BUILD)/mutant_proofs_bad/run.log 2>&1; then \
 	    cat $(BUILD)/mutant_proofs_bad/run.log; echo "FAIL: the mutant proof passed its bad input"; exit 1; \
 	fi
-	@grep -q 'FAIL mutant 3 in phasor_norm: different' $(BUILD)/mutant_proofs_bad/run.log || \
-	    { cat $(BUILD)/mutant_proofs_bad/run.log; echo "FAIL: the mutant proof failed its bad input without a difference"; exit 1; }
-	@echo "PASS: the mutant proof finds the bad input different"
+	@for found in 'FAIL mutant 3 in phasor_norm: different' 'FAIL mutant 6 in host_bus_pair: different'; do \
+	    grep -q "$$found" $(BUILD)/mutant_proofs_bad/run.log || \
+	    { cat $(BUILD)/mutant_proofs_bad/run.log; echo "FAIL: the mutant proof failed a bad input without a difference"; exit 1; }; \
+	done
+	@echo "PASS: the mutant proof finds both bad inputs different"
 
 # sign-off: the command's whole run on the final layout, then the project's own checks
 signoff: views picture

@@ -74,6 +74,8 @@ def prove(entry, files, out, seconds):
     number = entry["number"]
     folder = os.path.join(out, str(number))
     shutil.rmtree(folder, ignore_errors=True)
+    # a harness ties clocks and resets together as the chip does, where the proof needs that
+    files = files + entry.get("harness", [])
     original = write_sources(os.path.join(folder, "original"), files, [], number)
     mutant = write_sources(os.path.join(folder, "mutant"), files, entry["edits"], number)
     aiger = os.path.join(folder, "miter.aig")
@@ -103,7 +105,8 @@ def prove(entry, files, out, seconds):
     size = f"{stats.group(1)} registers, {stats.group(2)} gates" if stats else "size not read"
     if "Networks are equivalent" in text and "was asserted" not in text:
         return "equivalent", size
-    if "Networks are not equivalent" in text:
+    # the bounded search and PDR print this verdict in different case
+    if re.search(r"networks are not equivalent", text, re.IGNORECASE):
         return "different", size
     return "undecided", f"{size}; no verdict (log {proof_log})"
 
