@@ -50,7 +50,7 @@ Mutant  Before  Place                   Change                                  
                                         ``norm_valid`` is low
 3       3       ``phasor_norm.sv:76``   ``product_high_low[27]`` set while      proved, ``phasor_norm``
                                         ``input_valid`` is low
-6       6       ``axil_slave.sv:73``    ``idle`` ignores ``waiting``            open
+6       6       ``axil_slave.sv:73``    ``idle`` ignores ``waiting``            proved, harness
 18      (new)   ``capture_ram.sv:39``   ``u_capture_1`` read flag ignores       open
                                         ``select_n``
 19      18      ``sync_bit.sv:15``      ``g_gray[20]`` first stage not reset    open
@@ -151,3 +151,77 @@ same eleven survivors, and reported the check open::
 
 Not tried: a proof of the whole top with both host-bus clocks, the SRAM models and the
 kit cells, which the open survivors other than 0 would need, and a second seed of the draw.
+
+Second look at 0, 6 and 18
+--------------------------
+
+The sign-off's draw on commit ``53aa1ad`` caught 24 of 30, with 0, 5, 6, 14, 18 and 19
+surviving. We went back to 0, 6 and 18 to find a bench run that shows each at a port, and
+found none, so no bench test was added for them. A test that the true RTL passes cannot
+catch a mutant whose outputs are the same in every legal run, and for these three we found
+no such run:
+
+- 0: each ``NORM`` pass starts with exactly four cycles in which ``norm_valid`` is low (the
+  four sums going into the four-stage pipeline), then takes its four results back to back
+  and leaves. Bit 1 of ``result_count`` is flipped four times, so every result lands in its
+  own register.
+- 6: ``host_regs`` takes the request half a ``cfg_clk`` cycle after ``host_req`` rises, so
+  ``host_busy`` is high at the next ``cfg_clk`` edge and stays high until after the response
+  has cleared ``waiting``. The proof below confirms this for the two modules together.
+- 18: the extra loads of the R buffer's read register fall in ``READ_LATCH`` and after
+  ``READ_DONE``. Every firmware read loads it again in ``READ_LOAD``, and ``host_regs``
+  takes the data only in ``READ_DONE``. No proof was tried, because it needs the SRAM
+  and the capture clock gate in one model.
+
+The nearest cases are already in the bench. ``axi_same_cycle`` holds ``arvalid`` high
+through a whole write, ``resets_sweep_adc_write`` moves an ``adc_clk`` reset across a
+write, and ``gates_capture_collision`` reads the two buffers in turn. The sign-off's run
+of all twelve bench runs on each mutant found no failure either.
+
+Proof of mutant 6
+~~~~~~~~~~~~~~~~~
+
+The module proofs above take every clock as free, and with free clocks ``host_busy`` can
+rise after the next ``cfg_clk`` edge, so a proof of mutant 6 needs the clock relation. ``tests/mutants/host_bus_pair.sv`` holds ``axil_slave`` and
+``host_regs`` together with their two reset synchronizers. ``cfg_clk`` there rises with
+every other ``adc_clk`` edge, as the chip's clocking gives it. ``test_mode`` is tied low
+and the host gate is left open (``clk_host`` is ``adc_clk``). The reset pins and all other
+inputs of ``host_regs`` are free. The survivor list names the harness for the entry, and
+``prove_survivors.py`` reads it with the RTL.
+
+The edits of mutants 3, 93 and 98, and of the first bad input, still held the product line
+from before ``phasor_norm.sv`` gained its rounding constant. The script stopped on them with
+zero matches, so ``make mutant-proofs`` and ``make mutant-proofs-bad`` could not have passed
+on ``53aa1ad``. They now follow the file. We also changed the script to read the "not
+equivalent" verdict in either case. ABC's PDR prints it in capitals, which the script
+would have reported as undecided. The new bad input is ``idle`` ignoring ``write_response``. That mutant lets a read be taken
+while a write response is still waiting for ``bready``, which a port shows.
+
+===============================  ===========================  ==========  ========
+Entry                            Miter                        Verdict     dprove
+===============================  ===========================  ==========  ========
+6, ``survivors.json``            1,784 registers, 13,348      equivalent  122 s
+                                 gates
+bad input, ``idle`` without      1,784 registers, 13,348      different   144 s
+``write_response``               gates                        (frame 40)
+3, ``survivors.json``            1,151 registers, 21,308      equivalent  5 s
+                                 gates
+93, ``survivors.json``           1,151 registers, 21,219      equivalent  23 s
+                                 gates
+98, ``survivors.json``           1,151 registers, 21,186      equivalent  18 s
+                                 gates
+===============================  ===========================  ==========  ========
+
+The first bad input (mutant 3 on the load path) was again found different, at frame 7.
+
+Commands, on this branch::
+
+    python3 tests/mutants/prove_survivors.py --mutants <entry 6 alone> --out <build>/proof6
+    python3 tests/mutants/prove_survivors.py --mutants <entries 3, 93, 98> --out <build>/proofpn
+    make mutant-proofs-bad
+
+Not run: ``make mutant-proofs`` over the whole list in one call (mutant 0 still gets no
+verdict, and 90 and 105 did not change), ``make ci``, and the sign-off's ``mutants``
+check, because the bench did not change and its count stays at 24 of 30. Its own proof
+step does not read this harness, so mutant 6 still counts as a survivor there, and ``signoff/pending`` keeps the
+``borax_adm:mutants:all`` row.
