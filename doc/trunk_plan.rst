@@ -55,30 +55,31 @@ crossing registers.
 Built figures
 -------------
 
-From ``reports/gate_arrival.rpt`` and ``reports/clock_report.rpt`` of the layout that the
-README's table names (slow corner, extracted parasitics):
+From ``reports/gate_arrival.rpt`` and ``reports/clock_report.rpt`` of the release rebuild
+(run 15; slow corner, extracted parasitics):
 
 ==================  ===========  ==========  ==========
 Gate                Target       Built       Gap
 ==================  ===========  ==========  ==========
-``u_cg_demod``      1.850 ns     1.970 ns    +0.120 ns
-``u_cg_post``       1.500 ns     1.606 ns    +0.106 ns
-``u_cg_table``      1.650 ns     1.790 ns    +0.140 ns
-``u_cg_host``       1.800 ns     1.839 ns    +0.039 ns
-``u_cg_capture``    2.150 ns     1.983 ns    -0.167 ns
+``u_cg_demod``      1.850 ns     1.910 ns    +0.060 ns
+``u_cg_post``       1.500 ns     1.427 ns    -0.073 ns
+``u_cg_table``      1.650 ns     1.664 ns    +0.014 ns
+``u_cg_host``       1.800 ns     1.811 ns    +0.011 ns
+``u_cg_capture``    2.150 ns     1.913 ns    -0.237 ns
 ==================  ===========  ==========  ==========
 
-adc_clk insertion is 3.362 ns (limit 3.5 ns, 0.138 ns to spare) and the skew over all
-5,824 sinks is 0.376 ns (limit 0.6 ns, 0.224 ns to spare). The SRAM clock pins arrive
-between 3.189 ns (``u_table_1`` clk1) and 3.250 ns (``u_capture_0`` clk1), and the worst
-cfg_clk crossing pair is 0.234 ns apart (limit 0.5 ns). The shorter trunk of the smaller
-die brought the gated regions in at 3.0 to 3.26 ns. The remaining margin on insertion is
-set by the ungated registers on the trunk's own taps at the band's east end
-(``status_regs``, latest at 3.362 ns), whose leaf trees are built after the regions and
-are not aimed; the margin on skew by the earliest sinks, the scan lockup latches and the
-post-processing registers nearest ``u_cg_post``, at 2.99 to 3.01 ns. Runs on the first
-floorplan moved these figures by up to 0.3 ns between layouts, so the margins are not a
-guarantee for a layout that moves cells.
+adc_clk insertion is 3.466 ns (limit 3.5 ns, 34 ps to spare) and the skew over all 5,824
+sinks is 0.357 ns (limit 0.6 ns, 0.243 ns to spare). The SRAM clock pins arrive between
+3.270 ns (``u_capture_1`` clk1) and 3.422 ns (``u_table_3`` clk0), and the worst cfg_clk
+crossing pair is 0.160 ns apart (limit 0.5 ns). The capture tree came out 1.4 ns deep
+against the 1.05 ns planned, and the trunk reaches ``u_cg_capture``'s output no earlier
+than about 1.9 ns, so the tree builder raised the common aim from 3.2 to 3.3 ns to hold
+the skew. The remaining margin on insertion is set by that aim and the spread of the
+table region (3.296 to 3.466 ns, latest at ``u_table_3``'s port-1 read register), so it
+falls short of the 0.1 ns we aimed for. The margin on skew is set by the earliest sinks,
+the ungated registers on the trunk's taps (3.109 ns). With the tree builder free to use
+low-power inverters the same floorplan gave 3.680 ns, so the tree's cell list, not the
+trunk, moved the figure most between layouts.
 
 ``make check-gates`` reports each gate's planned and built location and its built
 arrival against its target (within 0.3 ns), and fails on a gate that the plan or the

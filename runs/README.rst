@@ -24,6 +24,7 @@ Run  What changed           Stage reached    WNS (ns)    TNS     Hold (ns)   Ove
 12   48% floorplan, a to h  global route     -           -       -           277       -    not taken
 13   antenna cause          analysis         -           -       -           -         -    -
 14   first 48% sign-off     sign-off         +0.502 [s]  0       +0.092 [s]  277 [g]   0    425,880
+15   release rebuild        sign-off         +0.390 [s]  0       +0.095 [s]  0         0    428,642
 ===  =====================  ===============  ==========  ======  ==========  ========  ===  ==========
 
 [s] from the sign-off command's own extraction. [c] after the clock tree, on placement

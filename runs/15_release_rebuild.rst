@@ -1,0 +1,41 @@
+Run 15: release rebuild
+=======================
+
+A clean clone of commit 583f96f, built with ``make`` into an empty ``build/`` (synthesis
+to GDS, views and picture, about six minutes at eight threads), then signed off at commit
+7b670e8, which adds bench tests, mutant proofs, views and documents but no layout input:
+``signoff run signoff/borax_adm.toml --record`` (11 minutes), then ``--release``. The
+views and reports that ``make release-views release-reports`` copied from this build are
+committed, and sign-off's ``rebuilt`` check found them equal to the build.
+
+Verdict of the recording run::
+
+    SIGNOFF OPEN borax_adm (not signed off): 28 passed; open: mutants; not applicable:
+    lock, frozen, levels, faults, record
+
+``lock`` had nothing to compare in the clone's folder, and ``record`` does not judge a
+recording run; both pass in the working checkout. The release run (``--release``) fails,
+since it allows nothing open.
+
+==========================================  ==============  ==================
+Figure                                      Run 14          Run 15
+==========================================  ==============  ==================
+setup slack, func / shift, ss (sign-off)    +0.502 ns / -   +0.390 / +2.730 ns
+hold slack, func / shift, ff (sign-off)     +0.092 ns / -   +0.095 / +0.096 ns
+electrical                                  58 pins over    pass
+crossings                                   1 chain end     pass
+antenna (sign-off)                          0 nets          0 nets
+static IR drop, worst rail                  not run         0.21% (3.85 mV)
+adc_clk insertion / skew (project)          3.366 / 0.402   3.466 / 0.357 ns
+utilization, routed (project)               48.52%          48.5%
+die area                                    2,496,589 um2   2,496,589 um2
+mutants, all / control                      24 / 14         25 / 14 of 30 / 20
+==========================================  ==============  ==================
+
+What stays open is the mutant draw (see run 10 and ``signoff/pending``): 25 of 30 against
+26, after three attempts. Release 1.0 is therefore not declared; the README lists the
+miss.
+
+Not run in the clone: ``make checks`` as a whole (the reports in ``reports/`` come from
+its parts run by ``make release-reports`` on this build) and ``make ci``, which ran on a
+separate clone of the same commit.
