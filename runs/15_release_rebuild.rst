@@ -32,6 +32,21 @@ die area                                    2,496,589 um2   2,496,589 um2
 mutants, all / control                      24 / 14         25 / 14 of 30 / 20
 ==========================================  ==============  ==================
 
+Between runs 14 and 15 the south edge gap became 24 um and the SRAM outputs got
+buffers. On that layout the clock report read an insertion of 3.680 ns and a skew of
+0.611 ns: one trunk tap's tree, built with low-power inverters and double-stage buffers,
+came out 0.45 ns later after routing than the tree builder's estimate. Three changes were
+judged on the same placement, each by the project's clock report on the routed layout:
+
+=============================================  ==========  ========
+Clock-tree change                              Insertion   Skew
+=============================================  ==========  ========
+none                                           3.680 ns    0.611 ns
+tree slew aim 0.12 ns in place of 0.18         3.937 ns    0.922 ns
+met2 wire values for the tree's estimate       3.989 ns    1.165 ns
+kit clock buffers and inverters only (kept)    3.466 ns    0.357 ns
+=============================================  ==========  ========
+
 What stays open is the mutant draw (see run 10 and ``signoff/pending``): 25 of 30 against
 26, after three attempts. Release 1.0 is therefore not declared; the README lists the
 miss.
