@@ -14,8 +14,15 @@ Verdict of the recording run::
     lock, frozen, levels, faults, record
 
 ``lock`` had nothing to compare in the clone's folder, and ``record`` does not judge a
-recording run; both pass in the working checkout. The release run (``--release``) fails,
-since it allows nothing open.
+recording run. The release run (``--release``) fails, since it allows nothing open::
+
+    SIGNOFF FAIL borax_adm (not signed off): 29 passed; failed: mutants; not applicable:
+    lock, frozen, levels, faults
+
+Its ``record`` check passed 18 of 18 figures against the committed ``runs/signoff.csv``.
+``make`` on the clone at the later commit of this record rebuilt nothing. ``make ci`` on a
+separate clone, with an empty HOME, took 21 minutes: 12 checks passed, ``mutant_proofs``
+open (the proof of mutant 0 gets no verdict), none failed.
 
 ==========================================  ==============  ==================
 Figure                                      Run 14          Run 15

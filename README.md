@@ -14,8 +14,8 @@ a die of 1,934.98 by 1,290.24 um.
 
 **Status: not signed off.** The release rebuild (run 15) passes every sign-off check but
 `mutants`, whose all-modules draw catches 25 of 30 mutants against a bar of 26; that item
-stands in `signoff/pending` with the three attempts made, so the verdict is SIGNOFF OPEN
-and release 1.0 is not declared. RTL freeze is declared at commit 781fa61. Later RTL
+stands in `signoff/pending` with the three attempts made, so the verdict is SIGNOFF OPEN,
+`--release` fails on it, and release 1.0 is not declared. RTL freeze is declared at commit 781fa61. Later RTL
 changes each have a reason from a report, a review or a failing test: the capture
 buffers on port 0 (review finding F3), the record read as three words (F1, run 12), the
 capture buffers' port-1 clock pin, and the CORDIC and rounding change (run 08).
