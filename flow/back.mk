@@ -56,7 +56,7 @@ $(KEYS)/route.key: $(KEYS)/cts.key FORCE
 	$(call key,cat $< $(SDC_FILES) flow/settings.tcl flow/route.tcl; echo '$(SRAM_GATE_AREA)')
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
-	$(call key,cat $< $(SDC_FILES) flow/settings.tcl flow/eco.tcl; echo '$(RCX_FAST)')
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl flow/trunk_plan.tcl flow/eco.tcl; echo '$(RCX_FAST)')
 
 $(KEYS)/finish.key: $(KEYS)/eco.key FORCE
 	$(call key,cat $< flow/settings.tcl flow/finish.tcl; echo '$(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)')

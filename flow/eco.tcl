@@ -57,6 +57,186 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set eco_setup_margin 0.2
 set eco_hold_margin 0.05
 global_route -start_incremental
+
+# clock trim
+# The tree stage aims each region's mean arrival on placement estimates. On the routed wires the
+# tables' tree came out 0.1 ns later than its neighbours, and its latest sink set the insertion
+# 34 ps under the limit (run 15). Here, on the extracted wires, a region whose latest sink lies
+# above the trim ceiling takes a faster cell in the delay position ahead of its gate, the slowest
+# that brings the latest sink under the ceiling, so long as the gate stays within its tolerance
+# of the planned arrival. Only that cell changes: the trees below keep their shape, and its two
+# nets are routed again with the repairs.
+source [file join [file dirname [info script]] trunk_plan.tcl]
+set clock_trim_ceiling 3.38
+set clock_trim_gate_tolerance 0.25
+set clock_trim_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+}
+set block [ord::get_db_block]
+
+proc clock_kind {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell eq ""} { return sink }
+    if {[get_property $cell is_clock_gate] || [get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        return pass
+    }
+    return sink
+}
+
+# Register and macro clock pins below a net, through repeaters and the finer gates of synthesis
+proc trim_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[clock_kind $inst] eq "pass"} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend sinks {*}[trim_sinks [$out getNet]]
+                }
+            }
+        } elseif {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Arrivals midway between the early and the late one at the slow corner, as the project's clock
+# report takes them. The derates scale every stage alike, so one ratio turns a late arrival into
+# the midway one. An SRAM takes its inputs on the rising edge and launches its outputs on the
+# falling one, so its clock pins count at the later of the two.
+proc sink_arrival {iterm} {
+    set pin [sta::db_to_sta_pin $iterm]
+    set late [get_property $pin arrival_max_rise]
+    if {[string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
+        set late [expr {max($late, [get_property $pin arrival_max_fall] - $::clock_fall_time)}]
+    }
+    if {$late > $::clock_fall_time} {
+        error "clock trim: [[$iterm getInst] getName] is clocked through an inverted branch"
+    }
+    expr {$late * $::clock_trim_midway}
+}
+proc trim_figures {gclk sinks} {
+    sta::find_timing
+    set arrivals [lmap iterm $sinks {sink_arrival $iterm}]
+    list [sink_arrival $gclk] [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]
+}
+set clock_fall_time [sta::time_sta_ui [lindex [[lindex [get_clocks adc_clk] 0] waveform] 1]]
+
+set first_gate [$block findInst [lindex $trunk_plan 0].u_icg]
+with_output_to_variable window {report_arrival -scene slow [sta::db_to_sta_pin [$first_gate findITerm GCLK]]}
+if {![regexp {\(adc_clk \^\) r ([0-9.]+):([0-9.]+)} $window -> early late]} {
+    error "clock trim: no adc_clk arrival window at [$first_gate getName]"
+}
+set clock_trim_midway [expr {($early + $late) / 2.0 / $late}]
+
+set trim_lines [list [format "clock trim, slow corner, extracted: ceiling %.2f ns, gates within %.2f ns of plan" \
+    $clock_trim_ceiling $clock_trim_gate_tolerance]]
+foreach {gate share offset latency plan} $trunk_plan {
+    set inst [$block findInst $gate.u_icg]
+    if {$inst eq "NULL"} { error "clock trim: no gate cell $gate.u_icg" }
+    set gclk [$inst findITerm GCLK]
+    set sinks [trim_sinks [$gclk getNet]]
+    lassign [trim_figures $gclk $sinks] at latest earliest
+    set delays [lsearch -all -inline -glob [lmap cell [$block getInsts] {$cell getName}] "${gate}_arrival_delay*"]
+    set line [format "%-13s gate %.3f ns (plan %.2f), sinks %.3f to %.3f ns" $gate $at $plan $earliest $latest]
+    if {$latest <= $clock_trim_ceiling || [llength $delays] == 0} {
+        lappend trim_lines "$line, kept"
+        continue
+    }
+    # the delay cell next to the tap, which the tree stage trimmed last
+    set cell [$block findInst [lindex [lsort -dictionary $delays] end]]
+    set original [[$cell getMaster] getName]
+    set touch [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    set choice ""
+    foreach master $clock_trim_cells {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        lassign [trim_figures $gclk $sinks] try_at try_latest try_earliest
+        if {abs($try_at - $plan) > $clock_trim_gate_tolerance || $try_latest > $clock_trim_ceiling} continue
+        if {$choice eq "" || $try_latest > $choice_latest} {
+            set choice $master
+            set choice_latest $try_latest
+        }
+    }
+    if {$choice eq ""} {
+        $cell swapMaster [[ord::get_db] findMaster $original]
+        lappend trim_lines "$line, no cell meets both bounds, [$cell getName] kept as $original"
+    } else {
+        $cell swapMaster [[ord::get_db] findMaster $choice]
+        lassign [trim_figures $gclk $sinks] at latest earliest
+        lappend trim_lines [format "%s; %s from %s to %s: gate %.3f ns, sinks %.3f to %.3f ns" \
+            $line [$cell getName] $original $choice $at $earliest $latest]
+    }
+    $cell setDoNotTouch $touch
+}
+# leaf sizes
+# While the latest sink lies above the ceiling, its leaf buffer takes the larger size that brings
+# the latest sink of the whole branch above it lowest. A larger leaf loads the net above, so its
+# neighbours come later, and the branch is judged as a whole. The loop ends at a sink that no
+# size brings down by 5 ps.
+set leaf_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+proc latest_of {sinks} {
+    sta::find_timing
+    set latest ""
+    foreach iterm $sinks {
+        set arrival [sink_arrival $iterm]
+        if {$latest eq "" || $arrival > [lindex $latest 1]} { set latest [list $iterm $arrival] }
+    }
+    return $latest
+}
+set all_sinks [trim_sinks [$block findNet adc_clk]]
+for {set round 1} {$round <= 12} {incr round} {
+    lassign [latest_of $all_sinks] iterm latest
+    if {$latest <= $clock_trim_ceiling} break
+    set sink_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set driver [[$iterm getNet] getFirstOutput]
+    set cell [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$cell eq "NULL" || [[$cell getMaster] getName] ni $leaf_cells} {
+        lappend trim_lines [format "latest sink %s at %.3f ns has no leaf buffer to size" $sink_name $latest]
+        break
+    }
+    set original [[$cell getMaster] getName]
+    set branch [trim_sinks [[$cell findITerm A] getNet]]
+    set before [lindex [latest_of $branch] 1]
+    set touch [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    set choice $original
+    set choice_latest $before
+    foreach master [lrange $leaf_cells [expr {[lsearch $leaf_cells $original] + 1}] end] {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        set branch_latest [lindex [latest_of $branch] 1]
+        if {$branch_latest < $choice_latest} {
+            set choice $master
+            set choice_latest $branch_latest
+        }
+    }
+    if {$choice eq $original || $before - $choice_latest < 0.005} {
+        $cell swapMaster [[ord::get_db] findMaster $original]
+        $cell setDoNotTouch $touch
+        lappend trim_lines [format "latest sink %s at %.3f ns: no size of %s brings its branch down" \
+            $sink_name $latest [$cell getName]]
+        break
+    }
+    $cell swapMaster [[ord::get_db] findMaster $choice]
+    $cell setDoNotTouch $touch
+    lappend trim_lines [format "latest sink %s at %.3f ns: %s from %s to %s, branch latest %.3f to %.3f ns" \
+        $sink_name $latest [$cell getName] $original $choice $before $choice_latest]
+}
+sta::find_timing
+set arrivals [lmap iterm $all_sinks {sink_arrival $iterm}]
+lappend trim_lines [format "adc_clk sinks after the trim: %d, latest %.3f ns" [llength $arrivals] \
+    [tcl::mathfunc::max {*}$arrivals]]
+
+set channel [open $reports/eco_clock_trim.rpt w]
+puts $channel [join $trim_lines "\n"]
+close $channel
+puts [join $trim_lines "\n"]
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -46,10 +46,23 @@ proc active_transition {pin} {
     return [string map {^ rise v fall} $transition]
 }
 
+# An SRAM takes its inputs on the rising edge and launches its outputs on the falling one, so its
+# clock pins count at the later of the two.
 proc sink_latency {pin clock} {
-    set time [pin_latency $pin $clock [active_transition $pin]]
-    if {$time eq ""} {
-        fail "no arrival of $clock at [get_full_name $pin]"
+    set transitions [list [active_transition $pin]]
+    if {[string match "sky130_sram_*" [get_property [$pin instance] ref_name]]} {
+        set transitions {rise fall}
+    }
+    set time ""
+    foreach transition $transitions {
+        set edge_time [pin_latency $pin $clock $transition]
+        if {$edge_time eq ""} {
+            fail "no $transition arrival of $clock at [get_full_name $pin]"
+            return ""
+        }
+        if {$time eq "" || $edge_time > $time} {
+            set time $edge_time
+        }
     }
     return $time
 }
@@ -173,6 +186,7 @@ lappend lines "layout $::env(CHECK_DEF)"
 lappend lines "parasitics $::env(CHECK_SPEF), libraries [lmap lib $::env(CHECK_LIBS) {file tail $lib}]"
 lappend lines "mode $mode, constraints $::env(CHECK_SDC)"
 lappend lines "arrivals midway between early and late, from the source edge at the clock pin"
+lappend lines "SRAM clock pins at the later of their rising (inputs) and falling (outputs) edges"
 lappend lines "adc_clk sinks at the slow corner: [llength $sinks], of them $sram_pins SRAM clock pins"
 lappend lines [format "insertion %.3f ns at %s (limit %.1f)" $insertion $latest $insertion_limit]
 lappend lines [format "earliest  %.3f ns at %s" $latency($earliest) $earliest]
