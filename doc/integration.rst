@@ -120,7 +120,7 @@ The block's supplies are ``VDD`` and ``VSS`` (the SRAMs' vccd1 and vssd1 are joi
 them). The met5 straps run east-west across the whole block and must be fed by the SoC
 grid at their west and east ends. Signals use met1 to met4 only, so the SoC may route
 met5 over the block. The static drop figures in the README assume those feeds and each
-SRAM at 4 mW; the SoC grid's own drop adds to them. In the release rebuild (run 15) the
+SRAM at 4 mW; the SoC grid's own drop adds to them. In the release rebuild (run 17) the
 block's own static drop from its feed points is 0.21% of the supply (3.85 mV) on the worse
 rail, so the SoC grid may take up to 2.79% of the 3% budget up to the feed points.
 

@@ -56,30 +56,37 @@ Built figures
 -------------
 
 From ``reports/gate_arrival.rpt`` and ``reports/clock_report.rpt`` of the release rebuild
-(run 15; slow corner, extracted parasitics):
+(run 17; slow corner, extracted parasitics):
 
 ==================  ===========  ==========  ==========
 Gate                Target       Built       Gap
 ==================  ===========  ==========  ==========
 ``u_cg_demod``      1.850 ns     1.910 ns    +0.060 ns
-``u_cg_post``       1.500 ns     1.427 ns    -0.073 ns
-``u_cg_table``      1.650 ns     1.664 ns    +0.014 ns
-``u_cg_host``       1.800 ns     1.811 ns    +0.011 ns
+``u_cg_post``       1.500 ns     1.428 ns    -0.072 ns
+``u_cg_table``      1.650 ns     1.529 ns    -0.121 ns
+``u_cg_host``       1.800 ns     1.812 ns    +0.012 ns
 ``u_cg_capture``    2.150 ns     1.913 ns    -0.237 ns
 ==================  ===========  ==========  ==========
 
-adc_clk insertion is 3.466 ns (limit 3.5 ns, 34 ps to spare) and the skew over all 5,824
-sinks is 0.357 ns (limit 0.6 ns, 0.243 ns to spare). The SRAM clock pins arrive between
-3.270 ns (``u_capture_1`` clk1) and 3.422 ns (``u_table_3`` clk0), and the worst cfg_clk
-crossing pair is 0.160 ns apart (limit 0.5 ns). The capture tree came out 1.4 ns deep
-against the 1.05 ns planned, and the trunk reaches ``u_cg_capture``'s output no earlier
-than about 1.9 ns, so the tree builder raised the common aim from 3.2 to 3.3 ns to hold
-the skew. The remaining margin on insertion is set by that aim and the spread of the
-table region (3.296 to 3.466 ns, latest at ``u_table_3``'s port-1 read register), so it
-falls short of the 0.1 ns we aimed for. The margin on skew is set by the earliest sinks,
+adc_clk insertion is 3.395 ns (limit 3.5 ns, 105 ps to spare) and the skew over all 5,824
+sinks is 0.285 ns (limit 0.6 ns). An SRAM takes its inputs on the rising edge and launches
+its outputs on the falling one, so its clock pins count at the later of the two. They
+arrive between 3.192 ns (``u_table_1`` ``clk0``) and 3.395 ns (``u_capture_0`` ``clk0``),
+and the worst cfg_clk crossing pair is 0.160 ns apart (limit 0.5 ns).
+
+The tree stage aims each region's mean arrival on placement estimates, and the routed
+wires move the regions apart by up to 0.1 ns. The ECO stage therefore trims the clock once
+more on the extracted wires (run 16). A region whose latest sink is above 3.38 ns gets a
+faster cell ahead of its gate, as long as the gate stays within 0.25 ns of its plan, and
+the latest sinks then get larger leaf buffers while that brings their branch down. In the
+release layout this moved ``u_cg_table`` 0.13 ns earlier and sized up the leaf buffers of
+two capture-buffer clock pins. The capture region now sets the insertion. Its tree came
+out about 1.5 ns deep against the 1.05 ns planned, and its gate is already 0.237 ns ahead
+of plan, so it cannot come earlier without leaving the 0.3 ns tolerance. That depth and
+the tolerance set the remaining margin. The margin on skew is set by the earliest sinks,
 the ungated registers on the trunk's taps (3.109 ns). With the tree builder free to use
-low-power inverters the same floorplan gave 3.680 ns, so the tree's cell list, not the
-trunk, moved the figure most between layouts.
+low-power inverters the same floorplan gave 3.680 ns (run 15), so the tree's cell list,
+not the trunk, moved the figure most between layouts.
 
 ``make check-gates`` reports each gate's planned and built location and its built
 arrival against its target (within 0.3 ns), and fails on a gate that the plan or the

@@ -2,7 +2,7 @@ name,figure,value
 borax_adm,bench_record_cycles_per_tone,86.5
 borax_adm,bench_workload_end_ns,498175
 borax_adm,bench_workload_start_ns,361806
-borax_adm,cell_area_um2,428642
+borax_adm,cell_area_um2,428660
 borax_adm,core_area_um2,2.42669e+06
 borax_adm,die_area_um2,2.49659e+06
 borax_adm,excepted_endpoints,96
@@ -10,7 +10,7 @@ borax_adm,exceptions,9
 borax_adm,hold_slack_ns,0.095284
 borax_adm,max_delays_ns,12.5
 borax_adm,period_ns,12.5
-borax_adm,power_mw,59.8611
+borax_adm,power_mw,59.8619
 borax_adm,setup_slack_ns,0.390211
 borax_adm,synth_cells,34018
 borax_adm,timed_endpoints,27892

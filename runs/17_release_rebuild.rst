@@ -1,0 +1,40 @@
+Run 17: release rebuild of the clock-trimmed layout
+===================================================
+
+A clean clone of commit 9f5da0a (run 16's clock trim), built with ``make`` into an empty
+``build/`` in 1 minute 37 seconds at eight threads. Its final DEF is identical to the
+working build of the same commit. ``make release-views release-reports`` on this build
+gave the views, reports and layout picture of commit 487474a, which changes no layout
+input, and the clone was signed off at that commit with ``signoff run
+signoff/borax_adm.toml --record`` (12 minutes), then with ``--release``.
+
+Verdict of the recording run::
+
+    SIGNOFF OPEN borax_adm (not signed off): 28 passed; open: mutants; not applicable:
+    lock, frozen, levels, faults, record
+
+``lock`` has nothing to compare in a clone, and ``record`` does not judge a recording
+run. Of the 16 recorded figures only the cell area (428,642 to 428,660 um2, the two
+larger leaf buffers and the wider delay cell) and the power estimate (59.861 to
+59.862 mW) moved.
+
+==========================================  ==================  ==================
+Figure                                      Run 15              Run 17
+==========================================  ==================  ==================
+setup slack, func / shift, ss (sign-off)    +0.390 / +2.730 ns  +0.390 / +2.730 ns
+hold slack, func / shift, ff (sign-off)     +0.095 / +0.096 ns  +0.095 / +0.096 ns
+static IR drop, worst rail                  0.21% (3.85 mV)     0.21% (3.85 mV)
+adc_clk insertion / skew (project)          3.466 / 0.357 ns    3.395 / 0.285 ns
+worst gate against plan (project)           -0.237 ns           -0.237 ns
+gating share, routed (project)              90.7%               90.7%
+utilization, routed (project)               48.5%               48.5%
+die area                                    2,496,589 um2       2,496,589 um2
+mutants, all / control                      25 / 14             25 / 14 of 30 / 20
+==========================================  ==================  ==================
+
+The insertion figures of both columns are the clock report's as it now stands, with SRAM
+clock pins at their later edge (run 16). The worst setup and hold paths do not pass through
+the table or capture regions, so the slacks did not move.
+
+The mutant draw (run 10 and ``signoff/pending``) stays open at 25 of 30 against 26, so
+release 1.0 is not declared.

@@ -12,7 +12,7 @@ a die of 1,934.98 by 1,290.24 um.
 
 ![layout](doc/layout.png)
 
-**Status: not signed off.** The release rebuild (run 15) passes every sign-off check but
+**Status: not signed off.** The release rebuild (run 17) passes every sign-off check but
 `mutants`, whose all-modules draw catches 25 of 30 mutants against a bar of 26; that item
 stands in `signoff/pending` with the three attempts made, so the verdict is SIGNOFF OPEN,
 `--release` fails on it, and release 1.0 is not declared. RTL freeze is declared at commit 781fa61. Later RTL
@@ -22,8 +22,8 @@ capture buffers' port-1 clock pin, and the CORDIC and rounding change (run 08).
 
 ## Targets and results
 
-Figures are from run 15, a clean rebuild: the layout from commit 583f96f and the sign-off
-run at commit 7b670e8, which changed no layout input. They are the sign-off command's
+Figures are from run 17, a clean rebuild: the layout from commit 9f5da0a and the sign-off
+run at commit 487474a, which changed no layout input. They are the sign-off command's
 own unless marked "project", where one of the project's scripts made them on the same
 layout (`reports/`). SRAM paths and power are estimates, since the SRAM views are typical
 only.
@@ -34,8 +34,8 @@ only.
 | setup slack, shift, ss_100C_1v60 | >= 0 | +2.730 ns | yes |
 | hold slack, both modes, worst corner (ff) | >= 0 | +0.095 ns (func), +0.096 ns (shift) | yes |
 | port budgets (ADC 5.0 ns from the pin, stream 6.25, AXI 11.25, sync 45) | as limits | sdc, clocks checks pass | yes |
-| adc_clk insertion, all sinks (project) | <= 3.5 ns | 3.466 ns | yes |
-| adc_clk skew, SRAM clock pins and gated regions included (project) | <= 0.6 ns | 0.357 ns | yes |
+| adc_clk insertion, all sinks, SRAM pins at their later edge (project) | <= 3.5 ns | 3.395 ns | yes |
+| adc_clk skew, SRAM clock pins and gated regions included (project) | <= 0.6 ns | 0.285 ns | yes |
 | cfg_clk against adc_clk at crossing registers (project) | within 0.5 ns | -0.160 ns worst | yes |
 | each regional gate against its plan (project) | within 0.3 ns | see `reports/gate_arrival.rpt` | yes |
 | flops behind clock gates, routed netlist (project) | >= 85% | 90.7% | yes |
@@ -119,9 +119,10 @@ changes.
   host registers and window control, in one model). Three attempts: per-module proofs,
   the `order` case that killed mutant 14, and the host-bus harness (run 10). The control
   draw passes at 14 of 20, exactly at its bar.
-- The clock insertion passes with 34 ps to spare, under the 0.1 ns the trunk plan aimed
-  for; the trunk plan document says what sets it. Runs moved the insertion by up to
-  0.45 ns between layouts of the same floorplan (run 14 and the clock-tree change after it).
+- The clock insertion has 105 ps to spare after the ECO stage's clock trim (run 16). The
+  capture region sets it, and its gate cannot come earlier within the trunk plan's 0.3 ns
+  tolerance; the trunk plan document says what sets the margin. Runs moved the insertion
+  by up to 0.45 ns between layouts of the same floorplan (runs 14 and 15).
 - The neck between the band and the pocket carries 212 nets against 285 tracks (74%),
   above the plan's 70%, after the record went to three words; the layout routes clean.
 - Weak points found along the way: the model takes `DC_SHIFT` and `DC_FREEZE` only as
