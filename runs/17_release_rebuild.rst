@@ -14,7 +14,16 @@ Verdict of the recording run::
     lock, frozen, levels, faults, record
 
 ``lock`` has nothing to compare in a clone, and ``record`` does not judge a recording
-run. Of the 16 recorded figures only the cell area (428,642 to 428,660 um2, the two
+run. The release run, at commit bee2898 with the recorded figures committed, fails since
+it allows nothing open::
+
+    SIGNOFF FAIL borax_adm (not signed off): 29 passed; failed: mutants; not applicable:
+    lock, frozen, levels, faults
+
+Its ``rebuilt`` check found the committed views equal to the build, and ``record`` passed
+18 of 18 figures against ``runs/signoff.csv``. ``make`` on the clone at that commit reran
+no layout stage; only the reports on the synthesized netlist and the floorplan check,
+which run on every call, ran again. Of the 16 recorded figures only the cell area (428,642 to 428,660 um2, the two
 larger leaf buffers and the wider delay cell) and the power estimate (59.861 to
 59.862 mW) moved.
 
@@ -37,4 +46,10 @@ clock pins at their later edge (run 16). The worst setup and hold paths do not p
 the table or capture regions, so the slacks did not move.
 
 The mutant draw (run 10 and ``signoff/pending``) stays open at 25 of 30 against 26, so
-release 1.0 is not declared.
+release 1.0 is not declared. Its five survivors change no port by our proofs or reading
+(run 10). What limits the figure is that the sign-off's own equivalence step tries none
+of them: it cannot model the design, because the record FIFO's storage, an array written
+under twelve fine clock gates, is left as a memory cell with twelve write clocks that its
+prover cannot read (``mutants/proofs/proof_model.log``: "Cannot find the model for
+subcircuit $mem_v2"). A survivor that the sign-off proves equivalent would be replaced by
+a new draw.
