@@ -8,6 +8,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = os.path.realpath(os.path.join(os.path.dirname(__file__), "..", ".."))
 
@@ -40,28 +41,43 @@ def write_sources(folder, files, edits, number):
 
 
 # Both copies are flattened under their own names, then joined into one miter whose
-# single output rises when any output of the module differs. Every clock becomes an input
-# sampled by one global clock, so the proof holds for any order of edges between them.
-# Registers start at zero, as the sign-off's mutant proofs do.
+# single output rises when any output of the module differs. Registers start at zero, as
+# the sign-off's mutant proofs do. By default every clock becomes an input sampled by one
+# global clock, so the proof holds for any order of edges between them.
+READ_COPY = """\
+read_slang --top {top} {sources}
+hierarchy -top {top}
+proc
+flatten
+{cuts}rename {top} {name}
+"""
+
+# A harness that derives every clock from one input proves in whole cycles instead. Each
+# clock gate becomes an enable of the registers behind it, and the script stops if any
+# latch, falling edge or second clock is left, because one step is then no longer one edge.
+ANY_ORDER = """\
+clk2fflogic
+"""
+
+ONE_CLOCK = """\
+opt -mux_undef
+formalff -declockgate
+opt_clean
+select -assert-none t:$*latch* t:$_DLATCH*
+select -assert-none t:$*dff* r:CLK_POLARITY=0 %i
+select -assert-none t:$*dff* w:in_{clock} %co:+[CLK] %d
+async2sync
+formalff -clk2ff
+"""
+
 MITER_SCRIPT = """\
-read_slang --top {top} {original}
-hierarchy -top {top}
-proc
-flatten
-rename {top} gold
-design -stash original
-read_slang --top {top} {mutant}
-hierarchy -top {top}
-proc
-flatten
-rename {top} gate
-design -copy-from original -as gold gold
+{original}design -stash original
+{mutant}design -copy-from original -as gold gold
 miter -equiv -flatten gold gate miter
 hierarchy -top miter
 memory_map
 opt
-clk2fflogic
-techmap
+{clocking}techmap
 opt
 setundef -undriven -init -zero
 aigmap
@@ -70,9 +86,23 @@ write_aiger -zinit {aiger}
 """
 
 
+def miter_script(entry, original, mutant, aiger):
+    # Every reader of a cut wire takes one input that both copies share, and its driver
+    # becomes an output that the miter compares. Where the drivers are proved equal, the
+    # readers saw the same value anyway, so the cut loses no behaviour. An undriven wire,
+    # such as the read data of a memory model, is then free in every cycle.
+    cuts = "".join(f"select -assert-count 1 w:{wire}\nexpose -cut w:{wire}\n" for wire in entry.get("cut", []))
+    copies = {name: READ_COPY.format(top=entry["top"], sources=" ".join(paths), cuts=cuts, name=name)
+              for name, paths in (("gold", original), ("gate", mutant))}
+    clock = entry.get("clock")
+    clocking = ONE_CLOCK.format(clock=clock) if clock else ANY_ORDER
+    return MITER_SCRIPT.format(original=copies["gold"], mutant=copies["gate"], clocking=clocking, aiger=aiger)
+
+
 def prove(entry, files, out, seconds):
     number = entry["number"]
-    folder = os.path.join(out, str(number))
+    # one mutant can have a proof of its module and one of a harness
+    folder = os.path.join(out, f"{number}_{entry['top']}")
     shutil.rmtree(folder, ignore_errors=True)
     # a harness ties clocks and resets together as the chip does, where the proof needs that
     files = files + entry.get("harness", [])
@@ -81,8 +111,7 @@ def prove(entry, files, out, seconds):
     aiger = os.path.join(folder, "miter.aig")
     script = os.path.join(folder, "miter.ys")
     with open(script, "w") as handle:
-        handle.write(MITER_SCRIPT.format(top=entry["top"], original=" ".join(original),
-                                         mutant=" ".join(mutant), aiger=aiger))
+        handle.write(miter_script(entry, original, mutant, aiger))
     env = dict(os.environ, TMPDIR="/tmp")
     log = os.path.join(folder, "miter.log")
     with open(log, "w") as handle:
@@ -92,17 +121,23 @@ def prove(entry, files, out, seconds):
         return "error", f"the miter was not built (log {log})"
 
     # dprove: the miter's output must never rise; anything but its two verdicts is no answer
+    stats = subprocess.run(["yosys-abc", "-c", f"read {aiger}; print_stats"], capture_output=True, text=True,
+                           env=env, cwd=folder).stdout
+    stats = re.search(r"lat\s*=\s*(\d+)\s+and\s*=\s*(\d+)", stats)
+    size = f"{stats.group(1)} registers, {stats.group(2)} gates" if stats else "size not read"
+
     proof_log = os.path.join(folder, "dprove.log")
+    start = time.monotonic()
     try:
-        result = subprocess.run(["yosys-abc", "-c", f"read {aiger}; print_stats; dprove"], capture_output=True,
+        result = subprocess.run(["yosys-abc", "-c", f"read {aiger}; dprove"], capture_output=True,
                                 text=True, timeout=seconds, env=env, cwd=folder)
         text = result.stdout + result.stderr
     except subprocess.TimeoutExpired:
         text = f"no verdict within {seconds} s\n"
+    seconds_taken = time.monotonic() - start
     with open(proof_log, "w") as handle:
         handle.write(text)
-    stats = re.search(r"lat\s*=\s*(\d+)\s+and\s*=\s*(\d+)", text)
-    size = f"{stats.group(1)} registers, {stats.group(2)} gates" if stats else "size not read"
+    size += f", {seconds_taken:.0f} s"
     if "Networks are equivalent" in text and "was asserted" not in text:
         return "equivalent", size
     # the bounded search and PDR print this verdict in different case
