@@ -165,11 +165,12 @@ mutant-proofs-bad:
 	    --out $(BUILD)/mutant_proofs_bad > $(BUILD)/mutant_proofs_bad/run.log 2>&1; then \
 	    cat $(BUILD)/mutant_proofs_bad/run.log; echo "FAIL: the mutant proof passed its bad input"; exit 1; \
 	fi
-	@for found in 'FAIL mutant 3 in phasor_norm: different' 'FAIL mutant 6 in host_bus_pair: different'; do \
+	@for found in 'FAIL mutant 3 in phasor_norm: different' 'FAIL mutant 6 in host_bus_pair: different' \
+	    'FAIL mutant 19 in window_host_pair: different'; do \
 	    grep -q "$$found" $(BUILD)/mutant_proofs_bad/run.log || \
 	    { cat $(BUILD)/mutant_proofs_bad/run.log; echo "FAIL: the mutant proof failed a bad input without a difference"; exit 1; }; \
 	done
-	@echo "PASS: the mutant proof finds both bad inputs different"
+	@echo "PASS: the mutant proof finds every bad input different"
 
 # sign-off: the command's whole run on the final layout, then the project's own checks
 signoff: views picture
