@@ -166,7 +166,8 @@ mutant-proofs-bad:
 	    cat $(BUILD)/mutant_proofs_bad/run.log; echo "FAIL: the mutant proof passed its bad input"; exit 1; \
 	fi
 	@for found in 'FAIL mutant 3 in phasor_norm: different' 'FAIL mutant 6 in host_bus_pair: different' \
-	    'FAIL mutant 19 in window_host_pair: different' 'FAIL mutant 18 in capture_read_path: different'; do \
+	    'FAIL mutant 19 in window_host_pair: different' 'FAIL mutant 18 in capture_read_path: different' \
+	    'FAIL mutant 0 in postproc_gated: different'; do \
 	    grep -q "$$found" $(BUILD)/mutant_proofs_bad/run.log || \
 	    { cat $(BUILD)/mutant_proofs_bad/run.log; echo "FAIL: the mutant proof failed a bad input without a difference"; exit 1; }; \
 	done
