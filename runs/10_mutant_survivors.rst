@@ -207,7 +207,7 @@ before any start, while the mutant changes the count only in the first cycle aft
 It also needs bit 20 of the Gray count to be high at the reset, which is about 0.1 s of
 ``ts_clk`` at 100 ns. No bench test was written for it. This reading was not checked by a
 proof, which would need the host registers and the window control together.
-=======
+
 Second look at 0, 6 and 18
 --------------------------
 
@@ -281,3 +281,126 @@ verdict, and 90 and 105 did not change), ``make ci``, and the sign-off's ``mutan
 check, because the bench did not change and its count stays at 24 of 30. Its own proof
 step does not read this harness, so mutant 6 still counts as a survivor there, and ``signoff/pending`` keeps the
 ``borax_adm:mutants:all`` row.
+
+Proofs of 0, 18 and 19 in harnesses
+-----------------------------------
+
+The three survivors that rested on our reading above are now proved. Each proof joins the
+mutated module with the logic around it, connected as the top level connects it, and runs
+the same miter and ``dprove`` as the module proofs. Two additions to
+``prove_survivors.py`` made this possible:
+
+- An entry that names a ``clock`` is proved in whole cycles of that clock. Every clock
+  gate becomes an enable of the registers behind it, asynchronous resets act within the
+  cycle, and each step of the proof is one edge. The script stops if a latch, a falling
+  edge or a second clock is left. Free clocks, as in the module proofs, let a gated clock
+  stall for any number of steps, which is what kept the search of mutant 0 from closing.
+- An entry can ``cut`` wires. Every reader of a cut wire then takes one input that both
+  copies share, and the wire's driver becomes an output that the miter compares. Once
+  the drivers are proved equal, the readers of each copy saw their own value anyway, so
+  a cut loses no behaviour. A wire without a driver, such as the read data of a macro
+  model, becomes free in every cycle and the same in both copies.
+
+In all three harnesses ``adc_clk`` is the one clock, the resets come from the ``adc_clk``
+reset synchronizer, and ``test_mode`` is held low as in function mode. Every other input
+is free in every cycle: the ``ts_clk`` values, ``cfg_srst_n``, the bus request, the capture
+data and the table data.
+
+=====================  =======================================  ==========================
+Harness                Contents                                 Cut
+=====================  =======================================  ==========================
+``window_host_pair``   ``window_ctrl``, ``host_regs``,          none
+                       ``u_cg_host``
+``capture_read_path``  ``capture_ctrl``, ``u_capture_0``,       read data of both macros
+                       ``u_capture_1``, ``host_regs``,
+                       ``u_cg_capture``, ``u_cg_host``
+``postproc_gated``     ``postproc``, ``u_cg_post``              ``norm_last``, the four
+                                                                result registers
+=====================  =======================================  ==========================
+
+The mutants are written as in the sign-off's netlist: for 19 the reset of the one first
+stage is tied off, and for 18 the flag of ``u_capture_1`` alone loses ``!select_n``. Both
+are set per instance by a parameter that only the mutant's copy of the sources has.
+
+==================================  =============================  ==========  =======
+Entry                               Miter                          Verdict     dprove
+==================================  =============================  ==========  =======
+19, ``window_host_pair``            1,643 registers, 19,688 gates  equivalent  2 s
+18, ``capture_read_path``           1,013 registers, 13,600 gates  equivalent  7 s
+0, ``postproc_gated``               3,166 registers, 81,722 gates  equivalent  66 s
+bad input, sync start without RUN   1,641 registers, 19,547 gates  different   0 s
+                                                                   (frame 6)
+bad input, read of the other        1,013 registers, 13,601 gates  different   3 s
+buffer                                                             (frame 11)
+bad input, ``NORM`` left one        3,166 registers, 81,722 gates  different   56 s
+result early                                                       (frame 33)
+==================================  =============================  ==========  =======
+
+Commands, on this branch::
+
+    python3 tests/mutants/prove_survivors.py --mutants <entries 0 (harness), 18, 19> --out <build>/new3
+    make mutant-proofs-bad
+    make mutant-proofs
+
+Mutant 19. A first run left ``test_mode`` free, and ``dprove`` found the copies different
+at frame 1031 after 70 s. In its trace a bus write of ``RUN`` is taken, ``adc_rst_n`` is
+low for one cycle while bit 20 of the Gray count is high, and ``test_mode`` is high from
+the next cycle on. The reset bypass then releases ``arst_n`` at once and ``srst_n`` never
+falls, so the write completes in the first cycle after the reset. A window starts in the
+one cycle where the mutant's synchronized count differs (timestamp ``0x1fffff`` against
+0), and ``ctx_timestamp`` shows it when that window ends 1,024 cycles later. We read these
+values from the trace by simulating the miter. Switching ``test_mode`` during operation is
+no function-mode sequence, so the harness holds it low, and the copies are then proved
+equal. A bench run in test mode that repeats this sequence would show the mutant. It was
+not written.
+
+Mutant 18. The macro model in the harness has no read path at all, and its read data are
+cut, so the proof holds for any data that the macros return and never depends on one
+value. A free value per copy would not do: the copies would then load different data even
+on a true read, a difference that the chip does not have. The
+macro pins are outputs of the harness, so the proof also shows that both copies drive the
+macros alike. The bad input returns the other buffer's data on a firmware read, which is
+found different only because the two macros' data are free and unequal.
+
+Mutant 0. In ``postproc_gated``, ``clk_post`` comes from ``u_cg_post``, enabled by
+``post_gate_en`` as on the chip. The cuts take the result count out of everything it
+feeds, so the proof has to show only that the two counts agree whenever a result arrives
+(through ``norm_last`` and the loads of the four result registers), and the logic behind
+the cuts merges at once. The module entry of 0, with free clocks, stays in the list
+unchanged. On its miter (6,591 registers, 83,726 gates), ABC's PDR was run with a budget
+of 2,400 s on one thread. It was at frame 50 after 1,760 s, without a verdict.
+
+``make mutant-proofs`` over the whole list gave nine passes and one failure, the module
+entry of 0, which ``dprove`` left undecided at the time limit. Its miter has grown with the
+RTL since the first run of this record::
+
+    FAIL mutant 0 in postproc: undecided (6591 registers, 83726 gates, 600 s; no verdict ...)
+    PASS mutant 6 in host_bus_pair: equivalent (1784 registers, 13348 gates, 132 s); ...
+    PASS mutant 3 in phasor_norm: equivalent (1151 registers, 21308 gates, 6 s); ...
+    PASS mutant 90 in postproc: equivalent (6591 registers, 83726 gates, 18 s); ...
+    PASS mutant 93 in phasor_norm: equivalent (1151 registers, 21219 gates, 27 s); ...
+    PASS mutant 98 in phasor_norm: equivalent (1151 registers, 21186 gates, 23 s); ...
+    PASS mutant 105 in postproc: equivalent (6591 registers, 83726 gates, 18 s); ...
+    PASS mutant 19 in window_host_pair: equivalent (1643 registers, 19688 gates, 2 s); ...
+    PASS mutant 18 in capture_read_path: equivalent (1013 registers, 13600 gates, 7 s); ...
+    PASS mutant 0 in postproc_gated: equivalent (3166 registers, 81722 gates, 66 s); ...
+    FAIL: 1 of 10 mutants were not found equivalent
+
+``make mutant-proofs-bad`` passed, with all five bad inputs found different.
+
+What stays open:
+
+- The sign-off's ``mutants`` check counts only its own proofs, which do not read these
+  harnesses, so its figure stays at 25 of 30 and the ``borax_adm:mutants:all`` row of
+  ``signoff/pending`` stays. That row, and the ``mutant_proofs`` row, still describe 0, 18
+  and 19 as unproved and were not brought up to date in this change.
+- Registers start at zero in both copies, not in any equal state, as in the other proofs.
+- With ``test_mode`` high the proofs say nothing, and for 19 the copies can differ there
+  (see above).
+- The clock gate and multiplexer behaviour comes from ``tests/mutants/kit_cells.sv``,
+  written for these proofs. It was not compared with the kit's own cell models.
+- The free inputs allow sequences that the neighbouring blocks never produce. That can
+  only add differences, as with ``test_mode`` above, and cannot hide one.
+
+The record above had a stray merge marker line before "Second look at 0, 6 and 18",
+which this change removes.
