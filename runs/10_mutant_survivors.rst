@@ -186,7 +186,7 @@ A first sign-off run with ``order`` as a run of its own caught mutant 14 too, bu
 ``swing``. ``signoff run signoff/borax_adm.toml --only lock,design,bench,coverage,mutants``
 on that layout passed ``lock``, ``design``, ``bench`` and ``coverage``, and gave:
 
-======================================  ===============  =======
+======================================  ===============  ==============
 Figure                                  Before (main)    With ``order``
 ======================================  ===============  ==============
 all draw, caught (bar 26 of 30)         24 of 30         25 of 30
@@ -368,7 +368,8 @@ feeds, so the proof has to show only that the two counts agree whenever a result
 (through ``norm_last`` and the loads of the four result registers), and the logic behind
 the cuts merges at once. The module entry of 0, with free clocks, stays in the list
 unchanged. On its miter (6,591 registers, 83,726 gates), ABC's PDR was run with a budget
-of 2,400 s on one thread. It was at frame 50 after 1,760 s, without a verdict.
+of 2,400 s on one thread. It stopped at the limit with the property undecided, its last
+frame 50, so the module entry still fails ``make mutant-proofs``.
 
 ``make mutant-proofs`` over the whole list gave nine passes and one failure, the module
 entry of 0, which ``dprove`` left undecided at the time limit. Its miter has grown with the
@@ -403,4 +404,5 @@ What stays open:
   only add differences, as with ``test_mode`` above, and cannot hide one.
 
 The record above had a stray merge marker line before "Second look at 0, 6 and 18",
-which this change removes.
+and the top border of the table for the ``order`` case was shorter than its columns.
+Both are mended, and the file now reads without warnings.
