@@ -46,7 +46,7 @@ clock pins at their later edge (run 16). The worst setup and hold paths do not p
 the table or capture regions, so the slacks did not move.
 
 The mutant draw (run 10 and ``signoff/pending``) stays open at 25 of 30 against 26, so
-release 1.0 is not declared. Its five survivors change no port by our proofs or reading
+release 1.0 is not declared. Its five survivors change no output by our own proofs with test_mode low
 (run 10). What limits the figure is that the sign-off's own equivalence step tries none
 of them: it cannot model the design, because the record FIFO's storage, an array written
 under twelve fine clock gates, is left as a memory cell with twelve write clocks that its

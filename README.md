@@ -111,14 +111,17 @@ changes.
 
 ## Open items
 
-- `mutants`: the all-modules draw catches 25 of 30 against 26. Of the survivors, 5 and
-  6 are proved to change no output of their modules (`make mutant-proofs`, 6 with a
-  two-module harness of the AXI slave and the host registers); 0, 18 and 19 change no
-  port that a bench run reaches by the reasoning in run 10, but no test kills them and no
-  proof settles them (the proof of 0 ends undecided, and 18 and 19 need the SRAM, or the
-  host registers and window control, in one model). Three attempts: per-module proofs,
-  the `order` case that killed mutant 14, and the host-bus harness (run 10). The control
-  draw passes at 14 of 20, exactly at its bar.
+- `mutants`: the all-modules draw catches 25 of 30 against 26. Each of its five
+  survivors (0, 5, 6, 18 and 19) is proved to change no output of its module, or of a
+  harness that joins it with its neighbours as the top level does, with `test_mode` low
+  (`make mutant-proofs`, run 10). The sign-off counts only its own proofs, and its proof
+  step cannot model this design: the record FIFO's array, written under twelve fine clock
+  gates, stays a memory cell with twelve write clocks that its prover cannot read. With
+  `test_mode` switched during operation, 18 and 19 can change a port; no bench run does
+  that, since it is no function-mode sequence and 19 also needs 2^20 `ts_clk` cycles. The
+  module proof of 0 with free clocks stays undecided (`mutant_proofs`). Three attempts:
+  per-module proofs, the `order` case that killed mutant 14, and the harness proofs
+  (run 10). The control draw passes at 14 of 20, exactly at its bar.
 - The clock insertion has 105 ps to spare after the ECO stage's clock trim (run 16). The
   capture region sets it, and its gate cannot come earlier within the trunk plan's 0.3 ns
   tolerance; the trunk plan document says what sets the margin. Runs moved the insertion
