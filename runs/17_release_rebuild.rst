@@ -53,3 +53,7 @@ under twelve fine clock gates, is left as a memory cell with twelve write clocks
 prover cannot read (``mutants/proofs/proof_model.log``: "Cannot find the model for
 subcircuit $mem_v2"). A survivor that the sign-off proves equivalent would be replaced by
 a new draw.
+
+``make ci`` on a separate clone of commit 9ed2e1b (the harness proofs merged), with an
+empty HOME, took 25.5 minutes: 12 checks passed, ``mutant_proofs`` open (nine proofs pass,
+the module proof of 0 with free clocks gets no verdict in 600 s), none failed.
