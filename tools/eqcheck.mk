@@ -1,4 +1,4 @@
-# Equivalence of the placed netlist with the RTL, included by the Makefile
+# Equivalence of the placed and the final netlist with the RTL, included by the Makefile
 
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL_S  ?= 600
@@ -8,22 +8,38 @@ EQCHECK_LIBS     = $(LIB_SLOW) $(SRAM_LIBS)
 
 # The bad input turns the gate in front of this port into its dual.
 EQCHECK_BREAK_PORT ?= s_axi_awready
+EQCHECK_FINAL_BREAK_PORT ?= s_axi_awready
 
 EQCHECK_PROVE = python3 tools/eqcheck/prove.py --job tools/eqcheck/borax_adm.yaml --workdir $(EQCHECK_DIR) \
                 --lib $(EQCHECK_LIBS) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)
 EQCHECK_NETLIST = $(PNR) -threads $(EQCHECK_THREADS) -no_splash -exit tools/eqcheck/netlist.tcl
 
-.PHONY: eqcheck eqcheck-bad equivalence equivalence-bad
+.PHONY: eqcheck eqcheck-bad eqcheck-final eqcheck-final-bad equivalence equivalence-bad \
+        equivalence-final equivalence-final-bad
 
 # names that the rest of the project uses
 equivalence: eqcheck
 equivalence-bad: eqcheck-bad
+equivalence-final: eqcheck-final
+equivalence-final-bad: eqcheck-final-bad
 
 eqcheck: $(EQCHECK_INPUTS)/netlist.v $(EQCHECK_INPUTS)/reference.v
 	@$(EQCHECK_PROVE) --netlist netlist.v --out proof
 
 eqcheck-bad: $(EQCHECK_INPUTS)/netlist_bad.v $(EQCHECK_INPUTS)/reference.v
 	@$(EQCHECK_PROVE) --netlist netlist_bad.v --out proof_bad --expect different
+
+# The final netlist carries the tree, repair and hold buffers, the antenna diodes and the ECO
+# stage's clock trim. It is read from the layout that exists and never starts the flow.
+eqcheck-final: $(EQCHECK_INPUTS)/reference.v
+	@[ -r "$(FINAL)" ] || { echo "FAIL: final equivalence cannot run, $(FINAL) is missing"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(FINAL) $(EQCHECK_INPUTS)/final.v
+	@$(EQCHECK_PROVE) --netlist final.v --out proof_final
+
+eqcheck-final-bad: $(EQCHECK_INPUTS)/reference.v
+	@[ -r "$(FINAL)" ] || { echo "FAIL: final equivalence cannot run, $(FINAL) is missing"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(FINAL) $(EQCHECK_INPUTS)/final_bad.v
+	@$(EQCHECK_PROVE) --netlist final_bad.v --out proof_final_bad --expect different
 
 # reference
 # Written from the same sources as synthesis, without the scan outputs that only the stitched
@@ -48,4 +64,17 @@ $(EQCHECK_INPUTS)/netlist_bad.v: $(DETAIL) tools/eqcheck/netlist.tcl tools/eqche
 	EQCHECK_ODB=$(DETAIL) EQCHECK_NETLIST_FILE=$@.tmp EQCHECK_BREAK_PORT=$(EQCHECK_BREAK_PORT) $(EQCHECK_NETLIST) \
 	    > $(LOGS)/eqcheck_netlist_bad.log 2>&1 || { tail -20 $(LOGS)/eqcheck_netlist_bad.log; exit 1; }
 	@grep 'broken' $(LOGS)/eqcheck_netlist_bad.log
+	mv $@.tmp $@
+
+$(EQCHECK_INPUTS)/final.v: $(FINAL) tools/eqcheck/netlist.tcl
+	@mkdir -p $(@D) $(LOGS)
+	EQCHECK_ODB=$(FINAL) EQCHECK_NETLIST_FILE=$@.tmp EQCHECK_BREAK_PORT= $(EQCHECK_NETLIST) > $(LOGS)/eqcheck_final.log 2>&1 \
+	    || { tail -20 $(LOGS)/eqcheck_final.log; exit 1; }
+	mv $@.tmp $@
+
+$(EQCHECK_INPUTS)/final_bad.v: $(FINAL) tools/eqcheck/netlist.tcl tools/eqcheck.mk
+	@mkdir -p $(@D) $(LOGS)
+	EQCHECK_ODB=$(FINAL) EQCHECK_NETLIST_FILE=$@.tmp EQCHECK_BREAK_PORT=$(EQCHECK_FINAL_BREAK_PORT) $(EQCHECK_NETLIST) \
+	    > $(LOGS)/eqcheck_final_bad.log 2>&1 || { tail -20 $(LOGS)/eqcheck_final_bad.log; exit 1; }
+	@grep 'broken' $(LOGS)/eqcheck_final_bad.log
 	mv $@.tmp $@
