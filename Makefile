@@ -177,7 +177,7 @@ mutant-proofs-bad:
 signoff: views picture
 	signoff run signoff/borax_adm.toml; \
 	status=$$?; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) -k --no-print-directory checks || status=1; \
 	exit $$status
 
 # landing checks, the README's test command

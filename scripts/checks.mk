@@ -27,7 +27,9 @@ CHECK_ENV_VIEWS = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)"
         check-xprop-netlist check-util check-bad check-bad-clocks check-bad-gates check-bad-gating \
         check-bad-floorplan check-bad-model check-bad-scan check-bad-xprop check-bad-util release-reports
 
-checks: check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist check-util
+# The mutant proofs come last, since the module proof of mutant 0 gets no verdict (signoff/pending).
+checks: check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist check-util \
+        equivalence-final equivalence-final-bad mutant-proofs-bad mutant-proofs
 
 # Each check reads only what exists: a missing checkpoint or tool fails it, and never starts the flow.
 # $(1) name, $(2) inputs that must exist, $(3) command, $(4) report that the command writes

@@ -50,8 +50,6 @@ run own_checks_bad_inputs make check-bad-gating check-bad-scan check-bad-xprop c
 run xprop make check-xprop
 run equivalence make equivalence
 run equivalence_bad_input make equivalence-bad
-run mutant_proofs make mutant-proofs
-run mutant_proofs_bad_input make mutant-proofs-bad
 run early signoff_only early --early build/results/3_detail.def
 
 echo
