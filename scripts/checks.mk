@@ -213,9 +213,9 @@ check-bad-model:
 # The reports of the gate arrivals, the clock trees, the gating share and the timing models are
 # kept in reports/ for the layout whose views are in views/. Each is rewritten from a passing
 # check, so a layout that misses a target leaves the committed reports as they were.
-RELEASE_REPORTS := gate_arrival.rpt clock_report.rpt gating_final.rpt timing_model.rpt
+RELEASE_REPORTS := gate_arrival.rpt clock_report.rpt gating_final.rpt timing_model.rpt utilization.rpt
 
-release-reports: check-gates check-clocks check-gating check-model
+release-reports: check-gates check-clocks check-gating check-model check-util
 	@mkdir -p reports
 	cp $(addprefix $(CHECK_OUT)/,$(RELEASE_REPORTS)) reports/
 
