@@ -21,9 +21,15 @@ run() {
     local log="$out/$key.log"
     local start=$SECONDS
     echo "=== $key: $*"
+    # A sign-off run that ends with items on its pending list exits 0, and counts as open.
     if "$@" > "$log" 2>&1; then
-        result=PASS
-        passed=$((passed + 1))
+        if grep -q '^SIGNOFF [A-Z]* .*; open: ' "$log"; then
+            result=OPEN
+            opened=$((opened + 1))
+        else
+            result=PASS
+            passed=$((passed + 1))
+        fi
     elif grep -qxF "$key" <<< "$open_keys"; then
         result=OPEN
         opened=$((opened + 1))
