@@ -83,17 +83,17 @@ Pins
 The die is 1,934.98 by 1,290.24 um. Signal pins sit on the die edge, by query from the
 floorplan, on these stretches (coordinates from the die's lower left corner):
 
-===========================================  ======  ===================  ===========
-Ports                                        Edge    Stretch (um)         Layers
-===========================================  ======  ===================  ===========
-``adc_meas``, ``adc_ref``, ``adc_clk``,      west    y 566 to 774, within met3
+===========================================  ======  ====================  ===========
+Ports                                        Edge    Stretch (um)          Layers
+===========================================  ======  ====================  ===========
+``adc_meas``, ``adc_ref``, ``adc_clk``,      west    y 566 to 774, within  met3
 ``adc_rst_n``                                        the band
-``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``,     north   x 1,433 to 1,922,    met2, met4
+``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``,     north   x 1,433 to 1,922,     met2, met4
 ``res_*``, ``ts_clk``, ``ts_rst_n``,                 over the pocket
 ``ts_sync``, ``irq``
-``scan_in``, ``scan_out``, ``scan_en``,      south   x 1,433 to 1,520     met2, met4
+``scan_in``, ``scan_out``, ``scan_en``,      south   x 1,433 to 1,520      met2, met4
 ``test_mode``
-===========================================  ======  ===================  ===========
+===========================================  ======  ====================  ===========
 
 The abstract (``borax_adm.lef``) gives each pin's exact shape.
 

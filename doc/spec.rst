@@ -439,27 +439,28 @@ gap, where only the idle port's tie nets and ``clk1`` run.
 
 Sizes, from the routing demand of the first global routes (run 12):
 
-==========================  =========  ====================================================
-Dimension                   Value      Set by
-==========================  =========  ====================================================
-Die                         1,934.98   least core width of the arrangement, 3:2 outline
+==========================  ===========  ====================================================
+Dimension                   Value        Set by
+==========================  ===========  ====================================================
+Die                         1,934.98     least core width of the arrangement, 3:2 outline
                             x 1,290.24
-Core                        1,914.52   10.2 um core margin
+Core                        1,914.52     10.2 um core margin
                             x 1,267.52
-West end gap                15 um      ``u_table_0``'s side pins and part of its far-side
-                                       nets (26 nets against 48 vertical tracks)
-Table channel               40 um      side pins of both tables and far-side returns
-Corridor                    90.7 um    the neck's nets, about 210 against 285 tracks
-Capture gap                 20 um      the capture buffers' control pins and ``clk1``
-East strip                  5 um       tie nets of the idle port 1
-Band                        1,512 x    all datapath logic, at about 60% cell density
+West end gap                15 um        ``u_table_0``'s side pins and part of its far-side
+                                         nets (26 nets against 48 vertical tracks)
+Table channel               40 um        side pins of both tables and far-side returns
+Corridor                    90.7 um      the neck's nets, about 210 against 285 tracks
+Capture gap                 20 um        the capture buffers' control pins and ``clk1``
+East strip                  5 um         tie nets of the idle port 1
+Band                        1,512 x      all datapath logic, at about 60% cell density
                             395 um
-Pocket                      493 x      host logic under the north pins
+Pocket                      493 x        host logic under the north pins
                             263 um
-==========================  =========  ====================================================
+==========================  ===========  ====================================================
 
-With 0.44 mm2 of cells this gives 48.5% utilization on the routed layout and 2.497 mm2
-of die, under the goal of 2.52 mm2. Each table's port 1 faces away from the band, so its
+With 0.44 mm2 of cells this gives 48.9% utilization on the routed layout (run 18, standard
+cells with taps, diodes and buffers over the core less the macros, fill and decap left
+out) and 2.497 mm2 of die, under the goal of 2.52 mm2. Each table's port 1 faces away from the band, so its
 ``dout1`` registers sit in the edge gap at its pins and its returns split between both
 side exits. The neck is the only way between the band and the pocket. Only the register
 requests and responses, one 32-bit word of the record (the FIFO reads a record as three

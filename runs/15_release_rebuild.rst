@@ -34,10 +34,14 @@ crossings                                   1 chain end     pass
 antenna (sign-off)                          0 nets          0 nets
 static IR drop, worst rail                  not run         0.21% (3.85 mV)
 adc_clk insertion / skew (project)          3.366 / 0.402   3.466 / 0.357 ns
-utilization, routed (project)               48.52%          48.5%
+utilization, routed (project)               48.52% [u]      48.88% [u]
 die area                                    2,496,589 um2   2,496,589 um2
 mutants, all / control                      24 / 14         25 / 14 of 30 / 20
 ==========================================  ==============  ==================
+
+[u] Corrected in run 18. The table first gave run 12's 48.52% for both columns, carried
+over unmeasured; a clean build of this run's layout reads 48.88%. Run 14's layout was not
+measured again.
 
 Between runs 14 and 15 the south edge gap became 24 um and the SRAM outputs got
 buffers. On that layout the clock report read an insertion of 3.680 ns and a skew of

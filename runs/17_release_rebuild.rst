@@ -36,10 +36,13 @@ static IR drop, worst rail                  0.21% (3.85 mV)     0.21% (3.85 mV)
 adc_clk insertion / skew (project)          3.466 / 0.357 ns    3.395 / 0.285 ns
 worst gate against plan (project)           -0.237 ns           -0.237 ns
 gating share, routed (project)              90.7%               90.7%
-utilization, routed (project)               48.5%               48.5%
+utilization, routed (project)               48.88% [u]          48.88% [u]
 die area                                    2,496,589 um2       2,496,589 um2
 mutants, all / control                      25 / 14             25 / 14 of 30 / 20
 ==========================================  ==================  ==================
+
+[u] Corrected in run 18. This table first gave 48.5%, run 12's figure carried over
+unmeasured; the utilization report of both layouts reads 48.88%.
 
 The insertion figures of both columns are the clock report's as it now stands, with SRAM
 clock pins at their later edge (run 16). The worst setup and hold paths do not pass through

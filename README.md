@@ -12,50 +12,86 @@ a die of 1,934.98 by 1,290.24 um.
 
 ![layout](doc/layout.png)
 
-**Status: not signed off.** The release rebuild (run 17) passes every sign-off check but
-`mutants`, whose all-modules draw catches 25 of 30 mutants against a bar of 26; that item
-stands in `signoff/pending` with the three attempts made, so the verdict is SIGNOFF OPEN,
-`--release` fails on it, and release 1.0 is not declared. RTL freeze is declared at commit 781fa61. Later RTL
-changes each have a reason from a report, a review or a failing test: the capture
-buffers on port 0 (review finding F3), the record read as three words (F1, run 12), the
-capture buffers' port-1 clock pin, and the CORDIC and rounding change (run 08).
+**Status: release 1.0, not signed off.** Release 1.0 is the layout of commit 9f5da0a
+(run 17), handed over with the views in `views/` and the reports in `reports/` as they
+stand at the release commit named under Release 1.0 below. Its sign-off verdict is
+SIGNOFF OPEN: every check passes but `mutants`, whose all-modules draw catches 25 of 30
+mutants against a bar of 26, and `--release` fails on that item alone. The block is
+therefore not signed off. RTL freeze is declared at commit 781fa61. Later RTL changes
+each have a reason from a report, a review or a failing test: the capture buffers on
+port 0 (review finding F3), the record read as three words (F1, run 12), the capture
+buffers' port-1 clock pin, and the CORDIC and rounding change (run 08).
 
 ## Targets and results
 
-Figures are from run 17, a clean rebuild: the layout from commit 9f5da0a and the sign-off
-run at commit 487474a, which changed no layout input. They are the sign-off command's
-own unless marked "project", where one of the project's scripts made them on the same
-layout (`reports/`). SRAM paths and power are estimates, since the SRAM views are typical
-only.
+Every figure is from run 17's layout (commit 9f5da0a). The Run column names the run that
+measured it: run 17 is the release rebuild and its sign-off, and run 18 is the review
+of that layout for release 1.0, which rebuilt it from commit 9dd637a with the same views
+and signed it off again with the same 18 recorded figures. Figures are the sign-off
+command's own unless marked "project", where one of the project's scripts made them on
+the same layout (`reports/`). SRAM paths and power are estimates, since the SRAM views
+are typical only. Run 18's record lists the worst paths of each mode and corner and the
+known risks with their figures.
 
-| Target | Limit | Measured | Met |
-|---|---|---|---|
-| setup slack, func, ss_100C_1v60 (OCV 5%, 0.35/0.7 ns uncertainty) | >= 0 | +0.390 ns | yes |
-| setup slack, shift, ss_100C_1v60 | >= 0 | +2.730 ns | yes |
-| hold slack, both modes, worst corner (ff) | >= 0 | +0.095 ns (func), +0.096 ns (shift) | yes |
-| port budgets (ADC 5.0 ns from the pin, stream 6.25, AXI 11.25, sync 45) | as limits | sdc, clocks checks pass | yes |
-| adc_clk insertion, all sinks, SRAM pins at their later edge (project) | <= 3.5 ns | 3.395 ns | yes |
-| adc_clk skew, SRAM clock pins and gated regions included (project) | <= 0.6 ns | 0.285 ns | yes |
-| cfg_clk against adc_clk at crossing registers (project) | within 0.5 ns | -0.160 ns worst | yes |
-| each regional gate against its plan (project) | within 0.3 ns | see `reports/gate_arrival.rpt` | yes |
-| flops behind clock gates, routed netlist (project) | >= 85% | 90.7% | yes |
-| utilization on the routed layout (project) | 48% | 48.5% | yes |
-| 3:2 outline, die area goal | <= 2,520,000 um2 | 1,934.98 x 1,290.24 um, 2,496,589 um2 | yes |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.21% | yes |
-| record latency from window end | <= 150 cycles a tone | 86.5 | yes |
-| sync pulse to window start | <= 6 adc_clk edges | 5 (bench `align`) | yes |
-| slew, capacitance, fanout | Liberty and SDC | electrical passes | yes |
-| DRC, LVS, routing | clean | 0 markers, clean, 0 | yes |
-| antennas | none | 0 nets | yes |
-| scan: 8 chains, shift through each (project) | pass | 8 chains of 796-797 flops | yes |
-| no control output unknown after reset (project, four-state) | pass | RTL and final netlist | yes |
-| coverage, lines and branches | >= 90% | 97.7%, 96.8% | yes |
-| mutants, all and control | 26 of 30, 14 of 20 | 25, 14 | no |
-| timing models against flat timing, ports, three corners (project) | within 25 ps | `reports/timing_model.rpt` | yes |
-| cells | about 38,000 | 34,018 at synthesis | - |
+| Target | Limit | Measured | Run | Met |
+|---|---|---|---|---|
+| setup slack, func, ss_100C_1v60 (OCV 5%, 0.35/0.7 ns uncertainty) | >= 0 | +0.390 ns | 17 | yes |
+| setup slack, shift, ss_100C_1v60 | >= 0 | +2.730 ns | 17 | yes |
+| hold slack, both modes, worst corner (ff) | >= 0 | +0.096 ns hold and +0.095 ns removal (func), +0.096 ns (shift) | 17 | yes |
+| port budgets (ADC 5.0 ns from the pin, stream 6.25, AXI 11.25, sync 45) | as limits | sdc, clocks checks pass | 17 | yes |
+| adc_clk insertion, all sinks, SRAM pins at their later edge (project) | <= 3.5 ns | 3.395 ns | 17 | yes |
+| adc_clk skew, SRAM clock pins and gated regions included (project) | <= 0.6 ns | 0.285 ns | 17 | yes |
+| cfg_clk against adc_clk at crossing registers (project) | within 0.5 ns | -0.160 ns worst | 17 | yes |
+| each regional gate against its plan (project) | within 0.3 ns | -0.237 ns worst, at `u_cg_capture` | 17 | yes |
+| flops behind clock gates, routed netlist (project) | >= 85% | 90.7% | 17 | yes |
+| utilization on the routed layout (project): standard cells with taps, diodes and buffers, fill and decap left out, over the core less the macros | 48% | 48.88% | 18 | yes |
+| 3:2 outline, die area goal | <= 2,520,000 um2 | 1,934.98 x 1,290.24 um, 2,496,589 um2 | 17 | yes |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.21% | 17 | yes |
+| record latency from window end | <= 150 cycles a tone | 86.5 | 17 | yes |
+| sync pulse to window start | <= 6 adc_clk edges | 5 (bench `align`) | 17 | yes |
+| slew, capacitance, fanout | Liberty and SDC | electrical passes | 17 | yes |
+| DRC, LVS, routing | clean | 0 markers, clean, 0 | 17 | yes |
+| antennas | none | 0 nets | 17 | yes |
+| final netlist equal to the RTL (project, equivalence proof) | proved | 546 of 546 compare points | 18 | yes |
+| scan: 8 chains, shift through each (project) | pass | 8 chains of 796-797 flops | 17 | yes |
+| no control output unknown after reset (project, four-state) | pass | RTL and final netlist | 17 | yes |
+| coverage, lines and branches | >= 90% | 97.7%, 96.8% | 17 | yes |
+| mutants, all and control | 26 of 30, 14 of 20 | 25, 14 | 17 | no |
+| timing models against flat timing, ports, three corners (project) | within 25 ps | `reports/timing_model.rpt` | 17 | yes |
+| cells | about 38,000 | 34,018 at synthesis | 17 | - |
+
+The sign-off's `rtl` check passes with the note "not a full proof: 786 of 19607 compare
+points rest on 20000 random cycles", for the `partial_high` registers of the
+`u_demod_bank` mixers, whose next states its prover does not settle one by one. The
+project's equivalence proof covers the final netlist as a whole: with registers free and
+`scan_en` and `test_mode` held low, every output and every macro input pin of the routed
+netlist (tree, repair and hold buffers, antenna diodes and the ECO stage's clock trim
+included) is proved equal to the RTL (`make equivalence-final`, run 18). It does not pair
+registers, so it says nothing of a register's state that never reaches a port or a macro
+pin.
 
 The design is flat, so flat timing is the sign-off command's own timing of the whole
 layout; there is no hierarchy to time across.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| layout | commit 9f5da0a (run 17's clean rebuild; `make` rebuilds it from any later commit of release 1.0, since none changes a layout input) |
+| views and reports handed over | `views/` (LEF, Liberty at three corners, netlist, SDC of both modes) and `reports/`, unchanged since commit 487474a but for `reports/utilization.rpt` (run 18); GDS and SPEF come from `make views` |
+| records | `runs/17_release_rebuild.rst`, `runs/18_release_1_0.rst` and `runs/signoff.csv`, at the release commit named in the run 18 record |
+| sign-off verdict | SIGNOFF OPEN, 30 passed, open: `mutants` (run 18); `--release` fails on `mutants` alone (run 17) |
+| signed off | no |
+
+The block is not signed off. Two items stay open in `signoff/pending`, each with its best
+figure: `borax_adm:mutants:all`, where the all-modules draw catches 25 of 30 mutants
+against 26, and `mutant_proofs`, where the module proof of mutant 0 with free clocks gets
+no verdict in 600 s (2,400 s with PDR) while its harness proof and the other eight pass.
+Three attempts were made on the draw: per-module proofs, the `order` case that killed
+mutant 14, and the harness proofs that show all five survivors change no output with
+`test_mode` low (run 10). The sign-off's own proof step cannot model the design, and
+survivors 18 and 19 can change a port when `test_mode` switches during operation, so
+the item is not a tool fault. RTL freeze stays at 781fa61.
 
 ## Outline
 
@@ -91,20 +127,24 @@ KLayout, Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make ci` | the test command: the landing checks (below), one line each and a count |
 | `make` | every result from committed files: synthesis to GDS, views and the picture |
 | `make signoff` | `make`, then a whole `signoff run signoff/borax_adm.toml` and the project's own checks |
-| `make checks` | the project's own checks of the routed layout, the gate arrivals, clock trees, gating share and timing models among them |
+| `make checks` | the project's own checks of the routed layout (gate arrivals, clock trees, gating share, utilization and timing models among them), the equivalence proof of the final netlist and the mutant proofs |
 | `make release-views release-reports` | copy the built views into `views/` and the reports of those checks into `reports/`, for the layout to be handed off |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make power-sources` | write sign-off's met5 feed points from the final layout's straps |
 | `make capture-access capture-supply` | route the capture buffers' nets alone in both orientations, and count the vias on their supply bars |
 | `make mutant-proofs` | the equivalence proofs of surviving mutants (run 10) |
 
-`make ci` runs the model's test, `signoff run --only lock,design,bench,mutants`, the flow
+`make ci` runs the model's test, `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the gating share of the
 synthesized netlist, the floorplan and scan check and its bad input, the bad inputs of
 the project's checks, the four-state simulation of the RTL, the equivalence proof of the
 placed netlist against the RTL and its bad input, and `signoff run --early` on the placed
-DEF. A check whose key stands in `signoff/pending` counts as open, not failed.
+DEF. A check whose key stands in `signoff/pending` counts as open, not failed, and so
+does a sign-off run that ends with pending items. On a clean clone with an empty HOME it
+takes about 8 minutes (run 18). `make checks` adds the proofs that take longer: the
+equivalence of the final netlist and its bad input, and the mutant proofs and their bad
+inputs.
 
 Stages keep their checkpoints in `build/` and rerun when the content of their inputs
 changes.
@@ -119,7 +159,7 @@ changes.
   gates, stays a memory cell with twelve write clocks that its prover cannot read. With
   `test_mode` switched during operation, 18 and 19 can change a port; no bench run does
   that, since it is no function-mode sequence and 19 also needs 2^20 `ts_clk` cycles. The
-  module proof of 0 with free clocks stays undecided (`mutant_proofs`). Three attempts:
+  module proof of 0 with free clocks stays undecided (`mutant_proofs`, run by `make checks`). Three attempts:
   per-module proofs, the `order` case that killed mutant 14, and the harness proofs
   (run 10). The control draw passes at 14 of 20, exactly at its bar.
 - The clock insertion has 105 ps to spare after the ECO stage's clock trim (run 16). The
