@@ -71,7 +71,9 @@ placement with its stops, the equivalence proof of the placed netlist and its ba
 sign-off run that ends with pending items now counts as open in the landing summary,
 where it had counted as passed. ``make ci`` on a clean clone of commit adb19e6 with an
 empty HOME took 7 minutes 46 seconds, with 11 checks passed and none failed; the
-sign-off's function run (211 s) ended with ``open: mutants``.
+sign-off's function run (211 s) ended with ``open: mutants``. With the open count in
+place, a clean clone of commit 1465933 took 7 minutes 23 seconds (``.ci/run``, with the
+release rebuild below running beside it): 10 passed, 1 open (``function``), 0 failed.
 
 Worst paths
 -----------
@@ -173,9 +175,18 @@ The SRAM models are typical only                           Every SRAM path is ti
 Release
 -------
 
-Run 17's layout is released as 1.0, not signed off: the sign-off verdict is SIGNOFF OPEN
-(this run and run 17), and run 17's ``--release`` run failed on ``mutants`` alone. The
-open items stand in ``signoff/pending``:
+Run 17's layout is released as 1.0, not signed off. The release commit is 7476e87, whose
+views, reports and records are the ones handed over. A clean clone of it, built with
+``make`` into an empty ``build/`` (4 minutes 45 seconds, with CI running beside it), gave a
+final DEF identical to the working build's, and ``signoff run signoff/borax_adm.toml
+--release`` on it ended::
+
+    SIGNOFF FAIL borax_adm (not signed off): 29 passed; failed: mutants; not applicable:
+    lock, frozen, levels, faults
+
+``record`` passed 18 of 18 figures and ``rebuilt`` 7 of 7 views. The verdict without the
+release bars is SIGNOFF OPEN (this run and run 17). The open items stand in
+``signoff/pending``:
 
 - ``borax_adm:mutants:all``: 25 of 30 caught against 26. The five survivors are proved to
   change no output of their module or harness with ``test_mode`` low (run 10), but the

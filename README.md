@@ -14,7 +14,7 @@ a die of 1,934.98 by 1,290.24 um.
 
 **Status: release 1.0, not signed off.** Release 1.0 is the layout of commit 9f5da0a
 (run 17), handed over with the views in `views/` and the reports in `reports/` as they
-stand at the release commit named under Release 1.0 below. Its sign-off verdict is
+stand at the release commit, 7476e87. Its sign-off verdict is
 SIGNOFF OPEN: every check passes but `mutants`, whose all-modules draw catches 25 of 30
 mutants against a bar of 26, and `--release` fails on that item alone. The block is
 therefore not signed off. RTL freeze is declared at commit 781fa61. Later RTL changes
@@ -79,8 +79,8 @@ layout; there is no hierarchy to time across.
 |---|---|
 | layout | commit 9f5da0a (run 17's clean rebuild; `make` rebuilds it from any later commit of release 1.0, since none changes a layout input) |
 | views and reports handed over | `views/` (LEF, Liberty at three corners, netlist, SDC of both modes) and `reports/`, unchanged since commit 487474a but for `reports/utilization.rpt` (run 18); GDS and SPEF come from `make views` |
-| records | `runs/17_release_rebuild.rst`, `runs/18_release_1_0.rst` and `runs/signoff.csv`, at the release commit named in the run 18 record |
-| sign-off verdict | SIGNOFF OPEN, 30 passed, open: `mutants` (run 18); `--release` fails on `mutants` alone (run 17) |
+| release commit | 7476e87: views, reports, `runs/signoff.csv` and the records of runs 17 and 18 as handed over |
+| sign-off verdict | SIGNOFF OPEN, 30 passed, open: `mutants`; `--release` at the release commit fails on `mutants` alone, 29 passed (run 18) |
 | signed off | no |
 
 The block is not signed off. Two items stay open in `signoff/pending`, each with its best
@@ -142,7 +142,7 @@ the project's checks, the four-state simulation of the RTL, the equivalence proo
 placed netlist against the RTL and its bad input, and `signoff run --early` on the placed
 DEF. A check whose key stands in `signoff/pending` counts as open, not failed, and so
 does a sign-off run that ends with pending items. On a clean clone with an empty HOME it
-takes about 8 minutes (run 18). `make checks` adds the proofs that take longer: the
+takes about 7.5 minutes (run 18). `make checks` adds the proofs that take longer: the
 equivalence of the final netlist and its bad input, and the mutant proofs and their bad
 inputs.
 
