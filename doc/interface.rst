@@ -125,8 +125,8 @@ In free-running mode a ``CTRL`` write that sets ``RUN`` while no window runs sta
 first window at once: its first sample is the one that the input register takes at the
 fourth adc_clk edge after the write's handshake, the edge at which ``bvalid`` rises. Each
 window then starts with the sample after the last one of the window before, and takes
-``WIN_LEN`` and the other staged settings at its start. Its timestamp is the count that
-the adc_clk side holds at its start (see the specification, section Timestamp).
+``WIN_LEN`` and the other staged settings at its start. Changes between the modes are
+given in the section Changes of mode below, and the timestamp in the section Record.
 ``RECORD_COUNT`` counts records that post-processing produced, delivered or lost.
 Writing ``CAPTURE`` with ``ARM`` = 1 while no capture runs clears ``CAPTURE_COUNT``, takes
 ``TONE`` and starts a capture; ``TONE`` is stored only by such a write. Each kept window
@@ -160,9 +160,73 @@ Flag bit    Name              Set when
 15:12       ``SEQ``           records produced before this one, modulo 16
 ==========  ================  =======================================================
 
+``TIMESTAMP`` is the ts_clk count that the first stage of the timestamp synchronizer takes
+at the adc_clk edge three before the window's first sample, two edges before its start
+strobe. For a sync-started window this is the count just after the ts_clk edge that took
+the sync, since that edge comes four to five adc_clk edges before the first sample. For
+a free-running window the count is exact as well, except when a ts_clk edge falls within
+the setup and hold window of that adc_clk edge. The stage then takes either the count
+before that ts_clk edge or the one after it. The count crosses as a Gray code, one bit
+changing per ts_clk edge, so no third value can appear, and since the two clocks are
+asynchronous no crossing can remove the choice. In a simulation without delays the
+choice arises only when both edges fall at the same instant.
+
 ``res_valid`` stays high, with ``res_data`` unchanged, until ``res_ready`` takes the
 record. The record FIFO holds four records. A record that finds it full is lost:
 ``LOST_COUNT`` counts it, ``RECORD_LOST`` is set and the next record has ``LOST_BEFORE``.
+
+Changes of mode
+---------------
+
+A register write takes effect at the second adc_clk edge after its handshake, two edges
+before ``bvalid`` rises. In what follows, H is the adc_clk edge of the handshake, which
+is always a cfg_clk edge. ``DC_SHIFT`` and ``DC_FREEZE`` act at once: the DC update of
+the sample that the input register takes at H+2 uses the new value, whether a window
+runs or not, and a window that spans the write sums samples conditioned under both
+settings.
+
+``RUN`` and ``SYNC_MODE`` are read at each strobe decision, in the cycle before the strobe.
+The decision about a window whose first sample would be taken at edge F reads them two
+edges before F, so a write with its handshake at F-4 or earlier decides that boundary,
+and a later one only the boundaries after it. The edge of a sync pulse is a decision of
+its own. It counts when ``RUN`` and ``SYNC_MODE`` are both set at that decision, and is
+otherwise ignored and not kept.
+
+==============================================  ============================================================
+Change                                          Outcome
+==============================================  ============================================================
+``RUN`` set, or ``SYNC_MODE`` cleared with      In free-running mode a window starts at once, with its first
+``RUN`` set, while no window runs               sample taken at H+4.
+``SYNC_MODE`` set while a free-running window   The window runs on. A sync edge ends it and starts a
+runs                                            sync-started window. Without one it ends after ``WIN_LEN``
+                                                samples, and no window follows until a sync edge.
+``SYNC_MODE`` cleared while a sync-started      The window runs on to ``WIN_LEN`` samples, since sync edges
+window runs                                     are now ignored, and free-running windows follow it with no
+                                                gap.
+``RUN`` cleared while a window runs             The window runs on to ``WIN_LEN`` samples and gives its
+                                                record, since a sync edge no longer ends it. No window
+                                                follows.
+``RUN`` cleared and set again within one        Nothing changes, because the next boundary reads ``RUN`` set.
+window
+``RUN`` set while the last window is still      A window starts as from idle. The last window's record comes
+post-processed                                  out first, and ``SEQ`` and ``RECORD_COUNT`` count on across
+                                                both runs.
+A sync edge while ``RUN`` is clear, or in       Ignored: it starts no window and ends none, and a later write
+free-running mode                               that sets ``RUN`` or ``SYNC_MODE`` does not recall it.
+A capture running across a change               Every kept window of either mode writes its entry, and a
+                                                discarded window writes none.
+==============================================  ============================================================
+
+A write that lands in the last cycles of a window is decided by the same rule. For
+example, let a free-running window take its last sample at edge L, so that the next one
+would start at L+1. A write that sets ``SYNC_MODE`` with its handshake at L-3 ends the
+free-running windows at L. With the handshake at L-1 it comes too late for that
+boundary: the next free-running window starts at L+1 and then runs in sync mode, until a
+sync edge or ``WIN_LEN`` ends it. A write that clears ``RUN`` at L-3 likewise ends the
+windows at L, and at L-1 lets one more window run its full length. A write that clears
+``SYNC_MODE`` with its handshake at L-1, where L is the last sample of a
+sync-started window, finds at its own decision that no window runs, and starts a
+free-running window at L+3, so that two samples belong to no window.
 
 Where requests meet
 -------------------
@@ -188,7 +252,8 @@ Settings written mid-window                ``FTW``, ``WIN_LEN``, ``DARK``, ``OVR
                                            ``RANGE_THRESH``, ``RESID_THRESH``, ``RATIO`` and
                                            ``LEAK_CLEAR`` take effect from the next window's start.
                                            ``DC_SHIFT`` and ``DC_FREEZE`` act at once. ``RUN`` and
-                                           ``SYNC_MODE`` act from the next strobe.
+                                           ``SYNC_MODE`` act from the next strobe (see Changes of
+                                           mode).
 A full record FIFO                         The new record is lost (see Record). Records in the FIFO
                                            are kept.
 ``STATUS`` write and a hardware event      The event wins: the bit stays set.
