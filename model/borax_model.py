@@ -18,6 +18,7 @@ REG_RANGE_THRESH = 0x018
 REG_RESID_THRESH = 0x01C
 REG_FTW0 = 0x020
 REG_RATIO0 = 0x040
+REG_CAPTURE = 0x060
 
 CTRL_RUN = 1 << 0
 CTRL_SYNC_MODE = 1 << 1
@@ -30,6 +31,9 @@ FLAG_OVR_MEAS = 1 << 1
 FLAG_OVR_REF = 1 << 2
 FLAG_SHORT_BEFORE = 1 << 3
 FLAG_LOST_BEFORE = 1 << 4
+
+CAPTURE_ARM = 1 << 0
+CAPTURE_ENTRIES = 256
 
 MIN_KEPT = 1024
 
@@ -173,6 +177,7 @@ class Registers:
         self.resid_thresh = 0x2000
         self.ftw = [0] * num_tones
         self.ratio = [0x0100] * num_tones
+        self.capture = 0
 
     def write(self, address, data):
         address &= 0xFFFC
@@ -195,6 +200,8 @@ class Registers:
             self.ftw[(address - REG_FTW0) >> 2] = data
         elif REG_RATIO0 + 4 <= address < REG_RATIO0 + 4 * self.num_tones:
             self.ratio[(address - REG_RATIO0) >> 2] = data & MASK16
+        elif address == REG_CAPTURE:
+            self.capture = data & 0x701
         else:
             raise ValueError("model has no writable register at 0x%03x" % address)
 
@@ -215,15 +222,21 @@ class Registers:
 
 # Input conditioning
 def condition(samples, dc_shift, dc_freeze):
-    """Conditioned samples and the DC estimate before each sample."""
+    """Conditioned samples and the DC estimate before each sample.
+
+    dc_shift and dc_freeze are one value for the stream or one per sample, the
+    setting that the update of that sample uses.
+    """
+    shifts = np.broadcast_to(np.asarray(dc_shift, dtype=np.int64), (len(samples),))
+    frozen = np.broadcast_to(np.asarray(dc_freeze, dtype=bool), (len(samples),))
     out = np.zeros(len(samples), dtype=np.int64)
     before = np.zeros(len(samples), dtype=np.int64)
     dc = 0
     for index, x in enumerate(int(v) for v in samples):
         before[index] = dc
         out[index] = min(max(x - (dc >> 16), -2048), 2047)
-        if not dc_freeze:
-            dc = dc + (((x << 16) - dc) >> dc_shift)
+        if not frozen[index]:
+            dc = dc + (((x << 16) - dc) >> int(shifts[index]))
     return out, before
 
 
@@ -332,132 +345,137 @@ def pack_record(distance, level, flags, timestamp=0):
 
 
 # Window sequence
-def plan_windows(starts, writes, num_samples, num_tones=NUM_TONES):
-    """Windows of a sync-mode run with their staged settings.
+#
+# A write at index i has its handshake four adc_clk edges before sample i is
+# taken. It decides every window boundary whose next first sample is i or
+# later, and the DC loop from the update of sample i - 2 on. Index-0 writes
+# come before the stream. A sync at sample s is a pulse timed to start a
+# window whose first sample is s.
+DC_LEAD = 2
 
-    writes is a list of (index, address, data); a write applies to windows
-    that start after its index.
+
+def dc_schedule(writes, num_samples, num_tones=NUM_TONES):
+    """DC_SHIFT and DC_FREEZE as the update of each sample uses them."""
+    regs = Registers(num_tones)
+    shift = np.full(num_samples, regs.dc_shift, dtype=np.int64)
+    freeze = np.zeros(num_samples, dtype=bool)
+    for index, address, data in sorted(writes, key=lambda w: w[0]):
+        regs.write(address, data)
+        begin = max(index - DC_LEAD, 0)
+        shift[begin:] = regs.dc_shift
+        freeze[begin:] = bool(regs.ctrl & CTRL_DC_FREEZE)
+    return {"shift": shift, "freeze": freeze}
+
+
+def plan_windows(syncs, writes, num_samples, num_tones=NUM_TONES):
+    """Every window of the stream, sync-started or free-running, with its staged
+    settings, and the DC settings of every sample.
+
+    Each window notes the sync that started it (None when free-running), and
+    the run it belongs to, counted by the writes that set RUN.
     """
-    if free_running(writes):
-        return plan_free_windows(starts, writes, num_samples, num_tones)
     regs = Registers(num_tones)
     pending = sorted(writes, key=lambda w: w[0])
     position = 0
-    initial = None
+    runs = 0
+    run_was_set = False
 
     def apply_until(index):
-        nonlocal position
-        while position < len(pending) and pending[position][0] < index:
+        nonlocal position, runs, run_was_set
+        while position < len(pending) and pending[position][0] <= index:
             _, address, data = pending[position]
             regs.write(address, data)
+            run_set = bool(regs.ctrl & CTRL_RUN)
+            runs += run_set and not run_was_set
+            run_was_set = run_set
             position += 1
 
-    # Index-0 writes land before the first sample
-    while position < len(pending) and pending[position][0] == 0:
-        regs.write(pending[position][1], pending[position][2])
-        position += 1
-    initial = {"dc_shift": regs.dc_shift, "dc_freeze": bool(regs.ctrl & CTRL_DC_FREEZE)}
+    apply_until(0)
+    if regs.ctrl & CTRL_RUN and not regs.ctrl & CTRL_SYNC_MODE:
+        raise ValueError("RUN set in free-running mode before the stream")
 
-    # Strobes that the syncs give
-    strobes = []
-    for start in starts:
-        apply_until(start)
-        if not regs.ctrl & CTRL_SYNC_MODE:
-            raise NotImplementedError("model covers sync mode only")
-        if regs.dc_shift != initial["dc_shift"] or bool(regs.ctrl & CTRL_DC_FREEZE) != initial["dc_freeze"]:
-            raise NotImplementedError("DC_SHIFT and DC_FREEZE act at once; only index-0 writes are modelled")
-        if regs.ctrl & CTRL_RUN:
-            strobes.append((start, regs.stage()))
-    apply_until(num_samples + 1)
-    if regs.dc_shift != initial["dc_shift"] or bool(regs.ctrl & CTRL_DC_FREEZE) != initial["dc_freeze"]:
-        raise NotImplementedError("DC_SHIFT and DC_FREEZE act at once; only index-0 writes are modelled")
-
+    sync_number = {}
+    for number, sample in enumerate(syncs):
+        if sample in sync_number:
+            raise ValueError("two syncs at sample %d" % sample)
+        sync_number[sample] = number
+    points = sorted(set(syncs) | {w[0] for w in pending if w[0] > 0})
+    point = 0
     windows = []
-    for number, (start, context) in enumerate(strobes):
-        end = start + context["win_len"]
-        if number + 1 < len(strobes):
-            end = min(end, strobes[number + 1][0])
-        count = end - start
-        windows.append({"start": start, "count": count, "kept": count >= MIN_KEPT,
-                        "complete": end <= num_samples, "context": context})
-    return windows, initial
+    current = None
 
-
-# Free-running mode
-def free_run_write(writes):
-    """The write that sets RUN with SYNC_MODE clear, or None.
-
-    Its index is the first sample of the first window: the bench times the
-    write so that the window starts there.
-    """
-    for write in sorted(writes, key=lambda w: w[0]):
-        index, address, data = write
-        if address & 0xFFFC == REG_CTRL and data & CTRL_RUN:
-            return None if data & CTRL_SYNC_MODE else write
-    return None
-
-
-def free_running(writes):
-    return free_run_write(writes) is not None
-
-
-def free_starts(writes, num_samples, num_tones=NUM_TONES):
-    """Starts of back-to-back windows from the RUN write until RUN is cleared.
-
-    A window takes the WIN_LEN and CTRL written before its start; a write at
-    the RUN write's own index counts for the first window.
-    """
-    first = free_run_write(writes)
-    if first is None:
-        raise ValueError("no write sets RUN in free-running mode")
-    regs = Registers(num_tones)
-    pending = sorted(writes, key=lambda w: w[0])
-    position = 0
-    starts = []
-    start = first[0]
-    while start < num_samples:
-        while position < len(pending) and (pending[position][0] < start or pending[position][0] == first[0]):
-            regs.write(pending[position][1], pending[position][2])
-            position += 1
-        if not regs.ctrl & CTRL_RUN:
+    # Decisions only at syncs, writes and the end of the running window
+    while True:
+        end = current["start"] + current["win_len"] if current else None
+        upcoming = points[point] if point < len(points) else None
+        if end is not None and (upcoming is None or end <= upcoming):
+            sample = end
+        elif upcoming is not None:
+            sample = upcoming
+        else:
             break
-        if regs.ctrl & CTRL_SYNC_MODE:
-            raise NotImplementedError("a change from free-running to sync mode is not modelled")
-        starts.append(start)
-        start += regs.win_len
-    return starts
+        if sample == upcoming:
+            point += 1
+        if sample > num_samples:
+            break
+        apply_until(sample)
+        run = bool(regs.ctrl & CTRL_RUN)
+        sync_mode = bool(regs.ctrl & CTRL_SYNC_MODE)
+        length_end = sample == end
+        sync_start = sample in sync_number and run and sync_mode
+        start = sync_start or (run and not sync_mode and (current is None or length_end))
+        if current is not None and (length_end or sync_start):
+            count = sample - current["start"]
+            current.update({"count": count, "kept": count >= MIN_KEPT, "complete": True})
+            windows.append(current)
+            current = None
+        if start:
+            current = {"start": sample, "win_len": regs.win_len, "context": regs.stage(),
+                       "sync": sync_number[sample] if sync_start else None, "run": runs}
+            if sample == num_samples:
+                break
+    if current is not None:
+        current.update({"count": current["win_len"], "kept": True, "complete": False})
+        windows.append(current)
+    return windows, dc_schedule(writes, num_samples, num_tones)
 
 
-def plan_free_windows(starts, writes, num_samples, num_tones=NUM_TONES):
-    """Windows of a free-running run; starts must be those that free_starts gives."""
-    expected = free_starts(writes, num_samples, num_tones)
-    if list(starts) != expected:
-        raise ValueError("free-running starts %s differ from the model's %s" % (list(starts)[:4], expected[:4]))
-    first_index = free_run_write(writes)[0]
-    regs = Registers(num_tones)
-    pending = sorted(writes, key=lambda w: w[0])
+def window_starts(windows):
+    return [w["start"] for w in windows]
+
+
+# Capture
+def pack_phasor(vector):
+    return ((vector[1] & MASK16) << 16) | (vector[0] & MASK16)
+
+
+def capture_entries(windows, writes):
+    """Entries (Mc, R) that a capture writes; a CAPTURE write counts for the
+    windows that end after its index."""
+    control = sorted((i, d) for i, a, d in writes if a & 0xFFFC == REG_CAPTURE)
     position = 0
-    while position < len(pending) and pending[position][0] == 0:
-        regs.write(pending[position][1], pending[position][2])
-        position += 1
-    initial = {"dc_shift": regs.dc_shift, "dc_freeze": bool(regs.ctrl & CTRL_DC_FREEZE)}
-
-    windows = []
-    for start in starts:
-        while position < len(pending) and (pending[position][0] < start or pending[position][0] == first_index):
-            regs.write(pending[position][1], pending[position][2])
+    armed = False
+    tone = 0
+    entries = []
+    for window in windows:
+        if window.get("record") is None:
+            continue
+        end = window["start"] + window["count"]
+        while position < len(control) and control[position][0] < end:
+            data = control[position][1]
+            if data & CAPTURE_ARM and not armed:
+                armed, tone, entries = True, (data >> 8) & 7, []
+            elif not data & CAPTURE_ARM and armed:
+                armed = False
             position += 1
-        context = regs.stage()
-        windows.append({"start": start, "count": context["win_len"], "kept": True,
-                        "complete": start + context["win_len"] <= num_samples, "context": context})
-    for _, address, data in pending[position:]:
-        regs.write(address, data)
-    if regs.dc_shift != initial["dc_shift"] or bool(regs.ctrl & CTRL_DC_FREEZE) != initial["dc_freeze"]:
-        raise NotImplementedError("DC_SHIFT and DC_FREEZE act at once; only index-0 writes are modelled")
-    return windows, initial
+        if armed:
+            step = window["trace"][tone]
+            entries.append((pack_phasor(step["Mc"]), pack_phasor(step["R"])))
+            armed = len(entries) < CAPTURE_ENTRIES
+    return {"tone": tone, "entries": entries, "armed": armed}
 
 
-def run(meas, ref, starts, writes, tables, num_tones=NUM_TONES):
+def run(meas, ref, syncs, writes, tables, num_tones=NUM_TONES):
     """Every window of the stream with its record (None when discarded)."""
     meas = np.asarray(meas, dtype=np.int64)
     ref = np.asarray(ref, dtype=np.int64)
@@ -466,15 +484,15 @@ def run(meas, ref, starts, writes, tables, num_tones=NUM_TONES):
     for channel in (meas, ref):
         if channel.size and (channel.min() < -2048 or channel.max() > 2047):
             raise ValueError("sample outside 12 bits")
-    for earlier, later in zip(starts, starts[1:]):
+    for earlier, later in zip(syncs, syncs[1:]):
         if later - earlier < 24:
-            raise ValueError("starts closer than 24 samples")
+            raise ValueError("syncs closer than 24 samples or out of order")
     if len(tables) != num_tones or any(len(t) != 512 for t in tables):
         raise ValueError("tables must be num_tones x 512 words")
 
-    windows, initial = plan_windows(starts, writes, len(meas), num_tones)
-    y_meas, _ = condition(meas, initial["dc_shift"], initial["dc_freeze"])
-    y_ref, _ = condition(ref, initial["dc_shift"], initial["dc_freeze"])
+    windows, dc = plan_windows(syncs, writes, len(meas), num_tones)
+    y_meas, _ = condition(meas, dc["shift"], dc["freeze"])
+    y_ref, _ = condition(ref, dc["shift"], dc["freeze"])
 
     leak = [[0, 0] for _ in range(num_tones)]
     produced = 0
@@ -509,7 +527,8 @@ def run(meas, ref, starts, writes, tables, num_tones=NUM_TONES):
                        "flags": flags, "leak_before": leak_before,
                        "leak_after": [list(v) for v in leak],
                        "record": pack_record(distance, level, flags)})
-    return windows, {"y_meas": y_meas, "y_ref": y_ref}
+    return windows, {"y_meas": y_meas, "y_ref": y_ref, "dc": dc,
+                     "capture": capture_entries(windows, writes)}
 
 
 def records(windows):
@@ -522,49 +541,77 @@ def read_hex(path):
         return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
 
 
+# A window word: start (32 bits), count (16), sync number + 1 or 0 when
+# free-running (16), flags (8)
+WINDOW_KEPT = 1 << 0
+WINDOW_RUN_END = 1 << 1
+
+
+def window_words(windows):
+    """A word for every window; RUN_END marks the last kept window of a run that
+    another run follows."""
+    kept = [w for w in windows if w["kept"] and w["complete"]]
+    run_ends = {id(a) for a, b in zip(kept, kept[1:]) if b["run"] != a["run"]}
+    words = []
+    for window in windows:
+        flags = WINDOW_KEPT if window["kept"] and window["complete"] else 0
+        flags |= WINDOW_RUN_END if id(window) in run_ends else 0
+        sync = 0 if window["sync"] is None else window["sync"] + 1
+        words.append((window["start"] << 40) | (window["count"] << 24) | (sync << 8) | flags)
+    return words
+
+
 def load_case(folder):
     info = read_hex(folder + "/info.hex")
-    num_samples, num_starts, num_records, num_writes, num_words, num_tones = info[:6]
+    num_samples, num_syncs, num_records, num_writes, num_words, num_tones, num_windows, num_entries = info[:8]
     stim = read_hex(folder + "/stim.hex")
     words = read_hex(folder + "/tables.hex")
+    capture = read_hex(folder + "/capture.hex")
     case = {
         "meas": [signed(v >> 12, 12) for v in stim],
         "ref": [signed(v, 12) for v in stim],
-        "starts": read_hex(folder + "/starts.hex"),
+        "syncs": read_hex(folder + "/syncs.hex"),
         "writes": [(v >> 48, (v >> 32) & MASK16, v & MASK32) for v in read_hex(folder + "/writes.hex")],
         "tables": [words[t * 512:(t + 1) * 512] for t in range(num_tones)],
         "expect": read_hex(folder + "/expect.hex"),
+        "windows": read_hex(folder + "/windows.hex"),
+        "capture": [(v >> 32, v & MASK32) for v in capture],
         "num_tones": num_tones,
     }
-    lengths = (len(case["meas"]), len(case["starts"]), len(case["expect"]), len(case["writes"]), len(words))
-    if lengths != (num_samples, num_starts, num_records, num_writes, num_words):
+    lengths = (len(case["meas"]), len(case["syncs"]), len(case["expect"]), len(case["writes"]), len(words),
+               len(case["windows"]), len(capture))
+    if lengths != (num_samples, num_syncs, num_records, num_writes, num_words, num_windows, num_entries):
         raise ValueError("%s: file lengths %s disagree with info.hex" % (folder, lengths))
     return case
 
 
 def main(argv):
     import argparse
-    parser = argparse.ArgumentParser(description="Run the model on case folders and compare with expect.hex.")
+    parser = argparse.ArgumentParser(description="Run the model on case folders and compare with their files.")
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--trace", action="store_true", help="print every tone's post-processing values")
     args = parser.parse_args(argv)
     failed = 0
     for folder in args.folders:
         case = load_case(folder)
-        windows, _ = run(case["meas"], case["ref"], case["starts"], case["writes"], case["tables"],
-                         case["num_tones"])
+        windows, signals = run(case["meas"], case["ref"], case["syncs"], case["writes"], case["tables"],
+                               case["num_tones"])
         got = records(windows)
-        print("%s: %d windows, %d records" % (folder, len(windows), len(got)))
+        print("%s: %d windows, %d records, %d capture entries" % (folder, len(windows), len(got),
+                                                                 len(signals["capture"]["entries"])))
         for window in windows:
             record = window["record"]
-            print("  start %6d count %5d  %s" % (window["start"], window["count"],
-                                                 "%024x" % record if record is not None else "discarded"))
+            origin = "free" if window["sync"] is None else "sync %d" % window["sync"]
+            print("  start %6d count %5d %-8s run %d  %s" % (
+                window["start"], window["count"], origin, window["run"],
+                "%024x" % record if record is not None else "discarded"))
             if args.trace and record is not None:
                 for tone, step in enumerate(window["trace"]):
                     print("    tone %d %s" % (tone, " ".join("%s=%s" % item for item in step.items())))
-        if got != case["expect"]:
+        if (got != case["expect"] or window_words(windows) != case["windows"]
+                or signals["capture"]["entries"] != case["capture"]):
             failed += 1
-            print("  MISMATCH with expect.hex")
+            print("  MISMATCH with the case files")
     return 1 if failed else 0
 
 

@@ -18,6 +18,7 @@ WRITE_GUARD = 256
 TAIL = 800
 MAX_SAMPLES = 20000
 NUM_TONES = model.NUM_TONES
+POST_SPAN = 150 * NUM_TONES
 
 # Tones at m x 78.125 kHz plus a small odd offset, so that a 1,024-sample
 # window holds almost whole cycles and every phase bit still toggles
@@ -129,22 +130,79 @@ def distance_error(value, ideal):
 
 
 # Case files
-def check_case(name, meas, ref, starts, writes, windows):
+#
+# The bench aims the handshake of each timed write four adc_clk edges before
+# the sample of its index, which must be even to fall on a cfg_clk edge. Writes
+# that share an index follow the first as soon as the bus allows, so the case
+# must not depend on when they land, and each one holds the bus for about
+# BUS_SLOT samples, its read-back of a clamped field as long again.
+BUS_SLOT = 16
+FIRST_TIMED = 64
+
+# The bench reads RECORD_COUNT this many samples after the end of the last
+# kept window of a run that another run follows, once its record is out.
+COUNT_READ = POST_SPAN + 16
+
+
+def follower_shift(writes, delay):
+    """The writes with every one that shares its index with an earlier one moved on by delay."""
+    moved = []
+    for number, write in enumerate(writes):
+        if number > 0 and write[0] > 0 and writes[number - 1][0] == write[0]:
+            write = (write[0] + delay,) + write[1:]
+        moved.append(write)
+    return sorted(moved, key=lambda w: w[0])
+
+
+def plan_outline(syncs, writes, num_samples):
+    windows, dc = model.plan_windows(syncs, writes, num_samples)
+    outline = [(w["start"], w.get("count"), w["sync"], w["context"]) for w in windows]
+    return outline, dc["shift"].tolist(), dc["freeze"].tolist()
+
+
+def check_case(name, meas, ref, syncs, writes, windows):
     if len(meas) >= MAX_SAMPLES:
         raise ValueError("%s: %d samples" % (name, len(meas)))
-    if starts != sorted(starts) or any(b - a < 24 for a, b in zip(starts, starts[1:])):
-        raise ValueError("%s: starts out of order or closer than 24" % name)
-    run_write = model.free_run_write(writes)
-    for write in writes:
-        if write == run_write:
-            continue
-        index = write[0]
-        for start in starts:
-            if 0 <= start - index <= WRITE_GUARD:
-                raise ValueError("%s: start %d within %d samples after write at %d"
-                                 % (name, start, WRITE_GUARD, index))
+    if syncs != sorted(syncs) or any(b - a < 24 for a, b in zip(syncs, syncs[1:])):
+        raise ValueError("%s: syncs out of order or closer than 24" % name)
     if [w[0] for w in writes] != sorted(w[0] for w in writes):
         raise ValueError("%s: writes out of order" % name)
+
+    # handshakes the bench can place
+    groups = {}
+    for index, address, _ in writes:
+        if index == 0:
+            continue
+        if index % 2 or index < FIRST_TIMED:
+            raise ValueError("%s: write at %d, timed writes need an even index from %d" % (name, index, FIRST_TIMED))
+        slots = 2 if address & 0xFFFC in (model.REG_WIN_LEN, model.REG_DC_SHIFT) else 1
+        groups[index] = groups.get(index, 0) + slots
+    indices = sorted(groups)
+    for first, second in zip(indices, indices[1:]):
+        if second - first < BUS_SLOT * (groups[first] + 1):
+            raise ValueError("%s: writes at %d and %d leave the bus no time" % (name, first, second))
+
+    # the writes after the first at an index may land anywhere in the guard
+    exact = plan_outline(syncs, writes, len(meas))
+    for delay in range(BUS_SLOT, WRITE_GUARD + 1, BUS_SLOT):
+        if plan_outline(syncs, follower_shift(writes, delay), len(meas)) != exact:
+            raise ValueError("%s: a write that follows another at its index changes the case when %d samples late"
+                             % (name, delay))
+
+    # capture control away from post-processing, and no write where the bench
+    # reads RECORD_COUNT between runs
+    kept = [w for w in windows if w["kept"]]
+    for index, address, _ in writes:
+        for window in kept:
+            end = window["start"] + window["count"]
+            if address & 0xFFFC == model.REG_CAPTURE and end - BUS_SLOT <= index <= end + POST_SPAN + BUS_SLOT:
+                raise ValueError("%s: CAPTURE written at %d, while the window ending at %d is post-processed"
+                                 % (name, index, end))
+    for word, window in zip(model.window_words(windows), windows):
+        read = window["start"] + window["count"] + COUNT_READ
+        if word & model.WINDOW_RUN_END and any(read - BUS_SLOT <= w[0] <= read + 3 * BUS_SLOT for w in writes):
+            raise ValueError("%s: a write at the RECORD_COUNT read at %d" % (name, read))
+
     last_end = max(w["start"] + w["count"] for w in windows)
     if not all(w["complete"] for w in windows) or last_end + TAIL > len(meas):
         raise ValueError("%s: stream ends less than %d samples after the last window" % (name, TAIL))
@@ -157,21 +215,26 @@ def write_hex(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(root, name, meas, ref, starts, writes, tables, windows):
-    check_case(name, meas, ref, starts, writes, windows)
+def write_case(root, name, meas, ref, syncs, writes, tables, windows, capture=None):
+    check_case(name, meas, ref, syncs, writes, windows)
     expected = model.records(windows)
+    entries = capture["entries"] if capture else []
+    window_words = model.window_words(windows)
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     table_words = [word for table in tables for word in table]
     write_hex(os.path.join(folder, "info.hex"), ["%08x" % v for v in (
-        len(meas), len(starts), len(expected), len(writes), len(table_words), NUM_TONES)])
+        len(meas), len(syncs), len(expected), len(writes), len(table_words), NUM_TONES, len(window_words),
+        len(entries))])
     write_hex(os.path.join(folder, "writes.hex"),
               ["%08x%04x%08x" % (i, a & 0xFFFF, d & model.MASK32) for i, a, d in writes])
     write_hex(os.path.join(folder, "tables.hex"), ["%08x" % w for w in table_words])
     write_hex(os.path.join(folder, "stim.hex"),
               ["%06x" % (((int(m) & 0xFFF) << 12) | (int(r) & 0xFFF)) for m, r in zip(meas, ref)])
-    write_hex(os.path.join(folder, "starts.hex"), ["%08x" % s for s in starts])
+    write_hex(os.path.join(folder, "syncs.hex"), ["%08x" % s for s in syncs])
+    write_hex(os.path.join(folder, "windows.hex"), ["%018x" % w for w in window_words])
     write_hex(os.path.join(folder, "expect.hex"), ["%024x" % r for r in expected])
+    write_hex(os.path.join(folder, "capture.hex"), ["%08x%08x" % entry for entry in entries])
     return expected
 
 
@@ -201,7 +264,8 @@ def schedule_writes(settings, starts):
                    if settings[number - 1].get(address) != value]
         if not changes:
             continue
-        index = starts[number] - WRITE_GUARD - 1 - 8
+        index = starts[number] - WRITE_GUARD - 9
+        index -= index % 2
         if index <= starts[number - 1]:
             raise ValueError("no room for the writes of window %d" % number)
         writes += [(index, address, value) for address, value in changes]
@@ -699,13 +763,13 @@ def case_freerun(root):
     registers = model.Registers()
     registers.write(model.REG_WIN_LEN, FREE_PLAN[-1][0])
     num_samples = starts[-1] + registers.win_len + TAIL
-    if model.free_starts(writes, num_samples) != starts:
-        raise AssertionError("freerun case: starts %s, model %s" % (starts, model.free_starts(writes, num_samples)))
+    windows, dc = model.plan_windows([], writes, num_samples)
+    if model.window_starts(windows) != starts:
+        raise AssertionError("freerun case: starts %s, model %s" % (starts, model.window_starts(windows)))
     tables = make_tables(rng)
 
     turns = list(np.linspace(0.21, 0.79, len(starts)))
     delays = [t * 2.0 ** 32 / ftws[0] for t in turns]
-    windows, initial = model.plan_windows(starts, writes, num_samples)
     scene = Scene(num_samples, ftws)
     scene.ref_amp = [410, 400, 390, 380]
     scene.meas_amp = [490, 450, 410, 370]
@@ -718,11 +782,11 @@ def case_freerun(root):
     blank(scene, windows)
     meas, ref = scene.render(rng)
 
-    windows, _ = model.run(meas, ref, starts, writes, tables)
-    if [w["count"] for w in windows] != [1024, 1280, 8192, 1024, 1500] or initial["dc_shift"] != 8:
+    windows, _ = model.run(meas, ref, [], writes, tables)
+    if [w["count"] for w in windows] != [1024, 1280, 8192, 1024, 1500] or dc["shift"][0] != 8:
         raise AssertionError("freerun case: clamped lengths %s, DC_SHIFT %d"
-                             % ([w["count"] for w in windows], initial["dc_shift"]))
-    expected = write_case(root, "freerun", meas, ref, starts, writes, tables, windows)
+                             % ([w["count"] for w in windows], dc["shift"][0]))
+    expected = write_case(root, "freerun", meas, ref, [], writes, tables, windows)
     summarize("freerun", windows, [ideal_distance(ftws, d) for d in delays])
     return expected
 

@@ -299,25 +299,120 @@ def test_free_running_matches_sync():
     timed = cases.schedule_writes(settings, starts)
     writes += timed + [(starts[-1] + 100, model.REG_CTRL, 0)]
     num_samples = starts[-1] + lengths[-1] + cases.TAIL
-    assert model.free_starts(writes, num_samples) == starts
+    assert model.window_starts(model.plan_windows([], writes, num_samples)[0]) == starts
     rng = np.random.default_rng(12)
     meas = rng.integers(-600, 600, num_samples)
     ref = rng.integers(-600, 600, num_samples)
-    free, _ = model.run(meas, ref, starts, writes, cases.zero_tables())
+    free, _ = model.run(meas, ref, [], writes, cases.zero_tables())
     synced = cases.config_writes(ftws, ratios, win_len=lengths[0]) + timed
     sync, _ = model.run(meas, ref, starts, synced, cases.zero_tables())
     assert [w["count"] for w in free] == lengths
+    assert all(w["sync"] is None for w in free) and [w["sync"] for w in sync] == list(range(len(starts)))
     assert model.records(free) == model.records(sync)
 
-    # Without the stop, windows go on to the end of the stream
+    # Syncs in free-running mode change nothing; without the stop, windows
+    # go on past the end of the stream
+    ignored, _ = model.run(meas, ref, [s + 500 for s in starts], writes, cases.zero_tables())
+    assert model.records(ignored) == model.records(free)
     endless = [w for w in writes if w[0] != starts[-1] + 100]
-    assert len(model.free_starts(endless, num_samples)) > len(starts)
-    try:
-        model.run(meas, ref, starts[:-1], writes, cases.zero_tables())
-    except ValueError:
-        pass
-    else:
-        raise AssertionError("free-running starts that the writes do not give were accepted")
+    beyond = model.plan_windows([], endless, num_samples)[0]
+    assert len(beyond) > len(starts) and not beyond[-1]["complete"]
+
+
+# Mode changes, with the boundaries worked by hand from the interface
+# specification, section Changes of mode. A write at index i decides a
+# boundary whose next first sample is i or later.
+RUN = model.CTRL_RUN
+SYNC = model.CTRL_RUN | model.CTRL_SYNC_MODE
+
+
+def outline(syncs, writes, num_samples=20000):
+    windows, _ = model.plan_windows(syncs, [(0, model.REG_WIN_LEN, 1024)] + writes, num_samples)
+    return [(w["start"], w["count"], w["sync"]) for w in windows]
+
+
+def test_sync_mode_changes():
+    # set while free-running: just in time, too late, and in mid-window with a sync
+    assert outline([4000], [(1000, model.REG_CTRL, RUN), (3048, model.REG_CTRL, SYNC)]) == [
+        (1000, 1024, None), (2024, 1024, None), (4000, 1024, 0)]
+    assert outline([3500], [(1000, model.REG_CTRL, RUN), (3050, model.REG_CTRL, SYNC)]) == [
+        (1000, 1024, None), (2024, 1024, None), (3048, 452, None), (3500, 1024, 0)]
+    assert outline([2600], [(1000, model.REG_CTRL, RUN), (2500, model.REG_CTRL, SYNC)]) == [
+        (1000, 1024, None), (2024, 576, None), (2600, 1024, 0)]
+
+    # cleared while a sync-started window runs: free windows follow at once,
+    # or two samples late when the write misses the boundary, or mid-window
+    base = [(0, model.REG_CTRL, SYNC)]
+    assert outline([500], base + [(1524, model.REG_CTRL, RUN), (3000, model.REG_CTRL, 0)]) == [
+        (500, 1024, 0), (1524, 1024, None), (2548, 1024, None)]
+    assert outline([500], base + [(1526, model.REG_CTRL, RUN), (3000, model.REG_CTRL, 0)]) == [
+        (500, 1024, 0), (1526, 1024, None), (2550, 1024, None)]
+    assert outline([500, 1000], base + [(800, model.REG_CTRL, RUN), (1800, model.REG_CTRL, 0)]) == [
+        (500, 1024, 0), (1524, 1024, None)]
+
+    # a sync counts only when RUN and SYNC_MODE are set at its own decision
+    assert outline([600, 1400], [(0, model.REG_CTRL, model.CTRL_SYNC_MODE), (1400, model.REG_CTRL, SYNC)]) == [
+        (1400, 1024, 1)]
+    assert outline([600, 1400], [(0, model.REG_CTRL, model.CTRL_SYNC_MODE), (1402, model.REG_CTRL, SYNC)]) == []
+    assert outline([1300], [(1000, model.REG_CTRL, RUN), (1300, model.REG_CTRL, SYNC),
+                            (1900, model.REG_CTRL, 0)]) == [(1000, 300, None), (1300, 1024, 0)]
+
+
+def test_run_changes():
+    # cleared mid-window, the window runs on; cleared and set within a window
+    assert outline([], [(1000, model.REG_CTRL, RUN), (1500, model.REG_CTRL, 0)]) == [(1000, 1024, None)]
+    assert outline([], [(1000, model.REG_CTRL, RUN), (1500, model.REG_CTRL, 0), (1700, model.REG_CTRL, RUN),
+                        (3500, model.REG_CTRL, 0)]) == [(1000, 1024, None), (2024, 1024, None), (3048, 1024, None)]
+
+    # cleared in the last cycles: just in time and one sample late
+    assert outline([], [(1000, model.REG_CTRL, RUN), (2024, model.REG_CTRL, 0)]) == [(1000, 1024, None)]
+    assert outline([], [(0, model.REG_WIN_LEN, 1025), (1000, model.REG_CTRL, RUN),
+                        (2026, model.REG_CTRL, 0)]) == [(1000, 1025, None), (2025, 1025, None)]
+
+    # a second run from a write during post-processing, in sync mode a sync while RUN is clear
+    windows, _ = model.plan_windows([], [(1000, model.REG_CTRL, RUN), (1500, model.REG_CTRL, 0),
+                                         (2124, model.REG_CTRL, RUN), (2500, model.REG_CTRL, 0)], 8000)
+    assert [(w["start"], w["run"]) for w in windows] == [(1000, 1), (2124, 2)]
+    assert outline([500, 1000, 3000], [(0, model.REG_CTRL, SYNC), (800, model.REG_CTRL, model.CTRL_SYNC_MODE),
+                                       (1700, model.REG_CTRL, SYNC)]) == [(500, 1024, 0), (3000, 1024, 2)]
+
+
+def test_dc_settings_act_at_once():
+    writes = [(0, model.REG_DC_SHIFT, 10), (1000, model.REG_DC_SHIFT, 0x11),
+              (2000, model.REG_CTRL, model.CTRL_DC_FREEZE), (2400, model.REG_DC_SHIFT, 0x25),
+              (3000, model.REG_CTRL, 0)]
+    dc = model.dc_schedule(writes, 4000)
+    assert list(dc["shift"][[0, 997, 998, 2397, 2398]]) == [10, 10, 16, 16, 8]
+    assert list(dc["freeze"][[1997, 1998, 2997, 2998]]) == [False, True, True, False]
+
+    # a per-sample setting equals the stream run in pieces
+    rng = np.random.default_rng(9)
+    samples = rng.integers(-1500, 1500, 4000) + 400
+    conditioned, before = model.condition(samples, dc["shift"], dc["freeze"])
+    first, first_before = model.condition(samples[:998], 10, False)
+    assert np.array_equal(conditioned[:998], first) and np.array_equal(before[:998], first_before)
+    assert before[1999] == before[2998] and before[2998] != before[2999]
+
+
+def test_capture_across_windows():
+    ftws, ratios = cases.tone_words()
+    writes = cases.config_writes(ftws, ratios, ctrl=0) + [(500, model.REG_CAPTURE, 0x201),
+                                                          (1000, model.REG_CTRL, RUN), (3000, model.REG_CTRL, SYNC),
+                                                          (5500, model.REG_CTRL, 0)]
+    syncs = [3600, 4300]
+    rng = np.random.default_rng(4)
+    meas = rng.integers(-600, 600, 7000)
+    ref = rng.integers(-600, 600, 7000)
+    windows, signals = model.run(meas, ref, syncs, writes, cases.zero_tables())
+    assert [(w["start"], w["count"], w["record"] is not None) for w in windows] == [
+        (1000, 1024, True), (2024, 1024, True), (3600, 700, False), (4300, 1024, True)]
+    kept = [w for w in windows if w["record"] is not None]
+    capture = signals["capture"]
+    assert capture["tone"] == 2 and capture["armed"] and len(capture["entries"]) == 3
+    assert capture["entries"][2] == (model.pack_phasor(kept[2]["trace"][2]["Mc"]),
+                                     model.pack_phasor(kept[2]["trace"][2]["R"]))
+    _, stopped = model.run(meas, ref, syncs, writes + [(3100, model.REG_CAPTURE, 0)], cases.zero_tables())
+    assert len(stopped["capture"]["entries"]) == 2 and not stopped["capture"]["armed"]
 
 
 def test_sequence_wraps_and_overrange():
@@ -345,18 +440,38 @@ def test_checks_reject_bad_input():
     assert not lowest_bit_toggles([1, 3]) and not lowest_bit_toggles([])
     assert mean_within([0.5, -0.4], BIAS_LIMIT) and not mean_within([1.0, 0.2, 0.1], BIAS_LIMIT)
     assert not mean_within([], BIAS_LIMIT)
-    try:
-        cases.check_case("bad", [0] * 3000, [0] * 3000, [300, 310], [], [])
-    except ValueError:
-        pass
-    else:
-        raise AssertionError("starts 10 apart were accepted")
-    try:
-        cases.check_case("bad", [0] * 3000, [0] * 3000, [300], [(100, model.REG_CTRL, 3)], [])
-    except ValueError:
-        pass
-    else:
-        raise AssertionError("a start 200 samples after a write was accepted")
+    def rejected(syncs, writes, num_samples=4000):
+        windows, _ = model.plan_windows(syncs, writes, num_samples)
+        try:
+            cases.check_case("bad", [0] * num_samples, [0] * num_samples, syncs, writes, windows)
+        except ValueError:
+            return True
+        return False
+
+    sync_mode = [(0, model.REG_CTRL, SYNC)]
+    assert not rejected([300, 1500], sync_mode)
+    assert rejected([300, 310], sync_mode)
+    assert rejected([300], [(0, model.REG_CTRL, model.CTRL_SYNC_MODE), (101, model.REG_CTRL, SYNC)])
+    assert rejected([300], [(0, model.REG_CTRL, model.CTRL_SYNC_MODE), (40, model.REG_CTRL, SYNC)])
+    assert rejected([300, 1800], sync_mode + [(1000, model.REG_WIN_LEN, 1100), (1020, model.REG_LMS_MU, 2)])
+    assert not rejected([300, 1800], sync_mode + [(1000, model.REG_WIN_LEN, 1100), (1100, model.REG_LMS_MU, 2)])
+
+    # a write that follows another at its index must not matter
+    free = [(0, model.REG_CTRL, 0), (300, model.REG_CTRL, RUN)]
+    assert rejected([], free + [(1200, model.REG_LMS_MU, 2), (1200, model.REG_CTRL, 0)])
+    assert not rejected([], free + [(1400, model.REG_LMS_MU, 2), (1400, model.REG_CTRL, 0)])
+    assert not rejected([], free + [(1000, model.REG_DC_SHIFT, 9), (1400, model.REG_CTRL, 0)])
+    assert rejected([], free + [(1000, model.REG_LMS_MU, 2), (1000, model.REG_DC_SHIFT, 9),
+                                (1400, model.REG_CTRL, 0)])
+
+    # CAPTURE while a window is post-processed, a write while RECORD_COUNT is
+    # read between runs, a run that never ends
+    assert rejected([300], sync_mode + [(1500, model.REG_CAPTURE, 1)])
+    assert not rejected([300], sync_mode + [(2200, model.REG_CAPTURE, 1)])
+    run_twice = free + [(600, model.REG_CTRL, 0), (1440, model.REG_CTRL, RUN), (1800, model.REG_CTRL, 0)]
+    assert not rejected([], run_twice, 4200)
+    assert rejected([], run_twice + [(1930, model.REG_LMS_MU, 2)], 4200)
+    assert rejected([], run_twice[:-1], 4200)
 
 
 # Case folders as the testbench reads them
@@ -367,8 +482,10 @@ def test_case_files_reproduce():
     assert not missing, "case folders missing: %s" % missing
     for name in names:
         case = model.load_case(os.path.join(root, name))
-        windows, _ = model.run(case["meas"], case["ref"], case["starts"], case["writes"], case["tables"])
+        windows, signals = model.run(case["meas"], case["ref"], case["syncs"], case["writes"], case["tables"])
         assert model.records(windows) == case["expect"], name
+        assert model.window_words(windows) == case["windows"], name
+        assert signals["capture"]["entries"] == case["capture"], name
         assert all(r >> 64 == 0 for r in case["expect"])
 
 

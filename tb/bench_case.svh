@@ -1,7 +1,5 @@
 // Case files from the reference model, and the common steps of a run
 
-  int  start_length [MaxStarts];
-  bit  start_runs [MaxStarts];
   int  kept_total = 0;
 
   function automatic bit file_exists(string path);
@@ -20,10 +18,11 @@
 
   task automatic load_case(string name);
     string folder;
-    string files [6];
+    string files [8];
     case_name = name;
     folder = {"tests/cases/", name, "/"};
-    files = '{"info.hex", "writes.hex", "tables.hex", "stim.hex", "starts.hex", "expect.hex"};
+    files = '{"info.hex", "writes.hex", "tables.hex", "stim.hex", "syncs.hex", "windows.hex", "expect.hex",
+              "capture.hex"};
     foreach (files[index]) begin
       if (!file_exists({folder, files[index]})) begin
         fail($sformatf("case %s: %s%s is missing", name, folder, files[index]));
@@ -33,158 +32,98 @@
     for (int index = 0; index < 8; index++) case_info[index] = '0;
     $readmemh({folder, "info.hex"}, case_info);
     case_samples = case_info[0];
-    case_start_count = case_info[1];
+    case_sync_count = case_info[1];
     case_records = case_info[2];
     case_write_count = case_info[3];
     case_table_words = case_info[4];
     case_tones = case_info[5];
-    if (case_samples <= 0 || case_samples > MaxSamples || case_start_count <= 0 || case_start_count > MaxStarts ||
+    case_window_count = case_info[6];
+    case_entries = case_info[7];
+    if (case_samples <= 0 || case_samples > MaxSamples || case_sync_count < 0 || case_sync_count > MaxStarts ||
         case_records <= 0 || case_records > MaxRecords || case_write_count > MaxWrites ||
-        case_table_words > MaxTable || case_table_words != case_tones * 512) begin
-      fail($sformatf("case %s: info.hex out of range: %0d samples, %0d starts, %0d records, %0d writes, %0d table words, %0d tones",
-                     name, case_samples, case_start_count, case_records, case_write_count, case_table_words,
-                     case_tones));
+        case_table_words > MaxTable || case_table_words != case_tones * 512 || case_window_count < case_records ||
+        case_window_count > MaxStarts || case_entries < 0 || case_entries > 256) begin
+      fail($sformatf("case %s: info.hex out of range: %0d samples, %0d syncs, %0d records, %0d writes, %0d table words, %0d tones, %0d windows, %0d capture entries",
+                     name, case_samples, case_sync_count, case_records, case_write_count, case_table_words,
+                     case_tones, case_window_count, case_entries));
       finish_run();
     end
     $readmemh({folder, "stim.hex"}, stim, 0, case_samples - 1);
-    $readmemh({folder, "starts.hex"}, case_starts, 0, case_start_count - 1);
+    if (case_sync_count > 0) $readmemh({folder, "syncs.hex"}, case_syncs, 0, case_sync_count - 1);
+    $readmemh({folder, "windows.hex"}, case_windows, 0, case_window_count - 1);
     $readmemh({folder, "expect.hex"}, case_expect, 0, case_records - 1);
     $readmemh({folder, "tables.hex"}, case_tables, 0, case_table_words - 1);
     if (case_write_count > 0) $readmemh({folder, "writes.hex"}, case_writes, 0, case_write_count - 1);
+    if (case_entries > 0) $readmemh({folder, "capture.hex"}, case_capture, 0, case_entries - 1);
     checks++;
     if (case_tones != num_tones)
       fail($sformatf("case %s is for %0d tones, the ID register says %0d", name, case_tones, num_tones));
-    find_kept_windows();
-    $display("case %s: %0d samples, %0d starts, %0d records, %0d writes, %0d discarded windows", name, case_samples,
-             case_start_count, case_records, case_write_count, case_shorts);
+    read_windows();
+    $display("case %s: %0d samples, %0d syncs, %0d records, %0d writes, %0d discarded windows, %0d capture entries",
+             name, case_samples, case_sync_count, case_records, case_write_count, case_shorts, case_entries);
   endtask
 
-  // Which starts give a record: the starts and the writes decide each window's
-  // length, and a window cut below 1,024 samples is discarded
-  function automatic void find_kept_windows();
-    int          write_index;
-    int          win_len;
-    logic [31:0] ctrl;
+  // The model's windows: start (71:40), count (39:24), sync number + 1 or 0
+  // when free-running (23:8), kept (0) and last of a run (1). The bench takes
+  // the kept ones, and checks that the windows follow each other, that each
+  // sync-started one starts at its sync, and that a window is discarded
+  // exactly when it is shorter than 1,024 samples.
+  function automatic void read_windows();
+    int          start;
+    int          count;
+    int          sync;
+    logic [7:0]  flags;
+    int          last_end;
     logic [15:0] address;
     logic [31:0] data;
-    int          active;
-    int          length;
-    write_index = 0;
-    win_len = 1024;
-    ctrl = '0;
-    case_free = 1'b0;
-    free_run_write = -1;
     for (int index = 1; index < case_write_count; index++)
       if (case_writes[index][79:48] < case_writes[index - 1][79:48])
         fail($sformatf("case %s: timed writes out of order at line %0d", case_name, index));
-    for (int index = 1; index < case_start_count; index++)
-      if (case_starts[index] < case_starts[index - 1] + 24)
-        fail($sformatf("case %s: starts %0d and %0d are closer than 24 samples", case_name, index - 1, index));
+    for (int index = 1; index < case_sync_count; index++)
+      if (case_syncs[index] < case_syncs[index - 1] + 24)
+        fail($sformatf("case %s: syncs %0d and %0d are closer than 24 samples", case_name, index - 1, index));
+    case_capture_tone = -1;
     for (int index = 0; index < case_write_count; index++) begin
       address = case_writes[index][47:32] & 16'hFFFC;
       data = case_writes[index][31:0];
-      if (address == RegCtrl && data[0] && free_run_write < 0) begin
-        case_free = !data[1];
-        free_run_write = case_free ? index : case_write_count;
-      end
-    end
-    if (case_free) begin
-      find_free_windows();
-      return;
-    end
-    for (int start = 0; start < case_start_count; start++) begin
-      while (write_index < case_write_count && case_writes[write_index][79:48] <= case_starts[start]) begin
-        address = case_writes[write_index][47:32] & 16'hFFFC;
-        data = case_writes[write_index][31:0];
-        if (address == RegCtrl) ctrl = data;
-        if (address == RegWinLen) win_len = clamp(int'(data[13:0]), 1024, 8192);
-        write_index++;
-      end
-      start_runs[start] = ctrl[0] && ctrl[1];
-      start_length[start] = win_len;
+      if (address == RegCapture && data[0] && case_capture_tone < 0) case_capture_tone = int'(data[10:8]);
     end
 
     kept_total = 0;
     case_shorts = 0;
-    active = -1;
-    for (int start = 0; start < case_start_count; start++) begin
-      if (!start_runs[start]) continue;
-      if (active >= 0) begin
-        length = case_starts[start] - case_starts[active];
-        if (length > start_length[active]) length = start_length[active];
-        if (length >= 1024) begin
-          if (kept_total < MaxRecords) begin
-            kept_start[kept_total] = active;
-            kept_length[kept_total] = length;
-          end
-          kept_total++;
-        end else begin
-          case_shorts++;
+    last_end = 0;
+    for (int index = 0; index < case_window_count; index++) begin
+      start = int'(case_windows[index][71:40]);
+      count = int'(case_windows[index][39:24]);
+      sync = int'(case_windows[index][23:8]) - 1;
+      flags = case_windows[index][7:0];
+      checks++;
+      if (start < last_end || start + count > case_samples)
+        fail($sformatf("case %s: window %0d at %0d..%0d overlaps the one before or leaves the stream", case_name, index,
+                       start, start + count));
+      if (sync >= 0 && (sync >= case_sync_count || int'(case_syncs[sync]) != start))
+        fail($sformatf("case %s: window %0d at %0d was started by sync %0d, which is not there", case_name, index,
+                       start, sync));
+      if (flags[0] != (count >= 1024))
+        fail($sformatf("case %s: window %0d of %0d samples is %s", case_name, index, count,
+                       flags[0] ? "kept" : "discarded"));
+      if (flags[0]) begin
+        if (kept_total < MaxRecords) begin
+          kept_first[kept_total] = start;
+          kept_length[kept_total] = count;
+          kept_sync[kept_total] = sync;
+          kept_run_end[kept_total] = flags[1];
         end
+        kept_total++;
+      end else begin
+        case_shorts++;
       end
-      active = start;
-    end
-    if (active >= 0) begin
-      if (kept_total < MaxRecords) begin
-        kept_start[kept_total] = active;
-        kept_length[kept_total] = start_length[active];
-      end
-      kept_total++;
+      last_end = start + count;
     end
     checks++;
     if (kept_total != case_records) begin
-      fail($sformatf("case %s: the starts and writes give %0d kept windows, info.hex %0d records", case_name,
-                     kept_total, case_records));
-      if (kept_total < case_records) case_records = kept_total;
-    end
-  endfunction
-
-  // Free-running windows follow each other from the sample index of the RUN
-  // write until a start finds RUN clear. Each takes the WIN_LEN written before
-  // its start, clamped to the field's range. The case's starts must agree.
-  function automatic void find_free_windows();
-    int          write_index;
-    int          win_len;
-    int          start;
-    logic [31:0] ctrl;
-    logic [15:0] address;
-    logic [31:0] data;
-    write_index = 0;
-    win_len = 1024;
-    ctrl = '0;
-    kept_total = 0;
-    case_shorts = 0;
-    start = int'(case_writes[free_run_write][79:48]);
-    while (start < case_samples) begin
-      while (write_index < case_write_count &&
-             (int'(case_writes[write_index][79:48]) < start || write_index == free_run_write)) begin
-        address = case_writes[write_index][47:32] & 16'hFFFC;
-        data = case_writes[write_index][31:0];
-        if (address == RegCtrl) ctrl = data;
-        if (address == RegWinLen) win_len = clamp(int'(data[13:0]), 1024, 8192);
-        write_index++;
-      end
-      if (!ctrl[0]) break;
-      if (ctrl[1]) fail($sformatf("case %s: a change to sync mode during free-running windows", case_name));
-      checks++;
-      if (kept_total >= case_start_count || int'(case_starts[kept_total]) != start) begin
-        fail($sformatf("case %s: free-running window %0d starts at %0d, starts.hex says %0d", case_name, kept_total,
-                       start, (kept_total < case_start_count) ? int'(case_starts[kept_total]) : -1));
-        break;
-      end
-      if (kept_total < MaxRecords) begin
-        kept_start[kept_total] = kept_total;
-        kept_length[kept_total] = win_len;
-      end
-      start_runs[kept_total] = 1'b1;
-      start_length[kept_total] = win_len;
-      kept_total++;
-      start += win_len;
-    end
-    checks++;
-    if (kept_total != case_records || kept_total != case_start_count) begin
-      fail($sformatf("case %s: the writes give %0d free-running windows, info.hex %0d starts and %0d records",
-                     case_name, kept_total, case_start_count, case_records));
+      fail($sformatf("case %s: windows.hex gives %0d kept windows, info.hex %0d records", case_name, kept_total,
+                     case_records));
       if (kept_total < case_records) case_records = kept_total;
     end
   endfunction
@@ -221,8 +160,7 @@
     at_drive();
     case_t0 = cycle + 48;
     clear_syncs();
-    if (!case_free)
-      for (int start = 0; start < case_start_count; start++) add_sync(case_t0 + case_starts[start]);
+    for (int sync = 0; sync < case_sync_count; sync++) add_sync(case_t0 + case_syncs[sync]);
     rec_next = 0;
     rec_skipped = 0;
     rec_lost_flags = 0;
@@ -230,25 +168,26 @@
     start_stream(case_t0, case_samples, 1'b0);
   endtask
 
-  // The write that sets RUN in free-running mode is timed to the edge: its
-  // handshake comes FreeStartDelay edges before the first sample of the first
-  // window, as the interface specification gives.
+  // Each timed write is aimed at its handshake, WriteLead edges before the
+  // sample of its index. Writes that share an index follow the first at once,
+  // and the model has checked that their landing does not matter. Background
+  // traffic on the bus delays the writes of the guarded workload case, so
+  // their edges are then not checked.
   task automatic case_timed_writes();
     int unsigned handshake;
+    bit          aimed;
     for (int index = 0; index < case_write_count; index++) begin
       if (case_writes[index][79:48] == 0) continue;
-      if (case_free && index == free_run_write) begin
-        handshake = case_t0 + case_writes[index][79:48] - FreeStartDelay;
-        while (cycle + WriteAcceptLead < handshake) at_drive();
-        reg_write(case_writes[index][47:32], case_writes[index][31:0]);
+      handshake = case_t0 + case_writes[index][79:48] - WriteLead;
+      aimed = index == 0 || case_writes[index][79:48] != case_writes[index - 1][79:48];
+      if (aimed) while (cycle + WriteAcceptLead < handshake) at_drive();
+      reg_write(case_writes[index][47:32], case_writes[index][31:0]);
+      if (aimed && !traffic_on) begin
         checks++;
         if (axi_accept_edge != handshake)
-          fail($sformatf("%s: RUN write accepted at edge %0d, the case needs %0d", case_name, axi_accept_edge,
-                         handshake));
-        continue;
+          fail($sformatf("%s: write %08h to %04h accepted at edge %0d, the case needs %0d", case_name,
+                         case_writes[index][31:0], case_writes[index][47:32], axi_accept_edge, handshake));
       end
-      while (cycle + 2 < case_t0 + case_writes[index][79:48]) at_drive();
-      reg_write(case_writes[index][47:32], case_writes[index][31:0]);
       clamp_readback(case_writes[index][47:32], case_writes[index][31:0]);
     end
   endtask

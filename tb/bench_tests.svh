@@ -2,7 +2,6 @@
 
   int          adc_reset_epoch = 0;
   int          cal_latency = 0;
-  bit          traffic_on = 1'b0;
   bit          traffic_running = 1'b0;
   bit          random_ready = 1'b0;
   realtime     stream_start_ns = 0.0;
@@ -165,7 +164,7 @@
     for (int index = 1; index < count; index++)
       starts[index] = starts[index - 1] + ((index < 4) ? 1024 : 2000);
     length = starts[count - 1] + 1024 + 64;
-    for (int index = 0; index < 1024; index++) pattern[index] = stim[case_starts[1] + index];
+    for (int index = 0; index < 1024; index++) pattern[index] = stim[kept_first[1] + index];
     for (int index = 0; index < length; index++) stim[index] = '0;
     for (int window = 0; window < count; window++)
       for (int offset = -16; offset < 1040; offset++) begin
@@ -720,14 +719,14 @@
     $display("resets: first record rose %0d cycles after its window ended", cal_latency);
 
     // ts_clk reset inside window 1
-    wait_until_cycle(case_t0 + case_starts[kept_start[1]] + 300);
+    wait_until_cycle(case_t0 + kept_first[1] + 300);
     pulse_ts_reset(4);
 
     // cfg_clk reset around the hand-over of record 2
     pulse_cfg_reset(window_end_edge(2) + cal_latency - 2, 16);
 
     // adc_clk reset inside window 5 while a write waits for its answer
-    wait_until_cycle(case_t0 + case_starts[kept_start[5]] + 200);
+    wait_until_cycle(case_t0 + kept_first[5] + 200);
     wait_records(base + 5, 2000, "resets: records before the adc_clk reset");
     reg_read(RegLostCount, lost);
     checks++;
@@ -1358,8 +1357,8 @@
     int unsigned starts [7];
     logic [15:0] flags [5];
     for (int index = 0; index < 1024; index++)
-      pattern[index] = {12'($signed(stim[case_starts[1] + index][23:12]) >>> 2),
-                        12'($signed(stim[case_starts[1] + index][11:0]) >>> 2)};
+      pattern[index] = {12'($signed(stim[kept_first[1] + index][23:12]) >>> 2),
+                        12'($signed(stim[kept_first[1] + index][11:0]) >>> 2)};
     case_setup_writes();
     reg_write(RegOvrThresh, 1004);
     reg_write(RegCtrl, CtrlRun | CtrlSyncMode);
@@ -1574,7 +1573,7 @@
     if (rec_count != count) fail($sformatf("fifo: %0d records delivered, %0d expected", rec_count, count));
     for (int index = 0; index < count && index < rec_count; index++) begin
       want = case_expect[order[index]];
-      want[95:64] = sync_stamp[kept_start[order[index]]];
+      want[95:64] = sync_stamp[kept_sync[order[index]]];
       if (order[index] == 5) want[FlagLostBefore] = 1'b1;
       checks++;
       if (rec_log[index] !== want)
@@ -1629,11 +1628,11 @@
   task automatic test_freerun_model();
     test_case_run("freerun");
     checks++;
-    if (!case_free) fail("freerun case: no write sets RUN in free-running mode");
+    if (case_sync_count != 0 || kept_sync[0] >= 0) fail("freerun case: its windows are not free-running");
     checks++;
-    if (rec_next != case_records || free_stamp_next != case_start_count)
+    if (rec_next != case_records || free_stamp_next != case_records)
       fail($sformatf("freerun case: %0d of %0d records, %0d of %0d starts passed", rec_next, case_records,
-                     free_stamp_next, case_start_count));
+                     free_stamp_next, case_records));
   endtask
 
   // Free-running windows
@@ -1651,7 +1650,7 @@
     read_id();
     load_case("workload");
     load_tables();
-    for (int index = 0; index < 1024; index++) pattern[index] = stim[case_starts[1] + index];
+    for (int index = 0; index < 1024; index++) pattern[index] = stim[kept_first[1] + index];
     case_setup_writes();
     reg_write(RegCtrl, CtrlDcFreeze);
     reg_write(RegWinLen, 1024);

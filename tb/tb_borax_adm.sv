@@ -12,11 +12,12 @@ module tb_borax_adm;
   localparam int MaxErrors  = 10;
   localparam int AxiTimeout = 3000;
 
-  // A write that sets RUN in free-running mode starts the first window with
-  // the sample taken FreeStartDelay adc_clk edges after its handshake. The
-  // bench's master, called at a drive point, is accepted WriteAcceptLead
-  // edges later on an idle bus.
-  localparam int FreeStartDelay  = 4;
+  // A timed write of a case has its handshake WriteLead adc_clk edges before
+  // the sample of its index is taken, so that a write that sets RUN in
+  // free-running mode starts a window at that sample. The bench's master,
+  // called at a drive point, is accepted WriteAcceptLead edges later on an
+  // idle bus.
+  localparam int WriteLead       = 4;
   localparam int WriteAcceptLead = 6;
 
   // Register map
@@ -357,33 +358,43 @@ module tb_borax_adm;
   logic [31:0] case_info [8];
   logic [79:0] case_writes [MaxWrites];
   logic [31:0] case_tables [MaxTable];
-  logic [31:0] case_starts [MaxStarts];
+  logic [31:0] case_syncs [MaxStarts];
+  logic [71:0] case_windows [MaxStarts];
   logic [95:0] case_expect [MaxRecords];
+  logic [63:0] case_capture [256];
   string       case_name = "";
   int          case_samples = 0;
-  int          case_start_count = 0;
+  int          case_sync_count = 0;
+  int          case_window_count = 0;
   int          case_records = 0;
   int          case_write_count = 0;
   int          case_table_words = 0;
   int          case_tones = 0;
+  int          case_entries = 0;
+  int          case_capture_tone = -1;
   int          case_shorts = 0;
-  int          kept_start [MaxRecords];
-  int          kept_length [MaxRecords];
   int          case_t0 = 0;
-  bit          case_free = 1'b0;
-  int          free_run_write = -1;
+
+  // Kept windows in order: first sample, length, the sync that started it
+  // (-1 when free-running) and whether it is the last of a run that another
+  // follows
+  int          kept_first [MaxRecords];
+  int          kept_length [MaxRecords];
+  int          kept_sync [MaxRecords];
+  bit          kept_run_end [MaxRecords];
 
   // Counts around each free-running start. The strobe edge, one before the
   // first sample, takes a count that has passed two synchronizer stages, so
   // any count from five edges to one edge before the first sample is right.
   int unsigned ts_history [16];
-  int unsigned free_stamp_low [MaxStarts];
-  int unsigned free_stamp_high [MaxStarts];
+  int unsigned free_stamp_low [MaxRecords];
+  int unsigned free_stamp_high [MaxRecords];
   int          free_stamp_next = 0;
 
   always @(negedge adc_clk) begin
     ts_history[cycle % 16] = ts_count;
-    if (case_free && free_stamp_next < case_start_count && cycle == case_t0 + case_starts[free_stamp_next]) begin
+    while (free_stamp_next < case_records && kept_sync[free_stamp_next] >= 0) free_stamp_next++;
+    if (free_stamp_next < case_records && cycle == case_t0 + kept_first[free_stamp_next]) begin
       free_stamp_low[free_stamp_next] = ts_history[(cycle - 5) % 16];
       free_stamp_high[free_stamp_next] = ts_history[(cycle - 1) % 16];
       free_stamp_next++;
@@ -412,7 +423,7 @@ module tb_borax_adm;
   endfunction
 
   function automatic int unsigned window_end_edge(int index);
-    return case_t0 + case_starts[kept_start[index]] + kept_length[index];
+    return case_t0 + kept_first[index] + kept_length[index];
   endfunction
 
   function automatic void note_latency(int index, int unsigned rise_edge);
@@ -429,12 +440,13 @@ module tb_borax_adm;
     logic [95:0] want;
     logic [95:0] mask;
     want = case_expect[index];
-    want[95:64] = sync_stamp[kept_start[index]];
-    if (case_free) begin
+    if (kept_sync[index] >= 0) begin
+      want[95:64] = sync_stamp[kept_sync[index]];
+    end else begin
       checks++;
-      if (got[95:64] < free_stamp_low[kept_start[index]] || got[95:64] > free_stamp_high[kept_start[index]])
+      if (got[95:64] < free_stamp_low[index] || got[95:64] > free_stamp_high[index])
         fail($sformatf("%s record %0d: timestamp %08h outside %08h..%08h, the counts around its start", case_name,
-                       index, got[95:64], free_stamp_low[kept_start[index]], free_stamp_high[kept_start[index]]));
+                       index, got[95:64], free_stamp_low[index], free_stamp_high[index]));
       want[95:64] = got[95:64];
     end
     mask = {96{1'b1}};
@@ -607,6 +619,7 @@ module tb_borax_adm;
   // Host bus master: one process runs every transfer, one at a time, so that
   // the tests call it through small tasks
   bit          axi_busy = 1'b0;
+  bit          traffic_on = 1'b0;
   bit          axi_now = 1'b0;
   int          bready_delay = 0;
   int          rready_delay = 0;
