@@ -78,9 +78,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=windows",
-      "+test=leak",
-      "+test=carry",
+      "+test=windows +then=modes",
+      "+test=leak +then=rerun",
+      "+test=carry +then=dcloop",
       "+test=swing +then=order",
       "+test=align",
       "+test=gates",

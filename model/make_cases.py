@@ -838,6 +838,227 @@ def case_order(root):
     return expected
 
 
+# Mode changes
+#
+# Targets that move from window to window, with large samples on both sides
+# of every boundary, so that a window that starts or ends one sample off gives
+# another record.
+def moving_scene(rng, ftws, windows, num_samples, meas_amp, ref_amp, dc=(0.0, 0.0)):
+    scene = Scene(num_samples, ftws)
+    scene.ref_amp = list(ref_amp)
+    scene.meas_amp = list(meas_amp)
+    scene.ref_phase = list(rng.uniform(0, 1, NUM_TONES))
+    turns = rng.uniform(0.05, 0.95, len(windows))
+    delays = [t * 2.0 ** 32 / ftws[0] for t in turns]
+    scene.delay = hold_per_window(delays, [w["start"] for w in windows], num_samples)
+    scene.dc = dc
+    scene.noise = 1.0
+    return scene
+
+
+def mark_boundaries(meas, ref, windows, rng, low=600, high=1100):
+    edges = set()
+    for window in windows:
+        for edge in (window["start"], window["start"] + window["count"]):
+            edges.update((edge - 1, edge))
+    for index in sorted(edges):
+        magnitude = rng.integers(low, high, 2)
+        signs = rng.choice([-1, 1], 2)
+        meas[index], ref[index] = magnitude * signs
+
+
+def check_alignment(name, meas, ref, syncs, writes, tables, expected):
+    """Every record must change when the stream moves by one sample."""
+    for shift in (-1, 1):
+        moved, _ = model.run(np.roll(meas, shift), np.roll(ref, shift), syncs, writes, tables)
+        same = [a == b for a, b in zip(expected, model.records(moved))]
+        if any(same) or len(model.records(moved)) != len(expected):
+            raise AssertionError("%s case: a shift of %+d leaves records %s" % (name, shift, same))
+
+
+def outline(windows):
+    return [(w["start"], w["count"], w["sync"]) for w in windows]
+
+
+# Each of these cases runs after another in one bench run and takes its tables,
+# which the table SRAMs keep through the reset between them, so that the bench
+# need not load them again
+def tables_of(root, name):
+    return model.load_case(os.path.join(root, name))["tables"]
+
+
+FREE = model.CTRL_RUN
+SYNC_IDLE = model.CTRL_SYNC_MODE
+MODE_CAPTURE_TONE = 1
+
+
+def case_modes(root):
+    """SYNC_MODE set and cleared while RUN is set, mid-window and at the boundary
+    (just in time, or one sample late), syncs that free-running mode and a clear
+    RUN ignore, and a capture armed before the first change."""
+    rng = np.random.default_rng(9909)
+    ftws, ratios = tone_words((0x0B3C2D, 0x1A2B3C, 0x2C1D0E, 0x0F1E2D))
+    writes = config_writes(ftws, ratios, ctrl=SYNC_IDLE)
+    writes += [
+        (400, model.REG_CAPTURE, model.CAPTURE_ARM | (MODE_CAPTURE_TONE << 8)),
+        (640, model.REG_CTRL, FREE),
+        (2300, model.REG_CTRL, RUN_SYNC),
+        (3600, model.REG_CTRL, FREE),
+        (5148, model.REG_CTRL, RUN_SYNC),
+        (5300, model.REG_WIN_LEN, 1025),
+        (6526, model.REG_CTRL, FREE),
+        (7552, model.REG_CTRL, RUN_SYNC),
+        (7700, model.REG_WIN_LEN, 1024),
+        (8600, model.REG_WIN_LEN, 1500),
+        (9024, model.REG_CTRL, FREE),
+        (9600, model.REG_CTRL, RUN_SYNC),
+        (9900, model.REG_WIN_LEN, 1024),
+        (10800, model.REG_CTRL, SYNC_IDLE),
+    ]
+    syncs = [300, 2000, 3100, 3900, 5500, 8000, 10200, 11600]
+    num_samples = 11224 + TAIL + 100
+    tables = tables_of(root, "windows")
+
+    windows, _ = model.plan_windows(syncs, writes, num_samples)
+    plan = [(640, 1024, None), (1664, 1024, None), (3100, 1024, 2), (4124, 1024, None), (5500, 1025, 4),
+            (6526, 1025, None), (7551, 449, None), (8000, 1024, 5), (9024, 1176, None), (10200, 1024, 6)]
+    if outline(windows) != plan:
+        raise AssertionError("modes case: windows %s" % outline(windows))
+    scene = moving_scene(rng, ftws, windows, num_samples, (480, 440, 400, 360), (400, 390, 380, 370),
+                         dc=(30.0, -20.0))
+    meas, ref = scene.render(rng)
+    mark_boundaries(meas, ref, windows, rng)
+
+    windows, signals = model.run(meas, ref, syncs, writes, tables)
+    expected = write_case(root, "modes", meas, ref, syncs, writes, tables, windows, signals["capture"])
+    check_alignment("modes", meas, ref, syncs, writes, tables, expected)
+    if len(signals["capture"]["entries"]) != len(expected) or not signals["capture"]["armed"]:
+        raise AssertionError("modes case: the capture holds %d entries" % len(signals["capture"]["entries"]))
+    summarize("modes", windows)
+    print("  %d capture entries of tone %d" % (len(signals["capture"]["entries"]), MODE_CAPTURE_TONE))
+    return expected
+
+
+def case_rerun(root):
+    """RUN cleared mid-window and set again while the last window is still
+    post-processed, in both modes; RUN cleared and set within a window; RUN
+    cleared at a boundary just in time and one sample late."""
+    rng = np.random.default_rng(1011)
+    ftws, ratios = tone_words((0x2E1D0C, 0x0C2B1A, 0x1B3A29, 0x283746))
+    writes = config_writes(ftws, ratios, ctrl=0)
+    writes += [
+        (320, model.REG_CTRL, FREE),
+        (2900, model.REG_CTRL, 0),
+        (3512, model.REG_CTRL, FREE),
+        (4800, model.REG_CTRL, 0),
+        (5000, model.REG_CTRL, FREE),
+        (6584, model.REG_CTRL, 0),
+        (7000, model.REG_CTRL, RUN_SYNC),
+        (7900, model.REG_CTRL, SYNC_IDLE),
+        (8524, model.REG_CTRL, RUN_SYNC),
+        (10900, model.REG_WIN_LEN, 1025),
+        (11300, model.REG_CTRL, FREE),
+        (12326, model.REG_CTRL, 0),
+    ]
+    syncs = [7400, 8200, 9000, 10100]
+    num_samples = 13350 + TAIL + 100
+    tables = tables_of(root, "leak")
+
+    windows, _ = model.plan_windows(syncs, writes, num_samples)
+    plan = [(320, 1024, None), (1344, 1024, None), (2368, 1024, None), (3512, 1024, None), (4536, 1024, None),
+            (5560, 1024, None), (7400, 1024, 0), (9000, 1024, 2), (10100, 1024, 3), (11300, 1025, None),
+            (12325, 1025, None)]
+    if outline(windows) != plan:
+        raise AssertionError("rerun case: windows %s" % outline(windows))
+    scene = moving_scene(rng, ftws, windows, num_samples, (470, 430, 390, 350), (410, 400, 390, 380),
+                         dc=(-25.0, 40.0))
+    meas, ref = scene.render(rng)
+    mark_boundaries(meas, ref, windows, rng)
+
+    windows, _ = model.run(meas, ref, syncs, writes, tables)
+    expected = write_case(root, "rerun", meas, ref, syncs, writes, tables, windows)
+    check_alignment("rerun", meas, ref, syncs, writes, tables, expected)
+    ends = [w["start"] + w["count"] for word, w in zip(model.window_words(windows), windows)
+            if word & model.WINDOW_RUN_END]
+    if ends != [3392, 5560, 6584, 8424]:
+        raise AssertionError("rerun case: runs end at %s" % ends)
+    summarize("rerun", windows)
+    print("  RECORD_COUNT read after the runs that end at %s" % ends)
+    return expected
+
+
+# DC_SHIFT and DC_FREEZE written during the stream, with both clamps, on
+# offsets that step while the loop is slow or frozen. The other cases' tones
+# hold almost whole cycles in a window and reject the loop's error, so here the
+# finest tone runs at 3.4 cycles a window, where a DC error of one LSB moves
+# its sums by over a unit after normalization.
+DC_TONE_CYCLES = 3.4
+DC_WRITES = [
+    (1000, model.REG_DC_SHIFT, 0x25),
+    (2600, model.REG_DC_SHIFT, 0x11),
+    (3800, model.REG_CTRL, RUN_SYNC | model.CTRL_DC_FREEZE),
+    (4900, model.REG_DC_SHIFT, 0x2A),
+    (5700, model.REG_CTRL, RUN_SYNC),
+    (6600, model.REG_DC_SHIFT, 0xFFFFFFFF),
+    (7800, model.REG_DC_SHIFT, 0x20),
+]
+DC_STEPS = {"meas": [(0, 150), (1700, 650), (2900, -250), (4200, 400), (6700, -500)],
+            "ref": [(0, -400), (5000, 300), (8000, -200)]}
+
+
+def case_dcloop(root):
+    rng = np.random.default_rng(1212)
+    ftws, ratios = tone_words((0x193A5B, 0x2B4C6D, 0x0D2E4F, 0x3F5E7D))
+    ftws[3] = round(DC_TONE_CYCLES / 1024 * 2 ** 32)
+    ratios[3] = round(256 * ftws[3] / ftws[2])
+    starts = [FIRST_START + 1024 * n for n in range(8)]
+    num_samples = starts[-1] + 1024 + TAIL + 100
+    writes = config_writes(ftws, ratios, dc_shift=16) + DC_WRITES
+    tables = tables_of(root, "carry")
+
+    windows, _ = model.plan_windows(starts, writes, num_samples)
+    scene = moving_scene(rng, ftws, windows, num_samples, (260, 240, 220, 200), (250, 240, 230, 220))
+    meas, ref = scene.render(rng)
+    for channel, steps in (("meas", DC_STEPS["meas"]), ("ref", DC_STEPS["ref"])):
+        signal = meas if channel == "meas" else ref
+        offset = np.zeros(num_samples)
+        for index, level in steps:
+            offset[index:] = level
+        signal += np.rint(offset).astype(np.int64)
+    if meas.min() < -2048 or meas.max() > 2047 or ref.min() < -2048 or ref.max() > 2047:
+        raise AssertionError("dcloop case: samples leave 12 bits")
+
+    windows, signals = model.run(meas, ref, starts, writes, tables)
+    expected = model.records(windows)
+
+    # Every write shows in the records: each DC_SHIFT written with any other
+    # in-range value, each DC_FREEZE change left out
+    print("dcloop:")
+    for number, (index, address, data) in enumerate(DC_WRITES):
+        if address == model.REG_DC_SHIFT:
+            stored = min(max(data & 0x1F, 8), 16)
+            others = [(index, address, value) for value in range(8, 17) if value != stored]
+        else:
+            others = [(index, address, data ^ model.CTRL_DC_FREEZE)]
+        for other in others:
+            changed = writes[:len(writes) - len(DC_WRITES) + number] + [other] + DC_WRITES[number + 1:]
+            if model.records(model.run(meas, ref, starts, changed, tables)[0]) == expected:
+                raise AssertionError("dcloop case: write %s gives the records of %s" % ((index, hex(data)), other))
+        slip = 2
+        while slip < 256:
+            changed = [(i + slip, a, d) if (i, a, d) == (index, address, data) else (i, a, d) for i, a, d in writes]
+            if model.records(model.run(meas, ref, starts, changed, tables)[0]) != expected:
+                break
+            slip *= 2
+        late = "and so does landing %d samples late" % slip if slip < 256 else "though no slip up to 128 samples does"
+        print("  %08x to %s at %d: every other value changes the records, %s"
+              % (data, "DC_SHIFT" if address == model.REG_DC_SHIFT else "CTRL", index, late))
+    check_alignment("dcloop", meas, ref, starts, writes, tables, expected)
+    expected = write_case(root, "dcloop", meas, ref, starts, writes, tables, windows)
+    summarize("dcloop", windows)
+    return expected
+
+
 CASES = {
     "workload": case_workload,
     "windows": case_windows,
@@ -848,6 +1069,9 @@ CASES = {
     "swing": case_swing,
     "freerun": case_freerun,
     "order": case_order,
+    "modes": case_modes,
+    "rerun": case_rerun,
+    "dcloop": case_dcloop,
 }
 
 

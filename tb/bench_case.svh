@@ -138,12 +138,20 @@
   endtask
 
   // Every table word, before the stream
+  // The table SRAMs keep their contents through every reset, so a case that
+  // follows another in one run writes only the words that differ
+  logic [31:0] tables_loaded [MaxTable];
+  int          tables_loaded_words = 0;
+
   task automatic load_tables();
     logic [15:0] address;
     for (int index = 0; index < case_table_words; index++) begin
+      if (index < tables_loaded_words && tables_loaded[index] === case_tables[index]) continue;
       address = TableBase + 16'((index / 512) * 16'h0800 + (index % 512) * 4);
       write_expect(address, case_tables[index], 4'hF, Okay);
+      tables_loaded[index] = case_tables[index];
     end
+    if (tables_loaded_words < case_table_words) tables_loaded_words = case_table_words;
   endtask
 
   task automatic case_setup_writes();
@@ -168,6 +176,34 @@
     start_stream(case_t0, case_samples, 1'b0);
   endtask
 
+  // RECORD_COUNT between runs: read once the record of the last kept window
+  // of a run is out, 150 cycles a tone after its end plus a margin, and long
+  // before the next run's first record. The model keeps timed writes clear of
+  // these reads.
+  int count_read = 0;
+
+  function automatic int unsigned count_read_edge(int index);
+    return window_end_edge(index) + 150 * num_tones + 16;
+  endfunction
+
+  task automatic case_count_reads(int unsigned until_edge);
+    while (count_read < case_records) begin
+      if (!kept_run_end[count_read]) begin
+        count_read++;
+        continue;
+      end
+      if (count_read_edge(count_read) >= until_edge) break;
+      while (cycle + WriteAcceptLead < count_read_edge(count_read)) at_drive();
+      checks++;
+      if (rec_mode == RecStrict && rec_next <= count_read)
+        fail($sformatf("%s: record %0d, the last of its run, is not out when RECORD_COUNT is read", case_name,
+                       count_read));
+      reg_check(RegRecordCount, count_read + 1, $sformatf("%s RECORD_COUNT after the run that ends with record %0d",
+                                                          case_name, count_read));
+      count_read++;
+    end
+  endtask
+
   // Each timed write is aimed at its handshake, WriteLead edges before the
   // sample of its index. Writes that share an index follow the first at once,
   // and the model has checked that their landing does not matter. Background
@@ -176,11 +212,15 @@
   task automatic case_timed_writes();
     int unsigned handshake;
     bit          aimed;
+    count_read = 0;
     for (int index = 0; index < case_write_count; index++) begin
       if (case_writes[index][79:48] == 0) continue;
       handshake = case_t0 + case_writes[index][79:48] - WriteLead;
       aimed = index == 0 || case_writes[index][79:48] != case_writes[index - 1][79:48];
-      if (aimed) while (cycle + WriteAcceptLead < handshake) at_drive();
+      if (aimed) begin
+        case_count_reads(handshake - WriteAcceptLead);
+        while (cycle + WriteAcceptLead < handshake) at_drive();
+      end
       reg_write(case_writes[index][47:32], case_writes[index][31:0]);
       if (aimed && !traffic_on) begin
         checks++;
@@ -190,6 +230,7 @@
       end
       clamp_readback(case_writes[index][47:32], case_writes[index][31:0]);
     end
+    case_count_reads(32'hFFFFFFFF);
   endtask
 
   function automatic int unsigned case_last_end();
@@ -207,11 +248,43 @@
     wait_cycles(400);
   endtask
 
+  // A capture armed by the case still runs at its end: it is stopped, and
+  // both buffers must hold the model's Mc and R of every kept window it took
+  task automatic case_capture_checks();
+    logic [31:0] data;
+    int          mismatches;
+    reg_check(RegCapture, 32'h1 | (case_capture_tone << 8), {case_name, " CAPTURE with its capture running"});
+    reg_write(RegCapture, case_capture_tone << 8);
+    reg_check(RegCapture, case_capture_tone << 8, {case_name, " CAPTURE after ARM was cleared"});
+    reg_check(RegCaptureCount, case_entries, {case_name, " CAPTURE_COUNT"});
+    mismatches = 0;
+    for (int entry = 0; entry < case_entries; entry++) begin
+      reg_read(Capture0Base + 16'(4 * entry), data);
+      if (data !== case_capture[entry][63:32]) begin
+        if (mismatches == 0)
+          fail($sformatf("%s capture buffer 0 entry %0d: Mc of tone %0d is %08h, the model gives %08h", case_name,
+                         entry, case_capture_tone, data, case_capture[entry][63:32]));
+        mismatches++;
+      end
+      reg_read(Capture1Base + 16'(4 * entry), data);
+      if (data !== case_capture[entry][31:0]) begin
+        if (mismatches == 0)
+          fail($sformatf("%s capture buffer 1 entry %0d: R of tone %0d is %08h, the model gives %08h", case_name,
+                         entry, case_capture_tone, data, case_capture[entry][31:0]));
+        mismatches++;
+      end
+    end
+    checks++;
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d of %0d capture words differ from the model", case_name, mismatches, 2 * case_entries));
+  endtask
+
   // Counters and status after a case that ran without loss or reset
   task automatic case_final_checks();
     logic [31:0] status;
     bit          overrange;
     bit          unwrap;
+    if (case_capture_tone >= 0) case_capture_checks();
     overrange = 1'b0;
     unwrap = 1'b0;
     for (int index = 0; index < case_records; index++) begin

@@ -842,7 +842,8 @@ module tb_borax_adm;
     endcase
     $display("test %s, adc_clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "workload", "windows", "leak", "carry", "swing", "align", "gates", "resets", "axi", "fifo", "freerun", "order":
+      "workload", "windows", "leak", "carry", "swing", "align", "gates", "resets", "axi", "fifo", "freerun", "order",
+      "modes", "rerun", "dcloop":
         test_go = 1'b1;
       "workload", "windows", "leak", "carry", "align", "gates", "resets", "axi", "fifo", "freerun", "freerun_model":
         test_go = 1'b1;
@@ -867,7 +868,7 @@ module tb_borax_adm;
   initial begin : run_cases
     wait (test_go);
     if (test_name == "windows" || test_name == "leak" || test_name == "carry" || test_name == "swing" ||
-        test_name == "order") begin
+        test_name == "order" || test_name == "modes" || test_name == "rerun" || test_name == "dcloop") begin
       test_case_run(test_name);
       if ($value$plusargs("then=%s", next_case)) test_case_run(next_case);
       finish_run();
