@@ -129,6 +129,27 @@ def distance_error(value, ideal):
     return ((int(value) - round(ideal) + (1 << 31)) & model.MASK32) - (1 << 31)
 
 
+# Timestamps of free-running windows
+#
+# The bench's ts_clk runs at 100 ns, eight samples, on from the ts_clk edge
+# of the last sync, which falls 0.3 of a sample after the adc_clk edge five
+# before that sync's sample. Only the edge just before a later sync moves. A
+# free-running window whose first sample lies 6 or 7 samples (modulo 8) after
+# the last sync then has a ts_clk edge just after the third or the fourth
+# adc_clk edge before that sample, so that its timestamp tells the edge at
+# which the count is taken from both neighbours.
+def check_stamp_phases(name, syncs, windows):
+    for window in windows:
+        if window["sync"] is not None or not window["kept"]:
+            continue
+        first = window["start"]
+        earlier = [s for s in syncs if s <= first - 16]
+        near = [s for s in syncs if first - 16 < s <= first + 28]
+        if not earlier or near or (first - earlier[-1]) % 8 not in (6, 7):
+            raise AssertionError("%s case: free-running window at %d, last sync %s; its timestamp cannot tell the edge"
+                                 % (name, first, earlier[-1:] or None))
+
+
 # Case files
 #
 # The bench aims the handshake of each timed write four adc_clk edges before
@@ -732,6 +753,9 @@ def case_swing(root):
 # written values carry bits above each field, so that a clamp of the whole
 # word gives other lengths and another DC loop.
 FREE_DC_SHIFT = 0x25
+
+# A sync while RUN is clear, which sets the phase of the bench's ts_clk
+FREE_SYNCS = [290]
 FREE_PLAN = [
     (0x00000200, False),
     (0x00010500, True),
@@ -763,7 +787,7 @@ def case_freerun(root):
     registers = model.Registers()
     registers.write(model.REG_WIN_LEN, FREE_PLAN[-1][0])
     num_samples = starts[-1] + registers.win_len + TAIL
-    windows, dc = model.plan_windows([], writes, num_samples)
+    windows, dc = model.plan_windows(FREE_SYNCS, writes, num_samples)
     if model.window_starts(windows) != starts:
         raise AssertionError("freerun case: starts %s, model %s" % (starts, model.window_starts(windows)))
     tables = make_tables(rng)
@@ -782,11 +806,12 @@ def case_freerun(root):
     blank(scene, windows)
     meas, ref = scene.render(rng)
 
-    windows, _ = model.run(meas, ref, [], writes, tables)
+    windows, _ = model.run(meas, ref, FREE_SYNCS, writes, tables)
     if [w["count"] for w in windows] != [1024, 1280, 8192, 1024, 1500] or dc["shift"][0] != 8:
         raise AssertionError("freerun case: clamped lengths %s, DC_SHIFT %d"
                              % ([w["count"] for w in windows], dc["shift"][0]))
-    expected = write_case(root, "freerun", meas, ref, [], writes, tables, windows)
+    check_stamp_phases("freerun", FREE_SYNCS, windows)
+    expected = write_case(root, "freerun", meas, ref, FREE_SYNCS, writes, tables, windows)
     summarize("freerun", windows, [ideal_distance(ftws, d) for d in delays])
     return expected
 
@@ -905,25 +930,26 @@ def case_modes(root):
         (2300, model.REG_CTRL, RUN_SYNC),
         (3600, model.REG_CTRL, FREE),
         (5148, model.REG_CTRL, RUN_SYNC),
-        (5300, model.REG_WIN_LEN, 1025),
+        (5300, model.REG_WIN_LEN, 1029),
         (6526, model.REG_CTRL, FREE),
-        (7552, model.REG_CTRL, RUN_SYNC),
-        (7700, model.REG_WIN_LEN, 1024),
+        (7556, model.REG_CTRL, RUN_SYNC),
+        (7700, model.REG_WIN_LEN, 1030),
         (8600, model.REG_WIN_LEN, 1500),
-        (9024, model.REG_CTRL, FREE),
+        (9030, model.REG_CTRL, FREE),
         (9600, model.REG_CTRL, RUN_SYNC),
         (9900, model.REG_WIN_LEN, 1024),
         (10800, model.REG_CTRL, SYNC_IDLE),
     ]
-    syncs = [300, 2000, 3100, 3900, 5500, 8000, 10200, 11600]
+    syncs = [610, 2000, 3100, 3893, 5496, 8000, 10200, 11600]
     num_samples = 11224 + TAIL + 100
     tables = tables_of(root, "windows")
 
     windows, _ = model.plan_windows(syncs, writes, num_samples)
-    plan = [(640, 1024, None), (1664, 1024, None), (3100, 1024, 2), (4124, 1024, None), (5500, 1025, 4),
-            (6526, 1025, None), (7551, 449, None), (8000, 1024, 5), (9024, 1176, None), (10200, 1024, 6)]
+    plan = [(640, 1024, None), (1664, 1024, None), (3100, 1024, 2), (4124, 1024, None), (5496, 1029, 4),
+            (6526, 1029, None), (7555, 445, None), (8000, 1030, 5), (9030, 1170, None), (10200, 1024, 6)]
     if outline(windows) != plan:
         raise AssertionError("modes case: windows %s" % outline(windows))
+    check_stamp_phases("modes", syncs, windows)
     scene = moving_scene(rng, ftws, windows, num_samples, (480, 440, 400, 360), (400, 390, 380, 370),
                          dc=(30.0, -20.0))
     meas, ref = scene.render(rng)
@@ -957,19 +983,20 @@ def case_rerun(root):
         (7900, model.REG_CTRL, SYNC_IDLE),
         (8524, model.REG_CTRL, RUN_SYNC),
         (10900, model.REG_WIN_LEN, 1025),
-        (11300, model.REG_CTRL, FREE),
-        (12326, model.REG_CTRL, 0),
+        (11306, model.REG_CTRL, FREE),
+        (12332, model.REG_CTRL, 0),
     ]
-    syncs = [7400, 8200, 9000, 10100]
-    num_samples = 13350 + TAIL + 100
+    syncs = [290, 3481, 7400, 8200, 9000, 10100]
+    num_samples = 13356 + TAIL + 100
     tables = tables_of(root, "leak")
 
     windows, _ = model.plan_windows(syncs, writes, num_samples)
     plan = [(320, 1024, None), (1344, 1024, None), (2368, 1024, None), (3512, 1024, None), (4536, 1024, None),
-            (5560, 1024, None), (7400, 1024, 0), (9000, 1024, 2), (10100, 1024, 3), (11300, 1025, None),
-            (12325, 1025, None)]
+            (5560, 1024, None), (7400, 1024, 2), (9000, 1024, 4), (10100, 1024, 5), (11306, 1025, None),
+            (12331, 1025, None)]
     if outline(windows) != plan:
         raise AssertionError("rerun case: windows %s" % outline(windows))
+    check_stamp_phases("rerun", syncs, windows)
     scene = moving_scene(rng, ftws, windows, num_samples, (470, 430, 390, 350), (410, 400, 390, 380),
                          dc=(-25.0, 40.0))
     meas, ref = scene.render(rng)

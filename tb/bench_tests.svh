@@ -1627,8 +1627,10 @@
 
   task automatic test_freerun_model();
     test_case_run("freerun");
-    checks++;
-    if (case_sync_count != 0 || kept_sync[0] >= 0) fail("freerun case: its windows are not free-running");
+    for (int index = 0; index < case_records; index++) begin
+      checks++;
+      if (kept_sync[index] >= 0) fail($sformatf("freerun case: window %0d was started by a sync", index));
+    end
     checks++;
     if (rec_next != case_records || free_stamp_next != case_records)
       fail($sformatf("freerun case: %0d of %0d records, %0d of %0d starts passed", rec_next, case_records,

@@ -234,6 +234,12 @@ module tb_borax_adm;
   bit          ts_on_target = 1'b0;
   bit          ts_sync_manual = 1'b0;
 
+  // The last rises of ts_clk, each with the count after it
+  localparam int TsRises = 8;
+  realtime     ts_rise_time [TsRises];
+  int unsigned ts_rise_count [TsRises];
+  int unsigned ts_rises = 0;
+
   initial begin : ts_clock
     realtime last_rise;
     realtime next_rise;
@@ -266,6 +272,9 @@ module tb_borax_adm;
       else ts_edges++;
       if (ts_model_bypass) ts_count = ts_edges;
       else ts_count = (ts_edges > 2) ? ts_edges - 2 : 0;
+      ts_rise_time[ts_rises % TsRises] = $realtime;
+      ts_rise_count[ts_rises % TsRises] = ts_count;
+      ts_rises++;
       if (on_target) begin
         sync_stamp[sync_next] = ts_count;
         sync_next++;
@@ -383,20 +392,37 @@ module tb_borax_adm;
   int          kept_sync [MaxRecords];
   bit          kept_run_end [MaxRecords];
 
-  // Counts around each free-running start. The strobe edge, one before the
-  // first sample, takes a count that has passed two synchronizer stages, so
-  // any count from five edges to one edge before the first sample is right.
-  int unsigned ts_history [16];
+  // Timestamp of each free-running window: the count that the first
+  // synchronizer stage takes at the third adc_clk edge before the first
+  // sample. A ts_clk rise within StampAperture of that edge may be taken on
+  // either side, so both counts pass then; elsewhere the count is exact.
+  localparam realtime StampAperture = 0.1;
+  localparam int      StampEdgesAhead = 3;
+
   int unsigned free_stamp_low [MaxRecords];
   int unsigned free_stamp_high [MaxRecords];
   int          free_stamp_next = 0;
 
+  function automatic int unsigned ts_count_at(realtime at_time);
+    int unsigned value;
+    realtime     latest;
+    value = 0;
+    latest = -1.0;
+    for (int rise = 0; rise < TsRises && rise < ts_rises; rise++)
+      if (ts_rise_time[rise] < at_time && ts_rise_time[rise] > latest) begin
+        latest = ts_rise_time[rise];
+        value = ts_rise_count[rise];
+      end
+    return value;
+  endfunction
+
   always @(negedge adc_clk) begin
-    ts_history[cycle % 16] = ts_count;
+    realtime taken;
     while (free_stamp_next < case_records && kept_sync[free_stamp_next] >= 0) free_stamp_next++;
     if (free_stamp_next < case_records && cycle == case_t0 + kept_first[free_stamp_next]) begin
-      free_stamp_low[free_stamp_next] = ts_history[(cycle - 5) % 16];
-      free_stamp_high[free_stamp_next] = ts_history[(cycle - 1) % 16];
+      taken = edge_time(cycle - StampEdgesAhead);
+      free_stamp_low[free_stamp_next] = ts_count_at(taken - StampAperture);
+      free_stamp_high[free_stamp_next] = ts_count_at(taken + StampAperture);
       free_stamp_next++;
     end
   end
@@ -444,9 +470,11 @@ module tb_borax_adm;
       want[95:64] = sync_stamp[kept_sync[index]];
     end else begin
       checks++;
-      if (got[95:64] < free_stamp_low[index] || got[95:64] > free_stamp_high[index])
-        fail($sformatf("%s record %0d: timestamp %08h outside %08h..%08h, the counts around its start", case_name,
-                       index, got[95:64], free_stamp_low[index], free_stamp_high[index]));
+      if (got[95:64] !== free_stamp_low[index] && got[95:64] !== free_stamp_high[index])
+        fail($sformatf("%s record %0d: timestamp %08h, the count at the third adc_clk edge before its first sample is %08h%s",
+                       case_name, index, got[95:64], free_stamp_low[index],
+                       (free_stamp_high[index] != free_stamp_low[index]) ?
+                       $sformatf(" or, with a ts_clk edge on it, %08h", free_stamp_high[index]) : ""));
       want[95:64] = got[95:64];
     end
     mask = {96{1'b1}};
