@@ -920,7 +920,8 @@ MODE_CAPTURE_TONE = 1
 def case_modes(root):
     """SYNC_MODE set and cleared while RUN is set, mid-window and at the boundary
     (just in time, or one sample late), syncs that free-running mode and a clear
-    RUN ignore, and a capture armed before the first change."""
+    RUN ignore, RUN set at a sync's own decision and two samples after it, and
+    a capture armed before the first change."""
     rng = np.random.default_rng(9909)
     ftws, ratios = tone_words((0x0B3C2D, 0x1A2B3C, 0x2C1D0E, 0x0F1E2D))
     writes = config_writes(ftws, ratios, ctrl=SYNC_IDLE)
@@ -939,14 +940,19 @@ def case_modes(root):
         (9600, model.REG_CTRL, RUN_SYNC),
         (9900, model.REG_WIN_LEN, 1024),
         (10800, model.REG_CTRL, SYNC_IDLE),
+        (11402, model.REG_CTRL, RUN_SYNC),
+        (11500, model.REG_CTRL, SYNC_IDLE),
+        (11800, model.REG_CTRL, RUN_SYNC),
+        (12200, model.REG_CTRL, SYNC_IDLE),
     ]
-    syncs = [610, 2000, 3100, 3893, 5496, 8000, 10200, 11600]
-    num_samples = 11224 + TAIL + 100
+    syncs = [610, 2000, 3100, 3893, 5496, 8000, 10200, 11400, 11800]
+    num_samples = 12824 + TAIL + 100
     tables = tables_of(root, "windows")
 
     windows, _ = model.plan_windows(syncs, writes, num_samples)
     plan = [(640, 1024, None), (1664, 1024, None), (3100, 1024, 2), (4124, 1024, None), (5496, 1029, 4),
-            (6526, 1029, None), (7555, 445, None), (8000, 1030, 5), (9030, 1170, None), (10200, 1024, 6)]
+            (6526, 1029, None), (7555, 445, None), (8000, 1030, 5), (9030, 1170, None), (10200, 1024, 6),
+            (11800, 1024, 8)]
     if outline(windows) != plan:
         raise AssertionError("modes case: windows %s" % outline(windows))
     check_stamp_phases("modes", syncs, windows)
