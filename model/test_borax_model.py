@@ -473,6 +473,29 @@ def test_checks_reject_bad_input():
     assert rejected([], run_twice + [(1930, model.REG_LMS_MU, 2)], 4200)
     assert rejected([], run_twice[:-1], 4200)
 
+    # a free-running window whose timestamp cannot tell the sampling edge, and
+    # records that do not follow the alignment of the stream
+    def stamp_rejected(syncs):
+        windows, _ = model.plan_windows(syncs, free + [(1400, model.REG_CTRL, 0)], 4000)
+        try:
+            cases.check_stamp_phases("bad", syncs, windows)
+        except AssertionError:
+            return True
+        return False
+
+    assert not stamp_rejected([270]) and not stamp_rejected([269])
+    assert stamp_rejected([272]) and stamp_rejected([]) and stamp_rejected([270, 1320])
+    ftws, ratios = cases.tone_words()
+    writes = cases.config_writes(ftws, ratios)
+    quiet = np.zeros(3000, dtype=np.int64)
+    expected = model.records(model.run(quiet, quiet, [300], writes, cases.zero_tables())[0])
+    try:
+        cases.check_alignment("bad", quiet, quiet, [300], writes, cases.zero_tables(), expected)
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("records of a silent stream were taken to follow its alignment")
+
 
 # Case folders as the testbench reads them
 def test_case_files_reproduce():

@@ -137,9 +137,9 @@
       reg_check(address, clamp(int'(data[4:0]), 8, 16), $sformatf("%s: DC_SHIFT written %08h", case_name, data));
   endtask
 
-  // Every table word, before the stream
-  // The table SRAMs keep their contents through every reset, so a case that
-  // follows another in one run writes only the words that differ
+  // Every table word, before the stream. The table SRAMs keep their contents
+  // through every reset, so a case that follows another in one run writes
+  // only the words that differ.
   logic [31:0] tables_loaded [MaxTable];
   int          tables_loaded_words = 0;
 
