@@ -18,6 +18,7 @@ WRITE_GUARD = 256
 TAIL = 800
 MAX_SAMPLES = 20000
 NUM_TONES = model.NUM_TONES
+POST_SPAN = 150 * NUM_TONES
 
 # Tones at m x 78.125 kHz plus a small odd offset, so that a 1,024-sample
 # window holds almost whole cycles and every phase bit still toggles
@@ -128,23 +129,101 @@ def distance_error(value, ideal):
     return ((int(value) - round(ideal) + (1 << 31)) & model.MASK32) - (1 << 31)
 
 
+# Timestamps of free-running windows
+#
+# The bench's ts_clk runs at 100 ns, eight samples, on from the ts_clk edge
+# of the last sync, which falls 0.3 of a sample after the adc_clk edge five
+# before that sync's sample. Only the edge just before a later sync moves. A
+# free-running window whose first sample lies 6 or 7 samples (modulo 8) after
+# the last sync then has a ts_clk edge just after the third or the fourth
+# adc_clk edge before that sample, so that its timestamp tells the edge at
+# which the count is taken from both neighbours.
+def check_stamp_phases(name, syncs, windows):
+    for window in windows:
+        if window["sync"] is not None or not window["kept"]:
+            continue
+        first = window["start"]
+        earlier = [s for s in syncs if s <= first - 16]
+        near = [s for s in syncs if first - 16 < s <= first + 28]
+        if not earlier or near or (first - earlier[-1]) % 8 not in (6, 7):
+            raise AssertionError("%s case: free-running window at %d, last sync %s; its timestamp cannot tell the edge"
+                                 % (name, first, earlier[-1:] or None))
+
+
 # Case files
-def check_case(name, meas, ref, starts, writes, windows):
+#
+# The bench aims the handshake of each timed write four adc_clk edges before
+# the sample of its index, which must be even to fall on a cfg_clk edge. Writes
+# that share an index follow the first as soon as the bus allows, so the case
+# must not depend on when they land, and each one holds the bus for about
+# BUS_SLOT samples, its read-back of a clamped field as long again.
+BUS_SLOT = 16
+FIRST_TIMED = 64
+
+# The bench reads RECORD_COUNT this many samples after the end of the last
+# kept window of a run that another run follows, once its record is out.
+COUNT_READ = POST_SPAN + 16
+
+
+def follower_shift(writes, delay):
+    """The writes with every one that shares its index with an earlier one moved on by delay."""
+    moved = []
+    for number, write in enumerate(writes):
+        if number > 0 and write[0] > 0 and writes[number - 1][0] == write[0]:
+            write = (write[0] + delay,) + write[1:]
+        moved.append(write)
+    return sorted(moved, key=lambda w: w[0])
+
+
+def plan_outline(syncs, writes, num_samples):
+    windows, dc = model.plan_windows(syncs, writes, num_samples)
+    outline = [(w["start"], w.get("count"), w["sync"], w["context"]) for w in windows]
+    return outline, dc["shift"].tolist(), dc["freeze"].tolist()
+
+
+def check_case(name, meas, ref, syncs, writes, windows):
     if len(meas) >= MAX_SAMPLES:
         raise ValueError("%s: %d samples" % (name, len(meas)))
-    if starts != sorted(starts) or any(b - a < 24 for a, b in zip(starts, starts[1:])):
-        raise ValueError("%s: starts out of order or closer than 24" % name)
-    run_write = model.free_run_write(writes)
-    for write in writes:
-        if write == run_write:
-            continue
-        index = write[0]
-        for start in starts:
-            if 0 <= start - index <= WRITE_GUARD:
-                raise ValueError("%s: start %d within %d samples after write at %d"
-                                 % (name, start, WRITE_GUARD, index))
+    if syncs != sorted(syncs) or any(b - a < 24 for a, b in zip(syncs, syncs[1:])):
+        raise ValueError("%s: syncs out of order or closer than 24" % name)
     if [w[0] for w in writes] != sorted(w[0] for w in writes):
         raise ValueError("%s: writes out of order" % name)
+
+    # handshakes the bench can place
+    groups = {}
+    for index, address, _ in writes:
+        if index == 0:
+            continue
+        if index % 2 or index < FIRST_TIMED:
+            raise ValueError("%s: write at %d, timed writes need an even index from %d" % (name, index, FIRST_TIMED))
+        slots = 2 if address & 0xFFFC in (model.REG_WIN_LEN, model.REG_DC_SHIFT) else 1
+        groups[index] = groups.get(index, 0) + slots
+    indices = sorted(groups)
+    for first, second in zip(indices, indices[1:]):
+        if second - first < BUS_SLOT * (groups[first] + 1):
+            raise ValueError("%s: writes at %d and %d leave the bus no time" % (name, first, second))
+
+    # the writes after the first at an index may land anywhere in the guard
+    exact = plan_outline(syncs, writes, len(meas))
+    for delay in range(BUS_SLOT, WRITE_GUARD + 1, BUS_SLOT):
+        if plan_outline(syncs, follower_shift(writes, delay), len(meas)) != exact:
+            raise ValueError("%s: a write that follows another at its index changes the case when %d samples late"
+                             % (name, delay))
+
+    # capture control away from post-processing, and no write where the bench
+    # reads RECORD_COUNT between runs
+    kept = [w for w in windows if w["kept"]]
+    for index, address, _ in writes:
+        for window in kept:
+            end = window["start"] + window["count"]
+            if address & 0xFFFC == model.REG_CAPTURE and end - BUS_SLOT <= index <= end + POST_SPAN + BUS_SLOT:
+                raise ValueError("%s: CAPTURE written at %d, while the window ending at %d is post-processed"
+                                 % (name, index, end))
+    for word, window in zip(model.window_words(windows), windows):
+        read = window["start"] + window["count"] + COUNT_READ
+        if word & model.WINDOW_RUN_END and any(read - BUS_SLOT <= w[0] <= read + 3 * BUS_SLOT for w in writes):
+            raise ValueError("%s: a write at the RECORD_COUNT read at %d" % (name, read))
+
     last_end = max(w["start"] + w["count"] for w in windows)
     if not all(w["complete"] for w in windows) or last_end + TAIL > len(meas):
         raise ValueError("%s: stream ends less than %d samples after the last window" % (name, TAIL))
@@ -157,21 +236,26 @@ def write_hex(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(root, name, meas, ref, starts, writes, tables, windows):
-    check_case(name, meas, ref, starts, writes, windows)
+def write_case(root, name, meas, ref, syncs, writes, tables, windows, capture=None):
+    check_case(name, meas, ref, syncs, writes, windows)
     expected = model.records(windows)
+    entries = capture["entries"] if capture else []
+    window_words = model.window_words(windows)
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     table_words = [word for table in tables for word in table]
     write_hex(os.path.join(folder, "info.hex"), ["%08x" % v for v in (
-        len(meas), len(starts), len(expected), len(writes), len(table_words), NUM_TONES)])
+        len(meas), len(syncs), len(expected), len(writes), len(table_words), NUM_TONES, len(window_words),
+        len(entries))])
     write_hex(os.path.join(folder, "writes.hex"),
               ["%08x%04x%08x" % (i, a & 0xFFFF, d & model.MASK32) for i, a, d in writes])
     write_hex(os.path.join(folder, "tables.hex"), ["%08x" % w for w in table_words])
     write_hex(os.path.join(folder, "stim.hex"),
               ["%06x" % (((int(m) & 0xFFF) << 12) | (int(r) & 0xFFF)) for m, r in zip(meas, ref)])
-    write_hex(os.path.join(folder, "starts.hex"), ["%08x" % s for s in starts])
+    write_hex(os.path.join(folder, "syncs.hex"), ["%08x" % s for s in syncs])
+    write_hex(os.path.join(folder, "windows.hex"), ["%018x" % w for w in window_words])
     write_hex(os.path.join(folder, "expect.hex"), ["%024x" % r for r in expected])
+    write_hex(os.path.join(folder, "capture.hex"), ["%08x%08x" % entry for entry in entries])
     return expected
 
 
@@ -201,7 +285,8 @@ def schedule_writes(settings, starts):
                    if settings[number - 1].get(address) != value]
         if not changes:
             continue
-        index = starts[number] - WRITE_GUARD - 1 - 8
+        index = starts[number] - WRITE_GUARD - 9
+        index -= index % 2
         if index <= starts[number - 1]:
             raise ValueError("no room for the writes of window %d" % number)
         writes += [(index, address, value) for address, value in changes]
@@ -668,6 +753,9 @@ def case_swing(root):
 # written values carry bits above each field, so that a clamp of the whole
 # word gives other lengths and another DC loop.
 FREE_DC_SHIFT = 0x25
+
+# A sync while RUN is clear, which sets the phase of the bench's ts_clk
+FREE_SYNCS = [290]
 FREE_PLAN = [
     (0x00000200, False),
     (0x00010500, True),
@@ -699,13 +787,13 @@ def case_freerun(root):
     registers = model.Registers()
     registers.write(model.REG_WIN_LEN, FREE_PLAN[-1][0])
     num_samples = starts[-1] + registers.win_len + TAIL
-    if model.free_starts(writes, num_samples) != starts:
-        raise AssertionError("freerun case: starts %s, model %s" % (starts, model.free_starts(writes, num_samples)))
+    windows, dc = model.plan_windows(FREE_SYNCS, writes, num_samples)
+    if model.window_starts(windows) != starts:
+        raise AssertionError("freerun case: starts %s, model %s" % (starts, model.window_starts(windows)))
     tables = make_tables(rng)
 
     turns = list(np.linspace(0.21, 0.79, len(starts)))
     delays = [t * 2.0 ** 32 / ftws[0] for t in turns]
-    windows, initial = model.plan_windows(starts, writes, num_samples)
     scene = Scene(num_samples, ftws)
     scene.ref_amp = [410, 400, 390, 380]
     scene.meas_amp = [490, 450, 410, 370]
@@ -718,11 +806,12 @@ def case_freerun(root):
     blank(scene, windows)
     meas, ref = scene.render(rng)
 
-    windows, _ = model.run(meas, ref, starts, writes, tables)
-    if [w["count"] for w in windows] != [1024, 1280, 8192, 1024, 1500] or initial["dc_shift"] != 8:
+    windows, _ = model.run(meas, ref, FREE_SYNCS, writes, tables)
+    if [w["count"] for w in windows] != [1024, 1280, 8192, 1024, 1500] or dc["shift"][0] != 8:
         raise AssertionError("freerun case: clamped lengths %s, DC_SHIFT %d"
-                             % ([w["count"] for w in windows], initial["dc_shift"]))
-    expected = write_case(root, "freerun", meas, ref, starts, writes, tables, windows)
+                             % ([w["count"] for w in windows], dc["shift"][0]))
+    check_stamp_phases("freerun", FREE_SYNCS, windows)
+    expected = write_case(root, "freerun", meas, ref, FREE_SYNCS, writes, tables, windows)
     summarize("freerun", windows, [ideal_distance(ftws, d) for d in delays])
     return expected
 
@@ -774,6 +863,235 @@ def case_order(root):
     return expected
 
 
+# Mode changes
+#
+# Targets that move from window to window, with large samples on both sides
+# of every boundary, so that a window that starts or ends one sample off gives
+# another record.
+def moving_scene(rng, ftws, windows, num_samples, meas_amp, ref_amp, dc=(0.0, 0.0)):
+    scene = Scene(num_samples, ftws)
+    scene.ref_amp = list(ref_amp)
+    scene.meas_amp = list(meas_amp)
+    scene.ref_phase = list(rng.uniform(0, 1, NUM_TONES))
+    turns = rng.uniform(0.05, 0.95, len(windows))
+    delays = [t * 2.0 ** 32 / ftws[0] for t in turns]
+    scene.delay = hold_per_window(delays, [w["start"] for w in windows], num_samples)
+    scene.dc = dc
+    scene.noise = 1.0
+    return scene
+
+
+def mark_boundaries(meas, ref, windows, rng, low=600, high=1100):
+    edges = set()
+    for window in windows:
+        for edge in (window["start"], window["start"] + window["count"]):
+            edges.update((edge - 1, edge))
+    for index in sorted(edges):
+        magnitude = rng.integers(low, high, 2)
+        signs = rng.choice([-1, 1], 2)
+        meas[index], ref[index] = magnitude * signs
+
+
+def check_alignment(name, meas, ref, syncs, writes, tables, expected):
+    """Every record must change when the stream moves by one sample."""
+    for shift in (-1, 1):
+        moved, _ = model.run(np.roll(meas, shift), np.roll(ref, shift), syncs, writes, tables)
+        same = [a == b for a, b in zip(expected, model.records(moved))]
+        if any(same) or len(model.records(moved)) != len(expected):
+            raise AssertionError("%s case: a shift of %+d leaves records %s" % (name, shift, same))
+
+
+def outline(windows):
+    return [(w["start"], w["count"], w["sync"]) for w in windows]
+
+
+# Each of these cases runs after another in one bench run and takes its tables,
+# which the table SRAMs keep through the reset between them, so that the bench
+# need not load them again
+def tables_of(root, name):
+    return model.load_case(os.path.join(root, name))["tables"]
+
+
+FREE = model.CTRL_RUN
+SYNC_IDLE = model.CTRL_SYNC_MODE
+MODE_CAPTURE_TONE = 1
+
+
+def case_modes(root):
+    """SYNC_MODE set and cleared while RUN is set, mid-window and at the boundary
+    (just in time, or one sample late), syncs that free-running mode and a clear
+    RUN ignore, RUN set at a sync's own decision and two samples after it, and
+    a capture armed before the first change."""
+    rng = np.random.default_rng(9909)
+    ftws, ratios = tone_words((0x0B3C2D, 0x1A2B3C, 0x2C1D0E, 0x0F1E2D))
+    writes = config_writes(ftws, ratios, ctrl=SYNC_IDLE)
+    writes += [
+        (400, model.REG_CAPTURE, model.CAPTURE_ARM | (MODE_CAPTURE_TONE << 8)),
+        (640, model.REG_CTRL, FREE),
+        (2300, model.REG_CTRL, RUN_SYNC),
+        (3600, model.REG_CTRL, FREE),
+        (5148, model.REG_CTRL, RUN_SYNC),
+        (5300, model.REG_WIN_LEN, 1029),
+        (6526, model.REG_CTRL, FREE),
+        (7556, model.REG_CTRL, RUN_SYNC),
+        (7700, model.REG_WIN_LEN, 1030),
+        (8600, model.REG_WIN_LEN, 1500),
+        (9030, model.REG_CTRL, FREE),
+        (9600, model.REG_CTRL, RUN_SYNC),
+        (9900, model.REG_WIN_LEN, 1024),
+        (10800, model.REG_CTRL, SYNC_IDLE),
+        (11402, model.REG_CTRL, RUN_SYNC),
+        (11500, model.REG_CTRL, SYNC_IDLE),
+        (11800, model.REG_CTRL, RUN_SYNC),
+        (12200, model.REG_CTRL, SYNC_IDLE),
+    ]
+    syncs = [610, 2000, 3100, 3893, 5496, 8000, 10200, 11400, 11800]
+    num_samples = 12824 + TAIL + 100
+    tables = tables_of(root, "windows")
+
+    windows, _ = model.plan_windows(syncs, writes, num_samples)
+    plan = [(640, 1024, None), (1664, 1024, None), (3100, 1024, 2), (4124, 1024, None), (5496, 1029, 4),
+            (6526, 1029, None), (7555, 445, None), (8000, 1030, 5), (9030, 1170, None), (10200, 1024, 6),
+            (11800, 1024, 8)]
+    if outline(windows) != plan:
+        raise AssertionError("modes case: windows %s" % outline(windows))
+    check_stamp_phases("modes", syncs, windows)
+    scene = moving_scene(rng, ftws, windows, num_samples, (480, 440, 400, 360), (400, 390, 380, 370),
+                         dc=(30.0, -20.0))
+    meas, ref = scene.render(rng)
+    mark_boundaries(meas, ref, windows, rng)
+
+    windows, signals = model.run(meas, ref, syncs, writes, tables)
+    expected = write_case(root, "modes", meas, ref, syncs, writes, tables, windows, signals["capture"])
+    check_alignment("modes", meas, ref, syncs, writes, tables, expected)
+    if len(signals["capture"]["entries"]) != len(expected) or not signals["capture"]["armed"]:
+        raise AssertionError("modes case: the capture holds %d entries" % len(signals["capture"]["entries"]))
+    summarize("modes", windows)
+    print("  %d capture entries of tone %d" % (len(signals["capture"]["entries"]), MODE_CAPTURE_TONE))
+    return expected
+
+
+def case_rerun(root):
+    """RUN cleared mid-window and set again while the last window is still
+    post-processed, in both modes; RUN cleared and set within a window; RUN
+    cleared at a boundary just in time and one sample late."""
+    rng = np.random.default_rng(1011)
+    ftws, ratios = tone_words((0x2E1D0C, 0x0C2B1A, 0x1B3A29, 0x283746))
+    writes = config_writes(ftws, ratios, ctrl=0)
+    writes += [
+        (320, model.REG_CTRL, FREE),
+        (2900, model.REG_CTRL, 0),
+        (3512, model.REG_CTRL, FREE),
+        (4800, model.REG_CTRL, 0),
+        (5000, model.REG_CTRL, FREE),
+        (6584, model.REG_CTRL, 0),
+        (7000, model.REG_CTRL, RUN_SYNC),
+        (7900, model.REG_CTRL, SYNC_IDLE),
+        (8524, model.REG_CTRL, RUN_SYNC),
+        (10900, model.REG_WIN_LEN, 1025),
+        (11306, model.REG_CTRL, FREE),
+        (12332, model.REG_CTRL, 0),
+    ]
+    syncs = [290, 3481, 7400, 8200, 9000, 10100]
+    num_samples = 13356 + TAIL + 100
+    tables = tables_of(root, "leak")
+
+    windows, _ = model.plan_windows(syncs, writes, num_samples)
+    plan = [(320, 1024, None), (1344, 1024, None), (2368, 1024, None), (3512, 1024, None), (4536, 1024, None),
+            (5560, 1024, None), (7400, 1024, 2), (9000, 1024, 4), (10100, 1024, 5), (11306, 1025, None),
+            (12331, 1025, None)]
+    if outline(windows) != plan:
+        raise AssertionError("rerun case: windows %s" % outline(windows))
+    check_stamp_phases("rerun", syncs, windows)
+    scene = moving_scene(rng, ftws, windows, num_samples, (470, 430, 390, 350), (410, 400, 390, 380),
+                         dc=(-25.0, 40.0))
+    meas, ref = scene.render(rng)
+    mark_boundaries(meas, ref, windows, rng)
+
+    windows, _ = model.run(meas, ref, syncs, writes, tables)
+    expected = write_case(root, "rerun", meas, ref, syncs, writes, tables, windows)
+    check_alignment("rerun", meas, ref, syncs, writes, tables, expected)
+    ends = [w["start"] + w["count"] for word, w in zip(model.window_words(windows), windows)
+            if word & model.WINDOW_RUN_END]
+    if ends != [3392, 5560, 6584, 8424]:
+        raise AssertionError("rerun case: runs end at %s" % ends)
+    summarize("rerun", windows)
+    print("  RECORD_COUNT read after the runs that end at %s" % ends)
+    return expected
+
+
+# DC_SHIFT and DC_FREEZE written during the stream, with both clamps, on
+# offsets that step while the loop is slow or frozen. The other cases' tones
+# hold almost whole cycles in a window and reject the loop's error, so here the
+# finest tone runs at 3.4 cycles a window, where a DC error of one LSB moves
+# its sums by over a unit after normalization.
+DC_TONE_CYCLES = 3.4
+DC_WRITES = [
+    (1000, model.REG_DC_SHIFT, 0x25),
+    (2600, model.REG_DC_SHIFT, 0x11),
+    (3800, model.REG_CTRL, RUN_SYNC | model.CTRL_DC_FREEZE),
+    (4900, model.REG_DC_SHIFT, 0x2A),
+    (5700, model.REG_CTRL, RUN_SYNC),
+    (6600, model.REG_DC_SHIFT, 0xFFFFFFFF),
+    (7800, model.REG_DC_SHIFT, 0x20),
+]
+DC_STEPS = {"meas": [(0, 150), (1700, 650), (2900, -250), (4200, 400), (6700, -500)],
+            "ref": [(0, -400), (5000, 300), (8000, -200)]}
+
+
+def case_dcloop(root):
+    rng = np.random.default_rng(1212)
+    ftws, ratios = tone_words((0x193A5B, 0x2B4C6D, 0x0D2E4F, 0x3F5E7D))
+    ftws[3] = round(DC_TONE_CYCLES / 1024 * 2 ** 32)
+    ratios[3] = round(256 * ftws[3] / ftws[2])
+    starts = [FIRST_START + 1024 * n for n in range(8)]
+    num_samples = starts[-1] + 1024 + TAIL + 100
+    writes = config_writes(ftws, ratios, dc_shift=16) + DC_WRITES
+    tables = tables_of(root, "carry")
+
+    windows, _ = model.plan_windows(starts, writes, num_samples)
+    scene = moving_scene(rng, ftws, windows, num_samples, (260, 240, 220, 200), (250, 240, 230, 220))
+    meas, ref = scene.render(rng)
+    for channel, steps in (("meas", DC_STEPS["meas"]), ("ref", DC_STEPS["ref"])):
+        signal = meas if channel == "meas" else ref
+        offset = np.zeros(num_samples)
+        for index, level in steps:
+            offset[index:] = level
+        signal += np.rint(offset).astype(np.int64)
+    if meas.min() < -2048 or meas.max() > 2047 or ref.min() < -2048 or ref.max() > 2047:
+        raise AssertionError("dcloop case: samples leave 12 bits")
+
+    windows, signals = model.run(meas, ref, starts, writes, tables)
+    expected = model.records(windows)
+
+    # Every write shows in the records: each DC_SHIFT written with any other
+    # in-range value, each DC_FREEZE change left out
+    print("dcloop:")
+    for number, (index, address, data) in enumerate(DC_WRITES):
+        if address == model.REG_DC_SHIFT:
+            stored = min(max(data & 0x1F, 8), 16)
+            others = [(index, address, value) for value in range(8, 17) if value != stored]
+        else:
+            others = [(index, address, data ^ model.CTRL_DC_FREEZE)]
+        for other in others:
+            changed = writes[:len(writes) - len(DC_WRITES) + number] + [other] + DC_WRITES[number + 1:]
+            if model.records(model.run(meas, ref, starts, changed, tables)[0]) == expected:
+                raise AssertionError("dcloop case: write %s gives the records of %s" % ((index, hex(data)), other))
+        slip = 2
+        while slip < 256:
+            changed = [(i + slip, a, d) if (i, a, d) == (index, address, data) else (i, a, d) for i, a, d in writes]
+            if model.records(model.run(meas, ref, starts, changed, tables)[0]) != expected:
+                break
+            slip *= 2
+        late = "and so does landing %d samples late" % slip if slip < 256 else "though no slip up to 128 samples does"
+        print("  %08x to %s at %d: every other value changes the records, %s"
+              % (data, "DC_SHIFT" if address == model.REG_DC_SHIFT else "CTRL", index, late))
+    check_alignment("dcloop", meas, ref, starts, writes, tables, expected)
+    expected = write_case(root, "dcloop", meas, ref, starts, writes, tables, windows)
+    summarize("dcloop", windows)
+    return expected
+
+
 CASES = {
     "workload": case_workload,
     "windows": case_windows,
@@ -784,6 +1102,9 @@ CASES = {
     "swing": case_swing,
     "freerun": case_freerun,
     "order": case_order,
+    "modes": case_modes,
+    "rerun": case_rerun,
+    "dcloop": case_dcloop,
 }
 
 
