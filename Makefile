@@ -44,9 +44,9 @@ DETAIL    := $(RESULTS)/3_detail.odb
 
 .PHONY: all synth floorplan global place synth-report check-floorplan check-floorplan-wrong-setting clean FORCE signoff
 
-# Every result from committed files: the layout to GDS, the hand-off views and the picture,
-# with the synthesis report and the floorplan check.
-all: views picture
+# Every result from committed files: the layout to GDS, the hand-off views and the picture, the
+# ECO of release 1.1 with its views, and the synthesis report and the floorplan check.
+all: views picture eco-views eco-design
 	@status=0; \
 	$(MAKE) --no-print-directory synth-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -135,10 +135,10 @@ check-floorplan-wrong-setting: $(DETAIL)
 	    echo "the floorplan check passed a wrong setting"; exit 1; fi
 	@grep "FAIL" $(LOGS)/check_floorplan_wrong_setting.log
 
-# sign-off's met5 feed points, written into signoff/borax_adm.toml from the final layout's straps
+# sign-off's met5 feed points, written into signoff/borax_adm.common.toml from the final layout's straps
 .PHONY: power-sources
 power-sources:
-	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/borax_adm.toml
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/borax_adm.common.toml
 
 # reference model and the bench's cases
 .PHONY: model-test cases bench ci
@@ -174,10 +174,13 @@ mutant-proofs-bad:
 	@echo "PASS: the mutant proof finds every bad input different"
 
 # sign-off: the command's whole run on the final layout, then the project's own checks
-signoff: views picture
-	signoff run signoff/borax_adm.toml; \
+# Release 1.0's layout is signed off with its RTL, and the ECO of release 1.1 with the patched RTL.
+signoff: views picture eco-views eco-design
+	signoff run signoff/borax_adm.toml --out $(BUILD)/signoff/release_1_0; \
 	status=$$?; \
+	signoff run signoff/borax_adm_eco.toml --out $(BUILD)/signoff/release_1_1 || status=1; \
 	$(MAKE) -k --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # landing checks, the README's test command
@@ -191,4 +194,5 @@ FORCE:
 
 # checks of the built design, and the other tool includes
 include flow/back.mk
+include eco/eco.mk
 -include scripts/checks.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))

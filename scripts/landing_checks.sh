@@ -46,8 +46,21 @@ signoff_only() {
     signoff run signoff/borax_adm.toml --out "$out/$1" "${@:2}"
 }
 
+# The ECO's bench runs on the patched RTL, and every run must pass there, pending rows or not.
+eco_function() {
+    make eco-design || return 1
+    signoff run signoff/borax_adm_eco.toml --out "$out/function_eco" --only lock,design,bench,coverage,mutants
+    local status=$?
+    grep -q '^PASS  bench' "$out/function_eco.log" || {
+        echo "FAIL: the bench did not pass on the patched RTL"
+        return 1
+    }
+    return $status
+}
+
 run model make model-test
 run function signoff_only function --only lock,design,bench,coverage,mutants
+run function_eco eco_function
 run place make place
 run gating_share_synth make check-gating-synth
 run floorplan make check-floorplan

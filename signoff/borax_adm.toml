@@ -1,10 +1,6 @@
-# Sign-off of borax_adm as built by the flow in the Makefile
-include = "signoff/borax_adm.limits.toml"
+# Sign-off of borax_adm release 1.0 as built by the flow in the Makefile
+include = ["signoff/borax_adm.limits.toml", "signoff/borax_adm.common.toml"]
 design = "design.json"
-# The back end routes six SRAMs and some 45,000 cells, so every tool gets twice its usual time.
-patience = 2
-# cfg_clk is the SoC's divide-by-two of adc_clk, edge-aligned at the pins.
-related_clocks = [["adc_clk", "cfg_clk"]]
 
 # build is the flow's folder; a run on another copy of it names that copy with -D build=PATH.
 [vars]
@@ -14,194 +10,3 @@ build = "build"
 synth = "$build/results/borax_adm.synth.v"
 def = "$build/results/6_final.def"
 gds = "$build/results/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# The router read these LEF copies, whose inputs state the gate area that the kit's LEFs leave out.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "$build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "$build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[timing.macro_pin]]
-name = ["u_table_*.u_sram/addr0*", "u_table_*.u_sram/addr1*", "u_table_*.u_sram/wmask0*",
-        "u_capture_*.u_sram/addr0*", "u_capture_*.u_sram/addr1*", "u_capture_*.u_sram/wmask0*"]
-reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit meets; the pins are held to the SDC's limit"
-
-# Port budgets that the specification's limits give for the functional mode alone: the test ports,
-# the interrupt, and the interfaces in shift mode, where the SDC keeps the functional budgets.
-[[timing.port]]
-name = ["scan_in*"]
-input_ns = [0.0, 6.25]
-
-[[timing.port]]
-name = ["scan_out*"]
-output_ns = [0.0, 6.25]
-
-[[timing.port]]
-name = "irq"
-output_ns = [0.0, 11.25]
-
-[[timing.port]]
-name = ["adc_meas*", "adc_ref*"]
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "res_*"
-modes = ["shift"]
-input_ns = [0.0, 6.25]
-output_ns = [0.0, 6.25]
-
-[[timing.port]]
-name = "s_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 11.25]
-output_ns = [0.0, 11.25]
-
-[[timing.port]]
-name = "ts_sync"
-modes = ["shift"]
-input_ns = [0.0, 45.0]
-
-# Hand-off views, copied into views/ by make release-views. A rebuild must give them again.
-# The GDS and the SPEF files are built for the hand-off but not committed, for their size.
-[[rebuilt]]
-committed = "views/borax_adm.*.lib"
-built = "$build/results/borax_adm.*.lib"
-
-[[rebuilt]]
-committed = "views/borax_adm.lef"
-built = "$build/results/borax_adm.lef"
-
-[[rebuilt]]
-committed = "views/borax_adm.func.sdc"
-built = "$build/results/borax_adm.func.sdc"
-
-[[rebuilt]]
-committed = "views/borax_adm.shift.sdc"
-built = "$build/results/borax_adm.shift.sdc"
-
-[[rebuilt]]
-committed = "views/borax_adm.final.v"
-built = "$build/results/borax_adm.final.v"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops, and the test enables of synthesis's clock gates on scan_en, are put in after the floorplan, and the eight chains are stitched after placement"
-
-# asynchronous resets
-[[crossing]]
-scheme = "reset"
-from = ["adc_rst_n", "cfg_rst_n", "ts_rst_n"]
-modes = ["func"]
-reason = "each reset asserts at once and is released through a reset synchronizer in its own domain"
-
-# ts_clk to adc_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ts_timebase.sync_capture"]
-reason = "the sync pulse, taken by ts_clk, crosses in a two-stage synchronizer before its edge is detected"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ts_timebase.count_gray"]
-reason = "the timestamp crosses as a Gray code, one synchronizer a bit, so one bit changes a ts_clk edge"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ts_rst.u_srst_sync.second_stage"]
-reason = "the ts_clk reset state, so that a ts_rst_n alone starts no window"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to the next"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awprot", "s_axi_arprot"]
-reason = "AXI4-Lite protection bits, which the slave does not use"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "registers are 32-bit words, so address bits 1:0 are ignored"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of a response is always 0"
-
-# The SoC grid meets the met5 straps at both edges of the block, so each strap is fed 1 um inside
-# the die at its west and east end.
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-corner = "tt_025C_1v80"
-# feed points: generated by scripts/power_sources.py from the final DEF (make power-sources)
-sources.VDD = [
-    ["met5", 1.00, 30.71], ["met5", 1933.98, 30.71], ["met5", 1.00, 57.31], ["met5", 1933.98, 57.31],
-    ["met5", 1.00, 83.91], ["met5", 1933.98, 83.91], ["met5", 1.00, 110.51], ["met5", 1933.98, 110.51],
-    ["met5", 1.00, 137.11], ["met5", 1933.98, 137.11], ["met5", 1.00, 163.71], ["met5", 1933.98, 163.71],
-    ["met5", 1.00, 190.31], ["met5", 1933.98, 190.31], ["met5", 1.00, 216.91], ["met5", 1933.98, 216.91],
-    ["met5", 1.00, 243.51], ["met5", 1933.98, 243.51], ["met5", 1.00, 270.11], ["met5", 1933.98, 270.11],
-    ["met5", 1.00, 296.71], ["met5", 1933.98, 296.71], ["met5", 1.00, 323.31], ["met5", 1933.98, 323.31],
-    ["met5", 1.00, 349.91], ["met5", 1933.98, 349.91], ["met5", 1.00, 376.51], ["met5", 1933.98, 376.51],
-    ["met5", 1.00, 403.11], ["met5", 1933.98, 403.11], ["met5", 1.00, 429.71], ["met5", 1933.98, 429.71],
-    ["met5", 1.00, 456.31], ["met5", 1933.98, 456.31], ["met5", 1.00, 482.91], ["met5", 1933.98, 482.91],
-    ["met5", 1.00, 509.51], ["met5", 1933.98, 509.51], ["met5", 1.00, 536.11], ["met5", 1933.98, 536.11],
-    ["met5", 1.00, 562.71], ["met5", 1933.98, 562.71], ["met5", 1.00, 589.31], ["met5", 1933.98, 589.31],
-    ["met5", 1.00, 615.91], ["met5", 1933.98, 615.91], ["met5", 1.00, 642.51], ["met5", 1933.98, 642.51],
-    ["met5", 1.00, 669.11], ["met5", 1933.98, 669.11], ["met5", 1.00, 695.71], ["met5", 1933.98, 695.71],
-    ["met5", 1.00, 722.31], ["met5", 1933.98, 722.31], ["met5", 1.00, 748.91], ["met5", 1933.98, 748.91],
-    ["met5", 1.00, 775.51], ["met5", 1933.98, 775.51], ["met5", 1.00, 802.11], ["met5", 1933.98, 802.11],
-    ["met5", 1.00, 828.71], ["met5", 1933.98, 828.71], ["met5", 1.00, 855.31], ["met5", 1933.98, 855.31],
-    ["met5", 1.00, 881.91], ["met5", 1933.98, 881.91], ["met5", 1.00, 908.51], ["met5", 1933.98, 908.51],
-    ["met5", 1.00, 935.11], ["met5", 1933.98, 935.11], ["met5", 1.00, 961.71], ["met5", 1933.98, 961.71],
-    ["met5", 1.00, 988.31], ["met5", 1933.98, 988.31], ["met5", 1.00, 1014.91], ["met5", 1933.98, 1014.91],
-    ["met5", 1.00, 1041.51], ["met5", 1933.98, 1041.51], ["met5", 1.00, 1068.11], ["met5", 1933.98, 1068.11],
-    ["met5", 1.00, 1094.71], ["met5", 1933.98, 1094.71], ["met5", 1.00, 1121.31], ["met5", 1933.98, 1121.31],
-    ["met5", 1.00, 1147.91], ["met5", 1933.98, 1147.91], ["met5", 1.00, 1174.51], ["met5", 1933.98, 1174.51],
-    ["met5", 1.00, 1201.11], ["met5", 1933.98, 1201.11], ["met5", 1.00, 1227.71], ["met5", 1933.98, 1227.71],
-    ["met5", 1.00, 1254.31], ["met5", 1933.98, 1254.31],
-]
-sources.VSS = [
-    ["met5", 1.00, 37.59], ["met5", 1933.98, 37.59], ["met5", 1.00, 64.19], ["met5", 1933.98, 64.19],
-    ["met5", 1.00, 90.79], ["met5", 1933.98, 90.79], ["met5", 1.00, 117.39], ["met5", 1933.98, 117.39],
-    ["met5", 1.00, 143.99], ["met5", 1933.98, 143.99], ["met5", 1.00, 170.59], ["met5", 1933.98, 170.59],
-    ["met5", 1.00, 197.19], ["met5", 1933.98, 197.19], ["met5", 1.00, 223.79], ["met5", 1933.98, 223.79],
-    ["met5", 1.00, 250.39], ["met5", 1933.98, 250.39], ["met5", 1.00, 276.99], ["met5", 1933.98, 276.99],
-    ["met5", 1.00, 303.59], ["met5", 1933.98, 303.59], ["met5", 1.00, 330.19], ["met5", 1933.98, 330.19],
-    ["met5", 1.00, 356.79], ["met5", 1933.98, 356.79], ["met5", 1.00, 383.39], ["met5", 1933.98, 383.39],
-    ["met5", 1.00, 409.99], ["met5", 1933.98, 409.99], ["met5", 1.00, 436.59], ["met5", 1933.98, 436.59],
-    ["met5", 1.00, 463.19], ["met5", 1933.98, 463.19], ["met5", 1.00, 489.79], ["met5", 1933.98, 489.79],
-    ["met5", 1.00, 516.39], ["met5", 1933.98, 516.39], ["met5", 1.00, 542.99], ["met5", 1933.98, 542.99],
-    ["met5", 1.00, 569.59], ["met5", 1933.98, 569.59], ["met5", 1.00, 596.19], ["met5", 1933.98, 596.19],
-    ["met5", 1.00, 622.79], ["met5", 1933.98, 622.79], ["met5", 1.00, 649.39], ["met5", 1933.98, 649.39],
-    ["met5", 1.00, 675.99], ["met5", 1933.98, 675.99], ["met5", 1.00, 702.59], ["met5", 1933.98, 702.59],
-    ["met5", 1.00, 729.19], ["met5", 1933.98, 729.19], ["met5", 1.00, 755.79], ["met5", 1933.98, 755.79],
-    ["met5", 1.00, 782.39], ["met5", 1933.98, 782.39], ["met5", 1.00, 808.99], ["met5", 1933.98, 808.99],
-    ["met5", 1.00, 835.59], ["met5", 1933.98, 835.59], ["met5", 1.00, 862.19], ["met5", 1933.98, 862.19],
-    ["met5", 1.00, 888.79], ["met5", 1933.98, 888.79], ["met5", 1.00, 915.39], ["met5", 1933.98, 915.39],
-    ["met5", 1.00, 941.99], ["met5", 1933.98, 941.99], ["met5", 1.00, 968.59], ["met5", 1933.98, 968.59],
-    ["met5", 1.00, 995.19], ["met5", 1933.98, 995.19], ["met5", 1.00, 1021.79], ["met5", 1933.98, 1021.79],
-    ["met5", 1.00, 1048.39], ["met5", 1933.98, 1048.39], ["met5", 1.00, 1074.99], ["met5", 1933.98, 1074.99],
-    ["met5", 1.00, 1101.59], ["met5", 1933.98, 1101.59], ["met5", 1.00, 1128.19], ["met5", 1933.98, 1128.19],
-    ["met5", 1.00, 1154.79], ["met5", 1933.98, 1154.79], ["met5", 1.00, 1181.39], ["met5", 1933.98, 1181.39],
-    ["met5", 1.00, 1207.99], ["met5", 1933.98, 1207.99], ["met5", 1.00, 1234.59], ["met5", 1933.98, 1234.59],
-    ["met5", 1.00, 1261.19], ["met5", 1933.98, 1261.19],
-]
-# end of feed points

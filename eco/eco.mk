@@ -1,0 +1,119 @@
+# Functional ECO of release 1.1 on the routed database of release 1.0, included by the Makefile
+#
+# The frozen RTL and the flow stay as released, so that make still rebuilds release 1.0. The
+# ECO applies its patch to a copy of rtl/, synthesizes the copy, and carries only the fan-in
+# cones of the registers whose logic changed into release 1.0's routed database.
+
+ECO_PATCH   := eco/release_1_1.patch
+ECO_BUILD   := $(BUILD)/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_RESULTS := $(ECO_BUILD)/results
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_LOGS    := $(ECO_BUILD)/logs
+ECO_KEYS    := $(ECO_BUILD)/keys
+ECO_DESIGN  := $(ECO_BUILD)/design.json
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST := $(ECO_RESULTS)/$(DESIGN).synth.v
+ECO_EDITS   := $(ECO_RESULTS)/eco_edits.tcl
+ECO_ROUTED  := $(ECO_RESULTS)/5_eco.odb
+ECO_GDS     := $(ECO_RESULTS)/6_final.gds
+ECO_FINAL   := $(ECO_RESULTS)/6_final.odb
+ECO_VIEWS   := $(ECO_RESULTS)/$(DESIGN).lef $(ECO_RESULTS)/$(DESIGN).func.sdc $(ECO_RESULTS)/$(DESIGN).shift.sdc \
+               $(foreach corner,$(CORNERS),$(ECO_RESULTS)/$(DESIGN).$(corner).lib) $(ECO_RESULTS)/$(DESIGN).final.v
+# The bench reads the ID version that the patch sets.
+ECO_BENCH_DEFINES ?= ID_VERSION=2
+
+ECO_ENV = $(BACK_ENV) RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS)
+
+.PHONY: eco-rtl eco-synth eco-layout eco-views eco-design
+
+eco-rtl: $(ECO_BUILD)/src.done
+eco-design: $(ECO_DESIGN)
+eco-synth: $(ECO_NETLIST)
+eco-layout: $(ECO_GDS)
+eco-views: $(ECO_VIEWS) $(ECO_GDS)
+
+$(ECO_KEYS)/src.key: FORCE
+	$(call key,cat $(RTL_FILES) $(ECO_PATCH))
+
+$(ECO_KEYS)/synth.key: $(ECO_KEYS)/src.key $(KEYS)/synth.key FORCE
+	$(call key,cat $(filter-out FORCE,$^) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
+
+$(ECO_KEYS)/layout.key: $(ECO_KEYS)/synth.key $(KEYS)/finish.key FORCE
+	$(call key,cat $(filter-out FORCE,$^) scripts/eco_cones.py flow/functional_eco.tcl flow/settings.tcl)
+
+# patched copy of the RTL
+$(ECO_BUILD)/src.done: $(ECO_KEYS)/src.key
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp --parents $(RTL_FILES) $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/$(ECO_PATCH)
+	touch $@
+
+# the patched design's description, for the sign-off of the ECO
+$(ECO_DESIGN): $(ECO_BUILD)/src.done design.json eco/eco.mk
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = ["$(ECO_SRC)/" + f for f in d["files"]]; \
+	    d["bench"]["defines"] = d["bench"].get("defines", []) + "$(ECO_BENCH_DEFINES)".split(); \
+	    json.dump(d, open("$@", "w"), indent=1)'
+
+# synthesis of the patched copy, with the release's script and libraries
+$(ECO_NETLIST): $(ECO_KEYS)/synth.key $(ECO_BUILD)/src.done $(SRAM_LIBS)
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	printf '%s\n' $(ECO_RTL) > $(ECO_RESULTS)/rtl_files.f
+	$(SYNTH_RUN) $@.tmp $(ECO_REPORTS)/synth_cells.rpt $(ECO_RESULTS)/rtl_files.f $(SDC_FUNC) > $(ECO_LOGS)/1_synth.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
+	mv $@.tmp $@
+
+# cones of the changed registers, as edits
+$(ECO_EDITS): $(ECO_NETLIST) $(NETLIST) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --lib $(LIB_SLOW) $(SRAM_LIBS) \
+	    --edits $@.tmp --report $(ECO_REPORTS)/eco_cones.rpt > $(ECO_LOGS)/eco_cones.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eco_cones.log; exit 1; }
+	mv $@.tmp $@
+
+# the edits on release 1.0's routed database, before fill
+$(ECO_ROUTED): $(ECO_KEYS)/layout.key $(ECO_EDITS) | $(ECO)
+	$(ECO_ENV) ECO_START=$(ECO) ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/functional_eco.tcl \
+	    > $(ECO_LOGS)/7_functional_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/7_functional_eco.log; exit 1; }
+
+# fill, final database, GDS and views, by the release's own scripts
+$(ECO_GDS): $(ECO_ROUTED) $(SRAM_ANTENNA_LEFS) flow/finish.tcl
+	$(ECO_ENV) $(PNR_RUN) flow/finish.tcl > $(ECO_LOGS)/8_finish.log 2>&1 || { tail -20 $(ECO_LOGS)/8_finish.log; exit 1; }
+
+$(ECO_FINAL) $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/$(DESIGN).final.v: $(ECO_GDS)
+
+$(ECO_RESULTS)/$(DESIGN).%.lib: $(ECO_GDS) flow/views.tcl $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES)))
+	$(ECO_ENV) VIEW=corner VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES_$*) \
+	    VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(SDC_FUNC)) \
+	    $(PNR_RUN) flow/views.tcl > $(ECO_LOGS)/9_view_$*.log 2>&1 || { tail -20 $(ECO_LOGS)/9_view_$*.log; exit 1; }
+
+$(ECO_RESULTS)/$(DESIGN).%.spef: $(ECO_RESULTS)/$(DESIGN).%.lib ;
+
+$(ECO_RESULTS)/$(DESIGN).lef: $(ECO_GDS) flow/views.tcl
+	$(ECO_ENV) VIEW=abstract $(PNR_RUN) flow/views.tcl > $(ECO_LOGS)/9_view_abstract.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/9_view_abstract.log; exit 1; }
+
+$(ECO_RESULTS)/$(DESIGN).func.sdc $(ECO_RESULTS)/$(DESIGN).shift.sdc: $(ECO_RESULTS)/$(DESIGN).%.sdc: $(ECO_GDS) flow/views.tcl \
+        $(SDC_FILES) $(ECO_RESULTS)/$(DESIGN).slow.spef $(ECO_RESULTS)/$(DESIGN).fast.spef
+	$(ECO_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(PNR_RUN) flow/views.tcl \
+	    > $(ECO_LOGS)/9_view_$*_sdc.log 2>&1 || { tail -20 $(ECO_LOGS)/9_view_$*_sdc.log; exit 1; }
+
+# the project's own checks on the ECO's layout, and the equivalence of its final netlist
+ECO_CHECKS := check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist check-util
+
+.PHONY: eco-checks eco-release-views eco-release-reports
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHECK_OUT=$(ECO_BUILD)/checks \
+	    CHECK_RTL="$(ECO_RTL)" $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k equivalence-eco equivalence-eco-bad || status=1; \
+	exit $$status
+
+# hand-off views and reports of release 1.1
+eco-release-views:
+	$(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) release-views
+
+eco-release-reports:
+	$(MAKE) --no-print-directory -k RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHECK_OUT=$(ECO_BUILD)/checks \
+	    CHECK_RTL="$(ECO_RTL)" release-reports
