@@ -78,3 +78,43 @@ $(EQCHECK_INPUTS)/final_bad.v: $(FINAL) tools/eqcheck/netlist.tcl tools/eqcheck.
 	    > $(LOGS)/eqcheck_final_bad.log 2>&1 || { tail -20 $(LOGS)/eqcheck_final_bad.log; exit 1; }
 	@grep 'broken' $(LOGS)/eqcheck_final_bad.log
 	mv $@.tmp $@
+
+# ECO of release 1.1: the ECO's final netlist against the patched RTL
+EQCHECK_ECO_DIR    = $(ECO_BUILD)/eqcheck
+EQCHECK_ECO_INPUTS = $(EQCHECK_ECO_DIR)/inputs
+EQCHECK_ECO_PROVE  = python3 tools/eqcheck/prove.py --job tools/eqcheck/borax_adm.yaml --workdir $(EQCHECK_ECO_DIR) \
+                     --lib $(EQCHECK_LIBS) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)
+
+.PHONY: eqcheck-eco eqcheck-eco-bad equivalence-eco equivalence-eco-bad
+equivalence-eco: eqcheck-eco
+equivalence-eco-bad: eqcheck-eco-bad
+
+eqcheck-eco: $(EQCHECK_ECO_INPUTS)/reference.v
+	@[ -r "$(ECO_FINAL)" ] || { echo "FAIL: ECO equivalence cannot run, $(ECO_FINAL) is missing"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(ECO_FINAL) $(EQCHECK_ECO_INPUTS)/final.v
+	@$(EQCHECK_ECO_PROVE) --netlist final.v --out proof_final
+
+# The release's final netlist lacks the ECO, so it must be found different from the patched RTL.
+eqcheck-eco-bad: $(EQCHECK_ECO_INPUTS)/reference.v
+	@[ -r "$(FINAL)" ] || { echo "FAIL: ECO equivalence cannot run, $(FINAL) is missing"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(FINAL) $(EQCHECK_ECO_INPUTS)/release.v
+	@$(EQCHECK_ECO_PROVE) --netlist release.v --out proof_release --expect different
+
+$(EQCHECK_ECO_INPUTS)/reference.v: $(ECO_KEYS)/synth.key $(ECO_BUILD)/src.done $(SRAM_LIBS)
+	@mkdir -p $(@D) $(ECO_LOGS)
+	@rm -f $@ $@.boxes $@.findings
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	    --threads $(EQCHECK_THREADS) --findings $@.findings -o $@ $(ECO_RTL) > $(ECO_LOGS)/eqcheck_reference.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eqcheck_reference.log; rm -f $@; exit 1; }
+
+$(EQCHECK_ECO_INPUTS)/final.v: $(ECO_FINAL) tools/eqcheck/netlist.tcl
+	@mkdir -p $(@D) $(ECO_LOGS)
+	EQCHECK_ODB=$(ECO_FINAL) EQCHECK_NETLIST_FILE=$@.tmp EQCHECK_BREAK_PORT= $(EQCHECK_NETLIST) > $(ECO_LOGS)/eqcheck_final.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eqcheck_final.log; exit 1; }
+	mv $@.tmp $@
+
+$(EQCHECK_ECO_INPUTS)/release.v: $(FINAL) tools/eqcheck/netlist.tcl
+	@mkdir -p $(@D) $(ECO_LOGS)
+	EQCHECK_ODB=$(FINAL) EQCHECK_NETLIST_FILE=$@.tmp EQCHECK_BREAK_PORT= $(EQCHECK_NETLIST) > $(ECO_LOGS)/eqcheck_release.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eqcheck_release.log; exit 1; }
+	mv $@.tmp $@
