@@ -83,7 +83,8 @@ Registers
 =======  ==================  ======  ===========  ============================================
 Offset   Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ============================================
-0x000    ``ID``              RO      0xB0AD01NN   15:8 version 1, 7:0 ``NUM_TONES``
+0x000    ``ID``              RO      0xB0ADVVNN   15:8 version, 1 in the first release and 2
+                                                  from release 1.1, 7:0 ``NUM_TONES``
 0x004    ``CTRL``            RW      0            0 ``RUN``, 1 ``SYNC_MODE``, 2 ``DARK``,
                                                   3 ``DC_FREEZE``, 4 ``LEAK_CLEAR``
 0x008    ``WIN_LEN``         RW      1024         13:0, clamped to 1,024..8,192 (below)
@@ -297,3 +298,12 @@ regional gate held open during an adc_clk reset. Resets may overlap in any order
 After each reset ends the block accepts an AXI transfer presented in the next cycle:
 the ready signal rises once the logic is out of reset, and the transfer then completes
 normally.
+
+Versions
+--------
+
+Version 1 (release 1.0) also stores ``TONE`` when ``CAPTURE`` is written with ``ARM`` = 0
+while no capture runs, which deviates from this specification. ``TONE`` then reads the
+new value although the capture buffers still hold the tone of the earlier capture.
+Version 2 (release 1.1) stores ``TONE`` only by the write that starts a capture, as the
+section Registers gives. The two versions differ in nothing else.
