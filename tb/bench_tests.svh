@@ -40,8 +40,8 @@
     logic [31:0] id;
     reg_read(RegId, id);
     checks++;
-    if (id[31:8] !== 24'hB0AD01 || (id[7:0] !== 8'd4 && id[7:0] !== 8'd5)) begin
-      fail($sformatf("ID reads %08h, expected B0AD0104 or B0AD0105", id));
+    if (id[31:8] !== IdUpper || (id[7:0] !== 8'd4 && id[7:0] !== 8'd5)) begin
+      fail($sformatf("ID reads %08h, expected %06h04 or %06h05", id, IdUpper, IdUpper));
     end else begin
       num_tones = id[7:0];
     end
@@ -83,7 +83,7 @@
     axi_now = 1'b1;
     reg_read(RegId, data);
     checks++;
-    if (data !== {24'hB0AD01, 8'(num_tones)}) fail($sformatf("%s: ID read right after the reset gave %08h", what, data));
+    if (data !== {IdUpper, 8'(num_tones)}) fail($sformatf("%s: ID read right after the reset gave %08h", what, data));
   endtask
 
   task automatic wait_records(int count, int unsigned timeout, string what);
@@ -548,7 +548,7 @@
         checks++;
         if (response == SlvErr && epoch == adc_reset_epoch)
           fail("traffic: SLVERR with no adc_clk reset during the transfer");
-        if (response == Okay && count % 2 == 0 && data !== {24'hB0AD01, 8'(num_tones)})
+        if (response == Okay && count % 2 == 0 && data !== {IdUpper, 8'(num_tones)})
           fail($sformatf("traffic: ID read gave %08h", data));
       end
       count++;
@@ -1203,7 +1203,7 @@
 
     // Read-only registers
     write_expect(RegId, 32'hFFFFFFFF, 4'hF, SlvErr);
-    reg_check(RegId, {24'hB0AD01, 8'(num_tones)}, "ID after a write");
+    reg_check(RegId, {IdUpper, 8'(num_tones)}, "ID after a write");
     write_expect(RegCaptureCount, 32'hFFFFFFFF, 4'hF, SlvErr);
     reg_check(RegCaptureCount, 0, "CAPTURE_COUNT after a write");
     for (int tone = 0; tone < num_tones; tone++) begin

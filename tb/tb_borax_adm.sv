@@ -1,6 +1,11 @@
 // Borax-ADM top-level testbench
 `timescale 1ns/1ps
 
+// ID version of the design under test, 1 unless the build sets it
+`ifndef ID_VERSION
+`define ID_VERSION 1
+`endif
+
 module tb_borax_adm;
 
   localparam int MaxSamples = 65536;
@@ -42,6 +47,9 @@ module tb_borax_adm;
   localparam logic [15:0] TableBase       = 16'h2000;
   localparam logic [15:0] Capture0Base    = 16'h8000;
   localparam logic [15:0] Capture1Base    = 16'h8400;
+
+  // ID bits 31:8
+  localparam logic [23:0] IdUpper = {16'hB0AD, 8'(`ID_VERSION)};
 
   localparam logic [31:0] CtrlRun        = 32'h01;
   localparam logic [31:0] CtrlSyncMode   = 32'h02;
