@@ -273,6 +273,18 @@
     return value;
   endfunction
 
+  // A CAPTURE write with ARM = 0 while no capture runs stores nothing, so TONE
+  // keeps the value of the last write that started a capture
+  task automatic capture_tone_kept(input int tone, input string what);
+    int          other;
+    logic [31:0] count;
+    other = (tone + 1) % num_tones;
+    reg_read(RegCaptureCount, count);
+    reg_write(RegCapture, other << 8);
+    reg_check(RegCapture, tone << 8, $sformatf("%s: CAPTURE after a write of ARM = 0 and TONE %0d", what, other));
+    reg_check(RegCaptureCount, count, $sformatf("%s: CAPTURE_COUNT after a write of ARM = 0", what));
+  endtask
+
   // irq edge of the idle capture, counted from its stream start
   int unsigned capture_irq_offset = 0;
 
@@ -336,6 +348,7 @@
       fail($sformatf("capture: STATUS reads %08h, CAPTURE_DONE set and RUNNING, CAPTURE_BUSY clear expected", data));
     reg_check(RegCaptureCount, 256, "capture: CAPTURE_COUNT after a full capture");
     reg_check(RegCapture, tone << 8, "capture: ARM clear and TONE kept after the capture");
+    capture_tone_kept(tone, "capture ended");
 
     mismatches = 0;
     worst = 0;
@@ -475,6 +488,7 @@
     wait_cycles(1100 + 200 * num_tones);
     stop_stream();
     reg_check(RegCaptureCount, 256, "capture collision: CAPTURE_COUNT");
+    reg_check(RegCapture, tone << 8, "capture collision: CAPTURE after the capture");
 
     // every entry intact
     mismatches = 0;
@@ -501,6 +515,7 @@
   task automatic test_gates();
     power_up(1'b0);
     read_id();
+    capture_tone_kept(0, "idle after reset");
     load_case("workload");
     load_tables();
     rec_mode = RecLog;
