@@ -40,8 +40,8 @@
     logic [31:0] id;
     reg_read(RegId, id);
     checks++;
-    if (id[31:8] !== 24'hB0AD01 || (id[7:0] !== 8'd4 && id[7:0] !== 8'd5)) begin
-      fail($sformatf("ID reads %08h, expected B0AD0104 or B0AD0105", id));
+    if (id[31:8] !== IdUpper || (id[7:0] !== 8'd4 && id[7:0] !== 8'd5)) begin
+      fail($sformatf("ID reads %08h, expected %06h04 or %06h05", id, IdUpper, IdUpper));
     end else begin
       num_tones = id[7:0];
     end
@@ -83,7 +83,7 @@
     axi_now = 1'b1;
     reg_read(RegId, data);
     checks++;
-    if (data !== {24'hB0AD01, 8'(num_tones)}) fail($sformatf("%s: ID read right after the reset gave %08h", what, data));
+    if (data !== {IdUpper, 8'(num_tones)}) fail($sformatf("%s: ID read right after the reset gave %08h", what, data));
   endtask
 
   task automatic wait_records(int count, int unsigned timeout, string what);
@@ -273,6 +273,18 @@
     return value;
   endfunction
 
+  // A CAPTURE write with ARM = 0 while no capture runs stores nothing, so TONE
+  // keeps the value of the last write that started a capture
+  task automatic capture_tone_kept(input int tone, input string what);
+    int          other;
+    logic [31:0] count;
+    other = (tone + 1) % num_tones;
+    reg_read(RegCaptureCount, count);
+    reg_write(RegCapture, other << 8);
+    reg_check(RegCapture, tone << 8, $sformatf("%s: CAPTURE after a write of ARM = 0 and TONE %0d", what, other));
+    reg_check(RegCaptureCount, count, $sformatf("%s: CAPTURE_COUNT after a write of ARM = 0", what));
+  endtask
+
   // irq edge of the idle capture, counted from its stream start
   int unsigned capture_irq_offset = 0;
 
@@ -336,6 +348,7 @@
       fail($sformatf("capture: STATUS reads %08h, CAPTURE_DONE set and RUNNING, CAPTURE_BUSY clear expected", data));
     reg_check(RegCaptureCount, 256, "capture: CAPTURE_COUNT after a full capture");
     reg_check(RegCapture, tone << 8, "capture: ARM clear and TONE kept after the capture");
+    capture_tone_kept(tone, "capture ended");
 
     mismatches = 0;
     worst = 0;
@@ -475,6 +488,7 @@
     wait_cycles(1100 + 200 * num_tones);
     stop_stream();
     reg_check(RegCaptureCount, 256, "capture collision: CAPTURE_COUNT");
+    reg_check(RegCapture, tone << 8, "capture collision: CAPTURE after the capture");
 
     // every entry intact
     mismatches = 0;
@@ -501,6 +515,7 @@
   task automatic test_gates();
     power_up(1'b0);
     read_id();
+    capture_tone_kept(0, "idle after reset");
     load_case("workload");
     load_tables();
     rec_mode = RecLog;
@@ -548,7 +563,7 @@
         checks++;
         if (response == SlvErr && epoch == adc_reset_epoch)
           fail("traffic: SLVERR with no adc_clk reset during the transfer");
-        if (response == Okay && count % 2 == 0 && data !== {24'hB0AD01, 8'(num_tones)})
+        if (response == Okay && count % 2 == 0 && data !== {IdUpper, 8'(num_tones)})
           fail($sformatf("traffic: ID read gave %08h", data));
       end
       count++;
@@ -1203,7 +1218,7 @@
 
     // Read-only registers
     write_expect(RegId, 32'hFFFFFFFF, 4'hF, SlvErr);
-    reg_check(RegId, {24'hB0AD01, 8'(num_tones)}, "ID after a write");
+    reg_check(RegId, {IdUpper, 8'(num_tones)}, "ID after a write");
     write_expect(RegCaptureCount, 32'hFFFFFFFF, 4'hF, SlvErr);
     reg_check(RegCaptureCount, 0, "CAPTURE_COUNT after a write");
     for (int tone = 0; tone < num_tones; tone++) begin
