@@ -46,7 +46,7 @@ DETAIL    := $(RESULTS)/3_detail.odb
 
 # Every result from committed files: the layout to GDS, the hand-off views and the picture, the
 # ECO of release 1.1 with its views, and the synthesis report and the floorplan check.
-all: views picture eco-views eco-design
+all: views picture eco-views eco-picture eco-design
 	@status=0; \
 	$(MAKE) --no-print-directory synth-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -175,7 +175,7 @@ mutant-proofs-bad:
 
 # sign-off: the command's whole run on the final layout, then the project's own checks
 # Release 1.0's layout is signed off with its RTL, and the ECO of release 1.1 with the patched RTL.
-signoff: views picture eco-views eco-design
+signoff: views picture eco-views eco-picture eco-design
 	signoff run signoff/borax_adm.toml --out $(BUILD)/signoff/release_1_0; \
 	status=$$?; \
 	signoff run signoff/borax_adm_eco.toml --out $(BUILD)/signoff/release_1_1 || status=1; \

@@ -294,9 +294,12 @@ Timestamp
 ``ts_timebase`` counts ``ts_clk`` rising edges in 32 bits. The count is zero while
 ``ts_rst_n`` is low and for the first two rising edges after it rises, and increments
 at every later rising edge. A sync-started window's timestamp is the count just after
-edge E. A free-running window takes the count that the adc_clk side holds at its start
-strobe, which trails the counter by about three adc_clk cycles. The count crosses as a
-Gray code with one synchronizer per bit.
+edge E. A free-running window takes the count that the first synchronizer stage holds at
+the adc_clk edge three before its first sample. That count is exact unless a ts_clk edge
+meets that adc_clk edge, when it is the count before or after that ts_clk edge. The
+count crosses as a Gray code with one synchronizer per bit, so no third value can
+appear. The interface specification, section Record, gives the rule that the testbench
+checks.
 
 Post-processing
 ---------------

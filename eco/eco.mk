@@ -66,8 +66,9 @@ $(ECO_NETLIST): $(ECO_KEYS)/synth.key $(ECO_BUILD)/src.done $(SRAM_LIBS)
 	mv $@.tmp $@
 
 # cones of the changed registers, as edits
-$(ECO_EDITS): $(ECO_NETLIST) $(NETLIST) scripts/eco_cones.py
-	python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --lib $(LIB_SLOW) $(SRAM_LIBS) \
+$(ECO_EDITS): $(ECO_NETLIST) $(NETLIST) $(RESULTS)/$(DESIGN).final.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --routed $(RESULTS)/$(DESIGN).final.v \
+	    --lib $(LIB_SLOW) $(SRAM_LIBS) \
 	    --edits $@.tmp --report $(ECO_REPORTS)/eco_cones.rpt > $(ECO_LOGS)/eco_cones.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/eco_cones.log; exit 1; }
 	mv $@.tmp $@
@@ -117,3 +118,13 @@ eco-release-views:
 eco-release-reports:
 	$(MAKE) --no-print-directory -k RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHECK_OUT=$(ECO_BUILD)/checks \
 	    CHECK_RTL="$(ECO_RTL)" release-reports
+
+# layout picture of release 1.1
+ECO_PICTURE := $(ECO_BUILD)/layout.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_GDS)
+	$(ECO_ENV) VIEW=picture PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/views.tcl \
+	    > $(ECO_LOGS)/9_view_picture.log 2>&1 || { tail -20 $(ECO_LOGS)/9_view_picture.log; exit 1; }

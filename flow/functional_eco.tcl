@@ -205,14 +205,44 @@ foreach pass {1 2 3 4 5 6} {
 foreach inst $added_cells {
     if {![$inst isPlaced]} { error "functional ECO: [$inst getName] has no placed neighbour" }
 }
+array set is_added {}
+foreach inst $added_cells {
+    set is_added([$inst getName]) 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added_cells $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_added([$inst getName])]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+detailed_placement
+
+# repair
+# The carried cells come with synthesis's sizes and no buffers. Only they and the buffers that
+# repair adds may change: every cell of the release is held as it is.
+estimate_parasitics -placement
+set held {}
+foreach inst [$block getInsts] {
+    if {![info exists is_added([$inst getName])] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+set eco_setup_margin 0.2
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+# Cells that repair added are the only unlocked ones besides the carried cells.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_added([$inst getName])]} {
+        set is_added([$inst getName]) 1
+        lappend added_cells $inst
+    }
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

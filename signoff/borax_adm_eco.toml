@@ -20,9 +20,8 @@ reason = "the ECO changes only the cones of the registers that the patch changes
 # The cells of the old cones that drive nothing after the ECO, as build/eco/reports/functional_eco.rpt
 # lists them.
 except = [
-          "_32334_", "_32335_", "_32336_", "_32337_", "_32338_", "_32358_", "_32359_",
-          "_32360_", "_32361_", "_33576_", "_33577_", "_33578_", "_33579_", "load_slew4108",
-          "rebuffer3425", "remap5176", "remap5177", "remap5178"
+          "_32335_", "_32336_", "_32337_", "_32338_", "_32358_", "_32359_", "_32361_",
+          "_33576_", "_33577_", "_33578_", "_33579_", "remap5176", "remap5177", "remap5178"
 ]
 
 
