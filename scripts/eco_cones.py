@@ -123,6 +123,8 @@ class Netlist:
         self.functions = functions
         self.sequential = sequential
         self.driver = {}
+        # Taps and fill have no Liberty and no signal pins.
+        self.instances = {name: cell for name, cell in self.instances.items() if cell[0] in outputs or cell[1]}
         for name, (master, pins) in self.instances.items():
             if master not in outputs:
                 fail(f"{path}: no Liberty cell {master} (instance {name})")
@@ -397,14 +399,17 @@ def main():
     # A net of a new cone that equals a net of the old netlist, by the same support, the same values
     # on the random patterns and then the equivalence check, is taken from the routed database, so
     # that only the logic that changed is carried. Its driver must still stand in the routed netlist.
-    routed_cells = set(read_netlist(args.routed)[1]) if args.routed else set()
+    # The candidates come from the routed netlist itself, since repair may have rebuilt a cell of
+    # the old netlist under its old name.
     whole = set()
     for _, _, net in changed:
         new.cone(net, whole)
+    routed = Netlist(args.routed, outputs, functions, sequential) if args.routed else None
     by_value = {}
-    for net, (instance, _) in old.driver.items():
-        if not old.is_cut(instance) and instance in routed_cells:
-            by_value.setdefault(old.value(net), []).append(net)
+    if routed:
+        for net, (instance, _) in routed.driver.items():
+            if not routed.is_cut(instance):
+                by_value.setdefault(routed.value(net), []).append(net)
     candidates = []
     for instance in sorted(whole):
         master, pins = new.instances[instance]
@@ -412,11 +417,11 @@ def main():
             if pin not in outputs[master]:
                 continue
             for match in by_value.get(new.value(net), []):
-                if old.support(match) == new.support(net):
+                if routed.support(match) == new.support(net):
                     candidates.append((net, match, net))
                     break
     with tempfile.TemporaryDirectory() as workdir:
-        refuted = abc_differences(old, new, candidates, functions, workdir) if candidates else []
+        refuted = abc_differences(routed, new, candidates, functions, workdir) if candidates else []
     reused = {net: match for net, match, _ in candidates if (net, match, net) not in refuted}
 
     cells = set()
@@ -441,7 +446,7 @@ def main():
             if net in new.driver and new.driver[net][0] in cells:
                 net_names[net] = f"net eco_net_{len(net_names)}"
             elif net in reused:
-                instance, pin = old.driver[reused[net]]
+                instance, pin = routed.driver[reused[net]]
                 net_names[net] = f"pin {instance}/{pin}"
             else:
                 kind, what = new.source(net)
