@@ -38,8 +38,11 @@ budget and the early one at ff_n40C_1v95 into every ``-min`` budget. The SRAMs' 
 derate is left out, because it acts inside the block and is already in the models.
 
 The Liberty models, the abstract, both SDC files and the final netlist of the last
-released layout are committed in ``views/`` by ``make release-views``, and sign-off
-compares every rebuild with them (Liberty figures within 1%, the rest exactly). The GDS
+released layout are committed in ``views/``. From release 1.1 these are the views of the
+functional ECO on release 1.0's layout (``make eco-release-views``), and sign-off compares
+every rebuild with them (Liberty figures within 1%, the rest exactly). The ECO keeps the
+pins, the outline, the power grid and the clock tree of release 1.0, so the abstract is
+unchanged; the ``ID`` register reads version 2. The GDS
 and the SPEF files are too large to commit (about 90 MB and 70 MB a corner) and must be
 taken from a build.
 

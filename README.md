@@ -126,15 +126,19 @@ KLayout, Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: the landing checks (below), one line each and a count |
 | `make` | every result from committed files: synthesis to GDS, views and the picture |
-| `make signoff` | `make`, then a whole `signoff run signoff/borax_adm.toml` and the project's own checks |
+| `make signoff` | `make`, then whole sign-off runs of release 1.0 (`signoff/borax_adm.toml`) and of the ECO of release 1.1 (`signoff/borax_adm_eco.toml`), and the project's own checks on both |
 | `make checks` | the project's own checks of the routed layout (gate arrivals, clock trees, gating share, utilization and timing models among them), the equivalence proof of the final netlist and the mutant proofs |
 | `make release-views release-reports` | copy the built views into `views/` and the reports of those checks into `reports/`, for the layout to be handed off |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make power-sources` | write sign-off's met5 feed points from the final layout's straps |
 | `make capture-access capture-supply` | route the capture buffers' nets alone in both orientations, and count the vias on their supply bars |
 | `make mutant-proofs` | the equivalence proofs of surviving mutants (run 10) |
+| `make eco-views eco-picture` | the ECO of release 1.1: the patched copy of the RTL, its synthesis, the changed cones carried into release 1.0's routed database, fill, GDS, views and picture (run 19) |
+| `make eco-checks` | the project's own checks on the ECO's layout, and the proof that its final netlist equals the patched RTL, with its bad input |
+| `make eco-release-views eco-release-reports` | copy the ECO's views and reports into `views/` and `reports/` |
 
-`make ci` runs the model's test, `signoff run --only lock,design,bench,coverage,mutants`, the flow
+`make ci` runs the model's test, `signoff run --only lock,design,bench,coverage,mutants` on
+release 1.0's RTL and on the ECO's patched copy (where every bench run must pass), the flow
 through detailed placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the gating share of the
 synthesized netlist, the floorplan and scan check and its bad input, the bad inputs of
