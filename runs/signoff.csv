@@ -15,3 +15,19 @@ borax_adm,setup_slack_ns,0.390211
 borax_adm,synth_cells,34018
 borax_adm,timed_endpoints,27892
 borax_adm,wire_length_um,2.24034e+06
+borax_adm_eco,bench_record_cycles_per_tone,86.5
+borax_adm_eco,bench_workload_end_ns,498175
+borax_adm_eco,bench_workload_start_ns,361806
+borax_adm_eco,cell_area_um2,429104
+borax_adm_eco,core_area_um2,2.42669e+06
+borax_adm_eco,die_area_um2,2.49659e+06
+borax_adm_eco,excepted_endpoints,96
+borax_adm_eco,exceptions,9
+borax_adm_eco,hold_slack_ns,0.095282
+borax_adm_eco,max_delays_ns,12.5
+borax_adm_eco,period_ns,12.5
+borax_adm_eco,power_mw,59.8693
+borax_adm_eco,setup_slack_ns,0.390211
+borax_adm_eco,synth_cells,34302
+borax_adm_eco,timed_endpoints,27892
+borax_adm_eco,wire_length_um,2.25184e+06

@@ -12,53 +12,56 @@ a die of 1,934.98 by 1,290.24 um.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.0, not signed off.** Release 1.0 is the layout of commit 9f5da0a
-(run 17), handed over with the views in `views/` and the reports in `reports/` as they
-stand at the release commit, 7476e87. Its sign-off verdict is
-SIGNOFF OPEN: every check passes but `mutants`, whose all-modules draw catches 25 of 30
-mutants against a bar of 26, and `--release` fails on that item alone. The block is
-therefore not signed off. RTL freeze is declared at commit 781fa61. Later RTL changes
-each have a reason from a report, a review or a failing test: the capture buffers on
-port 0 (review finding F3), the record read as three words (F1, run 12), the capture
-buffers' port-1 clock pin, and the CORDIC and rounding change (run 08).
+**Status: release 1.1, not signed off.** Release 1.1 is release 1.0's layout (commit
+9f5da0a) with a functional ECO that stores `CAPTURE.TONE` only by the write that starts a
+capture, as the interface specification says, and reads `ID` version 2 (run 19). It is
+handed over with the views in `views/` and the reports in `reports/` of the release
+commit named under Release 1.1 below. Its sign-off verdict is SIGNOFF OPEN: every check
+passes but `mutants`, whose all-modules draw catches 25 of 30 mutants against a bar of
+26. The block is therefore not signed off. RTL freeze is declared at commit 781fa61 and
+holds: the ECO's RTL change is a patch (`eco/release_1_1.patch`) that `make` applies to a
+copy, so that `make` still rebuilds release 1.0. Later RTL changes before the freeze each
+have a reason from a report, a review or a failing test: the capture buffers on port 0
+(review finding F3), the record read as three words (F1, run 12), the capture buffers'
+port-1 clock pin, and the CORDIC and rounding change (run 08).
 
 ## Targets and results
 
-Every figure is from run 17's layout (commit 9f5da0a). The Run column names the run that
-measured it: run 17 is the release rebuild and its sign-off, and run 18 is the review
-of that layout for release 1.0, which rebuilt it from commit 9dd637a with the same views
-and signed it off again with the same 18 recorded figures. Figures are the sign-off
-command's own unless marked "project", where one of the project's scripts made them on
-the same layout (`reports/`). SRAM paths and power are estimates, since the SRAM views
-are typical only. Run 18's record lists the worst paths of each mode and corner and the
-known risks with their figures.
+Every figure is of release 1.1, the ECO on run 17's layout, from run 19: a clean rebuild
+of commit 32c2dcd, signed off at commit af92ea6 (`signoff/borax_adm_eco.toml`), which
+changed no layout input. Figures are the sign-off command's own unless marked
+"project", where one of the project's scripts made them on the same layout
+(`reports/`). SRAM paths and power are estimates, since the SRAM views are typical only.
+Run 18's record lists release 1.0's worst paths of each mode and corner and the known
+risks with their figures; run 19 gives the ECO's changes to them.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| setup slack, func, ss_100C_1v60 (OCV 5%, 0.35/0.7 ns uncertainty) | >= 0 | +0.390 ns | 17 | yes |
-| setup slack, shift, ss_100C_1v60 | >= 0 | +2.730 ns | 17 | yes |
-| hold slack, both modes, worst corner (ff) | >= 0 | +0.096 ns hold and +0.095 ns removal (func), +0.096 ns (shift) | 17 | yes |
-| port budgets (ADC 5.0 ns from the pin, stream 6.25, AXI 11.25, sync 45) | as limits | sdc, clocks checks pass | 17 | yes |
-| adc_clk insertion, all sinks, SRAM pins at their later edge (project) | <= 3.5 ns | 3.395 ns | 17 | yes |
-| adc_clk skew, SRAM clock pins and gated regions included (project) | <= 0.6 ns | 0.285 ns | 17 | yes |
-| cfg_clk against adc_clk at crossing registers (project) | within 0.5 ns | -0.160 ns worst | 17 | yes |
-| each regional gate against its plan (project) | within 0.3 ns | -0.237 ns worst, at `u_cg_capture` | 17 | yes |
-| flops behind clock gates, routed netlist (project) | >= 85% | 90.7% | 17 | yes |
-| utilization on the routed layout (project): standard cells with taps, diodes and buffers, fill and decap left out, over the core less the macros | 48% | 48.88% | 18 | yes |
-| 3:2 outline, die area goal | <= 2,520,000 um2 | 1,934.98 x 1,290.24 um, 2,496,589 um2 | 17 | yes |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.21% | 17 | yes |
-| record latency from window end | <= 150 cycles a tone | 86.5 | 17 | yes |
-| sync pulse to window start | <= 6 adc_clk edges | 5 (bench `align`) | 17 | yes |
-| slew, capacitance, fanout | Liberty and SDC | electrical passes | 17 | yes |
-| DRC, LVS, routing | clean | 0 markers, clean, 0 | 17 | yes |
-| antennas | none | 0 nets | 17 | yes |
-| final netlist equal to the RTL (project, equivalence proof) | proved | 546 of 546 compare points | 18 | yes |
-| scan: 8 chains, shift through each (project) | pass | 8 chains of 796-797 flops | 17 | yes |
-| no control output unknown after reset (project, four-state) | pass | RTL and final netlist | 17 | yes |
-| coverage, lines and branches | >= 90% | 97.7%, 96.8% | 17 | yes |
-| mutants, all and control | 26 of 30, 14 of 20 | 25, 14 | 17 | no |
-| timing models against flat timing, ports, three corners (project) | within 25 ps | `reports/timing_model.rpt` | 17 | yes |
-| cells | about 38,000 | 34,018 at synthesis | 17 | - |
+| setup slack, func, ss_100C_1v60 (OCV 5%, 0.35/0.7 ns uncertainty) | >= 0 | +0.390 ns | 19 | yes |
+| setup slack, shift, ss_100C_1v60 | >= 0 | +2.728 ns | 19 | yes |
+| hold slack, both modes, worst corner (ff) | >= 0 | +0.097 ns hold and +0.095 ns removal (func), +0.097 ns (shift) | 19 | yes |
+| port budgets (ADC 5.0 ns from the pin, stream 6.25, AXI 11.25, sync 45) | as limits | sdc, clocks checks pass | 19 | yes |
+| adc_clk insertion, all sinks, SRAM pins at their later edge (project) | <= 3.5 ns | 3.397 ns | 19 | yes |
+| adc_clk skew, SRAM clock pins and gated regions included (project) | <= 0.6 ns | 0.284 ns | 19 | yes |
+| cfg_clk against adc_clk at crossing registers (project) | within 0.5 ns | -0.165 ns worst | 19 | yes |
+| each regional gate against its plan (project) | within 0.3 ns | -0.234 ns worst, at `u_cg_capture` | 19 | yes |
+| flops behind clock gates, routed netlist (project) | >= 85% | 90.7% | 19 | yes |
+| utilization on the routed layout (project): standard cells with taps, diodes and buffers, fill and decap left out, over the core less the macros | 48% | 48.93% | 19 | yes |
+| 3:2 outline, die area goal | <= 2,520,000 um2 | 1,934.98 x 1,290.24 um, 2,496,589 um2 | 19 | yes |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.21% | 19 | yes |
+| record latency from window end | <= 150 cycles a tone | 86.5 | 19 | yes |
+| sync pulse to window start | <= 6 adc_clk edges | 5 (bench `align`) | 19 | yes |
+| slew, capacitance, fanout | Liberty and SDC | electrical passes | 19 | yes |
+| DRC, LVS, routing | clean | 0 markers, clean, 0 | 19 | yes |
+| antennas | none | 0 nets | 19 | yes |
+| ECO: what [frozen] keeps (ports, pins, outline, clock tree, placement of release 1.0's cells, met5 and via4) | unchanged | 0 changes; 76 cells added, the 14 listed cells removed | 19 | yes |
+| final netlist equal to the patched RTL (project, equivalence proof) | proved | 546 of 546 compare points | 19 | yes |
+| scan: 8 chains, shift through each (project) | pass | 8 chains of 796-797 flops | 19 | yes |
+| no control output unknown after reset (project, four-state) | pass | patched RTL and final netlist | 19 | yes |
+| coverage, lines and branches | >= 90% | 97.7%, 96.8% | 19 | yes |
+| mutants, all and control | 26 of 30, 14 of 20 | 25, 14 | 19 | no |
+| timing models against flat timing, ports, three corners (project) | within 25 ps | `reports/timing_model.rpt` | 19 | yes |
+| cells | about 38,000 | 34,302 at synthesis of the patched RTL | 19 | - |
 
 The sign-off's `rtl` check passes with the note "not a full proof: 786 of 19607 compare
 points rest on 20000 random cycles", for the `partial_high` registers of the
@@ -66,12 +69,32 @@ points rest on 20000 random cycles", for the `partial_high` registers of the
 project's equivalence proof covers the final netlist as a whole: with registers free and
 `scan_en` and `test_mode` held low, every output and every macro input pin of the routed
 netlist (tree, repair and hold buffers, antenna diodes and the ECO stage's clock trim
-included) is proved equal to the RTL (`make equivalence-final`, run 18). It does not pair
-registers, so it says nothing of a register's state that never reaches a port or a macro
-pin.
+included) is proved equal to the RTL (`make equivalence-final`, run 18, for release 1.0;
+`make equivalence-eco` against the patched RTL, run 19, for release 1.1). It does not
+pair registers, so it says nothing of a register's state that never reaches a port or a
+macro pin.
 
 The design is flat, so flat timing is the sign-off command's own timing of the whole
 layout; there is no hierarchy to time across.
+
+## Release 1.1
+
+| Item | Value |
+|---|---|
+| layout | release 1.0's routed database (commit 9f5da0a) with the functional ECO of `eco/release_1_1.patch`, built by `make` into `build/eco/` |
+| what changed since 1.0 | `CAPTURE.TONE` is stored only by the write that starts a capture; `ID` reads version 2 (the interface specification, section Versions); the bench has the mode-change cases and the `CAPTURE.TONE` check (run 19) |
+| cells | 66 carried from the patched RTL's synthesis and 10 buffers added, 14 removed; no macro, pin, power strap or clock tree cell moved |
+| views and reports handed over | `views/` and `reports/` of the release commit; GDS and SPEF come from `make eco-views` |
+| release commit | RELEASE_COMMIT_PLACEHOLDER |
+| sign-off verdict | SIGNOFF OPEN, open: `mutants` (`signoff/borax_adm_eco.toml`, run 19) |
+| signed off | no |
+
+The block is not signed off. The ECO's all-modules draw catches 25 of 30 mutants against
+26, with the same five survivors as release 1.0, listed as `borax_adm_eco:mutants:all`
+in `signoff/pending` with the three attempts of release 1.0. Release 1.0's own
+configuration stays buildable and is signed off with the frozen RTL, whose `gates` run
+now fails on `CAPTURE.TONE`; that run and the checks that it stops are listed in
+`signoff/pending` as release 1.0's known fault.
 
 ## Release 1.0
 
@@ -83,9 +106,10 @@ layout; there is no hierarchy to time across.
 | sign-off verdict | SIGNOFF OPEN, 30 passed, open: `mutants`; `--release` at the release commit fails on `mutants` alone, 29 passed (run 18) |
 | signed off | no |
 
-The block is not signed off. Two items stay open in `signoff/pending`, each with its best
-figure: `borax_adm:mutants:all`, where the all-modules draw catches 25 of 30 mutants
-against 26, and `mutant_proofs`, where the module proof of mutant 0 with free clocks gets
+Release 1.0 was not signed off. At its release two items stood open in `signoff/pending`,
+each with its best figure: `borax_adm:mutants:all`, where the all-modules draw catches 25
+of 30 mutants against 26 (now `borax_adm_eco:mutants:all`, judged on the ECO), and
+`mutant_proofs`, where the module proof of mutant 0 with free clocks gets
 no verdict in 600 s (2,400 s with PDR) while its harness proof and the other eight pass.
 Three attempts were made on the draw: per-module proofs, the `order` case that killed
 mutant 14, and the harness proofs that show all five survivors change no output with
@@ -165,20 +189,29 @@ changes.
   that, since it is no function-mode sequence and 19 also needs 2^20 `ts_clk` cycles. The
   module proof of 0 with free clocks stays undecided (`mutant_proofs`, run by `make checks`). Three attempts:
   per-module proofs, the `order` case that killed mutant 14, and the harness proofs
-  (run 10). The control draw passes at 14 of 20, exactly at its bar.
-- The clock insertion has 105 ps to spare after the ECO stage's clock trim (run 16). The
-  capture region sets it, and its gate cannot come earlier within the trunk plan's 0.3 ns
-  tolerance; the trunk plan document says what sets the margin. Runs moved the insertion
-  by up to 0.45 ns between layouts of the same floorplan (runs 14 and 15).
+  (run 10). The control draw passes at 14 of 20, exactly at its bar. The ECO's draw has
+  the same mutants and survivors (run 19).
+- The clock insertion has 103 ps to spare in release 1.1 (105 ps in 1.0, after the ECO
+  stage's clock trim of run 16). The capture region sets it, and its gate cannot come
+  earlier within the trunk plan's 0.3 ns tolerance; the trunk plan document says what
+  sets the margin. Runs moved the insertion by up to 0.45 ns between layouts of the same
+  floorplan (runs 14 and 15).
 - The neck between the band and the pocket carries 212 nets against 285 tracks (74%),
   above the plan's 70%, after the record went to three words; the layout routes clean.
-- Weak points found along the way: the model takes `DC_SHIFT` and `DC_FREEZE` only as
-  writes before the stream, so only the lower `DC_SHIFT` clamp is seen in records (bench
-  `freerun_model`) and the upper one only by read-back; a free-running window's timestamp
-  is checked within five adc_clk edges of its start, not exactly; the model has no change
-  between free-running and sync mode, nor a second `RUN` in one case; the floorplan check
-  reads the gaps from the flow's settings, so a wrong gap set there passes it unless it is
-  a fixed target.
+- Release 1.0's RTL keeps its `CAPTURE.TONE` fault, which the `gates` run shows; its
+  configuration lists that run and the checks that it stops (`signoff/pending`), so its
+  coverage and mutants are judged on the ECO's patched RTL only (run 19).
+- Weak points found along the way: bench writes can only land on cfg_clk edges, so each
+  boundary of the mode-change cases is tried at one parity; the `dcloop` case runs its
+  finest tone at 3.4 cycles a window to make the DC loop visible in records, so its
+  distances are not physical; the exact timestamp check relies on syncs that set ts_clk's
+  phase in the bench; `RECORD_COUNT` is read at one fixed time after each run; the ECO's
+  cone search proves each reused net with ABC but finds a changed input pin by
+  simulation first, so it needs the final equivalence proof, which passes; the harness
+  proofs of the mutant survivors (run 10) were run on release 1.0's RTL, and the ECO
+  changes `host_regs`, which the harness of mutant 19 includes; the floorplan check
+  reads the gaps from the flow's settings, so a wrong gap set there passes it unless it
+  is a fixed target.
 - GDS and SPEF are built by `make views` but not committed, for their size (90 MB and
   70 MB a corner); `[[rebuilt]]` compares the committed views only.
 - Not run: metal fill density, and a routability-driven global placement.
