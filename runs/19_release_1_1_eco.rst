@@ -141,5 +141,15 @@ The worst setup and hold paths are those of release 1.0 (run 18), since the ECO 
 neither. The clock tree is unchanged; its arrivals moved by a few picoseconds with the
 neighbouring wires.
 
-Not run here: a ``--release`` run of the ECO's configuration, which would fail on
-``mutants`` as release 1.0's did, and the mutant proofs of run 10 on the patched RTL.
+The release commit is 4951b4b. ``make`` on the clone at that commit reran no layout
+stage, and ``signoff run signoff/borax_adm_eco.toml --release`` there ended::
+
+    SIGNOFF FAIL borax_adm_eco (not signed off): 30 passed; failed: mutants; not
+    applicable: lock, levels, faults
+
+with ``record`` passing 18 of 18 figures. ``make ci`` on a separate clone of 4951b4b with
+an empty HOME took 11 minutes 38 seconds: 10 passed, 2 open (``function`` on release
+1.0's RTL, ``function_eco`` on the mutant draw), 0 failed. It now also runs the ECO's
+function checks on the patched RTL.
+
+Not run here: the mutant proofs of run 10 on the patched RTL.

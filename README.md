@@ -85,8 +85,8 @@ layout; there is no hierarchy to time across.
 | what changed since 1.0 | `CAPTURE.TONE` is stored only by the write that starts a capture; `ID` reads version 2 (the interface specification, section Versions); the bench has the mode-change cases and the `CAPTURE.TONE` check (run 19) |
 | cells | 66 carried from the patched RTL's synthesis and 10 buffers added, 14 removed; no macro, pin, power strap or clock tree cell moved |
 | views and reports handed over | `views/` and `reports/` of the release commit; GDS and SPEF come from `make eco-views` |
-| release commit | RELEASE_COMMIT_PLACEHOLDER |
-| sign-off verdict | SIGNOFF OPEN, open: `mutants` (`signoff/borax_adm_eco.toml`, run 19) |
+| release commit | 4951b4b: views, reports, `runs/signoff.csv` and the record of run 19 as handed over |
+| sign-off verdict | SIGNOFF OPEN, 29 passed, open: `mutants` (`signoff/borax_adm_eco.toml`); `--release` at the release commit fails on `mutants` alone, 30 passed (run 19) |
 | signed off | no |
 
 The block is not signed off. The ECO's all-modules draw catches 25 of 30 mutants against
@@ -170,7 +170,7 @@ the project's checks, the four-state simulation of the RTL, the equivalence proo
 placed netlist against the RTL and its bad input, and `signoff run --early` on the placed
 DEF. A check whose key stands in `signoff/pending` counts as open, not failed, and so
 does a sign-off run that ends with pending items. On a clean clone with an empty HOME it
-takes about 7.5 minutes (run 18). `make checks` adds the proofs that take longer: the
+takes about 12 minutes (run 19). `make checks` adds the proofs that take longer: the
 equivalence of the final netlist and its bad input, and the mutant proofs and their bad
 inputs.
 
@@ -212,6 +212,12 @@ changes.
   changes `host_regs`, which the harness of mutant 19 includes; the floorplan check
   reads the gaps from the flow's settings, so a wrong gap set there passes it unless it
   is a fixed target.
+- The bench's twelve runs took 46 to 48 s in run 19's sign-off runs, which ran side by
+  side, against the 40 s that `design.json` gives (25 s in run 17 on a quieter machine);
+  the `gates` run takes about half, and the sign-off notes that gate simulation and the
+  mutant draw run slower for it.
+- The ECO's cone search takes about 5 minutes, most of it in ABC's equivalence checks
+  of the 14,131 register, clock gate and macro inputs.
 - GDS and SPEF are built by `make views` but not committed, for their size (90 MB and
   70 MB a corner); `[[rebuilt]]` compares the committed views only.
 - Not run: metal fill density, and a routability-driven global placement.
