@@ -10,7 +10,7 @@ EQCHECK_LIBS     = $(LIB_SLOW) $(SRAM_LIBS)
 EQCHECK_BREAK_PORT ?= s_axi_awready
 EQCHECK_FINAL_BREAK_PORT ?= s_axi_awready
 
-EQCHECK_PROVE = python3 tools/eqcheck/prove.py --job tools/eqcheck/borax_adm.yaml --workdir $(EQCHECK_DIR) \
+EQCHECK_PROVE = python3 tools/eqcheck/prove.py --job tools/eqcheck/borax_adm.yaml --workdir $(EQCHECK_DIR) --top $(DESIGN) \
                 --lib $(EQCHECK_LIBS) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)
 EQCHECK_NETLIST = $(PNR) -threads $(EQCHECK_THREADS) -no_splash -exit tools/eqcheck/netlist.tcl
 

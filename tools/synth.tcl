@@ -1,4 +1,4 @@
-# Synthesis of borax_adm for the slow corner
+# Synthesis for the slow corner, of the top that SYNTH_TOP names
 # Arguments: netlist, stat report, file list, SDC; libraries and LEFs come from the environment.
 lassign $argv netlist stat_report file_list sdc_file
 
@@ -29,7 +29,7 @@ foreach line [split [read [open $file_list]] "\n"] {
     if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
 }
 set_reset_inputs {adc_rst_n cfg_rst_n ts_rst_n}
-read_rtl -top borax_adm {*}$sources
+read_rtl -top $::env(SYNTH_TOP) {*}$sources
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc_file
 
 # The regional gates are instantiated by hand and one of them may sit open for long stretches.

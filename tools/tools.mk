@@ -6,7 +6,7 @@ THREADS      := 8
 
 # synthesis
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN     = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(LIB_SLOW) $(SRAM_LIBS)" \
+SYNTH_RUN     = SYNTH_TOP=$(DESIGN) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(LIB_SLOW) $(SRAM_LIBS)" \
                 SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
                 SYNTH_CLOCK_GATE=sky130_fd_sc_hd__dlclkp_4 SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
                 $(SYNTH) $(SYNTH_SCRIPT)

@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist file in inputs/")
     parser.add_argument("--out", required=True, help="result folder in the working folder")
     parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--top", default="borax_adm")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=600)
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
@@ -43,6 +44,7 @@ def main():
     with open(args.job) as template:
         job = string.Template(template.read()).substitute(
             netlist=args.netlist,
+            top=args.top,
             liberty=", ".join(f"'{lib}'" for lib in libraries),
             out=args.out,
             threads=args.threads,
