@@ -1,6 +1,6 @@
 # Borax-ADM build
 
-DESIGN  := borax_adm
+DESIGN  ?= borax_adm
 BUILD   ?= build
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
@@ -31,8 +31,13 @@ DONT_USE       := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
 SYNTH_DONT_USE := $(DONT_USE) sky130_fd_sc_hd__*edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dfxbp_* \
                   sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_*
 
-# design sources, from design.json once it lists them
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# design sources, from the design's description once it lists them
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+# A derivative's flow settings, read after flow/settings.tcl
+FLOW_VARIANT       ?=
+FLOW_VARIANT_FILES ?=
 SDC_FUNC  := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/interfaces.sdc
@@ -45,8 +50,13 @@ DETAIL    := $(RESULTS)/3_detail.odb
 .PHONY: all synth floorplan global place synth-report check-floorplan check-floorplan-wrong-setting clean FORCE signoff
 
 # Every result from committed files: the layout to GDS, the hand-off views and the picture, the
-# ECO of release 1.1 with its views, and the synthesis report and the floorplan check.
-all: views picture eco-views eco-picture eco-design
+# ECO of release 1.1 with its views, the five-tone derivative, and the synthesis report and the
+# floorplan check. A derivative's own make builds its layout alone.
+ifeq ($(DESIGN),borax_adm)
+RELEASE_TARGETS := eco-views eco-picture eco-design adm5
+endif
+
+all: views picture $(RELEASE_TARGETS)
 	@status=0; \
 	$(MAKE) --no-print-directory synth-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -65,14 +75,14 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-SETUP_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/check_stage.tcl
+SETUP_SCRIPTS := flow/settings.tcl $(FLOW_VARIANT_FILES) flow/setup.tcl flow/check_stage.tcl
 
 $(KEYS)/synth.key: FORCE
 	$(call key,cat $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk; \
 	    echo '$(RTL_FILES) $(LIB_SLOW) $(SRAMS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS)')
 
 $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
-	$(call key,cat $< $(SETUP_SCRIPTS) $(SDC_FILES) flow/floorplan.tcl flow/scan_swap.tcl \
+	$(call key,cat $< $(SETUP_SCRIPTS) $(SDC_FILES) flow/floorplan.tcl flow/macro_rows.tcl flow/macro_regions.tcl flow/scan_swap.tcl \
 	    flow/trunk_plan.tcl flow/place_gates.tcl; echo '$(DONT_USE)')
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
@@ -97,7 +107,7 @@ $(NETLIST): $(KEYS)/synth.key $(SRAM_LIBS)
 	    || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	mv $@.tmp $@
 
-STAGE_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEFS="$(SRAM_LEFS)" LIB_SLOW="$(LIB_SLOW)" \
+STAGE_ENV = FLOW_VARIANT=$(FLOW_VARIANT) TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEFS="$(SRAM_LEFS)" LIB_SLOW="$(LIB_SLOW)" \
             SRAM_LIBS="$(SRAM_LIBS)" DONT_USE="$(DONT_USE)" RESULTS=$(RESULTS) REPORTS=$(REPORTS) SDC=$(SDC_FUNC)
 
 synth-report: $(NETLIST)
@@ -194,5 +204,8 @@ FORCE:
 
 # checks of the built design, and the other tool includes
 include flow/back.mk
+ifeq ($(DESIGN),borax_adm)
 include eco/eco.mk
+include derivative/borax_adm5.mk
+endif
 -include scripts/checks.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))

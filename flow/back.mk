@@ -50,16 +50,16 @@ views: $(VIEWS) $(GDS)
 picture: $(PICTURE)
 
 $(KEYS)/cts.key: $(KEYS)/detail.key FORCE
-	$(call key,cat $< $(SDC_FILES) flow/settings.tcl flow/trunk_plan.tcl flow/cts.tcl; echo '$(LIB_FAST) $(RCX_SLOW)')
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) flow/trunk_plan.tcl flow/cts.tcl; echo '$(LIB_FAST) $(RCX_SLOW)')
 
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
-	$(call key,cat $< $(SDC_FILES) flow/settings.tcl flow/route.tcl; echo '$(SRAM_GATE_AREA)')
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) flow/route.tcl; echo '$(SRAM_GATE_AREA)')
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
-	$(call key,cat $< $(SDC_FILES) flow/settings.tcl flow/trunk_plan.tcl flow/eco.tcl; echo '$(RCX_FAST)')
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) flow/trunk_plan.tcl flow/eco.tcl; echo '$(RCX_FAST)')
 
 $(KEYS)/finish.key: $(KEYS)/eco.key FORCE
-	$(call key,cat $< flow/settings.tcl flow/finish.tcl; echo '$(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)')
+	$(call key,cat $< flow/settings.tcl $(FLOW_VARIANT_FILES) flow/finish.tcl; echo '$(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)')
 
 # run-time SRAM LEFs with the gate area on every input
 $(BUILD)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef

@@ -1,7 +1,7 @@
 # Clock trees: the adc_clk trunk to the regional gates, the trees below them, cfg_clk, ts_clk and scan_en
 
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] trunk_plan.tcl]
+source $trunk_plan_file
 set_thread_count $threads
 set results $::env(RESULTS)
 set reports $::env(REPORTS)

@@ -66,7 +66,7 @@ global_route -start_incremental
 # that brings the latest sink under the ceiling, so long as the gate stays within its tolerance
 # of the planned arrival. Only that cell changes: the trees below keep their shape, and its two
 # nets are routed again with the repairs.
-source [file join [file dirname [info script]] trunk_plan.tcl]
+source $trunk_plan_file
 set clock_trim_ceiling 3.38
 set clock_trim_gate_tolerance 0.25
 set clock_trim_cells {

@@ -19,6 +19,8 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
 # macros
+set macro_script [file join [file dirname [info script]] macro_rows.tcl]
+set region_script [file join [file dirname [info script]] macro_regions.tcl]
 # Tables in two rows in the west part of the die, north R0 and south MX, port-0 edges facing the band.
 # The capture buffers stand in a column at the east edge, turned a quarter turn with their port-0
 # edges facing west. Widths in um, west to east.
@@ -40,6 +42,9 @@ set macro_top_offset 0.8
 set macro_halo 5.0
 # Rows at the band ends of the table channel stay open for the registers at the macro pins.
 set channel_register_rows 8
+
+# clock trunk
+set trunk_plan_file [file join [file dirname [info script]] trunk_plan.tcl]
 
 # pins
 set pin_layers_vertical {met2 met4}
@@ -86,3 +91,8 @@ set clock_routing_layers met3-met4
 # Capacity is held back on the lower layers, where the cells' pins crowd, so that detailed
 # routing finds room where the global routes go.
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
+# A derivative's settings, read over these
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $::env(FLOW_VARIANT)
+}

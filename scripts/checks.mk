@@ -12,7 +12,7 @@ CHECK_ROUTED_DEF    ?= $(RESULTS)/6_final.def
 CHECK_SLOW_SPEF     ?= $(RESULTS)/$(DESIGN).slow.spef
 CHECK_PLAN          ?= flow/trunk_plan.tcl
 CHECK_VIEWS         ?= $(RESULTS)
-CHECK_RTL           ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL           ?= $(RTL_FILES)
 
 # kit views
 CHECK_LEFS      = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)

@@ -1,0 +1,53 @@
+# Five-tone derivative borax_adm5, included by the Makefile
+#
+# The four-tone RTL, flow and release views stay as they are. The derivative copies rtl/, applies
+# the release 1.1 patch and its own patch, and runs the same flow in a build folder of its own,
+# with the settings in flow/borax_adm5/ read over flow/settings.tcl.
+
+ADM5           := borax_adm5
+ADM5_BUILD     := $(BUILD)/adm5
+ADM5_SRC       := $(ADM5_BUILD)/src
+ADM5_KEYS      := $(ADM5_BUILD)/keys
+ADM5_PATCHES   := eco/release_1_1.patch derivative/borax_adm5.patch
+ADM5_DESIGN    := $(ADM5_BUILD)/design.json
+ADM5_FLOW      := flow/borax_adm5
+ADM5_FLOW_FILES = $(sort $(wildcard $(ADM5_FLOW)/*.tcl))
+
+# The derivative's make: the same Makefile on its own build folder, design and settings
+ADM5_MAKE = $(MAKE) --no-print-directory DESIGN=$(ADM5) BUILD=$(ADM5_BUILD) DESIGN_JSON=$(ADM5_DESIGN) \
+            FLOW_VARIANT=$(ADM5_FLOW)/settings.tcl FLOW_VARIANT_FILES="$(ADM5_FLOW_FILES)" \
+            CHECK_PLAN=$(ADM5_FLOW)/trunk_plan.tcl
+
+.PHONY: adm5 adm5-rtl adm5-design adm5-signoff
+
+adm5: $(ADM5_DESIGN)
+	$(ADM5_MAKE) all
+
+adm5-rtl: $(ADM5_BUILD)/src.done
+adm5-design: $(ADM5_DESIGN)
+
+# any other target of the flow on the derivative, such as adm5-synth or adm5-place
+adm5-%: $(ADM5_DESIGN) FORCE
+	$(ADM5_MAKE) $*
+
+$(ADM5_KEYS)/src.key: FORCE
+	$(call key,cat $(RTL_FILES) $(ADM5_PATCHES))
+
+# patched copy of the RTL, its top renamed to the derivative's
+$(ADM5_BUILD)/src.done: $(ADM5_KEYS)/src.key
+	rm -rf $(ADM5_SRC)
+	@mkdir -p $(ADM5_SRC)
+	cp --parents $(RTL_FILES) $(ADM5_SRC)/
+	cd $(ADM5_SRC) && for patch in $(ADM5_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/$$patch || exit 1; \
+	done
+	mv $(ADM5_SRC)/rtl/borax_adm.sv $(ADM5_SRC)/rtl/$(ADM5).sv
+	touch $@
+
+# The derivative's description is design.json with the copy's files and the entries of
+# derivative/borax_adm5.json over it.
+$(ADM5_DESIGN): $(ADM5_BUILD)/src.done design.json derivative/$(ADM5).json derivative/borax_adm5.mk
+	python3 -c 'import json; d = json.load(open("design.json")); o = json.load(open("derivative/$(ADM5).json")); \
+	    d["files"] = ["$(ADM5_SRC)/" + f.replace("rtl/borax_adm.sv", "rtl/$(ADM5).sv") for f in d["files"]]; \
+	    bench = dict(d["bench"], **o.pop("bench", {})); d.update(o); d["bench"] = bench; \
+	    json.dump(d, open("$@", "w"), indent=1)'
