@@ -1,0 +1,236 @@
+Borax-ADM release notes
+=======================
+
+Borax-ADM has been released twice as the four-tone block ``borax_adm``, both times on
+the routed database of run 17. Release 1.0 hands over that layout with the frozen RTL,
+and release 1.1 adds a functional ECO to it. Neither release is signed off, because the
+sign-off's all-modules mutant draw catches 25 of 30 mutants against a bar of 26. The
+targets and their figures are in the README.
+
+Release 1.0
+-----------
+
+================================  ==========================================================
+Item                              Value
+================================  ==========================================================
+layout                            commit 9f5da0a, run 17's clean rebuild. ``make`` rebuilds
+                                  it from any later commit of release 1.0, since none
+                                  changes a layout input.
+views and reports handed over     ``views/`` (LEF, Liberty at three corners, netlist, SDC of
+                                  both modes) and ``reports/``, unchanged since commit
+                                  487474a but for ``reports/utilization.rpt`` (run 18). GDS
+                                  and SPEF come from ``make views``.
+release commit                    7476e87, with the views, the reports, ``runs/signoff.csv``
+                                  and the records of runs 17 and 18 as handed over
+sign-off verdict                  SIGNOFF OPEN, 30 passed, open ``mutants``. ``--release`` at
+                                  the release commit fails on ``mutants`` alone, 29 passed
+                                  (run 18).
+signed off                        no
+================================  ==========================================================
+
+RTL freeze is declared at commit 781fa61. Each RTL change before the freeze has a reason
+from a report, a review or a failing test: the capture buffers moved to port 0 (review
+finding F3), the record read as three words (F1, run 12), the capture buffers' port-1
+clock pin, and the CORDIC and rounding change (run 08).
+
+At its release two items stood open in ``signoff/pending``, each with its best figure.
+In ``borax_adm:mutants:all`` the all-modules draw caught 25 of 30 mutants against 26.
+That row is now ``borax_adm_eco:mutants:all``, judged on the ECO. In ``mutant_proofs`` the
+module proof of mutant 0 with free clocks gets no verdict in 600 s (2,400 s with PDR),
+while its harness proof and the other eight pass. Three attempts were made on the draw:
+per-module proofs, the ``order`` case that killed mutant 14, and the harness proofs that
+show all five survivors change no output with ``test_mode`` low (run 10). The sign-off's
+own proof step cannot model the design, and survivors 18 and 19 can change a port when
+``test_mode`` switches during operation, so the item is not a tool fault. RTL freeze stays
+at 781fa61.
+
+Outline
+~~~~~~~
+
+The tables stand in two rows in the west part of the die, north (R0) and south (MX), with
+a 15 um west gap and a 40 um channel. The capture buffers are turned a quarter turn (R270)
+in a column at the east edge, with port 0 alone in use and a 90 um corridor between them
+and the table rows. The band between the table rows holds the datapath at about 60% cell
+density, and the host logic sits in the pocket north of the column, under the north pins.
+The first arrangement, rows of table, table and capture buffer, set a least core width of
+2,026 um and reached only 37% (run 06). The specification's floorplan section gives the
+sizes and why each was chosen, and run 12 records the global routes that set them.
+
+Make targets of the four-tone layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  ===================================================
+Command                                  What it does
+=======================================  ===================================================
+``make checks``                          the project's own checks of the routed layout (gate
+                                         arrivals, clock trees, gating share, utilization and
+                                         timing models among them), the equivalence proof of
+                                         the final netlist and the mutant proofs
+``make release-views release-reports``   copy the built views into ``views/`` and the reports
+                                         of those checks into ``reports/``, for the layout to
+                                         be handed off
+``make cases``                           regenerate ``tests/cases/`` from the reference model
+``make power-sources``                   write the sign-off's met5 feed points from the final
+                                         layout's straps
+``make capture-access capture-supply``   route the capture buffers' nets alone in both
+                                         orientations, and count the vias on their supply bars
+``make mutant-proofs``                   the equivalence proofs of surviving mutants (run 10)
+=======================================  ===================================================
+
+Release 1.1
+-----------
+
+================================  ==========================================================
+Item                              Value
+================================  ==========================================================
+layout                            release 1.0's routed database (commit 9f5da0a) with the
+                                  functional ECO of ``eco/release_1_1.patch``, built by
+                                  ``make`` into ``build/eco/``
+what changed since 1.0            ``CAPTURE.TONE`` is stored only by the write that starts a
+                                  capture, and ``ID`` reads version 2 (the interface
+                                  specification, section Versions). The bench has the
+                                  mode-change cases and the ``CAPTURE.TONE`` check (run 19).
+cells                             66 carried from the patched RTL's synthesis and 10 buffers
+                                  added, 14 removed. No macro, pin, power strap or clock tree
+                                  cell moved.
+views and reports handed over     ``views/`` and ``reports/`` of the release commit. GDS and
+                                  SPEF come from ``make eco-views``.
+release commit                    4951b4b, with the views, the reports, ``runs/signoff.csv``
+                                  and the record of run 19 as handed over
+sign-off verdict                  SIGNOFF OPEN, 29 passed, open ``mutants``
+                                  (``signoff/borax_adm_eco.toml``). ``--release`` at the
+                                  release commit fails on ``mutants`` alone, 30 passed
+                                  (run 19).
+signed off                        no
+================================  ==========================================================
+
+The ECO's all-modules draw catches 25 of 30 mutants against 26, with the same five
+survivors as release 1.0. They are listed as ``borax_adm_eco:mutants:all`` in
+``signoff/pending``, with the three attempts of release 1.0. Release 1.0's own
+configuration stays buildable and is signed off with the frozen RTL, whose ``gates`` run
+now fails on ``CAPTURE.TONE``. That run and the checks that it stops are listed in
+``signoff/pending`` as release 1.0's known fault.
+
+How the figures were made
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's figures of release 1.1 come from run 19. Run 18's record lists release 1.0's
+worst paths of each mode and corner and the known risks with their figures, and run 19
+gives the ECO's changes to them.
+
+The sign-off's ``rtl`` check passes with the note "not a full proof: 786 of 19607 compare
+points rest on 20000 random cycles". These are the ``partial_high`` registers of the
+``u_demod_bank`` mixers, whose next states its prover does not settle one by one. The
+project's equivalence proof covers the final netlist as a whole. With registers free and
+``scan_en`` and ``test_mode`` held low, every output and every macro input pin of the
+routed netlist is proved equal to the RTL, with tree, repair and hold buffers, antenna
+diodes and the ECO stage's clock trim included. ``make equivalence-final`` does this for
+release 1.0 (run 18) and ``make equivalence-eco`` against the patched RTL for release 1.1
+(run 19). The proof does not pair registers, so it says nothing of a register's state
+that never reaches a port or a macro pin.
+
+The design is flat, so flat timing is the sign-off command's own timing of the whole
+layout. There is no hierarchy to time across.
+
+Landing checks
+~~~~~~~~~~~~~~
+
+``make ci`` runs the model's test and ``signoff run --only lock,design,bench,coverage,mutants``
+on release 1.0's RTL and on the ECO's patched copy, where every bench run must pass. It
+then runs the flow through detailed placement, which stops on an unconstrained endpoint,
+a constraint that matches nothing, an illegal macro or an unconnected supply. The gating
+share of the synthesized netlist follows, with the floorplan and scan check and its bad
+input, the bad inputs of the project's checks, the four-state simulation of the RTL, the
+equivalence proof of the placed netlist against the RTL and its bad input, and
+``signoff run --early`` on the placed DEF. On a clean clone with an empty HOME it takes
+about 12 minutes (run 19). ``make checks`` adds the proofs that take longer: the
+equivalence of the final netlist and its bad input, and the mutant proofs and their bad
+inputs.
+
+=================================================  ==========================================
+Command                                            What it does
+=================================================  ==========================================
+``make eco-views eco-picture``                     the ECO of release 1.1: the patched copy of
+                                                   the RTL, its synthesis, the changed cones
+                                                   carried into release 1.0's routed
+                                                   database, fill, GDS, views and picture
+                                                   (run 19)
+``make eco-checks``                                the project's own checks on the ECO's
+                                                   layout, and the proof that its final
+                                                   netlist equals the patched RTL, with its
+                                                   bad input
+``make eco-release-views eco-release-reports``     copy the ECO's views and reports into
+                                                   ``views/`` and ``reports/``
+=================================================  ==========================================
+
+Open items
+~~~~~~~~~~
+
+Mutants
+    The all-modules draw catches 25 of 30 against 26. Each of its five survivors (0, 5, 6,
+    18 and 19) is proved to change no output of its module, or of a harness that joins it
+    with its neighbours as the top level does, with ``test_mode`` low (``make
+    mutant-proofs``, run 10). The sign-off counts only its own proofs, and its proof step
+    cannot model this design. The record FIFO's array, written under twelve fine clock
+    gates, stays a memory cell with twelve write clocks that its prover cannot read. With
+    ``test_mode`` switched during operation, 18 and 19 can change a port. No bench run does
+    that, since it is no function-mode sequence, and 19 also needs 2^20 ``ts_clk`` cycles.
+    The module proof of 0 with free clocks stays undecided (``mutant_proofs``, run by
+    ``make checks``). The three attempts were per-module proofs, the ``order`` case that
+    killed mutant 14, and the harness proofs (run 10). The control draw passes at 14 of
+    20, exactly at its bar. The ECO's draw has the same mutants and survivors (run 19).
+
+Clock insertion
+    The insertion has 103 ps to spare in release 1.1 (105 ps in 1.0, after the ECO stage's
+    clock trim of run 16). The capture region sets it, and its gate cannot come earlier
+    within the trunk plan's 0.3 ns tolerance. The trunk plan document says what sets the
+    margin. Runs moved the insertion by up to 0.45 ns between layouts of the same
+    floorplan (runs 14 and 15).
+
+Neck
+    The neck between the band and the pocket carries 212 nets against 285 tracks (74%),
+    above the plan's 70%, since the record went to three words. The layout routes clean.
+
+Release 1.0's ``CAPTURE.TONE`` fault
+    Release 1.0's RTL keeps the fault, which the ``gates`` run shows. Its configuration
+    lists that run and the checks that it stops (``signoff/pending``), so coverage and
+    mutants are judged on the ECO's patched RTL only (run 19).
+
+Run times
+    The bench's twelve runs took 46 to 48 s in run 19's sign-off runs, which ran side by
+    side, against the 40 s that ``design.json`` gives (25 s in run 17 on a quieter
+    machine). The ``gates`` run takes about half, and the sign-off notes that gate
+    simulation and the mutant draw run slower for it. The ECO's cone search takes about 5
+    minutes, most of it in ABC's equivalence checks of the 14,131 register, clock gate
+    and macro inputs.
+
+Views not committed
+    GDS and SPEF are built by ``make views`` but not committed, for their size (90 MB and
+    70 MB a corner). ``[[rebuilt]]`` compares the committed views only.
+
+Not run
+    Metal fill density, and a routability-driven global placement.
+
+Weak points
+~~~~~~~~~~~
+
+These were found along the way and stay as they are:
+
+* Bench writes can only land on cfg_clk edges, so each boundary of the mode-change cases
+  is tried at one parity.
+* The ``dcloop`` case runs its finest tone at 3.4 cycles a window to make the DC loop
+  visible in records, so its distances are not physical.
+* The exact timestamp check relies on syncs that set ts_clk's phase in the bench.
+* ``RECORD_COUNT`` is read at one fixed time after each run.
+* The ECO's cone search proves each reused net with ABC but finds a changed input pin by
+  simulation first, so it needs the final equivalence proof, which passes.
+* The harness proofs of the mutant survivors (run 10) were run on release 1.0's RTL, and
+  the ECO changes ``host_regs``, which the harness of mutant 19 includes.
+* The floorplan check reads the gaps from the flow's settings, so a wrong gap set there
+  passes it unless it is a fixed target.
+
+Five-tone derivative
+--------------------
+
+The derivative ``borax_adm5`` is in progress. It is built from release 1.1's RTL at five
+tones, and its notes follow its first sign-off run.
