@@ -20,6 +20,7 @@ Design parameters
 Parameter        Value     Meaning
 ===============  ========  ==================================================================================================
 ``NUM_TONES``    4         Tones per channel. The plan accepts 4 or 5; only 4 gives the six SRAM macros that fit the outline.
+                           The derivative ``borax_adm5`` has 5 (section Five-tone derivative).
 Sample width     12        Two's complement, both channels.
 NCO phase        32        Phase accumulator width, one turn is 2^32.
 Sine and cosine  14        Signed, amplitude 8,191.
@@ -319,6 +320,7 @@ Memories
 Instance          Macro                              Use
 ================  =================================  =======================================================================
 ``u_table_0..3``  sky130_sram_2kbyte_1rw1r_32x512_8  Correction table per tone. Port 0: bin k and firmware; port 1: bin k+1.
+``u_table_4``     sky130_sram_2kbyte_1rw1r_32x512_8  Correction table of tone 4, in ``borax_adm5`` only (generate block ``g_tone_4``).
 ``u_capture_0``   sky130_sram_1kbyte_1rw1r_32x256_8  Captured ``Mc`` of one tone. Port 0: capture writes and firmware reads.
 ``u_capture_1``   sky130_sram_1kbyte_1rw1r_32x256_8  Captured ``R`` of the same tone, on port 0 alike.
 ================  =================================  =======================================================================
@@ -496,3 +498,61 @@ Flops become scan flops after the floorplan, and eight chains are stitched by
 location after the first global placement. A chain that passes from one clock tree to
 another does so through a lockup latch, and no chain ends on a synchronizer's first
 stage. ``scan_en`` has its own buffer tree.
+
+Five-tone derivative
+--------------------
+
+``borax_adm5`` is the block at ``NUM_TONES`` = 5. It is built from the same RTL with the
+release 1.1 patch and a patch of its own, which names the top module ``borax_adm5`` and
+sets the ``ID`` version byte to 0x20. The fifth tone is the finest, so ``RATIO[4]`` is the
+wavelength of tone 3 over that of tone 4, and the record's ``DISTANCE`` counts turns of
+tone 4. The arithmetic of every step, the windows, the clocks and modes and the
+regional gates are those of the four-tone block. The registers, the table address and the record
+flag that the fifth tone adds are listed in the interface specification, section
+Five-tone derivative.
+
+==============================  ==============================  ==============================
+Item                            ``borax_adm``                   ``borax_adm5``
+==============================  ==============================  ==============================
+tones                           4                               5
+NCOs, mixers, accumulators      4, 16, 16                       5, 20, 20
+leakage estimates               4 pairs                         5 pairs
+correction tables               ``u_table_0`` to ``u_table_3``  ``u_table_0`` to ``u_table_4``
+SRAM macros in all              6                               7
+unwrap steps                    3                               4
+step error flags in ``FLAGS``   bits 5 to 7, bit 8 is 0         bits 5 to 8
+record                          96 bits                         96 bits
+``DISTANCE`` and ``LEVEL`` of   tone 3                          tone 4
+``ID``                          0xB0AD0204 (release 1.1)        0xB0AD2005
+==============================  ==============================  ==============================
+
+Step 4 is computed exactly as the steps before it, from ``D`` in turns of tone 3,
+``RATIO[4]`` and the corrected phase of tone 4. The record keeps its 96 bits, because
+the step error field of ``FLAGS`` is four bits wide at either tone count and the four-tone
+block leaves its top bit at 0 (interface specification, section Record).
+
+Post-processing at five tones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``postproc`` runs one more pass after tone 3, with the same steps as tones 1 to 3:
+normalization of the four sums, vectoring of R, rotation of M, cancellation and leakage
+update, vectoring of Mc, the reads of ``u_table_4`` and the unwrap step. The reciprocal
+is still computed once a window, and the record is handed to ``result_port`` after tone
+4. The limit stays 150 adc_clk cycles a tone, which is 750 cycles from the end of a
+window to ``res_valid``. With the estimate of about 95 cycles a tone, a window's
+post-processing still ends long before the next kept window, which holds at least 1,024
+samples.
+
+================================  ==========  ==================================================
+Figure                            Limit       Measured
+================================  ==========  ==================================================
+window end to ``res_valid``       750 cycles  measured by the derivative's bench run, to be filled
+cycles a tone                     150         measured by the derivative's bench run, to be filled
+================================  ==========  ==================================================
+
+Floorplan and clocking at five tones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A seventh macro does not fit two rows of a 3:2 outline (run 01), so the derivative has
+an arrangement of its own. Its macro placement, regions and trunk plan are in
+``flow/borax_adm5/``, and this section will be written from its first floorplan.
