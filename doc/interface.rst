@@ -3,7 +3,8 @@ Borax-ADM interface specification
 
 This page gives what is seen at the ports and in the registers of ``borax_adm``, in
 enough detail to verify the block from it. The function behind the registers is in
-the Borax-ADM specification.
+the Borax-ADM specification. The five-tone derivative ``borax_adm5`` differs only as
+the section Five-tone derivative gives.
 
 Ports
 -----
@@ -69,13 +70,13 @@ Address        Contents
 0x2800-0x2FFF  tone 1
 0x3000-0x37FF  tone 2
 0x3800-0x3FFF  tone 3
+0x4000-0x47FF  tone 4, in ``borax_adm5`` only
 0x8000-0x83FF  capture buffer 0: ``Mc`` of the captured tone (256 words, read only)
 0x8400-0x87FF  capture buffer 1: ``R`` of the captured tone (256 words, read only)
 =============  ==========================================================
 
 A table's word ``w`` (address base + 4w) is entry ``{range, bin}``, with ``range`` in bit 8.
 Capture word ``e`` holds entry ``e`` of the capture, with I in bits 15:0 and Q in bits 31:16.
-With five tones, tone 4's table lies at 0x4000-0x47FF.
 
 Registers
 ---------
@@ -84,7 +85,8 @@ Registers
 Offset   Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ============================================
 0x000    ``ID``              RO      0xB0ADVVNN   15:8 version, 1 in the first release and 2
-                                                  from release 1.1, 7:0 ``NUM_TONES``
+                                                  from release 1.1, 0x20 in ``borax_adm5``,
+                                                  7:0 ``NUM_TONES``
 0x004    ``CTRL``            RW      0            0 ``RUN``, 1 ``SYNC_MODE``, 2 ``DARK``,
                                                   3 ``DC_FREEZE``, 4 ``LEAK_CLEAR``
 0x008    ``WIN_LEN``         RW      1024         13:0, clamped to 1,024..8,192 (below)
@@ -157,6 +159,7 @@ Flag bit    Name              Set when
 3           ``SHORT_BEFORE``  a window was discarded since the previous record
 4           ``LOST_BEFORE``   a record was lost since the previous record
 5 to 8      ``UNWRAP_ERR``    step t (tone t-1 to tone t) is inconsistent, bit 4+t
+                              (bit 8 is 0 with four tones)
 11:9        -                 0
 15:12       ``SEQ``           records produced before this one, modulo 16
 ==========  ================  =======================================================
@@ -299,6 +302,37 @@ After each reset ends the block accepts an AXI transfer presented in the next cy
 the ready signal rises once the logic is out of reset, and the transfer then completes
 normally.
 
+Five-tone derivative
+--------------------
+
+``borax_adm5`` has the ports, bus behaviour, record format, mode changes, collision
+outcomes and resets given above, and its own ``ID`` (section Versions). The fifth tone,
+tone 4, is the finest. It adds one table, four registers and one unwrap step:
+
+=============  ==================  ======  ======  =============================================
+Address        Name                Access  Reset   Contents
+=============  ==================  ======  ======  =============================================
+0x030          ``FTW4``            RW      0       31:0, frequency word of tone 4
+0x050          ``RATIO4``          RW      0x0100  15:0, wavelength of tone 3 over that of tone 4
+0x0C0          ``LEAK_I4``         RO      0       23:0 sign-extended, tone 4 estimate I
+0x0C4          ``LEAK_Q4``         RO      0       23:0 sign-extended, tone 4 estimate Q
+0x4000-0x47FF  table of tone 4     RW      -       512 words, as the other tables
+=============  ==================  ======  ======  =============================================
+
+No register moves. The frequency words have eight words from 0x020 to 0x03C and the
+ratios seven from 0x044 to 0x05C, so both blocks already hold a fifth tone. The leakage
+estimates continue at 0x0A0 + 8t, and the table of tone 4 takes the next 2 kB block
+after tone 3. In ``borax_adm`` the four offsets and the table range map to nothing and
+answer SLVERR, as do the unused words of both blocks in either design.
+
+``CAPTURE.TONE`` = 4 captures tone 4. In the record ``DISTANCE`` counts turns of tone 4
+and ``LEVEL`` is the corrected magnitude of tone 4. Step 4 (tone 3 to tone 4) reports
+in ``FLAGS`` bit 8, which is bit 56 of ``res_data``, so the record stays 96 bits. An
+inconsistent step 4 sets that bit and ``UNWRAP_ERROR`` in ``STATUS``, as the other steps
+do. The record
+comes one tone pass later than with four tones, and its latency from the window end is
+in the Borax-ADM specification, section Five-tone derivative.
+
 Versions
 --------
 
@@ -307,3 +341,7 @@ while no capture runs, which deviates from this specification. ``TONE`` then rea
 new value although the capture buffers still hold the tone of the earlier capture.
 Version 2 (release 1.1) stores ``TONE`` only by the write that starts a capture, as the
 section Registers gives. The two versions differ in nothing else.
+
+Version 0x20 is ``borax_adm5``, built from release 1.1's RTL at five tones, so its ``ID``
+reads 0xB0AD2005. It stores ``TONE`` as version 2 does and differs from it only by the
+fifth tone (section Five-tone derivative).
