@@ -8,7 +8,8 @@ from the coarser one, and turns every window of 1,024 to 8,192 samples into one 
 record of distance, level, flags and timestamp. Firmware configures it over AXI4-Lite.
 The block is one flat level, `borax_adm`, in sky130hd with six SRAM macros: 34,018 cells
 at synthesis, 39,196 placed with scan, tree and repair buffers (taps and fill aside), on
-a die of 1,934.98 by 1,290.24 um.
+a die of 1,934.98 by 1,290.24 um. A five-tone derivative, `borax_adm5`, is being built
+from the same RTL.
 
 ![layout](doc/layout.png)
 
@@ -64,12 +65,41 @@ SRAM paths and power are estimates, since the SRAM views are typical only.
 | timing models against flat timing, ports, three corners (project) | within 25 ps | `reports/timing_model.rpt` | 19 | yes |
 | cells | about 38,000 | 34,302 at synthesis of the patched RTL | 19 | - |
 
+The five-tone derivative `borax_adm5` has the same targets, and its figures will come
+from its own runs.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| setup slack, func and shift | >= 0 | not yet measured | - |
+| hold slack, both modes | >= 0 | not yet measured | - |
+| port budgets | as limits | not yet measured | - |
+| adc_clk insertion, skew (project) | <= 3.5 ns, <= 0.6 ns | not yet measured | - |
+| cfg_clk against adc_clk (project) | within 0.5 ns | not yet measured | - |
+| each regional gate (project) | within 0.3 ns | not yet measured | - |
+| flops behind clock gates, routed (project) | >= 85% | not yet measured | - |
+| utilization, routed (project) | 48% | not yet measured | - |
+| 3:2 outline, die area goal | from the first full pass | not yet measured | - |
+| static IR drop per rail | <= 3% | not yet measured | - |
+| record latency from window end | <= 150 cycles a tone | not yet measured | - |
+| sync pulse to window start | <= 6 adc_clk edges | not yet measured | - |
+| slew, capacitance, fanout | Liberty and SDC | not yet measured | - |
+| DRC, LVS, routing, antennas | clean, none | not yet measured | - |
+| ECO: what [frozen] keeps | unchanged | not yet measured | - |
+| final netlist equal to the RTL (project) | proved | not yet measured | - |
+| scan, shift through each chain (project) | pass | not yet measured | - |
+| no control output unknown after reset (project) | pass | not yet measured | - |
+| coverage, lines and branches | >= 90% | not yet measured | - |
+| mutants, all and control | the sign-off's bars | not yet measured | - |
+| timing models against flat timing (project) | within 25 ps | not yet measured | - |
+| cells | about 40,000 at synthesis (44,000 planned) | 39,612 at synthesis, 7,278 flops, 91.9% behind gates | `make adm5-synth-report`, c1da0a5 |
+
 ## Releases
 
 | Release | Layout | Release commit | Sign-off verdict | Signed off |
 |---|---|---|---|---|
 | 1.0 | commit 9f5da0a, run 17's clean rebuild | 7476e87 (run 18) | SIGNOFF OPEN, 30 passed, open: `mutants` | no |
 | 1.1 | 1.0's routed database with the ECO, in `build/eco/` | 4951b4b (run 19) | SIGNOFF OPEN, 29 passed, open: `mutants` | no |
+| `borax_adm5` | in progress | - | - | - |
 
 A release is handed over as `views/` and `reports/` of its release commit. GDS and SPEF
 come from `make views` and `make eco-views`.
@@ -83,19 +113,24 @@ KLayout, Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the landing checks (listed in the release notes), one line each and a count |
-| `make` | every result from committed files: the layout to GDS, views and picture, the ECO of release 1.1 and the derivative `borax_adm5` |
+| `make` | every result from committed files: the layout to GDS, views and picture, the ECO of release 1.1 and the derivative |
 | `make signoff` | `make`, then whole sign-off runs of release 1.0 (`signoff/borax_adm.toml`) and of the ECO of release 1.1 (`signoff/borax_adm_eco.toml`), and the project's own checks on both |
 
 `make ci` takes about 12 minutes on a clean clone with an empty HOME (run 19). A check
 whose key stands in `signoff/pending` counts as open, not failed, and so does a sign-off
-run that ends with pending items. Stages keep their checkpoints in `build/` and rerun
-when the content of their inputs changes. The release notes list the other make targets.
+run that ends with pending items. A whole `make signoff` from a clean clone took 55
+minutes at the Makefile's thread counts, for releases 1.0 and 1.1 before the derivative
+was added. It now ends with `make: *** [Makefile:...: signoff] Error 1` from the project
+check `mutant-proofs` alone, the listed row `mutant_proofs`. A summary that names each
+failing project check and whether it is listed is being added to its end. Stages keep
+their checkpoints in `build/` and rerun when the content of their inputs changes. The
+release notes list the other make targets.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| `doc/spec.rst` | function and arithmetic, windows, clocks, gates, floorplan |
+| `doc/spec.rst` | function and arithmetic, windows, clocks, gates, floorplan, five tones |
 | `doc/interface.rst` | ports, register map, record, collision outcomes, resets, versions |
 | `doc/release_notes.rst` | each release, its open items and weak points, the make targets |
 | `doc/trunk_plan.rst` | the adc_clk trunk plan and its gates |
