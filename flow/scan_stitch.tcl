@@ -88,10 +88,32 @@ puts "scan: [dict size $first_stages] synchronizer first stages kept off the cha
 set by_x [lsort -real -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0]}]]
 set count [llength $by_x]
 set chains {}
+
+# A chain ends on an adc_clk flop with a reset that is no synchronizer's first stage.
+proc ends_chain {inst} {
+    expr {![dict exists $::first_stages $inst] && [dict get $::domains $inst] eq "adc_clk" &&
+        [regexp {__sdf[rs]} [[$inst getMaster] getName]]}
+}
+
+set moved {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-    set stripe [lmap item [lrange $by_x $first $last] {lindex $item 0}]
+    set stripe [lmap item [lrange $by_x $first $last] {
+        expr {[dict exists $moved [lindex $item 0]] ? [continue] : [lindex $item 0]}
+    }]
+
+    # A stripe of datapath registers alone, none with a reset, takes the nearest flop east of it
+    # that can end a chain.
+    if {![llength [lmap inst $stripe {expr {[ends_chain $inst] ? $inst : [continue]}}]]} {
+        foreach item [lrange $by_x [expr {$last + 1}] end] {
+            if {[ends_chain [lindex $item 0]]} {
+                lappend stripe [lindex $item 0]
+                dict set moved [lindex $item 0] 1
+                break
+            }
+        }
+    }
 
     # serpentine over rows of flops, domain by domain
     set order {}
@@ -127,10 +149,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # source reaches a port, and no synchronizer first stage; the nearest such flop before the
     # end takes its place.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        set last [lindex $order $index]
-        if {[dict exists $first_stages $last]} continue
-        if {[dict get $domains $last] ne "adc_clk"} continue
-        if {[regexp {__sdf[rs]} [[$last getMaster] getName]]} break
+        if {[ends_chain [lindex $order $index]]} break
     }
     if {$index < 0} { error "scan: chain $chain has no flop with a reset to end on" }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]

@@ -8,3 +8,19 @@ set region_script [file join [file dirname [info script]] regions.tcl]
 
 # clock trunk
 set trunk_plan_file [file join [file dirname [info script]] trunk_plan.tcl]
+
+# macros
+# Four tables in two rows as in the four-tone block. The east column holds u_table_4 and
+# u_capture_0, each turned a quarter turn with port 0 facing west, and u_capture_1 stands upright
+# at the band's west end, mirrored so that its port-0 pins face east and south. Widths in um.
+set corridor_width 150.0
+set column_east_gap 40.0
+set capture_gap 20.0
+set capture_west_gap 15.0
+set capture_1_orient MY
+# centre of a turned macro's power bar from its master's edge, the ground bar 3.4 um further out
+set column_supply_offset 5.63
+
+# placement
+set east_gap_max_density 15
+set capture_strip_max_density 15
