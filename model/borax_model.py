@@ -468,7 +468,8 @@ def capture_entries(windows, writes):
             elif not data & CAPTURE_ARM and armed:
                 armed = False
             position += 1
-        if armed:
+        # A TONE beyond the last tone matches no tone, so the capture stays armed with no entry.
+        if armed and tone < len(window["trace"]):
             step = window["trace"][tone]
             entries.append((pack_phasor(step["Mc"]), pack_phasor(step["R"])))
             armed = len(entries) < CAPTURE_ENTRIES

@@ -21,14 +21,16 @@ NUM_TONES = model.NUM_TONES
 POST_SPAN = 150 * NUM_TONES
 
 # Tones at m x 78.125 kHz plus a small odd offset, so that a 1,024-sample
-# window holds almost whole cycles and every phase bit still toggles
-TONE_STEPS = (19, 48, 120, 245)
-TONE_OFFSETS = (0x0F3B, 0x0A61, 0x1C07, 0x0795)
+# window holds almost whole cycles and every phase bit still toggles. The
+# five-tone derivative adds the finest tone at 38.3 MHz, half the wavelength
+# of tone 3.
+TONE_STEPS = (19, 48, 120, 245, 490)
+TONE_OFFSETS = (0x0F3B, 0x0A61, 0x1C07, 0x0795, 0x1B2D)
 
 
-def tone_words(offsets=TONE_OFFSETS):
-    ftws = [(step << 22) + offset for step, offset in zip(TONE_STEPS, offsets)]
-    ratios = [0] + [round(256 * ftws[t] / ftws[t - 1]) for t in range(1, NUM_TONES)]
+def tone_words(offsets=TONE_OFFSETS, tones=NUM_TONES):
+    ftws = [(step << 22) + offset for step, offset in zip(TONE_STEPS[:tones], offsets)]
+    ratios = [0] + [round(256 * ftws[t] / ftws[t - 1]) for t in range(1, tones)]
     return ftws, ratios
 
 
@@ -37,17 +39,17 @@ def config_writes(ftws, ratios, win_len=1024, dc_shift=10, ovr_thresh=2040, lms_
     writes = [(0, model.REG_WIN_LEN, win_len), (0, model.REG_DC_SHIFT, dc_shift),
               (0, model.REG_OVR_THRESH, ovr_thresh), (0, model.REG_LMS_MU, lms_mu),
               (0, model.REG_RANGE_THRESH, range_thresh), (0, model.REG_RESID_THRESH, resid_thresh)]
-    writes += [(0, model.REG_FTW0 + 4 * t, ftws[t]) for t in range(NUM_TONES)]
-    writes += [(0, model.REG_RATIO0 + 4 * t, ratios[t]) for t in range(1, NUM_TONES)]
+    writes += [(0, model.REG_FTW0 + 4 * t, ftws[t]) for t in range(len(ftws))]
+    writes += [(0, model.REG_RATIO0 + 4 * t, ratios[t]) for t in range(1, len(ftws))]
     writes.append((0, model.REG_CTRL, ctrl))
     return writes
 
 
 # Correction tables
-def make_tables(rng):
+def make_tables(rng, tones=NUM_TONES):
     tables = []
     bins = np.arange(256)
-    for _ in range(NUM_TONES):
+    for _ in range(tones):
         words = []
         for _ in range(2):
             amp_p = rng.uniform(80, 400)
@@ -67,17 +69,17 @@ def make_tables(rng):
 
 # Every word drawn on its own, so that a read of the wrong bin moves the
 # corrected phase by hundreds of units
-def rough_tables(rng, phase_spread=1000, gain_spread=1500):
+def rough_tables(rng, phase_spread=1000, gain_spread=1500, tones=NUM_TONES):
     tables = []
-    for _ in range(NUM_TONES):
+    for _ in range(tones):
         phase = rng.integers(-phase_spread, phase_spread + 1, 512)
         gain = rng.integers(-gain_spread, gain_spread + 1, 512)
         tables.append([((int(g) & 0xFFFF) << 16) | (int(p) & 0xFFFF) for p, g in zip(phase, gain)])
     return tables
 
 
-def zero_tables():
-    return [[0] * 512 for _ in range(NUM_TONES)]
+def zero_tables(tones=NUM_TONES):
+    return [[0] * 512 for _ in range(tones)]
 
 
 # Stimulus
@@ -87,11 +89,11 @@ class Scene:
     def __init__(self, num_samples, ftws):
         self.num_samples = num_samples
         self.ftws = ftws
-        self.ref_amp = [0.0] * NUM_TONES
-        self.meas_amp = [0.0] * NUM_TONES
-        self.leak_amp = [0.0] * NUM_TONES
-        self.ref_phase = [0.0] * NUM_TONES
-        self.leak_phase = [0.0] * NUM_TONES
+        self.ref_amp = [0.0] * len(ftws)
+        self.meas_amp = [0.0] * len(ftws)
+        self.leak_amp = [0.0] * len(ftws)
+        self.ref_phase = [0.0] * len(ftws)
+        self.leak_phase = [0.0] * len(ftws)
         self.delay = np.zeros(num_samples)
         self.lit = np.ones(num_samples)
         self.dc = (0.0, 0.0)

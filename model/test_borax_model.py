@@ -21,26 +21,27 @@ LEAK_TOLERANCE = 16
 
 def run_scene(delay, meas_amp=(520, 470, 330, 300), leak=0.0, dark=(), lms_mu=1,
               noise=0.0, dc=(0.0, 0.0), windows=6, tables=None, leak_clear=False, seed=7,
-              ref_phase=(0.13, 0.71, 0.32, 0.58)):
-    ftws, ratios = cases.tone_words()
+              ref_phase=(0.13, 0.71, 0.32, 0.58), tones=4, resid_thresh=0x2000):
+    ftws, ratios = cases.tone_words(tones=tones)
     starts = [cases.FIRST_START + 1024 * i for i in range(windows)]
     num_samples = starts[-1] + 1024 + cases.TAIL
     ctrl = [cases.RUN_SYNC | (model.CTRL_DARK if i in dark else 0)
             | (model.CTRL_LEAK_CLEAR if leak_clear else 0) for i in range(windows)]
-    writes = cases.config_writes(ftws, ratios, lms_mu=lms_mu, ctrl=ctrl[0]) + cases.timeline(ctrl, starts)
-    plan, _ = model.plan_windows(starts, writes, num_samples)
+    writes = cases.config_writes(ftws, ratios, lms_mu=lms_mu, resid_thresh=resid_thresh, ctrl=ctrl[0])
+    writes += cases.timeline(ctrl, starts)
+    plan, _ = model.plan_windows(starts, writes, num_samples, tones)
     scene = cases.Scene(num_samples, ftws)
-    scene.ref_amp = [420, 400, 380, 360]
+    scene.ref_amp = [420, 400, 380, 360, 340][:tones]
     scene.meas_amp = list(meas_amp)
     scene.leak_amp = [leak * a for a in meas_amp]
     scene.ref_phase = list(ref_phase)
-    scene.leak_phase = [0.21, 0.93, 0.44, 0.05]
+    scene.leak_phase = [0.21, 0.93, 0.44, 0.05, 0.67][:tones]
     scene.delay[:] = delay
     scene.dc = dc
     scene.noise = noise
     cases.blank(scene, plan)
     meas, ref = scene.render(np.random.default_rng(seed))
-    result, _ = model.run(meas, ref, starts, writes, tables or cases.zero_tables())
+    result, _ = model.run(meas, ref, starts, writes, tables or cases.zero_tables(tones), tones)
     kept = [w for w in result if w.get("record") is not None]
     return kept, cases.ideal_distance(ftws, delay)
 
@@ -48,6 +49,18 @@ def run_scene(delay, meas_amp=(520, 470, 330, 300), leak=0.0, dark=(), lms_mu=1,
 def delay_for(turns_of_tone0):
     ftws, _ = cases.tone_words()
     return turns_of_tone0 * 2.0 ** 32 / ftws[0]
+
+
+# Five tones: the derivative's finest tone, one more unwrap step and table
+FIVE = 5
+FIVE_AMP = (520, 470, 330, 300, 280)
+FIVE_PHASE = (0.13, 0.71, 0.32, 0.58, 0.86)
+
+
+def run_five(delay, **options):
+    options.setdefault("meas_amp", FIVE_AMP)
+    options.setdefault("ref_phase", FIVE_PHASE)
+    return run_scene(delay, tones=FIVE, **options)
 
 
 def distance_ok(value, ideal, tolerance=DISTANCE_TOLERANCE):
@@ -214,6 +227,127 @@ def test_clean_distance():
     for turns in (0.11, 0.52, 0.87):
         kept, ideal = run_scene(delay_for(turns), meas_amp=(300, 300, 300, 900), windows=1)
         assert distance_ok(kept[0]["distance"], ideal, 6), (turns, kept[0]["distance"], ideal)
+
+
+def test_clean_distance_five_tones():
+    for turns in np.linspace(0.02, 0.98, 25):
+        kept, ideal = run_five(delay_for(turns), windows=2)
+        for window in kept:
+            assert distance_ok(window["distance"], ideal), (turns, window["distance"], ideal)
+            assert window["flags"] & 0x0FF0 == 0
+            assert len(window["trace"]) == FIVE and window["level"] == window["trace"][4]["mag_c"]
+
+    # DISTANCE counts turns of tone 4, RATIO[4] times those of tone 3
+    kept, _ = run_five(delay_for(0.41), windows=1)
+    trace = kept[0]["trace"]
+    ratios = cases.tone_words(tones=FIVE)[1]
+    assert trace[4]["D"] == kept[0]["distance"]
+    assert model.unwrap_step(trace[3]["D"], ratios[4], trace[4]["phi_c"]) == (trace[4]["D"], trace[4]["residual"])
+    four, _ = run_scene(delay_for(0.41), windows=1)
+    assert four[0]["distance"] == trace[3]["D"] or abs(cases.distance_error(four[0]["distance"], trace[3]["D"])) < 16
+
+
+def test_fourth_unwrap_step():
+    # tone 3 at 2.25 turns (0x00024000) and RATIO[4] = 2 predict 4.5 turns of
+    # tone 4; a tone-4 phase of 0x7000 takes order 4, r = +0x1000
+    assert model.unwrap_step(0x00024000, 0x0200, 0x7000) == (0x00047000, 0x1000)
+    assert model.unwrap_step(0x00024000, 0x0200, 0x9000) == (0x00049000, -0x1000)
+
+    # the step's flag is bit 8, and only step 4 sets it when only tone 4 disagrees
+    ftws, ratios = cases.tone_words(tones=FIVE)
+    leak = [[0, 0] for _ in range(FIVE)]
+    tables = cases.zero_tables(FIVE)
+    context = {"leak_clear": False, "dark": False, "lms_mu": 0, "range_thresh": 0x2000,
+               "resid_thresh": 0x0800, "ratio": ratios}
+    count = 1024
+    sums = []
+    distance = 0
+    phases = []
+    for tone in range(FIVE):
+        turn = 0.3 if tone == 0 else (distance * ratios[tone] / 256.0 / 65536.0) % 1.0
+        if tone == 4:
+            turn = (turn + 0.1) % 1.0
+        angle = 2 * math.pi * turn
+        amp = count * 1500 * 8191 / 2
+        sums.append((round(amp * math.cos(angle)), round(amp * math.sin(angle)), round(amp), 0))
+        phases.append(turn)
+        distance = round(turn * 65536) if tone == 0 else (distance * ratios[tone] >> 8)
+    _, _, errors, trace = model.postprocess(sums, count, context, leak, tables, FIVE)
+    assert errors == 1 << 4, (hex(errors), [t["residual"] for t in trace])
+    assert abs(abs(trace[4]["residual"]) - 0x1999) < 64
+    assert all(abs(trace[t]["residual"]) < 0x0800 for t in range(1, 4))
+    record = model.pack_record(trace[4]["D"], trace[4]["mag_c"], errors << 4)
+    assert (record >> 48) & 0xFFFF == 0x0100
+
+
+def test_fifth_table():
+    # a table of tone 4 alone moves the distance by its phase correction, in
+    # turns of tone 4, and leaves the other tones' phases as they were
+    delay = delay_for(0.37)
+    plain, _ = run_five(delay, windows=1)
+    tables = cases.zero_tables(FIVE)
+    tables[4] = [(0x0100 << 16) | 0x0123] * 512
+    corrected, _ = run_five(delay, windows=1, tables=tables)
+    before, after = plain[0]["trace"], corrected[0]["trace"]
+    assert [t["phi_c"] for t in before[:4]] == [t["phi_c"] for t in after[:4]]
+    assert after[4]["pc"] == 0x0123 and after[4]["gc"] == 0x0100
+    assert cases.distance_error(corrected[0]["distance"], plain[0]["distance"]) == -0x0123
+    assert corrected[0]["level"] == before[4]["mag"] + ((before[4]["mag"] * 0x0100) >> 15)
+
+    # bin 255 of tone 4 pairs with bin 0 on port 1
+    table = [0] * 512
+    table[255] = 0x0200
+    table[0] = 0x0600
+    assert model.correct(table, 100, 0xFF80, 0x4000)[2]["pc"] == 0x0200 + ((0x0400 * 0x80) >> 8)
+
+
+def test_flags_five_tones():
+    # a tight threshold makes each step's flag follow the phases; bit 8 is
+    # step 4's, and bits 9 to 11 stay 0
+    rng = np.random.default_rng(17)
+    seen = set()
+    for k in range(24):
+        tables = cases.rough_tables(rng, tones=FIVE)
+        kept, _ = run_five(delay_for((k + 0.5) / 24), windows=1, tables=tables, resid_thresh=0x0600)
+        flags = kept[0]["flags"]
+        assert flags & 0x0E00 == 0
+        seen.add(flags & 0x01E0)
+    assert {f & 0x0100 for f in seen} == {0, 0x0100} and len({f & 0x00E0 for f in seen}) > 1, sorted(seen)
+    for k in range(12):
+        tables = cases.rough_tables(rng)
+        kept, _ = run_scene(delay_for((k + 0.5) / 12), windows=1, tables=tables, resid_thresh=0x0600)
+        assert kept[0]["flags"] & 0x0F00 == 0
+
+
+def test_registers_five_tones():
+    four = model.Registers()
+    five = model.Registers(FIVE)
+    five.write(0x030, 0x12345678)
+    five.write(0x050, 0x1FFFF)
+    assert five.ftw[4] == 0x12345678 and five.ratio[4] == 0xFFFF and five.ratio[1:4] == [0x0100] * 3
+    for registers, address in ((four, 0x030), (four, 0x050), (five, 0x034), (five, 0x054), (five, 0x040)):
+        try:
+            registers.write(address, 1)
+        except ValueError:
+            continue
+        raise AssertionError("a write to 0x%03x was taken with %d tones" % (address, registers.num_tones))
+
+
+def test_capture_of_the_fifth_tone():
+    ftws, ratios = cases.tone_words(tones=FIVE)
+    rng = np.random.default_rng(4)
+    meas = rng.integers(-600, 600, 4000)
+    ref = rng.integers(-600, 600, 4000)
+    for tones, tone, entries in ((FIVE, 4, 2), (FIVE, 5, 0), (4, 4, 0)):
+        writes = cases.config_writes(ftws[:tones], ratios[:tones], ctrl=0)
+        writes += [(500, model.REG_CAPTURE, 0x001 | (tone << 8)), (1000, model.REG_CTRL, RUN),
+                   (2900, model.REG_CTRL, 0)]
+        windows, signals = model.run(meas, ref, [], writes, cases.zero_tables(tones), tones)
+        capture = signals["capture"]
+        assert len(capture["entries"]) == entries and capture["armed"] and capture["tone"] == tone
+        if entries:
+            step = windows[1]["trace"][4]
+            assert capture["entries"][1] == (model.pack_phasor(step["Mc"]), model.pack_phasor(step["R"]))
 
 
 def test_level_scales_with_amplitude():
