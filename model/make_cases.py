@@ -18,7 +18,7 @@ WRITE_GUARD = 256
 TAIL = 800
 MAX_SAMPLES = 20000
 NUM_TONES = model.NUM_TONES
-POST_SPAN = 150 * NUM_TONES
+TONE_COUNTS = (4, 5)
 
 # Tones at m x 78.125 kHz plus a small odd offset, so that a 1,024-sample
 # window holds almost whole cycles and every phase bit still toggles. The
@@ -26,6 +26,15 @@ POST_SPAN = 150 * NUM_TONES
 # of tone 3.
 TONE_STEPS = (19, 48, 120, 245, 490)
 TONE_OFFSETS = (0x0F3B, 0x0A61, 0x1C07, 0x0795, 0x1B2D)
+
+
+def post_span(tones):
+    return 150 * tones
+
+
+def case_folder(name, tones):
+    """Four-tone cases keep their names, five-tone ones have the prefix five_."""
+    return name if tones == 4 else "five_" + name
 
 
 def tone_words(offsets=TONE_OFFSETS, tones=NUM_TONES):
@@ -164,7 +173,8 @@ FIRST_TIMED = 64
 
 # The bench reads RECORD_COUNT this many samples after the end of the last
 # kept window of a run that another run follows, once its record is out.
-COUNT_READ = POST_SPAN + 16
+def count_read(tones):
+    return post_span(tones) + 16
 
 
 def follower_shift(writes, delay):
@@ -177,13 +187,13 @@ def follower_shift(writes, delay):
     return sorted(moved, key=lambda w: w[0])
 
 
-def plan_outline(syncs, writes, num_samples):
-    windows, dc = model.plan_windows(syncs, writes, num_samples)
+def plan_outline(syncs, writes, num_samples, tones):
+    windows, dc = model.plan_windows(syncs, writes, num_samples, tones)
     outline = [(w["start"], w.get("count"), w["sync"], w["context"]) for w in windows]
     return outline, dc["shift"].tolist(), dc["freeze"].tolist()
 
 
-def check_case(name, meas, ref, syncs, writes, windows):
+def check_case(name, meas, ref, syncs, writes, windows, tones=NUM_TONES):
     if len(meas) >= MAX_SAMPLES:
         raise ValueError("%s: %d samples" % (name, len(meas)))
     if syncs != sorted(syncs) or any(b - a < 24 for a, b in zip(syncs, syncs[1:])):
@@ -206,9 +216,9 @@ def check_case(name, meas, ref, syncs, writes, windows):
             raise ValueError("%s: writes at %d and %d leave the bus no time" % (name, first, second))
 
     # the writes after the first at an index may land anywhere in the guard
-    exact = plan_outline(syncs, writes, len(meas))
+    exact = plan_outline(syncs, writes, len(meas), tones)
     for delay in range(BUS_SLOT, WRITE_GUARD + 1, BUS_SLOT):
-        if plan_outline(syncs, follower_shift(writes, delay), len(meas)) != exact:
+        if plan_outline(syncs, follower_shift(writes, delay), len(meas), tones) != exact:
             raise ValueError("%s: a write that follows another at its index changes the case when %d samples late"
                              % (name, delay))
 
@@ -218,11 +228,11 @@ def check_case(name, meas, ref, syncs, writes, windows):
     for index, address, _ in writes:
         for window in kept:
             end = window["start"] + window["count"]
-            if address & 0xFFFC == model.REG_CAPTURE and end - BUS_SLOT <= index <= end + POST_SPAN + BUS_SLOT:
+            if address & 0xFFFC == model.REG_CAPTURE and end - BUS_SLOT <= index <= end + post_span(tones) + BUS_SLOT:
                 raise ValueError("%s: CAPTURE written at %d, while the window ending at %d is post-processed"
                                  % (name, index, end))
     for word, window in zip(model.window_words(windows), windows):
-        read = window["start"] + window["count"] + COUNT_READ
+        read = window["start"] + window["count"] + count_read(tones)
         if word & model.WINDOW_RUN_END and any(read - BUS_SLOT <= w[0] <= read + 3 * BUS_SLOT for w in writes):
             raise ValueError("%s: a write at the RECORD_COUNT read at %d" % (name, read))
 
@@ -239,7 +249,7 @@ def write_hex(path, lines):
 
 
 def write_case(root, name, meas, ref, syncs, writes, tables, windows, capture=None):
-    check_case(name, meas, ref, syncs, writes, windows)
+    check_case(name, meas, ref, syncs, writes, windows, len(tables))
     expected = model.records(windows)
     entries = capture["entries"] if capture else []
     window_words = model.window_words(windows)
@@ -247,7 +257,7 @@ def write_case(root, name, meas, ref, syncs, writes, tables, windows, capture=No
     os.makedirs(folder, exist_ok=True)
     table_words = [word for table in tables for word in table]
     write_hex(os.path.join(folder, "info.hex"), ["%08x" % v for v in (
-        len(meas), len(syncs), len(expected), len(writes), len(table_words), NUM_TONES, len(window_words),
+        len(meas), len(syncs), len(expected), len(writes), len(table_words), len(tables), len(window_words),
         len(entries))])
     write_hex(os.path.join(folder, "writes.hex"),
               ["%08x%04x%08x" % (i, a & 0xFFFF, d & model.MASK32) for i, a, d in writes])
@@ -300,24 +310,24 @@ def timeline(ctrl_by_window, starts):
 
 
 # Cases
-def case_workload(root):
+def case_workload(root, tones=NUM_TONES):
     rng = np.random.default_rng(1101)
-    ftws, ratios = tone_words()
+    ftws, ratios = tone_words(tones=tones)
     starts = [FIRST_START + 1024 * i for i in range(10)]
     num_samples = starts[-1] + 1024 + TAIL
     ctrl = [RUN_SYNC | (model.CTRL_DARK if i == 1 else 0) for i in range(len(starts))]
     # A tight residual threshold, so that each step's flag follows the low
     # bits of the corrected phases and thus every table read
     writes = config_writes(ftws, ratios, lms_mu=0, resid_thresh=0x0600) + timeline(ctrl, starts)
-    tables = rough_tables(rng)
+    tables = rough_tables(rng, tones=tones)
 
-    windows, _ = model.plan_windows(starts, writes, num_samples)
+    windows, _ = model.plan_windows(starts, writes, num_samples, tones)
     scene = Scene(num_samples, ftws)
-    scene.ref_amp = [420, 400, 380, 360]
-    scene.meas_amp = [520, 470, 330, 300]
+    scene.ref_amp = [420, 400, 380, 360, 340][:tones]
+    scene.meas_amp = [520, 470, 330, 300, 280][:tones]
     scene.leak_amp = [0.1 * a for a in scene.meas_amp]
-    scene.ref_phase = list(rng.uniform(0, 1, NUM_TONES))
-    scene.leak_phase = list(rng.uniform(0, 1, NUM_TONES))
+    scene.ref_phase = list(rng.uniform(0, 1, tones))
+    scene.leak_phase = list(rng.uniform(0, 1, tones))
     # The target creeps by about three table bins of tone 0 a window
     delays = [(0.37 + 0.011 * i) * 2.0 ** 32 / ftws[0] for i in range(len(starts))]
     scene.delay = hold_per_window(delays, starts, num_samples)
@@ -333,8 +343,8 @@ def case_workload(root):
     meas[starts[8] + 500] = 2040
     ref[starts[8] + 501] = -2040
 
-    windows, _ = model.run(meas, ref, starts, writes, tables)
-    expected = write_case(root, "workload", meas, ref, starts, writes, tables, windows)
+    windows, _ = model.run(meas, ref, starts, writes, tables, tones)
+    expected = write_case(root, case_folder("workload", tones), meas, ref, starts, writes, tables, windows)
     summarize("workload", windows, [ideal_distance(ftws, d) for d in delays])
     return expected
 
@@ -347,10 +357,18 @@ def hold_per_window(values, starts, num_samples):
     return out
 
 
-def case_windows(root):
+# Turns of the finest tone that put it in bin 255 in window 10 of the windows
+# case. What the dark windows leave of the leakage moves the phase by a few
+# hundred units, differently for each tone count.
+BIN_255_TURNS = {4: 5 + 0.9965, 5: 6 + 0.0010}
+
+
+def case_windows(root, tones=NUM_TONES):
     rng = np.random.default_rng(2202)
-    ftws, ratios = tone_words((0x2A3F11, 0x1B0C57, 0x35D2E9, 0x0F6A83))
+    ftws, ratios = tone_words((0x2A3F11, 0x1B0C57, 0x35D2E9, 0x0F6A83, 0x21C4B5), tones)
     ctrl_dark = RUN_SYNC | model.CTRL_DARK
+    finest_ftw = model.REG_FTW0 + 4 * (tones - 1)
+    finest_ratio = model.REG_RATIO0 + 4 * (tones - 1)
     # gap to the next start, WIN_LEN, dark, other registers
     plan = [
         (1024, 1024, False, {}),
@@ -363,15 +381,15 @@ def case_windows(root):
         (1100, 1100, True, {model.REG_LMS_MU: 1}),
         (1024, 1025, False, {model.REG_RESID_THRESH: 0x0040}),
         (1500, 3000, True, {model.REG_LMS_MU: 3}),
-        (1814, 1777, False, {model.REG_RANGE_THRESH: 0x0000, model.REG_FTW0 + 12: ftws[3] + 0x400}),
-        (1300, 1290, True, {model.REG_LMS_MU: 1, model.REG_RATIO0 + 12: ratios[3] - 1}),
+        (1814, 1777, False, {model.REG_RANGE_THRESH: 0x0000, finest_ftw: ftws[-1] + 0x400}),
+        (1300, 1290, True, {model.REG_LMS_MU: 1, finest_ratio: ratios[-1] - 1}),
         (24, 2048, False, {model.REG_RANGE_THRESH: 0x2000}),
         (1024, 2048, False, {model.REG_RANGE_THRESH: 0x2000}),
         (1250, 1250, True, {model.REG_RANGE_THRESH: 0xFFFF}),
         (None, 1024, False, {}),
     ]
     defaults = {model.REG_LMS_MU: 1, model.REG_RANGE_THRESH: 0x2000, model.REG_RESID_THRESH: 0x2000,
-                model.REG_FTW0 + 12: ftws[3], model.REG_RATIO0 + 12: ratios[3]}
+                finest_ftw: ftws[-1], finest_ratio: ratios[-1]}
     starts = [FIRST_START]
     for gap, _, _, _ in plan[:-1]:
         starts.append(starts[-1] + gap)
@@ -387,26 +405,26 @@ def case_windows(root):
                            range_thresh=first[model.REG_RANGE_THRESH], ctrl=first[model.REG_CTRL])
     writes += schedule_writes(settings, starts)
     num_samples = starts[-1] + plan[-1][1] + TAIL
-    tables = make_tables(rng)
+    tables = make_tables(rng, tones)
 
-    # Target moving from window to window; window 10 puts tone 3 in bin 255
+    # Target moving from window to window; window 10 puts the finest tone in bin 255
     turns = list(np.linspace(0.12, 0.88, len(starts)))
-    turns[10] = (5 + 0.9965) * ftws[0] / ftws[3]
+    turns[10] = BIN_255_TURNS[tones] * ftws[0] / ftws[-1]
     delays = [t * 2.0 ** 32 / ftws[0] for t in turns]
-    windows, _ = model.plan_windows(starts, writes, num_samples)
+    windows, _ = model.plan_windows(starts, writes, num_samples, tones)
     scene = Scene(num_samples, ftws)
-    scene.ref_amp = [430, 410, 390, 370]
-    scene.meas_amp = [500, 460, 420, 380]
+    scene.ref_amp = [430, 410, 390, 370, 350][:tones]
+    scene.meas_amp = [500, 460, 420, 380, 340][:tones]
     scene.leak_amp = [0.1 * a for a in scene.meas_amp]
-    scene.ref_phase = list(rng.uniform(0, 1, NUM_TONES))
-    scene.leak_phase = list(rng.uniform(0, 1, NUM_TONES))
+    scene.ref_phase = list(rng.uniform(0, 1, tones))
+    scene.leak_phase = list(rng.uniform(0, 1, tones))
     scene.delay = hold_per_window(delays, starts, num_samples)
     scene.dc = (-30.0, 25.0)
     scene.noise = 1.0
     blank(scene, [w for w in windows if w["kept"]])
     meas, ref = scene.render(rng)
 
-    windows, _ = model.run(meas, ref, starts, writes, tables)
+    windows, _ = model.run(meas, ref, starts, writes, tables, tones)
     kept = [w for w in windows if w["record"] is not None]
     if len(windows) != len(starts) or [w["count"] for w in windows][:8] != [
             1024, 1536, 1024, 24, 299, 300, 1023, 1100]:
@@ -415,16 +433,16 @@ def case_windows(root):
         raise AssertionError("windows case: no UNWRAP_ERR or SHORT_BEFORE flag")
     if [bool(w["flags"] & model.FLAG_DARK) for w in kept] != [n % 2 == 1 for n in range(len(kept))]:
         raise AssertionError("windows case: kept windows do not alternate lit and dark")
-    if kept[6]["trace"][3]["bin"] != 255:
+    if kept[6]["trace"][-1]["bin"] != 255:
         raise AssertionError("windows case: bin 255 not reached")
-    expected = write_case(root, "windows", meas, ref, starts, writes, tables, windows)
+    expected = write_case(root, case_folder("windows", tones), meas, ref, starts, writes, tables, windows)
     summarize("windows", windows, [ideal_distance(ftws, d) for d in delays])
     return expected
 
 
-def case_leak(root):
+def case_leak(root, tones=NUM_TONES):
     rng = np.random.default_rng(3303)
-    ftws, ratios = tone_words((0x0C5D37, 0x1F3A91, 0x08E4C3, 0x2B7F05))
+    ftws, ratios = tone_words((0x0C5D37, 0x1F3A91, 0x08E4C3, 0x2B7F05, 0x16A9D1), tones)
     dark_windows, lit_windows = 8, 6
     starts = [FIRST_START + 3]
     while len(starts) < dark_windows + lit_windows:
@@ -435,15 +453,15 @@ def case_leak(root):
     ctrl = [RUN_SYNC | (model.CTRL_DARK if n < dark_windows else 0) for n in range(len(starts))]
     writes = config_writes(ftws, ratios, win_len=1300, lms_mu=1, ctrl=ctrl[0]) + timeline(ctrl, starts)
     num_samples = starts[-1] + 1300 + TAIL
-    tables = make_tables(rng)
+    tables = make_tables(rng, tones)
 
     delay = 0.43 * 2.0 ** 32 / ftws[0]
-    windows, _ = model.plan_windows(starts, writes, num_samples)
+    windows, _ = model.plan_windows(starts, writes, num_samples, tones)
     scene = Scene(num_samples, ftws)
-    scene.ref_amp = [400, 400, 400, 400]
-    scene.meas_amp = [450, 420, 400, 380]
-    scene.ref_phase = list(rng.uniform(0, 1, NUM_TONES))
-    scene.leak_phase = list(rng.uniform(0, 1, NUM_TONES))
+    scene.ref_amp = [400] * tones
+    scene.meas_amp = [450, 420, 400, 380, 360][:tones]
+    scene.ref_phase = list(rng.uniform(0, 1, tones))
+    scene.leak_phase = list(rng.uniform(0, 1, tones))
     scene.delay[:] = delay
     scene.dc = (20.0, -15.0)
     scene.noise = 0.7
@@ -453,10 +471,10 @@ def case_leak(root):
     meas, ref = scene.render(np.random.default_rng(33))
 
     # Records must follow the leakage-free stimulus once the estimate has trained
-    windows, _ = model.run(meas, ref, starts, writes, tables)
-    clean, _ = model.run(clean_meas, clean_ref, starts, writes, tables)
+    windows, _ = model.run(meas, ref, starts, writes, tables, tones)
+    clean, _ = model.run(clean_meas, clean_ref, starts, writes, tables, tones)
     cleared, _ = model.run(meas, ref, starts, writes + [(1, model.REG_CTRL, ctrl[0] | model.CTRL_LEAK_CLEAR)]
-                           + [(i, a, d | model.CTRL_LEAK_CLEAR) for i, a, d in timeline(ctrl, starts)], tables)
+                           + [(i, a, d | model.CTRL_LEAK_CLEAR) for i, a, d in timeline(ctrl, starts)], tables, tones)
     differences = [distance_error(w["distance"], c["distance"]) for w, c in
                    zip(windows[dark_windows:], clean[dark_windows:])]
     untrained = [distance_error(w["distance"], c["distance"]) for w, c in
@@ -465,7 +483,7 @@ def case_leak(root):
         raise AssertionError("leak case: cancellation %s, without %s" % (differences, untrained))
     if any(s % 8 == 0 for s in starts) or any((b - a) % 8 == 0 for a, b in zip(starts, starts[1:])):
         raise AssertionError("leak case: a start or a spacing is a multiple of 8")
-    expected = write_case(root, "leak", meas, ref, starts, writes, tables, windows)
+    expected = write_case(root, case_folder("leak", tones), meas, ref, starts, writes, tables, windows)
     summarize("leak", windows, [ideal_distance(ftws, delay)] * len(windows))
     print("  lit minus leakage-free (LSB): %s" % differences)
     print("  same without cancellation:    %s" % untrained)
@@ -573,16 +591,16 @@ def steer_low_sum(channels, channel, start, count, ftw, dc_shift):
     raise AssertionError("carry case: could not steer the sums of the missing tone")
 
 
-def case_carry(root):
+def case_carry(root, tones=NUM_TONES):
     rng = np.random.default_rng(4404)
-    ftws, ratios = tone_words((0x1D3F59, 0x0B92E7, 0x2C4A1B, 0x17E6D3))
+    ftws, ratios = tone_words((0x1D3F59, 0x0B92E7, 0x2C4A1B, 0x17E6D3, 0x0E5B27), tones)
     dc_shift = 14
     starts = [FIRST_START, FIRST_START + 8192, FIRST_START + 8192 + 1024, FIRST_START + 8192 + 2048]
     num_samples = starts[-1] + 1024 + TAIL
     settings = [{model.REG_WIN_LEN: 8192}, {model.REG_WIN_LEN: 1024}, {model.REG_WIN_LEN: 1024},
                 {model.REG_WIN_LEN: 1024}]
     writes = config_writes(ftws, ratios, win_len=8192, dc_shift=dc_shift) + schedule_writes(settings, starts)
-    tables = make_tables(rng)
+    tables = make_tables(rng, tones)
 
     # Tone 0 strong on the measurement channel, tone 1 of the reference in
     # phase with the oscillator over window 0, tone 2 of the measurement in
@@ -590,13 +608,13 @@ def case_carry(root):
     delay = 0.29 * 2.0 ** 32 / ftws[0]
     theta = [f / 2.0 ** 32 * delay for f in ftws]
     scene = Scene(num_samples, ftws)
-    scene.ref_amp = [300, 900, 300, 300]
-    scene.meas_amp = [1150, 250, 300, 250]
+    scene.ref_amp = [300, 900, 300, 300, 200][:tones]
+    scene.meas_amp = [1150, 250, 300, 250, 100][:tones]
     offset = math.acos((1 << 35) / (8192 * 1150 * 8191 / 2)) / (2 * math.pi)
     scene.ref_phase = [(ftws[0] / 2.0 ** 32 * starts[0] - theta[0] + offset) % 1.0,
                        (ftws[1] / 2.0 ** 32 * starts[0]) % 1.0,
                        (ftws[2] / 2.0 ** 32 * starts[1] - theta[2]) % 1.0,
-                       0.77]
+                       0.77, 0.41][:tones]
     scene.delay[:] = delay
     scene.dc = (12.0, -9.0)
     scene.noise = 2.0
@@ -619,7 +637,7 @@ def case_carry(root):
     steer_low_sum(channels, "meas", starts[3], 1024, ftws[2], dc_shift)
 
     # Check every event again on the final stimulus
-    windows, signals = model.run(meas, ref, starts, writes, tables)
+    windows, signals = model.run(meas, ref, starts, writes, tables, tones)
     for label, _, number, tone, column, crossing in events:
         window = windows[number]
         products = model.window_products(signals["y_meas"], signals["y_ref"], window["start"],
@@ -639,23 +657,23 @@ def case_carry(root):
         raise AssertionError("carry case: the sums of window 3 moved")
     print("  tone 2, window 3: acc_mc %d, acc_ms %d with %d odd products" % (cosine_sum, sine_sum, odd))
     print("  sums of window 0 (hex, 40 bits):")
-    for tone in range(NUM_TONES):
+    for tone in range(tones):
         print("    tone %d: %s" % (tone, " ".join("%010x" % (v & MASK40) for v in windows[0]["sums"][tone])))
-    expected = write_case(root, "carry", meas, ref, starts, writes, tables, windows)
+    expected = write_case(root, case_folder("carry", tones), meas, ref, starts, writes, tables, windows)
     summarize("carry", windows)
     return expected
 
 
-def case_align(root):
+def case_align(root, tones=NUM_TONES):
     rng = np.random.default_rng(5505)
-    ftws, ratios = tone_words((0x13579B, 0x2468AD, 0x0FEDCB, 0x3A5C7E))
+    ftws, ratios = tone_words((0x13579B, 0x2468AD, 0x0FEDCB, 0x3A5C7E, 0x1C3E5F), tones)
     gaps = [1024, 1024, 1300, 1024, 1111, 1024, 1024]
     starts = [FIRST_START]
     for gap in gaps:
         starts.append(starts[-1] + gap)
     num_samples = starts[-1] + 1024 + TAIL
     writes = config_writes(ftws, ratios, dc_shift=16, range_thresh=0x0100)
-    tables = make_tables(rng)
+    tables = make_tables(rng, tones)
 
     # Large samples around every start and after every window's end
     meas = np.zeros(num_samples, dtype=np.int64)
@@ -671,73 +689,73 @@ def case_align(root):
     meas[starts[3] - 1] = 2047
     ref[starts[5]] = -2048
 
-    windows, _ = model.run(meas, ref, starts, writes, tables)
+    windows, _ = model.run(meas, ref, starts, writes, tables, tones)
     expected = model.records(windows)
     for shift in (-2, -1, 1, 2):
-        moved, _ = model.run(meas, ref, [s + shift for s in starts], writes, tables)
+        moved, _ = model.run(meas, ref, [s + shift for s in starts], writes, tables, tones)
         same = [a == b for a, b in zip(expected, model.records(moved))]
         if any(same):
             raise AssertionError("align case: shift %+d leaves records %s unchanged" % (shift, same))
-    expected = write_case(root, "align", meas, ref, starts, writes, tables, windows)
+    expected = write_case(root, case_folder("align", tones), meas, ref, starts, writes, tables, windows)
     summarize("align", windows)
     return expected
 
 
-def case_fifo(root):
+def case_fifo(root, tones=NUM_TONES):
     rng = np.random.default_rng(6606)
-    ftws, ratios = tone_words()
+    ftws, ratios = tone_words(tones=tones)
     starts = [FIRST_START + 1024 * n for n in range(10)]
     num_samples = starts[-1] + 1024 + TAIL
     writes = config_writes(ftws, ratios)
-    tables = make_tables(rng)
+    tables = make_tables(rng, tones)
 
     delay = 0.66 * 2.0 ** 32 / ftws[0]
     scene = Scene(num_samples, ftws)
-    scene.ref_amp = [420, 400, 380, 360]
-    scene.meas_amp = [480, 450, 420, 400]
-    scene.ref_phase = list(rng.uniform(0, 1, NUM_TONES))
+    scene.ref_amp = [420, 400, 380, 360, 340][:tones]
+    scene.meas_amp = [480, 450, 420, 400, 280][:tones]
+    scene.ref_phase = list(rng.uniform(0, 1, tones))
     scene.delay[:] = delay
     scene.dc = (-20.0, 35.0)
     scene.noise = 1.0
     meas, ref = scene.render(rng)
 
-    windows, _ = model.run(meas, ref, starts, writes, tables)
-    expected = write_case(root, "fifo", meas, ref, starts, writes, tables, windows)
+    windows, _ = model.run(meas, ref, starts, writes, tables, tones)
+    expected = write_case(root, case_folder("fifo", tones), meas, ref, starts, writes, tables, windows)
     summarize("fifo", windows, [ideal_distance(ftws, delay)] * len(windows))
     return expected
 
 
 # Rotation near full scale
 SQUARE_AMPLITUDE = 1800
-SWING_TONE = 3
 
 
-def case_swing(root):
+def case_swing(root, tones=NUM_TONES):
     """A full-scale square wave at the finest tone on the measurement channel, opposite in
     phase to the reference, so that the rotated phasor lands between -32,768 and
     -28,672 in X, close to the CORDIC's saturation limit but inside it. The finest
     tone's phase and level go straight into the record."""
     rng = np.random.default_rng(7707)
-    ftws, ratios = tone_words()
+    ftws, ratios = tone_words(tones=tones)
+    finest = tones - 1
     starts = [FIRST_START + 1024 * n for n in range(4)]
     num_samples = starts[-1] + 1024 + TAIL
     writes = config_writes(ftws, ratios)
-    tables = zero_tables()
+    tables = zero_tables(tones)
 
     scene = Scene(num_samples, ftws)
-    scene.ref_amp = [420, 400, 380, 360]
-    scene.ref_phase = [0.11, 0.37, 0.62, 0.85]
+    scene.ref_amp = [420, 400, 380, 360, 340][:tones]
+    scene.ref_phase = [0.11, 0.37, 0.62, 0.85, 0.29][:tones]
     scene.noise = 1.0
     _, ref = scene.render(rng)
     n = np.arange(num_samples, dtype=np.uint64)
-    turns = ((n * np.uint64(ftws[SWING_TONE])) & np.uint64(model.MASK32)).astype(np.float64) / 2.0 ** 32
-    square = np.cos(2 * np.pi * (turns - scene.ref_phase[SWING_TONE] - 0.5)) >= 0
+    turns = ((n * np.uint64(ftws[finest])) & np.uint64(model.MASK32)).astype(np.float64) / 2.0 ** 32
+    square = np.cos(2 * np.pi * (turns - scene.ref_phase[finest] - 0.5)) >= 0
     meas = np.where(square, SQUARE_AMPLITUDE, -SQUARE_AMPLITUDE).astype(np.int64)
 
-    windows, _ = model.run(meas, ref, starts, writes, tables)
+    windows, _ = model.run(meas, ref, starts, writes, tables, tones)
     print("swing:")
     for window in windows:
-        sums = window["sums"][SWING_TONE]
+        sums = window["sums"][finest]
         recip = (1 << 30) // window["count"]
         m = [model.normalize(value, recip) for value in sums[:2]]
         r = [model.normalize(value, recip) for value in sums[2:]]
@@ -746,7 +764,7 @@ def case_swing(root):
         print("  w at %d: M %s, R %s, rotated M %s" % (window["start"], m, r, rotated))
         if not -32768 < rotated[0] < -28672:
             raise AssertionError("swing case: rotated X %d is not near the negative limit" % rotated[0])
-    expected = write_case(root, "swing", meas, ref, starts, writes, tables, windows)
+    expected = write_case(root, case_folder("swing", tones), meas, ref, starts, writes, tables, windows)
     summarize("swing", windows)
     return expected
 
@@ -767,9 +785,9 @@ FREE_PLAN = [
 ]
 
 
-def case_freerun(root):
+def case_freerun(root, tones=NUM_TONES):
     rng = np.random.default_rng(7707)
-    ftws, ratios = tone_words((0x1E2D3C, 0x0A1B2C, 0x2F0E1D, 0x123456))
+    ftws, ratios = tone_words((0x1E2D3C, 0x0A1B2C, 0x2F0E1D, 0x123456, 0x3B4A59), tones)
     free = model.CTRL_RUN
     settings = [{model.REG_WIN_LEN: win_len, model.REG_CTRL: free | (model.CTRL_DARK if dark else 0)}
                 for win_len, dark in FREE_PLAN]
@@ -780,40 +798,40 @@ def case_freerun(root):
     # one window at a time
     starts = [FIRST_START]
     for number in range(1, len(FREE_PLAN)):
-        registers = model.Registers()
+        registers = model.Registers(tones)
         registers.write(model.REG_WIN_LEN, FREE_PLAN[number - 1][0])
         starts.append(starts[-1] + registers.win_len)
     writes += schedule_writes(settings, starts)
     stop_index = starts[-1] + 300
     writes.append((stop_index, model.REG_CTRL, 0))
-    registers = model.Registers()
+    registers = model.Registers(tones)
     registers.write(model.REG_WIN_LEN, FREE_PLAN[-1][0])
     num_samples = starts[-1] + registers.win_len + TAIL
-    windows, dc = model.plan_windows(FREE_SYNCS, writes, num_samples)
+    windows, dc = model.plan_windows(FREE_SYNCS, writes, num_samples, tones)
     if model.window_starts(windows) != starts:
         raise AssertionError("freerun case: starts %s, model %s" % (starts, model.window_starts(windows)))
-    tables = make_tables(rng)
+    tables = make_tables(rng, tones)
 
     turns = list(np.linspace(0.21, 0.79, len(starts)))
     delays = [t * 2.0 ** 32 / ftws[0] for t in turns]
     scene = Scene(num_samples, ftws)
-    scene.ref_amp = [410, 400, 390, 380]
-    scene.meas_amp = [490, 450, 410, 370]
+    scene.ref_amp = [410, 400, 390, 380, 370][:tones]
+    scene.meas_amp = [490, 450, 410, 370, 330][:tones]
     scene.leak_amp = [0.1 * a for a in scene.meas_amp]
-    scene.ref_phase = list(rng.uniform(0, 1, NUM_TONES))
-    scene.leak_phase = list(rng.uniform(0, 1, NUM_TONES))
+    scene.ref_phase = list(rng.uniform(0, 1, tones))
+    scene.leak_phase = list(rng.uniform(0, 1, tones))
     scene.delay = hold_per_window(delays, starts, num_samples)
     scene.dc = (55.0, -40.0)
     scene.noise = 1.0
     blank(scene, windows)
     meas, ref = scene.render(rng)
 
-    windows, _ = model.run(meas, ref, FREE_SYNCS, writes, tables)
+    windows, _ = model.run(meas, ref, FREE_SYNCS, writes, tables, tones)
     if [w["count"] for w in windows] != [1024, 1280, 8192, 1024, 1500] or dc["shift"][0] != 8:
         raise AssertionError("freerun case: clamped lengths %s, DC_SHIFT %d"
                              % ([w["count"] for w in windows], dc["shift"][0]))
     check_stamp_phases("freerun", FREE_SYNCS, windows)
-    expected = write_case(root, "freerun", meas, ref, FREE_SYNCS, writes, tables, windows)
+    expected = write_case(root, case_folder("freerun", tones), meas, ref, FREE_SYNCS, writes, tables, windows)
     summarize("freerun", windows, [ideal_distance(ftws, d) for d in delays])
     return expected
 
@@ -823,7 +841,7 @@ ORDER_WINDOWS = 8
 ORDER_MARGIN = 1024
 
 
-def case_order(root):
+def case_order(root, tones=NUM_TONES):
     """A faint measurement return of a few LSB on an offset that the slowest DC
     loop leaves in place, so that tone 1's phasor is a few LSB long and its phase
     follows the lowest bits of its sums. Tone 2's table holds half a turn in
@@ -831,17 +849,17 @@ def case_order(root):
     delay is drawn until the order lies within ORDER_MARGIN units of it. A small
     error in the tone-1 phase then changes the integer order and the distance."""
     rng = np.random.default_rng(8808)
-    ftws, ratios = tone_words()
+    ftws, ratios = tone_words(tones=tones)
     starts = [FIRST_START + 1024 * n for n in range(ORDER_WINDOWS)]
     num_samples = starts[-1] + 1024 + TAIL
     writes = config_writes(ftws, ratios, dc_shift=16)
-    tables = zero_tables()
+    tables = zero_tables(tones)
     tables[2] = [0x8000] * 512
 
     scene = Scene(num_samples, ftws)
-    scene.ref_amp = [420, 400, 380, 360]
-    scene.meas_amp = [1.2, 0.8, 1.2, 1.2]
-    scene.ref_phase = [0.1, 0.3, 0.5, 0.7]
+    scene.ref_amp = [420, 400, 380, 360, 340][:tones]
+    scene.meas_amp = [1.2, 0.8, 1.2, 1.2, 0.4][:tones]
+    scene.ref_phase = [0.1, 0.3, 0.5, 0.7, 0.9][:tones]
     scene.dc = (4.0, 0.0)
     turns = list(rng.uniform(0, 1, ORDER_WINDOWS))
 
@@ -851,7 +869,7 @@ def case_order(root):
             delays = [t * 2.0 ** 32 / ftws[0] for t in turns]
             scene.delay = hold_per_window(delays, starts, num_samples)
             meas, ref = scene.render(rng)
-            windows, _ = model.run(meas, ref, starts, writes, tables)
+            windows, _ = model.run(meas, ref, starts, writes, tables, tones)
             if abs(windows[number]["trace"][2]["residual"]) > 32768 - ORDER_MARGIN:
                 break
             turns[number:] = rng.uniform(0, 1, ORDER_WINDOWS - number)
@@ -859,7 +877,7 @@ def case_order(root):
             raise AssertionError("order case: window %d never came near an order boundary" % number)
     if meas.min() < 0 or meas.max() > 8:
         raise AssertionError("order case: measurement samples span %d..%d" % (meas.min(), meas.max()))
-    expected = write_case(root, "order", meas, ref, starts, writes, tables, windows)
+    expected = write_case(root, case_folder("order", tones), meas, ref, starts, writes, tables, windows)
     summarize("order", windows)
     print("  tone 2 residuals: %s" % [w["trace"][2]["residual"] for w in windows])
     return expected
@@ -874,7 +892,7 @@ def moving_scene(rng, ftws, windows, num_samples, meas_amp, ref_amp, dc=(0.0, 0.
     scene = Scene(num_samples, ftws)
     scene.ref_amp = list(ref_amp)
     scene.meas_amp = list(meas_amp)
-    scene.ref_phase = list(rng.uniform(0, 1, NUM_TONES))
+    scene.ref_phase = list(rng.uniform(0, 1, len(ftws)))
     turns = rng.uniform(0.05, 0.95, len(windows))
     delays = [t * 2.0 ** 32 / ftws[0] for t in turns]
     scene.delay = hold_per_window(delays, [w["start"] for w in windows], num_samples)
@@ -897,7 +915,7 @@ def mark_boundaries(meas, ref, windows, rng, low=600, high=1100):
 def check_alignment(name, meas, ref, syncs, writes, tables, expected):
     """Every record must change when the stream moves by one sample."""
     for shift in (-1, 1):
-        moved, _ = model.run(np.roll(meas, shift), np.roll(ref, shift), syncs, writes, tables)
+        moved, _ = model.run(np.roll(meas, shift), np.roll(ref, shift), syncs, writes, tables, len(tables))
         same = [a == b for a, b in zip(expected, model.records(moved))]
         if any(same) or len(model.records(moved)) != len(expected):
             raise AssertionError("%s case: a shift of %+d leaves records %s" % (name, shift, same))
@@ -910,8 +928,8 @@ def outline(windows):
 # Each of these cases runs after another in one bench run and takes its tables,
 # which the table SRAMs keep through the reset between them, so that the bench
 # need not load them again
-def tables_of(root, name):
-    return model.load_case(os.path.join(root, name))["tables"]
+def tables_of(root, name, tones):
+    return model.load_case(os.path.join(root, case_folder(name, tones)))["tables"]
 
 
 FREE = model.CTRL_RUN
@@ -919,13 +937,13 @@ SYNC_IDLE = model.CTRL_SYNC_MODE
 MODE_CAPTURE_TONE = 1
 
 
-def case_modes(root):
+def case_modes(root, tones=NUM_TONES):
     """SYNC_MODE set and cleared while RUN is set, mid-window and at the boundary
     (just in time, or one sample late), syncs that free-running mode and a clear
     RUN ignore, RUN set at a sync's own decision and two samples after it, and
     a capture armed before the first change."""
     rng = np.random.default_rng(9909)
-    ftws, ratios = tone_words((0x0B3C2D, 0x1A2B3C, 0x2C1D0E, 0x0F1E2D))
+    ftws, ratios = tone_words((0x0B3C2D, 0x1A2B3C, 0x2C1D0E, 0x0F1E2D, 0x2D3C4B), tones)
     writes = config_writes(ftws, ratios, ctrl=SYNC_IDLE)
     writes += [
         (400, model.REG_CAPTURE, model.CAPTURE_ARM | (MODE_CAPTURE_TONE << 8)),
@@ -949,22 +967,24 @@ def case_modes(root):
     ]
     syncs = [610, 2000, 3100, 3893, 5496, 8000, 10200, 11400, 11800]
     num_samples = 12824 + TAIL + 100
-    tables = tables_of(root, "windows")
+    tables = tables_of(root, "windows", tones)
 
-    windows, _ = model.plan_windows(syncs, writes, num_samples)
+    windows, _ = model.plan_windows(syncs, writes, num_samples, tones)
     plan = [(640, 1024, None), (1664, 1024, None), (3100, 1024, 2), (4124, 1024, None), (5496, 1029, 4),
             (6526, 1029, None), (7555, 445, None), (8000, 1030, 5), (9030, 1170, None), (10200, 1024, 6),
             (11800, 1024, 8)]
     if outline(windows) != plan:
         raise AssertionError("modes case: windows %s" % outline(windows))
     check_stamp_phases("modes", syncs, windows)
-    scene = moving_scene(rng, ftws, windows, num_samples, (480, 440, 400, 360), (400, 390, 380, 370),
+    scene = moving_scene(rng, ftws, windows, num_samples, (480, 440, 400, 360, 320)[:tones],
+                         (400, 390, 380, 370, 360)[:tones],
                          dc=(30.0, -20.0))
     meas, ref = scene.render(rng)
     mark_boundaries(meas, ref, windows, rng)
 
-    windows, signals = model.run(meas, ref, syncs, writes, tables)
-    expected = write_case(root, "modes", meas, ref, syncs, writes, tables, windows, signals["capture"])
+    windows, signals = model.run(meas, ref, syncs, writes, tables, tones)
+    expected = write_case(root, case_folder("modes", tones), meas, ref, syncs, writes, tables, windows,
+                          signals["capture"])
     check_alignment("modes", meas, ref, syncs, writes, tables, expected)
     if len(signals["capture"]["entries"]) != len(expected) or not signals["capture"]["armed"]:
         raise AssertionError("modes case: the capture holds %d entries" % len(signals["capture"]["entries"]))
@@ -973,12 +993,12 @@ def case_modes(root):
     return expected
 
 
-def case_rerun(root):
+def case_rerun(root, tones=NUM_TONES):
     """RUN cleared mid-window and set again while the last window is still
     post-processed, in both modes; RUN cleared and set within a window; RUN
     cleared at a boundary just in time and one sample late."""
     rng = np.random.default_rng(1011)
-    ftws, ratios = tone_words((0x2E1D0C, 0x0C2B1A, 0x1B3A29, 0x283746))
+    ftws, ratios = tone_words((0x2E1D0C, 0x0C2B1A, 0x1B3A29, 0x283746, 0x0A1F2E), tones)
     writes = config_writes(ftws, ratios, ctrl=0)
     writes += [
         (320, model.REG_CTRL, FREE),
@@ -996,22 +1016,23 @@ def case_rerun(root):
     ]
     syncs = [290, 3481, 7400, 8200, 9000, 10100]
     num_samples = 13356 + TAIL + 100
-    tables = tables_of(root, "leak")
+    tables = tables_of(root, "leak", tones)
 
-    windows, _ = model.plan_windows(syncs, writes, num_samples)
+    windows, _ = model.plan_windows(syncs, writes, num_samples, tones)
     plan = [(320, 1024, None), (1344, 1024, None), (2368, 1024, None), (3512, 1024, None), (4536, 1024, None),
             (5560, 1024, None), (7400, 1024, 2), (9000, 1024, 4), (10100, 1024, 5), (11306, 1025, None),
             (12331, 1025, None)]
     if outline(windows) != plan:
         raise AssertionError("rerun case: windows %s" % outline(windows))
     check_stamp_phases("rerun", syncs, windows)
-    scene = moving_scene(rng, ftws, windows, num_samples, (470, 430, 390, 350), (410, 400, 390, 380),
+    scene = moving_scene(rng, ftws, windows, num_samples, (470, 430, 390, 350, 310)[:tones],
+                         (410, 400, 390, 380, 370)[:tones],
                          dc=(-25.0, 40.0))
     meas, ref = scene.render(rng)
     mark_boundaries(meas, ref, windows, rng)
 
-    windows, _ = model.run(meas, ref, syncs, writes, tables)
-    expected = write_case(root, "rerun", meas, ref, syncs, writes, tables, windows)
+    windows, _ = model.run(meas, ref, syncs, writes, tables, tones)
+    expected = write_case(root, case_folder("rerun", tones), meas, ref, syncs, writes, tables, windows)
     check_alignment("rerun", meas, ref, syncs, writes, tables, expected)
     ends = [w["start"] + w["count"] for word, w in zip(model.window_words(windows), windows)
             if word & model.WINDOW_RUN_END]
@@ -1041,18 +1062,19 @@ DC_STEPS = {"meas": [(0, 150), (1700, 650), (2900, -250), (4200, 400), (6700, -5
             "ref": [(0, -400), (5000, 300), (8000, -200)]}
 
 
-def case_dcloop(root):
+def case_dcloop(root, tones=NUM_TONES):
     rng = np.random.default_rng(1212)
-    ftws, ratios = tone_words((0x193A5B, 0x2B4C6D, 0x0D2E4F, 0x3F5E7D))
-    ftws[3] = round(DC_TONE_CYCLES / 1024 * 2 ** 32)
-    ratios[3] = round(256 * ftws[3] / ftws[2])
+    ftws, ratios = tone_words((0x193A5B, 0x2B4C6D, 0x0D2E4F, 0x3F5E7D, 0x1F2E3D), tones)
+    ftws[-1] = round(DC_TONE_CYCLES / 1024 * 2 ** 32)
+    ratios[-1] = round(256 * ftws[-1] / ftws[-2])
     starts = [FIRST_START + 1024 * n for n in range(8)]
     num_samples = starts[-1] + 1024 + TAIL + 100
     writes = config_writes(ftws, ratios, dc_shift=16) + DC_WRITES
-    tables = tables_of(root, "carry")
+    tables = tables_of(root, "carry", tones)
 
-    windows, _ = model.plan_windows(starts, writes, num_samples)
-    scene = moving_scene(rng, ftws, windows, num_samples, (260, 240, 220, 200), (250, 240, 230, 220))
+    windows, _ = model.plan_windows(starts, writes, num_samples, tones)
+    scene = moving_scene(rng, ftws, windows, num_samples, (260, 240, 220, 200, 180)[:tones],
+                         (250, 240, 230, 220, 210)[:tones])
     meas, ref = scene.render(rng)
     for channel, steps in (("meas", DC_STEPS["meas"]), ("ref", DC_STEPS["ref"])):
         signal = meas if channel == "meas" else ref
@@ -1063,7 +1085,7 @@ def case_dcloop(root):
     if meas.min() < -2048 or meas.max() > 2047 or ref.min() < -2048 or ref.max() > 2047:
         raise AssertionError("dcloop case: samples leave 12 bits")
 
-    windows, signals = model.run(meas, ref, starts, writes, tables)
+    windows, signals = model.run(meas, ref, starts, writes, tables, tones)
     expected = model.records(windows)
 
     # Every write shows in the records: each DC_SHIFT written with any other
@@ -1077,19 +1099,19 @@ def case_dcloop(root):
             others = [(index, address, data ^ model.CTRL_DC_FREEZE)]
         for other in others:
             changed = writes[:len(writes) - len(DC_WRITES) + number] + [other] + DC_WRITES[number + 1:]
-            if model.records(model.run(meas, ref, starts, changed, tables)[0]) == expected:
+            if model.records(model.run(meas, ref, starts, changed, tables, tones)[0]) == expected:
                 raise AssertionError("dcloop case: write %s gives the records of %s" % ((index, hex(data)), other))
         slip = 2
         while slip < 256:
             changed = [(i + slip, a, d) if (i, a, d) == (index, address, data) else (i, a, d) for i, a, d in writes]
-            if model.records(model.run(meas, ref, starts, changed, tables)[0]) != expected:
+            if model.records(model.run(meas, ref, starts, changed, tables, tones)[0]) != expected:
                 break
             slip *= 2
         late = "and so does landing %d samples late" % slip if slip < 256 else "though no slip up to 128 samples does"
         print("  %08x to %s at %d: every other value changes the records, %s"
               % (data, "DC_SHIFT" if address == model.REG_DC_SHIFT else "CTRL", index, late))
     check_alignment("dcloop", meas, ref, starts, writes, tables, expected)
-    expected = write_case(root, "dcloop", meas, ref, starts, writes, tables, windows)
+    expected = write_case(root, case_folder("dcloop", tones), meas, ref, starts, writes, tables, windows)
     summarize("dcloop", windows)
     return expected
 
@@ -1115,10 +1137,14 @@ def main():
     parser.add_argument("root", nargs="?", default=os.path.join(
         os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases"))
     parser.add_argument("--case", action="append", choices=sorted(CASES))
+    parser.add_argument("--tones", action="append", type=int, choices=TONE_COUNTS)
     args = parser.parse_args()
-    for name in args.case or list(CASES):
-        records = CASES[name](args.root)
-        print("  %d records" % len(records))
+    for tones in args.tones or TONE_COUNTS:
+        for name in args.case or list(CASES):
+            if tones != NUM_TONES:
+                print("%d tones," % tones, end=" ")
+            records = CASES[name](args.root, tones)
+            print("  %d records" % len(records))
 
 
 if __name__ == "__main__":

@@ -634,12 +634,14 @@ def test_checks_reject_bad_input():
 # Case folders as the testbench reads them
 def test_case_files_reproduce():
     root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-    names = sorted(cases.CASES)
-    missing = [name for name in names if not os.path.isdir(os.path.join(root, name))]
+    names = [(cases.case_folder(name, tones), tones) for tones in cases.TONE_COUNTS for name in sorted(cases.CASES)]
+    missing = [name for name, _ in names if not os.path.isdir(os.path.join(root, name))]
     assert not missing, "case folders missing: %s" % missing
-    for name in names:
+    for name, tones in names:
         case = model.load_case(os.path.join(root, name))
-        windows, signals = model.run(case["meas"], case["ref"], case["syncs"], case["writes"], case["tables"])
+        assert case["num_tones"] == tones, name
+        windows, signals = model.run(case["meas"], case["ref"], case["syncs"], case["writes"], case["tables"],
+                                     tones)
         assert model.records(windows) == case["expect"], name
         assert model.window_words(windows) == case["windows"], name
         assert signals["capture"]["entries"] == case["capture"], name
