@@ -20,7 +20,7 @@
     string folder;
     string files [8];
     case_name = name;
-    folder = {"tests/cases/", name, "/"};
+    folder = {"tests/cases/", CasePrefix, name, "/"};
     files = '{"info.hex", "writes.hex", "tables.hex", "stim.hex", "syncs.hex", "windows.hex", "expect.hex",
               "capture.hex"};
     foreach (files[index]) begin

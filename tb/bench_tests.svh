@@ -40,11 +40,7 @@
     logic [31:0] id;
     reg_read(RegId, id);
     checks++;
-    if (id[31:8] !== IdUpper || (id[7:0] !== 8'd4 && id[7:0] !== 8'd5)) begin
-      fail($sformatf("ID reads %08h, expected %06h04 or %06h05", id, IdUpper, IdUpper));
-    end else begin
-      num_tones = id[7:0];
-    end
+    if (id !== {IdUpper, 8'(Tones)}) fail($sformatf("ID reads %08h, expected %06h%02h", id, IdUpper, Tones));
   endtask
 
   // A reset asserted a quarter period after adc_clk edge at_edge, held for
@@ -971,8 +967,8 @@
   // cfg_clk reset while a table read waits on post-processing. The read is
   // cut with no answer, and the transfer presented at the release must
   // complete, so the adc_clk side has to drop the orphaned access. Windows
-  // run free at 1,024 samples, so tone 3's table is held at a fixed place in
-  // every period; the read is swept across it.
+  // run free at 1,024 samples, so the last tone's table is held at a fixed
+  // place in every period; the read is swept across it.
   task automatic resets_cfg_table_wait();
     logic [31:0] data;
     logic [1:0]  response;
@@ -994,7 +990,7 @@
       accepts = accept_count;
       axi_now = 1'b1;
       fork
-        axi_read(TableBase + 16'h1800 + 16'(4 * step), data, response, done, accepted);
+        axi_read(TableBase + 16'((num_tones - 1) * 16'h0800 + 4 * step), data, response, done, accepted);
         begin
           wait (accept_count != accepts);
           pulse_cfg_reset(axi_accept_edge, 16);
@@ -1203,12 +1199,11 @@
     logic [31:0] data;
     unmapped = '{16'h0040, 16'h0068, 16'h006C, 16'h0084, 16'h0088, 16'h009C, 16'h00FC, 16'h0100, 16'h0800,
                  16'h1000, 16'h1FFC, 16'h4800, 16'h7FFC, 16'h8800, 16'hC000, 16'hFFFC};
-    if (num_tones == 4) begin
-      unmapped.push_back(16'h0030);
-      unmapped.push_back(16'h0050);
-      unmapped.push_back(16'h00C0);
-      unmapped.push_back(16'h4000);
-    end
+    // the words above the last tone's FTW, RATIO, LEAK and table
+    unmapped.push_back(RegFtw0 + 16'(4 * num_tones));
+    unmapped.push_back(RegRatio0 + 16'(4 * num_tones));
+    unmapped.push_back(RegLeak0 + 16'(8 * num_tones));
+    unmapped.push_back(TableBase + 16'(num_tones * 16'h0800));
     foreach (unmapped[index]) begin
       read_expect(unmapped[index], data, SlvErr);
       checks++;

@@ -6,6 +6,15 @@
 `define ID_VERSION 1
 `endif
 
+// Top module of the design under test and its tone count, the four-tone block
+// unless the build names another
+`ifndef DUT
+`define DUT borax_adm
+`endif
+`ifndef NUM_TONES
+`define NUM_TONES 4
+`endif
+
 module tb_borax_adm;
 
   localparam int MaxSamples = 65536;
@@ -50,6 +59,10 @@ module tb_borax_adm;
 
   // ID bits 31:8
   localparam logic [23:0] IdUpper = {16'hB0AD, 8'(`ID_VERSION)};
+
+  // Five-tone cases lie beside the four-tone ones, in folders named five_*
+  localparam int    Tones      = `NUM_TONES;
+  localparam string CasePrefix = (Tones == 4) ? "" : "five_";
 
   localparam logic [31:0] CtrlRun        = 32'h01;
   localparam logic [31:0] CtrlSyncMode   = 32'h02;
@@ -105,7 +118,7 @@ module tb_borax_adm;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
-  borax_adm dut (
+  `DUT dut (
     .adc_clk       (adc_clk),
     .adc_rst_n     (adc_rst_n),
     .adc_meas      (adc_meas),
@@ -152,7 +165,7 @@ module tb_borax_adm;
   int unsigned cycle = 0;
   realtime     last_edge_time = 0.0;
   bit          outputs_live = 1'b0;
-  int          num_tones = 4;
+  int          num_tones = Tones;
   bit          verbose = 1'b0;
   int          rec_count = 0;
   int          axi_accepted = 0;
@@ -758,11 +771,14 @@ module tb_borax_adm;
   int          ticket_next = 0;
   int          ticket_serving = 0;
 
+  // The simulator copies this task into every caller. A wait on the caller's
+  // own ticket would add a trigger for each copy, hundreds in all, that is
+  // evaluated at every step; waiting on ticket_serving itself shares one.
   task automatic axi_acquire();
     int ticket;
     ticket = ticket_next;
     ticket_next++;
-    wait (ticket_serving == ticket);
+    while (ticket_serving != ticket) @(ticket_serving);
     axi_busy = 1'b1;
   endtask
 
