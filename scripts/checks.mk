@@ -347,3 +347,20 @@ check-bad-capture-cuts:
 	    CHECK_OUT=$(CHECK_OUT)/bad CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_ROUTED_DEF) \
 	    CHECK_EDIT=tests/cases/bad/capture_supply_no_via4.tcl $(CHECK_TCL) scripts/capture_supply.tcl, \
 	    supply pins of the capture buffers have no via4 cut)
+
+# The survivors' proofs on another copy of the RTL: the patched copy of release 1.1, and the
+# five-tone derivative's. Each reads the copy that exists and never makes it.
+ADM5_SRC    ?= $(BUILD)/adm5/src
+ADM5_DESIGN ?= $(BUILD)/adm5/design.json
+
+.PHONY: mutant-proofs-eco mutant-proofs-adm5
+mutant-proofs-eco:
+	@[ -d $(ECO_SRC)/rtl ] || { echo "FAIL: mutant-proofs-eco cannot run, $(ECO_SRC)/rtl is missing"; exit 1; }
+	python3 tests/mutants/prove_survivors.py --rtl-root $(ECO_SRC) --out $(ECO_BUILD)/mutant_proofs
+
+mutant-proofs-adm5:
+	@for input in $(ADM5_SRC)/rtl $(ADM5_DESIGN); do \
+	    [ -e $$input ] || { echo "FAIL: mutant-proofs-adm5 cannot run, $$input is missing"; exit 1; }; \
+	done
+	python3 tests/mutants/prove_survivors.py --rtl-root $(ADM5_SRC) --design $(ADM5_DESIGN) \
+	    --out $(BUILD)/adm5/mutant_proofs

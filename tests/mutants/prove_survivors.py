@@ -18,21 +18,33 @@ def fail(message):
     sys.exit(1)
 
 
-def apply_edit(text, edit, number):
+class EditMismatch(Exception):
+    pass
+
+
+def apply_edit(text, edit):
     if text.count(edit["old"]) != 1:
-        fail(f"mutant {number}: the text to change occurs {text.count(edit['old'])} times in {edit['file']}, not once")
+        raise EditMismatch(f"the text to change occurs {text.count(edit['old'])} times in {edit['file']}, not once")
     return text.replace(edit["old"], edit["new"])
 
 
-def write_sources(folder, files, edits, number):
+# Files under rtl/ can be read from another root, such as a patched copy of the RTL, while the
+# harnesses and every other file come from the work tree.
+def source_path(name, rtl_root):
+    if rtl_root and name.startswith("rtl/"):
+        return os.path.join(rtl_root, name)
+    return os.path.join(ROOT, name)
+
+
+def write_sources(folder, files, edits, rtl_root):
     os.makedirs(folder, exist_ok=True)
     paths = []
     for name in files:
-        with open(os.path.join(ROOT, name)) as handle:
+        with open(source_path(name, rtl_root)) as handle:
             text = handle.read()
         for edit in edits:
             if edit["file"] == name:
-                text = apply_edit(text, edit, number)
+                text = apply_edit(text, edit)
         path = os.path.join(folder, os.path.basename(name))
         with open(path, "w") as handle:
             handle.write(text)
@@ -99,15 +111,18 @@ def miter_script(entry, original, mutant, aiger):
     return MITER_SCRIPT.format(original=copies["gold"], mutant=copies["gate"], clocking=clocking, aiger=aiger)
 
 
-def prove(entry, files, out, seconds):
+def prove(entry, files, out, seconds, rtl_root):
     number = entry["number"]
     # one mutant can have a proof of its module and one of a harness
     folder = os.path.join(out, f"{number}_{entry['top']}")
     shutil.rmtree(folder, ignore_errors=True)
     # a harness ties clocks and resets together as the chip does, where the proof needs that
     files = files + entry.get("harness", [])
-    original = write_sources(os.path.join(folder, "original"), files, [], number)
-    mutant = write_sources(os.path.join(folder, "mutant"), files, entry["edits"], number)
+    original = write_sources(os.path.join(folder, "original"), files, [], rtl_root)
+    try:
+        mutant = write_sources(os.path.join(folder, "mutant"), files, entry["edits"], rtl_root)
+    except EditMismatch as error:
+        return "error", str(error)
     aiger = os.path.join(folder, "miter.aig")
     script = os.path.join(folder, "miter.ys")
     with open(script, "w") as handle:
@@ -152,13 +167,33 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
     parser.add_argument("--seconds", type=int, default=600)
+    parser.add_argument("--rtl-root", help="folder whose rtl/ the proofs read in place of the work tree's")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design description that lists the RTL files, such as a derivative's under its root")
     args = parser.parse_args()
 
     for tool in ("yosys", "yosys-abc"):
         if shutil.which(tool) is None:
             fail(f"the proofs cannot run, {tool} is not on PATH")
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        files = json.load(handle)["files"]
+    try:
+        with open(args.design) as handle:
+            files = json.load(handle)["files"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"the proofs cannot run, no file list from {args.design}: {error}")
+    rtl_root = None
+    if args.rtl_root:
+        rtl_root = os.path.realpath(args.rtl_root)
+        if not os.path.isdir(os.path.join(rtl_root, "rtl")):
+            fail(f"the proofs cannot run, {args.rtl_root} has no rtl/ folder")
+        # A description under the root lists its files there; the edits name them as rtl/NAME.
+        for index, name in enumerate(files):
+            path = os.path.realpath(os.path.join(ROOT, name))
+            if path.startswith(rtl_root + os.sep):
+                files[index] = os.path.relpath(path, rtl_root)
+        missing = [name for name in files if name.startswith("rtl/") and not os.path.isfile(source_path(name, rtl_root))]
+        if missing:
+            fail(f"the proofs cannot run, {args.rtl_root} lacks {' '.join(missing)}")
+        print(f"rtl/ read from {args.rtl_root}")
     with open(args.mutants) as handle:
         entries = json.load(handle)
     if not entries:
@@ -167,7 +202,7 @@ def main():
     out = os.path.realpath(args.out)
     failures = 0
     for entry in entries:
-        verdict, detail = prove(entry, files, out, args.seconds)
+        verdict, detail = prove(entry, files, out, args.seconds, rtl_root)
         ok = verdict == args.expect
         failures += not ok
         print(f"{'PASS' if ok else 'FAIL'} mutant {entry['number']} in {entry['top']}: {verdict} ({detail}); {entry['change']}")
