@@ -108,8 +108,38 @@ eco-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory -k RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHECK_OUT=$(ECO_BUILD)/checks \
 	    CHECK_RTL="$(ECO_RTL)" $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k equivalence-eco equivalence-eco-bad || status=1; \
+	$(MAKE) --no-print-directory -k equivalence-eco equivalence-eco-bad check-eco-except check-bad-eco-except || status=1; \
 	exit $$status
+
+# removed cells against the except list
+# The [frozen] except list of the ECO's sign-off must name exactly the cells that the ECO removed,
+# by its report and by the final DEFs of both releases (fill left out).
+ECO_CONFIG     := signoff/borax_adm_eco.toml
+ECO_EXCEPT_OUT  = $(ECO_BUILD)/checks/except
+ECO_EXCEPT      = python3 scripts/check_eco_except.py --report $(ECO_REPORTS)/functional_eco.rpt \
+                  --before $(RESULTS)/6_final.def --after $(ECO_RESULTS)/6_final.def
+
+.PHONY: check-eco-except check-bad-eco-except
+check-eco-except check-bad-eco-except: CHECK_OUT = $(ECO_BUILD)/checks
+
+check-eco-except:
+	@mkdir -p $(ECO_EXCEPT_OUT)
+	@$(ECO_EXCEPT) --config $(ECO_CONFIG) > $(ECO_EXCEPT_OUT)/check.log 2>&1; status=$$?; \
+	    cat $(ECO_EXCEPT_OUT)/check.log; exit $$status
+
+# Two copies of the configuration, one with a removed cell renamed and one with a kept cell added.
+check-bad-eco-except:
+	@mkdir -p $(ECO_EXCEPT_OUT)
+	@sed 's/"_32335_"/"_32335x_"/' $(ECO_CONFIG) > $(ECO_EXCEPT_OUT)/renamed.toml
+	@sed 's/"remap5178"/"remap5178", "_32339_"/' $(ECO_CONFIG) > $(ECO_EXCEPT_OUT)/added.toml
+	@for copy in renamed added; do \
+	    ! cmp -s $(ECO_CONFIG) $(ECO_EXCEPT_OUT)/$$copy.toml || \
+	    { echo "FAIL: eco_except_$$copy cannot run, its edit no longer fits $(ECO_CONFIG)"; exit 1; }; \
+	done
+	$(call expect_failure,eco_except_renamed,$(ECO_EXCEPT) --config $(ECO_EXCEPT_OUT)/renamed.toml, \
+	    FAIL: _32335_ is removed by)
+	$(call expect_failure,eco_except_added,$(ECO_EXCEPT) --config $(ECO_EXCEPT_OUT)/added.toml, \
+	    FAIL: _32339_ is in the except list)
 
 # hand-off views and reports of release 1.1
 eco-release-views:
