@@ -39,8 +39,12 @@ $(ECO_KEYS)/src.key: FORCE
 $(ECO_KEYS)/synth.key: $(ECO_KEYS)/src.key $(KEYS)/synth.key FORCE
 	$(call key,cat $(filter-out FORCE,$^) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
 
+# 1 holds the wires of the nets that the ECO does not touch through its routing
+ECO_KEEP_ROUTES ?= 0
+
 $(ECO_KEYS)/layout.key: $(ECO_KEYS)/synth.key $(KEYS)/finish.key FORCE
-	$(call key,cat $(filter-out FORCE,$^) scripts/eco_cones.py flow/functional_eco.tcl flow/settings.tcl)
+	$(call key,cat $(filter-out FORCE,$^) scripts/eco_cones.py flow/functional_eco.tcl flow/settings.tcl; \
+	    echo 'ECO_KEEP_ROUTES=$(ECO_KEEP_ROUTES)')
 
 # patched copy of the RTL
 $(ECO_BUILD)/src.done: $(ECO_KEYS)/src.key
@@ -75,7 +79,7 @@ $(ECO_EDITS): $(ECO_NETLIST) $(NETLIST) $(RESULTS)/$(DESIGN).final.v scripts/eco
 
 # the edits on release 1.0's routed database, before fill
 $(ECO_ROUTED): $(ECO_KEYS)/layout.key $(ECO_EDITS) | $(ECO)
-	$(ECO_ENV) ECO_START=$(ECO) ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/functional_eco.tcl \
+	$(ECO_ENV) ECO_START=$(ECO) ECO_EDITS=$(ECO_EDITS) ECO_KEEP_ROUTES=$(ECO_KEEP_ROUTES) $(PNR_RUN) flow/functional_eco.tcl \
 	    > $(ECO_LOGS)/7_functional_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/7_functional_eco.log; exit 1; }
 
 # fill, final database, GDS and views, by the release's own scripts
@@ -140,6 +144,18 @@ check-bad-eco-except:
 	    FAIL: _32335_ is removed by)
 	$(call expect_failure,eco_except_added,$(ECO_EXCEPT) --config $(ECO_EXCEPT_OUT)/added.toml, \
 	    FAIL: _32339_ is in the except list)
+
+# routed wire length per net, release 1.0 against the ECO
+ECO_WIRE_OUT = $(ECO_BUILD)/wire_length
+
+.PHONY: eco-wire-length
+eco-wire-length:
+	@for input in $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_EDITS); do \
+	    [ -r "$$input" ] || { echo "FAIL: eco-wire-length cannot run, $$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $(ECO_WIRE_OUT)
+	python3 scripts/eco_wire_length.py --before $(RESULTS)/6_final.def --after $(ECO_RESULTS)/6_final.def \
+	    --edits $(ECO_EDITS) --report $(ECO_WIRE_OUT)/wire_length.rpt --table $(ECO_WIRE_OUT)/nets.csv
 
 # hand-off views and reports of release 1.1
 eco-release-views:

@@ -30,6 +30,7 @@ Run  What changed           Stage reached    WNS (ns)    TNS     Hold (ns)   Ove
 18   release 1.0 review     sign-off         +0.390 [s]  0       +0.095 [s]  0         0    428,660
 19   release 1.1 ECO        sign-off         +0.390 [s]  0       +0.095 [s]  0         0    429,104
 20   proofs on 1.1 RTL      RTL proofs       -           -       -           -         -    -
+21   ECO wire length        analysis         -           -       -           -         -    -
 ===  =====================  ===============  ==========  ======  ==========  ========  ===  ==========
 
 [s] from the sign-off command's own extraction. [c] after the clock tree, on placement
