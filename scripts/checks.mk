@@ -289,6 +289,38 @@ check-bad-floorplan:
 	    CHECK_EDIT=tests/cases/bad/floorplan_pin_over_table.tcl $(FLOORPLAN_CHECK), \
 	    FAIL: port test_mode)
 
+# The floorplan check on the five-tone layout, run on the derivative (make adm5-check-bad-floorplan5).
+# The layout read with the four-tone settings must fail too.
+FLOORPLAN5_CHECK = FLOW_VARIANT=$(FLOW_VARIANT) $(FLOORPLAN_CHECK)
+
+.PHONY: check-bad-floorplan5
+check-bad-floorplan5:
+	@[ -n "$(FLOW_VARIANT)" ] || { echo "FAIL: check-bad-floorplan5 needs the five-tone layout, run make adm5-check-bad-floorplan5"; exit 1; }
+	$(call expect_failure,floorplan5_table_turned, \
+	    CHECK_EDIT=tests/cases/bad/floorplan5_table_turned.tcl $(FLOORPLAN5_CHECK), \
+	    FAIL: g_tone_4.u_table_4.u_sram has port 0 facing east)
+	$(call expect_failure,floorplan5_pin_on_capture, \
+	    CHECK_EDIT=tests/cases/bad/floorplan5_pin_on_capture.tcl $(FLOORPLAN5_CHECK), \
+	    FAIL: port adc_clk)
+	$(call expect_failure,floorplan5_capture_1_unmirrored, \
+	    CHECK_EDIT=tests/cases/bad/floorplan5_capture_1_unmirrored.tcl $(FLOORPLAN5_CHECK), \
+	    FAIL: u_capture_1.u_sram is R0)
+	$(call expect_failure,floorplan5_capture_1_low, \
+	    CHECK_EDIT=tests/cases/bad/floorplan5_capture_1_low.tcl $(FLOORPLAN5_CHECK), \
+	    FAIL: u_capture_1 leaves no placement row below it)
+	$(call expect_failure,floorplan5_column_east, \
+	    CHECK_EDIT=tests/cases/bad/floorplan5_column_east.tcl $(FLOORPLAN5_CHECK), \
+	    FAIL: g_tone_4.u_table_4.u_sram leaves an east gap)
+	$(call expect_failure,floorplan5_capture_raised, \
+	    CHECK_EDIT=tests/cases/bad/floorplan5_capture_raised.tcl $(FLOORPLAN5_CHECK), \
+	    FAIL: the pocket is)
+	$(call expect_failure,floorplan5_capture_off_straps, \
+	    CHECK_EDIT=tests/cases/bad/floorplan5_capture_off_straps.tcl $(FLOORPLAN5_CHECK), \
+	    FAIL: the vccd1 bar of u_capture_0.u_sram)
+	$(call expect_failure,floorplan5_four_tone_settings, \
+	    FLOW_VARIANT= $(FLOORPLAN_CHECK), \
+	    FAIL: the layout holds five tables)
+
 check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model check-bad-capture-access \
            check-bad-capture-supply check-bad-capture-walled check-bad-capture-cuts check-bad-floorplan
 
