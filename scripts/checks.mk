@@ -28,8 +28,22 @@ CHECK_ENV_VIEWS = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)"
         check-bad-floorplan check-bad-model check-bad-scan check-bad-xprop check-bad-util release-reports
 
 # The mutant proofs come last, since the module proof of mutant 0 gets no verdict (signoff/pending).
-checks: check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist check-util \
-        equivalence-final equivalence-final-bad mutant-proofs-bad mutant-proofs
+CHECK_TARGETS := check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist \
+                 check-util check-bad-summary equivalence-final equivalence-final-bad mutant-proofs-bad mutant-proofs
+
+checks: $(CHECK_TARGETS)
+
+# the same checks one by one, with a line and the minutes of each and whether signoff/pending lists a failure
+.PHONY: checks-summary check-bad-summary
+checks-summary:
+	@python3 scripts/check_summary.py --logs $(CHECK_OUT)/summary $(CHECK_TARGETS)
+
+# A check that fails on its bad input and a target that does not exist are both unlisted failures.
+check-bad-summary:
+	$(call expect_failure,summary_unlisted, \
+	    python3 scripts/check_summary.py --logs $(CHECK_OUT)/bad/summary --make-arg CHECK_OUT=$(CHECK_OUT)/bad/summary \
+	    --make-arg CHECK_ROUTED_DEF=tests/cases/bad/util_square.def check-util no-such-check, \
+	    FAIL: not every failure is listed in signoff/pending: check-util no-such-check)
 
 # Each check reads only what exists: a missing checkpoint or tool fails it, and never starts the flow.
 # $(1) name, $(2) inputs that must exist, $(3) command, $(4) report that the command writes
