@@ -132,7 +132,7 @@ $(DETAIL): $(KEYS)/detail.key | $(GLOBAL)
 	    || { tail -20 $(LOGS)/4_detail_place.log; exit 1; }
 
 # floorplan and scan targets on the placed design
-CHECK_ENV = CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" CHECK_SETTINGS=flow/settings.tcl
+CHECK_ENV = FLOW_VARIANT=$(FLOW_VARIANT) CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" CHECK_SETTINGS=flow/settings.tcl
 
 check-floorplan: $(DETAIL)
 	$(CHECK_ENV) CHECK_DEF=$(RESULTS)/3_detail.def CHECK_REPORT=$(REPORTS)/check_floorplan.rpt \
@@ -185,12 +185,16 @@ mutant-proofs-bad:
 
 # sign-off: the command's whole run on the final layout, then the project's own checks
 # Release 1.0's layout is signed off with its RTL, and the ECO of release 1.1 with the patched RTL.
-signoff: views picture eco-views eco-picture eco-design
+# The derivative borax_adm5 is signed off with its own configuration. Each set of project checks
+# ends with a summary that names every failure and whether signoff/pending lists it.
+signoff: views picture eco-views eco-picture eco-design adm5
 	signoff run signoff/borax_adm.toml --out $(BUILD)/signoff/release_1_0; \
 	status=$$?; \
 	signoff run signoff/borax_adm_eco.toml --out $(BUILD)/signoff/release_1_1 || status=1; \
-	$(MAKE) -k --no-print-directory checks || status=1; \
+	signoff run signoff/borax_adm5.toml --out $(BUILD)/signoff/borax_adm5 || status=1; \
+	$(MAKE) --no-print-directory checks-summary || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory adm5-checks-summary || status=1; \
 	exit $$status
 
 # landing checks, the README's test command

@@ -124,3 +124,11 @@ release-views:
 $(PICTURE): $(GDS)
 	$(BACK_ENV) VIEW=picture PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/views.tcl \
 	    > $(LOGS)/9_view_picture.log 2>&1 || { tail -20 $(LOGS)/9_view_picture.log; exit 1; }
+
+# routing demand of the placed layout at a global route, with the congestion picture
+.PHONY: route-demand
+route-demand: $(DETAIL)
+	FLOW_VARIANT=$(FLOW_VARIANT) DEMAND_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" DEMAND_DEF=$(RESULTS)/3_detail.def \
+	    DEMAND_REPORT=$(REPORTS)/route_demand.rpt DEMAND_PICTURE=$(REPORTS)/route_demand.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD_RUN) scripts/route_demand.tcl > $(LOGS)/route_demand.log 2>&1 || { tail -20 $(LOGS)/route_demand.log; exit 1; }
+	@cat $(REPORTS)/route_demand.rpt

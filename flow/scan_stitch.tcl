@@ -148,8 +148,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # reset, so that scan_out is known from reset on in functional mode and no ts_clk crossing
     # source reaches a port, and no synchronizer first stage; the nearest such flop before the
     # end takes its place.
+    # A flop that ends its domain's segment stays there when a first stage comes before it, or
+    # that first stage would feed the lockup latch.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {[ends_chain [lindex $order $index]]} break
+        set inst [lindex $order $index]
+        if {![ends_chain $inst]} continue
+        set next [lindex $order [expr {$index + 1}]]
+        set previous [lindex $order [expr {$index - 1}]]
+        if {$next ne "" && [dict get $domains $next] ne [dict get $domains $inst] && $index > 0 &&
+            [dict exists $first_stages $previous]} continue
+        break
     }
     if {$index < 0} { error "scan: chain $chain has no flop with a reset to end on" }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]

@@ -9,8 +9,8 @@ import time
 
 ROOT = os.path.realpath(os.path.join(os.path.dirname(__file__), ".."))
 
-# Own keys of signoff/pending for the checks that have one. A failing target with no key here,
-# or whose key has no row, is an unlisted failure.
+# Own keys of signoff/pending for the checks whose key is not the target's name with underscores.
+# A failing target whose key has no row is an unlisted failure.
 PENDING_KEYS = {
     "mutant-proofs": "mutant_proofs",
 }
@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--logs", required=True, help="folder for one log a target")
     parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"))
     parser.add_argument("--make-arg", action="append", default=[], help="variable setting for every make call")
+    parser.add_argument("--key-prefix", default="", help="prefix of every pending key, for a derivative's checks")
     parser.add_argument("targets", nargs="*")
     args = parser.parse_args()
 
@@ -56,7 +57,8 @@ def main():
             with open(log, "a") as handle:
                 handle.write(f"{make} cannot start: {error}\n")
         minutes = (time.monotonic() - start) / 60
-        key = PENDING_KEYS.get(target)
+        key = PENDING_KEYS.get(target, target.replace("-", "_"))
+        key = args.key_prefix + key
         if status == 0:
             verdict = "PASS"
         elif key in rows:

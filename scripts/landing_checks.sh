@@ -58,6 +58,22 @@ eco_function() {
     return $status
 }
 
+# The derivative's bench runs on its own patched RTL at five tones.
+adm5_function() {
+    make adm5-design || return 1
+    signoff run signoff/borax_adm5.toml --out "$out/function_adm5" --only lock,design,bench,coverage,mutants
+    local status=$?
+    grep -q '^PASS  bench' "$out/function_adm5.log" || {
+        echo "FAIL: the bench did not pass on the derivative's RTL"
+        return 1
+    }
+    return $status
+}
+
+adm5_early() {
+    signoff run signoff/borax_adm5.toml --out "$out/early_adm5" --early build/adm5/results/3_detail.def
+}
+
 run model make model-test
 run function signoff_only function --only lock,design,bench,coverage,mutants
 run function_eco eco_function
@@ -70,6 +86,12 @@ run xprop make check-xprop
 run equivalence make equivalence
 run equivalence_bad_input make equivalence-bad
 run early signoff_only early --early build/results/3_detail.def
+run function_adm5 adm5_function
+run place_adm5 make adm5-place
+run floorplan_adm5 make adm5-check-floorplan
+run floorplan_adm5_bad_input make adm5-check-bad-floorplan5
+run equivalence_adm5 make adm5-equivalence
+run early_adm5 adm5_early
 
 echo
 printf '%s\n' "${summary[@]}"

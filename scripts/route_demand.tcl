@@ -1,5 +1,6 @@
 # Routing demand of a placed layout at global route: overflow, the band's density, the nets
-# across the neck and the use of the edge gaps and channels, with a congestion picture.
+# across the neck and the use of the edge gaps and channels, with a congestion picture. At five
+# tones also the strips beside u_capture_1, the corridor and the east gap.
 # Inputs come from the environment: DEMAND_LEFS, DEMAND_DEF, DEMAND_REPORT, DEMAND_PICTURE.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -37,18 +38,26 @@ foreach inst [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
     if {$master eq $table_master} { lappend tables [lindex $inst 1] }
     if {$master eq $capture_master} { lappend captures [lindex $inst 1] }
 }
-if {[llength $tables] != 4 || [llength $captures] != 2} {
+# The five-tone arrangement has u_table_4 in the east column and u_capture_1 at the band's west end.
+if {[llength $tables] ni {4 5} || [llength $captures] != 2} {
     puts "FAIL: found [llength $tables] tables and [llength $captures] capture buffers"
     exit 1
 }
-lassign $tables table_0 table_1 table_2 table_3
+set five [expr {[llength $tables] == 5}]
+if {$five} {
+    set tables [lsort -dictionary -index 0 [lmap inst $tables {
+        list [regsub {^.*?(u_table_[0-9]+)\.} [$inst getName] {\1.}] $inst}]]
+    set tables [lmap entry $tables {lindex $entry 1}]
+}
+lassign $tables table_0 table_1 table_2 table_3 table_4
 lassign $captures capture_0 capture_1
+set column [expr {$five ? $table_4 : $capture_0}]
 set core [$block getCoreArea]
 lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {microns $value}] core_llx core_lly core_urx core_ury
 set band_bottom [lindex [box_of $table_2] 3]
 set band_top [lindex [box_of $table_0] 1]
 set corridor_west [lindex [box_of $table_1] 2]
-set corridor_east [lindex [box_of $capture_0] 0]
+set corridor_east [lindex [box_of $column] 0]
 set pocket_bottom [lindex [box_of $capture_0] 3]
 
 # cell area in a box, and the free area there
@@ -189,6 +198,43 @@ foreach {name llx urx} [list west_gap $core_llx [lindex [box_of $table_0] 0] \
         lappend lines [format "%-34s %6d %7d %5.0f%%" "$name beside the $row row" $nets $tracks \
             [expr {100.0 * $nets / max(1, $tracks)}]]
     }
+}
+
+# Five tones: the band's narrowest cross-section is the two strips beside u_capture_1, cut at
+# its middle. The corridor is cut across at the band's centre line, between the row tables and
+# the column, and along at its middle. The east gap beside u_table_4 is cut across at its middle.
+if {$five} {
+    lassign [box_of $capture_1] llx lly urx ury
+    set middle [expr {($llx + $urx) / 2}]
+    set north_nets [crossing_nets x $middle $ury $band_top]
+    set south_nets [crossing_nets x $middle $band_bottom $lly]
+    set north_tracks [track_count {met1 met3} [expr {$band_top - $ury}]]
+    set south_tracks [track_count {met1 met3} [expr {$lly - $band_bottom}]]
+    lappend lines [format "%-34s %6d %7d %5.0f%%" "strip above u_capture_1" $north_nets $north_tracks \
+        [expr {100.0 * $north_nets / max(1, $north_tracks)}]]
+    lappend lines [format "%-34s %6d %7d %5.0f%%" "strip below u_capture_1" $south_nets $south_tracks \
+        [expr {100.0 * $south_nets / max(1, $south_tracks)}]]
+    set both [expr {$north_nets + $south_nets}]
+    set both_tracks [expr {$north_tracks + $south_tracks}]
+    lappend lines [format "%-34s %6d %7d %5.0f%%" "band beside u_capture_1, both strips" $both $both_tracks \
+        [expr {100.0 * $both / max(1, $both_tracks)}]]
+    set band_middle [expr {($band_bottom + $band_top) / 2}]
+    set corridor_middle [expr {($corridor_west + $corridor_east) / 2}]
+    set across [crossing_nets y $band_middle $corridor_west $corridor_east]
+    set across_tracks [track_count {met2 met4} [expr {$corridor_east - $corridor_west}]]
+    lappend lines [format "%-34s %6d %7d %5.0f%%" "corridor, across at the band's centre" $across $across_tracks \
+        [expr {100.0 * $across / max(1, $across_tracks)}]]
+    foreach {name low high} [list "corridor, along beside u_table_4" $core_lly [lindex [box_of $table_4] 3] \
+            "corridor, along beside u_capture_0" [lindex [box_of $capture_0] 1] $pocket_bottom] {
+        set nets [crossing_nets x $corridor_middle $low $high]
+        set tracks [track_count {met1 met3} [expr {$high - $low}]]
+        lappend lines [format "%-34s %6d %7d %5.0f%%" $name $nets $tracks [expr {100.0 * $nets / max(1, $tracks)}]]
+    }
+    lassign [box_of $table_4] llx lly urx ury
+    set nets [crossing_nets y [expr {($lly + $ury) / 2}] $urx $core_urx]
+    set tracks [track_count {met2 met4} [expr {$core_urx - $urx}]]
+    lappend lines [format "%-34s %6d %7d %5.0f%%" "east gap beside u_table_4" $nets $tracks \
+        [expr {100.0 * $nets / max(1, $tracks)}]]
 }
 
 set report [open [need DEMAND_REPORT] w]

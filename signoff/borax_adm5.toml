@@ -11,3 +11,8 @@ build = "build"
 synth = "$build/adm5/results/borax_adm5.synth.v"
 def = "$build/adm5/results/6_final.def"
 gds = "$build/adm5/results/6_final.gds"
+
+# The fifth table stands in the RTL's generate block g_tone_4.
+[[timing.macro_pin]]
+name = ["g_tone_4.u_table_4.u_sram/addr0*", "g_tone_4.u_table_4.u_sram/addr1*", "g_tone_4.u_table_4.u_sram/wmask0*"]
+reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit meets; the pins are held to the SDC's limit"

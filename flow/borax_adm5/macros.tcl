@@ -54,7 +54,7 @@ proc place_macros {llx lly urx ury} {
     global row_height site_width least_width table_west_gap table_channel table_width table_height
     global capture_width capture_height capture_gap column_east_gap capture_west_gap
     global macro_edge_gap macro_south_gap macro_top_grid macro_top_offset met5_strap column_supply_offset
-    global table_0 table_1 table_2 table_3 table_4 capture_0 capture_1 capture_1_orient
+    global table_0 table_1 table_2 table_3 table_4 capture_0 capture_1 capture_1_orient capture_1_rise
 
     # The width left over widens the corridor.
     if {$urx - $llx < $least_width - 1e-6} {
@@ -105,7 +105,7 @@ proc place_macros {llx lly urx ury} {
     # u_capture_1 upright at the band's west end, port 0 facing east and south
     set band_bottom [microns [[$table_2 getBBox] yMax]]
     set band_top [microns [[$table_0 getBBox] yMin]]
-    set y [expr {($band_bottom + $band_top - $capture_height) / 2}]
+    set y [expr {($band_bottom + $band_top - $capture_height) / 2 + $capture_1_rise}]
     set y [expr {$lly + round(($y - $lly) / $row_height) * $row_height}]
     $capture_1 setPlacementStatus PLACED
     $capture_1 setOrient $capture_1_orient

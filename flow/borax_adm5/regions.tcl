@@ -94,8 +94,8 @@ set_io_pin_constraint -pin_names [port_names $south_pins] -region [format "botto
 set capture_top [microns [[$capture_1 getBBox] yMax]]
 set capture_bottom [microns [[$capture_1 getBBox] yMin]]
 lassign [lmap group $west_pins {port_names $group}] upper middle lower
-set_io_pin_constraint -pin_names $upper -region [format "left:%.2f-%.2f" [expr {$capture_top + 20}] [expr {$band_top - 4}]]
-set_io_pin_constraint -pin_names $middle -region [format "left:%.2f-%.2f" [expr {$capture_top + 8}] [expr {$capture_top + 14}]]
+set_io_pin_constraint -pin_names $upper -region [format "left:%.2f-%.2f" [expr {$capture_top + 10}] [expr {$band_top - 2}]]
+set_io_pin_constraint -pin_names $middle -region [format "left:%.2f-%.2f" [expr {$capture_top + 3}] [expr {$capture_top + 8}]]
 set_io_pin_constraint -pin_names $lower -region [format "left:%.2f-%.2f" [expr {$band_bottom + 4}] [expr {$capture_bottom - 8}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 

@@ -18,9 +18,24 @@ set column_east_gap 40.0
 set capture_gap 20.0
 set capture_west_gap 15.0
 set capture_1_orient MY
+# u_capture_1 stands this far above the band's middle, so that the strip below it, where its port-0
+# pins face, is the wider one
+set capture_1_rise 12.0
+# A table's north gap less its halo must stay 14 um tall, or its rows lose their taps and are cut,
+# and the far-side read buffers of the north row were then placed up to 660 um from their pins.
+set macro_edge_gap 20.0
 # centre of a turned macro's power bar from its master's edge, the ground bar 3.4 um further out
 set column_supply_offset 5.63
 
 # placement
 set east_gap_max_density 15
 set capture_strip_max_density 15
+
+# clock trees
+# The table region's tree below its gate is 2.2 to 2.3 ns deep (runs, record 24), so its sinks
+# come out at about 3.8 ns whatever the trunk does. The common insertion may rise to meet them,
+# which keeps the skew within its limit while the insertion misses its own.
+set clock_insertion_ceiling 3.8
+# The table and capture regions reach SRAM clock pins across the whole die. A buffer for each pin
+# keeps the tree builder's branch points off the macros.
+set region_clusters {u_cg_table u_cg_capture}
