@@ -290,68 +290,6 @@ foreach clock {cfg_clk ts_clk} {
     lappend tree_roots [$block findNet $clock]
 }
 
-# region clusters
-# A gate named in region_clusters gets a buffer for each SRAM clock pin of its region, which takes
-# the region's sinks nearest that pin. The tree builder then builds a small tree below each and a
-# sparse one from the gate to the buffers. A point over a macro moves out of it on the side that
-# faces the gate, so that legalizing does not carry the buffer into a far gap.
-proc clear_of_macros {place gate_place} {
-    lassign $place x y
-    lassign $gate_place gate_x gate_y
-    set margin 10.0
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] llx lly urx ury
-        if {$x <= $llx - $margin || $x >= $urx + $margin || $y <= $lly - $margin || $y >= $ury + $margin} continue
-        if {$gate_y > $ury} {
-            set y [expr {$ury + $margin}]
-        } elseif {$gate_y < $lly} {
-            set y [expr {$lly - $margin}]
-        } elseif {$gate_x > $urx} {
-            set x [expr {$urx + $margin}]
-        } else {
-            set x [expr {$llx - $margin}]
-        }
-    }
-    list $x $y
-}
-
-set cluster_cell sky130_fd_sc_hd__clkbuf_16
-set cluster_nets {}
-if {[info exists region_clusters]} {
-    foreach gate $region_clusters {
-        set icg [dict get $gates $gate]
-        set loads [loads_of [output_net $icg]]
-        set pins {}
-        foreach iterm $loads {
-            if {![[[$iterm getInst] getMaster] isBlock]} continue
-            set box [$iterm getBBox]
-            lappend pins [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-        }
-        if {[llength $pins] < 2} { error "region clusters: $gate reaches [llength $pins] SRAM clock pins" }
-        set clusters [dict create]
-        foreach iterm $loads {
-            lassign [center_of $iterm] x y
-            set best ""
-            foreach pin $pins {
-                set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $pin
-                    set best_distance $distance
-                }
-            }
-            dict lappend clusters $best $iterm
-        }
-        set gate_place [center_of [$icg findITerm GCLK]]
-        dict for {pin iterms} $clusters {
-            set place [clear_of_macros [centroid $iterms] $gate_place]
-            lappend cluster_nets [add_cell $cluster_cell $iterms $place ${gate}_cluster]
-        }
-        puts "region clusters: $gate drives [dict size $clusters] buffers, one for each of its SRAM clock pins"
-    }
-}
-
 # trees
 # The tree builder works below the taps and gates and leaves the trunk as it stands. The nets behind
 # the finer gates of synthesis get their trees first, so that the trees above see their latency and
@@ -373,7 +311,6 @@ set leaf_nets {}
 foreach net $tree_roots {
     lappend leaf_nets {*}[gated_below $net]
 }
-lappend leaf_nets {*}$cluster_nets
 # The tree is built of the kit's clock buffers and inverters only. Left to choose, the builder
 # took low-power inverters and double-stage buffers into a trunk tap's tree, which came out
 # 0.45 ns later after routing than its estimate and set the insertion at 3.68 ns.
@@ -454,7 +391,9 @@ foreach branch $branches {
 # hang on the ungated taps, which come out early, while the cfg_clk tree spreads late; its mean
 # aims 0.1 ns early so that both ends stay within 0.5 ns of their partners.
 set cfg_clk_lead 0.1
-foreach clock {cfg_clk ts_clk} lead [list $cfg_clk_lead 0.0] {
+set ts_clk_lead 0.0
+if {[info exists ts_clk_lag]} { set ts_clk_lead [expr {-$ts_clk_lag}] }
+foreach clock {cfg_clk ts_clk} lead [list $cfg_clk_lead $ts_clk_lead] {
     set net [$block findNet $clock]
     delay_to $net [clock_sinks $net] [expr {$insertion - $lead}] $clock
 }

@@ -28,6 +28,7 @@ set macro_edge_gap 20.0
 set column_supply_offset 5.63
 
 # placement
+set split_tie_cells 1
 set east_gap_max_density 15
 set capture_strip_max_density 15
 
@@ -35,7 +36,7 @@ set capture_strip_max_density 15
 # The table region's tree below its gate is 2.2 to 2.3 ns deep (runs, record 24), so its sinks
 # come out at about 3.8 ns whatever the trunk does. The common insertion may rise to meet them,
 # which keeps the skew within its limit while the insertion misses its own.
-set clock_insertion_ceiling 3.8
-# The table and capture regions reach SRAM clock pins across the whole die. A buffer for each pin
-# keeps the tree builder's branch points off the macros.
-set region_clusters {u_cg_table u_cg_capture}
+set clock_insertion_ceiling 4.0
+# In shift mode the timestamp's Gray-code bits are timed for hold into adc_clk first stages that
+# stand up to 0.3 ns after the common insertion, so the ts_clk tree aims 0.15 ns late.
+set ts_clk_lag 0.15
