@@ -1,6 +1,7 @@
 # Borax-ADM build
 
 DESIGN  ?= borax_adm
+TONES   ?= 4
 BUILD   ?= build
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports

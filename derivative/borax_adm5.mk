@@ -14,7 +14,7 @@ ADM5_FLOW      := flow/borax_adm5
 ADM5_FLOW_FILES = $(sort $(wildcard $(ADM5_FLOW)/*.tcl))
 
 # The derivative's make: the same Makefile on its own build folder, design and settings
-ADM5_MAKE = $(MAKE) --no-print-directory DESIGN=$(ADM5) BUILD=$(ADM5_BUILD) DESIGN_JSON=$(ADM5_DESIGN) \
+ADM5_MAKE = $(MAKE) --no-print-directory DESIGN=$(ADM5) TONES=5 BUILD=$(ADM5_BUILD) DESIGN_JSON=$(ADM5_DESIGN) \
             FLOW_VARIANT=$(ADM5_FLOW)/settings.tcl FLOW_VARIANT_FILES="$(ADM5_FLOW_FILES)" \
             CHECK_PLAN=$(ADM5_FLOW)/trunk_plan.tcl
 
@@ -60,6 +60,6 @@ ADM5_CHECKS := check-clocks check-gates check-gating check-model check-scan chec
 .PHONY: adm5-checks-summary
 adm5-checks-summary: $(ADM5_DESIGN)
 	python3 scripts/check_summary.py --logs $(ADM5_BUILD)/checks/summary --key-prefix borax_adm5_ \
-	    --make-arg DESIGN=$(ADM5) --make-arg BUILD=$(ADM5_BUILD) --make-arg DESIGN_JSON=$(ADM5_DESIGN) \
+	    --make-arg DESIGN=$(ADM5) --make-arg TONES=5 --make-arg BUILD=$(ADM5_BUILD) --make-arg DESIGN_JSON=$(ADM5_DESIGN) \
 	    --make-arg FLOW_VARIANT=$(ADM5_FLOW)/settings.tcl --make-arg "FLOW_VARIANT_FILES=$(ADM5_FLOW_FILES)" \
 	    --make-arg CHECK_PLAN=$(ADM5_FLOW)/trunk_plan.tcl $(ADM5_CHECKS)

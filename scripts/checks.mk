@@ -243,7 +243,7 @@ define scan_shift
 	    > $(CHECK_OUT)/$(1)/chains.log 2>&1; traced=$$?; \
 	if [ -s $(CHECK_OUT)/$(1)/chains.rpt ]; then cat $(CHECK_OUT)/$(1)/chains.rpt; else tail -20 $(CHECK_OUT)/$(1)/chains.log; fi; \
 	[ -s $(CHECK_OUT)/$(1)/scan_chains.svh ] || { echo "FAIL: scan shift cannot run, the chains are not traced"; exit 1; }; \
-	$(SIM_RUN) $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(2) tests/scan/tb_scan.sv \
+	$(SIM_RUN) $(SIM_DUT) $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(2) tests/scan/tb_scan.sv \
 	    $(SIM_INCLUDE) $(CHECK_OUT)/$(1) $(SIM_TOP) tb_scan > $(CHECK_OUT)/$(1)/shift.log 2>&1; shifted=$$?; \
 	grep -e '^scan shift' -e '^chain ' -e 'FAIL' -e 'PASS' $(CHECK_OUT)/$(1)/shift.log | head -40; \
 	[ $$traced -eq 0 ] && [ $$shifted -eq 0 ] || { echo "FAIL: scan (logs in $(CHECK_OUT)/$(1))"; exit 1; }
@@ -261,7 +261,7 @@ check-bad-scan:
 	    CHECK_FINAL_NETLIST=tests/cases/bad/scan_gate_without_test_enable.v,FAIL: scan shift)
 
 # four-state run from reset
-XPROP_SIM = $(SIM_RUN) $(SIM_CELLS) $(CELL_MODELS) $(SRAM_MODELS)
+XPROP_SIM = $(SIM_RUN) $(SIM_DUT) $(SIM_CELLS) $(CELL_MODELS) $(SRAM_MODELS)
 
 check-xprop:
 	$(need_simulator)
@@ -271,7 +271,7 @@ check-xprop:
 check-xprop-netlist:
 	$(need_simulator)
 	$(call run_check,xprop_netlist,$(CHECK_FINAL_NETLIST), \
-	    $(SIM_RUN) $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_FINAL_NETLIST) \
+	    $(SIM_RUN) $(SIM_DUT) $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_FINAL_NETLIST) \
 	    tests/xprop/tb_xprop.sv $(SIM_TOP) tb_xprop,)
 
 check-bad-xprop:

@@ -1,5 +1,8 @@
 // Scan shift through all eight chains of the final netlist
 `timescale 1ns / 1ps
+`ifndef DUT
+`define DUT borax_adm
+`endif
 
 module tb_scan;
 
@@ -22,7 +25,7 @@ module tb_scan;
   wire [95:0] res_data;
 
   // In shift mode one test clock drives all three clock pins, and the resets stay released.
-  borax_adm dut (
+  `DUT dut (
     .adc_clk(test_clock), .adc_rst_n(1'b1), .adc_meas(12'd0), .adc_ref(12'd0),
     .cfg_clk(test_clock), .cfg_rst_n(1'b1),
     .s_axi_awaddr(16'd0), .s_axi_awprot(3'd0), .s_axi_awvalid(1'b0), .s_axi_awready,

@@ -1,12 +1,18 @@
 // Four-state run from reset: no control output may be X or Z once the resets are released
 `timescale 1ns / 1ps
+`ifndef DUT
+`define DUT borax_adm
+`endif
+`ifndef NUM_TONES
+`define NUM_TONES 4
+`endif
 
 module tb_xprop;
 
   localparam real ADC_HALF = 6.25;
   localparam real TS_HALF = 50.0;
   localparam int RUN_CYCLES = 3000;
-  localparam int TABLE_WORDS = 4 * 512;
+  localparam int TABLE_WORDS = `NUM_TONES * 512;
 
   logic adc_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -36,7 +42,7 @@ module tb_xprop;
   wire [95:0] res_data;
   wire [7:0] scan_out;
 
-  borax_adm dut (
+  `DUT dut (
     .adc_clk, .adc_rst_n, .adc_meas, .adc_ref,
     .cfg_clk, .cfg_rst_n,
     .s_axi_awaddr, .s_axi_awprot(3'd0), .s_axi_awvalid, .s_axi_awready,
