@@ -9,6 +9,11 @@ set region_script [file join [file dirname [info script]] regions.tcl]
 # clock trunk
 set trunk_plan_file [file join [file dirname [info script]] trunk_plan.tcl]
 
+# floorplan
+# The tree, the repair and one tie cell a load grew the scan netlist's cells by 14 to 20% in the
+# derivative's first passes (runs, record 26), against 11% in the four-tone block.
+set routed_growth 1.15
+
 # macros
 # Four tables in two rows as in the four-tone block. The east column holds u_table_4 and
 # u_capture_0, each turned a quarter turn with port 0 facing west, and u_capture_1 stands upright
