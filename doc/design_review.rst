@@ -4,7 +4,8 @@ Borax-ADM design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and who worked concrete cases through it. A second review of the plan
 added cases C1 to C3. A review of the revised floorplan, after the first floorplan
-could not reach 48%, added findings F1 to F7. Each row gives the failing case, its
+could not reach 48%, added findings F1 to F7, and a review of the five-tone derivative's
+plan added D1 to D5. Each row gives the failing case, its
 severity, the fix that the plan or the design now carries, and the bench run or flow run that covers it. Bench
 runs are the ``+test=`` runs of the top-level testbench.
 
@@ -166,3 +167,50 @@ runs are the ``+test=`` runs of the top-level testbench.
        it assumes; the enable flops are aimed with every other adc_clk sink.
      - the clock report counts the enable flops among all sinks; the integration notes
        carry the IR figure of the release run.
+   * - D1
+     - With ``u_table_4`` turned and port 0 facing west, its 36 port-1 pins face a 5 um
+       east strip, where no read register fits and about 70 fF of return wire would load
+       each ``dout1`` against 27 fF.
+     - serious
+     - A 40 um east gap, taken from the table channel's spare width, for ``u_table_4``'s
+       port-1 registers and returns (40.2 um built).
+     - run 24: ``u_table_4``'s nets routed with no violation and no ``dout1`` pin over its
+       capacitance in the first full pass; run 26: ``electrical`` passes; on run 25's layout its ``dout1``
+       paths had +2.91 ns of ss setup slack (estimate, typical SRAM view). The isolated
+       route of its nets before the full pass was not run.
+   * - D2
+     - ``u_capture_1`` upright at the band's east end leaves 100 um of band height for
+       about 410 through nets, 90% of the raw tracks.
+     - serious
+     - ``u_capture_1`` at the band's west end, beside the west pins, with the spare width
+       in a corridor of about 210 um (195.6 um built).
+     - run 23: the nets across the band's narrowest cross-section, the corridor and the
+       neck against their tracks at global route, with the density map. The first route
+       overflowed in the strip below ``u_capture_1``, where the placer had spread the
+       demodulator bank; partial blockages over both strips cured it.
+   * - D3
+     - The far table clock pins use up the insertion margin: ``u_table_4``'s ``clk1``
+       about 2.75 mm of wire from the pin, 105 to 175 ps over the limit.
+     - serious
+     - The table channel stays at 40 um, ``u_table_4`` is turned with ``clk1`` nearest the
+       trunk, and the trunk plan gives the far pins' estimate.
+     - run 24: ss insertion at the first tree, 3.948 ns, ``u_table_4`` ``clk1`` at 3.940 ns;
+       run 25: three attempts on the table region's tree; run 26: 4.130 ns with 0.415 ns
+       of skew, open in ``signoff/pending`` (``borax_adm5_check_clocks``). The far-pin
+       estimate in the trunk plan was written after the first tree.
+   * - D4
+     - Turned, ``u_table_4``'s met4 supply bars run parallel to the met5 straps, which
+       meet them only by chance.
+     - serious
+     - The met5 straps lie over the top-edge supply bars of both turned macros of the
+       column, ``u_capture_0`` a whole number of strap pitches above ``u_table_4``.
+     - the floorplan stage fails when a bar misses its strap; sign-off's ``grid`` and
+       ``ir`` with every SRAM at 4 mW (run 26: 0.32% on each rail);
+       ``make adm5-check-bad-floorplan5`` moves ``u_capture_0`` off the straps.
+   * - D5
+     - Wrong figures in the plan's size and row arithmetic.
+     - minor
+     - The plan's figures are corrected.
+     - run 22: 39,612 cells at synthesis against about 40,000; run 26: 46,709 placed,
+       taps and fill aside.
+

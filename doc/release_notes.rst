@@ -2,7 +2,8 @@ Borax-ADM release notes
 =======================
 
 Borax-ADM has been released twice as the four-tone block ``borax_adm``, both times on
-the routed database of run 17. Release 1.0 hands over that layout with the frozen RTL,
+the routed database of run 17. A five-tone derivative, ``borax_adm5``, is laid out but not
+released (section Five-tone derivative). Release 1.0 hands over that layout with the frozen RTL,
 and release 1.1 adds a functional ECO to it. Neither release is signed off, because the
 sign-off's all-modules mutant draw catches 25 of 30 mutants against a bar of 26. The
 targets and their figures are in the README.
@@ -199,7 +200,8 @@ Release 1.0's ``CAPTURE.TONE`` fault
 Run times
     The bench's twelve runs took 46 to 48 s in run 19's sign-off runs, which ran side by
     side, against the 40 s that ``design.json`` gives (25 s in run 17 on a quieter
-    machine). The ``gates`` run takes about half, and the sign-off notes that gate
+    machine). The bench's bus handshake waited on a trigger of its own in every caller;
+    with one shared trigger the twelve runs take about 10 s, with the same logs. The ``gates`` run takes about half, and the sign-off notes that gate
     simulation and the mutant draw run slower for it. The ECO's cone search takes about 5
     minutes, most of it in ABC's equivalence checks of the 14,131 register, clock gate
     and macro inputs.
@@ -224,13 +226,58 @@ These were found along the way and stay as they are:
 * ``RECORD_COUNT`` is read at one fixed time after each run.
 * The ECO's cone search proves each reused net with ABC but finds a changed input pin by
   simulation first, so it needs the final equivalence proof, which passes.
-* The harness proofs of the mutant survivors (run 10) were run on release 1.0's RTL, and
-  the ECO changes ``host_regs``, which the harness of mutant 19 includes.
+* The harness proofs of the mutant survivors (run 10) were run on release 1.0's RTL.
+  They have since run on release 1.1's and ``borax_adm5``'s patched copies (run 20,
+  ``make mutant-proofs-eco`` and ``make mutant-proofs-adm5``): nine of ten pass on each,
+  and the module proof of mutant 0 stays undecided at 600 s, as on 1.0.
+* The ECO of release 1.1 grew the wire length by 11,506 um, of which 532 um are 538 nets
+  that it did not touch but that detailed routing moved to reach the new cells (run 21).
+  The ECO stage now takes ``ECO_KEEP_ROUTES=1`` for the next ECO, which holds those nets
+  in place (119 nets and 248 um moved on a scratch run). It is off for release 1.1, so that
+  release still rebuilds as committed.
+* The ``[frozen]`` except list of release 1.1 is typed in its configuration;
+  ``make check-eco-except`` (in ``make eco-checks``) now fails unless it names exactly the
+  cells that the ECO removed.
 * The floorplan check reads the gaps from the flow's settings, so a wrong gap set there
   passes it unless it is a fixed target.
 
 Five-tone derivative
 --------------------
 
-The derivative ``borax_adm5`` is in progress. It is built from release 1.1's RTL at five
-tones, and its notes follow its first sign-off run.
+The derivative ``borax_adm5`` is built from release 1.1's RTL at five tones, with a patch of
+its own for its top's name and ``ID`` (0xB0AD2005), and laid out in ``build/adm5`` by ``make
+adm5`` with the settings of ``flow/borax_adm5/``. It has not been released: its views are
+built but not committed, and its die-area goal joins its locked limits from the cell area
+that run 26 measured. Its sign-off (run 26) is SIGNOFF OPEN, 28 passed, with two items open
+in ``signoff/pending``:
+
+* ``borax_adm5:mutants:all``: the all-modules draw catches 24 of 30 against 26. Five
+  survivors are those of the four-tone draw. The sixth, a missing reset of the tone-4
+  ``dump_delay`` flop, can only change a holding register that the same reset discards.
+* ``borax_adm5_check_clocks``: adc_clk insertion 4.130 ns against 3.5 ns, with the skew
+  within its limit (0.415 ns). The table region reaches SRAM clock pins across the whole
+  die, and its tree is 2.1 to 2.4 ns deep below a gate that the trunk reaches at 1.45 ns
+  at the earliest. Three attempts are in run 25.
+
+The records are runs 22 (first synthesis, 39,612 cells), 23 (floorplan and global
+routes), 24 (first full pass), 25 (clock closure) and 26 (sign-off).
+
+Weak points of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The trunk plan's estimate for the far SRAM clock pins was written after the first
+  tree, not before placement. Its gate locations and first targets were written before.
+* The isolated detailed route of ``u_table_4``'s and ``u_capture_1``'s nets, which the
+  plan's review asked for ahead of the first full pass, was not run; the full pass routed
+  them with no violation.
+* The routing demand was counted on the placement of run 25, not on the final one, and
+  the corridor's cross-section used 73% of its tracks against the plan's 70% rule.
+* Run to run, a small change of the placement moved the table region's tree by up to
+  0.3 ns, so the insertion is not stable to better than that.
+* Utilization depends on how much the tree and repair add, which changed with the
+  outline: 1.14 to 1.16 of the scan netlist's area gave 48.99% to 46.74%.
+* The fifth tone's frequency is not specified; the cases run it at 38.3 MHz, half the
+  wavelength of tone 3.
+* ``make mutant-proofs-adm5`` is in no check list, and no proof covers survivor 9.
+* The whole ``make signoff`` was not run in one go with the derivative added; its parts
+  were run one by one at commit 4b7ac0b.

@@ -539,20 +539,75 @@ normalization of the four sums, vectoring of R, rotation of M, cancellation and 
 update, vectoring of Mc, the reads of ``u_table_4`` and the unwrap step. The reciprocal
 is still computed once a window, and the record is handed to ``result_port`` after tone
 4. The limit stays 150 adc_clk cycles a tone, which is 750 cycles from the end of a
-window to ``res_valid``. With the estimate of about 95 cycles a tone, a window's
-post-processing still ends long before the next kept window, which holds at least 1,024
-samples.
+window to ``res_valid``. The fifth pass adds 78 cycles to the four-tone 346, so each
+tone's pass takes 78 cycles and 34 are spent once a window. A window's post-processing
+therefore ends long before the next kept window, which holds at least 1,024 samples.
 
 ================================  ==========  ==================================================
-Figure                            Limit       Measured
+Figure                            Limit       Measured (derivative's workload run, run 26)
 ================================  ==========  ==================================================
-window end to ``res_valid``       750 cycles  measured by the derivative's bench run, to be filled
-cycles a tone                     150         measured by the derivative's bench run, to be filled
+window end to ``res_valid``       750 cycles  424 cycles, worst 425 over all bench runs
+cycles a tone                     150         84.8
 ================================  ==========  ==================================================
 
 Floorplan and clocking at five tones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A seventh macro does not fit two rows of a 3:2 outline (run 01), so the derivative has
-an arrangement of its own. Its macro placement, regions and trunk plan are in
-``flow/borax_adm5/``, and this section will be written from its first floorplan.
+an arrangement of its own, in ``flow/borax_adm5/``. The four tables keep the four-tone
+rows. ``u_table_4`` stands in a column at the east edge with ``u_capture_0`` above it, and
+``u_capture_1`` moves to the band's west end.
+
+==================  ==============================================  ================================
+Region              Place                                           Contents
+==================  ==============================================  ================================
+North macro row     north edge, R0, from 15 um off the west edge    ``u_table_0``, ``u_table_1``
+South macro row     south edge, MX, under the north row             ``u_table_2``, ``u_table_3``
+East column         east edge, 40 um in, from the south edge up     ``u_table_4`` and ``u_capture_0``,
+                                                                    each turned (MXR90), port 0 west
+Band                between the rows, east of ``u_capture_1``       demodulator bank, post-processing
+West end of band    beside the west pins                            ``u_capture_1`` upright (MY)
+Corridor            between the row tables and the column           datapath, the column's port 0
+North-east pocket   above ``u_capture_0``, under the north pins     host logic, result port
+==================  ==============================================  ================================
+
+``u_table_4`` is turned so that its ``clk1`` pin lies highest, nearest the trunk, and
+both turned macros put their port-0 pins on the corridor. Turned, their met4 supply bars
+run east-west, parallel to the met5 straps. So the straps are laid out over the top-edge
+bars of ``u_table_4``, a power strap over its power bar and a ground strap 3.4 um above
+it over its ground bar, and ``u_capture_0`` stands a whole number of strap pitches higher,
+so that the same straps lie over its bars. The rows, the upright ``u_capture_1`` and the
+tables join the straps through their north-south bars.
+
+``u_capture_1`` is mirrored so that its port-0 pins face east and south, and it stands
+12 um above the band's middle, which leaves 38.9 um above it and 62.2 um below it. The
+measurement channel and adc_clk enter on the west edge above it and the reference
+channel below it. Its read data is registered at the macro's pins, as in the four-tone
+block.
+
+==========================  ==================  =================================================
+Dimension                   Value               Set by
+==========================  ==================  =================================================
+die                         2,106.6 x 1,404.5   48% after routing, the scan netlist's cell area
+                            um                  grown by 15% for the tree and repair
+core                        2,086.1 x 1,381.8
+table channel               40 um               as in the four-tone block
+corridor                    208.0 um            the width left over
+east gap                    40.2 um             ``u_table_4``'s port-1 registers and returns
+north edge gap              20 um and more      taps in the rows above the north row's halo
+band                        498.6 um tall
+pocket                      664.8 x 168.8 um
+==========================  ==================  =================================================
+
+Partial blockages keep the pocket to 30% cells, the neck between the band and the pocket
+to 20%, the corridor beside ``u_table_4`` to 15%, the east gap and the strips beside
+``u_capture_1`` to 15%, and the edge gaps to 30%. Without the strip blockages the placer
+spread the demodulator bank into the strips beside ``u_capture_1``, and global routing
+overflowed there (run 23).
+
+The clock plan is that of the four-tone block, with the trunk starting east of
+``u_capture_1`` (section Five-tone derivative of the trunk plan). The table region
+reaches SRAM clock pins across the whole die, and its tree comes out 2.1 to 2.4 ns deep, so
+the adc_clk insertion is 4.130 ns against the 3.5 ns target, which stays open (run 26). The
+common insertion is aimed at 3.85 ns, where the table region's sinks are, which keeps the
+skew at 0.415 ns.

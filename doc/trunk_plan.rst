@@ -95,3 +95,50 @@ over all sinks (at most 0.6 ns) in both modes, with every SRAM clock pin's arriv
 read the routed layout with the slow corner's extracted parasitics. ``make
 release-reports`` copies their reports into ``reports/``, and the README gives the
 figures of the last run.
+
+Five-tone derivative
+--------------------
+
+``borax_adm5`` has its own plan in ``flow/borax_adm5/trunk_plan.tcl``, read in place of
+``flow/trunk_plan.tcl``. Its core is 2,086.1 um wide and the band 498.6 um tall between
+the table rows. ``u_capture_1`` stands at the band's west end, so the adc_clk pin sits on
+the west edge above it, and the trunk's first inverter stands at the macro's east edge on
+the band's centre line. From there the trunk runs east to the corridor as in the
+four-tone block.
+
+==================  ===============  ===========  ==============  ==============
+Gate                x (core width)   y (band)     Region latency  Target arrival
+==================  ===============  ===========  ==============  ==============
+``u_cg_demod``      0.36             centre       2.00 ns         1.85 ns
+``u_cg_table``      0.52             centre       2.25 ns         1.60 ns
+``u_cg_capture``    0.58             -60 um       1.75 ns         2.10 ns
+``u_cg_post``       0.62             centre       1.85 ns         2.00 ns
+``u_cg_host``       0.74             +100 um      1.35 ns         2.50 ns
+==================  ===============  ===========  ==============  ==============
+
+The gate locations are those of the first plan, written before the first placement. That
+plan took the four-tone region latencies and an insertion of 3.2 ns. The first tree
+(run 24) measured 1.8 to 2.0 ns below the demodulator gate, 1.7 to 1.85 below
+post-processing, 2.2 to 2.3 below the tables, 1.55 to 1.75 below the capture gate and 1.3
+to 1.35 below the host gate, and the trunk reached the gates no earlier than 1.45 ns. The
+gates were held late by delay cells to their planned arrivals, so the insertion came out
+at 3.948 ns with 0.908 ns of skew. The revised plan above takes the measured latencies and
+aims the common insertion at 3.85 ns, where the tables' late sinks are, so that the skew
+stays within 0.6 ns.
+
+The far SRAM clock pins are estimated from their wire from the adc_clk pin: about 1.1 mm
+along the trunk to ``u_cg_table`` and then up to 1.2 mm to the pins. ``u_table_4``'s
+``clk1``, turned to face the trunk, lies about 2.3 mm from the pin, the west tables'
+``clk0`` about 2.4 mm (1.1 mm out to the gate and 1.3 mm back west), and ``u_table_3``'s
+``clk1`` about 2.0 mm. At 0.19 to 0.32 ns a millimetre for the wire and about 0.3 ns for
+each of the root buffer, the gate and the leaf stage, that is 1.3 to 1.7 ns beyond a
+1.45 ns gate, which the first tree exceeded: its table region came out 2.2 to 2.3 ns deep,
+because the tree builder's branch points fell over the macros and legalizing moved them
+into the channels and edge gaps. This estimate was written after the first tree, not
+before placement.
+
+Built figures of ``borax_adm5`` (run 26; slow corner, extracted parasitics): insertion
+4.130 ns at ``u_table_2``'s ``clk0`` (limit 3.5 ns, missed and listed in
+``signoff/pending``), skew 0.415 ns (limit 0.6 ns), every gate within 0.3 ns of its target
+(worst ``u_cg_demod``, +0.161 ns), and the worst cfg_clk crossing pair +0.135 ns apart
+(limit 0.5 ns). The attempts to shorten the table region's tree are in run 25.

@@ -8,34 +8,27 @@ from the coarser one, and turns every window of 1,024 to 8,192 samples into one 
 record of distance, level, flags and timestamp. Firmware configures it over AXI4-Lite.
 The block is one flat level, `borax_adm`, in sky130hd with six SRAM macros: 34,018 cells
 at synthesis, 39,196 placed with scan, tree and repair buffers (taps and fill aside), on
-a die of 1,934.98 by 1,290.24 um. A five-tone derivative, `borax_adm5`, is being built
-from the same RTL.
+a die of 1,934.98 by 1,290.24 um. A five-tone derivative, `borax_adm5`, is built from the
+same RTL with seven SRAM macros on a die of 2,106.56 by 1,404.48 um.
 
 ![layout](doc/layout.png)
 
 **Status: release 1.1, not signed off.** Release 1.1 is release 1.0's layout (commit
-9f5da0a) with a functional ECO that stores `CAPTURE.TONE` only by the write that starts a
-capture, as the interface specification says, and reads `ID` version 2 (run 19). Its
-verdict is SIGNOFF OPEN. Every check passes but `mutants`, whose all-modules draw catches
-25 of 30 mutants against a bar of 26. RTL freeze is declared at commit 781fa61 and holds,
-because `make` applies the ECO's patch (`eco/release_1_1.patch`) to a copy of the RTL and
-still rebuilds release 1.0.
-
-Every other target is met. Open, with their figures in `signoff/pending`, are
-`borax_adm_eco:mutants:all` (that draw) and `mutant_proofs` (the module proof of
-mutant 0 gets no verdict at 600 s). Release 1.0's known `CAPTURE.TONE` fault, which the
-ECO fixes, stays listed in `borax_adm:bench:run/test=gates`,
-`borax_adm:gatesim:synth/test=gates`, `borax_adm:gatesim:final/test=gates`,
-`borax_adm:coverage:run` and `borax_adm:mutants:run`. The
-[release notes](doc/release_notes.rst) discuss these and the other open points.
+9f5da0a) with a functional ECO that stores `CAPTURE.TONE` only by the arming write and
+reads `ID` version 2 (run 19). SIGNOFF OPEN: every check passes but `mutants` (25 of 30
+against 26). RTL freeze holds at commit 781fa61, since `make` applies the ECO's patch to a
+copy. Open in `signoff/pending`: `borax_adm_eco:mutants:all`, `mutant_proofs` (mutant 0's
+module proof undecided), and release 1.0's `CAPTURE.TONE` fault (`borax_adm:*` rows). The
+derivative `borax_adm5` is laid out and signed off as far as its table below says, and not
+released. The [release notes](doc/release_notes.rst) discuss every open point.
 
 ## Targets and results
 
-Every figure is of release 1.1, the ECO on run 17's layout, from run 19. That run is a
-clean rebuild of commit 32c2dcd, signed off at commit af92ea6 (`signoff/borax_adm_eco.toml`),
-which changed no layout input. Figures are the sign-off command's own unless marked
-"project", where one of the project's scripts made them on the same layout (`reports/`).
-SRAM paths and power are estimates, since the SRAM views are typical only.
+Figures of release 1.1 are from run 19, a clean rebuild of commit 32c2dcd signed off at
+commit af92ea6 (`signoff/borax_adm_eco.toml`); the same layout signed off again at commit
+4b7ac0b with the same verdict (run 26). Figures are the sign-off command's own unless
+marked "project" (the project's scripts, `reports/`). SRAM paths and power are estimates,
+since the SRAM views are typical only.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -65,33 +58,40 @@ SRAM paths and power are estimates, since the SRAM views are typical only.
 | timing models against flat timing, ports, three corners (project) | within 25 ps | `reports/timing_model.rpt` | 19 | yes |
 | cells | about 38,000 | 34,302 at synthesis of the patched RTL | 19 | - |
 
-The five-tone derivative `borax_adm5` has the same targets, and its figures will come
-from its own runs.
+The five-tone derivative `borax_adm5` has the same targets. Its figures are from run 26,
+the sign-off of its layout at commit 4b7ac0b (`signoff/borax_adm5.toml`, SIGNOFF OPEN, 28
+passed, open: `mutants`), and the project's checks on the same layout
+(`make adm5-checks-summary`, 9 passed, `check-clocks` failed and listed).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| setup slack, func and shift | >= 0 | not yet measured | - |
-| hold slack, both modes | >= 0 | not yet measured | - |
-| port budgets | as limits | not yet measured | - |
-| adc_clk insertion, skew (project) | <= 3.5 ns, <= 0.6 ns | not yet measured | - |
-| cfg_clk against adc_clk (project) | within 0.5 ns | not yet measured | - |
-| each regional gate (project) | within 0.3 ns | not yet measured | - |
-| flops behind clock gates, routed (project) | >= 85% | not yet measured | - |
-| utilization, routed (project) | 48% | not yet measured | - |
-| 3:2 outline, die area goal | from the first full pass | not yet measured | - |
-| static IR drop per rail | <= 3% | not yet measured | - |
-| record latency from window end | <= 150 cycles a tone | not yet measured | - |
-| sync pulse to window start | <= 6 adc_clk edges | not yet measured | - |
-| slew, capacitance, fanout | Liberty and SDC | not yet measured | - |
-| DRC, LVS, routing, antennas | clean, none | not yet measured | - |
-| ECO: what [frozen] keeps | unchanged | not yet measured | - |
-| final netlist equal to the RTL (project) | proved | not yet measured | - |
-| scan, shift through each chain (project) | pass | not yet measured | - |
-| no control output unknown after reset (project) | pass | not yet measured | - |
-| coverage, lines and branches | >= 90% | not yet measured | - |
-| mutants, all and control | the sign-off's bars | not yet measured | - |
-| timing models against flat timing (project) | within 25 ps | not yet measured | - |
-| cells | about 40,000 at synthesis (44,000 planned) | 39,612 at synthesis, 7,278 flops, 91.9% behind gates | `make adm5-synth-report`, c1da0a5 |
+![borax_adm5 layout](doc/layout_adm5.png)
+
+| Target | Limit | Measured | Run | Met |
+|---|---|---|---|---|
+| setup slack, func and shift, ss | >= 0 | +0.955 ns, +2.430 ns | 26 | yes |
+| hold slack, func and shift, ff | >= 0 | +0.092 ns, +0.080 ns | 26 | yes |
+| port budgets | as limits | sdc, clocks checks pass | 26 | yes |
+| adc_clk insertion (project) | <= 3.5 ns | 4.130 ns at `u_table_2` `clk0` | 26 | no |
+| adc_clk skew (project) | <= 0.6 ns | 0.415 ns | 26 | yes |
+| cfg_clk against adc_clk (project) | within 0.5 ns | +0.135 ns worst | 26 | yes |
+| each regional gate against its plan (project) | within 0.3 ns | +0.161 ns worst, at `u_cg_demod` | 26 | yes |
+| flops behind clock gates, routed (project) | >= 85% | 91.9% | 26 | yes |
+| utilization, routed (project) | 48% | 47.98% | 26 | yes |
+| 3:2 outline, die area | goal from this run | 2,106.56 x 1,404.48 um, 2,958,621 um2 | 26 | - |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.32% | 26 | yes |
+| record latency from window end | <= 150 cycles a tone | 84.8 | 26 | yes |
+| sync pulse to window start | <= 6 adc_clk edges | bench `align` passes | 26 | yes |
+| slew, capacitance, fanout | Liberty and SDC | electrical passes | 26 | yes |
+| DRC, LVS, routing, antennas | clean, none | 0 markers, clean, 0, 0 | 26 | yes |
+| final netlist equal to the RTL (project) | proved | proved, bad input found different | 26 | yes |
+| scan, shift through each chain (project) | pass | 8 chains of 909-910 flops | 26 | yes |
+| no control output unknown after reset (project) | pass | RTL and final netlist | 26 | yes |
+| coverage, lines and branches | >= 90% | 97.7%, 96.8% | 26 | yes |
+| mutants, all and control | 26 of 30, 14 of 20 | 24, 15 | 26 | no |
+| timing models against flat timing (project) | within 25 ps | within 25 ps | 26 | yes |
+| cells | about 40,000 at synthesis (44,000 planned) | 39,612 at synthesis, 46,709 placed | 22, 26 | - |
+
+Open for `borax_adm5`, in `signoff/pending`: `borax_adm5:mutants:all` (24 of 30) and
+`borax_adm5_check_clocks` (the insertion, after three attempts, run 25).
 
 ## Releases
 
@@ -99,7 +99,7 @@ from its own runs.
 |---|---|---|---|---|
 | 1.0 | commit 9f5da0a, run 17's clean rebuild | 7476e87 (run 18) | SIGNOFF OPEN, 30 passed, open: `mutants` | no |
 | 1.1 | 1.0's routed database with the ECO, in `build/eco/` | 4951b4b (run 19) | SIGNOFF OPEN, 29 passed, open: `mutants` | no |
-| `borax_adm5` | in progress | - | - | - |
+| `borax_adm5` | commit 4b7ac0b, in `build/adm5/`, not released | - | SIGNOFF OPEN, 28 passed, open: `mutants` (run 26) | no |
 
 A release is handed over as `views/` and `reports/` of its release commit. GDS and SPEF
 come from `make views` and `make eco-views`.
@@ -114,23 +114,26 @@ KLayout, Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: the landing checks (listed in the release notes), one line each and a count |
 | `make` | every result from committed files: the layout to GDS, views and picture, the ECO of release 1.1 and the derivative |
-| `make signoff` | `make`, then whole sign-off runs of release 1.0 (`signoff/borax_adm.toml`) and of the ECO of release 1.1 (`signoff/borax_adm_eco.toml`), and the project's own checks on both |
+| `make signoff` | `make`, then whole sign-off runs of release 1.0 (`signoff/borax_adm.toml`), the ECO of release 1.1 (`signoff/borax_adm_eco.toml`) and `borax_adm5` (`signoff/borax_adm5.toml`), and the project's own checks on each, with a summary |
+| `make adm5` | the derivative's layout, views and picture in `build/adm5/`; `make adm5-TARGET` runs any flow or check target on it |
 
-`make ci` takes about 12 minutes on a clean clone with an empty HOME (run 19). A check
-whose key stands in `signoff/pending` counts as open, not failed, and so does a sign-off
-run that ends with pending items. A whole `make signoff` from a clean clone took 55
-minutes at the Makefile's thread counts, for releases 1.0 and 1.1 before the derivative
-was added. It now ends with `make: *** [Makefile:...: signoff] Error 1` from the project
-check `mutant-proofs` alone, the listed row `mutant_proofs`. A summary that names each
-failing project check and whether it is listed is being added to its end. Stages keep
-their checkpoints in `build/` and rerun when the content of their inputs changes. The
-release notes list the other make targets.
+`make ci` took 14 minutes on a clean clone of commit 5a31c00 with an empty HOME, on a
+busy machine, with the derivative's function checks and its flow through detailed
+placement added: 15 passed, 3 open, 0 failed. A check whose key stands in
+`signoff/pending` counts as open, not failed, and so does a sign-off run that ends with
+pending items. A whole `make signoff` from a clean clone took 55 minutes for releases 1.0
+and 1.1 before the derivative was added; with it, add about 30 minutes of sign-off and 11
+of its checks (run 26). It ends with `make: *** [Makefile:...: signoff] Error 1`, because
+the listed checks fail (`mutant_proofs`, `borax_adm5_check_clocks`). Each set of project
+checks ends with a summary that names every failing check and whether it is listed.
+Stages keep their checkpoints in `build/` and rerun when the content of their inputs
+changes. The release notes list the other make targets.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| `doc/spec.rst` | function and arithmetic, windows, clocks, gates, floorplan, five tones |
+| `doc/spec.rst` | function and arithmetic, windows, clocks, gates, floorplan, the five-tone derivative |
 | `doc/interface.rst` | ports, register map, record, collision outcomes, resets, versions |
 | `doc/release_notes.rst` | each release, its open items and weak points, the make targets |
 | `doc/trunk_plan.rst` | the adc_clk trunk plan and its gates |
