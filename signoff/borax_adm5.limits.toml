@@ -102,3 +102,9 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_record_cycles_per_tone"
 max = 150
+
+# the outline that 48% utilization gives to the five-tone cells: measured at 47.98% on a 3:2 die
+# of 2,106.56 by 1,404.48 um (2,958,621 um2), with about 1% left for a changed clock tree
+[[goal]]
+figure = "die_area_um2"
+max = 2990000
