@@ -105,9 +105,19 @@ proc centroid {iterms} {
 # clock report takes them. The derates scale every stage of a clock path alike, so the late arrival
 # times one ratio gives the midway one.
 proc arrival {iterm} {
-    expr {[get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] * $::midway}
+    set pin [sta::db_to_sta_pin $iterm]
+    set time [get_property $pin arrival_max_rise]
+    if {$::sram_later_edge && [[[$iterm getInst] getMaster] isBlock]} {
+        set time [expr {max($time, [get_property $pin arrival_max_fall] - $::half_period)}]
+    }
+    expr {$time * $::midway}
 }
 set midway 1.0
+
+# An SRAM takes its inputs on the rising edge and launches its outputs on the falling one. Where
+# settings ask for it, its clock pins count at the later of the two, as the clock report takes them.
+if {![info exists sram_later_edge]} { set sram_later_edge 0 }
+set half_period [expr {[get_property [get_clocks adc_clk] period] / 2.0}]
 
 proc mean_arrival {iterms} {
     set total 0.0
@@ -212,10 +222,48 @@ proc delay_to {net pins target label {floor 0.0}} {
 # regional gates and their planned arrivals
 set gates {}
 foreach {gate share offset latency target} $trunk_plan {
-    set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] "*${gate}*u_icg"]
-    if {[llength $found] != 1} { error "$gate matches [llength $found] gate cells" }
-    dict set gates $gate [$block findInst [lindex $found 0]]
+    set inst [$block findInst $gate.u_icg]
+    if {$inst eq "NULL"} { error "no gate cell $gate.u_icg" }
+    dict set gates $gate $inst
     dict set plan_arrival $gate $target
+}
+
+# gate clones
+# The registers of a cloned gate's region, and its finer gates, each move to the nearest of the gate
+# and its clones. The SRAM clock pins stay where the netlist step put them.
+if {[info exists gate_clones]} {
+    set families {}
+    foreach {clone gate pins} $gate_clones {
+        dict lappend families $gate $clone
+    }
+    dict for {gate clones} $families {
+        set members [concat [list $gate] $clones]
+        set loads {}
+        foreach member $members {
+            set net [output_net [dict get $gates $member]]
+            foreach iterm [loads_of $net] {
+                if {![[[$iterm getInst] getMaster] isBlock]} { lappend loads $iterm }
+            }
+        }
+        foreach iterm $loads {
+            lassign [center_of $iterm] x y
+            set nearest ""
+            foreach member $members {
+                lassign [center_of [[dict get $gates $member] findITerm GCLK]] gate_x gate_y
+                set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $member
+                    set nearest_distance $distance
+                }
+            }
+            incr moved($nearest)
+            $iterm disconnect
+            $iterm connect [output_net [dict get $gates $nearest]]
+        }
+        puts "gate clones: [llength $loads] loads of $gate's region to [join [lmap member $members {
+            expr {[info exists moved($member)] ? "$member $moved($member)" : "$member 0"}
+        }] {, }]"
+    }
 }
 set clock_cells {}
 set clock_cell_count 0
@@ -241,8 +289,15 @@ set trunk_stretch 450.0
 set east_end [tcl::mathfunc::max {*}[lmap iterm [loads_of $root] {lindex [center_of $iterm] 0}]]
 set stretches [expr {max(1, int(ceil(($east_end - $root_x) / $trunk_stretch)))}]
 set stretch [expr {($east_end - $root_x) / $stretches}]
+set stops {}
 for {set index 1} {$index < $stretches} {incr index} {
-    set x [expr {$root_x + $index * $stretch}]
+    lappend stops [expr {$root_x + $index * $stretch}]
+}
+# A plan may place the trunk's inverters itself, as shares of the core width.
+if {[info exists trunk_stops]} {
+    set stops [lmap share $trunk_stops {expr {[microns [$core xMin]] + $share * ([microns [$core xMax]] - [microns [$core xMin]])}}]
+}
+foreach x $stops {
     set east [lmap iterm [loads_of [lindex $trunk_nets end]] {
         expr {[lindex [center_of $iterm] 0] >= $x ? $iterm : [continue]}
     }]
@@ -251,6 +306,58 @@ for {set index 1} {$index < $stretches} {incr index} {
         dict set inverted $net [expr {1 - [dict get $inverted [lindex $trunk_nets end]]}]
         lappend trunk_nets $net
     }
+}
+
+# express lines
+# A gate that the plan names gets a line of its own from the root, inverters every express stretch
+# and no other load, since the trunk's inverters carry every tap on their stretch and reach the far
+# gates late.
+if {[info exists trunk_express]} {
+    foreach gate $trunk_express {
+        if {![dict exists $gates $gate]} { error "trunk plan: express gate $gate is not in the plan" }
+        set clk [[dict get $gates $gate] findITerm CLK]
+        set gate_x [lindex [center_of $clk] 0]
+        set count [expr {max(2, int(ceil(($gate_x - $root_x) / $express_stretch)))}]
+        set step [expr {($gate_x - $root_x) / $count}]
+        set net $root
+        set flip 0
+        $clk disconnect
+        for {set index 1} {$index < $count} {incr index} {
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] ${gate}_express[incr clock_cell_count]]
+            $inverter setLocation [expr {round(($root_x + $index * $step) * $dbu)}] [expr {round($trunk_y * $dbu)}]
+            $inverter setPlacementStatus PLACED
+            set out [odb::dbNet_create $block [$inverter getName]_net]
+            [$inverter findITerm A] connect $net
+            [$inverter findITerm Y] connect $out
+            lappend clock_cells [$inverter getName]
+            set net $out
+            set flip [expr {1 - $flip}]
+        }
+        $clk connect $net
+        dict set inverted $net $flip
+        lappend trunk_nets $net
+    }
+}
+
+# line heads
+# Where the plan asks, every line and gate that the root feeds gets an inverter of its own beside the
+# root, so that the root drives short stubs and each line starts from a sharp edge.
+if {[info exists trunk_root_heads] && $trunk_root_heads} {
+    set flipped [dict create]
+    dict for {net flag} $inverted {
+        dict set flipped $net [expr {$net eq $root ? 0 : 1 - $flag}]
+    }
+    set inverted $flipped
+    set heads {}
+    set trunk_names $clock_cells
+    foreach iterm [loads_of $root] {
+        set inst [$iterm getInst]
+        set gate [lindex [lmap {name cell} $gates {expr {$cell eq $inst ? $name : [continue]}}] 0]
+        if {[$inst getName] ni $trunk_names && $gate eq ""} continue
+        set head [add_cell $trunk_cell [list $iterm] [list $root_x $pin_y] adc_clk_head]
+        if {$gate ne ""} { dict set inverted $head 1; lappend heads $head }
+    }
+    set trunk_nets [concat [list $root] $heads [lrange $trunk_nets 1 end]]
 }
 
 # taps
@@ -275,9 +382,20 @@ foreach net $trunk_nets {
             lappend ungated $iterm
         }
     }
-    if {[llength $ungated]} {
-        set place [list [lindex [centroid $ungated] 0] $trunk_y]
-        set tap [add_cell $tap_cell $ungated $place adc_clk_tap]
+    # Where settings give a span, the stretch's ungated registers are split by x into groups of
+    # that width, each on a tap of its own, so that long stretches keep the taps' trees small.
+    set groups [list $ungated]
+    if {[info exists clock_ungated_span] && [llength $ungated]} {
+        set bins {}
+        foreach iterm $ungated {
+            dict lappend bins [expr {int(floor([lindex [center_of $iterm] 0] / $clock_ungated_span))}] $iterm
+        }
+        set groups [lmap key [lsort -integer [dict keys $bins]] {dict get $bins $key}]
+    }
+    foreach group $groups {
+        if {[llength $group] == 0} continue
+        set place [list [lindex [centroid $group] 0] $trunk_y]
+        set tap [add_cell $tap_cell $group $place adc_clk_tap]
         lappend tree_roots $tap
         lappend ungated_taps $tap
     }
@@ -318,7 +436,9 @@ set tree_cells {
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 }
+if {[info exists clock_tree_cells]} { set tree_cells $clock_tree_cells }
 set tree_options [list -max_skew 0.3 -max_slew 0.18 -sink_clustering_size 32 -buf_list $tree_cells]
+if {[info exists clock_tree_options]} { set tree_options [concat $clock_tree_options [list -buf_list $tree_cells]] }
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $tree_roots {$net getName}] {*}$tree_options
 estimate_parasitics -placement
@@ -340,6 +460,7 @@ set gate_limit 0.3
 set gate_margin 0.1
 set insertion_ceiling 3.3
 if {[info exists clock_insertion_ceiling]} { set insertion_ceiling $clock_insertion_ceiling }
+if {[info exists insertion_limit]} { set insertion_ceiling $trunk_insertion }
 set branches {}
 foreach net $ungated_taps {
     lappend branches [list tap $net [mean_arrival [clock_sinks $net]] 0.0 0.0]
@@ -448,6 +569,23 @@ detailed_placement
 estimate_parasitics -placement
 set report [open $reports/cts_clock.rpt w]
 puts $report [clock_table "clock branches after the tree, slow corner"]
+
+# A plan with a limit holds its aim, and the stage stops when the latest adc_clk sink misses it.
+if {[info exists insertion_limit]} {
+    set latest 0.0
+    foreach root $tree_roots {
+        if {[$root getName] in {cfg_clk ts_clk}} continue
+        foreach iterm [clock_sinks $root] {
+            set latest [expr {max($latest, [arrival $iterm])}]
+        }
+    }
+    puts [format "adc_clk latest sink %.3f ns after the tree, plan limit %.3f ns" $latest $insertion_limit]
+    if {$latest > $insertion_limit} {
+        close $report
+        write_db $results/4_cts_missed.odb
+        error [format "clock tree: the latest adc_clk sink is at %.3f ns, over the plan's %.3f ns" $latest $insertion_limit]
+    }
+}
 
 # scan enable
 # scan_en is held by case analysis in both modes, so only its own repair gives it a buffer tree.

@@ -190,6 +190,9 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 
 # regional gates
 source $trunk_plan_file
+if {[info exists gate_clones]} {
+    source [file join [file dirname [info script]] gate_clones.tcl]
+}
 source [file join [file dirname [info script]] place_gates.tcl]
 
 # checks

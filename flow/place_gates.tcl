@@ -6,9 +6,8 @@ foreach {gate share offset latency target} $trunk_plan {
     if {abs($latency + $target - $trunk_insertion) > 1e-6} {
         error "trunk plan: $gate aims at [expr {$latency + $target}] ns, not $trunk_insertion"
     }
-    set cells [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] "*${gate}*u_icg"]
-    if {[llength $cells] != 1} { error "trunk plan: $gate matches [llength $cells] gate cells" }
-    set icg [$block findInst [lindex $cells 0]]
+    set icg [$block findInst $gate.u_icg]
+    if {$icg eq "NULL"} { error "trunk plan: no gate cell $gate.u_icg" }
 
     # The enable flop drives the gate's GATE pin directly.
     set enable_net [[$icg findITerm GATE] getNet]
@@ -29,8 +28,10 @@ foreach {gate share offset latency target} $trunk_plan {
     }
     if {$orient eq ""} { error "trunk plan: no row at y $y for $gate" }
 
-    # The enable flop sits west of the gate, and the pair moves east past any tap in the way.
+    # The enable flop sits west of the gate, and the pair moves east past any tap in the way. A clone
+    # shares the enable flop of the gate placed before it, and stands alone.
     set flop_width [microns [[$enable_flop getMaster] getWidth]]
+    if {[$enable_flop getPlacementStatus] eq "FIRM"} { set flop_width 0.0 }
     set span [expr {$flop_width + [microns [[$icg getMaster] getWidth]]}]
     set taps {}
     foreach inst [$block getInsts] {
@@ -50,7 +51,9 @@ foreach {gate share offset latency target} $trunk_plan {
         }
     }
     set x [expr {$start + $flop_width}]
-    foreach inst [list $enable_flop $icg] location [list $start $x] {
+    set pair [list $enable_flop $icg]
+    if {$flop_width == 0.0} { set pair [list $icg $icg] }
+    foreach inst $pair location [list $start $x] {
         $inst setOrient $orient
         $inst setLocation [units $location] [units $y]
         $inst setPlacementStatus FIRM

@@ -82,7 +82,7 @@ proc pin_latency {pin clock transition} {
 proc regional_gates {} {
     set gates {}
     foreach cell [get_cells -quiet -filter "ref_name =~ *dlclkp*" u_cg_*] {
-        if {[regexp {^(u_cg_[a-z]+)\.} [get_full_name $cell] -> gate]} {
+        if {[regexp {^(u_cg_[a-z_]+)\.} [get_full_name $cell] -> gate]} {
             dict lappend gates $gate $cell
         }
     }

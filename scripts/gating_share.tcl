@@ -27,10 +27,10 @@ proc is_clock_gate {master} {
     return [regexp {__s?dlclkp_\d+$} $master]
 }
 
-# The five regional gates stand in top-level instances u_cg_*. Every other gate cell is a fine one,
+# The regional gates and their clones stand in top-level instances u_cg_*. Every other gate cell is a fine one,
 # from the RTL's own clock_gate instances or from synthesis.
 proc gate_kind {cell} {
-    if {[regexp {^u_cg_[a-z]+\.} [string trimleft [get_full_name $cell] "\\"]]} {
+    if {[regexp {^u_cg_[a-z_]+\.} [string trimleft [get_full_name $cell] "\\"]]} {
         return "regional"
     }
     return "fine"
