@@ -38,10 +38,15 @@ set east_gap_max_density 15
 set capture_strip_max_density 15
 
 # clock trees
-# The table region's tree below its gate is 2.2 to 2.3 ns deep (runs, record 24), so its sinks
-# come out at about 3.8 ns whatever the trunk does. The common insertion may rise to meet them,
-# which keeps the skew within its limit while the insertion misses its own.
-set clock_insertion_ceiling 4.0
+# The clock report counts SRAM clock pins at the later of their two edges, so the tree does too.
+set sram_later_edge 1
 # In shift mode the timestamp's Gray-code bits are timed for hold into adc_clk first stages that
 # stand up to 0.3 ns after the common insertion, so the ts_clk tree aims 0.15 ns late.
 set ts_clk_lag 0.15
+# Only the larger clock cells, and a looser slew aim, which took one to two levels out of the
+# regional trees. The ungated registers of a trunk stretch share a tap for every 400 um of it.
+set clock_tree_cells {
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+}
+set clock_tree_options {-max_skew 0.3 -max_slew 0.25 -sink_clustering_size 32}
+set clock_ungated_span 400.0

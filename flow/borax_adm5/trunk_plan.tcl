@@ -1,24 +1,42 @@
 # adc_clk trunk plan of borax_adm5 at ss_100C_1v60
 
 # A gate's target arrival is the planned insertion less its region's latency, as for the four-tone
-# block. The trunk leaves the adc_clk pin above u_capture_1 and runs east along the band's centre
-# line from the macro's east edge to the corridor. A location is a share of the core width from its
-# west edge and an offset in um from the band's centre line.
-# The first plan took the four-tone block's region latencies (1.35, 1.7, 1.55, 1.05 and 1.4 ns) and
-# an insertion of 3.2 ns. Its first tree (runs, record 24) measured 1.8 to 2.0 ns below the demodulator
-# gate, 1.7 to 1.85 below post-processing, 2.2 to 2.3 below the tables, which reach across the whole
-# die, 1.55 to 1.75 below the capture gate, whose buffers stand at both ends of the band, and 1.3 to
-# 1.35 below the host gate. The gates were then held late by delay cells to their planned arrivals.
-# This revision takes those latencies, and the arrivals that the trunk gives without delay cells,
-# and aims the common insertion at the tables' late sinks, so that the skew stays within its limit
-# where the insertion cannot.
-set trunk_insertion 3.85
+# block. A location is a share of the core width from its west edge and an offset in um from the
+# band's centre line.
+# Every branch aims its mean at 3.25 ns. The clock stage stops when the latest sink, SRAM clock pins
+# at their later edge, comes out after 3.5 ns, the target itself.
+set trunk_insertion 3.25
+set insertion_limit 3.5
 
-# gate          core width share  band offset  region latency  target arrival
+# The table gate is split by where its SRAM clock pins are. One gate of its own stood at 0.52 of
+# the core width, and its tree reached back across the die to the west tables' clk0 pins (runs,
+# record 25). The pins fall into three groups: clk0 of u_table_0 and u_table_2 on the die's west
+# edge beside the adc_clk pin, the four pins round the channel between the west and east tables,
+# and the tables' far clk1 pins by the corridor with u_table_4's two pins in the east column.
+# u_cg_table keeps the channel group and its enable flop. The west clone stands in the strip above
+# u_capture_1 beside the adc_clk pin, since the strip along the west edge is kept free of cells.
+set gate_clones {
+    u_cg_table_west  u_cg_table  {u_table_0.u_sram/clk0 u_table_2.u_sram/clk0}
+    u_cg_table_east  u_cg_table  {u_table_1.u_sram/clk1 u_table_3.u_sram/clk1
+                                  g_tone_4.u_table_4.u_sram/clk0 g_tone_4.u_table_4.u_sram/clk1}
+}
+
+# The trunk's clkinv_16 stages take 0.2 to 0.27 ns each whatever their length, because the taps
+# on each stretch load them, while 450 um of met4 adds under 5 ps. So the gates east of 0.55 of
+# the core width get lines of their own from the root, an inverter every 700 um and no other load,
+# and every line starts at an inverter beside the root, so that the root drives short stubs.
+set trunk_express {u_cg_post u_cg_table_east u_cg_capture u_cg_host}
+set express_stretch 700.0
+set trunk_root_heads 1
+
+# Region latencies are those of the tree below each gate on the placed design (runs, record 27).
+# gate            core width share  band offset  region latency  target arrival
 set trunk_plan {
-    u_cg_demod      0.36            0.0          2.00            1.85
-    u_cg_post       0.62            0.0          1.85            2.00
-    u_cg_table      0.52            0.0          2.25            1.60
-    u_cg_capture    0.58          -60.0          1.75            2.10
-    u_cg_host       0.74          100.0          1.35            2.50
+    u_cg_demod        0.36            0.0          1.65            1.60
+    u_cg_post         0.62            0.0          1.55            1.70
+    u_cg_table        0.344           0.0          1.60            1.65
+    u_cg_table_west   0.005         223.0          1.05            2.20
+    u_cg_table_east   0.731           0.0          1.45            1.80
+    u_cg_capture      0.58          -60.0          1.55            1.70
+    u_cg_host         0.74          100.0          1.35            1.90
 }
