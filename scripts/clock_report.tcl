@@ -165,15 +165,27 @@ set skew [expr {$insertion - $latency($earliest)}]
 set srams [get_cells -quiet -filter "ref_name =~ sky130_sram_*"]
 set expected_sram_pins [expr {2 * [llength $srams]}]
 
-# The enable flop of each regional gate drives its GATE pin, and is an ungated sink of the trunk.
+# The enable flop of each regional gate drives its GATE pin, through buffers where repair put
+# them, and is an ungated sink of the trunk. A gate's clones share its flop.
+proc enable_flop_of {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [$driver instance]
+        if {[regexp {__(buf|inv)_\d+$} [get_property $cell ref_name]]} {
+            set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+            if {[llength $input] == 1} { return [enable_flop_of [lindex $input 0]] }
+            return ""
+        }
+        return $cell
+    }
+    return ""
+}
 set enable_times {}
 foreach cell [array names region_of_cell] {
-    set gate_pin [get_pins $cell/GATE]
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $gate_pin] -filter "direction == output"] {
-        set clock_pin [clock_pin_of [$driver instance]]
-        if {$clock_pin ne "" && [info exists latency([get_full_name $clock_pin])]} {
-            lappend enable_times $latency([get_full_name $clock_pin])
-        }
+    set flop [enable_flop_of [get_pins $cell/GATE]]
+    if {$flop eq ""} continue
+    set clock_pin [clock_pin_of $flop]
+    if {$clock_pin ne "" && [info exists latency([get_full_name $clock_pin])]} {
+        lappend enable_times $latency([get_full_name $clock_pin])
     }
 }
 if {[llength $enable_times] != [array size region_of_cell]} {
