@@ -83,8 +83,8 @@ $(KEYS)/synth.key: FORCE
 	    echo '$(RTL_FILES) $(LIB_SLOW) $(SRAMS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS)')
 
 $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
-	$(call key,cat $< $(SETUP_SCRIPTS) $(SDC_FILES) flow/floorplan.tcl flow/macro_rows.tcl flow/macro_regions.tcl flow/scan_swap.tcl \
-	    flow/trunk_plan.tcl flow/gate_clones.tcl flow/place_gates.tcl; echo '$(DONT_USE)')
+	$(call key,cat $< $(SETUP_SCRIPTS) $(SDC_FILES) flow/floorplan.tcl flow/macro_procs.tcl flow/macro_rows.tcl \
+	    flow/macro_regions.tcl flow/scan_swap.tcl flow/trunk_plan.tcl flow/gate_clones.tcl flow/place_gates.tcl; echo '$(DONT_USE)')
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
 	$(call key,cat $< $(SETUP_SCRIPTS) flow/global_place.tcl flow/scan_stitch.tcl)

@@ -11,54 +11,22 @@ puts [format "band %.1f x %.1f um, corridor %.1f um, pocket %.1f x %.1f um, neck
     [expr {$core_urx - $corridor_west}] [expr {$core_ury - $pocket_bottom}] [expr {$pocket_bottom - $band_top}]]
 
 # macro keep-outs
-# A hard halo round each macro keeps its pins reachable. The table channels get soft blockages
-# that leave their ends at the die edges open for the registers at the far-side port-1 pins.
-foreach inst [concat $tables $captures] {
-    set box [$inst getBBox]
-    set halo [units $macro_halo]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-}
-set open_depth [units [expr {$channel_register_rows * $row_height}]]
-foreach {west east} [list $table_0 $table_1 $table_2 $table_3] {
-    set west_box [$west getBBox]
-    set east_box [$east getBBox]
-    set y_min [expr {max([$west_box yMin], [$east_box yMin])}]
-    set y_max [expr {min([$west_box yMax], [$east_box yMax])}]
-    if {$west eq $table_0} { set y_max [expr {$y_max - $open_depth}] } else { set y_min [expr {$y_min + $open_depth}] }
-    set blockage [odb::dbBlockage_create $block [expr {[$west_box xMax] + [units $macro_halo]}] $y_min \
-        [expr {[$east_box xMin] - [units $macro_halo]}] $y_max]
-    $blockage setSoft
-}
-# The west gap beside each table is kept in the same way: the demodulator bank at the band's
-# west end would otherwise fill it and send its nets up the gap.
-foreach table [list $table_0 $table_2] {
-    set box [$table getBBox]
-    set y_min [$box yMin]
-    set y_max [$box yMax]
-    if {$table eq $table_0} { set y_max [expr {$y_max - $open_depth}] } else { set y_min [expr {$y_min + $open_depth}] }
-    set blockage [odb::dbBlockage_create $block [units $core_llx] $y_min [expr {[$box xMin] - [units $macro_halo]}] $y_max]
-    $blockage setSoft
-}
+table_keepouts [concat $tables $captures]
+
 # The gap between the capture buffers carries their control and clock nets.
-set blockage [odb::dbBlockage_create $block [expr {[[$capture_1 getBBox] xMin] - [units $macro_halo]}] \
-    [[$capture_1 getBBox] yMax] [units $core_urx] [[$capture_0 getBBox] yMin]]
-$blockage setSoft
+column_gap_blockage $capture_1 $capture_0
+
 # The placer spreads cells evenly over all free area, so the band's logic would spill into
 # the pocket, the corridor and the edge gaps, and its nets would crowd the neck and the
 # gaps. Partial blockages hold the pocket to the host logic, keep the neck for wires, leave
 # the corridor's south end to the capture buffer's port registers and the edge gaps to the
 # tables' far-side registers.
-foreach {name x_min y_min x_max y_max density} [list \
-        pocket $corridor_west $pocket_bottom $core_urx $core_ury $pocket_max_density \
-        neck $corridor_west $band_top $corridor_east $pocket_bottom $neck_max_density \
-        corridor_south $corridor_west $core_lly $corridor_east $band_bottom $corridor_south_max_density \
-        north_gap $core_llx [microns [[$table_0 getBBox] yMax]] $corridor_west $core_ury $edge_gap_max_density \
-        south_gap $core_llx $core_lly $corridor_west [microns [[$table_2 getBBox] yMin]] $edge_gap_max_density] {
-    set blockage [odb::dbBlockage_create $block [units $x_min] [units $y_min] [units $x_max] [units $y_max]]
-    $blockage setMaxDensity $density
-    puts [format "%s: at most %g%% cells over %.1f x %.1f um" $name $density [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
-}
+density_blockages [list \
+    pocket $corridor_west $pocket_bottom $core_urx $core_ury $pocket_max_density \
+    neck $corridor_west $band_top $corridor_east $pocket_bottom $neck_max_density \
+    corridor_south $corridor_west $core_lly $corridor_east $band_bottom $corridor_south_max_density \
+    north_gap $core_llx [microns [[$table_0 getBBox] yMax]] $corridor_west $core_ury $edge_gap_max_density \
+    south_gap $core_llx $core_lly $corridor_west [microns [[$table_2 getBBox] yMin]] $edge_gap_max_density]
 
 foreach inst [concat $tables $captures] { $inst setPlacementStatus FIRM }
 check_macros [list $table_0 R0 $table_1 R0 $table_2 MX $table_3 MX $capture_0 $capture_orient $capture_1 $capture_orient]
@@ -66,16 +34,6 @@ check_macros [list $table_0 R0 $table_1 R0 $table_2 MX $table_3 MX $capture_0 $c
 # pins
 # The north pins sit over the pocket, the test pins over the corridor's south end, and the
 # converter pins and adc_clk on the west edge within the band.
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set found [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
-        if {![llength $found]} { error "no port matches $pattern" }
-        lappend names {*}$found
-    }
-    return $names
-}
-
 set_io_pin_constraint -pin_names [port_names $north_pins] -region [format "top:%.2f-%.2f" \
     [expr {$corridor_west + $pin_edge_keepout}] [expr {$core_urx - $pin_edge_keepout}]]
 set_io_pin_constraint -pin_names [port_names $south_pins] -region [format "bottom:%.2f-%.2f" \
@@ -93,24 +51,9 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 # them, so the met5 straps are laid out to lie over them: a power strap over the power bar at one
 # long edge and a ground strap over the ground bar at the other. The table grid does not mind where
 # the straps lie, since the tables' bars run north-south.
-proc turned_bars {inst net_pin} {
-    set master [$inst getMaster]
-    set width [microns [$master getWidth]]
-    lassign [$inst getLocation] x y
-    set centres {}
-    foreach mpin [[$master findMTerm $net_pin] getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] ne "met4"} continue
-            # R270 takes a master point (u, v) to (v, width - u) from the instance origin.
-            if {[$inst getOrient] ne "R270"} { error "power grid: [$inst getName] is [$inst getOrient], the grid expects R270" }
-            lappend centres [expr {[microns $y] + $width - ([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
-        }
-    }
-    return [lsort -real $centres]
-}
 lassign $met5_strap met5_width met5_pitch
-set power_bar [lindex [turned_bars $capture_1 vccd1] end]
-set ground_bar [lindex [turned_bars $capture_1 vssd1] 0]
+set power_bar [lindex [supply_bars $capture_1 vccd1] end]
+set ground_bar [lindex [supply_bars $capture_1 vssd1] 0]
 set power_offset [expr {fmod($power_bar - $core_lly, $met5_pitch)}]
 set pair_offset [expr {fmod($ground_bar - $power_bar + 100 * $met5_pitch, $met5_pitch)}]
 puts [format "power grid: met5 power straps at %.3f um and ground straps %.3f um above them, each %.2f um" \

@@ -1,23 +1,10 @@
 # Macro arrangement of borax_adm5: four tables in two rows, a column at the east edge with the
 # fifth table and u_capture_0, and u_capture_1 upright at the band's west end
 
+source [file join [file dirname [info script]] .. macro_procs.tcl]
+
 # macros
-set tables {}
-set captures {}
-# The fifth table stands in a generate block of the RTL, so the macros are ordered by their own
-# instance names (u_table_4 within g_tone_4.u_table_4).
-foreach entry [lsort -dictionary -index 0 [lmap inst $macros {
-        list [regsub {^.*?(u_(table|capture)_[0-9]+)\.} [$inst getName] {\1.}] $inst}]] {
-    lassign $entry name inst
-    set master_name [[$inst getMaster] getName]
-    switch -- $master_name \
-        $table_master { lappend tables $inst } \
-        $capture_master { lappend captures $inst } \
-        default { error "unexpected macro $name of $master_name" }
-}
-if {[llength $tables] != 5 || [llength $captures] != 2} {
-    error "expected five tables and two capture buffers, found [llength $tables] and [llength $captures]"
-}
+lassign [sort_macros $macros 5 2] tables captures
 lassign $tables table_0 table_1 table_2 table_3 table_4
 lassign $captures capture_0 capture_1
 puts "tables: [lmap inst $tables {$inst getName}], capture buffers: [lmap inst $captures {$inst getName}]"
@@ -51,31 +38,11 @@ proc column_orient {inst} {
 
 # Macros in a core from (llx, lly) to (urx, ury)
 proc place_macros {llx lly urx ury} {
-    global row_height site_width least_width table_west_gap table_channel table_width table_height
-    global capture_width capture_height capture_gap column_east_gap capture_west_gap
-    global macro_edge_gap macro_south_gap macro_top_grid macro_top_offset met5_strap column_supply_offset
-    global table_0 table_1 table_2 table_3 table_4 capture_0 capture_1 capture_1_orient capture_1_rise
+    global row_height site_width table_height capture_height capture_gap column_east_gap capture_west_gap
+    global macro_south_gap met5_strap column_supply_offset
+    global table_0 table_2 table_4 capture_0 capture_1 capture_1_orient capture_1_rise
 
-    # The width left over widens the corridor.
-    if {$urx - $llx < $least_width - 1e-6} {
-        error [format "core of %.1f um is narrower than the %.1f um that the macros need" [expr {$urx - $llx}] $least_width]
-    }
-
-    # table rows
-    set top [expr {$ury - $macro_edge_gap}]
-    set top [expr {floor(($top - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
-    set bottom [expr {$lly + $macro_south_gap}]
-    set bottom [expr {ceil(($bottom - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
-    set x [expr {$llx + $table_west_gap}]
-    foreach north [list $table_0 $table_1] south [list $table_2 $table_3] {
-        foreach inst [list $north $south] orient {R0 MX} y [list [expr {$top - $table_height}] $bottom] {
-            $inst setPlacementStatus PLACED
-            $inst setOrient $orient
-            $inst setLocation [units [snap_site $x]] [units $y]
-            $inst setPlacementStatus FIRM
-        }
-        set x [expr {$x + $table_width + $table_channel}]
-    }
+    place_table_rows $llx $lly $urx $ury
 
     # east column, u_table_4 on the south edge gap and u_capture_0 above it
     # Turned, both have their supply bars east-west at the top edge, the ground bar 3.4 um above

@@ -16,37 +16,11 @@ puts [format "u_capture_1 leaves %.1f um above and %.1f um below it, the east ga
     [expr {$core_urx - $column_east}]]
 
 # macro keep-outs
-# Hard halos and the soft blockages of the table channels and west gaps are the four-tone block's.
-foreach inst [concat $tables $captures] {
-    set box [$inst getBBox]
-    set halo [units $macro_halo]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-}
-set open_depth [units [expr {$channel_register_rows * $row_height}]]
-foreach {west east} [list $table_0 $table_1 $table_2 $table_3] {
-    set west_box [$west getBBox]
-    set east_box [$east getBBox]
-    set y_min [expr {max([$west_box yMin], [$east_box yMin])}]
-    set y_max [expr {min([$west_box yMax], [$east_box yMax])}]
-    if {$west eq $table_0} { set y_max [expr {$y_max - $open_depth}] } else { set y_min [expr {$y_min + $open_depth}] }
-    set blockage [odb::dbBlockage_create $block [expr {[$west_box xMax] + [units $macro_halo]}] $y_min \
-        [expr {[$east_box xMin] - [units $macro_halo]}] $y_max]
-    $blockage setSoft
-}
-foreach table [list $table_0 $table_2] {
-    set box [$table getBBox]
-    set y_min [$box yMin]
-    set y_max [$box yMax]
-    if {$table eq $table_0} { set y_max [expr {$y_max - $open_depth}] } else { set y_min [expr {$y_min + $open_depth}] }
-    set blockage [odb::dbBlockage_create $block [units $core_llx] $y_min [expr {[$box xMin] - [units $macro_halo]}] $y_max]
-    $blockage setSoft
-}
+table_keepouts [concat $tables $captures]
+
 # The gap between u_table_4 and u_capture_0 carries their clock and control nets, and the strip
 # west of u_capture_1 its supply alone.
-set blockage [odb::dbBlockage_create $block [expr {[[$table_4 getBBox] xMin] - [units $macro_halo]}] \
-    [[$table_4 getBBox] yMax] [units $core_urx] [[$capture_0 getBBox] yMin]]
-$blockage setSoft
+column_gap_blockage $table_4 $capture_0
 set blockage [odb::dbBlockage_create $block [units $core_llx] [[$capture_1 getBBox] yMin] \
     [expr {[[$capture_1 getBBox] xMin] - [units $macro_halo]}] [[$capture_1 getBBox] yMax]]
 $blockage setSoft
@@ -55,19 +29,15 @@ $blockage setSoft
 # to its own registers and the converter nets, and the edge gaps to the row tables' far-side
 # registers. Without them the demodulator bank spread into the strips beside u_capture_1, whose
 # nets then overflowed the strips' 250 tracks.
-foreach {name x_min y_min x_max y_max density} [list \
-        pocket $corridor_west $pocket_bottom $core_urx $core_ury $pocket_max_density \
-        neck $corridor_west $band_top $corridor_east $pocket_bottom $neck_max_density \
-        corridor_south $corridor_west $core_lly $corridor_east $band_bottom $corridor_south_max_density \
-        east_gap $column_east $core_lly $core_urx $pocket_bottom $east_gap_max_density \
-        capture_north $core_llx [microns [[$capture_1 getBBox] yMax]] $band_west $band_top $capture_strip_max_density \
-        capture_south $core_llx $band_bottom $band_west [microns [[$capture_1 getBBox] yMin]] $capture_strip_max_density \
-        north_gap $core_llx [microns [[$table_0 getBBox] yMax]] $corridor_west $core_ury $edge_gap_max_density \
-        south_gap $core_llx $core_lly $corridor_west [microns [[$table_2 getBBox] yMin]] $edge_gap_max_density] {
-    set blockage [odb::dbBlockage_create $block [units $x_min] [units $y_min] [units $x_max] [units $y_max]]
-    $blockage setMaxDensity $density
-    puts [format "%s: at most %g%% cells over %.1f x %.1f um" $name $density [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
-}
+density_blockages [list \
+    pocket $corridor_west $pocket_bottom $core_urx $core_ury $pocket_max_density \
+    neck $corridor_west $band_top $corridor_east $pocket_bottom $neck_max_density \
+    corridor_south $corridor_west $core_lly $corridor_east $band_bottom $corridor_south_max_density \
+    east_gap $column_east $core_lly $core_urx $pocket_bottom $east_gap_max_density \
+    capture_north $core_llx [microns [[$capture_1 getBBox] yMax]] $band_west $band_top $capture_strip_max_density \
+    capture_south $core_llx $band_bottom $band_west [microns [[$capture_1 getBBox] yMin]] $capture_strip_max_density \
+    north_gap $core_llx [microns [[$table_0 getBBox] yMax]] $corridor_west $core_ury $edge_gap_max_density \
+    south_gap $core_llx $core_lly $corridor_west [microns [[$table_2 getBBox] yMin]] $edge_gap_max_density]
 
 foreach inst [concat $tables $captures] { $inst setPlacementStatus FIRM }
 check_macros [list $table_0 R0 $table_1 R0 $table_2 MX $table_3 MX $table_4 [$table_4 getOrient] \
@@ -76,16 +46,6 @@ check_macros [list $table_0 R0 $table_1 R0 $table_2 MX $table_3 MX $table_4 [$ta
 # pins
 # The north pins sit over the pocket and the test pins over the corridor's south end. On the west
 # edge the measurement channel and adc_clk enter above u_capture_1 and the reference channel below it.
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set found [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
-        if {![llength $found]} { error "no port matches $pattern" }
-        lappend names {*}$found
-    }
-    return $names
-}
-
 set_io_pin_constraint -pin_names [port_names $north_pins] -region [format "top:%.2f-%.2f" \
     [expr {$corridor_west + $pin_edge_keepout}] [expr {$core_urx - $pin_edge_keepout}]]
 set_io_pin_constraint -pin_names [port_names $south_pins] -region [format "bottom:%.2f-%.2f" \
@@ -102,25 +62,7 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 # strap offsets
 # The met5 straps lie over the top-edge supply bars of the column's turned macros: a power strap
 # over the power bar and a ground strap over the ground bar 3.4 um above it.
-proc top_bar {inst net_pin} {
-    set master [$inst getMaster]
-    set width [microns [$master getWidth]]
-    set y [microns [lindex [$inst getLocation] 1]]
-    set centres {}
-    foreach mpin [[$master findMTerm $net_pin] getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] ne "met4"} continue
-            set u [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
-            # R270 takes a master point (u, v) to (v, width - u) from the instance origin, MXR90 to (v, u).
-            switch -- [$inst getOrient] {
-                R270 { lappend centres [expr {$y + $width - $u}] }
-                MXR90 { lappend centres [expr {$y + $u}] }
-                default { error "power grid: [$inst getName] is [$inst getOrient], the grid expects a quarter turn" }
-            }
-        }
-    }
-    return [lindex [lsort -real $centres] end]
-}
+proc top_bar {inst net_pin} { lindex [supply_bars $inst $net_pin] end }
 lassign $met5_strap met5_width met5_pitch
 set power_offset [expr {fmod([top_bar $table_4 vccd1] - $core_lly, $met5_pitch)}]
 set pair_offset [expr {[top_bar $table_4 vssd1] - [top_bar $table_4 vccd1]}]
