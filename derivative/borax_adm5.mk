@@ -16,15 +16,32 @@ ADM5_FLOW_FILES = $(sort $(wildcard $(ADM5_FLOW)/*.tcl))
 # The derivative's make: the same Makefile on its own build folder, design and settings
 ADM5_MAKE = $(MAKE) --no-print-directory DESIGN=$(ADM5) TONES=5 BUILD=$(ADM5_BUILD) DESIGN_JSON=$(ADM5_DESIGN) \
             FLOW_VARIANT=$(ADM5_FLOW)/settings.tcl FLOW_VARIANT_FILES="$(ADM5_FLOW_FILES)" \
-            CHECK_PLAN=$(ADM5_FLOW)/trunk_plan.tcl
+            CHECK_PLAN=$(ADM5_FLOW)/trunk_plan.tcl RELEASE_REPORT_DIR=reports/adm5
 
-.PHONY: adm5 adm5-rtl adm5-design adm5-signoff
+.PHONY: adm5 adm5-rtl adm5-design adm5-signoff adm5-views
 
 adm5: $(ADM5_DESIGN)
 	$(ADM5_MAKE) all
 
 adm5-rtl: $(ADM5_BUILD)/src.done
 adm5-design: $(ADM5_DESIGN)
+
+# Hand-off views, built to GDS and SPEF and then copied into views/ beside the four-tone ones.
+# Its reports go into reports/adm5 with make adm5-release-reports.
+# A corner's SPEF is written with its Liberty by a rule of the Liberty alone, so a SPEF that is
+# missing beside its Liberty would never be rebuilt. That Liberty is removed first to have both made.
+ADM5_RESULTS := $(ADM5_BUILD)/results
+ADM5_LAYOUT  := $(ADM5_RESULTS)/6_final.gds $(foreach corner,$(CORNERS),$(ADM5_RESULTS)/$(ADM5).$(corner).spef)
+
+adm5-views: $(ADM5_DESIGN)
+	@for corner in $(CORNERS); do \
+	    [ -s $(ADM5_RESULTS)/$(ADM5).$$corner.spef ] || rm -f $(ADM5_RESULTS)/$(ADM5).$$corner.lib; \
+	done
+	$(ADM5_MAKE) views
+	@for output in $(ADM5_LAYOUT); do \
+	    [ -s $$output ] || { echo "FAIL: adm5-views did not build $$output"; exit 1; }; \
+	done
+	$(ADM5_MAKE) release-views
 
 # any other target of the flow on the derivative, such as adm5-synth or adm5-place
 adm5-%: $(ADM5_DESIGN) FORCE

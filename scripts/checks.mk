@@ -226,13 +226,15 @@ check-bad-model:
 
 # reports of the layout, committed
 # The reports of the gate arrivals, the clock trees, the gating share and the timing models are
-# kept in reports/ for the layout whose views are in views/. Each is rewritten from a passing
-# check, so a layout that misses a target leaves the committed reports as they were.
-RELEASE_REPORTS := gate_arrival.rpt clock_report.rpt gating_final.rpt timing_model.rpt utilization.rpt
+# kept in reports/ for the layout whose views are in views/, and a derivative's in a folder of
+# its own there. Each is rewritten from a passing check, so a layout that misses a target leaves
+# the committed reports as they were.
+RELEASE_REPORTS    := gate_arrival.rpt clock_report.rpt gating_final.rpt timing_model.rpt utilization.rpt
+RELEASE_REPORT_DIR ?= reports
 
 release-reports: check-gates check-clocks check-gating check-model check-util
-	@mkdir -p reports
-	cp $(addprefix $(CHECK_OUT)/,$(RELEASE_REPORTS)) reports/
+	@mkdir -p $(RELEASE_REPORT_DIR)
+	cp $(addprefix $(CHECK_OUT)/,$(RELEASE_REPORTS)) $(RELEASE_REPORT_DIR)/
 
 # scan shift
 # The chains are traced first, and their lengths go into the testbench's include.
