@@ -198,6 +198,17 @@ signoff: views picture eco-views eco-picture eco-design adm5
 	$(MAKE) --no-print-directory adm5-checks-summary || status=1; \
 	exit $$status
 
+# The README's picture: release 1.1 and the derivative side by side at one scale, from their
+# final GDS files, so it needs both layouts.
+ifeq ($(DESIGN),borax_adm)
+PAIR_PICTURE := doc/layouts.png
+
+.PHONY: picture-pair
+picture-pair: eco-layout adm5-gds
+	python3 scripts/picture_pair.py --layout $(DESIGN)=$(ECO_GDS) --layout $(ADM5)=$(ADM5_BUILD)/results/6_final.gds \
+	    --out $(PAIR_PICTURE)
+endif
+
 # landing checks, the README's test command
 ci:
 	CI_OUT=$(BUILD)/ci scripts/landing_checks.sh
