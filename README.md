@@ -11,24 +11,23 @@ at synthesis, 39,196 placed with scan, tree and repair buffers (taps and fill as
 a die of 1,934.98 by 1,290.24 um. A five-tone derivative, `borax_adm5`, is built from the
 same RTL with seven SRAM macros on a die of 2,106.56 by 1,404.48 um.
 
-![layout](doc/layout.png)
+![borax_adm and borax_adm5 layouts at one scale](doc/layouts.png)
+
+Release 1.1 and `borax_adm5` at one scale, from `make picture-pair`: macros orange,
+cells blue, met5 red.
 
 **Status: release 1.1, not signed off.** Release 1.1 is release 1.0's layout (commit
-9f5da0a) with a functional ECO that stores `CAPTURE.TONE` only by the arming write and
-reads `ID` version 2 (run 19). SIGNOFF OPEN: every check passes but `mutants` (25 of 30
-against 26). RTL freeze holds at commit 781fa61, since `make` applies the ECO's patch to a
-copy. Open in `signoff/pending`: `borax_adm_eco:mutants:all`, `mutant_proofs` (mutant 0's
-module proof undecided), and release 1.0's `CAPTURE.TONE` fault (`borax_adm:*` rows). The
-derivative `borax_adm5` is laid out and signed off as far as its table below says, and not
-released. The [release notes](doc/release_notes.rst) discuss every open point.
+9f5da0a) with a functional ECO (run 19). SIGNOFF OPEN: every check passes but `mutants`
+(25 of 30 against 26). RTL freeze holds at commit 781fa61. `borax_adm5` is laid out and
+not released. Open items stand in `signoff/pending`, and the
+[release notes](doc/release_notes.rst) discuss each.
 
 ## Targets and results
 
-Figures of release 1.1 are from run 19, a clean rebuild of commit 32c2dcd signed off at
-commit af92ea6 (`signoff/borax_adm_eco.toml`); the same layout signed off again at commit
-4b7ac0b with the same verdict (run 26). Figures are the sign-off command's own unless
-marked "project" (the project's scripts, `reports/`). SRAM paths and power are estimates,
-since the SRAM views are typical only.
+Release 1.1's figures are from run 19, a clean rebuild of commit 32c2dcd signed off at
+commit af92ea6 (`signoff/borax_adm_eco.toml`). Figures are the sign-off command's own
+unless marked "project" (`reports/`). SRAM paths and power are estimates, since the SRAM
+views are typical only.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -58,12 +57,8 @@ since the SRAM views are typical only.
 | timing models against flat timing, ports, three corners (project) | within 25 ps | `reports/timing_model.rpt` | 19 | yes |
 | cells | about 38,000 | 34,302 at synthesis of the patched RTL | 19 | - |
 
-The five-tone derivative `borax_adm5` has the same targets. Its figures are from run 26,
-the sign-off of its layout at commit 4b7ac0b (`signoff/borax_adm5.toml`, SIGNOFF OPEN, 28
-passed, open: `mutants`), and the project's checks on the same layout
-(`make adm5-checks-summary`, 9 passed, `check-clocks` failed and listed).
-
-![borax_adm5 layout](doc/layout_adm5.png)
+`borax_adm5` has the same targets. Its figures are from run 26 at commit 4b7ac0b
+(`signoff/borax_adm5.toml`) and `make adm5-checks-summary` on that layout.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -90,9 +85,6 @@ passed, open: `mutants`), and the project's checks on the same layout
 | timing models against flat timing (project) | within 25 ps | within 25 ps | 26 | yes |
 | cells | about 40,000 at synthesis (44,000 planned) | 39,612 at synthesis, 46,709 placed | 22, 26 | - |
 
-Open for `borax_adm5`, in `signoff/pending`: `borax_adm5:mutants:all` (24 of 30) and
-`borax_adm5_check_clocks` (the insertion, after three attempts, run 25).
-
 ## Releases
 
 | Release | Layout | Release commit | Sign-off verdict | Signed off |
@@ -101,14 +93,15 @@ Open for `borax_adm5`, in `signoff/pending`: `borax_adm5:mutants:all` (24 of 30)
 | 1.1 | 1.0's routed database with the ECO, in `build/eco/` | 4951b4b (run 19) | SIGNOFF OPEN, 29 passed, open: `mutants` | no |
 | `borax_adm5` | commit 4b7ac0b, in `build/adm5/`, not released | - | SIGNOFF OPEN, 28 passed, open: `mutants` (run 26) | no |
 
-A release is handed over as `views/` and `reports/` of its release commit. GDS and SPEF
-come from `make views` and `make eco-views`.
+A release is handed over as `views/` and `reports/` of its release commit, with GDS and
+SPEF from `make views` or `make eco-views`. `views/borax_adm5.*` come from
+`make adm5-views`.
 
 ## Building and testing
 
-The project needs the machine's `signoff` command (the sign-off), the synthesis,
-place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
-KLayout, Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
+The project needs the machine's `signoff` command, the synthesis, place-and-route,
+simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout,
+Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
@@ -117,16 +110,10 @@ KLayout, Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make signoff` | `make`, then whole sign-off runs of release 1.0 (`signoff/borax_adm.toml`), the ECO of release 1.1 (`signoff/borax_adm_eco.toml`) and `borax_adm5` (`signoff/borax_adm5.toml`), and the project's own checks on each, with a summary |
 | `make adm5` | the derivative's layout, views and picture in `build/adm5/`; `make adm5-TARGET` runs any flow or check target on it |
 
-`make ci` took 14 minutes on a clean clone of commit 5a31c00 with an empty HOME, on a
-busy machine, with the derivative's function checks and its flow through detailed
-placement added: 15 passed, 3 open, 0 failed. A check whose key stands in
-`signoff/pending` counts as open, not failed, and so does a sign-off run that ends with
-pending items. A whole `make signoff` from a clean clone took 55 minutes for releases 1.0
-and 1.1 before the derivative was added; with it, add about 30 minutes of sign-off and 11
-of its checks (run 26). It ends with `make: *** [Makefile:...: signoff] Error 1`, because
-the listed checks fail (`mutant_proofs`, `borax_adm5_check_clocks`). Each set of project
-checks ends with a summary that names every failing check and whether it is listed.
-Stages keep their checkpoints in `build/` and rerun when the content of their inputs
+`make ci` took 14 minutes on a clean clone of commit 5a31c00: 15 passed, 3 open, 0
+failed. A check listed in `signoff/pending` counts as open. A whole `make signoff` took
+55 minutes from a clean clone before the derivative, which adds about 41 (run 26), and
+ends in `Error 1` while listed checks fail. Stages rerun when the content of their inputs
 changes. The release notes list the other make targets.
 
 ## Documents
