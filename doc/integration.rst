@@ -1,7 +1,8 @@
 Borax-ADM integration notes
 ===========================
 
-Borax-ADM is delivered as one hard block, ``borax_adm``, for the ranging SoC. This page
+Borax-ADM is delivered as one hard block, ``borax_adm``, for the ranging SoC, and its
+five-tone derivative ``borax_adm5`` as another (section Five-tone derivative). This page
 lists what the SoC must provide and what it receives. Ports and registers are in the
 Borax-ADM interface specification.
 
@@ -134,3 +135,117 @@ There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``test_m
 ``scan_en`` at 1. ``test_mode`` also opens every clock gate and bypasses the reset
 synchronizers, so the resets are direct from the pins in test. Chain lengths and order
 are in ``build/results/scan_chains.txt``.
+
+Five-tone derivative
+--------------------
+
+``borax_adm5`` is the same block at five tones, delivered the same way as a hard block
+with seven SRAM macros. It has the four-tone block's ports, bus, record, resets, scan
+and supplies, and the SoC side is the same but for what this section gives. The
+registers, the table and the flag that the fifth tone adds are in the interface
+specification, section Five-tone derivative. The derivative is not released. Its figures
+here are those of the layout that run 26 signed off (SIGNOFF OPEN, open ``mutants``).
+
+==============================  ==============================  ==============================
+Item                            ``borax_adm``                   ``borax_adm5``
+==============================  ==============================  ==============================
+die                             1,934.98 x 1,290.24 um          2,106.56 x 1,404.48 um
+SRAM macros                     six: four tables, two capture   seven: five tables, two
+                                buffers                         capture buffers
+correction tables to load       4 (2,048 words)                 5 (2,560 words)
+``ID``                          0xB0AD0204 (release 1.1)        0xB0AD2005
+met5 straps, each rail          47                              52
+scan chains                     8 of 796 to 797 flops           8 of 909 to 910 flops
+==============================  ==============================  ==============================
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make adm5-views`` builds the derivative's layout to GDS and SPEF in
+``build/adm5/results`` and copies its LEF, Liberty at three corners, final netlist and the
+SDC of both modes into ``views/`` as ``borax_adm5.*``, beside the four-tone views. They
+are made by the same scripts as the four-tone views and read the same way. Sign-off does
+not compare a rebuild with them, since the derivative has no frozen release.
+``make adm5-release-reports`` writes the project's reports of its layout into
+``reports/adm5/`` from passing checks only, so it writes none while the adc_clk insertion
+misses its target (section Clocks below).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 3:2, as in the four-tone block. The four tables keep their two rows in
+the west part, the fifth table and ``u_capture_0`` stand in a column at the east edge,
+and ``u_capture_1`` sits at the west end of the band. So the converter pins are split
+around ``u_capture_1`` (coordinates from the die's lower left corner, to the nearest um):
+
+===========================================  ======  ====================  ===========
+Ports                                        Edge    Stretch (um)          Layers
+===========================================  ======  ====================  ===========
+``adc_meas``, ``adc_clk``, ``adc_rst_n``     west    y 917 to 937, above   met3
+                                                     ``u_capture_1``
+``adc_ref``                                  west    y 490 to 505, below   met3
+                                                     ``u_capture_1``
+``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``,     north   x 1,434 to 2,094,     met2, met4
+``res_*``, ``ts_clk``, ``ts_rst_n``,                 over the pocket
+``ts_sync``, ``irq``
+``scan_in``, ``scan_out``, ``scan_en``,      south   x 1,434 to 1,637      met2, met4
+``test_mode``
+===========================================  ======  ====================  ===========
+
+Both west groups lie within the band, which spans y 452 to 950. The SoC must bring the
+reference channel to the lower group, some 410 um below the measurement channel and
+adc_clk. The abstract (``borax_adm5.lef``) gives each pin's exact shape.
+
+Clocks
+~~~~~~
+
+The clocks are those of the four-tone block, with the same relations between them, and
+the same rules for the SoC. The difference is the insertion. The table region's tree
+reaches SRAM clock pins across the whole die and comes out 2.1 to 2.4 ns deep, so the
+adc_clk insertion misses its target at ``u_table_2``'s ``clk0``, which stays open in
+``signoff/pending``. The common insertion is aimed at 3.85 ns, where the tables' late
+sinks are, so the rest of the die is delayed to them:
+
+==========================================  ==================  ==================
+Figure (ss_100C_1v60, run 26)               ``borax_adm5``      Limit
+==========================================  ==================  ==================
+adc_clk insertion, latest sink              4.130 ns            3.5 ns
+adc_clk earliest sink                       3.715 ns
+adc_clk skew, SRAM pins and regions         0.415 ns            0.6 ns
+cfg_clk against adc_clk, worst crossing     +0.135 ns           within 0.5 ns
+==========================================  ==================  ==================
+
+The SoC must balance its cfg_clk and ts_clk trees to this later mean arrival, about
+0.65 ns later than the four-tone block's, because the port budgets count from it. The
+ts_clk tree inside the block is aimed 0.15 ns later than adc_clk, for the hold of the
+timestamp's Gray-code bits in shift mode, where one test clock drives all three pins.
+
+SRAM estimates
+~~~~~~~~~~~~~~
+
+As in the four-tone block, the SRAM views are typical only. Every path figure into or
+out of the seven macros in the timing models rests on them, as do the power and the
+static drop, so these are estimates. The fifth table's ``dout1`` half-cycle paths have +2.91 ns of
+setup slack at ss (the flow's extraction, on run 25's layout).
+
+Power
+~~~~~
+
+The supplies are ``VDD`` and ``VSS``. Their met5 straps run east-west across the block
+and must be fed at their west and east ends, as in the four-tone block. Run 26 gives
+these figures:
+
+==========================================  ==================  ==================
+Figure (run 26)                             ``borax_adm5``      Limit
+==========================================  ==================  ==================
+power over the workload, tt_025C_1v80       75.7 mW
+static drop, VDD and VSS, SRAMs at 4 mW     0.32%, 0.32%        3%
+==========================================  ==================  ==================
+
+The SoC grid may therefore take up to 2.68% of the 3% budget up to the feed points.
+
+Firmware start-up
+~~~~~~~~~~~~~~~~~
+
+Firmware must write all five tables, the fifth at 0x4000 to 0x47FF, before it sets
+``RUN``. It can tell the derivative from the four-tone block by ``ID``.
