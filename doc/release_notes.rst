@@ -246,10 +246,11 @@ Five-tone derivative
 
 The derivative ``borax_adm5`` is built from release 1.1's RTL at five tones, with a patch of
 its own for its top's name and ``ID`` (0xB0AD2005), and laid out in ``build/adm5`` by ``make
-adm5`` with the settings of ``flow/borax_adm5/``. It has not been released: its views are
-built but not committed, and its die-area goal joins its locked limits from the cell area
-that run 26 measured. Its sign-off (run 26) is SIGNOFF OPEN, 28 passed, with two items open
-in ``signoff/pending``:
+adm5`` with the settings of ``flow/borax_adm5/``. It has not been released. Its views of
+run 26's layout are committed in ``views/`` as ``borax_adm5.*``. Its reports are not,
+because its clock check fails. Its die-area goal joins its locked limits from the cell
+area that run 26 measured. Its sign-off (run 26) is SIGNOFF OPEN, 28 passed, with two
+items open in ``signoff/pending``:
 
 * ``borax_adm5:mutants:all``: the all-modules draw catches 24 of 30 against 26. Five
   survivors are those of the four-tone draw. The sixth, a missing reset of the tone-4
@@ -261,6 +262,18 @@ in ``signoff/pending``:
 
 The records are runs 22 (first synthesis, 39,612 cells), 23 (floorplan and global
 routes), 24 (first full pass), 25 (clock closure) and 26 (sign-off).
+
+=================================================  ==========================================
+Command                                            What it does
+=================================================  ==========================================
+``make adm5-views``                                the derivative's layout to GDS and SPEF in
+                                                   ``build/adm5/``, its views copied into
+                                                   ``views/``
+``make adm5-release-reports``                      its five checks, and their reports copied
+                                                   into ``reports/adm5/`` once all pass
+``make picture-pair``                              the README's picture of release 1.1 and
+                                                   the derivative, from both final layouts
+=================================================  ==========================================
 
 Weak points of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
