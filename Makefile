@@ -51,10 +51,11 @@ DETAIL    := $(RESULTS)/3_detail.odb
 .PHONY: all synth floorplan global place synth-report check-floorplan check-floorplan-wrong-setting clean FORCE signoff
 
 # Every result from committed files: the layout to GDS, the hand-off views and the picture, the
-# ECO of release 1.1 with its views, the five-tone derivative, and the synthesis report and the
+# ECO of release 1.1 with its views, the five-tone derivative, the README's picture of both layouts,
+# and the synthesis report and the
 # floorplan check. A derivative's own make builds its layout alone.
 ifeq ($(DESIGN),borax_adm)
-RELEASE_TARGETS := eco-views eco-picture eco-design adm5
+RELEASE_TARGETS := eco-views eco-picture eco-design adm5 picture-pair
 endif
 
 all: views picture $(RELEASE_TARGETS)
@@ -188,7 +189,7 @@ mutant-proofs-bad:
 # Release 1.0's layout is signed off with its RTL, and the ECO of release 1.1 with the patched RTL.
 # The derivative borax_adm5 is signed off with its own configuration. Each set of project checks
 # ends with a summary that names every failure and whether signoff/pending lists it.
-signoff: views picture eco-views eco-picture eco-design adm5
+signoff: views picture eco-views eco-picture eco-design adm5 picture-pair
 	signoff run signoff/borax_adm.toml --out $(BUILD)/signoff/release_1_0; \
 	status=$$?; \
 	signoff run signoff/borax_adm_eco.toml --out $(BUILD)/signoff/release_1_1 || status=1; \
