@@ -51,9 +51,8 @@ DETAIL    := $(RESULTS)/3_detail.odb
 .PHONY: all synth floorplan global place synth-report check-floorplan check-floorplan-wrong-setting clean FORCE signoff
 
 # Every result from committed files: the layout to GDS, the hand-off views and the picture, the
-# ECO of release 1.1 with its views, the five-tone derivative, the README's picture of both layouts,
-# and the synthesis report and the
-# floorplan check. A derivative's own make builds its layout alone.
+# ECO of release 1.1 with its views, the five-tone derivative, the README's picture of both
+# layouts, and the synthesis report and the floorplan check. A derivative's own make builds its layout alone.
 ifeq ($(DESIGN),borax_adm)
 RELEASE_TARGETS := eco-views eco-picture eco-design adm5 picture-pair
 endif
