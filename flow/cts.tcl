@@ -317,7 +317,7 @@ if {[info exists trunk_express]} {
         if {![dict exists $gates $gate]} { error "trunk plan: express gate $gate is not in the plan" }
         set clk [[dict get $gates $gate] findITerm CLK]
         set gate_x [lindex [center_of $clk] 0]
-        set count [expr {max(2, int(ceil(($gate_x - $root_x) / $express_stretch)))}]
+        set count [expr {max(1, int(ceil(($gate_x - $root_x) / $express_stretch)))}]
         set step [expr {($gate_x - $root_x) / $count}]
         set net $root
         set flip 0
@@ -334,8 +334,10 @@ if {[info exists trunk_express]} {
             set flip [expr {1 - $flip}]
         }
         $clk connect $net
-        dict set inverted $net $flip
-        lappend trunk_nets $net
+        if {$net ne $root} {
+            dict set inverted $net $flip
+            lappend trunk_nets $net
+        }
     }
 }
 
