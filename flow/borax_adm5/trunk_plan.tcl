@@ -23,10 +23,11 @@ set gate_clones {
 
 # The trunk's clkinv_16 stages take 0.2 to 0.27 ns each whatever their length, because the taps
 # on each stretch load them, while 450 um of met4 adds under 5 ps. So the gates east of 0.55 of
-# the core width get lines of their own from the root, an inverter every 700 um and no other load,
-# and every line starts at an inverter beside the root, so that the root drives short stubs.
+# the core width get lines of their own, each a single clkinv_16 beside the root that drives the
+# way to its gate's tap with no other load (an express stretch longer than the core). Every line
+# and gate that the root feeds starts at such an inverter, so that the root drives short stubs.
 set trunk_express {u_cg_post u_cg_table_east u_cg_capture u_cg_host}
-set express_stretch 700.0
+set express_stretch 2500.0
 set trunk_root_heads 1
 
 # Region latencies are those of the tree below each gate on the placed design (runs, record 27).
