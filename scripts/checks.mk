@@ -407,9 +407,30 @@ mutant-proofs-eco:
 	@[ -d $(ECO_SRC)/rtl ] || { echo "FAIL: mutant-proofs-eco cannot run, $(ECO_SRC)/rtl is missing"; exit 1; }
 	python3 tests/mutants/prove_survivors.py --rtl-root $(ECO_SRC) --out $(ECO_BUILD)/mutant_proofs
 
+# The derivative adds the proofs of its own survivors, and their bad inputs, to the shared list.
+# Both results go beside its design description, which the derivative's own make also names.
+ADM5_PROOFS     = $(dir $(ADM5_DESIGN))mutant_proofs
+ADM5_PROOFS_BAD = $(dir $(ADM5_DESIGN))mutant_proofs_bad
+
+.PHONY: mutant-proofs-adm5-bad
 mutant-proofs-adm5:
 	@for input in $(ADM5_SRC)/rtl $(ADM5_DESIGN); do \
 	    [ -e $$input ] || { echo "FAIL: mutant-proofs-adm5 cannot run, $$input is missing"; exit 1; }; \
 	done
 	python3 tests/mutants/prove_survivors.py --rtl-root $(ADM5_SRC) --design $(ADM5_DESIGN) \
-	    --out $(BUILD)/adm5/mutant_proofs
+	    --mutants tests/mutants/survivors.json --mutants tests/mutants/survivors_adm5.json --out $(ADM5_PROOFS)
+
+mutant-proofs-adm5-bad:
+	@for input in $(ADM5_SRC)/rtl $(ADM5_DESIGN); do \
+	    [ -e $$input ] || { echo "FAIL: mutant-proofs-adm5-bad cannot run, $$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $(ADM5_PROOFS_BAD)
+	@if python3 tests/mutants/prove_survivors.py --rtl-root $(ADM5_SRC) --design $(ADM5_DESIGN) \
+	    --mutants tests/cases/bad/mutant_visible_adm5.json --out $(ADM5_PROOFS_BAD) > $(ADM5_PROOFS_BAD)/run.log 2>&1; then \
+	    cat $(ADM5_PROOFS_BAD)/run.log; echo "FAIL: the mutant proof passed its bad input"; exit 1; \
+	fi
+	@for found in 'FAIL mutant 9 in demod_hold_path: different' 'FAIL mutant 9 in post_hold_path: different'; do \
+	    grep -q "$$found" $(ADM5_PROOFS_BAD)/run.log || \
+	    { cat $(ADM5_PROOFS_BAD)/run.log; echo "FAIL: the mutant proof failed a bad input without a difference"; exit 1; }; \
+	done
+	@echo "PASS: the mutant proof finds both of the derivative's bad inputs different"

@@ -144,7 +144,9 @@ def prove(entry, files, out, seconds, rtl_root):
     proof_log = os.path.join(folder, "dprove.log")
     start = time.monotonic()
     try:
-        result = subprocess.run(["yosys-abc", "-c", f"read {aiger}; dprove"], capture_output=True,
+        # dprove ends with a property directed search of 60 s unless the entry gives more
+        command = f"read {aiger}; dprove -T {entry['pdr_seconds']}" if "pdr_seconds" in entry else f"read {aiger}; dprove"
+        result = subprocess.run(["yosys-abc", "-c", command], capture_output=True,
                                 text=True, timeout=seconds, env=env, cwd=folder)
         text = result.stdout + result.stderr
     except subprocess.TimeoutExpired:
@@ -163,7 +165,8 @@ def prove(entry, files, out, seconds, rtl_root):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--mutants", default=os.path.join(ROOT, "tests", "mutants", "survivors.json"))
+    parser.add_argument("--mutants", action="append",
+                        help="list of mutants and their edits, once for each list; default tests/mutants/survivors.json")
     parser.add_argument("--out", required=True)
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
     parser.add_argument("--seconds", type=int, default=600)
@@ -194,10 +197,13 @@ def main():
         if missing:
             fail(f"the proofs cannot run, {args.rtl_root} lacks {' '.join(missing)}")
         print(f"rtl/ read from {args.rtl_root}")
-    with open(args.mutants) as handle:
-        entries = json.load(handle)
-    if not entries:
-        fail(f"{args.mutants} lists no mutant")
+    entries = []
+    for path in args.mutants or [os.path.join(ROOT, "tests", "mutants", "survivors.json")]:
+        with open(path) as handle:
+            listed = json.load(handle)
+        if not listed:
+            fail(f"{path} lists no mutant")
+        entries += listed
 
     out = os.path.realpath(args.out)
     failures = 0
