@@ -69,14 +69,16 @@ $(ADM5_DESIGN): $(ADM5_BUILD)/src.done design.json derivative/$(ADM5).json deriv
 	    bench = dict(d["bench"], **o.pop("bench", {})); d.update(o); d["bench"] = bench; \
 	    json.dump(d, open("$@", "w"), indent=1)'
 
-# the project's checks on the derivative's layout, one by one, with a summary that names each
-# failure and whether signoff/pending lists it under borax_adm5_ and the target's name
+# the project's checks on the derivative's layout and the survivor proofs on its RTL, one by one,
+# with a summary that names each failure and whether signoff/pending lists it under borax_adm5_
+# and the target's name
 ADM5_CHECKS := check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist \
-               check-util equivalence-final equivalence-final-bad
+               check-util equivalence-final equivalence-final-bad mutant-proofs-adm5-bad mutant-proofs-adm5
 
 .PHONY: adm5-checks-summary
 adm5-checks-summary: $(ADM5_DESIGN)
 	python3 scripts/check_summary.py --logs $(ADM5_BUILD)/checks/summary --key-prefix borax_adm5_ \
 	    --make-arg DESIGN=$(ADM5) --make-arg TONES=5 --make-arg BUILD=$(ADM5_BUILD) --make-arg DESIGN_JSON=$(ADM5_DESIGN) \
+	    --make-arg ADM5_SRC=$(ADM5_SRC) --make-arg ADM5_DESIGN=$(ADM5_DESIGN) \
 	    --make-arg FLOW_VARIANT=$(ADM5_FLOW)/settings.tcl --make-arg "FLOW_VARIANT_FILES=$(ADM5_FLOW_FILES)" \
 	    --make-arg CHECK_PLAN=$(ADM5_FLOW)/trunk_plan.tcl $(ADM5_CHECKS)

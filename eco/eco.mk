@@ -104,14 +104,18 @@ $(ECO_RESULTS)/$(DESIGN).func.sdc $(ECO_RESULTS)/$(DESIGN).shift.sdc: $(ECO_RESU
 	$(ECO_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(PNR_RUN) flow/views.tcl \
 	    > $(ECO_LOGS)/9_view_$*_sdc.log 2>&1 || { tail -20 $(ECO_LOGS)/9_view_$*_sdc.log; exit 1; }
 
-# the project's own checks on the ECO's layout, and the equivalence of its final netlist
-ECO_CHECKS := check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist check-util
+# the project's own checks on the ECO's layout and the survivor proofs on its patched RTL, with a
+# summary that names each failure and whether signoff/pending lists it under borax_adm_eco_, then
+# the equivalence of its final netlist
+ECO_CHECKS := check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist check-util \
+              mutant-proofs-eco
 
 .PHONY: eco-checks eco-release-views eco-release-reports
 eco-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory -k RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHECK_OUT=$(ECO_BUILD)/checks \
-	    CHECK_RTL="$(ECO_RTL)" $(ECO_CHECKS) || status=1; \
+	python3 scripts/check_summary.py --logs $(ECO_BUILD)/checks/summary --key-prefix borax_adm_eco_ \
+	    --make-arg RESULTS=$(ECO_RESULTS) --make-arg REPORTS=$(ECO_REPORTS) --make-arg CHECK_OUT=$(ECO_BUILD)/checks \
+	    --make-arg "CHECK_RTL=$(ECO_RTL)" $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k equivalence-eco equivalence-eco-bad check-eco-except check-bad-eco-except || status=1; \
 	exit $$status
 

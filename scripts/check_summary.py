@@ -13,6 +13,8 @@ ROOT = os.path.realpath(os.path.join(os.path.dirname(__file__), ".."))
 # A failing target whose key has no row is an unlisted failure.
 PENDING_KEYS = {
     "mutant-proofs": "mutant_proofs",
+    "mutant-proofs-eco": "mutant_proofs",
+    "mutant-proofs-adm5": "mutant_proofs",
 }
 
 
