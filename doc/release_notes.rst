@@ -291,6 +291,10 @@ Weak points of the derivative
   outline: 1.14 to 1.16 of the scan netlist's area gave 48.99% to 46.74%.
 * The fifth tone's frequency is not specified; the cases run it at 38.3 MHz, half the
   wavelength of tone 3.
-* ``make mutant-proofs-adm5`` is in no check list, and no proof covers survivor 9.
+* Survivor 9 is proved in one half only (run 27): ``demod_hold_path`` shows the tone-4 sums
+  equal outside each interval from an adc_clk reset to the next start of post-processing,
+  and ``post_hold_path``, which must show that post-processing never uses them inside it,
+  gets no verdict. ``make mutant-proofs-adm5`` and its bad inputs now run in
+  ``make adm5-checks-summary``, and ``make mutant-proofs-eco`` in ``make eco-checks``.
 * The whole ``make signoff`` was not run in one go with the derivative added; its parts
   were run one by one at commit 4b7ac0b.
