@@ -170,7 +170,7 @@ set expected_sram_pins [expr {2 * [llength $srams]}]
 proc enable_flop_of {pin} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set cell [$driver instance]
-        if {[regexp {__(buf|inv)_\d+$} [get_property $cell ref_name]]} {
+        if {[regexp {__(clk)?(buf|inv)_\d+$} [get_property $cell ref_name]]} {
             set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
             if {[llength $input] == 1} { return [enable_flop_of [lindex $input 0]] }
             return ""
