@@ -30,7 +30,7 @@ set trunk_express {u_cg_post u_cg_table_east u_cg_capture u_cg_host}
 set express_stretch 2500.0
 set trunk_root_heads 1
 
-# Region latencies are those of the tree below each gate on the placed design (runs, record 27).
+# Region latencies are those of the tree below each gate on the placed design (runs, record 28).
 # gate            core width share  band offset  region latency  target arrival
 set trunk_plan {
     u_cg_demod        0.36            0.0          1.65            1.60
