@@ -143,8 +143,8 @@ Five-tone derivative
 with seven SRAM macros. It has the four-tone block's ports, bus, record, resets, scan
 and supplies, and the SoC side is the same but for what this section gives. The
 registers, the table and the flag that the fifth tone adds are in the interface
-specification, section Five-tone derivative. The derivative is not released. Its figures
-here are those of the layout that run 26 signed off (SIGNOFF OPEN, open ``mutants``).
+specification, section Five-tone derivative. The derivative is not released. Its clock
+figures here are those of run 28's layout, and its power figures those of run 26.
 
 ==============================  ==============================  ==============================
 Item                            ``borax_adm``                   ``borax_adm5``
@@ -167,8 +167,7 @@ SDC of both modes into ``views/`` as ``borax_adm5.*``, beside the four-tone view
 are made by the same scripts as the four-tone views and read the same way. Sign-off does
 not compare a rebuild with them, since the derivative has no frozen release.
 ``make adm5-release-reports`` writes the project's reports of its layout into
-``reports/adm5/`` from passing checks only, so it writes none while the adc_clk insertion
-misses its target (section Clocks below).
+``reports/adm5/`` from passing checks only.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -200,23 +199,23 @@ Clocks
 ~~~~~~
 
 The clocks are those of the four-tone block, with the same relations between them, and
-the same rules for the SoC. The difference is the insertion. The table region's tree
-reaches SRAM clock pins across the whole die and comes out 2.1 to 2.4 ns deep, so the
-adc_clk insertion misses its target at ``u_table_2``'s ``clk0``, which stays open in
-``signoff/pending``. The common insertion is aimed at 3.85 ns, where the tables' late
-sinks are, so the rest of the die is delayed to them:
+the same rules for the SoC. Inside the block the table gate is split into three regional
+gates by where the table clock pins are (``u_cg_table_west`` beside the adc_clk pin,
+``u_cg_table`` at the channel between the tables, ``u_cg_table_east`` by the corridor),
+and the gates in the east half get clock lines of their own from the root (trunk plan,
+section Five-tone derivative). Every branch is aimed at 3.25 ns:
 
 ==========================================  ==================  ==================
-Figure (ss_100C_1v60, run 26)               ``borax_adm5``      Limit
+Figure (ss_100C_1v60, run 28)               ``borax_adm5``      Limit
 ==========================================  ==================  ==================
-adc_clk insertion, latest sink              4.130 ns            3.5 ns
-adc_clk earliest sink                       3.715 ns
-adc_clk skew, SRAM pins and regions         0.415 ns            0.6 ns
-cfg_clk against adc_clk, worst crossing     +0.135 ns           within 0.5 ns
+adc_clk insertion, latest sink              3.464 ns            3.5 ns
+adc_clk earliest sink                       3.014 ns
+adc_clk skew, SRAM pins and regions         0.450 ns            0.6 ns
+cfg_clk against adc_clk, worst crossing     -0.259 ns           within 0.5 ns
 ==========================================  ==================  ==================
 
-The SoC must balance its cfg_clk and ts_clk trees to this later mean arrival, about
-0.65 ns later than the four-tone block's, because the port budgets count from it. The
+The SoC must balance its cfg_clk and ts_clk trees to this mean arrival, about 0.05 ns
+later than the four-tone block's, because the port budgets count from it. The
 ts_clk tree inside the block is aimed 0.15 ns later than adc_clk, for the hold of the
 timestamp's Gray-code bits in shift mode, where one test clock drives all three pins.
 

@@ -102,43 +102,43 @@ Five-tone derivative
 ``borax_adm5`` has its own plan in ``flow/borax_adm5/trunk_plan.tcl``, read in place of
 ``flow/trunk_plan.tcl``. Its core is 2,086.1 um wide and the band 498.6 um tall between
 the table rows. ``u_capture_1`` stands at the band's west end, so the adc_clk pin sits on
-the west edge above it, and the trunk's first inverter stands at the macro's east edge on
-the band's centre line. From there the trunk runs east to the corridor as in the
-four-tone block.
+the west edge above it. Every branch aims at 3.25 ns, and the clock stage stops when its
+latest sink, SRAM pins at their later edge, comes out after 3.5 ns.
+
+The table gate is split by where its ten SRAM clock pins are. One gate at 0.52 of the core
+width had to reach back 1.3 mm west to the west tables' ``clk0``, and its region came out
+2.2 to 2.3 ns deep (runs 24 to 26). A netlist step in the floorplan stage
+(``flow/gate_clones.tcl``) makes two clones of ``u_cg_table`` on its enable, clock and
+test-mode nets and moves the named SRAM pins to them. The registers of the table region go
+to the nearest of the three at the tree stage. The one enable flop drives all three, with
+7.3 ns of setup slack to the far clones.
 
 ==================  ===============  ===========  ==============  ==============
 Gate                x (core width)   y (band)     Region latency  Target arrival
 ==================  ===============  ===========  ==============  ==============
-``u_cg_demod``      0.36             centre       2.00 ns         1.85 ns
-``u_cg_table``      0.52             centre       2.25 ns         1.60 ns
-``u_cg_capture``    0.58             -60 um       1.75 ns         2.10 ns
-``u_cg_post``       0.62             centre       1.85 ns         2.00 ns
-``u_cg_host``       0.74             +100 um      1.35 ns         2.50 ns
+``u_cg_table_west`` 0.005            +223 um      1.05 ns         2.20 ns
+``u_cg_table``      0.344            centre       1.60 ns         1.65 ns
+``u_cg_demod``      0.36             centre       1.65 ns         1.60 ns
+``u_cg_capture``    0.58             -60 um       1.55 ns         1.70 ns
+``u_cg_post``       0.62             centre       1.55 ns         1.70 ns
+``u_cg_table_east`` 0.731            centre       1.45 ns         1.80 ns
+``u_cg_host``       0.74             +100 um      1.35 ns         1.90 ns
 ==================  ===============  ===========  ==============  ==============
 
-The gate locations are those of the first plan, written before the first placement. That
-plan took the four-tone region latencies and an insertion of 3.2 ns. The first tree
-(run 24) measured 1.8 to 2.0 ns below the demodulator gate, 1.7 to 1.85 below
-post-processing, 2.2 to 2.3 below the tables, 1.55 to 1.75 below the capture gate and 1.3
-to 1.35 below the host gate, and the trunk reached the gates no earlier than 1.45 ns. The
-gates were held late by delay cells to their planned arrivals, so the insertion came out
-at 3.948 ns with 0.908 ns of skew. The revised plan above takes the measured latencies and
-aims the common insertion at 3.85 ns, where the tables' late sinks are, so that the skew
-stays within 0.6 ns.
+``u_cg_table_west`` takes ``clk0`` of ``u_table_0`` and ``u_table_2``, beside the adc_clk
+pin, and stands in the strip above ``u_capture_1``. ``u_cg_table`` keeps the four pins round
+the channel between the west and east tables. ``u_cg_table_east`` takes the tables' far
+``clk1`` pins by the corridor and both pins of ``u_table_4``.
 
-The far SRAM clock pins are estimated from their wire from the adc_clk pin: about 1.1 mm
-along the trunk to ``u_cg_table`` and then up to 1.2 mm to the pins. ``u_table_4``'s
-``clk1``, turned to face the trunk, lies about 2.3 mm from the pin, the west tables'
-``clk0`` about 2.4 mm (1.1 mm out to the gate and 1.3 mm back west), and ``u_table_3``'s
-``clk1`` about 2.0 mm. At 0.19 to 0.32 ns a millimetre for the wire and about 0.3 ns for
-each of the root buffer, the gate and the leaf stage, that is 1.3 to 1.7 ns beyond a
-1.45 ns gate, which the first tree exceeded: its table region came out 2.2 to 2.3 ns deep,
-because the tree builder's branch points fell over the macros and legalizing moved them
-into the channels and edge gaps. This estimate was written after the first tree, not
-before placement.
+The trunk's clkinv_16 stages take 0.2 to 0.27 ns each, and up to 0.65 ns where one carried
+eight taps, while 450 um of met4 adds under 5 ps. So the four gates east of 0.55 of the core
+width each get one clkinv_16 beside the root that drives the whole way to the gate's tap.
+The other lines from the root start at such an inverter too, and the rest of the trunk
+keeps its 450 um stretches. The region latencies above are those of the placed tree
+(run 28).
 
-Built figures of ``borax_adm5`` (run 26; slow corner, extracted parasitics): insertion
-4.130 ns at ``u_table_2``'s ``clk0`` (limit 3.5 ns, missed and listed in
-``signoff/pending``), skew 0.415 ns (limit 0.6 ns), every gate within 0.3 ns of its target
-(worst ``u_cg_demod``, +0.161 ns), and the worst cfg_clk crossing pair +0.135 ns apart
-(limit 0.5 ns). The attempts to shorten the table region's tree are in run 25.
+Built figures of ``borax_adm5`` (run 28; slow corner, extracted parasitics): insertion
+3.464 ns at a demodulator register (limit 3.5 ns), skew 0.450 ns (limit 0.6 ns), every
+gate within 0.3 ns of its target (worst ``u_cg_capture``, -0.194 ns), and the worst
+cfg_clk crossing pair -0.259 ns apart (limit 0.5 ns). The twelve tries that led there, and
+the three earlier attempts of run 25, are in the run records.
