@@ -19,7 +19,9 @@ cells blue, met5 red.
 **Status: release 1.1, not signed off.** Release 1.1 is release 1.0's layout (commit
 9f5da0a) with a functional ECO (run 19). SIGNOFF OPEN: every check passes but `mutants`
 (25 of 30 against 26). RTL freeze holds at commit 781fa61. `borax_adm5` is laid out and
-not released. Open items stand in `signoff/pending`, and the
+not released: its adc_clk insertion now meets 3.5 ns with the table gate split in three
+(run 28), but one setup path, one clock leaf's slew and one scan-enable net's slew fail
+sign-off on that layout, and release 2.0 has not been rebuilt or declared. Open items stand in `signoff/pending`, and the
 [release notes](doc/release_notes.rst) discuss each.
 
 ## Targets and results
@@ -57,33 +59,35 @@ views are typical only.
 | timing models against flat timing, ports, three corners (project) | within 25 ps | `reports/timing_model.rpt` | 19 | yes |
 | cells | about 38,000 | 34,302 at synthesis of the patched RTL | 19 | - |
 
-`borax_adm5` has the same targets. Its figures are from run 26 at commit 4b7ac0b
-(`signoff/borax_adm5.toml`) and `make adm5-checks-summary` on that layout.
+`borax_adm5` has the same targets. Its figures are from run 28, the sign-off of the
+layout of commit 7d37b25 with the table clock redesigned (`build/signoff/adm5_s7`), and
+the project's checks on that layout. Figures marked 26 are run 26's layout at 4b7ac0b.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| setup slack, func and shift, ss | >= 0 | +0.955 ns, +2.430 ns | 26 | yes |
-| hold slack, func and shift, ff | >= 0 | +0.092 ns, +0.080 ns | 26 | yes |
-| port budgets | as limits | sdc, clocks checks pass | 26 | yes |
-| adc_clk insertion (project) | <= 3.5 ns | 4.130 ns at `u_table_2` `clk0` | 26 | no |
-| adc_clk skew (project) | <= 0.6 ns | 0.415 ns | 26 | yes |
-| cfg_clk against adc_clk (project) | within 0.5 ns | +0.135 ns worst | 26 | yes |
-| each regional gate against its plan (project) | within 0.3 ns | +0.161 ns worst, at `u_cg_demod` | 26 | yes |
-| flops behind clock gates, routed (project) | >= 85% | 91.9% | 26 | yes |
-| utilization, routed (project) | 48% | 47.98% | 26 | yes |
-| 3:2 outline, die area | goal from this run | 2,106.56 x 1,404.48 um, 2,958,621 um2 | 26 | - |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.32% | 26 | yes |
+| setup slack, func and shift, ss | >= 0 | -0.078 ns (2 endpoints), +2.616 ns | 28 | no |
+| hold slack, func and shift, ff | >= 0 | +0.084 ns, +0.019 ns | 28 | yes |
+| port budgets | as limits | sdc, constrained checks pass | 28 | yes |
+| adc_clk insertion (project) | <= 3.5 ns | 3.464 ns at a demodulator register | 28 | yes |
+| adc_clk skew (project) | <= 0.6 ns | 0.450 ns | 28 | yes |
+| clock slew at registers, tt | <= 150 ps | 151.02 ps at 7 pins | 28 | no |
+| cfg_clk against adc_clk (project) | within 0.5 ns | -0.259 ns worst | 28 | yes |
+| each regional gate against its plan, 7 gates (project) | within 0.3 ns | -0.194 ns worst, at `u_cg_capture` | 28 | yes |
+| flops behind clock gates, routed (project) | >= 85% | 91.9% | 28 | yes |
+| utilization, routed (project) | 48% | 47.98% | 28 | yes |
+| 3:2 outline, die area goal | <= 2,990,000 um2 | 2,106.56 x 1,404.48 um, 2,958,621 um2 | 28 | yes |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | ir passes (28); 0.32% in run 26 | 28 | yes |
 | record latency from window end | <= 150 cycles a tone | 84.8 | 26 | yes |
-| sync pulse to window start | <= 6 adc_clk edges | bench `align` passes | 26 | yes |
-| slew, capacitance, fanout | Liberty and SDC | electrical passes | 26 | yes |
-| DRC, LVS, routing, antennas | clean, none | 0 markers, clean, 0, 0 | 26 | yes |
-| final netlist equal to the RTL (project) | proved | proved, bad input found different | 26 | yes |
+| sync pulse to window start | <= 6 adc_clk edges | bench `align` passes | 28 | yes |
+| slew, capacitance, fanout | Liberty and SDC | 14 SCE pins at 1.789 ns against 1.5 | 28 | no |
+| DRC, LVS, routing, antennas | clean, none | LVS, routing, antenna pass | 28 | yes |
+| final netlist equal to the RTL | proved | sign-off's equiv passes; the project's proof gives no verdict | 28 | no |
 | scan, shift through each chain (project) | pass | 8 chains of 909-910 flops | 26 | yes |
 | no control output unknown after reset (project) | pass | RTL and final netlist | 26 | yes |
-| coverage, lines and branches | >= 90% | 97.7%, 96.8% | 26 | yes |
+| coverage, lines and branches | >= 90% | coverage passes | 28 | yes |
 | mutants, all and control | 26 of 30, 14 of 20 | 24, 15 | 26 | no |
 | timing models against flat timing (project) | within 25 ps | within 25 ps | 26 | yes |
-| cells | about 40,000 at synthesis (44,000 planned) | 39,612 at synthesis, 46,709 placed | 22, 26 | - |
+| cells | about 40,000 at synthesis (44,000 planned) | 39,612 at synthesis, 39,348 in the design check | 22, 28 | - |
 
 ## Releases
 
@@ -91,7 +95,7 @@ views are typical only.
 |---|---|---|---|---|
 | 1.0 | commit 9f5da0a, run 17's clean rebuild | 7476e87 (run 18) | SIGNOFF OPEN, 30 passed, open: `mutants` | no |
 | 1.1 | 1.0's routed database with the ECO, in `build/eco/` | 4951b4b (run 19) | SIGNOFF OPEN, 29 passed, open: `mutants` | no |
-| `borax_adm5` | commit 4b7ac0b, in `build/adm5/`, not released | - | SIGNOFF OPEN, 28 passed, open: `mutants` (run 26) | no |
+| `borax_adm5` | commit 7d37b25, in `build/adm5/`, not released | - | FAIL in `slack`, `electrical`, `clocks`, open: `mutants` (run 28) | no |
 
 A release is handed over as `views/` and `reports/` of its release commit, with GDS and
 SPEF from `make views` or `make eco-views`. `views/borax_adm5.*` come from
