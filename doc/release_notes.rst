@@ -246,22 +246,34 @@ Five-tone derivative
 
 The derivative ``borax_adm5`` is built from release 1.1's RTL at five tones, with a patch of
 its own for its top's name and ``ID`` (0xB0AD2005), and laid out in ``build/adm5`` by ``make
-adm5`` with the settings of ``flow/borax_adm5/``. It has not been released. Its views of
-run 26's layout are committed in ``views/`` as ``borax_adm5.*``. Its reports are not,
-because its clock check fails. Its die-area goal joins its locked limits from the cell
-area that run 26 measured. Its sign-off (run 26) is SIGNOFF OPEN, 28 passed, with two
-items open in ``signoff/pending``:
+adm5`` with the settings of ``flow/borax_adm5/``. It has not been released, and release
+2.0 has been neither rebuilt from a clean clone nor declared. Its views of run 28's layout
+(commit 7d37b25) are committed in ``views/`` as ``borax_adm5.*``. Its reports are not,
+because ``make adm5-release-reports`` copies them only when all its checks pass. Its
+die-area goal of at most 2,990,000 um2 is in its locked limits, and run 28 meets it.
+
+Run 28 split the table gate into three by where the table clock pins are and gave the
+gates in the east half clock lines of their own, so the adc_clk insertion now meets
+3.5 ns at 3.464 ns with 0.450 ns of skew. Its sign-off ended SIGNOFF FAIL, 25 passed.
+These items stand open in ``signoff/pending``:
 
 * ``borax_adm5:mutants:all``: the all-modules draw catches 24 of 30 against 26. Five
   survivors are those of the four-tone draw. The sixth, a missing reset of the tone-4
   ``dump_delay`` flop, can only change a holding register that the same reset discards.
-* ``borax_adm5_check_clocks``: adc_clk insertion 4.130 ns against 3.5 ns, with the skew
-  within its limit (0.415 ns). The table region reaches SRAM clock pins across the whole
-  die, and its tree is 2.1 to 2.4 ns deep below a gate that the trunk reaches at 1.45 ns
-  at the earliest. Three attempts are in run 25.
+* ``borax_adm5:slack:setup/func/ss_100C_1v60``: -0.078 ns at two endpoints, an adder path
+  that a hold buffer of the ECO stage lengthened by 1.35 ns.
+* ``borax_adm5:clocks:slew/*/tt_025C_1v80``: 151.02 ps against 150 ps at seven registers
+  below one demodulator leaf.
+* ``borax_adm5:electrical:slew/*/ss_100C_1v60``: 1.789 ns against 1.5 ns at 14 scan-enable
+  pins.
+* ``borax_adm5:record:*``: the recorded figures are run 26's.
+* ``borax_adm5_equivalence_final`` and ``equivalence_adm5``: the project's equivalence
+  proofs get no verdict with the two gate clones, while the sign-off's own equivalence of
+  the final netlist passes.
 
 The records are runs 22 (first synthesis, 39,612 cells), 23 (floorplan and global
-routes), 24 (first full pass), 25 (clock closure) and 26 (sign-off).
+routes), 24 (first full pass), 25 (clock closure), 26 (sign-off), 27 (survivor 9) and 28
+(table clock).
 
 =================================================  ==========================================
 Command                                            What it does
@@ -285,8 +297,8 @@ Weak points of the derivative
   them with no violation.
 * The routing demand was counted on the placement of run 25, not on the final one, and
   the corridor's cross-section used 73% of its tracks against the plan's 70% rule.
-* Run to run, a small change of the placement moved the table region's tree by up to
-  0.3 ns, so the insertion is not stable to better than that.
+* Run to run, a small change of the placement or of the tree's settings moved a region's
+  tree by 0.1 to 0.3 ns (run 28), and the insertion meets its limit by 36 ps.
 * Utilization depends on how much the tree and repair add, which changed with the
   outline: 1.14 to 1.16 of the scan netlist's area gave 48.99% to 46.74%.
 * The fifth tone's frequency is not specified; the cases run it at 38.3 MHz, half the
@@ -297,4 +309,4 @@ Weak points of the derivative
   gets no verdict. ``make mutant-proofs-adm5`` and its bad inputs now run in
   ``make adm5-checks-summary``, and ``make mutant-proofs-eco`` in ``make eco-checks``.
 * The whole ``make signoff`` was not run in one go with the derivative added; its parts
-  were run one by one at commit 4b7ac0b.
+  were run one by one at commit 4b7ac0b, and the derivative's sign-off at 7d37b25.

@@ -111,11 +111,35 @@ the plan aims every branch at 3.25 ns. The margin on the routed layout is 36 ps,
 by 0.1 to 0.3 ns between settings and placements in these tries, so a change of placement can
 take it away.
 
-Sign-off (``signoff run signoff/borax_adm5.toml``, ``build/signoff/adm5_s7``) passes the
-sign-off's own equivalence of the final netlist, but fails ``clocks`` at the typical corner:
-seven registers below one demodulator leaf (``clkbuf_leaf_17__00455_``, a clkbuf_16 driving
-20 pins) reach 151.02 ps of clock slew against 150 ps. The looser slew aim of the tree caused
-it. Not done: a split of that leaf in the ECO stage.
+Sign-off (``signoff run signoff/borax_adm5.toml``, ``build/signoff/adm5_s7``, 37 minutes)
+ended SIGNOFF FAIL with 25 passed, before the rows below were listed:
+
+::
+
+    FAIL  electrical   17 of 19 items passed
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/ss_100C_1v60: -0.077987 ns (at least 0), u_window_ctrl.ctx_count[1]
+            to u_postproc.u_phasor_norm.remainder[14]; 2 of 15051 endpoints miss
+    FAIL  clocks       20 of 22 items passed
+            fail slew/func/tt_025C_1v80: 151.02 ps (at most 150); 7 of 7290 pins over
+    FAIL  record       16 of 18 items passed
+    SIGNOFF FAIL borax_adm5 (not signed off): 25 passed; failed: slack, clocks, electrical,
+    record; open: mutants
+
+Equivalence, crossings, drc, lvs, routing, antenna, ir, power and hold (+0.084 ns func,
++0.019 ns shift, at ff) pass. The three new misses:
+
+- Setup: the ECO stage's hold repair put a 1.35 ns dlygate4sd3_1 on an adder path that the
+  new tree launches at 3.53 ns (a fine gate below the trunk) and captures at 3.24 ns.
+- Clock slew at tt: seven registers below one demodulator leaf (``clkbuf_leaf_17__00455_``,
+  a clkbuf_16 driving 20 pins) reach 151.02 ps against 150 ps, from the looser slew aim.
+- Slew at ss: 14 SCE pins in ``u_mixer_ms`` of tone 0 reach 1.789 ns against 1.5 ns. The scan
+  enable is held by case analysis after the tree, so no later repair sees its slew.
+
+One ECO try, repairing the case-analysis nets and setup once more after the hold buffers,
+changed nothing in the routed layout (the ECO's estimates showed no violation), and was
+not kept. ``record`` compares with run 26's figures (setup, wire length 2.9957e+06 against
+2.8749e+06 um). All are listed in ``signoff/pending``.
 
 The project's own equivalence proofs give no verdict since the clones came in. On the final
 netlist (``make adm5-equivalence-final``) the search ended without a trace at 600 s, at

@@ -80,7 +80,7 @@ the project's checks on that layout. Figures marked 26 are run 26's layout at 4b
 | record latency from window end | <= 150 cycles a tone | 84.8 | 26 | yes |
 | sync pulse to window start | <= 6 adc_clk edges | bench `align` passes | 28 | yes |
 | slew, capacitance, fanout | Liberty and SDC | 14 SCE pins at 1.789 ns against 1.5 | 28 | no |
-| DRC, LVS, routing, antennas | clean, none | LVS, routing, antenna pass | 28 | yes |
+| DRC, LVS, routing, antennas | clean, none | drc, lvs, routing, antenna pass | 28 | yes |
 | final netlist equal to the RTL | proved | sign-off's equiv passes; the project's proof gives no verdict | 28 | no |
 | scan, shift through each chain (project) | pass | 8 chains of 909-910 flops | 26 | yes |
 | no control output unknown after reset (project) | pass | RTL and final netlist | 26 | yes |
@@ -95,7 +95,7 @@ the project's checks on that layout. Figures marked 26 are run 26's layout at 4b
 |---|---|---|---|---|
 | 1.0 | commit 9f5da0a, run 17's clean rebuild | 7476e87 (run 18) | SIGNOFF OPEN, 30 passed, open: `mutants` | no |
 | 1.1 | 1.0's routed database with the ECO, in `build/eco/` | 4951b4b (run 19) | SIGNOFF OPEN, 29 passed, open: `mutants` | no |
-| `borax_adm5` | commit 7d37b25, in `build/adm5/`, not released | - | FAIL in `slack`, `electrical`, `clocks`, open: `mutants` (run 28) | no |
+| `borax_adm5` | commit 7d37b25, in `build/adm5/`, not released | - | SIGNOFF FAIL, 25 passed, failed: `slack`, `clocks`, `electrical`, `record`, open: `mutants` (run 28, before their pending rows) | no |
 
 A release is handed over as `views/` and `reports/` of its release commit, with GDS and
 SPEF from `make views` or `make eco-views`. `views/borax_adm5.*` come from
