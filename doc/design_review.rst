@@ -196,7 +196,8 @@ runs are the ``+test=`` runs of the top-level testbench.
        trunk, and the trunk plan gives the far pins' estimate.
      - run 24: ss insertion at the first tree, 3.948 ns, ``u_table_4`` ``clk1`` at 3.940 ns;
        run 25: three attempts on the table region's tree; run 26: 4.130 ns with 0.415 ns
-       of skew, open in ``signoff/pending`` (``borax_adm5_check_clocks``). The far-pin
+       of skew; run 28: the table gate split in three by its pins and express clock lines
+       to the east gates, 3.464 ns with 0.450 ns of skew, so the row is closed. The far-pin
        estimate in the trunk plan was written after the first tree.
    * - D4
      - Turned, ``u_table_4``'s met4 supply bars run parallel to the met5 straps, which
