@@ -114,8 +114,9 @@ Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make signoff` | `make`, then whole sign-off runs of release 1.0 (`signoff/borax_adm.toml`), the ECO of release 1.1 (`signoff/borax_adm_eco.toml`) and `borax_adm5` (`signoff/borax_adm5.toml`), and the project's own checks on each, with a summary |
 | `make adm5` | the derivative's layout, views and picture in `build/adm5/`; `make adm5-TARGET` runs any flow or check target on it |
 
-`make ci` took 14 minutes on a clean clone of commit 5a31c00: 15 passed, 3 open, 0
-failed. A check listed in `signoff/pending` counts as open. A whole `make signoff` took
+`make ci` took 25 minutes on a clean clone of commit 2c42704, with an empty HOME: 14
+passed, 4 open, 0 failed. Ten of those minutes are `equivalence_adm5`, whose proof now
+runs to its 600 s budget without a verdict (listed). A check listed in `signoff/pending` counts as open. A whole `make signoff` took
 55 minutes from a clean clone before the derivative, which adds about 41 (run 26), and
 ends in `Error 1` while listed checks fail. Stages rerun when the content of their inputs
 changes. The release notes list the other make targets.
