@@ -116,10 +116,12 @@ Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 `make ci` took 25 minutes on a clean clone of commit 2c42704, with an empty HOME: 14
 passed, 4 open, 0 failed. Ten of those minutes are `equivalence_adm5`, whose proof now
-runs to its 600 s budget without a verdict (listed). A check listed in `signoff/pending` counts as open. A whole `make signoff` took
-55 minutes from a clean clone before the derivative, which adds about 41 (run 26), and
-ends in `Error 1` while listed checks fail. Stages rerun when the content of their inputs
-changes. The release notes list the other make targets.
+runs to its 600 s budget without a verdict (listed). A check listed in `signoff/pending`
+counts as open. A whole `make signoff` took 55 minutes from a clean clone before the
+derivative, which adds about 41 (run 26), and ends in `Error 1` while listed checks
+fail. The harness proofs of the ECO and the derivative, now in its check lists, took 26
+and 34 minutes more when run alone (run 27). Stages rerun when the content of their
+inputs changes. The release notes list the other make targets.
 
 ## Documents
 
