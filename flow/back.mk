@@ -31,7 +31,8 @@ VIEWS  := $(RESULTS)/$(DESIGN).lef $(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DE
 # The timing models are written from copies of the SDC files without set_driving_cell.
 VIEW_SDC_DIR := $(BUILD)/views/constraints
 
-BACK_ENV = $(STAGE_ENV) LIB_FAST="$(LIB_FAST)" RCX_RULES=$(RCX_SLOW) RCX_RULES_MIN=$(RCX_FAST) \
+BACK_ENV = $(STAGE_ENV) LIB_FAST="$(LIB_FAST)" LIB_TYPICAL="$(LIB_TYPICAL)" RCX_RULES=$(RCX_SLOW) RCX_RULES_MIN=$(RCX_FAST) \
+           RCX_RULES_TYPICAL=$(RCX_TYPICAL) \
            DONT_USE="$(DONT_USE)" SRAM_GATE_AREA=$(SRAM_GATE_AREA) SDC_SHIFT=$(SDC_SHIFT) \
            KLAYOUT=$(KLAYOUT) KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" SRAM_GDS="$(SRAM_GDS)"
 VIEW_LIBS_slow     = $(LIB_SLOW)
@@ -56,7 +57,7 @@ $(KEYS)/route.key: $(KEYS)/cts.key FORCE
 	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) flow/route.tcl; echo '$(SRAM_GATE_AREA)')
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
-	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) flow/trunk_plan.tcl flow/eco.tcl; echo '$(RCX_FAST)')
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) flow/trunk_plan.tcl flow/eco.tcl flow/eco_clock_slew.tcl flow/eco_hold_buffers.tcl; echo '$(RCX_FAST) $(LIB_TYPICAL) $(RCX_TYPICAL)')
 
 $(KEYS)/finish.key: $(KEYS)/eco.key FORCE
 	$(call key,cat $< flow/settings.tcl $(FLOW_VARIANT_FILES) flow/finish.tcl; echo '$(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)')

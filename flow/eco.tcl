@@ -7,12 +7,21 @@ set reports $::env(REPORTS)
 file mkdir $results $reports
 
 # libraries at the slow and the fast corner
-define_corners slow fast
-foreach lib [concat $::env(LIB_SLOW) $::env(SRAM_LIBS)] {
-    read_liberty -corner slow $lib
+# A layout that bounds the clock pin slew in this stage (eco_clock_slew) loads the typical corner
+# too, where sign-off bounds it.
+set eco_corners {slow fast}
+set eco_corner_libs [list $::env(LIB_SLOW) $::env(LIB_FAST)]
+set eco_corner_rules [list $::env(RCX_RULES) $::env(RCX_RULES_MIN)]
+if {[info exists eco_clock_slew]} {
+    lappend eco_corners typical
+    lappend eco_corner_libs $::env(LIB_TYPICAL)
+    lappend eco_corner_rules $::env(RCX_RULES_TYPICAL)
 }
-foreach lib [concat $::env(LIB_FAST) $::env(SRAM_LIBS)] {
-    read_liberty -corner fast $lib
+define_corners {*}$eco_corners
+foreach corner $eco_corners libs $eco_corner_libs {
+    foreach lib [concat $libs $::env(SRAM_LIBS)] {
+        read_liberty -corner $corner $lib
+    }
 }
 read_db $results/5_route.odb
 set ::clock_tree_built 1
@@ -23,11 +32,11 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # Each corner takes the wires extracted by its own rules, as sign-off reads them.
 proc extract_corners {stem} {
-    foreach corner {slow fast} rules [list $::env(RCX_RULES) $::env(RCX_RULES_MIN)] {
+    foreach corner $::eco_corners rules $::eco_corner_rules {
         extract_parasitics -ext_model_file $rules
         write_spef $stem.$corner.spef
     }
-    foreach corner {slow fast} {
+    foreach corner $::eco_corners {
         read_spef -corner $corner $stem.$corner.spef
     }
 }
@@ -237,7 +246,47 @@ puts $channel [join $trim_lines "\n"]
 close $channel
 puts [join $trim_lines "\n"]
 
+# clock pin slew
+# Sign-off bounds the clock slew at the typical corner. Where a layout sets eco_clock_slew, each
+# clock driver whose register or macro clock pins pass that bound there takes the next larger
+# clock cell, or, at the largest, a twin beside the half of its loads that lies farther from it,
+# on the same input net. Clock gates keep their loads.
+if {[info exists eco_clock_slew]} {
+    source [file join [file dirname [info script]] eco_clock_slew.tcl]
+    set slew_lines [eco_clock_slew_repair $eco_clock_slew]
+    lassign [latest_of $all_sinks] iterm latest
+    lappend slew_lines [format "adc_clk latest sink after the slew repair: %s/%s at %.3f ns (slow corner, estimated wires for changed nets)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $latest]
+    set channel [open $reports/eco_clock_slew.rpt w]
+    puts $channel [join $slew_lines "\n"]
+    close $channel
+    puts [join $slew_lines "\n"]
+}
+
+# Hold buffers of the earlier stages that a later tree left without a hold need stand on some
+# late paths. Where a layout sets eco_spare_hold_buffers, each delay cell on a path within the
+# setup margin at the slow corner goes, if the earliest path through it at the fast corner keeps
+# the hold margin and the given reserve without the cell's own delay.
+if {[info exists eco_spare_hold_buffers]} {
+    source [file join [file dirname [info script]] eco_hold_buffers.tcl]
+    set spare_lines [eco_remove_spare_hold_buffers $eco_setup_margin $eco_hold_margin $eco_spare_hold_buffers]
+    set channel [open $reports/eco_hold_buffers.rpt w]
+    puts $channel [join $spare_lines "\n"]
+    close $channel
+    puts [join $spare_lines "\n"]
+}
+
+# Ports that the SDC holds by case analysis keep their nets out of the limits' repair, though
+# sign-off bounds their slew. Where a layout names such ports in eco_case_ports, their case
+# analysis is lifted for the repair of limits and the SDC read again after it.
+if {[info exists eco_case_ports]} {
+    unset_case_analysis [get_ports $eco_case_ports]
+}
 repair_design -slew_margin 10 -cap_margin 10
+if {[info exists eco_case_ports]} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
@@ -259,6 +308,12 @@ global_connect
 extract_corners $scratch/after
 set after [report_state "after the ECO, extracted"]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_after.rpt
+if {[info exists eco_case_ports]} {
+    unset_case_analysis [get_ports $eco_case_ports]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_after_case.rpt
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
 set channel [open $reports/eco_timing.rpt w]
 puts $channel "$before\n\n$after"
 close $channel

@@ -50,3 +50,11 @@ set clock_tree_cells {
 }
 set clock_tree_options {-max_skew 0.3 -max_slew 0.25 -sink_clustering_size 32}
 set clock_ungated_span 400.0
+
+# ECO
+# Clock pin slew at the typical corner, 10 ps under sign-off's 150 ps
+set eco_clock_slew 0.140
+# hold slack kept beyond the ECO's hold margin when a spare hold buffer goes
+set eco_spare_hold_buffers 0.1
+# scan_en and test_mode are held by case analysis in both modes
+set eco_case_ports {scan_en test_mode}
