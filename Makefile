@@ -188,15 +188,29 @@ mutant-proofs-bad:
 # Release 1.0's layout is signed off with its RTL, and the ECO of release 1.1 with the patched RTL.
 # The derivative borax_adm5 is signed off with its own configuration. Each set of project checks
 # ends with a summary that names every failure and whether signoff/pending lists it.
+# The three sign-off runs go one after another; the three sets of project checks, which read
+# only what the layouts left and write into folders of their own, run beside them, and each
+# part's output comes when it ends.
+.PHONY: signoff signoff-runs signoff-checks-four signoff-checks-eco signoff-checks-adm5
 signoff: views picture eco-views eco-picture eco-design adm5 picture-pair
+	$(MAKE) --no-print-directory -k -j4 --output-sync=target \
+	    signoff-runs signoff-checks-four signoff-checks-eco signoff-checks-adm5
+
+signoff-runs:
 	signoff run signoff/borax_adm.toml --out $(BUILD)/signoff/release_1_0; \
 	status=$$?; \
 	signoff run signoff/borax_adm_eco.toml --out $(BUILD)/signoff/release_1_1 || status=1; \
 	signoff run signoff/borax_adm5.toml --out $(BUILD)/signoff/borax_adm5 || status=1; \
-	$(MAKE) --no-print-directory checks-summary || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory adm5-checks-summary || status=1; \
 	exit $$status
+
+signoff-checks-four:
+	$(MAKE) --no-print-directory checks-summary
+
+signoff-checks-eco:
+	$(MAKE) --no-print-directory eco-checks
+
+signoff-checks-adm5:
+	$(MAKE) --no-print-directory adm5-checks-summary
 
 # The README's picture: release 1.1 and the derivative side by side at one scale, from their
 # final GDS files, so it needs both layouts.
