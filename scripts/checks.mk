@@ -232,9 +232,15 @@ check-bad-model:
 RELEASE_REPORTS    := gate_arrival.rpt clock_report.rpt gating_final.rpt timing_model.rpt utilization.rpt
 RELEASE_REPORT_DIR ?= reports
 
+# RELEASE_RUN, where given, names the run whose layout the reports read, on a first line of each.
 release-reports: check-gates check-clocks check-gating check-model check-util
 	@mkdir -p $(RELEASE_REPORT_DIR)
 	cp $(addprefix $(CHECK_OUT)/,$(RELEASE_REPORTS)) $(RELEASE_REPORT_DIR)/
+	@if [ -n "$(RELEASE_RUN)" ]; then \
+	    for report in $(RELEASE_REPORTS); do \
+	        sed -i '1i From the layout of $(RELEASE_RUN)' $(RELEASE_REPORT_DIR)/$$report; \
+	    done; \
+	fi
 
 # scan shift
 # The chains are traced first, and their lengths go into the testbench's include.
