@@ -164,8 +164,8 @@ Hand-off views
 ``make adm5-views`` builds the derivative's layout to GDS and SPEF in
 ``build/adm5/results`` and copies its LEF, Liberty at three corners, final netlist and the
 SDC of both modes into ``views/`` as ``borax_adm5.*``, beside the four-tone views. They
-are made by the same scripts as the four-tone views and read the same way. Sign-off does
-not compare a rebuild with them, since the derivative has no frozen release.
+are made by the same scripts as the four-tone views and read the same way. Sign-off's
+``rebuilt`` check compares each of them with the one that a rebuild makes.
 ``make adm5-release-reports`` writes the project's reports of its layout into
 ``reports/adm5/`` from passing checks only.
 

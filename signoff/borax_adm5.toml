@@ -16,3 +16,24 @@ gds = "$build/adm5/results/6_final.gds"
 [[timing.macro_pin]]
 name = ["g_tone_4.u_table_4.u_sram/addr0*", "g_tone_4.u_table_4.u_sram/addr1*", "g_tone_4.u_table_4.u_sram/wmask0*"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit meets; the pins are held to the SDC's limit"
+
+# Release 2.0 hands over the derivative's views, so each committed view must equal the rebuilt one.
+[[rebuilt]]
+committed = "views/borax_adm5.*.lib"
+built = "$build/adm5/results/borax_adm5.*.lib"
+
+[[rebuilt]]
+committed = "views/borax_adm5.lef"
+built = "$build/adm5/results/borax_adm5.lef"
+
+[[rebuilt]]
+committed = "views/borax_adm5.func.sdc"
+built = "$build/adm5/results/borax_adm5.func.sdc"
+
+[[rebuilt]]
+committed = "views/borax_adm5.shift.sdc"
+built = "$build/adm5/results/borax_adm5.shift.sdc"
+
+[[rebuilt]]
+committed = "views/borax_adm5.final.v"
+built = "$build/adm5/results/borax_adm5.final.v"
