@@ -606,8 +606,10 @@ spread the demodulator bank into the strips beside ``u_capture_1``, and global r
 overflowed there (run 23).
 
 The clock plan is that of the four-tone block, with the trunk starting east of
-``u_capture_1`` (section Five-tone derivative of the trunk plan). The table region
-reaches SRAM clock pins across the whole die, and its tree comes out 2.1 to 2.4 ns deep, so
-the adc_clk insertion is 4.130 ns against the 3.5 ns target, which stays open (run 26). The
-common insertion is aimed at 3.85 ns, where the table region's sinks are, which keeps the
-skew at 0.415 ns.
+``u_capture_1`` (section Five-tone derivative of the trunk plan). The table clock pins
+span the whole die, so the table gate stands as three regional gates on one enable flop,
+each beside a group of those pins: ``u_cg_table_west`` by the adc_clk pin for ``clk0`` of
+the west tables, ``u_cg_table`` at the channel between the tables, and
+``u_cg_table_east`` by the corridor for the far ``clk1`` pins and ``u_table_4``. The gates
+in the east half take clock lines of their own from the root. Every branch is aimed at
+3.25 ns, and the built tree meets the 3.5 ns insertion (run 28; 3.464 ns in run 29).
