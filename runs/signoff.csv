@@ -18,19 +18,19 @@ borax_adm,wire_length_um,2.24034e+06
 borax_adm5,bench_record_cycles_per_tone,84.8
 borax_adm5,bench_workload_end_ns,589000
 borax_adm5,bench_workload_start_ns,451656
-borax_adm5,cell_area_um2,499962
+borax_adm5,cell_area_um2,508032
 borax_adm5,core_area_um2,2.88249e+06
 borax_adm5,die_area_um2,2.95862e+06
 borax_adm5,excepted_endpoints,96
 borax_adm5,exceptions,9
-borax_adm5,hold_slack_ns,0.079982
+borax_adm5,hold_slack_ns,0.019024
 borax_adm5,max_delays_ns,12.5
 borax_adm5,period_ns,12.5
-borax_adm5,power_mw,75.7221
-borax_adm5,setup_slack_ns,0.955175
+borax_adm5,power_mw,75.9206
+borax_adm5,setup_slack_ns,0.584256
 borax_adm5,synth_cells,39612
 borax_adm5,timed_endpoints,31809
-borax_adm5,wire_length_um,2.87489e+06
+borax_adm5,wire_length_um,2.99301e+06
 borax_adm_eco,bench_record_cycles_per_tone,86.5
 borax_adm_eco,bench_workload_end_ns,498175
 borax_adm_eco,bench_workload_start_ns,361806
