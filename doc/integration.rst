@@ -143,8 +143,8 @@ Five-tone derivative
 with seven SRAM macros. It has the four-tone block's ports, bus, record, resets, scan
 and supplies, and the SoC side is the same but for what this section gives. The
 registers, the table and the flag that the fifth tone adds are in the interface
-specification, section Five-tone derivative. The derivative is not released. Its clock
-figures here are those of run 28's layout, and its power figures those of run 26.
+specification, section Five-tone derivative. It is handed over as release 2.0, and its
+figures here are those of run 30, the clean rebuild of that release.
 
 ==============================  ==============================  ==============================
 Item                            ``borax_adm``                   ``borax_adm5``
@@ -206,12 +206,12 @@ and the gates in the east half get clock lines of their own from the root (trunk
 section Five-tone derivative). Every branch is aimed at 3.25 ns:
 
 ==========================================  ==================  ==================
-Figure (ss_100C_1v60, run 28)               ``borax_adm5``      Limit
+Figure (ss_100C_1v60, run 30)               ``borax_adm5``      Limit
 ==========================================  ==================  ==================
 adc_clk insertion, latest sink              3.464 ns            3.5 ns
-adc_clk earliest sink                       3.014 ns
-adc_clk skew, SRAM pins and regions         0.450 ns            0.6 ns
-cfg_clk against adc_clk, worst crossing     -0.259 ns           within 0.5 ns
+adc_clk earliest sink                       3.022 ns
+adc_clk skew, SRAM pins and regions         0.442 ns            0.6 ns
+cfg_clk against adc_clk, worst crossing     -0.258 ns           within 0.5 ns
 ==========================================  ==================  ==================
 
 The SoC must balance its cfg_clk and ts_clk trees to this mean arrival, about 0.05 ns
@@ -231,14 +231,14 @@ Power
 ~~~~~
 
 The supplies are ``VDD`` and ``VSS``. Their met5 straps run east-west across the block
-and must be fed at their west and east ends, as in the four-tone block. Run 26 gives
+and must be fed at their west and east ends, as in the four-tone block. Run 30 gives
 these figures:
 
 ==========================================  ==================  ==================
-Figure (run 26)                             ``borax_adm5``      Limit
+Figure (run 30)                             ``borax_adm5``      Limit
 ==========================================  ==================  ==================
-power over the workload, tt_025C_1v80       75.7 mW
-static drop, VDD and VSS, SRAMs at 4 mW     0.32%, 0.32%        3%
+power over the workload, tt_025C_1v80       75.9 mW
+static drop, VDD and VSS, SRAMs at 4 mW     0.32%, 0.31%        3%
 ==========================================  ==================  ==================
 
 The SoC grid may therefore take up to 2.68% of the 3% budget up to the feed points.

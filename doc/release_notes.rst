@@ -2,11 +2,11 @@ Borax-ADM release notes
 =======================
 
 Borax-ADM has been released twice as the four-tone block ``borax_adm``, both times on
-the routed database of run 17. A five-tone derivative, ``borax_adm5``, is laid out but not
-released (section Five-tone derivative). Release 1.0 hands over that layout with the frozen RTL,
-and release 1.1 adds a functional ECO to it. Neither release is signed off, because the
-sign-off's all-modules mutant draw catches 25 of 30 mutants against a bar of 26. The
-targets and their figures are in the README.
+the routed database of run 17, and once as the five-tone derivative ``borax_adm5``
+(release 2.0, section Five-tone derivative). Release 1.0 hands over that layout with the
+frozen RTL, and release 1.1 adds a functional ECO to it. No release is signed off, because
+the sign-off's all-modules mutant draw catches 25 of 30 mutants against a bar of 26 (24
+of 30 at five tones). The targets and their figures are in the README.
 
 Release 1.0
 -----------
@@ -246,6 +246,152 @@ Five-tone derivative
 
 The derivative ``borax_adm5`` is built from release 1.1's RTL at five tones, with a patch of
 its own for its top's name and ``ID`` (0xB0AD2005), and laid out in ``build/adm5`` by ``make
+adm5`` with the settings of ``flow/borax_adm5/``. Its die-area goal of at most 2,990,000
+um2 is in its locked limits.
+
+Release 2.0
+~~~~~~~~~~~
+
+================================  ==========================================================
+Item                              Value
+================================  ==========================================================
+layout                            commit ec1c926, run 30's clean rebuild of run 29's layout.
+                                  ``make adm5`` rebuilds it into ``build/adm5/``, equal to
+                                  the byte (``6_final.def``).
+what changed since run 26         the table gate split into three regional gates by where
+                                  the table clock pins are, and express clock lines to the
+                                  east gates (run 28); the ECO stage's removal of spare hold
+                                  buffers, its typical-corner clock slew repair and its
+                                  repair of the case-held scan-enable tree (run 29)
+views and reports handed over     ``views/borax_adm5.*`` (LEF, Liberty at three corners,
+                                  final netlist, SDC of both modes) and ``reports/adm5/``
+                                  (clock report, gate arrivals against the trunk plan,
+                                  gating share, utilization, timing models against flat
+                                  timing), each report naming run 30. GDS and SPEF come
+                                  from ``make adm5-views``.
+release commit                    the commit that adds run 30's record, with the views, the reports,
+                                  ``runs/signoff.csv`` and the record of run 30
+sign-off verdict                  SIGNOFF OPEN, 27 passed, open ``mutants`` and ``record``
+                                  in the rebuild's ``make signoff`` (commit ec1c926, before
+                                  the figures were recorded); ``--release`` at commit a549b05 fails on ``mutants`` alone, 29 passed, with ``rebuilt``
+                                  7 of 7 and ``record`` 18 of 18 (run 30)
+signed off                        no
+================================  ==========================================================
+
+These items stand open in ``signoff/pending``:
+
+* ``borax_adm5:mutants:all``: the all-modules draw catches 24 of 30 against 26. Five
+  survivors are those of the four-tone draw. The sixth, a missing reset of the tone-4
+  ``dump_delay`` flop, can only change a holding register that the same reset discards.
+* ``borax_adm5_mutant_proofs``: the module proof of mutant 0 and ``post_hold_path`` of
+  survivor 9 get no verdict.
+* ``borax_adm5_equivalence_final`` and ``equivalence_adm5``: the project's equivalence
+  proofs get no verdict with the two gate clones, also with the resets named and the
+  clock gates read as enables (run 30), while the sign-off's own equivalence of the final
+  netlist passes.
+
+The records are runs 22 (first synthesis, 39,612 cells), 23 (floorplan and global
+routes), 24 (first full pass), 25 (clock closure), 26 (first sign-off), 27 (survivor 9),
+28 (table clock), 29 (ECO repairs) and 30 (release 2.0).
+
+=================================================  ==========================================
+Command                                            What it does
+=================================================  ==========================================
+``make eco-views eco-picture``                     the ECO of release 1.1: the patched copy of
+                                                   the RTL, its synthesis, the changed cones
+                                                   carried into release 1.0's routed
+                                                   database, fill, GDS, views and picture
+                                                   (run 19)
+``make eco-checks``                                the project's own checks on the ECO's
+                                                   layout, and the proof that its final
+                                                   netlist equals the patched RTL, with its
+                                                   bad input
+``make eco-release-views eco-release-reports``     copy the ECO's views and reports into
+                                                   ``views/`` and ``reports/``
+=================================================  ==========================================
+
+Open items
+~~~~~~~~~~
+
+Mutants
+    The all-modules draw catches 25 of 30 against 26. Each of its five survivors (0, 5, 6,
+    18 and 19) is proved to change no output of its module, or of a harness that joins it
+    with its neighbours as the top level does, with ``test_mode`` low (``make
+    mutant-proofs``, run 10). The sign-off counts only its own proofs, and its proof step
+    cannot model this design. The record FIFO's array, written under twelve fine clock
+    gates, stays a memory cell with twelve write clocks that its prover cannot read. With
+    ``test_mode`` switched during operation, 18 and 19 can change a port. No bench run does
+    that, since it is no function-mode sequence, and 19 also needs 2^20 ``ts_clk`` cycles.
+    The module proof of 0 with free clocks stays undecided (``mutant_proofs``, run by
+    ``make checks``). The three attempts were per-module proofs, the ``order`` case that
+    killed mutant 14, and the harness proofs (run 10). The control draw passes at 14 of
+    20, exactly at its bar. The ECO's draw has the same mutants and survivors (run 19).
+
+Clock insertion
+    The insertion has 103 ps to spare in release 1.1 (105 ps in 1.0, after the ECO stage's
+    clock trim of run 16). The capture region sets it, and its gate cannot come earlier
+    within the trunk plan's 0.3 ns tolerance. The trunk plan document says what sets the
+    margin. Runs moved the insertion by up to 0.45 ns between layouts of the same
+    floorplan (runs 14 and 15).
+
+Neck
+    The neck between the band and the pocket carries 212 nets against 285 tracks (74%),
+    above the plan's 70%, since the record went to three words. The layout routes clean.
+
+Release 1.0's ``CAPTURE.TONE`` fault
+    Release 1.0's RTL keeps the fault, which the ``gates`` run shows. Its configuration
+    lists that run and the checks that it stops (``signoff/pending``), so coverage and
+    mutants are judged on the ECO's patched RTL only (run 19).
+
+Run times
+    The bench's twelve runs took 46 to 48 s in run 19's sign-off runs, which ran side by
+    side, against the 40 s that ``design.json`` gives (25 s in run 17 on a quieter
+    machine). The bench's bus handshake waited on a trigger of its own in every caller;
+    with one shared trigger the twelve runs take about 10 s, with the same logs. The ``gates`` run takes about half, and the sign-off notes that gate
+    simulation and the mutant draw run slower for it. The ECO's cone search takes about 5
+    minutes, most of it in ABC's equivalence checks of the 14,131 register, clock gate
+    and macro inputs.
+
+Views not committed
+    GDS and SPEF are built by ``make views`` but not committed, for their size (90 MB and
+    70 MB a corner). ``[[rebuilt]]`` compares the committed views only.
+
+Not run
+    Metal fill density, and a routability-driven global placement.
+
+Weak points
+~~~~~~~~~~~
+
+These were found along the way and stay as they are:
+
+* Bench writes can only land on cfg_clk edges, so each boundary of the mode-change cases
+  is tried at one parity.
+* The ``dcloop`` case runs its finest tone at 3.4 cycles a window to make the DC loop
+  visible in records, so its distances are not physical.
+* The exact timestamp check relies on syncs that set ts_clk's phase in the bench.
+* ``RECORD_COUNT`` is read at one fixed time after each run.
+* The ECO's cone search proves each reused net with ABC but finds a changed input pin by
+  simulation first, so it needs the final equivalence proof, which passes.
+* The harness proofs of the mutant survivors (run 10) were run on release 1.0's RTL.
+  They have since run on release 1.1's and ``borax_adm5``'s patched copies (run 20,
+  ``make mutant-proofs-eco`` and ``make mutant-proofs-adm5``): nine of ten pass on each,
+  and the module proof of mutant 0 stays undecided at 600 s, as on 1.0.
+* The ECO of release 1.1 grew the wire length by 11,506 um, of which 532 um are 538 nets
+  that it did not touch but that detailed routing moved to reach the new cells (run 21).
+  The ECO stage now takes ``ECO_KEEP_ROUTES=1`` for the next ECO, which holds those nets
+  in place (119 nets and 248 um moved on a scratch run). It is off for release 1.1, so that
+  release still rebuilds as committed.
+* The ``[frozen]`` except list of release 1.1 is typed in its configuration;
+  ``make check-eco-except`` (in ``make eco-checks``) now fails unless it names exactly the
+  cells that the ECO removed.
+* The floorplan check reads the gaps from the flow's settings, so a wrong gap set there
+  passes it unless it is a fixed target.
+
+Five-tone derivative
+--------------------
+
+The derivative ``borax_adm5`` is built from release 1.1's RTL at five tones, with a patch of
+its own for its top's name and ``ID`` (0xB0AD2005), and laid out in ``build/adm5`` by ``make
 adm5`` with the settings of ``flow/borax_adm5/``. It has not been released, and release
 2.0 has been neither rebuilt from a clean clone nor declared. Its views of run 28's layout
 (commit 7d37b25) are committed in ``views/`` as ``borax_adm5.*``. Its reports are not,
@@ -308,5 +454,8 @@ Weak points of the derivative
   and ``post_hold_path``, which must show that post-processing never uses them inside it,
   gets no verdict. ``make mutant-proofs-adm5`` and its bad inputs now run in
   ``make adm5-checks-summary``, and ``make mutant-proofs-eco`` in ``make eco-checks``.
-* The whole ``make signoff`` was not run in one go with the derivative added; its parts
-  were run one by one at commit 4b7ac0b, and the derivative's sign-off at 7d37b25.
+* The clock pin slew at the typical corner meets 150 ps by 4 ps, at a fine clock gate
+  (``clockgate$_54``, ``sdlclkp_4``) that no cell of the kit drives harder; the ECO stage
+  splits only buffers and inverters, and its own typical extraction read that gate 11 ps
+  slower than sign-off's (run 29).
+* Shift-mode hold at ff is +0.019 ns, the least slack of any check.

@@ -137,8 +137,10 @@ The other lines from the root start at such an inverter too, and the rest of the
 keeps its 450 um stretches. The region latencies above are those of the placed tree
 (run 28).
 
-Built figures of ``borax_adm5`` (run 28; slow corner, extracted parasitics): insertion
-3.464 ns at a demodulator register (limit 3.5 ns), skew 0.450 ns (limit 0.6 ns), every
-gate within 0.3 ns of its target (worst ``u_cg_capture``, -0.194 ns), and the worst
-cfg_clk crossing pair -0.259 ns apart (limit 0.5 ns). The twelve tries that led there, and
-the three earlier attempts of run 25, are in the run records.
+Built figures of ``borax_adm5`` (run 30, the release 2.0 rebuild; slow corner, extracted
+parasitics): insertion 3.464 ns at a demodulator register (limit 3.5 ns), skew 0.442 ns
+(limit 0.6 ns), every gate within 0.3 ns of its target (worst ``u_cg_capture``,
+-0.194 ns), and the worst cfg_clk crossing pair -0.258 ns apart (limit 0.5 ns). Run 28
+built the tree; the ECO stage of run 29 changed five leaf drivers for the clock slew
+(``flow/eco_clock_slew.tcl``) and left these figures within 8 ps of run 28's. The twelve
+tries that led there, and the three earlier attempts of run 25, are in the run records.

@@ -16,13 +16,13 @@ same RTL with seven SRAM macros on a die of 2,106.56 by 1,404.48 um.
 Release 1.1 and `borax_adm5` at one scale, from `make picture-pair`: macros orange,
 cells blue, met5 red.
 
-**Status: release 1.1, not signed off.** Release 1.1 is release 1.0's layout (commit
-9f5da0a) with a functional ECO (run 19). SIGNOFF OPEN: every check passes but `mutants`
-(25 of 30 against 26). RTL freeze holds at commit 781fa61. `borax_adm5` is laid out and
-not released: its adc_clk insertion now meets 3.5 ns with the table gate split in three
-(run 28), but one setup path, one clock leaf's slew and one scan-enable net's slew fail
-sign-off on that layout, and release 2.0 has not been rebuilt or declared. Open items stand in `signoff/pending`, and the
-[release notes](doc/release_notes.rst) discuss each.
+**Status: release 1.1 and `borax_adm5` release 2.0, neither signed off.** Release 1.1
+is release 1.0's layout (commit 9f5da0a) with a functional ECO (run 19). SIGNOFF OPEN:
+every check passes but `mutants` (25 of 30 against 26). RTL freeze holds at commit
+781fa61. Release 2.0 hands over `borax_adm5`, rebuilt from a clean clone (run 30):
+SIGNOFF OPEN, every check passes but `mutants` (24 of 30 against 26), and the project's
+equivalence proof of its final netlist gives no verdict. Open items stand in
+`signoff/pending`, and the [release notes](doc/release_notes.rst) discuss each.
 
 ## Targets and results
 
@@ -59,35 +59,35 @@ views are typical only.
 | timing models against flat timing, ports, three corners (project) | within 25 ps | `reports/timing_model.rpt` | 19 | yes |
 | cells | about 38,000 | 34,302 at synthesis of the patched RTL | 19 | - |
 
-`borax_adm5` has the same targets. Its figures are from run 28, the sign-off of the
-layout of commit 7d37b25 with the table clock redesigned (`build/signoff/adm5_s7`), and
-the project's checks on that layout. Figures marked 26 are run 26's layout at 4b7ac0b.
+`borax_adm5` has the same targets. Its figures are from run 30, the clean rebuild of
+release 2.0 (commit ec1c926, layout of run 29), signed off at commit ca27e69
+(`signoff/borax_adm5.toml`), and the project's checks in that rebuild.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| setup slack, func and shift, ss | >= 0 | -0.078 ns (2 endpoints), +2.616 ns | 28 | no |
-| hold slack, func and shift, ff | >= 0 | +0.084 ns, +0.019 ns | 28 | yes |
-| port budgets | as limits | sdc, constrained checks pass | 28 | yes |
-| adc_clk insertion (project) | <= 3.5 ns | 3.464 ns at a demodulator register | 28 | yes |
-| adc_clk skew (project) | <= 0.6 ns | 0.450 ns | 28 | yes |
-| clock slew at registers, tt | <= 150 ps | 151.02 ps at 7 pins | 28 | no |
-| cfg_clk against adc_clk (project) | within 0.5 ns | -0.259 ns worst | 28 | yes |
-| each regional gate against its plan, 7 gates (project) | within 0.3 ns | -0.194 ns worst, at `u_cg_capture` | 28 | yes |
-| flops behind clock gates, routed (project) | >= 85% | 91.9% | 28 | yes |
-| utilization, routed (project) | 48% | 47.98% | 28 | yes |
-| 3:2 outline, die area goal | <= 2,990,000 um2 | 2,106.56 x 1,404.48 um, 2,958,621 um2 | 28 | yes |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | ir passes (28); 0.32% in run 26 | 28 | yes |
-| record latency from window end | <= 150 cycles a tone | 84.8 | 26 | yes |
-| sync pulse to window start | <= 6 adc_clk edges | bench `align` passes | 28 | yes |
-| slew, capacitance, fanout | Liberty and SDC | 14 SCE pins at 1.789 ns against 1.5 | 28 | no |
-| DRC, LVS, routing, antennas | clean, none | drc, lvs, routing, antenna pass | 28 | yes |
-| final netlist equal to the RTL | proved | sign-off's equiv passes; the project's proof gives no verdict | 28 | no |
-| scan, shift through each chain (project) | pass | 8 chains of 909-910 flops | 26 | yes |
-| no control output unknown after reset (project) | pass | RTL and final netlist | 26 | yes |
-| coverage, lines and branches | >= 90% | coverage passes | 28 | yes |
-| mutants, all and control | 26 of 30, 14 of 20 | 24, 15 | 26 | no |
-| timing models against flat timing (project) | within 25 ps | within 25 ps | 26 | yes |
-| cells | about 40,000 at synthesis (44,000 planned) | 39,612 at synthesis, 39,348 in the design check | 22, 28 | - |
+| setup slack, func and shift, ss | >= 0 | +0.584 ns, +2.616 ns | 30 | yes |
+| hold slack, func and shift, ff | >= 0 | +0.088 ns, +0.019 ns | 30 | yes |
+| port budgets | as limits | sdc, constrained checks pass | 30 | yes |
+| adc_clk insertion (project) | <= 3.5 ns | 3.464 ns at a demodulator register | 30 | yes |
+| adc_clk skew (project) | <= 0.6 ns | 0.442 ns | 30 | yes |
+| clock slew at registers, tt | <= 150 ps | 145.9 ps | 30 | yes |
+| cfg_clk against adc_clk (project) | within 0.5 ns | -0.258 ns worst | 30 | yes |
+| each regional gate against its plan, 7 gates (project) | within 0.3 ns | -0.194 ns worst, at `u_cg_capture` | 30 | yes |
+| flops behind clock gates, routed (project) | >= 85% | 91.9% | 30 | yes |
+| utilization, routed (project) | 48% | 48.73% | 30 | yes |
+| 3:2 outline, die area goal | <= 2,990,000 um2 | 2,106.56 x 1,404.48 um, 2,958,621 um2 | 30 | yes |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.32% | 30 | yes |
+| record latency from window end | <= 150 cycles a tone | 84.8 | 30 | yes |
+| sync pulse to window start | <= 6 adc_clk edges | bench `align` passes | 30 | yes |
+| slew, capacitance, fanout | Liberty and SDC | electrical passes | 30 | yes |
+| DRC, LVS, routing, antennas | clean, none | drc, lvs, routing, antenna pass | 30 | yes |
+| final netlist equal to the RTL | proved | sign-off's equiv passes; the project's proof gives no verdict | 30 | no |
+| scan, shift through each chain (project) | pass | 8 chains of 909-910 flops | 30 | yes |
+| no control output unknown after reset (project) | pass | RTL and final netlist | 30 | yes |
+| coverage, lines and branches | >= 90% | 97.7%, 96.8% | 30 | yes |
+| mutants, all and control | 26 of 30, 14 of 20 | 24, 15 | 30 | no |
+| timing models against flat timing (project) | within 25 ps | `reports/adm5/timing_model.rpt` | 30 | yes |
+| cells | about 40,000 at synthesis (44,000 planned) | 39,612 at synthesis, 46,880 placed | 30 | - |
 
 ## Releases
 
@@ -95,11 +95,11 @@ the project's checks on that layout. Figures marked 26 are run 26's layout at 4b
 |---|---|---|---|---|
 | 1.0 | commit 9f5da0a, run 17's clean rebuild | 7476e87 (run 18) | SIGNOFF OPEN, 30 passed, open: `mutants` | no |
 | 1.1 | 1.0's routed database with the ECO, in `build/eco/` | 4951b4b (run 19) | SIGNOFF OPEN, 29 passed, open: `mutants` | no |
-| `borax_adm5` | commit 7d37b25, in `build/adm5/`, not released | - | SIGNOFF FAIL, 25 passed, failed: `slack`, `clocks`, `electrical`, `record`, open: `mutants` (run 28, before their pending rows) | no |
+| 2.0 (`borax_adm5`) | commit ec1c926, run 30's clean rebuild, in `build/adm5/` | the commit that adds run 30's record | SIGNOFF OPEN, 27 passed, open: `mutants`, `record` (`make signoff`); `--release` fails on `mutants` alone, 29 passed | no |
 
 A release is handed over as `views/` and `reports/` of its release commit, with GDS and
-SPEF from `make views` or `make eco-views`. `views/borax_adm5.*` come from
-`make adm5-views`.
+SPEF from `make views`, `make eco-views` or `make adm5-views`; release 2.0's views are
+`views/borax_adm5.*` and its reports `reports/adm5/`.
 
 ## Building and testing
 
@@ -115,13 +115,13 @@ Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make adm5` | the derivative's layout, views and picture in `build/adm5/`; `make adm5-TARGET` runs any flow or check target on it |
 
 `make ci` took 25 minutes on a clean clone of commit 2c42704, with an empty HOME: 14
-passed, 4 open, 0 failed. Ten of those minutes are `equivalence_adm5`, whose proof now
-runs to its 600 s budget without a verdict (listed). A check listed in `signoff/pending`
-counts as open. A whole `make signoff` took 55 minutes from a clean clone before the
-derivative, which adds about 41 (run 26), and ends in `Error 1` while listed checks
-fail. The harness proofs of the ECO and the derivative, now in its check lists, took 26
-and 34 minutes more when run alone (run 27). Stages rerun when the content of their
-inputs changes. The release notes list the other make targets.
+passed, 4 open, 0 failed. Ten of those minutes are `equivalence_adm5`, whose proof runs
+to its 600 s budget without a verdict (listed). A check listed in `signoff/pending`
+counts as open. A whole `make signoff` took 106 minutes from a clean clone of commit
+ec1c926 (run 30): 19 minutes of layout, then the three sign-off runs one after another
+beside the three sets of project checks. It ends in `Error 2` while listed checks fail.
+Stages rerun when the content of their inputs changes. The release notes list the other
+make targets.
 
 ## Documents
 
