@@ -269,7 +269,7 @@ views and reports handed over     ``views/borax_adm5.*`` (LEF, Liberty at three 
                                   gating share, utilization, timing models against flat
                                   timing), each report naming run 30. GDS and SPEF come
                                   from ``make adm5-views``.
-release commit                    the commit that adds run 30's record, with the views, the reports,
+release commit                    4406538, with the views, the reports,
                                   ``runs/signoff.csv`` and the record of run 30
 sign-off verdict                  SIGNOFF OPEN, 27 passed, open ``mutants`` and ``record``
                                   in the rebuild's ``make signoff`` (commit ec1c926, before
