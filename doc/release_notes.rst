@@ -273,8 +273,9 @@ release commit                    4406538, with the views, the reports,
                                   ``runs/signoff.csv`` and the record of run 30
 sign-off verdict                  SIGNOFF OPEN, 27 passed, open ``mutants`` and ``record``
                                   in the rebuild's ``make signoff`` (commit ec1c926, before
-                                  the figures were recorded); ``--release`` at commit a549b05 fails on ``mutants`` alone, 29 passed, with ``rebuilt``
-                                  7 of 7 and ``record`` 18 of 18 (run 30)
+                                  the figures were recorded); ``--release`` at commit
+                                  a549b05 fails on ``mutants`` alone, 29 passed, with
+                                  ``rebuilt`` 7 of 7 and ``record`` 18 of 18 (run 30)
 signed off                        no
 ================================  ==========================================================
 
