@@ -1,5 +1,5 @@
 Run 29: borax_adm5 ECO stage repairs for setup, clock slew and scan-enable slew
-==============================================================================
+===============================================================================
 
 Run 28's layout (commit 7d37b25) met the 3.5 ns insertion but failed three sign-off
 checks: setup -0.078 ns at 2 endpoints, clock pin slew 151.02 ps at the typical corner

@@ -92,30 +92,30 @@ stay in ``signoff/pending``; the job file is unchanged.
 The README's derivative table against this run
 ----------------------------------------------
 
-=================================================  ==================  ==========================
-README figure (release 2.0)                        run 30              source
-=================================================  ==================  ==========================
-setup slack func, ss                               +0.584 ns           sign-off, make signoff
-setup slack shift, ss                              +2.616 ns           sign-off
-hold slack func / shift, ff                        +0.088 / +0.019 ns  sign-off
-clock pin slew, tt                                 145.9 ps            sign-off
-adc_clk insertion, SRAM pins at later edge         3.464 ns            check-clocks
-adc_clk skew                                       0.442 ns            check-clocks
-cfg_clk against adc_clk, worst pair                -0.258 ns           check-clocks
-gates against plan, worst                          -0.194 ns           check-gates
-gating share, routed                               91.9%               check-gating
-utilization, routed                                48.73%              check-util
-die                                                2,106.56 x 1,404.48 sign-off size
-                                                   um, 2,958,621 um2
-static IR drop                                     0.32%               sign-off ir
-power over the workload, tt                        75.9 mW             sign-off power
-record latency, cycles a tone                      84.8                sign-off bench
-scan chains                                        8 of 909 to 910     check-scan
-coverage, lines and branches                       97.7%, 96.8%        sign-off coverage
-mutants, all and control                           24 of 30, 15 of 20  sign-off mutants
-cells at synthesis, logic cells                    39,612, 39,348      sign-off size, design
-placed cells, cell area                            46,880, 508,032 um2 sign-off placement
-=================================================  ==================  ==========================
+=================================================  =====================  ==========================
+README figure (release 2.0)                        run 30                 source
+=================================================  =====================  ==========================
+setup slack func, ss                               +0.584 ns              sign-off, make signoff
+setup slack shift, ss                              +2.616 ns              sign-off
+hold slack func / shift, ff                        +0.088 / +0.019 ns     sign-off
+clock pin slew, tt                                 145.9 ps               sign-off
+adc_clk insertion, SRAM pins at later edge         3.464 ns               check-clocks
+adc_clk skew                                       0.442 ns               check-clocks
+cfg_clk against adc_clk, worst pair                -0.258 ns              check-clocks
+gates against plan, worst                          -0.194 ns              check-gates
+gating share, routed                               91.9%                  check-gating
+utilization, routed                                48.73%                 check-util
+die, um                                            2,106.56 x 1,404.48    sign-off size
+die area                                           2,958,621 um2          sign-off size
+static IR drop                                     0.32%                  sign-off ir
+power over the workload, tt                        75.9 mW                sign-off power
+record latency, cycles a tone                      84.8                   sign-off bench
+scan chains                                        8 of 909 to 910        check-scan
+coverage, lines and branches                       97.7%, 96.8%           sign-off coverage
+mutants, all and control                           24 of 30, 15 of 20     sign-off mutants
+cells at synthesis, logic cells                    39,612, 39,348         sign-off size, design
+placed cells, cell area                            46,880, 508,032 um2    sign-off placement
+=================================================  =====================  ==========================
 
 Every figure that the README gave for run 28 or 26 and that this run measures again is
 given above; where it changed, the README now gives this run's.
