@@ -114,7 +114,7 @@ Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make signoff` | `make`, then whole sign-off runs of release 1.0 (`signoff/borax_adm.toml`), the ECO of release 1.1 (`signoff/borax_adm_eco.toml`) and `borax_adm5` (`signoff/borax_adm5.toml`), and the project's own checks on each, with a summary |
 | `make adm5` | the derivative's layout, views and picture in `build/adm5/`; `make adm5-TARGET` runs any flow or check target on it |
 
-`make ci` took 25 minutes on a clean clone of commit 2c42704, with an empty HOME: 14
+`make ci` took 23 minutes on a clean clone of commit 34323d7, with an empty HOME: 14
 passed, 4 open, 0 failed. Ten of those minutes are `equivalence_adm5`, whose proof runs
 to its 600 s budget without a verdict (listed). A check listed in `signoff/pending`
 counts as open. A whole `make signoff` took 106 minutes from a clean clone of commit
