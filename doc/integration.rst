@@ -38,14 +38,14 @@ output delay shrinks by it. The late arrival at ss_100C_1v60 is folded into ever
 budget and the early one at ff_n40C_1v95 into every ``-min`` budget. The SRAMs' wider
 derate is left out, because it acts inside the block and is already in the models.
 
-The Liberty models, the abstract, both SDC files and the final netlist of the last
-released layout are committed in ``views/``. From release 1.1 these are the views of the
+The Liberty models, the abstract and both SDC files of the last released layout are
+committed in ``views/``. From release 1.1 these are the views of the
 functional ECO on release 1.0's layout (``make eco-release-views``), and sign-off compares
 every rebuild with them (Liberty figures within 1%, the rest exactly). The ECO keeps the
 pins, the outline, the power grid and the clock tree of release 1.0, so the abstract is
-unchanged; the ``ID`` register reads version 2. The GDS
-and the SPEF files are too large to commit (about 90 MB and 70 MB a corner) and must be
-taken from a build.
+unchanged; the ``ID`` register reads version 2. The final netlist, the GDS and the SPEF
+files are not committed (about 7 MB, 90 MB and 70 MB a corner) and must be taken from a
+build.
 
 The SRAM timing views are typical only, so every path figure into or out of a macro in
 these models is an estimate. The adc_clk trunk plan, with the built arrivals, is the
@@ -162,8 +162,8 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make adm5-views`` builds the derivative's layout to GDS and SPEF in
-``build/adm5/results`` and copies its LEF, Liberty at three corners, final netlist and the
-SDC of both modes into ``views/`` as ``borax_adm5.*``, beside the four-tone views. They
+``build/adm5/results``, with its final netlist, and copies its LEF, Liberty at three
+corners and the SDC of both modes into ``views/`` as ``borax_adm5.*``, beside the four-tone views. They
 are made by the same scripts as the four-tone views and read the same way. Sign-off's
 ``rebuilt`` check compares each of them with the one that a rebuild makes.
 ``make adm5-release-reports`` writes the project's reports of its layout into

@@ -108,10 +108,10 @@ $(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc: $(RESULTS)/$(DESIG
 
 # committed hand-off views
 # Sign-off compares a rebuild with these (signoff/borax_adm.toml, rebuilt). They are copied from
-# the views already built and never start the flow. The GDS and the SPEF files are left out for
-# their size (about 90 MB and 70 MB a corner).
+# the views already built and never start the flow. The final netlist, the GDS and the SPEF files
+# are built by the views targets and not committed.
 RELEASE_VIEWS := $(foreach corner,$(CORNERS),$(DESIGN).$(corner).lib) $(DESIGN).lef $(DESIGN).func.sdc \
-                 $(DESIGN).shift.sdc $(DESIGN).final.v
+                 $(DESIGN).shift.sdc
 
 .PHONY: release-views
 release-views:

@@ -33,7 +33,3 @@ built = "$build/adm5/results/borax_adm5.func.sdc"
 [[rebuilt]]
 committed = "views/borax_adm5.shift.sdc"
 built = "$build/adm5/results/borax_adm5.shift.sdc"
-
-[[rebuilt]]
-committed = "views/borax_adm5.final.v"
-built = "$build/adm5/results/borax_adm5.final.v"

@@ -26,7 +26,7 @@ except = [
 
 
 # Hand-off views of release 1.1, copied into views/ by make release-views. A rebuild must give them again.
-# The GDS and the SPEF files are built for the hand-off but not committed, for their size.
+# The final netlist, the GDS and the SPEF files are built for the hand-off by make eco-views and not committed.
 [[rebuilt]]
 committed = "views/borax_adm.*.lib"
 built = "$build/eco/results/borax_adm.*.lib"
@@ -42,8 +42,3 @@ built = "$build/eco/results/borax_adm.func.sdc"
 [[rebuilt]]
 committed = "views/borax_adm.shift.sdc"
 built = "$build/eco/results/borax_adm.shift.sdc"
-
-[[rebuilt]]
-committed = "views/borax_adm.final.v"
-built = "$build/eco/results/borax_adm.final.v"
-

@@ -97,8 +97,8 @@ release 2.0 (commit ec1c926, layout of run 29), signed off at commit ca27e69
 | 1.1 | 1.0's routed database with the ECO, in `build/eco/` | 4951b4b (run 19) | SIGNOFF OPEN, 29 passed, open: `mutants` | no |
 | 2.0 (`borax_adm5`) | commit ec1c926, run 30's clean rebuild, in `build/adm5/` | 4406538 (run 30) | SIGNOFF OPEN, 27 passed, open: `mutants`, `record` (`make signoff`); `--release` fails on `mutants` alone, 29 passed | no |
 
-A release is handed over as `views/` and `reports/` of its release commit, with GDS and
-SPEF from `make views`, `make eco-views` or `make adm5-views`; release 2.0's views are
+A release is handed over as `views/` and `reports/` of its release commit, with the final
+netlist, GDS and SPEF from `make views`, `make eco-views` or `make adm5-views`; release 2.0's views are
 `views/borax_adm5.*` and its reports `reports/adm5/`.
 
 ## Building and testing
