@@ -440,3 +440,31 @@ mutant-proofs-adm5-bad:
 	    { cat $(ADM5_PROOFS_BAD)/run.log; echo "FAIL: the mutant proof failed a bad input without a difference"; exit 1; }; \
 	done
 	@echo "PASS: the mutant proof finds both of the derivative's bad inputs different"
+
+# sign-off power by kind, clock level and unit
+# The sign-off's power check of POWER_CONFIG writes each instance's power and the workload's activity,
+# and the breakdown reads them with that layout's netlists. Its JSON lets a later layout's report stand
+# beside this one (POWER_COMPARE=that JSON).
+POWER_CONFIG  ?= borax_adm_eco
+POWER_LABEL   ?= release 1.1
+POWER_LAYOUT  ?= $(ECO_BUILD)
+POWER_FINAL   ?= $(ECO_RESULTS)/$(DESIGN).final.v
+POWER_SYNTH   ?= $(ECO_NETLIST)
+POWER_REPORT  ?= reports/power_breakdown_1_1.rpt
+POWER_OUT      = $(BUILD)/power/$(POWER_CONFIG)
+POWER_JSON    ?= $(BUILD)/power/$(POWER_CONFIG).json
+POWER_COMPARE ?=
+
+.PHONY: power-breakdown
+power-breakdown:
+	@for input in signoff/$(POWER_CONFIG).toml $(POWER_FINAL) $(POWER_SYNTH) $(CHECK_PLAN) $(POWER_COMPARE); do \
+	    [ -r "$$input" ] || { echo "FAIL: power-breakdown cannot run, $$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(POWER_OUT))
+	signoff run signoff/$(POWER_CONFIG).toml --only power --out $(POWER_OUT) || { echo "FAIL: power-breakdown, the sign-off power run failed"; exit 1; }
+	@[ -s $(POWER_OUT)/power/instances.tsv ] || { echo "FAIL: power-breakdown, the sign-off run left no $(POWER_OUT)/power/instances.tsv"; exit 1; }
+	python3 scripts/power_breakdown.py --instances $(POWER_OUT)/power/instances.tsv --activity $(POWER_OUT)/activity/activity.tcl \
+	    --signoff-report $(POWER_OUT)/report.json --config signoff/$(POWER_CONFIG).toml \
+	    --final-netlist $(POWER_FINAL) --synth-netlist $(POWER_SYNTH) --plan $(CHECK_PLAN) --label "$(POWER_LABEL)" \
+	    --run "$(POWER_LABEL) ($(POWER_LAYOUT)), sign-off power check at tt over the bench workload, run made at commit $$(git rev-parse --short HEAD) by signoff run signoff/$(POWER_CONFIG).toml --only power" \
+	    --out $(POWER_REPORT) --json $(POWER_JSON) $(if $(POWER_COMPARE),--compare $(POWER_COMPARE))
