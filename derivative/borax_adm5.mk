@@ -73,7 +73,8 @@ $(ADM5_DESIGN): $(ADM5_BUILD)/src.done design.json derivative/$(ADM5).json deriv
 # with a summary that names each failure and whether signoff/pending lists it under borax_adm5_
 # and the target's name
 ADM5_CHECKS := check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist \
-               check-util equivalence-final equivalence-final-bad mutant-proofs-adm5-bad mutant-proofs-adm5
+               check-util equivalence-final equivalence-final-bad equivalence-fold-bad mutant-proofs-adm5-bad \
+               mutant-proofs-adm5
 
 .PHONY: adm5-checks-summary
 adm5-checks-summary: $(ADM5_DESIGN)

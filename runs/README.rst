@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage worth recording; rows 22 to 30 are the five-tone
+One row a run that reached a stage worth recording; rows 22 to 31 are the five-tone
 derivative ``borax_adm5``. Slack is at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold), functional mode, from the flow's own extraction unless the row says
 sign-off. Overflow is global-route overflow against real capacity; DRC counts the
@@ -41,6 +41,7 @@ Run  What changed           Stage reached    WNS (ns)    TNS     Hold (ns)   Ove
 28   adm5 table clock       sign-off         -0.078 [s]  -0.081  +0.019 [s]  0         0    507,820
 29   adm5 ECO repairs       sign-off, part   +0.584 [s]  0       +0.019 [s]  0         0    not taken
 30   adm5 release 2.0       sign-off         +0.584 [s]  0       +0.019 [s]  0         0    508,032
+31   adm5 clones folded     equivalence      -           -       -           -         -    -
 ===  =====================  ===============  ==========  ======  ==========  ========  ===  ==========
 
 [s] from the sign-off command's own extraction. [c] after the clock tree, on placement
