@@ -384,8 +384,11 @@ Gate              Region                                    Open while
 ``window_ctrl`` and ``status_regs`` stay on the ungated trunk, since they open the gates
 or are set by hardware while no gate is open. During an adc_clk reset every gate's
 enable flop is set, so registers behind the gates that are cleared synchronously see
-clock edges. Synthesis adds finer gates below the regional ones and on enabled
-registers in every domain.
+clock edges. Synthesis adds finer gates below the regional ones in post-processing, and
+the RTL has fine gates of its own in ``window_ctrl`` and ``result_port``. From release 1.2
+``u_cg_table`` opens only for the edge that takes a table access and the edge after it, and
+the integrators' ``hold`` registers, the event counters and the host request copy have
+fine gates (section Power recovery).
 
 Floorplan
 ---------
@@ -613,3 +616,115 @@ the west tables, ``u_cg_table`` at the channel between the tables, and
 ``u_cg_table_east`` by the corridor for the far ``clk1`` pins and ``u_table_4``. The gates
 in the east half take clock lines of their own from the root. Every branch is aimed at
 3.25 ns, and the built tree meets the 3.5 ns insertion (run 28; 3.464 ns in run 29).
+
+Power recovery (release 1.2)
+----------------------------
+
+Release 1.1 draws 59.87 mW over the bench's workload at tt, of which 24 mW is the
+allowance of the six SRAMs. Release 1.2 (``borax_adm_lp``) keeps its function, outline
+and pins and aims at 56.0 mW or less, which is 3.9 mW off the 35.9 mW that the cells and
+the SRAMs' own pins draw. The breakdown of release 1.1 (``reports/power_breakdown_1_1.rpt``,
+made by ``make power-breakdown`` from the sign-off's power check) shows where that goes:
+
+=============================================  ========  ===============================================
+Part of release 1.1                            mW        Note
+=============================================  ========  ===============================================
+demodulator flops, behind ``u_cg_demod``       11.71     gate open 93.9% of the workload, 2,736 flops
+integrators' ``hold`` registers (among them)   1.91      640 flops, D changes in 0.04% of cycles
+integrators' ``sum`` registers (among them)    2.45      640 flops, D changes in 28% of cycles
+table SRAMs' own pins                          1.75      clocked 9.9% of the workload, selected 0.09%
+clock trees below the regional gates           5.27      158 ``clkbuf_16`` among them, 3.85 mW
+clock trees behind no gate                     1.93      1,390 flops on adc_clk and cfg_clk
+logic, demodulator bank                        10.06     of 10.68 mW of logic in all
+repair and hold buffers                        1.60      2,746 repair buffers draw 1.29
+enabled registers behind no fine gate          2.97      84 groups, ``hold`` first, then counters
+=============================================  ========  ===============================================
+
+Synthesis put fine gates only into post-processing (94 gates, 1,385 bits). It left 520
+bits with "a late or untimed enable" and did not take up the others either, among them
+every ``hold`` register: their load enable ends the worst setup path of release 1.1, at
+``hold[35]``, as a multiplexer after the 40-bit adder.
+
+Measures
+~~~~~~~~
+
+The expected savings are taken from the breakdown of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 24 22 9 42
+
+   * - #
+     - Measure
+     - Cells
+     - Expected
+     - How the targets are kept
+   * - 1
+     - the table gate opens for the edge that takes a table access and the edge after it, which loads the read data into the port registers
+     - ``postproc`` enable logic and the enable flop of ``u_cg_table``; the four table SRAMs' clocks and 264 port register bits
+     - 1.8 mW
+     - The enable is still registered one cycle ahead beside the gate: grant and the correction start come a cycle before the access. The arbiter's guard stays apart. Gate place and plan arrival are unchanged.
+   * - 2
+     - a fine gate for each tone's ``hold`` registers, the load multiplexer dropped
+     - 4 gates (``u_hold_gate``), 640 flops, 640 multiplexers out, their leaf buffers
+     - 2.7 mW
+     - The gate takes the dump marker, a register, straight into its latch, and its test input is ``scan_en``. The adder's path loses the multiplexer. The tree builder balances the new branches.
+   * - 3
+     - fine gates for the event counters and the host request copy
+     - 2 gates (``u_count_gate``, ``u_take_gate``), 64 and 82 flops, their leaves
+     - 0.7 mW
+     - The enables are the load conditions, and ``scan_en`` opens the gates for shift. Neither touches a port budget.
+   * - 4
+     - setup repair on the global routes limited to failing paths
+     - the flow's repair (``route_setup_options``)
+     - 0 to 0.7 mW
+     - A fresh synthesis and layout otherwise grew the logic by 7,000 um2 over release 1.1. The ECO stage's margins stand.
+   * - 5
+     - downsizing of cells with setup slack after the tree, as a scripted recovery step
+     - logic outside the cones of SRAM inputs, port registers, gate enables and the test inputs' trees
+     - 0.2 to 0.4 mW
+     - On extracted wires with the ECO stage's margins (0.2 ns setup, 0.05 ns hold). The test inputs' trees keep their cells, since the functional constraints hold them still. Not taken: the router's recovery resized nothing in the flow's sessions (run 32).
+   * - 6
+     - fewer hold and repair buffers
+     - hold buffers of release 1.1: 526 cells, 0.18 mW
+     - under 0.1 mW
+     - Only where the paths allow, with the same margins. Tried for area in run 32, not taken.
+   * - 7
+     - leaf cells and cluster sizes of the trees
+     - trees below the gates, 5.27 mW
+     - open
+     - Not a measure of its own: measures 2 and 3 reshape the demodulator and trunk trees, and the builder's leaf choice is judged on each routed trial against the 3.5 ns insertion (103 ps to spare at ``u_capture_0`` in release 1.1) and 150 ps clock slew at tt.
+   * - 8
+     - SRAM address and control pins held while idle
+     - none
+     - 0
+     - The table SRAMs draw on their clock edges, which measure 1 stops while they are idle. The capture SRAMs are never clocked in the workload.
+
+Measures 1 to 3 add up to 5.2 mW against the 3.9 mW that the goal asks, 1.3 mW to spare,
+of which the fresh synthesis and layout can take up to 1.7 mW (first trial, run 32)
+unless measures 4 and 5 hold them back.
+
+Area
+~~~~
+
+The utilization window is 48% within one point (47% to 49%), 9,071 um2 a point on this
+outline. Release 1.1 stands at 48.93%. A fresh synthesis of release 1.1's RTL through
+the flow with measure 4 came out at 48.92% (run 32), so the fresh build does not move the
+baseline by itself. The ledger of the layout with measures 1 to 4 against release 1.1,
+by cell class on the routed layouts:
+
+===========================================  ===========  ========================================
+Class                                        um2          Cause
+===========================================  ===========  ========================================
+clock tree buffers and inverters             +2,121       leaves of the six new gated branches
+cells of the tree stage's logic rebuilds     +1,587       timing repair after the tree
+hold buffers                                 +1,094       the new branches' later clock
+repair buffers                               +342
+synthesis cells                              -820         the ``hold`` multiplexers out
+ECO cells of release 1.1, SRAM pin buffers   -863         not in a fresh build
+total                                        +3,575       49.32%, 0.32 points over the window
+===========================================  ===========  ========================================
+
+The downsizing that was to pay for the new branches (measure 5) resized nothing in the
+flow, and fewer hold buffers (measure 6) and larger sink clusters did not make up for it
+either (run 32). The miss stays listed in ``signoff/pending``.
