@@ -237,5 +237,6 @@ include flow/back.mk
 ifeq ($(DESIGN),borax_adm)
 include eco/eco.mk
 include derivative/borax_adm5.mk
+include lp/borax_adm_lp.mk
 endif
 -include scripts/checks.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))

@@ -119,7 +119,12 @@ set route_setup_margin 0.1
 set route_hold_margin 0.1
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $route_setup_margin
+# A layout that sets route_setup_options narrows this repair, such as to failing paths alone.
+if {[info exists route_setup_options]} {
+    repair_timing -setup -setup_margin $route_setup_margin {*}$route_setup_options
+} else {
+    repair_timing -setup -setup_margin $route_setup_margin
+}
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement

@@ -1,0 +1,89 @@
+# Power-recovery layout borax_adm_lp (release 1.2), included by the Makefile
+#
+# Release 1.2 keeps release 1.1's function, outline and pins. It copies rtl/, applies the
+# release 1.1 patch and its own, and runs the whole flow from synthesis in a build folder of its
+# own, with the settings in flow/borax_adm_lp/ read over flow/settings.tcl. The top stays borax_adm.
+
+LP           := borax_adm_lp
+LP_BUILD     := $(BUILD)/lp
+LP_SRC       := $(LP_BUILD)/src
+LP_KEYS      := $(LP_BUILD)/keys
+LP_PATCHES   := eco/release_1_1.patch lp/release_1_2.patch
+LP_DESIGN    := $(LP_BUILD)/design.json
+LP_FLOW      := flow/borax_adm_lp
+LP_FLOW_FILES = $(sort $(wildcard $(LP_FLOW)/*.tcl))
+LP_PLAN      := $(if $(wildcard $(LP_FLOW)/trunk_plan.tcl),$(LP_FLOW)/trunk_plan.tcl,flow/trunk_plan.tcl)
+
+# The layout's make: the same Makefile on its own build folder, design and settings
+LP_MAKE = $(MAKE) --no-print-directory DESIGN=borax_adm BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) \
+          FLOW_VARIANT=$(LP_FLOW)/settings.tcl FLOW_VARIANT_FILES="$(LP_FLOW_FILES)" \
+          CHECK_PLAN=$(LP_PLAN) RELEASE_REPORT_DIR=reports/lp
+
+.PHONY: lp lp-rtl lp-design lp-views
+
+lp: $(LP_DESIGN)
+	$(LP_MAKE) all
+
+lp-rtl: $(LP_BUILD)/src.done
+lp-design: $(LP_DESIGN)
+
+# Hand-off views, built to GDS, SPEF and the final netlist, then copied into views/ under the
+# layout's name, so that the SoC tells them from release 1.1's.
+LP_RESULTS := $(LP_BUILD)/results
+LP_LAYOUT  := $(LP_RESULTS)/6_final.gds $(LP_RESULTS)/borax_adm.final.v \
+              $(foreach corner,$(CORNERS),$(LP_RESULTS)/borax_adm.$(corner).spef)
+LP_VIEWS   := $(foreach corner,$(CORNERS),$(corner).lib) lef func.sdc shift.sdc
+
+lp-views: $(LP_DESIGN)
+	@for corner in $(CORNERS); do \
+	    [ -s $(LP_RESULTS)/borax_adm.$$corner.spef ] || rm -f $(LP_RESULTS)/borax_adm.$$corner.lib; \
+	done
+	$(LP_MAKE) views
+	@for output in $(LP_LAYOUT); do \
+	    [ -s $$output ] || { echo "FAIL: lp-views did not build $$output"; exit 1; }; \
+	done
+
+.PHONY: lp-release-views
+lp-release-views:
+	@for view in $(LP_VIEWS); do \
+	    [ -s $(LP_RESULTS)/borax_adm.$$view ] || { echo "FAIL: lp-release-views cannot run, borax_adm.$$view is missing"; exit 1; }; \
+	done
+	@mkdir -p views
+	for view in $(LP_VIEWS); do cp $(LP_RESULTS)/borax_adm.$$view views/$(LP).$$view; done
+
+# any other target of the flow on this layout, such as lp-synth or lp-place
+lp-%: $(LP_DESIGN) FORCE
+	$(LP_MAKE) $*
+
+$(LP_KEYS)/src.key: FORCE
+	$(call key,cat $(RTL_FILES) $(LP_PATCHES))
+
+# patched copy of the RTL
+$(LP_BUILD)/src.done: $(LP_KEYS)/src.key
+	rm -rf $(LP_SRC)
+	@mkdir -p $(LP_SRC)
+	cp --parents $(RTL_FILES) $(LP_SRC)/
+	cd $(LP_SRC) && for patch in $(LP_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+# The layout's description is design.json with the copy's files and the entries of
+# lp/borax_adm_lp.json over it.
+$(LP_DESIGN): $(LP_BUILD)/src.done design.json lp/$(LP).json lp/borax_adm_lp.mk
+	python3 -c 'import json; d = json.load(open("design.json")); o = json.load(open("lp/$(LP).json")); \
+	    d["files"] = ["$(LP_SRC)/" + f for f in d["files"]]; \
+	    bench = dict(d["bench"], **o.pop("bench", {})); d.update(o); d["bench"] = bench; \
+	    json.dump(d, open("$@", "w"), indent=1)'
+
+# the project's checks on this layout, one by one, with a summary that names each failure and
+# whether signoff/pending lists it under borax_adm_lp_ and the target's name
+LP_CHECKS := check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist \
+             check-util equivalence-final equivalence-final-bad
+
+.PHONY: lp-checks-summary
+lp-checks-summary: $(LP_DESIGN)
+	python3 scripts/check_summary.py --logs $(LP_BUILD)/checks/summary --key-prefix borax_adm_lp_ \
+	    --make-arg DESIGN=borax_adm --make-arg BUILD=$(LP_BUILD) --make-arg DESIGN_JSON=$(LP_DESIGN) \
+	    --make-arg FLOW_VARIANT=$(LP_FLOW)/settings.tcl --make-arg "FLOW_VARIANT_FILES=$(LP_FLOW_FILES)" \
+	    --make-arg CHECK_PLAN=$(LP_PLAN) $(LP_CHECKS)
