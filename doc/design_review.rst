@@ -4,8 +4,8 @@ Borax-ADM design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and who worked concrete cases through it. A second review of the plan
 added cases C1 to C3. A review of the revised floorplan, after the first floorplan
-could not reach 48%, added findings F1 to F7, and a review of the five-tone derivative's
-plan added D1 to D5. Each row gives the failing case, its
+could not reach 48%, added findings F1 to F7, a review of the five-tone derivative's
+plan added D1 to D5, and a review of the power-recovery plan of release 1.2 added P1 to P5. Each row gives the failing case, its
 severity, the fix that the plan or the design now carries, and the bench run or flow run that covers it. Bench
 runs are the ``+test=`` runs of the top-level testbench.
 
@@ -215,3 +215,49 @@ runs are the ``+test=`` runs of the top-level testbench.
      - run 22: 39,612 cells at synthesis against about 40,000; run 26: 46,709 placed,
        taps and fill aside.
 
+   * - P1
+     - Smaller leaf cells, judged on the tree's placement estimate, eat the insertion
+       margin once routed: release 1.1 has 103 ps to spare at ``u_capture_0``, and a
+       ``clkbuf_16`` leaf of the derivative read 151 ps of slew at tt against 150.
+     - serious
+     - No leaf list is adopted on estimates. Each trial of the power-recovery layout is
+       routed, extracted and run through sign-off's ``clocks`` and ``electrical`` checks,
+       and the trunk plan is revised before placement when a gate or an enable changes.
+     - run 32: every trial routed with ``clocks`` and ``electrical`` run by sign-off; a
+       trial with larger sink clusters was dropped on its routed area; run 33: sign-off
+       of the layout.
+   * - P2
+     - Downsizing on the functional constraints alone breaks shift mode: case analysis
+       holds ``scan_en`` and ``test_mode`` still, so their trees look free to shrink.
+     - serious
+     - The recovery step keeps the trees of the test inputs, and the cones of SRAM
+       inputs, port registers and gate enables, at their sizes, and keeps the ECO stage's
+       margins; lifting the case analysis instead timed paths that neither mode has.
+     - run 32: the step resized nothing in the flow and is not taken; shift mode is
+       judged by sign-off in run 33.
+   * - P3
+     - The utilization window has about 650 um2 of room upward from release 1.1's
+       48.93%, which the new gates' trees and a fresh synthesis can take.
+     - serious
+     - An area ledger by cell class against the window, with the baseline of a fresh
+       build taken before the measures are judged.
+     - run 32: fresh build of release 1.1's RTL 48.92%; the layout with the measures
+       49.32%, listed in ``signoff/pending`` after three attempts.
+   * - P4
+     - A table gate open only in the access cycle loses the read data, which the port
+       registers load at the edge after the access.
+     - serious
+     - The gate opens for the edge that takes the access and the edge after it: its
+       enable, registered one cycle ahead, is the grant or the correction start, then the
+       access itself.
+     - bench runs on the release 1.2 RTL: every record checked against the model uses
+       the correction tables, and ``resets`` reads table words during post-processing
+       against their contents; the gate-level runs and the equivalence of the final
+       netlist in run 33.
+   * - P5
+     - The new level's landing checks have no time budget, and CI already took 23
+       minutes.
+     - serious
+     - Each landing check's seconds are measured, the new ones get a budget, and the
+       three levels' checks run side by side at four threads each.
+     - ``make ci`` on a clean clone with an empty HOME, run 33.
