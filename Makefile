@@ -51,10 +51,11 @@ DETAIL    := $(RESULTS)/3_detail.odb
 .PHONY: all synth floorplan global place synth-report check-floorplan check-floorplan-wrong-setting clean FORCE signoff
 
 # Every result from committed files: the layout to GDS, the hand-off views and the picture, the
-# ECO of release 1.1 with its views, the five-tone derivative, the README's picture of both
-# layouts, and the synthesis report and the floorplan check. A derivative's own make builds its layout alone.
-ifeq ($(DESIGN),borax_adm)
-RELEASE_TARGETS := eco-views eco-picture eco-design adm5 picture-pair
+# ECO of release 1.1 with its views, the five-tone derivative, the power-recovery layout of
+# release 1.2 with its views, the README's picture of both layouts, and the synthesis report and
+# the floorplan check. A derivative's or a variant's own make builds its layout alone.
+ifeq ($(DESIGN)$(FLOW_VARIANT),borax_adm)
+RELEASE_TARGETS := eco-views eco-picture eco-design adm5 lp-views picture-pair
 endif
 
 all: views picture $(RELEASE_TARGETS)
@@ -186,21 +187,23 @@ mutant-proofs-bad:
 
 # sign-off: the command's whole run on the final layout, then the project's own checks
 # Release 1.0's layout is signed off with its RTL, and the ECO of release 1.1 with the patched RTL.
-# The derivative borax_adm5 is signed off with its own configuration. Each set of project checks
-# ends with a summary that names every failure and whether signoff/pending lists it.
-# The three sign-off runs go one after another; the three sets of project checks, which read
+# The derivative borax_adm5 and the power-recovery layout borax_adm_lp are signed off with their own
+# configurations. Each set of project checks ends with a summary that names every failure and
+# whether signoff/pending lists it.
+# The four sign-off runs go one after another; the four sets of project checks, which read
 # only what the layouts left and write into folders of their own, run beside them, and each
 # part's output comes when it ends.
-.PHONY: signoff signoff-runs signoff-checks-four signoff-checks-eco signoff-checks-adm5
-signoff: views picture eco-views eco-picture eco-design adm5 picture-pair
-	$(MAKE) --no-print-directory -k -j4 --output-sync=target \
-	    signoff-runs signoff-checks-four signoff-checks-eco signoff-checks-adm5
+.PHONY: signoff signoff-runs signoff-checks-four signoff-checks-eco signoff-checks-adm5 signoff-checks-lp
+signoff: views picture eco-views eco-picture eco-design adm5 lp-views picture-pair
+	$(MAKE) --no-print-directory -k -j5 --output-sync=target \
+	    signoff-runs signoff-checks-four signoff-checks-eco signoff-checks-adm5 signoff-checks-lp
 
 signoff-runs:
 	signoff run signoff/borax_adm.toml --out $(BUILD)/signoff/release_1_0; \
 	status=$$?; \
 	signoff run signoff/borax_adm_eco.toml --out $(BUILD)/signoff/release_1_1 || status=1; \
 	signoff run signoff/borax_adm5.toml --out $(BUILD)/signoff/borax_adm5 || status=1; \
+	signoff run signoff/borax_adm_lp.toml --out $(BUILD)/signoff/borax_adm_lp || status=1; \
 	exit $$status
 
 signoff-checks-four:
@@ -212,9 +215,12 @@ signoff-checks-eco:
 signoff-checks-adm5:
 	$(MAKE) --no-print-directory adm5-checks-summary
 
+signoff-checks-lp:
+	$(MAKE) --no-print-directory -k lp-checks-summary lp-mutant-proofs
+
 # The README's picture: release 1.1 and the derivative side by side at one scale, from their
 # final GDS files, so it needs both layouts.
-ifeq ($(DESIGN),borax_adm)
+ifeq ($(DESIGN)$(FLOW_VARIANT),borax_adm)
 PAIR_PICTURE := doc/layouts.png
 
 .PHONY: picture-pair
@@ -234,7 +240,7 @@ FORCE:
 
 # checks of the built design, and the other tool includes
 include flow/back.mk
-ifeq ($(DESIGN),borax_adm)
+ifeq ($(DESIGN)$(FLOW_VARIANT),borax_adm)
 include eco/eco.mk
 include derivative/borax_adm5.mk
 include lp/borax_adm_lp.mk
