@@ -87,3 +87,8 @@ lp-checks-summary: $(LP_DESIGN)
 	    --make-arg DESIGN=borax_adm --make-arg BUILD=$(LP_BUILD) --make-arg DESIGN_JSON=$(LP_DESIGN) \
 	    --make-arg FLOW_VARIANT=$(LP_FLOW)/settings.tcl --make-arg "FLOW_VARIANT_FILES=$(LP_FLOW_FILES)" \
 	    --make-arg CHECK_PLAN=$(LP_PLAN) $(LP_CHECKS)
+
+# The survivors' proofs of the mutant draw on this layout's copy of the RTL
+.PHONY: lp-mutant-proofs
+lp-mutant-proofs: $(LP_BUILD)/src.done
+	python3 tests/mutants/prove_survivors.py --rtl-root $(LP_SRC) --out $(LP_BUILD)/mutant_proofs
