@@ -53,16 +53,14 @@ eqcheck-final-bad: $(EQCHECK_INPUTS)/reference.v
 	@$(MAKE) --no-print-directory -o $(FINAL) $(EQCHECK_INPUTS)/final_bad.v
 	@$(EQCHECK_PROVE) --netlist final_bad.v --out proof_final_bad --expect different
 
-# bad input of the fold: the final netlist with one clone's GATE on another regional gate's enable,
+# bad input of the fold: the placed netlist with one clone's GATE on another regional gate's enable,
 # edited by awk with one statement a record
 EQCHECK_FOLD_BAD_CLONE  ?= u_cg_table_east
 EQCHECK_FOLD_BAD_ENABLE ?= u_cg_post
 EQCHECK_FOLD_BAD_DIR     = $(EQCHECK_DIR)/fold_bad
 
 eqcheck-fold-bad:
-	@[ -r "$(FINAL)" ] || { echo "FAIL: the fold's bad input cannot be built, $(FINAL) is missing"; exit 1; }
-	@rm -f $(EQCHECK_INPUTS)/final.unfolded.v
-	@$(MAKE) --no-print-directory -o $(FINAL) $(EQCHECK_INPUTS)/final.unfolded.v
+	@$(MAKE) --no-print-directory $(EQCHECK_INPUTS)/netlist.unfolded.v
 	@rm -rf $(EQCHECK_FOLD_BAD_DIR)
 	@mkdir -p $(EQCHECK_FOLD_BAD_DIR)
 	@awk -v RS=';' -v clone='\\$(EQCHECK_FOLD_BAD_CLONE).u_icg ' -v gate='\\$(EQCHECK_FOLD_BAD_ENABLE).u_icg ' \
@@ -70,11 +68,11 @@ eqcheck-fold-bad:
 	     index($$0, clone) && match($$0, /\.GATE\([^)]*\)/) { $$0 = substr($$0, 1, RSTART - 1) enable substr($$0, RSTART + RLENGTH); moved++ } \
 	     { printf "%s%s", separator, $$0; separator = ";" } \
 	     END { if (found != 1 || moved != 1) exit 1 }' \
-	    $(EQCHECK_INPUTS)/final.unfolded.v $(EQCHECK_INPUTS)/final.unfolded.v > $(EQCHECK_FOLD_BAD_DIR)/final.v \
+	    $(EQCHECK_INPUTS)/netlist.unfolded.v $(EQCHECK_INPUTS)/netlist.unfolded.v > $(EQCHECK_FOLD_BAD_DIR)/netlist.v \
 	    || { echo "FAIL: the fold's bad input cannot be built, no single GATE of $(EQCHECK_FOLD_BAD_CLONE).u_icg and $(EQCHECK_FOLD_BAD_ENABLE).u_icg"; exit 1; }
-	@if cmp -s $(EQCHECK_INPUTS)/final.unfolded.v $(EQCHECK_FOLD_BAD_DIR)/final.v; then \
-	    echo "FAIL: the fold's bad input is the final netlist unchanged"; exit 1; fi
-	@if $(EQCHECK_FOLD) $(EQCHECK_FOLD_BAD_DIR)/final.v $(EQCHECK_PLAN) $(EQCHECK_FOLD_BAD_DIR)/final.folded.v \
+	@if cmp -s $(EQCHECK_INPUTS)/netlist.unfolded.v $(EQCHECK_FOLD_BAD_DIR)/netlist.v; then \
+	    echo "FAIL: the fold's bad input is the placed netlist unchanged"; exit 1; fi
+	@if $(EQCHECK_FOLD) $(EQCHECK_FOLD_BAD_DIR)/netlist.v $(EQCHECK_PLAN) $(EQCHECK_FOLD_BAD_DIR)/netlist.folded.v \
 	    > $(EQCHECK_FOLD_BAD_DIR)/fold.log 2>&1; then \
 	    cat $(EQCHECK_FOLD_BAD_DIR)/fold.log; echo "FAIL: the fold took $(EQCHECK_FOLD_BAD_CLONE).u_icg with another gate's enable"; exit 1; fi
 	@grep 'FAIL: $(EQCHECK_FOLD_BAD_CLONE).u_icg is not a copy of .*: its GATE comes from' $(EQCHECK_FOLD_BAD_DIR)/fold.log \
