@@ -1,0 +1,72 @@
+Run 33: sign-off of borax_adm_lp
+================================
+
+The layout of trial 3 (run 32) was built again from synthesis at commit 5aa12e7, the
+power-recovery RTL of ``lp/release_1_2.patch`` with setup repair on the global routes
+limited to failing paths (``build/lp``, ``6_final.def`` md5 4a6ba6be...), and signed off
+whole with ``signoff run signoff/borax_adm_lp.toml`` (32 minutes)::
+
+    SIGNOFF FAIL borax_adm_lp (not signed off): 28 passed; failed: mutants, record;
+    not applicable: frozen, rebuilt, levels, faults
+
+``record`` failed because ``runs/signoff.csv`` had no row for the new layout yet; a
+run of its own with ``--record`` then wrote its figures. ``mutants`` draws the same 30
+mutants as releases 1.0 and 1.1 and leaves the same five survivors (0, 5, 6, 18, 19): 25
+caught against 26, listed. The ``goals`` check passes with 55.229 mW against 56.0.
+
+==============================================  =================  ===================
+Figure                                          Release 1.1 (19)   borax_adm_lp (33)
+==============================================  =================  ===================
+power over the workload at tt                   59.869 mW          55.229 mW
+  SRAMs, allowance and own pins                 25.840             24.220
+  flops and latches                             14.005             11.708
+  logic                                         10.684             10.614
+  clock network                                 7.571              6.448
+  repair and hold buffers                       1.603              2.133
+setup, func, ss                                 +0.390 ns          +0.340 ns
+setup, shift, ss                                +2.728 ns          +2.697 ns
+hold, worst mode and corner (ff)                +0.095 ns          +0.051 ns, shift
+clock slew at registers, tt                     passes             119.1 ps
+adc_clk insertion, project                      3.397 ns           3.782 ns
+adc_clk skew, project                           0.284 ns           0.798 ns
+regional gates against the plan, project        -0.234 ns worst    -0.221 ns worst
+flops behind clock gates, routed, project       90.7%              92.5%
+utilization, project                            48.93%             49.32%
+static IR drop, VDD and VSS                     0.21%              0.21%, 0.20%
+cells at synthesis                              34,302             34,310
+==============================================  =================  ===================
+
+The power breakdown of the layout beside release 1.1's is ``reports/lp/power_breakdown.rpt``.
+The table gate is now open 0.7% of the workload, against 9.9%, and the ``hold`` registers
+draw 0.07 mW in place of 1.91 mW.
+
+Setup shrinks by 0.05 ns and hold by 0.044 ns. The worst hold path is the shift-mode
+path from the ts_clk Gray counter into its adc_clk synchronizer, which the ECO stage
+holds at its 0.05 ns margin, as in the derivative. The worst setup path is no longer the
+integrator's ``hold`` register, whose load multiplexer is gone.
+
+The project's checks of the layout (``make lp-checks-summary``, 11.9 minutes)::
+
+    checks: 8 passed, 2 failed (0 listed, 2 unlisted), 11.9 min
+
+``check-gates``, ``check-gating``, ``check-model``, ``check-scan``, both four-state checks
+and the equivalence of the final netlist with the release 1.2 RTL (and its bad input) pass.
+Two targets fail and are now listed in ``signoff/pending``:
+
+* ``check-clocks``: the latest adc_clk sink is at 3.782 ns, 15 registers of
+  ``u_postproc.u_cyclic_correct`` below synthesis's fine gate ``clockgate$_72``, which
+  the tree builder hung at a leaf of the post-processing tree with two inverting levels
+  of its own below it, so the skew is 0.798 ns. The ECO stage's clock trim found no leaf
+  buffer to size there. The report also counts the clock pin of the new request-copy gate
+  ``u_host_regs.u_take_gate``, which takes its enable from the cfg_clk crossing, as a
+  crossing endpoint at 1.87 ns, 1.33 ns ahead of cfg_clk. Sign-off's own ``clocks`` check
+  passes, since it bounds port skew and slew, not the insertion over all sinks.
+* ``check-util``: 49.32% (run 32's ledger and attempts).
+
+``make lp-mutant-proofs`` (18 minutes) proves survivor 5, mutant 0 behind its clock gate
+and the control survivors 90, 93, 98 and 105 on this RTL. Mutant 0's module proof stays
+undecided, and the harnesses of 6, 18 and 19 fail to build, since they take in
+``host_regs``, whose new port and clock gate they do not model (listed).
+
+Release 1.2 is not declared: the clock targets and utilization are missed, and no clean
+rebuild of all four layouts has been run with it.

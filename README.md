@@ -16,78 +16,53 @@ same RTL with seven SRAM macros on a die of 2,106.56 by 1,404.48 um.
 Release 1.1 and `borax_adm5` at one scale, from `make picture-pair`: macros orange,
 cells blue, met5 red.
 
-**Status: release 1.1 and `borax_adm5` release 2.0, neither signed off.** Release 1.1
-is release 1.0's layout (commit 9f5da0a) with a functional ECO (run 19). SIGNOFF OPEN:
-every check passes but `mutants` (25 of 30 against 26). RTL freeze holds at commit
-781fa61. Release 2.0 hands over `borax_adm5`, rebuilt from a clean clone (run 30):
-SIGNOFF OPEN, every check passes but `mutants` (24 of 30 against 26), and the project's
-equivalence proof of its final netlist gives no verdict. Open items stand in
+**Status: release 1.1 and `borax_adm5` release 2.0, neither signed off; release 1.2 in
+work.** Release 1.1 is release 1.0's layout (commit 9f5da0a) with a functional ECO (run 19).
+SIGNOFF OPEN: every check passes but `mutants` (25 of 30 against 26). RTL freeze holds at
+commit 781fa61. Release 2.0 hands over `borax_adm5`, rebuilt from a clean clone (run 30):
+SIGNOFF OPEN, every check passes but `mutants` (24 of 30 against 26); the project's
+equivalence proof of its final and placed netlists now passes (run 31). Release 1.2 is the
+power-recovery layout `borax_adm_lp`, built from synthesis on release 1.1's outline and pins
+(run 33): 55.23 mW against the goal of 56.0, sign-off fails only `mutants` and `record`
+(recorded since), but the project's clock report (insertion 3.782 ns, skew 0.798 ns) and
+utilization (49.32%) miss their targets, so it is not released. Open items stand in
 `signoff/pending`, and the [release notes](doc/release_notes.rst) discuss each.
 
 ## Targets and results
 
-Release 1.1's figures are from run 19, a clean rebuild of commit 32c2dcd signed off at
-commit af92ea6 (`signoff/borax_adm_eco.toml`). Figures are the sign-off command's own
-unless marked "project" (`reports/`). SRAM paths and power are estimates, since the SRAM
-views are typical only.
+Figures are the sign-off command's own unless marked "project" (`reports/`), from run 19
+(release 1.1, clean rebuild of commit 32c2dcd signed off at af92ea6), run 33
+(`borax_adm_lp` at commit 5aa12e7, not released) and run 30 (release 2.0, clean rebuild of
+commit ec1c926). SRAM paths and power are estimates, since the SRAM views are typical only.
+A figure that misses its limit is in bold.
 
-| Target | Limit | Measured | Run | Met |
+| Target | Limit | 1.1 | 1.2 (`borax_adm_lp`) | 2.0 (`borax_adm5`) |
 |---|---|---|---|---|
-| setup slack, func, ss_100C_1v60 (OCV 5%, 0.35/0.7 ns uncertainty) | >= 0 | +0.390 ns | 19 | yes |
-| setup slack, shift, ss_100C_1v60 | >= 0 | +2.728 ns | 19 | yes |
-| hold slack, both modes, worst corner (ff) | >= 0 | +0.097 ns hold and +0.095 ns removal (func), +0.097 ns (shift) | 19 | yes |
-| port budgets (ADC 5.0 ns from the pin, stream 6.25, AXI 11.25, sync 45) | as limits | sdc, clocks checks pass | 19 | yes |
-| adc_clk insertion, all sinks, SRAM pins at their later edge (project) | <= 3.5 ns | 3.397 ns | 19 | yes |
-| adc_clk skew, SRAM clock pins and gated regions included (project) | <= 0.6 ns | 0.284 ns | 19 | yes |
-| cfg_clk against adc_clk at crossing registers (project) | within 0.5 ns | -0.165 ns worst | 19 | yes |
-| each regional gate against its plan (project) | within 0.3 ns | -0.234 ns worst, at `u_cg_capture` | 19 | yes |
-| flops behind clock gates, routed netlist (project) | >= 85% | 90.7% | 19 | yes |
-| utilization on the routed layout (project): standard cells with taps, diodes and buffers, fill and decap left out, over the core less the macros | 48% | 48.93% | 19 | yes |
-| 3:2 outline, die area goal | <= 2,520,000 um2 | 1,934.98 x 1,290.24 um, 2,496,589 um2 | 19 | yes |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.21% | 19 | yes |
-| record latency from window end | <= 150 cycles a tone | 86.5 | 19 | yes |
-| sync pulse to window start | <= 6 adc_clk edges | 5 (bench `align`) | 19 | yes |
-| slew, capacitance, fanout | Liberty and SDC | electrical passes | 19 | yes |
-| DRC, LVS, routing | clean | 0 markers, clean, 0 | 19 | yes |
-| antennas | none | 0 nets | 19 | yes |
-| ECO: what [frozen] keeps (ports, pins, outline, clock tree, placement of release 1.0's cells, met5 and via4) | unchanged | 0 changes; 76 cells added, the 14 listed cells removed | 19 | yes |
-| final netlist equal to the patched RTL (project, equivalence proof) | proved | 546 of 546 compare points | 19 | yes |
-| scan: 8 chains, shift through each (project) | pass | 8 chains of 796-797 flops | 19 | yes |
-| no control output unknown after reset (project, four-state) | pass | patched RTL and final netlist | 19 | yes |
-| coverage, lines and branches | >= 90% | 97.7%, 96.8% | 19 | yes |
-| mutants, all and control | 26 of 30, 14 of 20 | 25, 14 | 19 | no |
-| timing models against flat timing, ports, three corners (project) | within 25 ps | `reports/timing_model.rpt` | 19 | yes |
-| cells | about 38,000 | 34,302 at synthesis of the patched RTL | 19 | - |
+| setup slack, func / shift, ss (OCV 5%, 0.35/0.7 ns uncertainty) | >= 0 | +0.390 / +2.728 ns | +0.340 / +2.697 ns | +0.584 / +2.616 ns |
+| hold slack, worst mode, ff | >= 0 | +0.095 ns | +0.051 ns | +0.019 ns |
+| port budgets (ADC 5.0 ns from the pin, stream 6.25, AXI 11.25, sync 45) | as limits | pass | pass | pass |
+| adc_clk insertion, all sinks, SRAM pins at their later edge (project) | <= 3.5 ns | 3.397 ns | **3.782 ns** | 3.464 ns |
+| adc_clk skew, all sinks (project) | <= 0.6 ns | 0.284 ns | **0.798 ns** | 0.442 ns |
+| cfg_clk against adc_clk at crossing registers (project) | within 0.5 ns | -0.165 ns | **+1.33 ns** at a gate | -0.258 ns |
+| each regional gate against its plan (project) | within 0.3 ns | -0.234 ns | -0.221 ns | -0.194 ns |
+| flops behind clock gates, routed (project) | >= 85% | 90.7% | 92.5% | 91.9% |
+| utilization, routed (project): cells with taps, diodes and buffers over the core less the macros | 48% within 1 point | 48.93% | **49.32%** | 48.73% |
+| power over the workload, tt (release 1.2's goal) | <= 56.0 mW | 59.87 mW | 55.23 mW | 75.92 mW |
+| 3:2 outline, die area | <= 2,520,000 um2 (2.0: 2,990,000) | 2,496,589 um2 | 2,496,589 um2 | 2,958,621 um2 |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.21% | 0.21% | 0.32% |
+| record latency from window end | <= 150 cycles a tone | 86.5 | 86.5 | 84.8 |
+| sync pulse to window start | <= 6 adc_clk edges | 5 | bench `align` passes | bench `align` passes |
+| slew, capacitance, fanout; clock slew at tt <= 150 ps | as limits | pass | pass, 119.1 ps | pass, 145.9 ps |
+| DRC, LVS, routing, antennas | clean | clean | clean | clean |
+| final netlist equal to the RTL (project, equivalence proof) | proved | proved | proved | proved (run 31) |
+| scan, shift through each of 8 chains (project) | pass | pass | pass | pass |
+| no control output unknown after reset (project, four-state) | pass | pass | pass | pass |
+| coverage, lines and branches | >= 90% | 97.7%, 96.8% | 97.7%, 96.7% | 97.7%, 96.8% |
+| mutants, all | 26 of 30 | **25** | **25** | **24** |
+| cells at synthesis | about 38,000 | 34,302 | 34,310 | 39,612 |
 
-`borax_adm5` has the same targets. Its figures are from run 30, the clean rebuild of
-release 2.0 (commit ec1c926, layout of run 29), signed off at commit ca27e69
-(`signoff/borax_adm5.toml`), and the project's checks in that rebuild.
-
-| Target | Limit | Measured | Run | Met |
-|---|---|---|---|---|
-| setup slack, func and shift, ss | >= 0 | +0.584 ns, +2.616 ns | 30 | yes |
-| hold slack, func and shift, ff | >= 0 | +0.088 ns, +0.019 ns | 30 | yes |
-| port budgets | as limits | sdc, constrained checks pass | 30 | yes |
-| adc_clk insertion (project) | <= 3.5 ns | 3.464 ns at a demodulator register | 30 | yes |
-| adc_clk skew (project) | <= 0.6 ns | 0.442 ns | 30 | yes |
-| clock slew at registers, tt | <= 150 ps | 145.9 ps | 30 | yes |
-| cfg_clk against adc_clk (project) | within 0.5 ns | -0.258 ns worst | 30 | yes |
-| each regional gate against its plan, 7 gates (project) | within 0.3 ns | -0.194 ns worst, at `u_cg_capture` | 30 | yes |
-| flops behind clock gates, routed (project) | >= 85% | 91.9% | 30 | yes |
-| utilization, routed (project) | 48% | 48.73% | 30 | yes |
-| 3:2 outline, die area goal | <= 2,990,000 um2 | 2,106.56 x 1,404.48 um, 2,958,621 um2 | 30 | yes |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.32% | 30 | yes |
-| record latency from window end | <= 150 cycles a tone | 84.8 | 30 | yes |
-| sync pulse to window start | <= 6 adc_clk edges | bench `align` passes | 30 | yes |
-| slew, capacitance, fanout | Liberty and SDC | electrical passes | 30 | yes |
-| DRC, LVS, routing, antennas | clean, none | drc, lvs, routing, antenna pass | 30 | yes |
-| final netlist equal to the RTL | proved | sign-off's equiv passes; the project's proof gives no verdict | 30 | no |
-| scan, shift through each chain (project) | pass | 8 chains of 909-910 flops | 30 | yes |
-| no control output unknown after reset (project) | pass | RTL and final netlist | 30 | yes |
-| coverage, lines and branches | >= 90% | 97.7%, 96.8% | 30 | yes |
-| mutants, all and control | 26 of 30, 14 of 20 | 24, 15 | 30 | no |
-| timing models against flat timing (project) | within 25 ps | `reports/adm5/timing_model.rpt` | 30 | yes |
-| cells | about 40,000 at synthesis (44,000 planned) | 39,612 at synthesis, 46,880 placed | 30 | - |
+Release 1.1's ECO also keeps what its `[frozen]` table names (0 changes, run 19), and
+each release's timing models agree with flat timing within 25 ps (`reports/`).
 
 ## Releases
 
@@ -96,6 +71,7 @@ release 2.0 (commit ec1c926, layout of run 29), signed off at commit ca27e69
 | 1.0 | commit 9f5da0a, run 17's clean rebuild | 7476e87 (run 18) | SIGNOFF OPEN, 30 passed, open: `mutants` | no |
 | 1.1 | 1.0's routed database with the ECO, in `build/eco/` | 4951b4b (run 19) | SIGNOFF OPEN, 29 passed, open: `mutants` | no |
 | 2.0 (`borax_adm5`) | commit ec1c926, run 30's clean rebuild, in `build/adm5/` | 4406538 (run 30) | SIGNOFF OPEN, 27 passed, open: `mutants`, `record` (`make signoff`); `--release` fails on `mutants` alone, 29 passed | no |
+| 1.2 (`borax_adm_lp`), in work | commit 5aa12e7, run 33, in `build/lp/` | not declared | SIGNOFF FAIL, 28 passed, failed: `mutants`, `record` (recorded since); project clock report and utilization missed | no |
 
 A release is handed over as `views/` and `reports/` of its release commit, with the final
 netlist, GDS and SPEF from `make views`, `make eco-views` or `make adm5-views`; release 2.0's views are
@@ -110,9 +86,11 @@ Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the landing checks (listed in the release notes), one line each and a count |
-| `make` | every result from committed files: the layout to GDS, views and picture, the ECO of release 1.1 and the derivative |
-| `make signoff` | `make`, then whole sign-off runs of release 1.0 (`signoff/borax_adm.toml`), the ECO of release 1.1 (`signoff/borax_adm_eco.toml`) and `borax_adm5` (`signoff/borax_adm5.toml`), and the project's own checks on each, with a summary |
+| `make` | every result from committed files: the layout to GDS, views and picture, the ECO of release 1.1, the derivative and the power-recovery layout |
+| `make signoff` | `make`, then whole sign-off runs of release 1.0 (`signoff/borax_adm.toml`), the ECO of release 1.1 (`signoff/borax_adm_eco.toml`), `borax_adm5` (`signoff/borax_adm5.toml`) and `borax_adm_lp` (`signoff/borax_adm_lp.toml`), and the project's own checks on each, with a summary |
 | `make adm5` | the derivative's layout, views and picture in `build/adm5/`; `make adm5-TARGET` runs any flow or check target on it |
+| `make lp` | the power-recovery layout of release 1.2 in `build/lp/`; `make lp-TARGET` runs any flow or check target on it, `make lp-views` builds its views |
+| `make power-breakdown` | the sign-off's power check of a layout broken down by kind, clock level, gate and unit (`reports/power_breakdown_1_1.rpt`, `reports/lp/`) |
 
 `make ci` took 23 minutes on a clean clone of commit 34323d7, with an empty HOME: 14
 passed, 4 open, 0 failed. Ten of those minutes are `equivalence_adm5`, whose proof runs
