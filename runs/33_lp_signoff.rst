@@ -68,5 +68,15 @@ and the control survivors 90, 93, 98 and 105 on this RTL. Mutant 0's module proo
 undecided, and the harnesses of 6, 18 and 19 fail to build, since they take in
 ``host_regs``, whose new port and clock gate they do not model (listed).
 
+After the sign-off, the ECO stage's clock trim was given one more move for such sinks:
+the clock pin of the fine gate above the latest sink went up its tree to the nearest net
+of the same polarity that brought its branch under the trim's ceiling. Four gates of
+post-processing moved (``clockgate$_72`` from ``clknet_leaf_17__00387_`` to
+``clknet_3_10__f__00387_``, branch 3.774 to 3.152 ns), and the trim read the latest sink
+at 3.472 ns on its estimates for the changed nets. Routed and extracted, the project's
+report read 3.892 ns at ``u_postproc.reference_y[9]``, since each moved gate loads a net
+above many other sinks. The move was dropped and the layout built again as before (md5
+4a6ba6be...).
+
 Release 1.2 is not declared: the clock targets and utilization are missed, and no clean
 rebuild of all four layouts has been run with it.
