@@ -78,5 +78,15 @@ report read 3.892 ns at ``u_postproc.reference_y[9]``, since each moved gate loa
 above many other sinks. The move was dropped and the layout built again as before (md5
 4a6ba6be...).
 
+Two more trials, each from synthesis in a build folder of its own, did not close the
+clock report either. With the derivative's clock cells (size 8 and 16, 0.25 ns slew aim)
+and a trunk plan revised for their longer trees (region latencies of 1.92 to 2.10 ns from
+run 32, targets 1.15 to 1.91 ns at a common 3.25 ns), the post-processing and table gates
+came no earlier than 1.56 and 1.41 ns, even on lines of their own from the root, against
+targets of 1.31 and 1.15 ns; post-processing's tree, 1.75 to 2.12 ns long, then ended at
+3.682 ns. Repeaters on those lines every 600 um made the gates later (1.87 and 1.74 ns).
+A tree of clock buffers alone, with no inverters, ended at 4.337 ns. The plan file and
+settings of these trials were not kept.
+
 Release 1.2 is not declared: the clock targets and utilization are missed, and no clean
 rebuild of all four layouts has been run with it.
