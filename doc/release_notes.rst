@@ -289,7 +289,9 @@ These items stand open in ``signoff/pending``:
 * ``borax_adm5_equivalence_final`` and ``equivalence_adm5``: the project's equivalence
   proofs get no verdict with the two gate clones, also with the resets named and the
   clock gates read as enables (run 30), while the sign-off's own equivalence of the final
-  netlist passes.
+  netlist passes. Since the release both proofs pass, on copies of the netlists with the
+  clones folded back onto their gate after a structural check (run 31), and both rows
+  left ``signoff/pending``.
 
 The records are runs 22 (first synthesis, 39,612 cells), 23 (floorplan and global
 routes), 24 (first full pass), 25 (clock closure), 26 (first sign-off), 27 (survivor 9),
@@ -460,3 +462,67 @@ Weak points of the derivative
   splits only buffers and inverters, and its own typical extraction read that gate 11 ps
   slower than sign-off's (run 29).
 * Shift-mode hold at ff is +0.019 ns, the least slack of any check.
+
+Release 1.2, in work
+--------------------
+
+Release 1.2 is to be a drop-in respin of release 1.1 at lower power: the same function,
+outline and pins, built from synthesis as ``borax_adm_lp`` (``make lp``, sign-off
+configuration ``signoff/borax_adm_lp.toml`` with the goal of 56.0 mW). It is not
+released yet.
+
+================================  ==========================================================
+Item                              Value
+================================  ==========================================================
+RTL                               release 1.1's patched RTL with ``lp/release_1_2.patch``:
+                                  the table gate opens only for the edge of a table access
+                                  and the edge after it; fine gates on the integrators'
+                                  ``hold`` registers, the event counters and the host
+                                  request copy; ``ID`` version 3
+flow                              setup repair on the global routes limited to failing
+                                  paths (``flow/borax_adm_lp/settings.tcl``)
+layout                            commit 5aa12e7, run 33, in ``build/lp``
+power                             55.229 mW against 59.869 mW (runs 32, 33)
+sign-off                          SIGNOFF FAIL, 28 passed, failed ``mutants`` (listed) and
+                                  ``record`` (recorded since)
+open                              the project's clock report (insertion 3.782 ns, skew
+                                  0.798 ns, the request copy's gate 1.33 ns ahead of
+                                  cfg_clk), utilization 49.32%, the survivors' proofs
+================================  ==========================================================
+
+The plan's power section (specification, section Power recovery) gives each measure and
+its expected saving; run 32 records the trials and run 33 the sign-off.
+
+Landing checks by level
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From this release on ``make ci`` runs the checks of the three levels side by side at
+four threads each: the four-tone block with release 1.1's ECO, the derivative, and the
+power-recovery layout. Within a level the checks run in order, and each prints its
+seconds. The new level's checks and their budgets:
+
+============================  ====================================================  ======
+Check                         What it runs                                          Budget
+============================  ====================================================  ======
+``function_lp``               bench, coverage and mutants on the release 1.2 RTL    300 s
+``place_lp``                  synthesis through detailed placement                  120 s
+``floorplan_lp``              the floorplan and scan check on the placed design     30 s
+``equivalence_lp``            the placed netlist proved equal to the RTL            120 s
+``equivalence_lp_bad_input``  the broken netlist told apart                         150 s
+``early_lp``                  ``signoff run --early`` on the placed DEF             120 s
+============================  ====================================================  ======
+
+The level's budget is 14 minutes, and CI's 20 minutes hold while the longest level stays
+under them.
+
+Weak points of release 1.2's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Each change of the RTL or the tree's settings reshuffles the clock tree: across the
+  trials of runs 32 and 33 the latest sink moved between a post-processing fine gate's
+  branch, the ``hold`` registers and the table port registers, at 3.68 to 3.78 ns.
+* The router's power recovery did not resize cells in the flow's sessions, so no
+  downsizing step is in the flow, and the new gated branches' clock cells push the
+  utilization 0.32 points over the window.
+* Hold is +0.051 ns in shift mode, at the ECO stage's margin, against +0.095 ns in
+  release 1.1.
