@@ -144,3 +144,23 @@ parasitics): insertion 3.464 ns at a demodulator register (limit 3.5 ns), skew 0
 built the tree; the ECO stage of run 29 changed five leaf drivers for the clock slew
 (``flow/eco_clock_slew.tcl``) and left these figures within 8 ps of run 28's. The twelve
 tries that led there, and the three earlier attempts of run 25, are in the run records.
+
+Power-recovery layout
+---------------------
+
+``borax_adm_lp`` keeps the four-tone plan: the same five gates, places and targets. Its
+RTL changes one regional enable and adds fine gates, which the plan does not place. The
+table gate's enable, still registered one cycle ahead beside the gate, is now the
+firmware grant or the correction start of a table access, then the access itself, so the
+gate passes the edge that takes the access and the edge that loads the read data. The
+fine gates of the integrators' ``hold`` registers (``u_hold_gate``, one a tone), of the
+event counters (``u_count_gate``) and of the host request copy (``u_take_gate``) hang below
+the demodulator gate and on the trunk. These changes were read against the plan before
+the layout's placement: no gate moved and no target changed.
+
+Built figures of ``borax_adm_lp`` (run 33, slow corner, extracted parasitics): every gate
+within 0.3 ns of its target (worst ``u_cg_capture``, -0.221 ns), but an insertion of
+3.782 ns, 15 post-processing registers below a fine gate that the tree builder hung at a
+leaf, and a skew of 0.798 ns, so the plan does not hold for this layout yet. Trees of the
+larger clock cells needed a revised plan, whose post-processing and table targets the
+trunk could not reach (run 33).
