@@ -155,8 +155,8 @@ firmware grant or the correction start of a table access, then the access itself
 gate passes the edge that takes the access and the edge that loads the read data. The
 fine gates of the integrators' ``hold`` registers (``u_hold_gate``, one a tone), of the
 event counters (``u_count_gate``) and of the host request copy (``u_take_gate``) hang below
-the demodulator gate and on the trunk. These changes were read against the plan before
-the layout's placement: no gate moved and no target changed.
+the demodulator gate and on the trunk. The plan needs no revision for them, since no
+regional gate moves and no target changes.
 
 Built figures of ``borax_adm_lp`` (run 33, slow corner, extracted parasitics): every gate
 within 0.3 ns of its target (worst ``u_cg_capture``, -0.221 ns), but an insertion of
