@@ -63,10 +63,15 @@ Two targets fail and are now listed in ``signoff/pending``:
   passes, since it bounds port skew and slew, not the insertion over all sinks.
 * ``check-util``: 49.32% (run 32's ledger and attempts).
 
-``make lp-mutant-proofs`` (18 minutes) proves survivor 5, mutant 0 behind its clock gate
-and the control survivors 90, 93, 98 and 105 on this RTL. Mutant 0's module proof stays
-undecided, and the harnesses of 6, 18 and 19 fail to build, since they take in
-``host_regs``, whose new port and clock gate they do not model (listed).
+``make lp-mutant-proofs`` (18 minutes) proved survivor 5, mutant 0 behind its clock gate
+and the control survivors 90, 93, 98 and 105 on this RTL, left mutant 0's module proof
+undecided, and could not build the harnesses of 6, 18 and 19: they take in ``host_regs``,
+whose new ``scan_en`` port and request-copy gate they neither connected nor modelled.
+With ``scan_en`` held low in the three harnesses and the kit cell models added to
+``host_bus_pair`` (which had its own copy of the multiplexer), all nine pass on the
+release 1.2 RTL (30 minutes) and on release 1.1's (28 minutes), mutant 0's module proof
+stays undecided on both, and ``make mutant-proofs-bad`` still finds all five bad inputs
+different.
 
 After the sign-off, the ECO stage's clock trim was given one more move for such sinks:
 the clock pin of the fine gate above the latest sink went up its tree to the nearest net
