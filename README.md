@@ -92,10 +92,11 @@ Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make lp` | the power-recovery layout of release 1.2 in `build/lp/`; `make lp-TARGET` runs any flow or check target on it, `make lp-views` builds its views |
 | `make power-breakdown` | the sign-off's power check of a layout broken down by kind, clock level, gate and unit (`reports/power_breakdown_1_1.rpt`, `reports/lp/`) |
 
-`make ci` took 23 minutes on a clean clone of commit 34323d7, with an empty HOME: 14
-passed, 4 open, 0 failed. Ten of those minutes are `equivalence_adm5`, whose proof runs
-to its 600 s budget without a verdict (listed). A check listed in `signoff/pending`
-counts as open. A whole `make signoff` took 106 minutes from a clean clone of commit
+`make ci` took 11 minutes on a clean clone of commit cbfd6e8: 21 passed, 4 open (the
+mutant draws of the four levels, listed), 0 failed. The three levels run side by side at
+four threads each; their checks took 576 s (four-tone and release 1.1), 636 s
+(`borax_adm5`) and 480 s (`borax_adm_lp`). A check listed in `signoff/pending` counts as
+open. A whole `make signoff` took 106 minutes from a clean clone of commit
 ec1c926 (run 30): 19 minutes of layout, then the three sign-off runs one after another
 beside the three sets of project checks. It ends in `Error 2` while listed checks fail.
 Stages rerun when the content of their inputs changes. The release notes list the other
