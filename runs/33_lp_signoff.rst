@@ -90,8 +90,17 @@ run 32, targets 1.15 to 1.91 ns at a common 3.25 ns), the post-processing and ta
 came no earlier than 1.56 and 1.41 ns, even on lines of their own from the root, against
 targets of 1.31 and 1.15 ns; post-processing's tree, 1.75 to 2.12 ns long, then ended at
 3.682 ns. Repeaters on those lines every 600 um made the gates later (1.87 and 1.74 ns).
-A tree of clock buffers alone, with no inverters, ended at 4.337 ns. The plan file and
-settings of these trials were not kept.
+A tree of clock buffers alone, with no inverters, ended at 4.337 ns. Taking out the two inverters
+that the tree put below ``clockgate$_72``, so that the gate drives its 14 registers itself,
+brought that branch only from 3.774 to 3.755 ns on the trim's estimates, and the next
+latest sink, ``u_postproc.reference_y[9]``, stood at 3.705 ns behind the post-processing
+tree itself. The plan file, the
+settings and the ECO code of these trials were not kept.
+
+``make ci`` on a clean clone of commit cbfd6e8, with HOME unset (the CI script then takes
+``/tmp``), took 10 minutes 44 seconds: 21 passed, 4 open (the four mutant draws, listed),
+0 failed. The levels' checks took 576 s, 636 s and 480 s side by side; the new level's
+checks each stayed within their budgets (release notes, section Release 1.2, in work).
 
 Release 1.2 is not declared: the clock targets and utilization are missed, and no clean
 rebuild of all four layouts has been run with it.
