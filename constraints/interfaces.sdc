@@ -59,5 +59,5 @@ set_input_delay -clock cfg_clk 0.0 [get_ports cfg_rst_n]
 set_input_delay -clock ts_clk 0.0 [get_ports ts_rst_n]
 # The three resets assert asynchronously and are released through a synchronizer in their own domain
 # (bypassed in test mode), so their paths keep a bound of one adc_clk period and no removal check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {adc_rst_n cfg_rst_n ts_rst_n}]
+set_max_delay $adc_clk_period -ignore_clock_latency -from [get_ports {adc_rst_n cfg_rst_n ts_rst_n}]
 set_false_path -hold -from [get_ports {adc_rst_n cfg_rst_n ts_rst_n}]

@@ -1,5 +1,11 @@
 # Borax-ADM scan shift mode
 
+# functional adc_clk period, which bounds the reset paths
+# A speed grade's constraints set adc_clk_period before they source this file.
+if {![info exists adc_clk_period]} {
+    set adc_clk_period 12.5
+}
+
 # clocks
 # The SoC drives all three clock pins from one 20 MHz test clock in phase, so the three clocks are
 # synchronous here and every path between them is timed.
