@@ -1656,6 +1656,7 @@
     logic [31:0] data;
     logic [95:0] record;
     int          step;
+    real         spacing;
     bit          any_leak;
     bit          unwrap;
     power_up(1'b0);
@@ -1713,10 +1714,14 @@
           record[FlagLostBefore] || record[59:57] != 0)
         fail($sformatf("freerun record %0d has flags %04h", index, record[63:48]));
       if (index > 0) begin
+        // The window before record 8 is 2,048 samples long, the others 1,024. The count
+        // advances once per 100 ns ts_clk period, give or take one edge.
         step = record[95:64] - rec_log[index - 1][95:64];
+        spacing = real'((index == 8) ? 2048 : 1024) * period_ns / 100.0;
         checks++;
-        if (step < ((index == 8) ? 255 : 127) || step > ((index == 8) ? 257 : 129))
-          fail($sformatf("freerun record %0d: timestamp %08h is %0d ts_clk edges after the last", index, record[95:64], step));
+        if (real'(step) < spacing - 1.0 || real'(step) > spacing + 1.0)
+          fail($sformatf("freerun record %0d: timestamp %08h is %0d ts_clk edges after the last, %0.1f expected", index,
+                         record[95:64], step, spacing));
       end
       if (index > 0 && index < 4) begin
         checks++;
