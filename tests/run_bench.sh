@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 threads=${BENCH_THREADS:-4}
+period=${BENCH_PERIOD:-12.5}
 only=${1:-}
 mkdir -p "$build/models"
 
@@ -63,7 +64,7 @@ for run in "${runs[@]}"; do
   log="$build/${name//=/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/tb_borax_adm" $run +period_ns=12.5 > "$log" 2>&1 || true
+  "$build/obj/tb_borax_adm" $run +period_ns="$period" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   if grep -q '^BENCH PASS$' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
