@@ -1,17 +1,9 @@
-# Sign-off settings that release 1.0, the ECO of release 1.1 and the derivative borax_adm5 share,
-# included by signoff/borax_adm.toml, signoff/borax_adm_eco.toml and signoff/borax_adm5.toml
+# Sign-off settings that every level shares, included by each level's configuration; the modes
+# and their constraints stand in a file for each clock grade
 # The back end routes six SRAMs and some 45,000 cells, so every tool gets twice its usual time.
 patience = 2
 # cfg_clk is the SoC's divide-by-two of adc_clk, edge-aligned at the pins.
 related_clocks = [["adc_clk", "cfg_clk"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # The router read these LEF copies, whose inputs state the gate area that the kit's LEFs leave out.
 [[macro]]

@@ -1,5 +1,5 @@
 # Sign-off of the five-tone derivative borax_adm5, as built by make adm5 (derivative/borax_adm5.mk)
-include = ["signoff/borax_adm5.limits.toml", "signoff/borax_adm.common.toml", "signoff/borax_adm5.power.toml"]
+include = ["signoff/borax_adm5.limits.toml", "signoff/borax_adm.common.toml", "signoff/borax_adm.modes.toml", "signoff/borax_adm5.power.toml"]
 # The patched copy of the RTL at five tones, with its own bench runs.
 design = "$build/adm5/design.json"
 

@@ -1,5 +1,5 @@
 # Sign-off of borax_adm release 1.1: the functional ECO (eco/eco.mk) on release 1.0's layout
-include = ["signoff/borax_adm.limits.toml", "signoff/borax_adm.common.toml", "signoff/borax_adm.power.toml"]
+include = ["signoff/borax_adm.limits.toml", "signoff/borax_adm.common.toml", "signoff/borax_adm.modes.toml", "signoff/borax_adm.power.toml"]
 name = "borax_adm_eco"
 # The patched copy of the RTL, with the bench define of the new ID version (make eco-design).
 design = "$build/eco/design.json"

@@ -1,5 +1,5 @@
 # Sign-off of borax_adm release 1.2, the power-recovery layout built from synthesis (lp/borax_adm_lp.mk)
-include = ["signoff/borax_adm_lp.limits.toml", "signoff/borax_adm.common.toml", "signoff/borax_adm.power.toml"]
+include = ["signoff/borax_adm_lp.limits.toml", "signoff/borax_adm.common.toml", "signoff/borax_adm.modes.toml", "signoff/borax_adm.power.toml"]
 name = "borax_adm_lp"
 # The copy of the RTL with the release 1.1 and 1.2 patches, and the bench define of ID version 3
 # (make lp-design).
