@@ -249,5 +249,6 @@ ifeq ($(DESIGN)$(FLOW_VARIANT),borax_adm)
 include eco/eco.mk
 include derivative/borax_adm5.mk
 include lp/borax_adm_lp.mk
+include speed/borax_adm_100.mk
 endif
 -include scripts/checks.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
