@@ -30,6 +30,8 @@ VIEWS  := $(RESULTS)/$(DESIGN).lef $(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DE
 
 # The timing models are written from copies of the SDC files without set_driving_cell.
 VIEW_SDC_DIR := $(BUILD)/views/constraints
+VIEW_MODE_SDC_func  = $(SDC_FUNC)
+VIEW_MODE_SDC_shift = $(SDC_SHIFT)
 
 BACK_ENV = $(STAGE_ENV) LIB_FAST="$(LIB_FAST)" LIB_TYPICAL="$(LIB_TYPICAL)" RCX_RULES=$(RCX_SLOW) RCX_RULES_MIN=$(RCX_FAST) \
            RCX_RULES_TYPICAL=$(RCX_TYPICAL) \
@@ -103,7 +105,7 @@ $(RESULTS)/$(DESIGN).lef: $(GDS) flow/views.tcl
 
 $(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc: $(RESULTS)/$(DESIGN).%.sdc: $(GDS) flow/views.tcl $(SDC_FILES) \
         $(RESULTS)/$(DESIGN).slow.spef $(RESULTS)/$(DESIGN).fast.spef
-	$(BACK_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(PNR_RUN) flow/views.tcl \
+	$(BACK_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=$(VIEW_MODE_SDC_$*) $(PNR_RUN) flow/views.tcl \
 	    > $(LOGS)/9_view_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/9_view_$*_sdc.log; exit 1; }
 
 # committed hand-off views
