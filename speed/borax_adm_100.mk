@@ -20,7 +20,8 @@ G100_SDC      := constraints/func_100.sdc constraints/shift_100.sdc $(SDC_FILES)
 G100_MAKE = $(MAKE) --no-print-directory DESIGN=borax_adm BUILD=$(G100_BUILD) DESIGN_JSON=$(G100_DESIGN) \
             SDC_FUNC=constraints/func_100.sdc SDC_SHIFT=constraints/shift_100.sdc SDC_FILES="$(G100_SDC)" \
             FLOW_VARIANT=$(G100_FLOW)/settings.tcl FLOW_VARIANT_FILES="$(G100_FLOW_FILES)" \
-            CHECK_PLAN=$(G100_PLAN) RELEASE_REPORT_DIR=reports/g100
+            CHECK_PLAN=$(G100_PLAN) RELEASE_REPORT_DIR=reports/g100 \
+            FOLD_BAD_CLONE=u_cg_post_south FOLD_BAD_ENABLE=u_cg_table
 
 .PHONY: adm100 adm100-rtl adm100-design
 
@@ -55,3 +56,28 @@ $(G100_DESIGN): $(G100_BUILD)/src.done design.json speed/$(G100).json speed/bora
 	    d["files"] = ["$(G100_SRC)/" + f for f in o.pop("files_first", []) + d["files"]]; \
 	    bench = dict(d["bench"], **o.pop("bench", {})); d.update(o); d["bench"] = bench; \
 	    json.dump(d, open("$@", "w"), indent=1)'
+
+# the project's checks on the grade, one by one, with a summary that names each failure and
+# whether signoff/pending lists it under borax_adm_100_ and the target's name
+G100_CHECKS := check-clocks check-gates check-gating check-scan check-xprop check-xprop-netlist check-util \
+               equivalence-final equivalence-final-bad
+
+.PHONY: adm100-checks-summary
+adm100-checks-summary: $(G100_DESIGN)
+	python3 scripts/check_summary.py --logs $(G100_BUILD)/checks/summary --key-prefix borax_adm_100_ \
+	    --make-arg DESIGN=borax_adm --make-arg BUILD=$(G100_BUILD) --make-arg DESIGN_JSON=$(G100_DESIGN) \
+	    --make-arg SDC_FUNC=constraints/func_100.sdc --make-arg SDC_SHIFT=constraints/shift_100.sdc \
+	    --make-arg "SDC_FILES=$(G100_SDC)" \
+	    --make-arg FLOW_VARIANT=$(G100_FLOW)/settings.tcl --make-arg "FLOW_VARIANT_FILES=$(G100_FLOW_FILES)" \
+	    --make-arg CHECK_PLAN=$(G100_PLAN) --make-arg FOLD_BAD_CLONE=u_cg_post_south --make-arg FOLD_BAD_ENABLE=u_cg_table \
+	    $(G100_CHECKS)
+
+# Power over the workload at tt by kind, beside release 1.2's (make lp-power-breakdown leaves its
+# figures in the build folder)
+G100_POWER_LABEL ?= release 3.0
+.PHONY: adm100-power-breakdown
+adm100-power-breakdown: $(G100_DESIGN)
+	$(MAKE) --no-print-directory power-breakdown POWER_CONFIG=$(G100) POWER_LABEL="$(G100_POWER_LABEL)" \
+	    POWER_LAYOUT=$(G100_BUILD) POWER_FINAL=$(G100_BUILD)/results/borax_adm.final.v \
+	    POWER_SYNTH=$(G100_BUILD)/results/borax_adm.synth.v POWER_REPORT=reports/g100/power_breakdown.rpt \
+	    POWER_COMPARE=$(BUILD)/power/borax_adm_lp.json CHECK_PLAN=$(G100_PLAN)

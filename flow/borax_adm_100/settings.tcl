@@ -22,3 +22,10 @@ set clock_gate_leaf_span 120.0
 # scan_en and test_mode are held by case analysis in both modes, so the limits' repair sees their
 # nets only with it lifted, as in releases 1.2 and 2.0.
 set eco_case_ports {scan_en test_mode}
+
+# placement
+# The strips beside the tables' far edges take their port-1 read registers. At 30% they also took
+# datapath cells pushed out of the band's full west end: on the first full pass (runs, record 37)
+# half of a tone-2 mixer's adder stood in the north strip, 450 um across u_table_0 from the rest,
+# and the placed timing missed by 2.32 ns. At 10% the same placement misses nothing.
+set edge_gap_max_density 10
