@@ -12,7 +12,11 @@ SYNTH_RUN     = SYNTH_TOP=$(DESIGN) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(LIB_S
                 $(SYNTH) $(SYNTH_SCRIPT)
 
 # layout, one script a stage in flow/
-PNR_RUN       = $(PNR) -threads $(THREADS) -no_splash -exit
+# The flow's scripts reach laypnr's own commands and options only through the procs of the hook
+# file, which they source from LAYOUT_HOOKS.
+PNR_HOOKS    := tools/layout_hooks.tcl
+PNR_ENV       = LAYOUT_HOOKS=$(PNR_HOOKS)
+PNR_RUN       = $(PNR_ENV) $(PNR) -threads $(THREADS) -no_splash -exit
 
 # versions, for the stage keys
 TOOL_VERSIONS = $(shell $(SYNTH) --version; $(PNR) -version)
