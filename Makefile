@@ -77,7 +77,7 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-SETUP_SCRIPTS := flow/settings.tcl $(FLOW_VARIANT_FILES) flow/setup.tcl flow/check_stage.tcl
+SETUP_SCRIPTS := flow/settings.tcl $(FLOW_VARIANT_FILES) flow/setup.tcl flow/check_stage.tcl $(PNR_HOOKS)
 
 $(KEYS)/synth.key: FORCE
 	$(call key,cat $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk; \

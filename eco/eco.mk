@@ -43,7 +43,7 @@ $(ECO_KEYS)/synth.key: $(ECO_KEYS)/src.key $(KEYS)/synth.key FORCE
 ECO_KEEP_ROUTES ?= 0
 
 $(ECO_KEYS)/layout.key: $(ECO_KEYS)/synth.key $(KEYS)/finish.key FORCE
-	$(call key,cat $(filter-out FORCE,$^) scripts/eco_cones.py flow/functional_eco.tcl flow/settings.tcl; \
+	$(call key,cat $(filter-out FORCE,$^) scripts/eco_cones.py flow/functional_eco.tcl flow/settings.tcl $(PNR_HOOKS); \
 	    echo 'ECO_KEEP_ROUTES=$(ECO_KEEP_ROUTES)')
 
 # patched copy of the RTL
@@ -88,18 +88,18 @@ $(ECO_GDS): $(ECO_ROUTED) $(SRAM_ANTENNA_LEFS) flow/finish.tcl
 
 $(ECO_FINAL) $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/$(DESIGN).final.v: $(ECO_GDS)
 
-$(ECO_RESULTS)/$(DESIGN).%.lib: $(ECO_GDS) flow/views.tcl $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES)))
+$(ECO_RESULTS)/$(DESIGN).%.lib: $(ECO_GDS) flow/views.tcl $(PNR_HOOKS) $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES)))
 	$(ECO_ENV) VIEW=corner VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES_$*) \
 	    VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(SDC_FUNC)) \
 	    $(PNR_RUN) flow/views.tcl > $(ECO_LOGS)/9_view_$*.log 2>&1 || { tail -20 $(ECO_LOGS)/9_view_$*.log; exit 1; }
 
 $(ECO_RESULTS)/$(DESIGN).%.spef: $(ECO_RESULTS)/$(DESIGN).%.lib ;
 
-$(ECO_RESULTS)/$(DESIGN).lef: $(ECO_GDS) flow/views.tcl
+$(ECO_RESULTS)/$(DESIGN).lef: $(ECO_GDS) flow/views.tcl $(PNR_HOOKS)
 	$(ECO_ENV) VIEW=abstract $(PNR_RUN) flow/views.tcl > $(ECO_LOGS)/9_view_abstract.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/9_view_abstract.log; exit 1; }
 
-$(ECO_RESULTS)/$(DESIGN).func.sdc $(ECO_RESULTS)/$(DESIGN).shift.sdc: $(ECO_RESULTS)/$(DESIGN).%.sdc: $(ECO_GDS) flow/views.tcl \
+$(ECO_RESULTS)/$(DESIGN).func.sdc $(ECO_RESULTS)/$(DESIGN).shift.sdc: $(ECO_RESULTS)/$(DESIGN).%.sdc: $(ECO_GDS) flow/views.tcl $(PNR_HOOKS) \
         $(SDC_FILES) $(ECO_RESULTS)/$(DESIGN).slow.spef $(ECO_RESULTS)/$(DESIGN).fast.spef
 	$(ECO_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(PNR_RUN) flow/views.tcl \
 	    > $(ECO_LOGS)/9_view_$*_sdc.log 2>&1 || { tail -20 $(ECO_LOGS)/9_view_$*_sdc.log; exit 1; }

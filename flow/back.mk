@@ -51,16 +51,16 @@ views: $(VIEWS) $(GDS)
 picture: $(PICTURE)
 
 $(KEYS)/cts.key: $(KEYS)/detail.key FORCE
-	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) flow/trunk_plan.tcl flow/cts.tcl; echo '$(LIB_FAST) $(RCX_SLOW)')
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) $(PNR_HOOKS) flow/trunk_plan.tcl flow/cts.tcl; echo '$(LIB_FAST) $(RCX_SLOW)')
 
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
-	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) flow/route.tcl; echo '$(SRAM_GATE_AREA)')
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) $(PNR_HOOKS) flow/route.tcl; echo '$(SRAM_GATE_AREA)')
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
-	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) flow/trunk_plan.tcl flow/eco.tcl flow/eco_clock_slew.tcl flow/eco_hold_buffers.tcl; echo '$(RCX_FAST) $(LIB_TYPICAL) $(RCX_TYPICAL)')
+	$(call key,cat $< $(SDC_FILES) flow/settings.tcl $(FLOW_VARIANT_FILES) $(PNR_HOOKS) flow/trunk_plan.tcl flow/eco.tcl flow/eco_clock_slew.tcl flow/eco_hold_buffers.tcl; echo '$(RCX_FAST) $(LIB_TYPICAL) $(RCX_TYPICAL)')
 
 $(KEYS)/finish.key: $(KEYS)/eco.key FORCE
-	$(call key,cat $< flow/settings.tcl $(FLOW_VARIANT_FILES) flow/finish.tcl; echo '$(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)')
+	$(call key,cat $< flow/settings.tcl $(FLOW_VARIANT_FILES) $(PNR_HOOKS) flow/finish.tcl; echo '$(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)')
 
 # run-time SRAM LEFs with the gate area on every input
 $(BUILD)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
@@ -90,18 +90,18 @@ $(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "FAIL: $@ still sets a driving cell"; rm -f $@; exit 1; }
 
-$(RESULTS)/$(DESIGN).%.lib: $(GDS) flow/views.tcl $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES)))
+$(RESULTS)/$(DESIGN).%.lib: $(GDS) flow/views.tcl $(PNR_HOOKS) $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES)))
 	$(BACK_ENV) VIEW=corner VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES_$*) \
 	    VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(SDC_FUNC)) \
 	    $(PNR_RUN) flow/views.tcl > $(LOGS)/9_view_$*.log 2>&1 || { tail -20 $(LOGS)/9_view_$*.log; exit 1; }
 
 $(RESULTS)/$(DESIGN).%.spef: $(RESULTS)/$(DESIGN).%.lib ;
 
-$(RESULTS)/$(DESIGN).lef: $(GDS) flow/views.tcl
+$(RESULTS)/$(DESIGN).lef: $(GDS) flow/views.tcl $(PNR_HOOKS)
 	$(BACK_ENV) VIEW=abstract $(PNR_RUN) flow/views.tcl > $(LOGS)/9_view_abstract.log 2>&1 \
 	    || { tail -20 $(LOGS)/9_view_abstract.log; exit 1; }
 
-$(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc: $(RESULTS)/$(DESIGN).%.sdc: $(GDS) flow/views.tcl $(SDC_FILES) \
+$(RESULTS)/$(DESIGN).func.sdc $(RESULTS)/$(DESIGN).shift.sdc: $(RESULTS)/$(DESIGN).%.sdc: $(GDS) flow/views.tcl $(PNR_HOOKS) $(SDC_FILES) \
         $(RESULTS)/$(DESIGN).slow.spef $(RESULTS)/$(DESIGN).fast.spef
 	$(BACK_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(PNR_RUN) flow/views.tcl \
 	    > $(LOGS)/9_view_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/9_view_$*_sdc.log; exit 1; }

@@ -1,6 +1,7 @@
 # Clock trees: the adc_clk trunk to the regional gates, the trees below them, cfg_clk, ts_clk and scan_en
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 source $trunk_plan_file
 set_thread_count $threads
 set results $::env(RESULTS)
@@ -18,7 +19,7 @@ foreach lib [concat $::env(LIB_FAST) $::env(SRAM_LIBS)] {
 }
 read_db $results/3_detail.odb
 read_sdc $::env(SDC)
-set_extraction_rules_file $::env(RCX_RULES)
+read_extraction_rules $::env(RCX_RULES)
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $::env(DONT_USE)
 
@@ -40,7 +41,7 @@ proc cell_kind {master} {
     if {![info exists ::cell_kinds($master)]} {
         set cell [lindex [get_lib_cells -quiet */$master] 0]
         set ::cell_kinds($master) sink
-        if {$cell ne "" && [get_property $cell is_clock_gate]} {
+        if {$cell ne "" && [is_clock_gate_cell $cell]} {
             set ::cell_kinds($master) gate
         } elseif {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
             set ::cell_kinds($master) repeater
@@ -105,7 +106,7 @@ proc centroid {iterms} {
 # clock report takes them. The derates scale every stage of a clock path alike, so the late arrival
 # times one ratio gives the midway one.
 proc arrival {iterm} {
-    set pin [sta::db_to_sta_pin $iterm]
+    set pin [timing_pin $iterm]
     set time [get_property $pin arrival_max_rise]
     if {$::sram_later_edge && [[[$iterm getInst] getMaster] isBlock]} {
         set time [expr {max($time, [get_property $pin arrival_max_fall] - $::half_period)}]
@@ -452,10 +453,12 @@ set tree_cells {
     sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 }
 if {[info exists clock_tree_cells]} { set tree_cells $clock_tree_cells }
-set tree_options [list -max_skew 0.3 -max_slew 0.18 -sink_clustering_size 32 -buf_list $tree_cells]
-if {[info exists clock_tree_options]} { set tree_options [concat $clock_tree_options [list -buf_list $tree_cells]] }
-clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] {*}$tree_options
-clock_tree_synthesis -clk_nets [lmap net $tree_roots {$net getName}] {*}$tree_options
+set tree_cluster_size 32
+set tree_skew 0.3
+set tree_slew 0.18
+if {[info exists clock_tree_slew]} { set tree_slew $clock_tree_slew }
+build_clock_trees [lmap net $leaf_nets {$net getName}] $tree_cells $tree_cluster_size $tree_skew $tree_slew
+build_clock_trees [lmap net $tree_roots {$net getName}] $tree_cells $tree_cluster_size $tree_skew $tree_slew
 
 # small gated branches
 # Where settings ask, a finer gate with at most the given count of registers, within a box of the
@@ -518,7 +521,7 @@ if {[info exists clock_gate_leaf_cell]} {
 estimate_parasitics -placement
 
 # midway ratio, from the slow corner's window at one gate
-set first_gate [sta::db_to_sta_pin [[lindex [dict values $gates] 0] findITerm GCLK]]
+set first_gate [timing_pin [[lindex [dict values $gates] 0] findITerm GCLK]]
 with_output_to_variable window {report_arrival -scene slow $first_gate}
 if {![regexp {\(adc_clk \^\) r ([0-9.]+):([0-9.]+)} $window -> early late]} {
     error "no adc_clk arrival window at the first gate: $window"
@@ -632,9 +635,9 @@ proc clock_network {net} {
 foreach clock {adc_clk cfg_clk ts_clk} {
     foreach object [clock_network [$block findNet $clock]] {
         if {[string match *dbInst* $object]} {
-            set_dont_touch [sta::db_inst_to_sta $object]
+            set_dont_touch [timing_instance $object]
         } else {
-            set_dont_touch [sta::db_net_to_sta $object]
+            set_dont_touch [timing_net $object]
         }
     }
 }
@@ -662,8 +665,9 @@ if {[info exists insertion_limit]} {
 }
 
 # scan enable
-# scan_en is held by case analysis in both modes, so only its own repair gives it a buffer tree.
-repair_design -case_ports
+# scan_en is held by case analysis in both modes, so only a repair that takes in such ports gives
+# it a buffer tree.
+repair_design_with_held_ports
 
 # timing repair
 # Port budgets follow the tree, so the constraints are read again now that it stands.

@@ -1,6 +1,7 @@
 # ECO on the routed database: timing and limits on extracted wires, mended by incremental routing
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -89,7 +90,7 @@ set block [ord::get_db_block]
 proc clock_kind {inst} {
     set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
     if {$cell eq ""} { return sink }
-    if {[get_property $cell is_clock_gate] || [get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    if {[is_clock_gate_cell $cell] || [get_property $cell is_buffer] || [get_property $cell is_inverter]} {
         return pass
     }
     return sink
@@ -107,7 +108,7 @@ proc trim_sinks {net} {
                     lappend sinks {*}[trim_sinks [$out getNet]]
                 }
             }
-        } elseif {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+        } elseif {[get_property [timing_pin $iterm] is_register_clock]} {
             lappend sinks $iterm
         }
     }
@@ -119,7 +120,7 @@ proc trim_sinks {net} {
 # the midway one. An SRAM takes its inputs on the rising edge and launches its outputs on the
 # falling one, so its clock pins count at the later of the two.
 proc sink_arrival {iterm} {
-    set pin [sta::db_to_sta_pin $iterm]
+    set pin [timing_pin $iterm]
     set late [get_property $pin arrival_max_rise]
     if {[string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
         set late [expr {max($late, [get_property $pin arrival_max_fall] - $::clock_fall_time)}]
@@ -137,7 +138,7 @@ proc trim_figures {gclk sinks} {
 set clock_fall_time [sta::time_sta_ui [lindex [[lindex [get_clocks adc_clk] 0] waveform] 1]]
 
 set first_gate [$block findInst [lindex $trunk_plan 0].u_icg]
-with_output_to_variable window {report_arrival -scene slow [sta::db_to_sta_pin [$first_gate findITerm GCLK]]}
+with_output_to_variable window {report_arrival -scene slow [timing_pin [$first_gate findITerm GCLK]]}
 if {![regexp {\(adc_clk \^\) r ([0-9.]+):([0-9.]+)} $window -> early late]} {
     error "clock trim: no adc_clk arrival window at [$first_gate getName]"
 }

@@ -41,7 +41,7 @@ proc eco_clock_drivers {} {
 proc eco_worst_slew {iterms} {
     set worst 0.0
     foreach iterm $iterms {
-        set pin [sta::db_to_sta_pin $iterm]
+        set pin [timing_pin $iterm]
         with_output_to_variable line {report_slews -scenes typical -digits 5 $pin}
         if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $line -> rise fall]} {
             error "clock pin slew: no typical slew at [get_full_name $pin]: $line"

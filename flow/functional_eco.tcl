@@ -1,6 +1,7 @@
 # Functional ECO on the routed database of the release: the changed cones of the patched RTL
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -276,8 +277,6 @@ if {$keep_routes} {
     foreach net $touched_nets {
         if {[catch {set is_touched([$net getName]) 1}]} continue
     }
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
     foreach net [$block getNets] {
         set wire [$net getWire]
         if {[$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL" || [info exists is_touched([$net getName])]} continue
@@ -291,8 +290,7 @@ if {$keep_routes} {
         }
         set over 0
         if {[llength $near] > 0} {
-            $shapes begin $wire
-            while {!$over && [$shapes next $shape]} {
+            foreach_wire_shape shape $wire {
                 set layer [$shape getTechLayer]
                 if {$layer ne "NULL" && [$layer getName] ni $pin_layers} continue
                 foreach box $near {
@@ -302,6 +300,7 @@ if {$keep_routes} {
                         break
                     }
                 }
+                if {$over} break
             }
         }
         if {!$over} {
@@ -336,7 +335,7 @@ foreach name [lsort $removed_names] {
     lappend lines "  removed $name"
 }
 lappend lines "antenna violations [check_antennas -report_file $reports/functional_eco_antennas.rpt]"
-lappend lines "wiring faults [check_wiring]"
+lappend lines "wiring faults [count_wiring_faults]"
 set channel [open $reports/functional_eco.rpt w]
 puts $channel [join $lines "\n"]
 close $channel

@@ -27,14 +27,15 @@ foreach blockage [$block getBlockages] {
 }
 
 # repair
-# scan_en is held by case analysis in the functional constraints, so its tree needs -case_ports.
+# scan_en is held by case analysis in the functional constraints, so its tree needs a repair that
+# takes in such ports.
 # Where settings ask for it, each load of a tie cell gets a tie cell of its own beside it, since a
 # shared tie at one edge of the die was seen driving loads across it.
 if {[info exists split_tie_cells] && $split_tie_cells} {
     repair_tie_fanout -separation 1
 }
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_held_ports
 global_connect
 
 # checks

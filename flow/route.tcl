@@ -1,6 +1,7 @@
 # Global routing, timing repair on global routes, antenna repair and detailed routing
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -18,7 +19,7 @@ read_db $results/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $::env(RCX_RULES)
+read_extraction_rules $::env(RCX_RULES)
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
@@ -56,7 +57,7 @@ foreach inst [$block getInsts] {
         if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
         set box [$iterm getBBox]
         set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        insert_buffer -buffer_cell $sram_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] -location $place \
+        insert_buffer -buffer_cell $sram_buffer -load_pins [list [timing_pin $iterm]] -location $place \
             -buffer_name sram_input -net_name sram_input
         incr buffered
     }
@@ -85,7 +86,7 @@ foreach inst [$block getInsts] {
             if {$found && abs($load_x / double($dbu) - $x) + abs($load_y / double($dbu) - $y) > $sram_output_reach} { set far 1 }
         }
         if {!$far} continue
-        insert_buffer -buffer_cell $sram_output_buffer -net [sta::db_to_sta_net $net] -location [list $x $y] \
+        insert_buffer -buffer_cell $sram_output_buffer -net [timing_net $net] -location [list $x $y] \
             -buffer_name sram_output -net_name sram_output
         incr buffered
     }
@@ -99,7 +100,7 @@ check_placement
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net isDoNotTouch]} {
-        unset_dont_touch [sta::db_net_to_sta $net]
+        unset_dont_touch [timing_net $net]
     }
 }
 
@@ -119,12 +120,9 @@ set route_setup_margin 0.1
 set route_hold_margin 0.1
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-# A layout that sets route_setup_options narrows this repair, such as to failing paths alone.
-if {[info exists route_setup_options]} {
-    repair_timing -setup -setup_margin $route_setup_margin {*}$route_setup_options
-} else {
-    repair_timing -setup -setup_margin $route_setup_margin
-}
+# A layout may narrow this repair to the failing paths (route_setup_scope failing).
+if {![info exists route_setup_scope]} { set route_setup_scope all }
+repair_setup_paths $route_setup_margin $route_setup_scope
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
@@ -168,12 +166,12 @@ proc count_lines {file pattern} {
     close $channel
     return $count
 }
-detailed_route -check_only -output_drc $reports/route_drc.rpt
+check_route_rules $reports/route_drc.rpt
 set summary [list \
     "congested gcells [count_lines $reports/route_congestion.rpt {violation type:*}]" \
     "router violations [count_lines $reports/route_drc.rpt {violation type:*}]" \
     "antenna violations [check_antennas -report_file $reports/route_antennas.rpt]" \
-    "wiring faults [check_wiring]"]
+    "wiring faults [count_wiring_faults]"]
 set channel [open $reports/route_summary.rpt w]
 puts $channel [join $summary "\n"]
 close $channel

@@ -4,15 +4,17 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 set results $::env(RESULTS)
 
-# The tool stamps its name and version on the first line of each file it writes. The views that
-# are committed for the hand-off carry the project's own line there instead.
+# The picture comes from OpenROAD, which takes no layout hooks.
+if {$::env(VIEW) ne "picture"} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# The views that are committed for the hand-off carry the project's own line at their head, in
+# place of the tool's stamp.
 proc stamp {path text} {
     set channel [open $path]
-    set lines [split [read $channel] "\n"]
+    set lines [drop_tool_stamp [split [read $channel] "\n"]]
     close $channel
-    if {[string match "*generated-by:*" [lindex $lines 0]]} {
-        set lines [lrange $lines 1 end]
-    }
     set channel [open $path w]
     puts -nonewline $channel [join [concat [list $text] $lines] "\n"]
     close $channel

@@ -1,6 +1,7 @@
 # Pin access of the capture buffers in one orientation of u_capture_0, on the nets of the two buffers alone
 
 source [file join [file dirname [info script]] capture_common.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count [need CHECK_THREADS]
 
 set orient [need CAPTURE_ORIENT]
@@ -70,7 +71,7 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 global_route -critical_nets_percentage 0 -guide_file $out/capture_access_${orient}_$scope.guide
 set drc_report $out/capture_access_${orient}_${scope}_drc.rpt
 file delete $drc_report
-detailed_route -no_timing -skip_antennas -output_drc $drc_report -verbose 1
+route_without_timing $drc_report
 
 # violations
 if {![file exists $drc_report]} {
@@ -120,10 +121,7 @@ foreach name [lsort [array names kept]] {
     if {$wire ne "NULL"} {
         incr routed
         set length [expr {$length + [$wire getLength]}]
-        set iterator [odb::dbWireShapeItr]
-        set shape [odb::dbShape]
-        $iterator begin $wire
-        while {[$iterator next $shape]} {
+        foreach_wire_shape shape $wire {
             lappend shapes [list [shape_layers $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }

@@ -358,7 +358,7 @@ CAPTURE_ORIENTS     = R270 MXR90
 # capture: the capture nets alone; all: every net, with the rest of the design's congestion
 CAPTURE_SCOPE      ?= capture
 # The open global router ended in congestion (GRT-0116) with these few nets, so the router runs it.
-CAPTURE_TCL         = $(PNR) -threads $(CHECK_THREADS) -no_splash -exit
+CAPTURE_TCL         = $(PNR_ENV) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit
 
 .PHONY: capture-access capture-supply check-bad-capture-access check-bad-capture-supply \
         check-bad-capture-walled check-bad-capture-cuts

@@ -48,7 +48,7 @@ set ts_clk_lag 0.15
 set clock_tree_cells {
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 }
-set clock_tree_options {-max_skew 0.3 -max_slew 0.25 -sink_clustering_size 32}
+set clock_tree_slew 0.25
 set clock_ungated_span 400.0
 
 # ECO
