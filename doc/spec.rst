@@ -641,9 +641,9 @@ enabled registers behind no fine gate          2.97      84 groups, ``hold`` fir
 =============================================  ========  ===============================================
 
 Synthesis put fine gates only into post-processing (94 gates, 1,385 bits). It left 520
-bits with "a late or untimed enable" and did not take up the others either, among them
-every ``hold`` register: their load enable ends the worst setup path of release 1.1, at
-``hold[35]``, as a multiplexer after the 40-bit adder.
+bits ungated because their enables come late or are not timed, and did not take up the
+others either, among them every ``hold`` register: their load enable ends the worst setup
+path of release 1.1, at ``hold[35]``, as a multiplexer after the 40-bit adder.
 
 Measures
 ~~~~~~~~
@@ -676,7 +676,7 @@ The expected savings are taken from the breakdown of release 1.1.
      - The enable is the load condition, and ``scan_en`` opens the gate for shift. The request copy's gate (``u_take_gate``) took its enable from the cfg_clk crossing, so its clock pin is a crossing endpoint, and it stood at the head of a tree over 54 registers spread 1,240 um: 1.18 to 1.33 ns ahead of cfg_clk against 0.5 ns on every layout tried (runs 33 and 34). The copy loads by its enable again, as in release 1.1.
    * - 4
      - setup repair on the global routes limited to failing paths
-     - the flow's repair (``route_setup_options``)
+     - the flow's repair (``route_setup_scope``)
      - 0 to 0.7 mW
      - A fresh synthesis and layout otherwise grew the logic by 7,000 um2 over release 1.1. The ECO stage's margins stand.
    * - 5

@@ -20,7 +20,7 @@ against the 0.6 mm2 that the plan assumed, which matters for utilization (run 02
 
 The gating share of this netlist was 77.9% (4,942 of 6,340 flops), under the 85% limit.
 The ungated flops were mostly the staged settings and context of ``window_ctrl`` (541)
-and the record FIFO words of ``result_port`` (393), whose enables synthesis reported as
-"late or untimed" and left as multiplexers. Run 03 has the fix.
+and the record FIFO words of ``result_port`` (393), whose enables synthesis found too late
+or not timed and left as multiplexers. Run 03 has the fix.
 
 Not run here: the NUM_TONES = 5 netlist was synthesized only, not placed.

@@ -15,7 +15,7 @@ First global route (tries a and b, commits 8a6a291 to abe1c5b)
 .. image:: 12_congestion_first.png
 
 The first route overflowed by 11,445 tracks (met2 6,153, met4 2,465, met1 1,786, met3
-1,041), worst at the north end of the west gap (422% of what detailed routing can fill).
+1,041), worst at the north end of the west gap (a demand of 422% of the tracks there).
 The band was only 51.5% dense, because the placer spread cells evenly over every free
 area: the pocket (49.5%) and the corridor (49.9%) held band logic, such as 248 flops of
 ``window_ctrl`` and 390 of ``postproc`` in the pocket. The band's nets then crossed

@@ -59,7 +59,7 @@ never ran, since detailed routing left no antenna fault. The rerouting is done b
 ``detailed_route`` call. It begins with 560 violations around the new cells and moves
 sound wires to make way for them. Its own antenna cure adds 17 jumpers and leaves the total
 length as it was. Neither holding the untouched nets under dont_touch, nor ``-allow_congestion`` on
-the incremental route, nor ``-first_nets`` with the untouched nets kept them in place.
+the incremental route, nor routing the untouched nets first kept them in place.
 Every untouched wire marked ``FIXED`` did, but then the router found no access point for
 64 pins of the new cells and stopped (DRT-0073), because existing li1 and met1 wires lie
 over those cells.

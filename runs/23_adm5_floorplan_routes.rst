@@ -34,8 +34,8 @@ First global route
 The first route (layout of commit ca2d0ee before its strip blockages) ended in
 congestion (GRT-0116). The router reported that 351 nets had to leave the box from
 (138, 41) to (497, 552) um, which holds ``u_table_2`` and the strip below ``u_capture_1``,
-across 247 tracks, and that 12% of the die asked for more than detailed routing can fill,
-up to 201% at ``u_capture_1``'s south-east corner, where its port-0 pins are. The
+across 247 tracks, and that 12% of the die asked for more tracks than it has, up to 201%
+at ``u_capture_1``'s south-east corner, where its port-0 pins are. The
 congestion report's nets were the demodulator bank's mixers and accumulators of tones 0
 and 1: the placer had spread the bank into both strips beside ``u_capture_1``. Partial
 blockages of 15% over the two strips and over the east gap fixed it, and that layout

@@ -143,7 +143,7 @@ not kept. ``record`` compares with run 26's figures (setup, wire length 2.9957e+
 
 The project's own equivalence proofs give no verdict since the clones came in. On the final
 netlist (``make adm5-equivalence-final``) the search ended without a trace at 600 s, at
-2,400 s, and at 1,500 s with ``cloned_gates: allow`` in the job, and on the placed netlist
-(``make adm5-equivalence``, a landing check) at 600 s. The clones' latches have no partner
-in the reference. Both stand in ``signoff/pending``. The tool's own advice, to name the
-resets and their cycles, was not tried.
+2,400 s, and at 1,500 s with copies of clock gates allowed to registers in the job, and on
+the placed netlist (``make adm5-equivalence``, a landing check) at 600 s. The clones'
+latches have no partner in the reference. Both stand in ``signoff/pending``. The tool's own
+advice, to name the resets and their cycles, was not tried.

@@ -79,15 +79,15 @@ Equivalence of the final netlist
 The project's proof of the derivative's final netlist gave no verdict again in ``make
 signoff`` (600 s). On run 29's netlist, five jobs of 1,200 s each were tried beside the
 rebuild, in a folder of their own with the same inputs: the resets named and held for 4
-ticks (mode replace); the same with unset registers chosen after the reset; the library
-clock gates read as enables, without and with the resets; and all three together. All
-ended INCONCLUSIVE: without a reset the tool finds that the designs differ from some
-power-up but from no reset; with it, it finds no relation between the registers
-(7,364 in the RTL, 7,408 in the netlist, 4,479 of the RTL's left unknown) within its
-share of the budget. The clones' latches, which can power up apart, have no partner in
-the RTL. The sign-off's own ``equiv`` check of the same netlist passed (6 of 6), and its
-``rtl`` check passed. The rows ``borax_adm5_equivalence_final`` and ``equivalence_adm5``
-stay in ``signoff/pending``; the job file is unchanged.
+ticks, each power-up of the netlist to be matched by one of the RTL; the same with unset
+registers chosen after the reset; the library clock gates read as enables, without and with
+the resets; and all three together. None reached a verdict: without a reset the tool finds
+that the designs differ from some power-up but from no reset; with it, it finds no relation
+between the registers (7,364 in the RTL, 7,408 in the netlist, 4,479 of the RTL's left
+unknown) within its share of the budget. The clones' latches, which can power up apart,
+have no partner in the RTL. The sign-off's own ``equiv`` check of the same netlist passed
+(6 of 6), and its ``rtl`` check passed. The rows ``borax_adm5_equivalence_final`` and
+``equivalence_adm5`` stay in ``signoff/pending``; the job file is unchanged.
 
 The README's derivative table against this run
 ----------------------------------------------

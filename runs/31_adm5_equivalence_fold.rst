@@ -23,14 +23,14 @@ Results on the layout of run 29 (release 2.0), at commit d2d54bd with this chang
 threads a proof:
 
 ========================================  =============================================  ======
-Target                                    Verdict                                        Time
+Target                                    Result                                         Time
 ========================================  =============================================  ======
-``make adm5-equivalence-final``           EQUIVALENT, final netlist equals the RTL       42 s
-``make adm5-equivalence``                 EQUIVALENT, placed netlist equals the RTL      43 s
-``make adm5-equivalence-final-bad``       NOT-EQUIVALENT, broken netlist told apart      97 s
-``make adm5-equivalence-bad``             NOT-EQUIVALENT, broken netlist told apart      91 s
+``make adm5-equivalence-final``           passed, final netlist equals the RTL           42 s
+``make adm5-equivalence``                 passed, placed netlist equals the RTL          43 s
+``make adm5-equivalence-final-bad``       passed, broken netlist told apart              97 s
+``make adm5-equivalence-bad``             passed, broken netlist told apart              91 s
 ``make adm5-equivalence-fold-bad``        fold refuses the clone, as it must             4 s
-``make equivalence`` (four-tone)          no clones, netlist unchanged, EQUIVALENT       28 s
+``make equivalence`` (four-tone)          no clones, netlist unchanged, passed           28 s
 ========================================  =============================================  ======
 
 The fold's lines on the final netlist::
@@ -48,10 +48,10 @@ hand; only the first case is a make target.
 
 One more fault came up. The final-netlist targets run under ``make -o`` on the final
 database, so that they never start the flow, and make then kept a netlist that was older
-than the layout: the INCONCLUSIVE proof of record 30 ran on a netlist written at 11:34 from
-an earlier layout of the day. The targets now write the netlist anew on every call. The
-unloaded buffers ahead of a folded clone's inputs stay in the copy; the proof reads them
-as logic that reaches no output.
+than the layout: the proof of record 30 that reached no verdict ran on a netlist written at
+11:34 from an earlier layout of the day. The targets now write the netlist anew on every
+call. The unloaded buffers ahead of a folded clone's inputs stay in the copy; the proof
+reads them as logic that reaches no output.
 
 Both rows, ``borax_adm5_equivalence_final`` and ``equivalence_adm5``, leave
 ``signoff/pending``.

@@ -28,13 +28,12 @@ Trial  What changed                                          Power mW  Setup ns 
 Trial 1 took 2.54 mW off release 1.1: SRAM pins -1.62 mW, flops -1.93, clock network
 -0.60. It gave back 0.71 mW of logic and 1.03 mW of repair buffers, and 11,200 um2 of
 area. The cause was read in the route stage's log: with every path met (+0.296 ns on the
-global routes), the router's setup repair still sized 4,049 cells, 3,647 of them up
-("Before detailed routing all cells are sized together ... most of these are on paths
-that met"), which release 1.0's build had taken back. Limiting that repair to failing
-paths (``-few_cells``, a setting of this layout only, trial 2) removed the 7,000 um2 and
-most of the loss. The same limit on the tree stage's repair left -2.12 ns unrepaired
-there and -0.012 ns after the ECO stage, so it is not used. Trial 3's two further gates
-took another 0.98 mW.
+global routes), the router's setup repair still sized 4,049 cells, 3,647 of them up,
+most of them on paths that met, which release 1.0's build had taken back. Limiting that
+repair to failing paths (``route_setup_scope failing``, a setting of this layout only,
+trial 2) removed the 7,000 um2 and most of the loss. The same limit on the tree stage's
+repair left -2.12 ns unrepaired there and -0.012 ns after the ECO stage, so it is not used.
+Trial 3's two further gates took another 0.98 mW.
 
 A fresh build of release 1.1's RTL (the release 1.1 patch alone) through trial 2's flow
 came out at 48.92%, so the baseline of the ledger does not move. Trial 3's area over
