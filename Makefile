@@ -147,10 +147,11 @@ check-floorplan-wrong-setting: $(DETAIL)
 	    echo "the floorplan check passed a wrong setting"; exit 1; fi
 	@grep "FAIL" $(LOGS)/check_floorplan_wrong_setting.log
 
-# sign-off's met5 feed points, written into signoff/DESIGN.power.toml from the final layout's straps
+# sign-off's met5 feed points, written into the level's power file from the final layout's straps
+POWER_SOURCES ?= signoff/$(DESIGN).power.toml
 .PHONY: power-sources
 power-sources:
-	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/$(DESIGN).power.toml
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def $(POWER_SOURCES)
 
 # reference model and the bench's cases
 .PHONY: model-test cases bench ci
