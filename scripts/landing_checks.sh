@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 out=${CI_OUT:-build/ci}
 mkdir -p "$out"
 
-# The three levels' checks read and write folders of their own, so they run side by side, each
+# The four levels' checks read and write folders of their own, so they run side by side, each
 # at a share of the cores. Within a level they run in order.
 threads=${CI_THREADS:-4}
 
@@ -101,12 +101,22 @@ low_power() {
     run early_lp level_early borax_adm_lp early_lp build/lp/results/3_detail.def
 }
 
+# 100 MHz speed grade, release 3.0
+speed_grade() {
+    run function_100 level_function borax_adm_100 function_100 adm100-design
+    run place_100 flow adm100-place
+    run floorplan_100 flow adm100-check-floorplan
+    run equivalence_100 flow adm100-equivalence
+    run equivalence_100_bad_input flow adm100-equivalence-bad adm100-equivalence-fold-bad
+    run early_100 level_early borax_adm_100 early_100 build/g100/results/3_detail.def
+}
+
 # Run-time library copies are shared, so they are made before the levels start.
 make build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib build/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
     > "$out/libraries.log" 2>&1 || { cat "$out/libraries.log"; echo "FAIL: run-time libraries"; exit 1; }
 
 start=$SECONDS
-for level in four_tone five_tone low_power; do
+for level in four_tone five_tone low_power speed_grade; do
     summary_file="$out/$level.summary"
     : > "$summary_file"
     "$level" > "$out/$level.out" 2>&1 &
@@ -116,12 +126,12 @@ wait
 passed=0
 failed=0
 opened=0
-for level in four_tone five_tone low_power; do
+for level in four_tone five_tone low_power speed_grade; do
     echo "##### $level"
     cat "$out/$level.out"
 done
 echo
-for level in four_tone five_tone low_power; do
+for level in four_tone five_tone low_power speed_grade; do
     while read -r result key seconds; do
         printf '%-5s %-28s %5s s\n' "$result" "$key" "$seconds"
         case $result in
@@ -131,7 +141,7 @@ for level in four_tone five_tone low_power; do
         esac
     done < "$out/$level.summary"
 done
-for level in four_tone five_tone low_power; do
+for level in four_tone five_tone low_power speed_grade; do
     if [ -s "$out/$level.summary" ]; then
         echo "$level: $(awk '{s += $3} END {print s}' "$out/$level.summary") s"
     else
