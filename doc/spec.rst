@@ -734,3 +734,112 @@ release 1.1's 443,828 and 3,178 under run 33's 447,393, which is 48.97% of the c
 the macros (runs 34 and 35). The clock stage's whole-design repair moves this by about 0.1
 point from one placement to the next (trials 8 to 10 of run 34), so the margin to the
 window's top, 0.03 points, is that of this layout only.
+
+100 MHz speed grade (release 3.0)
+---------------------------------
+
+``borax_adm_100`` is the four-tone block for a converter at 100 MHz. It keeps release
+1.2's function at the ports bit for bit, its register map, units, memories, modes and
+trunk structure. Only the clock periods change:
+
+=========  ===========================================  ==========  ========================
+Clock      Functional period                            Shift       Setup / hold uncertainty
+=========  ===========================================  ==========  ========================
+adc_clk    10.0 ns                                      50 ns       0.35 / 0.05 ns
+cfg_clk    20.0 ns, divide-by-two of adc_clk, aligned   50 ns       0.7 / 0.05 ns
+ts_clk     100 ns, asynchronous                         50 ns       0.7 / 0.05 ns
+=========  ===========================================  ==========  ========================
+
+The port budgets keep their figures in ns (ADC data 5.0, result stream 6.25, AXI4-Lite
+11.25, sync pulse 45), since the converter's and the SoC's delays do not shrink with our
+clock. Crossings and the asynchronous inputs are bounded by 10 ns. The constraints are the
+block's own, sourced with ``adc_clk_period`` set to 10 ns (``constraints/func_100.sdc`` and
+``shift_100.sdc``). The grade is built from release 1.2's RTL with the release 3.0 patch,
+not by a parameter, so the RTL files of releases 1.0 to 2.0 stay as they are and their
+netlists and layouts rebuild to the byte.
+
+Where the time goes at 10 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed layout, timed at ss with its own parasitics under the 10 ns
+constraints, misses by 2.06 ns: 1,349 register endpoints fail (total -1,287 ns), 673 by
+more than 1 ns and 181 by more than 1.5 ns (run 36). They lie in post-processing
+(``xtalk_cancel`` 238, ``phasor_norm`` 132, ``cyclic_correct`` 95, ``unwrap`` 66,
+``cordic`` 19), the mixers (380), the accumulators (290), input conditioning (45), the NCOs
+(32), the window context's timestamp (16) and a few host and status registers. These are
+paths that synthesis built for 12.5 ns. Its adders and products follow the timing, small
+where there is time, so at 12.5 ns many sums became ripple chains of full adders. The same
+RTL synthesized for 10 ns gets wider carry networks. The worst path into each unit of the
+synthesized netlists, at ss with ideal clocks and no wires (run 36), gives its arrival in ns
+and, in brackets, the longest row of full adders on it:
+
+=====================================  ================  ================  ================
+Path into                              Release 1.2,      Release 1.2 RTL,  Release 3.0 RTL,
+                                       built for 12.5    built for 10      built for 10
+=====================================  ================  ================  ================
+accumulator, 40-bit sum                8.83 (0)          7.03 (3)          7.87 (3)
+NCO phase, 32 bits                     9.61 (3)          7.21 (1)          7.69 (3)
+mixer partial products                 10.01 (3)         7.93 (1)          8.19 (3)
+mixer product (sum of the partials)    10.40 (10)        7.78 (5)          8.30 (7)
+DC loop estimate, 28 bits              9.02 (0)          7.22 (0)          7.55 (1)
+conditioned sample                     9.22 (6)          7.14 (5)          7.89 (5)
+``phasor_norm`` products               10.28 (6)         7.93 (3)          8.14 (2)
+``cordic`` iteration                   8.94 (2)          7.23 (1)          7.36 (2)
+``xtalk_cancel`` leakage update        9.73 (6)          7.62 (3)          7.90 (2)
+``cyclic_correct`` interpolation       10.34 (4)         8.30 (2)          8.28 (4)
+``unwrap`` products                    9.99 (3)          7.79 (1)          8.19 (2)
+timestamp (Gray decode)                8.69 (0)          7.29 (0)          6.00 (0)
+=====================================  ================  ================  ================
+
+Release 1.2's RTL synthesized and placed at 10 ns misses by 1.09 ns at placement, on 13
+endpoints, all in the second stage of the mixers of tones 2 and 3, where the sum of the
+partial products meets the long wires from the bank's shared sample and wave registers
+(run 36). After the clock tree and routing the flow's own estimate stands at +0.19 ns. So
+the grade needs a stage at the mixers and the fixes of the review's hazards, and no stage
+in post-processing.
+
+Pipeline changes
+~~~~~~~~~~~~~~~~
+
+==========================  ==========================================  ===========  =======================================
+Change                      Registers and cells                         Cycles a     How windows and latencies are kept
+                                                                        tone
+==========================  ==========================================  ===========  =======================================
+Mixer operand stage         26 flops in each of the 16 mixers (416),    0.25         The strobe and the phase clear stay.
+                            the sample and the wave registered beside                The restart and dump markers, the
+                            the multiplier                                           ``hold`` gate's enable, the demodulator
+                                                                                     gate's tail and the post-processing
+                                                                                     start each take one more stage (10
+                                                                                     flops).
+Gray decode in five levels  no register, 129 XOR gates for 31           0            The timestamp is still taken at the
+                                                                                     start strobe, from the same edge.
+DC shift decode             12 flops in ``host_regs``, loaded with      0            The loop reads the decode at the edge
+                            ``DC_SHIFT``                                             at which it read ``DC_SHIFT``.
+Loops                       none                                        0            The accumulators, the NCO phase and the
+                                                                                     DC loop keep one full-width add each,
+                                                                                     built by synthesis as a carry network
+                                                                                     for 10 ns. No split accumulator.
+Post-processing             none                                        0            Its adds fit at 10 ns (table above).
+==========================  ==========================================  ===========  =======================================
+
+The worst latency from a window's end to ``res_valid`` grows by the one cycle of the
+mixer stage, from 346 to 347 cycles at four tones (86.75 a tone, against 150). The
+sync-started window still takes its first sample at the fifth adc_clk edge after its
+ts_clk edge (``align``). At 100 MHz the demodulator bank loads as follows:
+
+============  ===========================================================================
+adc_clk edge  Loads
+============  ===========================================================================
+S             strobe; staged settings, timestamp, and the context of a kept ending window
+S+1           NCO phase registers cleared (phase of sample 0); ``OVR_THRESH`` staged
+S+1+k         input register takes sample k; NCO phase ``k * FTW``
+S+2+k         conditioned sample and DC update; table lookup; overrange flag
+S+3+k         sample register of the bank; sine and cosine
+S+4+k         mixer operands
+S+5+k         mixer partial products
+S+6+k         mixer product
+S+7+k         accumulator adds product k (k = 0 restarts the sum)
+============  ===========================================================================
+
+The last product of a window is added and the holding registers written at S'+6, and
+post-processing starts in the cycle after.
