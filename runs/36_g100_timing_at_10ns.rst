@@ -31,7 +31,7 @@ Run                        12.5 ns                     10 ns
 =========================  ==========================  ==========================
 the bench, 12 runs         12 passed                   12 passed
 sign-off ``bench``         17 of 17                    17 of 17
-sign-off ``gatesim``       GATESIM_12                  GATESIM_10
+sign-off ``gatesim``       24 of 24                    24 of 24
 record cycles a tone       86.50                       86.50
 ``align``, first sample    fifth edge                  fifth edge
 =========================  ==========================  ==========================
