@@ -795,8 +795,8 @@ Release 1.2's RTL synthesized and placed at 10 ns misses by 1.09 ns at placement
 endpoints, all in the second stage of the mixers of tones 2 and 3, where the sum of the
 partial products meets the long wires from the bank's shared sample and wave registers
 (run 36). After the clock tree and routing the flow's own estimate stands at +0.19 ns. So
-the grade needs a stage at the mixers and the fixes of the review's hazards, and no stage
-in post-processing.
+the grade needs a stage at the mixers and the fixes of the review's hazards. The one stage
+that post-processing takes came from the layout (below).
 
 Pipeline changes
 ~~~~~~~~~~~~~~~~
@@ -819,11 +819,19 @@ Loops                       none                                        0       
                                                                                      DC loop keep one full-width add each,
                                                                                      built by synthesis as a carry network
                                                                                      for 10 ns. No split accumulator.
-Post-processing             none                                        0            Its adds fit at 10 ns (table above).
+Table data stage            64 flops in ``cyclic_correct``, both bins'  1            The sequencer waits for the unit's
+                            words registered once more before their                  done, one edge later. The table gate
+                            difference                                               still passes exactly two edges for
+                                                                                     each access.
+Other post-processing       none                                        0            Their adds fit at 10 ns (table above).
 ==========================  ==========================================  ===========  =======================================
 
-The worst latency from a window's end to ``res_valid`` grows by the one cycle of the
-mixer stage, from 346 to 347 cycles at four tones (86.75 a tone, against 150). The
+The far-side read registers of port 1 stand in the strips beyond the tables, so their
+words cross a table (about 450 um) and the tone multiplexer on their way to the
+difference. At 10 ns that did not fit with the subtraction in one cycle (-0.47 ns after the
+ECO on a trial of run 37), so the words are registered in the band first. The worst latency
+from a window's end to ``res_valid`` grows by the one cycle of the mixer stage and one cycle
+a tone of the table stage, from 346 to 351 cycles at four tones (87.75 a tone, against 150). The
 sync-started window still takes its first sample at the fifth adc_clk edge after its
 ts_clk edge (``align``). At 100 MHz the demodulator bank loads as follows:
 

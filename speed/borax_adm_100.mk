@@ -21,7 +21,7 @@ G100_MAKE = $(MAKE) --no-print-directory DESIGN=borax_adm BUILD=$(G100_BUILD) DE
             SDC_FUNC=constraints/func_100.sdc SDC_SHIFT=constraints/shift_100.sdc SDC_FILES="$(G100_SDC)" \
             FLOW_VARIANT=$(G100_FLOW)/settings.tcl FLOW_VARIANT_FILES="$(G100_FLOW_FILES)" \
             CHECK_PLAN=$(G100_PLAN) RELEASE_REPORT_DIR=reports/g100 \
-            FOLD_BAD_CLONE=u_cg_post_south FOLD_BAD_ENABLE=u_cg_table
+            FOLD_BAD_CLONE=u_cg_post_south FOLD_BAD_ENABLE=u_cg_table POWER_SOURCES=signoff/$(G100).power.toml
 
 .PHONY: adm100 adm100-rtl adm100-design
 

@@ -24,8 +24,8 @@ set clock_gate_leaf_span 120.0
 set eco_case_ports {scan_en test_mode}
 
 # placement
-# The strips beside the tables' far edges take their port-1 read registers. At 30% they also took
-# datapath cells pushed out of the band's full west end: on the first full pass (runs, record 37)
-# half of a tone-2 mixer's adder stood in the north strip, 450 um across u_table_0 from the rest,
-# and the placed timing missed by 2.32 ns. At 10% the same placement misses nothing.
-set edge_gap_max_density 10
+# The grade's netlist needs 63.3% of the free area outside the partial blockages at the least,
+# over the block's target of 62%, so the placer spread the band's overflow into the strips beside
+# the tables' far edges. On the first pass of run 37, half of a tone-2 mixer's adder stood in the
+# north strip, 450 um across u_table_0 from the rest, and the placed timing missed by 2.32 ns.
+set placement_density 0.66

@@ -22,20 +22,21 @@ set gate_clone_boxes {
     u_cg_table_south  {0.0 0.0 1955.68 300.0}
 }
 
-# Region latencies are those of the trial full pass of the grade's netlist at 10 ns (runs, record
-# 36), from each gate's output to the middle of its region's sinks: 2.13 ns for the demodulator
-# bank, 1.72 ns for post-processing's band and 1.47 ns for its south strip, 1.19 ns for the tables'
-# band side, 1.11 and 0.97 ns for their north and south sides, 1.30 ns for the capture buffers and
-# 0.90 ns for the host registers. On that trial the far clk1 pins of the north tables came at
-# 3.498 ns, at the insertion limit, behind a table_north gate aimed at 2.34 ns.
+# Region latencies are those of a trial of this plan on the grade's netlist before the ECO's
+# clock trim (runs, record 37, trial C), from each gate's output to the middle of its region's
+# sinks: 2.26 ns for the demodulator bank, 1.70 ns for post-processing's band and 1.39 ns for its
+# south strip, 1.36 ns for the tables' band side, 1.02 and 0.97 ns for their north and south
+# sides, 1.23 ns for the capture buffers and 0.91 ns for the host registers. There the north
+# tables' far side came at 3.41 ns behind a gate aimed at 2.14 ns, and the ECO's trim took 0.27 ns
+# off it, which moved their clk1 pins early of the band's registers.
 # gate             core width share  band offset  region latency  target arrival
 set trunk_plan {
-    u_cg_demod        0.20            0.0          2.13            1.12
-    u_cg_post         0.56            0.0          1.72            1.53
-    u_cg_post_south   0.747        -636.48         1.47            1.78
-    u_cg_table        0.42            0.0          1.19            2.06
-    u_cg_table_north  0.375         636.48         1.11            2.14
+    u_cg_demod        0.20            0.0          2.26            0.99
+    u_cg_post         0.56            0.0          1.70            1.55
+    u_cg_post_south   0.747        -636.48         1.39            1.86
+    u_cg_table        0.42            0.0          1.36            1.89
+    u_cg_table_north  0.375         636.48         1.02            2.23
     u_cg_table_south  0.375        -636.48         0.97            2.28
-    u_cg_capture      0.76          -60.0          1.30            1.95
-    u_cg_host         0.74          100.0          0.90            2.35
+    u_cg_capture      0.76          -60.0          1.23            2.02
+    u_cg_host         0.74          100.0          0.91            2.34
 }
