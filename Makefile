@@ -52,10 +52,10 @@ DETAIL    := $(RESULTS)/3_detail.odb
 
 # Every result from committed files: the layout to GDS, the hand-off views and the picture, the
 # ECO of release 1.1 with its views, the five-tone derivative, the power-recovery layout of
-# release 1.2 with its views, the README's picture of both layouts, and the synthesis report and
-# the floorplan check. A derivative's or a variant's own make builds its layout alone.
+# release 1.2 with its views, the speed grade with its views, the README's picture of both layouts,
+# and the synthesis report and the floorplan check. A derivative's or a variant's own make builds its layout alone.
 ifeq ($(DESIGN)$(FLOW_VARIANT),borax_adm)
-RELEASE_TARGETS := eco-views eco-picture eco-design adm5 lp-views picture-pair
+RELEASE_TARGETS := eco-views eco-picture eco-design adm5 lp-views picture-pair adm100 adm100-views
 endif
 
 all: views picture $(RELEASE_TARGETS)
@@ -188,22 +188,25 @@ mutant-proofs-bad:
 
 # sign-off: the command's whole run on the final layout, then the project's own checks
 # Release 1.0's layout is signed off with its RTL, and the ECO of release 1.1 with the patched RTL.
-# The derivative borax_adm5 and the power-recovery layout borax_adm_lp are signed off with their own
-# configurations. Each set of project checks ends with a summary that names every failure and
-# whether signoff/pending lists it.
-# The four sign-off runs go in two chains; the four sets of project checks, which read only
+# The derivative borax_adm5, the power-recovery layout borax_adm_lp and the speed grade borax_adm_100
+# are signed off with their own configurations. Each set of project checks ends with a summary
+# that names every failure and whether signoff/pending lists it.
+# The five sign-off runs go in two chains; the five sets of project checks, which read only
 # what the layouts left and write into folders of their own, run beside them, and each part's
 # output comes when it ends.
-.PHONY: signoff signoff-runs-four signoff-runs-new signoff-checks-four signoff-checks-eco signoff-checks-adm5 signoff-checks-lp
-signoff: views picture eco-views eco-picture eco-design adm5 lp-views picture-pair
-	$(MAKE) --no-print-directory -k -j6 --output-sync=target \
-	    signoff-runs-four signoff-runs-new signoff-checks-four signoff-checks-eco signoff-checks-adm5 signoff-checks-lp
+.PHONY: signoff signoff-runs-four signoff-runs-new signoff-checks-four signoff-checks-eco signoff-checks-adm5 signoff-checks-lp \
+        signoff-checks-g100
+signoff: views picture eco-views eco-picture eco-design adm5 lp-views picture-pair adm100 adm100-views
+	$(MAKE) --no-print-directory -k -j7 --output-sync=target \
+	    signoff-runs-four signoff-runs-new signoff-checks-four signoff-checks-eco signoff-checks-adm5 signoff-checks-lp \
+	    signoff-checks-g100
 
-# the chains: releases 1.0 and 1.1, and the derivative and release 1.2
+# the chains: releases 1.0, 1.1 and 3.0, and the derivative and release 1.2
 signoff-runs-four:
 	signoff run signoff/borax_adm.toml --out $(BUILD)/signoff/release_1_0; \
 	status=$$?; \
 	signoff run signoff/borax_adm_eco.toml --out $(BUILD)/signoff/release_1_1 || status=1; \
+	signoff run signoff/borax_adm_100.toml --out $(BUILD)/signoff/borax_adm_100 || status=1; \
 	exit $$status
 
 signoff-runs-new:
@@ -223,6 +226,9 @@ signoff-checks-adm5:
 
 signoff-checks-lp:
 	$(MAKE) --no-print-directory -k lp-checks-summary lp-check-pins lp-check-pins-bad lp-mutant-proofs
+
+signoff-checks-g100:
+	$(MAKE) --no-print-directory -k adm100-checks-summary
 
 # The README's picture: release 1.1 and the derivative side by side at one scale, from their
 # final GDS files, so it needs both layouts.

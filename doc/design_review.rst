@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 and the plan, and who worked concrete cases through it. A second review of the plan
 added cases C1 to C3. A review of the revised floorplan, after the first floorplan
 could not reach 48%, added findings F1 to F7, a review of the five-tone derivative's
-plan added D1 to D5, and a review of the power-recovery plan of release 1.2 added P1 to P5, and its layout work P6 and P7. Each row gives the failing case, its
+plan added D1 to D5, a review of the power-recovery plan of release 1.2 added P1 to P5, and its layout work P6 and P7. A review of the 100 MHz speed-grade plan added S1 to S5. Each row gives the failing case, its
 severity, the fix that the plan or the design now carries, and the bench run or flow run that covers it. Bench
 runs are the ``+test=`` runs of the top-level testbench.
 
@@ -285,3 +285,55 @@ runs are the ``+test=`` runs of the top-level testbench.
        the plan's saving given up).
      - the project's clock report, cfg_clk against adc_clk at the crossings, on the
        layouts of runs 34 and 35.
+   * - S1
+     - Moving the window strobe with a new mixer stage breaks the six-edge sync limit: a
+       sync caught at ts_clk edge E would take its first sample at the sixth or seventh
+       adc_clk edge. Moving the phase clear alone pairs sample k with phase (k - 1) times
+       the tuning word, and the demodulator gate's tail and the post-processing start end
+       one edge before the last product is added.
+     - serious
+     - The strobe and the phase clear stay. The mixer's new operand stage is matched by one
+       more stage on the restart and dump markers, the ``hold`` gate's enable, the
+       demodulator gate's tail (six edges after the strobe) and the post-processing start.
+     - bench ``align`` (first sample at the fifth edge), ``windows`` and ``freerun`` at 10 ns
+       on the release 3.0 RTL, and the gate-level runs on its netlists in the sign-off run
+       of run 37.
+   * - S2
+     - A register after the ripple Gray decode moves the timestamp's sampling edge one
+       adc_clk edge later than the interface specification gives, and a sync-started window
+       can carry the count from before its own ts_clk edge.
+     - serious
+     - The synchronized Gray count is decoded in five levels of XOR gates, with no
+       register, and taken at the start strobe as before (6.00 ns into the cycle at ss
+       in the synthesized netlist, against 7.29 for the ripple form).
+     - the bench's timestamp checks at 10 ns (``align``, ``freerun``), and the sign-off's
+       slack on the timestamp endpoints (run 37).
+   * - S3
+     - An outline sized at placement lands routed utilization far above the window: scan,
+       tree, hold and repair cells grew the cells by 11% at four tones.
+     - serious
+     - The outline is sized from the growth of a trial full pass of the pipelined netlist
+       at 10 ns (10.7%), 471 rows for 48.10% by the flow's estimate; the die-area goal is
+       locked after the first full pass.
+     - the project's utilization check on the routed trial (run 36: 50.80% on release
+       1.2's outline) and on the first full pass (run 37: 48.04%).
+   * - S4
+     - The named splits of input conditioning and the NCO miss their loops: the DC loop's
+       estimate runs through the shift decode and a 28-bit add in one sample, and the NCO's
+       misses lie at the carry end of its 32-bit phase recurrence. A register inside either
+       loop changes the arithmetic.
+     - serious
+     - Both loops keep one full-width add, which synthesis builds as a carry network for
+       10 ns; the shift decode, which depends on settings alone, is loaded with
+       ``DC_SHIFT`` in the register bank, so the loop reads it at the same edge as before.
+     - bench ``carry`` and ``dcloop`` at 10 ns on the release 3.0 RTL, and the slack at ss on
+       those endpoints in the sign-off run of run 37.
+   * - S5
+     - A split accumulator misses the ``hold`` gate's single edge: the upper half's carry
+       resolves one edge after the gate has passed, so a window whose last low-half add
+       carries dumps a sum 2^20 short.
+     - serious
+     - No split accumulator: the 40-bit add stays whole, built by synthesis as a carry
+       network for 10 ns.
+     - bench ``freerun`` and ``carry`` at 10 ns, and the mutants drawn on the release 3.0
+       RTL (run 37).
