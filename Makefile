@@ -228,7 +228,7 @@ signoff-checks-lp:
 	$(MAKE) --no-print-directory -k lp-checks-summary lp-check-pins lp-check-pins-bad lp-mutant-proofs
 
 signoff-checks-g100:
-	$(MAKE) --no-print-directory -k adm100-checks-summary
+	$(MAKE) --no-print-directory -k adm100-checks-summary adm100-mutant-proofs
 
 # The README's picture: release 1.1 and the derivative side by side at one scale, from their
 # final GDS files, so it needs both layouts.

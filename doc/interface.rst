@@ -84,8 +84,9 @@ Registers
 =======  ==================  ======  ===========  ============================================
 Offset   Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ============================================
-0x000    ``ID``              RO      0xB0ADVVNN   15:8 version, 1 in the first release and 2
-                                                  from release 1.1, 0x20 in ``borax_adm5``,
+0x000    ``ID``              RO      0xB0ADVVNN   15:8 version, 1 in the first release, 2
+                                                  from release 1.1, 3 in release 1.2, 0x20 in
+                                                  ``borax_adm5``, 0x30 in ``borax_adm_100``,
                                                   7:0 ``NUM_TONES``
 0x004    ``CTRL``            RW      0            0 ``RUN``, 1 ``SYNC_MODE``, 2 ``DARK``,
                                                   3 ``DC_FREEZE``, 4 ``LEAK_CLEAR``
@@ -345,3 +346,14 @@ section Registers gives. The two versions differ in nothing else.
 Version 0x20 is ``borax_adm5``, built from release 1.1's RTL at five tones, so its ``ID``
 reads 0xB0AD2005. It stores ``TONE`` as version 2 does and differs from it only by the
 fifth tone (section Five-tone derivative).
+
+Version 3 (release 1.2, ``borax_adm_lp``) reads 0xB0AD0304 and behaves as version 2 at
+every port and register.
+
+Version 0x30 is ``borax_adm_100``, the speed grade for adc_clk at 100 MHz and cfg_clk at
+50 MHz, built from release 1.2's RTL, so its ``ID`` reads 0xB0AD3004. Its records, flags,
+registers and collision outcomes are those of version 3, bit for bit. A record leaves one
+adc_clk cycle later per window and one more per tone (351 cycles after the window's end in
+the testbench's worst case, against the limit of 150 cycles a tone), and a sync-started
+window still
+takes its first sample at the fifth adc_clk edge after its ts_clk edge.
