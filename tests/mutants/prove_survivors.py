@@ -111,16 +111,18 @@ def miter_script(entry, original, mutant, aiger):
     return MITER_SCRIPT.format(original=copies["gold"], mutant=copies["gate"], clocking=clocking, aiger=aiger)
 
 
-def prove(entry, files, out, seconds, rtl_root):
+def prove(entry, files, out, seconds, rtl_root, shared_edits=()):
     number = entry["number"]
     # one mutant can have a proof of its module and one of a harness
     folder = os.path.join(out, f"{number}_{entry['top']}")
     shutil.rmtree(folder, ignore_errors=True)
     # a harness ties clocks and resets together as the chip does, where the proof needs that
     files = files + entry.get("harness", [])
-    original = write_sources(os.path.join(folder, "original"), files, [], rtl_root)
+    # A level whose RTL changes a harness's module gets the same change in both copies.
+    shared = [edit for edit in shared_edits if edit["file"] in files]
     try:
-        mutant = write_sources(os.path.join(folder, "mutant"), files, entry["edits"], rtl_root)
+        original = write_sources(os.path.join(folder, "original"), files, shared, rtl_root)
+        mutant = write_sources(os.path.join(folder, "mutant"), files, shared + entry["edits"], rtl_root)
     except EditMismatch as error:
         return "error", str(error)
     aiger = os.path.join(folder, "miter.aig")
@@ -171,6 +173,7 @@ def main():
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
     parser.add_argument("--seconds", type=int, default=600)
     parser.add_argument("--rtl-root", help="folder whose rtl/ the proofs read in place of the work tree's")
+    parser.add_argument("--harness-edits", help="edits of the harnesses for another level's RTL, made in both copies")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
                         help="design description that lists the RTL files, such as a derivative's under its root")
     args = parser.parse_args()
@@ -205,10 +208,23 @@ def main():
             fail(f"{path} lists no mutant")
         entries += listed
 
+    shared_edits = []
+    if args.harness_edits:
+        try:
+            with open(args.harness_edits) as handle:
+                shared_edits = json.load(handle)
+        except (OSError, ValueError) as error:
+            fail(f"the proofs cannot run, no edits from {args.harness_edits}: {error}")
+        if not shared_edits:
+            fail(f"{args.harness_edits} lists no edit")
+        used = {edit["file"] for edit in shared_edits}
+        if not any(name in entry.get("harness", []) for entry in entries for name in used):
+            fail(f"the edits of {args.harness_edits} name no harness of the listed mutants")
+
     out = os.path.realpath(args.out)
     failures = 0
     for entry in entries:
-        verdict, detail = prove(entry, files, out, args.seconds, rtl_root)
+        verdict, detail = prove(entry, files, out, args.seconds, rtl_root, shared_edits)
         ok = verdict == args.expect
         failures += not ok
         print(f"{'PASS' if ok else 'FAIL'} mutant {entry['number']} in {entry['top']}: {verdict} ({detail}); {entry['change']}")
