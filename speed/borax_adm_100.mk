@@ -82,7 +82,9 @@ adm100-power-breakdown: $(G100_DESIGN)
 	    POWER_SYNTH=$(G100_BUILD)/results/borax_adm.synth.v POWER_REPORT=reports/g100/power_breakdown.rpt \
 	    POWER_COMPARE=$(BUILD)/power/borax_adm_lp.json CHECK_PLAN=$(G100_PLAN)
 
-# The survivors' proofs of the mutant draw on the grade's copy of the RTL
+# The survivors' proofs of the mutant draw on the grade's copy of the RTL. The harnesses that hold
+# host_regs take its two new outputs (speed/harness_edits.json).
 .PHONY: adm100-mutant-proofs
 adm100-mutant-proofs: $(G100_BUILD)/src.done
-	python3 tests/mutants/prove_survivors.py --rtl-root $(G100_SRC) --out $(G100_BUILD)/mutant_proofs
+	python3 tests/mutants/prove_survivors.py --rtl-root $(G100_SRC) --harness-edits speed/harness_edits.json \
+	    --out $(G100_BUILD)/mutant_proofs
