@@ -31,6 +31,22 @@ borax_adm5,setup_slack_ns,0.584256
 borax_adm5,synth_cells,39612
 borax_adm5,timed_endpoints,31809
 borax_adm5,wire_length_um,2.99301e+06
+borax_adm_100,bench_record_cycles_per_tone,87.5
+borax_adm_100,bench_workload_end_ns,398580
+borax_adm_100,bench_workload_start_ns,289445
+borax_adm_100,cell_area_um2,445385
+borax_adm_100,core_area_um2,2.47925e+06
+borax_adm_100,die_area_um2,2.54989e+06
+borax_adm_100,excepted_endpoints,96
+borax_adm_100,exceptions,9
+borax_adm_100,hold_slack_ns,0.092244
+borax_adm_100,max_delays_ns,10
+borax_adm_100,period_ns,10
+borax_adm_100,power_mw,65.4754
+borax_adm_100,setup_slack_ns,0.457774
+borax_adm_100,synth_cells,36039
+borax_adm_100,timed_endpoints,29950
+borax_adm_100,wire_length_um,2.07082e+06
 borax_adm_eco,bench_record_cycles_per_tone,86.5
 borax_adm_eco,bench_workload_end_ns,498175
 borax_adm_eco,bench_workload_start_ns,361806
