@@ -134,7 +134,9 @@ $(DETAIL): $(KEYS)/detail.key | $(GLOBAL)
 	    || { tail -20 $(LOGS)/4_detail_place.log; exit 1; }
 
 # floorplan and scan targets on the placed design
-CHECK_ENV = FLOW_VARIANT=$(FLOW_VARIANT) CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" CHECK_SETTINGS=flow/settings.tcl
+DIE_AREA_GOAL ?= 2520000
+CHECK_ENV = FLOW_VARIANT=$(FLOW_VARIANT) CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" CHECK_SETTINGS=flow/settings.tcl \
+            CHECK_DIE_AREA_GOAL="$(DIE_AREA_GOAL)"
 
 check-floorplan: $(DETAIL)
 	$(CHECK_ENV) CHECK_DEF=$(RESULTS)/3_detail.def CHECK_REPORT=$(REPORTS)/check_floorplan.rpt \

@@ -102,9 +102,15 @@ if {abs($aspect - $target_aspect) > $aspect_tolerance * $target_aspect} {
 } else {
     pass [format "die %.2f x %.2f um, aspect %.4f" [microns [width $die]] [microns [height $die]] $aspect]
 }
-# The area goal is the four-tone block's. The five-tone block has none yet, so its area is reported.
+# The area goal is the four-tone block's. The five-tone block has none yet, and a level that
+# sets CHECK_DIE_AREA_GOAL empty has none either, so their area is reported.
+if {[info exists ::env(CHECK_DIE_AREA_GOAL)]} {
+    set die_area_limit $::env(CHECK_DIE_AREA_GOAL)
+}
 if {$tones == 5} {
     lappend lines [format "note: die area %.0f um2, no goal set at five tones" $die_area]
+} elseif {$die_area_limit eq ""} {
+    lappend lines [format "note: die area %.0f um2, no goal set for this level" $die_area]
 } elseif {$die_area > $die_area_limit} {
     fail [format "die area %.0f um2 exceeds the goal of %.0f um2" $die_area $die_area_limit]
 } else {

@@ -16,12 +16,15 @@ G100_FLOW_FILES = $(sort $(wildcard $(G100_FLOW)/*.tcl))
 G100_PLAN     := $(if $(wildcard $(G100_FLOW)/trunk_plan.tcl),$(G100_FLOW)/trunk_plan.tcl,flow/trunk_plan.tcl)
 G100_SDC      := constraints/func_100.sdc constraints/shift_100.sdc $(SDC_FILES)
 
-# The grade's make: the same Makefile on its own build folder, design, constraints and settings
+# The grade's make: the same Makefile on its own build folder, design, constraints and settings.
+# Its die-area goal joins the limits after its first full pass, so the floorplan check reports
+# the area until then.
 G100_MAKE = $(MAKE) --no-print-directory DESIGN=borax_adm BUILD=$(G100_BUILD) DESIGN_JSON=$(G100_DESIGN) \
             SDC_FUNC=constraints/func_100.sdc SDC_SHIFT=constraints/shift_100.sdc SDC_FILES="$(G100_SDC)" \
             FLOW_VARIANT=$(G100_FLOW)/settings.tcl FLOW_VARIANT_FILES="$(G100_FLOW_FILES)" \
             CHECK_PLAN=$(G100_PLAN) RELEASE_REPORT_DIR=reports/g100 \
-            FOLD_BAD_CLONE=u_cg_post_south FOLD_BAD_ENABLE=u_cg_table POWER_SOURCES=signoff/$(G100).power.toml
+            FOLD_BAD_CLONE=u_cg_post_south FOLD_BAD_ENABLE=u_cg_table POWER_SOURCES=signoff/$(G100).power.toml \
+            DIE_AREA_GOAL=""
 
 .PHONY: adm100 adm100-rtl adm100-design
 
