@@ -70,7 +70,7 @@ The synthesized netlists were timed the same way with ideal clocks and no wires,
 worst path into each unit (the specification, section 100 MHz speed grade, gives the
 table). At 12.5 ns synthesis built the mixers' sum of partials as a row of 10 full adders,
 the post-processing products with rows of 4 to 6, and the timestamp as a 25-level XOR
-chain; built for 10 ns, the same RTL's worst paths arrive 1.4 to 2.5 ns earlier.
+chain; built for 10 ns, the same RTL's worst paths arrive 1.4 to 2.6 ns earlier.
 
 Release 1.2's RTL through the flow at 10 ns, on release 1.2's outline (467 rows), pins
 and trunk plan (the flow's own figures, at ss with OCV and uncertainty):
