@@ -304,8 +304,7 @@ runs are the ``+test=`` runs of the top-level testbench.
        can carry the count from before its own ts_clk edge.
      - serious
      - The synchronized Gray count is decoded in five levels of XOR gates, with no
-       register, and taken at the start strobe as before (6.00 ns into the cycle at ss
-       in the synthesized netlist, against 7.29 for the ripple form).
+       register, and taken at the start strobe as before.
      - the bench's timestamp checks at 10 ns (``align``, ``freerun``), and the sign-off's
        slack on the timestamp endpoints (run 37).
    * - S3

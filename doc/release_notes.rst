@@ -580,3 +580,107 @@ Weak points of release 1.2's layout
   downsizing step is in the flow.
 * Each change of the RTL, the pins or the tree's settings reshuffles the clock tree and the
   repair; the plan's region latencies are those of one trial's clock stage.
+100 MHz speed grade (release 3.0, first part)
+---------------------------------------------
+
+``borax_adm_100`` is the four-tone block for a converter at 100 MHz, with release 1.2's
+function at the ports, built from synthesis (``make adm100``, sign-off configuration
+``signoff/borax_adm_100.toml``). This first part brings its RTL, its layout through a first
+full pass and that pass's sign-off; it is not a release, and no views are committed.
+
+================================  ==========================================================
+Item                              Value
+================================  ==========================================================
+RTL                               release 1.2's patched RTL with ``speed/release_3_0.patch``:
+                                  a third mixer stage (the operands) with the window
+                                  markers, the ``hold`` gate, the demodulator gate's tail and
+                                  the post-processing start one edge later; the Gray decode
+                                  in five levels; the DC shift decoded with ``DC_SHIFT``;
+                                  both bins' table words registered in ``cyclic_correct``;
+                                  ``ID`` version 0x30
+RTL freeze                        from commit 1c52038; a later change needs a reason from a
+                                  report, a review or a failing test
+constraints                       the block's, with ``adc_clk_period`` 10 ns
+                                  (``constraints/func_100.sdc``, ``shift_100.sdc``)
+flow                              ``flow/borax_adm_100/``: a 3:2 outline of 471 rows
+                                  (1,955.68 by 1,303.84 um), placement density 0.66, release
+                                  1.2's leaf-clock and ECO settings, its own trunk plan
+first full pass                   run 37, pass D: layout of commit 584484c
+sign-off                          run 37: SIGNOFF FAIL, 28 passed, failed ``mutants``
+                                  (listed) and ``record`` (the level's first run, whose
+                                  figures the record run then wrote)
+open                              the mutant draw (25 of 30 against 26, release 1.2's five
+                                  survivors) and mutant 0's module proof
+================================  ==========================================================
+
+The specification, section 100 MHz speed grade, gives the measurement of release 1.2 at
+10 ns and each pipeline change; run 36 records the bench at any period and the trial pass
+that sized the outline, and run 37 the four passes and the sign-off.
+
+Margins of the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===========  ===========  ==========================
+Figure                            Release 1.2  Release 3.0  Limit
+================================  ===========  ===========  ==========================
+setup slack, func, ss             +0.678 ns    +0.458 ns    0 (periods 12.5 and 10 ns)
+hold slack, ff                    +0.103 ns    +0.092 ns    0
+insertion                         3.447 ns     3.377 ns     3.5 ns
+skew                              0.460 ns     0.405 ns     0.6 ns
+worst gate against its plan       -0.211 ns    -0.218 ns    0.3 ns
+cfg_clk at the crossings          +0.186 ns    +0.236 ns    0.5 ns
+utilization, routed               48.97%       48.04%       47 to 49%, aim 48.0 to 48.3%
+record latency                    86.5         87.5         150 cycles a tone
+================================  ===========  ===========  ==========================
+
+Weak points of the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Utilization is 48.04%, 0.04 points over the floor of the aim. The growth after the scan
+  netlist moved from 9.8% to 13.1% between the passes of run 37 as placement changed, and
+  one row of outline moves the figure by about 0.5 points, so the aim is met by this
+  layout only.
+* The placed timing of pass C missed by 0.244 ns in the tone-0 mixers, and pass D's
+  placement met with 0.523 ns; the demodulator bank's west end is the densest part of the
+  band, and a placement that pushes its cells into the edge strips costs up to 2.3 ns
+  before repair (pass A).
+* The worst setup path, 0.458 ns, is in ``phasor_norm``'s products, which keep no stage of
+  their own at 10 ns.
+* ``equiv`` compares 802 of its 21,177 points, in the mixers' partial products, by 20,000
+  random cycles rather than a proof; the project's equivalence proof of the final netlist
+  covers them.
+* SRAM paths and power are estimates on typical views. The SRAM read data's half cycle is
+  no longer the worst path, but it was -0.100 ns at one far-side register of pass C.
+
+Make targets and landing checks of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  ===================================================
+Target                                   What it does
+=======================================  ===================================================
+``make adm100``                          the grade's layout to GDS in ``build/g100/``
+``make adm100-views``                    its views, SPEF and final netlist
+``make adm100-TARGET``                   any flow or check target on the grade
+``make adm100-checks-summary``           the project's checks on the routed grade
+``make adm100-mutant-proofs``            the survivors' proofs on the grade's RTL
+``make adm100-power-breakdown``          its power by kind beside release 1.2's
+=======================================  ===================================================
+
+``make ci`` runs the grade's checks as a fourth level beside the other three, at four
+threads each. Their budgets, with the seconds that a clean clone took beside ``make
+signoff`` (run 38):
+
+============================  ====================================================  ======
+Check                         What it runs                                          Budget
+============================  ====================================================  ======
+``function_100``              bench, coverage and mutants on the release 3.0 RTL    300 s
+``place_100``                 synthesis through detailed placement                  120 s
+``floorplan_100``             the floorplan and scan check on the placed design     30 s
+``equivalence_100``           the placed netlist proved equal to the RTL            120 s
+``equivalence_100_bad_input`` the broken netlist told apart, and a clone with       150 s
+                              another gate's enable refused by the fold
+``early_100``                 ``signoff run --early`` on the placed DEF             120 s
+============================  ====================================================  ======
+
+The level's budget is 14 minutes, as for the others; CI's 20 minutes hold while the
+longest level stays under them.

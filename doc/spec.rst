@@ -770,25 +770,26 @@ more than 1 ns and 181 by more than 1.5 ns (run 36). They lie in post-processing
 paths that synthesis built for 12.5 ns. Its adders and products follow the timing, small
 where there is time, so at 12.5 ns many sums became ripple chains of full adders. The same
 RTL synthesized for 10 ns gets wider carry networks. The worst path into each unit of the
-synthesized netlists, at ss with ideal clocks and no wires (run 36), gives its arrival in ns
-and, in brackets, the longest row of full adders on it:
+synthesized netlists, at ss with ideal clocks and no wires, gives its arrival in ns and, in
+brackets, the longest row of full adders on it (runs 36 and 37; the last column is the
+first full pass's netlist):
 
 =====================================  ================  ================  ================
 Path into                              Release 1.2,      Release 1.2 RTL,  Release 3.0 RTL,
                                        built for 12.5    built for 10      built for 10
 =====================================  ================  ================  ================
-accumulator, 40-bit sum                8.83 (0)          7.03 (3)          7.87 (3)
-NCO phase, 32 bits                     9.61 (3)          7.21 (1)          7.69 (3)
-mixer partial products                 10.01 (3)         7.93 (1)          8.19 (3)
-mixer product (sum of the partials)    10.40 (10)        7.78 (5)          8.30 (7)
-DC loop estimate, 28 bits              9.02 (0)          7.22 (0)          7.55 (1)
-conditioned sample                     9.22 (6)          7.14 (5)          7.89 (5)
-``phasor_norm`` products               10.28 (6)         7.93 (3)          8.14 (2)
-``cordic`` iteration                   8.94 (2)          7.23 (1)          7.36 (2)
-``xtalk_cancel`` leakage update        9.73 (6)          7.62 (3)          7.90 (2)
-``cyclic_correct`` interpolation       10.34 (4)         8.30 (2)          8.28 (4)
-``unwrap`` products                    9.99 (3)          7.79 (1)          8.19 (2)
-timestamp (Gray decode)                8.69 (0)          7.29 (0)          6.00 (0)
+accumulator, 40-bit sum                8.83 (0)          7.03 (3)          7.77 (2)
+NCO phase, 32 bits                     9.61 (3)          7.21 (1)          7.72 (1)
+mixer partial products                 10.01 (3)         7.93 (1)          8.14 (2)
+mixer product (sum of the partials)    10.40 (10)        7.78 (5)          7.87 (5)
+DC loop estimate, 28 bits              9.02 (0)          7.22 (0)          7.79 (2)
+conditioned sample                     9.22 (6)          7.14 (5)          7.58 (5)
+``phasor_norm`` products               10.28 (6)         7.93 (3)          8.16 (8)
+``cordic`` iteration                   8.94 (2)          7.23 (1)          7.47 (2)
+``xtalk_cancel`` leakage update        9.73 (6)          7.62 (3)          7.66 (3)
+``cyclic_correct`` interpolation       10.34 (4)         8.30 (2)          8.31 (3)
+``unwrap`` products                    9.99 (3)          7.79 (1)          8.07 (4)
+timestamp (Gray decode)                8.69 (0)          7.29 (0)          7.11 (0)
 =====================================  ================  ================  ================
 
 Release 1.2's RTL synthesized and placed at 10 ns misses by 1.09 ns at placement, on 13
@@ -851,3 +852,17 @@ S+7+k         accumulator adds product k (k = 0 restarts the sum)
 
 The last product of a window is added and the holding registers written at S'+6, and
 post-processing starts in the cycle after.
+
+Outline at 100 MHz
+~~~~~~~~~~~~~~~~~~
+
+Utilization is judged on the routed layout, so the outline is sized from the growth after
+the scan netlist that a trial full pass of the pipelined netlist at 10 ns measured, 10.7%
+(run 36), and aimed at 48.0 to 48.3%, the middle of the window. With that growth a core of
+471 rows gives 48.10% and one of 470 rows 48.63%, so the grade takes 471 rows: a die of
+1,955.68 by 1,303.84 um (2,549,894 um2), a core of 1,935.22 by 1,281.12 um, the pins on the
+block's edges in its order and the macros in the block's arrangement. The first full pass
+came out at 48.04% (run 37). The grade's netlist needs 63.3% of the placeable area at the
+least, over the block's placement density of 62%, so the grade places at 66%; at 62% the
+band's overflow went into the strips beyond the tables' far edges. The trunk plan for this
+outline is in the trunk plan document, section 100 MHz speed grade.

@@ -192,3 +192,38 @@ extracted parasitics): insertion 3.447 ns at a demodulator register (limit 3.5 n
 within 0.3 ns of its target, the widest ``u_cg_post`` at -0.211 ns, where the delay cells'
 steps of about 0.3 ns leave the gates. The demodulator's tree, whose ``hold`` registers sit
 behind fine gates of their own, is the longest (2.06 ns) and ends latest.
+
+100 MHz speed grade
+-------------------
+
+``borax_adm_100`` has a plan of its own (``flow/borax_adm_100/trunk_plan.tcl``), written for
+its outline of 471 rows before placement and aimed at 3.25 ns. It keeps release 1.2's gates
+and clones. The clones' offsets follow the taller core (its top edge at 1,292.00 um), so the
+north and south clones stand in the outer rows of their strips, and the north box starts
+at 1,013.6 um. The regional gates, their enables and their regions are those of release
+1.2; the grade's new registers (the mixers' operands behind ``u_cg_demod``, the table stage
+behind ``u_cg_post``) join the regions of their units.
+
+The region latencies were measured twice before the first full pass: on a trial of the
+pipelined netlist on release 1.2's outline (run 36), and on trial C of run 37 before the
+ECO's clock trim, from which this plan was revised before pass D's placement. On trial C
+the north tables' far side came at 3.41 ns behind a gate aimed at 2.14 ns, and the trim
+then took 0.27 ns off that gate.
+
+======================  ===============  ===========  ==============  ==============
+Gate                    x (core width)   y (band)     Region latency  Target arrival
+======================  ===============  ===========  ==============  ==============
+``u_cg_demod``          0.20             0 um         2.26 ns         0.99 ns
+``u_cg_post``           0.56             0 um         1.70 ns         1.55 ns
+``u_cg_post_south``     0.747            -636.48 um   1.39 ns         1.86 ns
+``u_cg_table``          0.42             0 um         1.36 ns         1.89 ns
+``u_cg_table_north``    0.375            +636.48 um   1.02 ns         2.23 ns
+``u_cg_table_south``    0.375            -636.48 um   0.97 ns         2.28 ns
+``u_cg_capture``        0.76             -60 um       1.23 ns         2.02 ns
+``u_cg_host``           0.74             +100 um      0.91 ns         2.34 ns
+======================  ===============  ===========  ==============  ==============
+
+Built figures of the first full pass (run 37, pass D; slow corner, extracted parasitics):
+insertion 3.377 ns at ``u_table_1``'s clk1 (limit 3.5 ns), skew 0.405 ns (limit 0.6 ns), the
+worst cfg_clk crossing pair +0.236 ns apart (limit 0.5 ns), and every gate within 0.3 ns of
+its target, the widest ``u_cg_capture`` at -0.218 ns.
