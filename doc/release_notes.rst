@@ -650,7 +650,11 @@ Weak points of the first pass
   random cycles rather than a proof; the project's equivalence proof of the final netlist
   covers them.
 * SRAM paths and power are estimates on typical views. The SRAM read data's half cycle is
-  no longer the worst path, but it was -0.100 ns at one far-side register of pass C.
+  no longer the worst path, but it missed by 0.100 ns at one far-side register of pass C
+  in the timer's own run on that pass's extracted parasitics.
+* The harness proof of survivor 6 runs a search whose steps are timed, so on a loaded
+  machine it can end with no verdict: on the grade's RTL it did in run 37 and proved in run
+  38, and on release 1.2's RTL the other way round.
 
 Make targets and landing checks of the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

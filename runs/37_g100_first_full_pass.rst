@@ -126,7 +126,10 @@ and the control survivors 90, 93, 98 and 105 (the grade's 100 and 106). Mutant 0
 proof got no verdict at 600 s, as on every level. Mutant 6's harness proof got none
 either, on a machine loaded with a whole ``make signoff``: its search reached its 60 s step
 limit at frame 36 after 1,228 s, and release 1.2's own proof of 6, run beside it on release
-1.2's RTL, ended the same way after 967 s, though run 35 had proved it. Both stay listed.
+1.2's RTL, ended the same way after 967 s, though run 35 had proved it. In the clean
+``make signoff`` of run 38 the grade's proof of 6 passed in 527 s and release 1.2's got no
+verdict after 488 s: the search's steps are timed, so the verdict follows the machine's
+load. Both stay listed.
 Without the harness edits the three harnesses did not elaborate (``could not find
 connection for implicit named port 'set_dc_low_mask'``), and the new option was seen to
 fail on edits that name no listed harness and on an edit whose text is missing.
