@@ -31,8 +31,9 @@ and cfg_clk at 20 ns with release 1.2's function at the ports: its RTL, release 
 `speed/release_3_0.patch`, is frozen from commit 1c52038. Its first full pass (run 37)
 meets every target of its limits and the project's checks; its whole sign-off run failed
 on `mutants` (listed: the same 25 of 30 and the same survivors as release 1.2) and on
-`record` (the level's first run, whose figures the record run then wrote). It is not
-released. Open items stand in `signoff/pending`, and the
+`record` (the level's first run, whose figures the record run then wrote). Rebuilt in a
+clean `make signoff` (run 38) to the same layout, it is SIGNOFF OPEN on `mutants` alone,
+29 passed. It is not released. Open items stand in `signoff/pending`, and the
 [release notes](doc/release_notes.rst) discuss each.
 
 ## Targets and results
@@ -82,7 +83,7 @@ each release's timing models agree with flat timing within 25 ps (`reports/`).
 | 1.0 | commit 9f5da0a, run 17's clean rebuild | 7476e87 (run 18) | SIGNOFF OPEN, 30 passed, open: `mutants` | no |
 | 1.1 | 1.0's routed database with the ECO, in `build/eco/` | 4951b4b (run 19) | SIGNOFF OPEN, 29 passed, open: `mutants` | no |
 | 2.0 (`borax_adm5`) | commit ec1c926, run 30's clean rebuild, in `build/adm5/` | 4406538 (run 30) | SIGNOFF OPEN, 27 passed, open: `mutants`, `record` (`make signoff`); `--release` fails on `mutants` alone, 29 passed | no |
-| 1.2 (`borax_adm_lp`) | commit cec2a04, run 35's clean rebuild, in `build/lp/` | a84f7ed (run 35) | SIGNOFF FAIL on `rebuilt`'s configuration (fixed), 28 passed, open: `mutants` (`make signoff`); `--release` fails on `mutants` alone, 29 passed | no |
+| 1.2 (`borax_adm_lp`) | commit cec2a04, run 35's clean rebuild, in `build/lp/` | a84f7ed (run 35) | SIGNOFF OPEN, 30 passed, open: `mutants`, `rebuilt` passing (`make signoff` on a clean clone of c60e2da, run 38); `--release` fails on `mutants` alone, 29 passed (run 35) | no |
 
 A release is handed over as `views/` and `reports/` of its release commit, with the final
 netlist, GDS and SPEF from `make views`, `make eco-views`, `make adm5-views` or `make lp-views`;
@@ -105,13 +106,13 @@ Verilator, Python 3 with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make adm100` | the 100 MHz speed grade's layout to GDS in `build/g100/`; `make adm100-TARGET` runs any flow or check target on it, `make adm100-checks-summary` its project checks, `make adm100-power-breakdown` its power beside release 1.2's (`reports/g100/`) |
 | `make power-breakdown` | the sign-off's power check of a layout broken down by kind, clock level, gate and unit (`reports/power_breakdown_1_1.rpt`, `reports/lp/`) |
 
-`make ci` took 8 minutes on a clean clone of commit 208e519 with HOME unset (run 35):
-21 passed, 4 open (the mutant draws of the four levels, listed), 0 failed. The three
-levels run side by side at four threads each; their checks took 436 s (four-tone and
-release 1.1), 469 s (`borax_adm5`) and 349 s (`borax_adm_lp`). A check
-listed in `signoff/pending` counts as open. A whole `make signoff` took 96
-minutes from a clean clone of commit cec2a04 (run 35): 21 minutes of layout, then the
-four sign-off runs in two chains beside the four sets of project checks. It ends in
+`make ci` took 14.6 minutes on a clean clone of commit 8dc7b4c with an empty HOME, beside
+a whole sign-off run (run 38): 26 passed, 5 open (the mutant draws of the five levels,
+listed), 0 failed. The four levels run side by side at four threads each; their checks
+took 828 s (four-tone and release 1.1), 873 s (`borax_adm5`), 705 s (`borax_adm_lp`) and
+718 s (`borax_adm_100`). A check listed in `signoff/pending` counts as open. A whole `make
+signoff` took 140 minutes from a clean clone of commit c60e2da (run 38): 28.5 minutes of
+layout, then the five sign-off runs in two chains beside the five sets of project checks. It ends in
 `Error 2` while listed checks fail. Stages rerun when the content of their inputs changes. The release notes list the other
 make targets.
 
