@@ -33,7 +33,7 @@ CHECK_ENV_VIEWS = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)"
 
 # The mutant proofs come last, since the module proof of mutant 0 gets no verdict (signoff/pending).
 CHECK_TARGETS := check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist \
-                 check-util check-bad-summary equivalence-final equivalence-final-bad mutant-proofs-bad mutant-proofs
+                 check-ts-crossing check-util check-bad-summary equivalence-final equivalence-final-bad mutant-proofs-bad mutant-proofs
 
 checks: $(CHECK_TARGETS)
 
@@ -287,6 +287,24 @@ check-xprop-netlist:
 	    $(SIM_RUN) $(SIM_DUT) $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_FINAL_NETLIST) \
 	    tests/xprop/tb_xprop.sv $(SIM_TOP) tb_xprop,)
 
+# Timestamp crossing from ts_clk to adc_clk with ts_rst_n pulsed near window starts, the Gray bits
+# given different wire delays. The bad time base clears its count through the asynchronous reset
+# and stands in for the level's, since the simulator keeps the last of two modules of one name.
+TS_CROSSING_PERIOD ?= 12.5
+TS_CROSSING_BENCH   = tests/ts_crossing/tb_ts_crossing.sv $(SIM_TOP) tb_ts_crossing +adc_period=$(TS_CROSSING_PERIOD)
+
+.PHONY: check-ts-crossing check-bad-ts-crossing
+check-ts-crossing:
+	$(need_simulator)
+	$(call run_check,ts_crossing,$(CHECK_RTL), \
+	    $(XPROP_SIM) $(CHECK_RTL) $(TS_CROSSING_BENCH),)
+
+check-bad-ts-crossing:
+	$(need_simulator)
+	$(call expect_failure,ts_timebase_async_clear, \
+	    $(XPROP_SIM) $(CHECK_RTL) tests/cases/bad/ts_timebase_async_clear.sv $(TS_CROSSING_BENCH), \
+	    FAIL: ts crossing)
+
 check-bad-xprop:
 	$(need_simulator)
 	$(call expect_failure,xprop_unknown_outputs, \
@@ -348,7 +366,7 @@ check-bad-floorplan5:
 	    FLOW_VARIANT= $(FLOORPLAN_CHECK), \
 	    FAIL: the layout holds five tables)
 
-check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-clocks check-bad-gates check-bad-model check-bad-capture-access \
+check-bad: check-bad-gating check-bad-scan check-bad-xprop check-bad-ts-crossing check-bad-util check-bad-clocks check-bad-gates check-bad-model check-bad-capture-access \
            check-bad-capture-supply check-bad-capture-walled check-bad-capture-cuts check-bad-floorplan
 
 # Pin access of the capture buffers in each candidate orientation of u_capture_0, routed on the clock
