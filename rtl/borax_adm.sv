@@ -293,6 +293,7 @@ module borax_adm #(
   ts_timebase u_ts_timebase (
     .ts_clk(ts_clk),
     .ts_arst_n(ts_arst_n),
+    .ts_srst_n(ts_srst_n),
     .ts_sync(ts_sync),
     .sync_capture(ts_sync_capture),
     .count_gray(ts_count_gray)

@@ -58,7 +58,7 @@ module capture_ctrl (
   logic pending_stale;
   logic read_issue;
 
-  // firmware control, TONE taken only while no capture runs
+  // firmware control, TONE taken only by the write that starts a capture
   assign capture_start = capture_control_write && capture_control_arm && !cap_armed;
 
   assign capture_stop = capture_control_write && !capture_control_arm && cap_armed;
@@ -86,7 +86,7 @@ module capture_ctrl (
       capture_count <= 9'd0;
       capture_done <= 1'b0;
     end else begin
-      if (capture_control_write && !cap_armed) begin
+      if (capture_start) begin
         cap_tone <= capture_control_tone;
       end
 

@@ -75,7 +75,7 @@ module host_regs #(
   input  logic [31:0]               capture_read_data
 );
 
-  localparam logic [31:0] ID_VALUE = {16'hB0AD, 8'h01, 8'(NUM_TONES)};
+  localparam logic [31:0] ID_VALUE = {16'hB0AD, 8'h04, 8'(NUM_TONES)};
 
   localparam logic [5:0] WORD_ID = 6'd0;
   localparam logic [5:0] WORD_CTRL = 6'd1;

@@ -216,6 +216,9 @@ module window_ctrl #(
   );
 
   // staging at the start strobe
+  // The timestamp is staged as zero while the ts_clk reset state holds on this side: the time
+  // base clears its Gray count only then, when the synchronized word may change by more than
+  // one bit between samples.
   always_ff @(posedge clk_stage or negedge arst_n) begin
     if (!arst_n) begin
       window_ftw <= '0;
@@ -236,7 +239,7 @@ module window_ctrl #(
       resid_thresh <= set_resid_thresh;
       ratio <= set_ratio;
       leak_clear <= set_leak_clear;
-      timestamp <= ts_count;
+      timestamp <= ts_ready ? ts_count : 32'd0;
     end
   end
 

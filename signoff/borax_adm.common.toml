@@ -77,12 +77,12 @@ reason = "the sync pulse, taken by ts_clk, crosses in a two-stage synchronizer b
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ts_timebase.count_gray"]
-reason = "the timestamp crosses as a Gray code, one synchronizer a bit, so one bit changes a ts_clk edge"
+reason = "the timestamp crosses as a Gray code, one synchronizer a bit: it changes one bit at a ts_clk edge, and clears, at a ts_clk edge, only while the ts_clk reset state, which crosses a ts_clk period ahead of the clear, has the adc_clk side stage zero"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ts_rst.u_srst_sync.second_stage"]
-reason = "the ts_clk reset state, so that a ts_rst_n alone starts no window"
+reason = "the ts_clk reset state, so that a ts_rst_n alone starts no window and a window start stages a zero timestamp while the time base may clear its count"
 
 [[allow]]
 what = "latch"

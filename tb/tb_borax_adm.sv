@@ -3,7 +3,7 @@
 
 // ID version of the design under test, 1 unless the build sets it
 `ifndef ID_VERSION
-`define ID_VERSION 1
+`define ID_VERSION 4
 `endif
 
 // Top module of the design under test and its tone count, the four-tone block
@@ -473,13 +473,14 @@ module tb_borax_adm;
     return case_t0 + kept_first[index] + kept_length[index];
   endfunction
 
+  // latency from the adc_clk edge that takes the window's last sample
   function automatic void note_latency(int index, int unsigned rise_edge);
     int latency;
-    latency = int'(rise_edge) - int'(window_end_edge(index));
+    latency = int'(rise_edge) - int'(window_end_edge(index) - 1);
     if (latency > worst_latency) worst_latency = latency;
     checks++;
     if (latency <= 0 || latency > 150 * num_tones)
-      fail($sformatf("record %0d: res_valid rose %0d adc_clk cycles after its window ended (limit %0d)",
+      fail($sformatf("record %0d: res_valid rose %0d adc_clk cycles after its window's last sample (limit %0d)",
                      index, latency, 150 * num_tones));
   endfunction
 
