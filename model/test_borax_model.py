@@ -116,7 +116,7 @@ def test_cordic_against_float():
 # Every bit of the phase word is used: vectoring gives odd phases as often as even
 # ones, close to atan2, and rotation by one unit more moves the result. Below a
 # magnitude of about 1,000 the truncated shifts of the iterations add a fraction of
-# a unit, so the bound there is 1.5 units.
+# a unit, so these samples at 800 are held to 1.5 units.
 def test_phase_resolution():
     rng = np.random.default_rng(11)
     for magnitude, bound in ((800, 1.5), (3000, 1.0), (20000, 1.0)):

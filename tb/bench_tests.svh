@@ -96,7 +96,7 @@
   endfunction
 
   function automatic void show_latency();
-    $display("%s: worst latency from window end to res_valid %0d adc_clk cycles (%0.2f a tone)", case_name,
+    $display("%s: worst latency from the last sample to res_valid %0d adc_clk cycles (%0.2f a tone)", case_name,
              worst_latency, real'(worst_latency) / real'(num_tones));
   endfunction
 
