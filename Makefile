@@ -39,6 +39,11 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 # A derivative's flow settings, read after flow/settings.tcl
 FLOW_VARIANT       ?=
 FLOW_VARIANT_FILES ?=
+# the committed abstract whose pins the four-tone block keeps (flow/settings.tcl)
+ifeq ($(DESIGN)$(FLOW_VARIANT),borax_adm)
+PIN_SHAPES_FILES := views/borax_adm.lef
+endif
+
 SDC_FUNC  := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/interfaces.sdc
@@ -51,11 +56,11 @@ DETAIL    := $(RESULTS)/3_detail.odb
 .PHONY: all synth floorplan global place synth-report check-floorplan check-floorplan-wrong-setting clean FORCE signoff
 
 # Every result from committed files: the layout to GDS, the hand-off views and the picture, the
-# ECO of release 1.1 with its views, the five-tone derivative, the power-recovery layout of
-# release 1.2 with its views, the speed grade with its views, the README's picture of both layouts,
-# and the synthesis report and the floorplan check. A derivative's or a variant's own make builds its layout alone.
+# five-tone derivative, the power-recovery layout with its views, the speed grade with its views,
+# the README's picture of two layouts, and the synthesis report and the floorplan check. A
+# derivative's or a variant's own make builds its layout alone.
 ifeq ($(DESIGN)$(FLOW_VARIANT),borax_adm)
-RELEASE_TARGETS := eco-views eco-picture eco-design adm5 lp-views picture-pair adm100 adm100-views
+RELEASE_TARGETS := adm5 lp-views picture-pair adm100 adm100-views
 endif
 
 all: views picture $(RELEASE_TARGETS)
@@ -84,7 +89,7 @@ $(KEYS)/synth.key: FORCE
 	    echo '$(RTL_FILES) $(LIB_SLOW) $(SRAMS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS)')
 
 $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
-	$(call key,cat $< $(SETUP_SCRIPTS) $(SDC_FILES) flow/floorplan.tcl flow/macro_procs.tcl flow/macro_rows.tcl \
+	$(call key,cat $< $(SETUP_SCRIPTS) $(PIN_SHAPES_FILES) $(SDC_FILES) flow/floorplan.tcl flow/macro_procs.tcl flow/macro_rows.tcl \
 	    flow/macro_regions.tcl flow/pins_from_lef.tcl flow/scan_swap.tcl flow/trunk_plan.tcl flow/gate_clones.tcl flow/place_gates.tcl; echo '$(DONT_USE)')
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
@@ -189,25 +194,23 @@ mutant-proofs-bad:
 	@echo "PASS: the mutant proof finds every bad input different"
 
 # sign-off: the command's whole run on the final layout, then the project's own checks
-# Release 1.0's layout is signed off with its RTL, and the ECO of release 1.1 with the patched RTL.
-# The derivative borax_adm5, the power-recovery layout borax_adm_lp and the speed grade borax_adm_100
-# are signed off with their own configurations. Each set of project checks ends with a summary
-# that names every failure and whether signoff/pending lists it.
-# The five sign-off runs go in two chains; the five sets of project checks, which read only
+# The four-tone block, the derivative borax_adm5, the power-recovery layout borax_adm_lp and the
+# speed grade borax_adm_100 are signed off with their own configurations. Each set of project
+# checks ends with a summary that names every failure and whether signoff/pending lists it.
+# The four sign-off runs go in two chains; the four sets of project checks, which read only
 # what the layouts left and write into folders of their own, run beside them, and each part's
 # output comes when it ends.
-.PHONY: signoff signoff-runs-four signoff-runs-new signoff-checks-four signoff-checks-eco signoff-checks-adm5 signoff-checks-lp \
+.PHONY: signoff signoff-runs-four signoff-runs-new signoff-checks-four signoff-checks-adm5 signoff-checks-lp \
         signoff-checks-g100
-signoff: views picture eco-views eco-picture eco-design adm5 lp-views picture-pair adm100 adm100-views
-	$(MAKE) --no-print-directory -k -j7 --output-sync=target \
-	    signoff-runs-four signoff-runs-new signoff-checks-four signoff-checks-eco signoff-checks-adm5 signoff-checks-lp \
+signoff: views picture adm5 lp-views picture-pair adm100 adm100-views
+	$(MAKE) --no-print-directory -k -j6 --output-sync=target \
+	    signoff-runs-four signoff-runs-new signoff-checks-four signoff-checks-adm5 signoff-checks-lp \
 	    signoff-checks-g100
 
-# the chains: releases 1.0, 1.1 and 3.0, and the derivative and release 1.2
+# the chains: the four-tone block and the speed grade, and the derivative and the power-recovery layout
 signoff-runs-four:
-	signoff run signoff/borax_adm.toml --out $(BUILD)/signoff/release_1_0; \
+	signoff run signoff/borax_adm.toml --out $(BUILD)/signoff/borax_adm; \
 	status=$$?; \
-	signoff run signoff/borax_adm_eco.toml --out $(BUILD)/signoff/release_1_1 || status=1; \
 	signoff run signoff/borax_adm_100.toml --out $(BUILD)/signoff/borax_adm_100 || status=1; \
 	exit $$status
 
@@ -220,9 +223,6 @@ signoff-runs-new:
 signoff-checks-four:
 	$(MAKE) --no-print-directory checks-summary
 
-signoff-checks-eco:
-	$(MAKE) --no-print-directory eco-checks
-
 signoff-checks-adm5:
 	$(MAKE) --no-print-directory adm5-checks-summary
 
@@ -232,14 +232,14 @@ signoff-checks-lp:
 signoff-checks-g100:
 	$(MAKE) --no-print-directory -k adm100-checks-summary adm100-mutant-proofs
 
-# The README's picture: release 1.1 and the derivative side by side at one scale, from their
-# final GDS files, so it needs both layouts.
+# The README's picture: the four-tone block and the derivative side by side at one scale, from
+# their final GDS files, so it needs both layouts.
 ifeq ($(DESIGN)$(FLOW_VARIANT),borax_adm)
 PAIR_PICTURE := doc/layouts.png
 
 .PHONY: picture-pair
-picture-pair: eco-layout adm5-gds
-	python3 scripts/picture_pair.py --layout $(DESIGN)=$(ECO_GDS) --layout $(ADM5)=$(ADM5_BUILD)/results/6_final.gds \
+picture-pair: gds adm5-gds
+	python3 scripts/picture_pair.py --layout $(DESIGN)=$(GDS) --layout $(ADM5)=$(ADM5_BUILD)/results/6_final.gds \
 	    --out $(PAIR_PICTURE)
 endif
 
@@ -255,7 +255,6 @@ FORCE:
 # checks of the built design, and the other tool includes
 include flow/back.mk
 ifeq ($(DESIGN)$(FLOW_VARIANT),borax_adm)
-include eco/eco.mk
 include derivative/borax_adm5.mk
 include lp/borax_adm_lp.mk
 include speed/borax_adm_100.mk

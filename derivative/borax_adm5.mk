@@ -1,17 +1,18 @@
 # Five-tone derivative borax_adm5, included by the Makefile
 #
 # The four-tone RTL, flow and release views stay as they are. The derivative copies rtl/, applies
-# the release 1.1 patch and its own patch, and runs the same flow in a build folder of its own,
-# with the settings in flow/borax_adm5/ read over flow/settings.tcl.
+# its own patch, and runs the same flow in a build folder of its own, with the settings in
+# flow/borax_adm5/ read over flow/settings.tcl.
 
 ADM5           := borax_adm5
 ADM5_BUILD     := $(BUILD)/adm5
 ADM5_SRC       := $(ADM5_BUILD)/src
 ADM5_KEYS      := $(ADM5_BUILD)/keys
-ADM5_PATCHES   := eco/release_1_1.patch derivative/borax_adm5.patch
+ADM5_PATCHES   := derivative/borax_adm5.patch
 ADM5_DESIGN    := $(ADM5_BUILD)/design.json
 ADM5_FLOW      := flow/borax_adm5
-ADM5_FLOW_FILES = $(sort $(wildcard $(ADM5_FLOW)/*.tcl))
+# The layout takes release 2.0's signal pins from its committed abstract.
+ADM5_FLOW_FILES = $(sort $(wildcard $(ADM5_FLOW)/*.tcl)) views/borax_adm5.lef
 
 # The derivative's make: the same Makefile on its own build folder, design and settings
 ADM5_MAKE = $(MAKE) --no-print-directory DESIGN=$(ADM5) TONES=5 BUILD=$(ADM5_BUILD) DESIGN_JSON=$(ADM5_DESIGN) \

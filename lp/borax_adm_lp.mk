@@ -1,17 +1,17 @@
-# Power-recovery layout borax_adm_lp (release 1.2), included by the Makefile
+# Power-recovery layout borax_adm_lp, included by the Makefile
 #
-# Release 1.2 keeps release 1.1's function, outline and pins. It copies rtl/, applies the
-# release 1.1 patch and its own, and runs the whole flow from synthesis in a build folder of its
-# own, with the settings in flow/borax_adm_lp/ read over flow/settings.tcl. The top stays borax_adm.
+# The layout keeps the four-tone block's function, outline and pins. It copies rtl/, applies its
+# own patch, and runs the whole flow from synthesis in a build folder of its own, with the
+# settings in flow/borax_adm_lp/ read over flow/settings.tcl. The top stays borax_adm.
 
 LP           := borax_adm_lp
 LP_BUILD     := $(BUILD)/lp
 LP_SRC       := $(LP_BUILD)/src
 LP_KEYS      := $(LP_BUILD)/keys
-LP_PATCHES   := eco/release_1_1.patch lp/release_1_2.patch
+LP_PATCHES   := lp/release_1_2.patch
 LP_DESIGN    := $(LP_BUILD)/design.json
 LP_FLOW      := flow/borax_adm_lp
-# The layout takes release 1.1's signal pins from its committed abstract.
+# The layout takes the four-tone block's signal pins from its committed abstract.
 LP_FLOW_FILES = $(sort $(wildcard $(LP_FLOW)/*.tcl)) views/borax_adm.lef
 LP_PLAN      := $(if $(wildcard $(LP_FLOW)/trunk_plan.tcl),$(LP_FLOW)/trunk_plan.tcl,flow/trunk_plan.tcl)
 
@@ -30,7 +30,7 @@ lp-rtl: $(LP_BUILD)/src.done
 lp-design: $(LP_DESIGN)
 
 # Hand-off views, built to GDS, SPEF and the final netlist, then copied into views/ under the
-# layout's name, so that the SoC tells them from release 1.1's.
+# layout's name, so that the SoC tells them from the four-tone block's.
 LP_RESULTS := $(LP_BUILD)/results
 LP_LAYOUT  := $(LP_RESULTS)/6_final.gds $(LP_RESULTS)/borax_adm.final.v \
               $(foreach corner,$(CORNERS),$(LP_RESULTS)/borax_adm.$(corner).spef)
@@ -53,8 +53,8 @@ lp-release-views:
 	@mkdir -p views
 	for view in $(LP_VIEWS); do cp $(LP_RESULTS)/borax_adm.$$view views/$(LP).$$view; done
 
-# Release 1.2 keeps release 1.1's outline and pins: its abstract against the committed one of
-# release 1.1, shape for shape. The bad input is release 1.1's abstract with adc_clk's pin moved
+# The layout keeps the four-tone block's outline and pins: its abstract against the block's
+# committed one, shape for shape. The bad input is the block's abstract with adc_clk's pin moved
 # up one met3 track, which the comparison must find.
 .PHONY: lp-check-pins lp-check-pins-bad
 lp-check-pins:
@@ -73,16 +73,16 @@ lp-check-pins-bad:
 	    || { cat $(LP_BUILD)/checks/pins_bad/compare.log; echo "FAIL: the pin comparison failed its bad input for another reason"; exit 1; }
 	@echo "PASS: the pin comparison finds adc_clk's pin moved by one track"
 
-# Power breakdown of the layout beside release 1.1's (reports/lp/power_breakdown.rpt): the sign-off's
-# power check of each, read by scripts/power_breakdown.py. Release 1.1's own report stays in the
-# build folder; LP_POWER_LABEL names the run.
-LP_POWER_LABEL ?= release 1.2
+# Power breakdown of the layout beside the four-tone block's (reports/lp/power_breakdown.rpt): the
+# sign-off's power check of each, read by scripts/power_breakdown.py. The block's own report stays
+# in the build folder; LP_POWER_LABEL names the run.
+LP_POWER_LABEL ?= release 1.4
 .PHONY: lp-power-breakdown
 lp-power-breakdown: $(LP_DESIGN)
-	$(MAKE) --no-print-directory power-breakdown POWER_REPORT=$(BUILD)/power/power_breakdown_1_1.rpt
+	$(MAKE) --no-print-directory power-breakdown POWER_REPORT=$(BUILD)/power/power_breakdown_four_tone.rpt
 	$(MAKE) --no-print-directory power-breakdown POWER_CONFIG=$(LP) POWER_LABEL="$(LP_POWER_LABEL)" \
 	    POWER_LAYOUT=$(LP_BUILD) POWER_FINAL=$(LP_RESULTS)/borax_adm.final.v POWER_SYNTH=$(LP_RESULTS)/borax_adm.synth.v \
-	    POWER_REPORT=reports/lp/power_breakdown.rpt POWER_COMPARE=$(BUILD)/power/borax_adm_eco.json CHECK_PLAN=$(LP_PLAN)
+	    POWER_REPORT=reports/lp/power_breakdown.rpt POWER_COMPARE=$(BUILD)/power/borax_adm.json CHECK_PLAN=$(LP_PLAN)
 
 # any other target of the flow on this layout, such as lp-synth or lp-place
 lp-%: $(LP_DESIGN) FORCE

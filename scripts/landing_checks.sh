@@ -63,17 +63,17 @@ level_early() {
     signoff run "signoff/$1.toml" --out "$out/$2" --early "$3"
 }
 
-# four-tone block and the ECO of release 1.1
+# four-tone block
 four_tone() {
     run model make model-test
     run function signoff_only function --only lock,design,bench,coverage,mutants
-    run function_eco level_function borax_adm_eco function_eco eco-design
+    run ts_crossing flow check-ts-crossing
     run place flow place
     run gating_share_synth flow check-gating-synth
     run floorplan flow check-floorplan
     run floorplan_bad_input flow check-floorplan-wrong-setting
     run own_checks_bad_inputs flow check-bad-gating check-bad-scan check-bad-xprop check-bad-util check-bad-floorplan \
-        check-bad-capture-access check-bad-capture-supply
+        check-bad-capture-access check-bad-capture-supply check-bad-ts-crossing
     run xprop flow check-xprop
     run equivalence flow equivalence
     run equivalence_bad_input flow equivalence-bad
@@ -91,7 +91,7 @@ five_tone() {
     run early_adm5 level_early borax_adm5 early_adm5 build/adm5/results/3_detail.def
 }
 
-# power-recovery layout of release 1.2
+# power-recovery layout
 low_power() {
     run function_lp level_function borax_adm_lp function_lp lp-design
     run place_lp flow lp-place
@@ -101,9 +101,10 @@ low_power() {
     run early_lp level_early borax_adm_lp early_lp build/lp/results/3_detail.def
 }
 
-# 100 MHz speed grade, release 3.0
+# 100 MHz speed grade
 speed_grade() {
     run function_100 level_function borax_adm_100 function_100 adm100-design
+    run ts_crossing_100 flow adm100-check-ts-crossing
     run place_100 flow adm100-place
     run floorplan_100 flow adm100-check-floorplan
     run equivalence_100 flow adm100-equivalence

@@ -1,7 +1,7 @@
 # 100 MHz speed grade borax_adm_100 (release 3.0), included by the Makefile
 #
-# The grade keeps release 1.2's function at the ports. It copies rtl/, applies the release 1.1 and
-# 1.2 patches and its own, and runs the whole flow from synthesis in a build folder of its own, with
+# The grade keeps the power-recovery layout's function at the ports. It copies rtl/, applies that
+# layout's patch and its own, and runs the whole flow from synthesis in a build folder of its own, with
 # its constraints (the block's, with adc_clk at 10 ns) and the settings in flow/borax_adm_100/ read
 # over flow/settings.tcl. The top stays borax_adm.
 
@@ -9,7 +9,7 @@ G100          := borax_adm_100
 G100_BUILD    := $(BUILD)/g100
 G100_SRC      := $(G100_BUILD)/src
 G100_KEYS     := $(G100_BUILD)/keys
-G100_PATCHES  := eco/release_1_1.patch lp/release_1_2.patch speed/release_3_0.patch
+G100_PATCHES  := lp/release_1_2.patch speed/release_3_0.patch
 G100_DESIGN   := $(G100_BUILD)/design.json
 G100_FLOW     := flow/borax_adm_100
 G100_FLOW_FILES = $(sort $(wildcard $(G100_FLOW)/*.tcl))
@@ -24,7 +24,7 @@ G100_MAKE = $(MAKE) --no-print-directory DESIGN=borax_adm BUILD=$(G100_BUILD) DE
             FLOW_VARIANT=$(G100_FLOW)/settings.tcl FLOW_VARIANT_FILES="$(G100_FLOW_FILES)" \
             CHECK_PLAN=$(G100_PLAN) RELEASE_REPORT_DIR=reports/g100 \
             FOLD_BAD_CLONE=u_cg_post_south FOLD_BAD_ENABLE=u_cg_table POWER_SOURCES=signoff/$(G100).power.toml \
-            DIE_AREA_GOAL=""
+            DIE_AREA_GOAL="" TS_CROSSING_PERIOD=10.0
 
 .PHONY: adm100 adm100-rtl adm100-design
 
