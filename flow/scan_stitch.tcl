@@ -89,10 +89,36 @@ set by_x [lsort -real -index 1 [lmap inst $flops {list $inst [lindex [$inst getL
 set count [llength $by_x]
 set chains {}
 
-# A chain ends on an adc_clk flop with a reset that is no synchronizer's first stage.
+# A flop behind no clock gate: its clock net reaches the port through buffers alone.
+proc ungated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[regexp {__(clk)?(buf|inv)_|__clkdlybuf} [[$driver getMaster] getName]]} {
+                set next [[$driver findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
+# The first and the last flop of a chain are timed against the scan ports, so they must sit near
+# the trunk's mean arrival: both are adc_clk flops behind no regional or finer gate. A gated
+# flop placed at a scan pin 700 um from its gate came 0.57 ns after the mean.
+# A chain starts on such a flop that is no synchronizer's first stage, which may feed nothing
+# but its second stage.
+proc starts_chain {inst} {
+    expr {![dict exists $::first_stages $inst] && [dict get $::domains $inst] eq "adc_clk" && [ungated $inst]}
+}
+
+# A chain ends on such a flop with a reset that is no synchronizer's first stage.
 proc ends_chain {inst} {
-    expr {![dict exists $::first_stages $inst] && [dict get $::domains $inst] eq "adc_clk" &&
-        [regexp {__sdf[rs]} [[$inst getMaster] getName]]}
+    expr {[starts_chain $inst] && [regexp {__sdf[rs]} [[$inst getMaster] getName]]}
 }
 
 set moved {}
@@ -143,6 +169,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         lappend order {*}$segment
     }
+
+    # The nearest flop that can start the chain takes the first place, unless it ends its
+    # domain's segment after a first stage, which would then feed the lockup latch.
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set inst [lindex $order $index]
+        if {![starts_chain $inst]} continue
+        set next [lindex $order [expr {$index + 1}]]
+        set previous [lindex $order [expr {$index - 1}]]
+        if {$next ne "" && [dict get $domains $next] ne [dict get $domains $inst] && $index > 0 &&
+            [dict exists $first_stages $previous]} continue
+        break
+    }
+    if {$index == [llength $order]} { error "scan: chain $chain has no ungated adc_clk flop to start on" }
+    set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
 
     # The last flop drives scan_out, which is timed on adc_clk. It must be an adc_clk flop with a
     # reset, so that scan_out is known from reset on in functional mode and no ts_clk crossing

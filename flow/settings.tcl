@@ -18,6 +18,14 @@ set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
+# The four-tone block keeps release 1.1's outline, a core of 467 rows, and its signal pins, shape
+# for shape, from its committed abstract, which every build of it writes again with the same pins.
+# Each variant sets its own.
+if {![info exists ::env(FLOW_VARIANT)] || $::env(FLOW_VARIANT) eq ""} {
+    set outline_core_rows 467
+    set pin_shapes_lef views/borax_adm.lef
+}
+
 # macros
 set macro_script [file join [file dirname [info script]] macro_rows.tcl]
 set region_script [file join [file dirname [info script]] macro_regions.tcl]

@@ -44,20 +44,25 @@ check_macros [list $table_0 R0 $table_1 R0 $table_2 MX $table_3 MX $table_4 [$ta
     $capture_0 [$capture_0 getOrient] $capture_1 $capture_1_orient]
 
 # pins
-# The north pins sit over the pocket and the test pins over the corridor's south end. On the west
-# edge the measurement channel and adc_clk enter above u_capture_1 and the reference channel below it.
-set_io_pin_constraint -pin_names [port_names $north_pins] -region [format "top:%.2f-%.2f" \
-    [expr {$corridor_west + $pin_edge_keepout}] [expr {$core_urx - $pin_edge_keepout}]]
-set_io_pin_constraint -pin_names [port_names $south_pins] -region [format "bottom:%.2f-%.2f" \
-    [expr {$corridor_west + $pin_edge_keepout}] [expr {$corridor_east - $pin_edge_keepout}]]
+# A layout that keeps an earlier release's pins takes their shapes from its abstract.
+if {[info exists pin_shapes_lef]} {
+    source [file join [file dirname [info script]] .. pins_from_lef.tcl]
+} else {
+    # The north pins sit over the pocket and the test pins over the corridor's south end. On the west
+    # edge the measurement channel and adc_clk enter above u_capture_1 and the reference channel below it.
+    set_io_pin_constraint -pin_names [port_names $north_pins] -region [format "top:%.2f-%.2f" \
+        [expr {$corridor_west + $pin_edge_keepout}] [expr {$core_urx - $pin_edge_keepout}]]
+    set_io_pin_constraint -pin_names [port_names $south_pins] -region [format "bottom:%.2f-%.2f" \
+        [expr {$corridor_west + $pin_edge_keepout}] [expr {$corridor_east - $pin_edge_keepout}]]
 
-set capture_top [microns [[$capture_1 getBBox] yMax]]
-set capture_bottom [microns [[$capture_1 getBBox] yMin]]
-lassign [lmap group $west_pins {port_names $group}] upper middle lower
-set_io_pin_constraint -pin_names $upper -region [format "left:%.2f-%.2f" [expr {$capture_top + 10}] [expr {$band_top - 2}]]
-set_io_pin_constraint -pin_names $middle -region [format "left:%.2f-%.2f" [expr {$capture_top + 3}] [expr {$capture_top + 8}]]
-set_io_pin_constraint -pin_names $lower -region [format "left:%.2f-%.2f" [expr {$band_bottom + 4}] [expr {$capture_bottom - 8}]]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+    set capture_top [microns [[$capture_1 getBBox] yMax]]
+    set capture_bottom [microns [[$capture_1 getBBox] yMin]]
+    lassign [lmap group $west_pins {port_names $group}] upper middle lower
+    set_io_pin_constraint -pin_names $upper -region [format "left:%.2f-%.2f" [expr {$capture_top + 10}] [expr {$band_top - 2}]]
+    set_io_pin_constraint -pin_names $middle -region [format "left:%.2f-%.2f" [expr {$capture_top + 3}] [expr {$capture_top + 8}]]
+    set_io_pin_constraint -pin_names $lower -region [format "left:%.2f-%.2f" [expr {$band_bottom + 4}] [expr {$capture_bottom - 8}]]
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+}
 
 # strap offsets
 # The met5 straps lie over the top-edge supply bars of the column's turned macros: a power strap

@@ -13,6 +13,10 @@ set trunk_plan_file [file join [file dirname [info script]] trunk_plan.tcl]
 # The tree, the repair and one tie cell a load grew the scan netlist's cells by 14 to 20% in the
 # derivative's first passes (runs, record 26), against 11% in the four-tone block.
 set routed_growth 1.15
+# The outline stays release 2.0's, 2,106.56 by 1,404.48 um, a core of 509 rows, and so do its
+# signal pins, shape for shape, from the committed abstract.
+set outline_core_rows 509
+set pin_shapes_lef views/borax_adm5.lef
 
 # macros
 # Four tables in two rows as in the four-tone block. The east column holds u_table_4 and

@@ -7,6 +7,9 @@
 # window of 48.0 to 48.3%.
 set utilization_aim 0.4815
 set routed_growth 1.107
+# The outline stays that of the first full pass (run 37), 1,955.68 by 1,303.84 um, a core of 472
+# rows, whatever the netlist's area.
+set outline_core_rows 472
 
 # clock trunk
 set trunk_plan_file [file join [file dirname [info script]] trunk_plan.tcl]
