@@ -425,15 +425,12 @@ check-bad-capture-cuts:
 	    CHECK_EDIT=tests/cases/bad/capture_supply_no_via4.tcl $(CHECK_TCL) scripts/capture_supply.tcl, \
 	    supply pins of the capture buffers have no via4 cut)
 
-# The survivors' proofs on another copy of the RTL: the patched copy of release 1.1, and the
-# five-tone derivative's. Each reads the copy that exists and never makes it.
+# The survivors' proofs on the five-tone derivative's copy of the RTL, which they read where it
+# exists and never make.
 ADM5_SRC    ?= $(BUILD)/adm5/src
 ADM5_DESIGN ?= $(BUILD)/adm5/design.json
 
-.PHONY: mutant-proofs-eco mutant-proofs-adm5
-mutant-proofs-eco:
-	@[ -d $(ECO_SRC)/rtl ] || { echo "FAIL: mutant-proofs-eco cannot run, $(ECO_SRC)/rtl is missing"; exit 1; }
-	python3 tests/mutants/prove_survivors.py --rtl-root $(ECO_SRC) --out $(ECO_BUILD)/mutant_proofs
+.PHONY: mutant-proofs-adm5
 
 # The derivative adds the proofs of its own survivors, and their bad inputs, to the shared list.
 # Both results go beside its design description, which the derivative's own make also names.
@@ -467,12 +464,12 @@ mutant-proofs-adm5-bad:
 # The sign-off's power check of POWER_CONFIG writes each instance's power and the workload's activity,
 # and the breakdown reads them with that layout's netlists. Its JSON lets a later layout's report stand
 # beside this one (POWER_COMPARE=that JSON).
-POWER_CONFIG  ?= borax_adm_eco
-POWER_LABEL   ?= release 1.1
-POWER_LAYOUT  ?= $(ECO_BUILD)
-POWER_FINAL   ?= $(ECO_RESULTS)/$(DESIGN).final.v
-POWER_SYNTH   ?= $(ECO_NETLIST)
-POWER_REPORT  ?= reports/power_breakdown_1_1.rpt
+POWER_CONFIG  ?= borax_adm
+POWER_LABEL   ?= release 1.3
+POWER_LAYOUT  ?= $(BUILD)
+POWER_FINAL   ?= $(RESULTS)/$(DESIGN).final.v
+POWER_SYNTH   ?= $(NETLIST)
+POWER_REPORT  ?= reports/power_breakdown_1_3.rpt
 POWER_OUT      = $(BUILD)/power/$(POWER_CONFIG)
 POWER_JSON    ?= $(BUILD)/power/$(POWER_CONFIG).json
 POWER_COMPARE ?=
