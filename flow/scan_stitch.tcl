@@ -107,18 +107,19 @@ proc ungated {inst} {
     return 0
 }
 
-# The first and the last flop of a chain are timed against the scan ports, so they must sit near
-# the trunk's mean arrival: both are adc_clk flops behind no regional or finer gate. A gated
-# flop placed at a scan pin 700 um from its gate came 0.57 ns after the mean.
-# A chain starts on such a flop that is no synchronizer's first stage, which may feed nothing
-# but its second stage.
-proc starts_chain {inst} {
-    expr {![dict exists $::first_stages $inst] && [dict get $::domains $inst] eq "adc_clk" && [ungated $inst]}
+# A chain ends on an adc_clk flop with a reset that is no synchronizer's first stage.
+proc ends_chain {inst} {
+    expr {![dict exists $::first_stages $inst] && [dict get $::domains $inst] eq "adc_clk" &&
+        [regexp {__sdf[rs]} [[$inst getMaster] getName]]}
 }
 
-# A chain ends on such a flop with a reset that is no synchronizer's first stage.
-proc ends_chain {inst} {
-    expr {[starts_chain $inst] && [regexp {__sdf[rs]} [[$inst getMaster] getName]]}
+# The first and the last flop of a chain are timed against the scan ports, so they should sit
+# near the trunk's mean arrival: where the stripe has one, each is an adc_clk flop behind no
+# regional or finer gate. A gated flop placed at a scan pin 700 um from its gate came 0.57 ns
+# after the mean. A chain starts on no synchronizer's first stage, which may feed nothing but
+# its second stage.
+proc starts_chain {inst} {
+    expr {![dict exists $::first_stages $inst] && [dict get $::domains $inst] eq "adc_clk" && [ungated $inst]}
 }
 
 set moved {}
@@ -130,14 +131,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }]
 
     # A stripe of datapath registers alone, none with a reset, takes the nearest flop east of it
-    # that can end a chain.
+    # that can end a chain and that no other stripe has taken.
     if {![llength [lmap inst $stripe {expr {[ends_chain $inst] ? $inst : [continue]}}]]} {
         foreach item [lrange $by_x [expr {$last + 1}] end] {
-            if {[ends_chain [lindex $item 0]]} {
-                lappend stripe [lindex $item 0]
-                dict set moved [lindex $item 0] 1
-                break
-            }
+            set inst [lindex $item 0]
+            if {[dict exists $moved $inst] || ![ends_chain $inst]} continue
+            lappend stripe $inst
+            dict set moved $inst 1
+            break
         }
     }
 
@@ -170,37 +171,42 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend order {*}$segment
     }
 
-    # The nearest flop that can start the chain takes the first place, unless it ends its
-    # domain's segment after a first stage, which would then feed the lockup latch.
-    for {set index 0} {$index < [llength $order]} {incr index} {
+    # The last flop drives scan_out, which is timed on adc_clk. It must be an adc_clk flop with a
+    # reset, so that scan_out is known from reset on in functional mode and no ts_clk crossing
+    # source reaches a port, and no synchronizer first stage; the nearest such flop before the
+    # end takes its place, an ungated one where the stripe has one.
+    # A flop that ends its domain's segment stays there when a first stage comes before it, or
+    # that first stage would feed the lockup latch.
+    set end -1
+    foreach ungated_only {1 0} {
+        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+            set inst [lindex $order $index]
+            if {![ends_chain $inst] || ($ungated_only && ![ungated $inst])} continue
+            set next [lindex $order [expr {$index + 1}]]
+            set previous [lindex $order [expr {$index - 1}]]
+            if {$next ne "" && [dict get $domains $next] ne [dict get $domains $inst] && $index > 0 &&
+                [dict exists $first_stages $previous]} continue
+            set end $index
+            break
+        }
+        if {$end >= 0} break
+    }
+    if {$end < 0} { error "scan: chain $chain has no flop with a reset to end on" }
+    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+
+    # The nearest ungated flop that can start the chain takes the first place, unless it ends
+    # its domain's segment after a first stage, which would then feed the lockup latch. A
+    # stripe without one keeps its first flop.
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
         set inst [lindex $order $index]
         if {![starts_chain $inst]} continue
         set next [lindex $order [expr {$index + 1}]]
         set previous [lindex $order [expr {$index - 1}]]
         if {$next ne "" && [dict get $domains $next] ne [dict get $domains $inst] && $index > 0 &&
             [dict exists $first_stages $previous]} continue
+        set order [concat [list $inst] [lreplace $order $index $index]]
         break
     }
-    if {$index == [llength $order]} { error "scan: chain $chain has no ungated adc_clk flop to start on" }
-    set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
-
-    # The last flop drives scan_out, which is timed on adc_clk. It must be an adc_clk flop with a
-    # reset, so that scan_out is known from reset on in functional mode and no ts_clk crossing
-    # source reaches a port, and no synchronizer first stage; the nearest such flop before the
-    # end takes its place.
-    # A flop that ends its domain's segment stays there when a first stage comes before it, or
-    # that first stage would feed the lockup latch.
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        set inst [lindex $order $index]
-        if {![ends_chain $inst]} continue
-        set next [lindex $order [expr {$index + 1}]]
-        set previous [lindex $order [expr {$index - 1}]]
-        if {$next ne "" && [dict get $domains $next] ne [dict get $domains $inst] && $index > 0 &&
-            [dict exists $first_stages $previous]} continue
-        break
-    }
-    if {$index < 0} { error "scan: chain $chain has no flop with a reset to end on" }
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     lappend chains $order
 }
 

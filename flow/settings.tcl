@@ -18,13 +18,6 @@ set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
-# The four-tone block keeps release 1.1's outline, a core of 467 rows, and its signal pins, shape
-# for shape, from its committed abstract, which every build of it writes again with the same pins.
-# Each variant sets its own.
-if {![info exists ::env(FLOW_VARIANT)] || $::env(FLOW_VARIANT) eq ""} {
-    set outline_core_rows 467
-    set pin_shapes_lef views/borax_adm.lef
-}
 
 # macros
 set macro_script [file join [file dirname [info script]] macro_rows.tcl]
@@ -99,6 +92,20 @@ set clock_routing_layers met3-met4
 # Capacity is held back on the lower layers, where the cells' pins crowd, so that detailed
 # routing finds room where the global routes go.
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
+# ECO
+# scan_en and test_mode are held by case analysis in both modes, so the limits' repair sees their
+# nets only with it lifted. Rebuilt without it, the four-tone block's test_mode inverters came out
+# at 1.507 ns of slew at ss, over sign-off's 1.5.
+set eco_case_ports {scan_en test_mode}
+
+# The four-tone block's own settings, which no variant reads
+if {![info exists ::env(FLOW_VARIANT)] || $::env(FLOW_VARIANT) eq ""} {
+    # Release 1.1's outline, a core of 467 rows, and its signal pins, shape for shape, from the
+    # committed abstract, which every build writes again with the same pins.
+    set outline_core_rows 467
+    set pin_shapes_lef views/borax_adm.lef
+}
 
 # A derivative's settings, read over these
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
