@@ -111,7 +111,7 @@ $(LP_DESIGN): $(LP_BUILD)/src.done design.json lp/$(LP).json lp/borax_adm_lp.mk
 
 # the project's checks on this layout, one by one, with a summary that names each failure and
 # whether signoff/pending lists it under borax_adm_lp_ and the target's name
-LP_CHECKS := check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist \
+LP_CHECKS := check-clocks check-gates check-gating check-model check-scan check-xprop check-xprop-netlist check-ts-crossing \
              check-util equivalence-final equivalence-final-bad
 
 .PHONY: lp-checks-summary

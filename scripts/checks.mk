@@ -42,10 +42,11 @@ checks: $(CHECK_TARGETS)
 checks-summary:
 	@python3 scripts/check_summary.py --logs $(CHECK_OUT)/summary $(CHECK_TARGETS)
 
-# A check that fails on its bad input and a target that does not exist are both unlisted failures.
+# A check that fails on its bad input and a target that does not exist are both unlisted failures,
+# against an empty pending list, so that a row of the real one cannot take the first.
 check-bad-summary:
 	$(call expect_failure,summary_unlisted, \
-	    python3 scripts/check_summary.py --logs $(CHECK_OUT)/bad/summary --make-arg CHECK_OUT=$(CHECK_OUT)/bad/summary \
+	    python3 scripts/check_summary.py --pending /dev/null --logs $(CHECK_OUT)/bad/summary --make-arg CHECK_OUT=$(CHECK_OUT)/bad/summary \
 	    --make-arg CHECK_ROUTED_DEF=tests/cases/bad/util_square.def check-util no-such-check, \
 	    FAIL: not every failure is listed in signoff/pending: check-util no-such-check)
 

@@ -62,7 +62,7 @@ $(G100_DESIGN): $(G100_BUILD)/src.done design.json speed/$(G100).json speed/bora
 
 # the project's checks on the grade, one by one, with a summary that names each failure and
 # whether signoff/pending lists it under borax_adm_100_ and the target's name
-G100_CHECKS := check-clocks check-gates check-gating check-scan check-xprop check-xprop-netlist check-util \
+G100_CHECKS := check-clocks check-gates check-gating check-scan check-xprop check-xprop-netlist check-ts-crossing check-util \
                equivalence-final equivalence-final-bad
 
 .PHONY: adm100-checks-summary
