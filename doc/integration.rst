@@ -3,7 +3,9 @@ Borax-ADM integration notes
 
 Borax-ADM is delivered as one hard block, ``borax_adm``, for the ranging SoC, and its
 five-tone derivative ``borax_adm5`` as another (section Five-tone derivative); release 1.2 of
-the four-tone block is a power-recovery layout of it (section Release 1.2). This page
+the four-tone block is a power-recovery layout of it (section Release 1.2). Releases 1.3 and
+1.4 are the block and its power-recovery layout with the timestamp mend (section Releases 1.3
+and 1.4). This page
 lists what the SoC must provide and what it receives. Ports and registers are in the
 Borax-ADM interface specification.
 
@@ -40,11 +42,11 @@ budget and the early one at ff_n40C_1v95 into every ``-min`` budget. The SRAMs' 
 derate is left out, because it acts inside the block and is already in the models.
 
 The Liberty models, the abstract and both SDC files of the last released layout are
-committed in ``views/``. From release 1.1 these are the views of the
-functional ECO on release 1.0's layout (``make eco-release-views``), and sign-off compares
-every rebuild with them (Liberty figures within 1%, the rest exactly). The ECO keeps the
-pins, the outline, the power grid and the clock tree of release 1.0, so the abstract is
-unchanged; the ``ID`` register reads version 2. The final netlist, the GDS and the SPEF
+committed in ``views/``, and sign-off compares every rebuild with them (Liberty figures
+within 1%, the rest exactly). From release 1.3 they are the views of the block built from
+synthesis with the timestamp mend (``make release-views``). It keeps release 1.1's outline
+and signal pins, shape for shape, so the abstract's pins are unchanged; the ``ID`` register
+reads version 4. The final netlist, the GDS and the SPEF
 files are not committed (about 7 MB, 90 MB and 70 MB a corner) and must be taken from a
 build.
 

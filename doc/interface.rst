@@ -43,21 +43,21 @@ Host bus
 
 The slave handles one transfer at a time. A write is accepted when both ``awvalid`` and
 ``wvalid`` are high, in either order, and ``awready`` and ``wready`` rise together for one
-cycle. A read is accepted with ``arready``. When a read and a write are presented in the
-same cycle, the write goes first. ``bvalid`` and ``rvalid`` stay high until the master
-takes the response. Address bits 1:0 are ignored.
+cycle. A read is accepted with ``arready``. While the slave is free it chooses at each cfg_clk
+edge, a write (``awvalid`` and ``wvalid`` high) before a read, and raises the chosen
+ready for the next cycle. A transfer presented in that cycle waits. ``bvalid`` and
+``rvalid`` stay high until the master takes the response. Address bits 1:0 are ignored.
 
 Responses are OKAY, or SLVERR for an address that maps to nothing, a write to a
 read-only register or a capture buffer, a read of a capture buffer while a capture
-runs, and every transfer that was accepted but not finished when the adc_clk logic
-was reset. A read with SLVERR returns zero. In a register write, a byte whose
+runs, and a transfer cut by an adc_clk reset (section Resets). A read with SLVERR returns zero. In a register write, a byte whose
 ``wstrb`` bit is 0 keeps its old value. In a table write, ``wstrb`` becomes the SRAM's
 byte mask.
 
 A register access raises ``bvalid`` or ``rvalid`` at the second cfg_clk edge after the
 handshake, and the ready signals rise again one cycle after the response is taken. A
-table access also waits while post-processing holds that table, up to about 20 cfg_clk
-cycles in all.
+table access raises it at the fourth cfg_clk edge after the handshake, and later while
+post-processing holds that table, at the 17th at the latest.
 
 Address map
 -----------
@@ -84,9 +84,7 @@ Registers
 =======  ==================  ======  ===========  ============================================
 Offset   Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ============================================
-0x000    ``ID``              RO      0xB0ADVVNN   15:8 version, 1 in the first release, 2
-                                                  from release 1.1, 3 in release 1.2, 0x20 in
-                                                  ``borax_adm5``, 0x30 in ``borax_adm_100``,
+0x000    ``ID``              RO      0xB0ADVVNN   15:8 version (section Versions),
                                                   7:0 ``NUM_TONES``
 0x004    ``CTRL``            RW      0            0 ``RUN``, 1 ``SYNC_MODE``, 2 ``DARK``,
                                                   3 ``DC_FREEZE``, 4 ``LEAK_CLEAR``
@@ -103,13 +101,19 @@ Offset   Name                Access  Reset        Fields
 0x064    ``CAPTURE_COUNT``   RO      0            8:0 entries written by the last capture
 0x070    ``STATUS``          W1C/RO  0            0 ``CAPTURE_DONE``, 1 ``RECORD_LOST``,
                                                   2 ``WINDOW_SHORT``, 3 ``UNWRAP_ERROR``,
-                                                  4 ``OVERRANGE`` (write 1 to clear);
-                                                  16 ``RUNNING``, 17 ``POST_BUSY``,
-                                                  18 ``CAPTURE_BUSY`` (read only)
+                                                  4 ``OVERRANGE`` (a record was made with
+                                                  ``OVR_MEAS`` or ``OVR_REF``), write 1 to
+                                                  clear, in a byte whose ``wstrb`` bit is 1;
+                                                  16 ``RUNNING`` (a window runs),
+                                                  17 ``POST_BUSY``, 18 ``CAPTURE_BUSY``
+                                                  (read only)
 0x074    ``IRQ_ENABLE``      RW      0            4:0, one per ``STATUS`` bit 4:0
-0x078    ``LOST_COUNT``      RW0     0            15:0, saturates; any write clears it
-0x07C    ``SHORT_COUNT``     RW0     0            15:0, saturates; any write clears it
-0x080    ``RECORD_COUNT``    RW0     0            31:0, wraps; any write clears it
+0x078    ``LOST_COUNT``      RW0     0            15:0, saturates; any write clears it,
+                                                  whatever ``wstrb``
+0x07C    ``SHORT_COUNT``     RW0     0            15:0, saturates; any write clears it,
+                                                  whatever ``wstrb``
+0x080    ``RECORD_COUNT``    RW0     0            31:0, wraps; any write clears it,
+                                                  whatever ``wstrb``
 0x0A0    ``LEAK_I0``         RO      0            23:0 sign-extended, tone 0 estimate I;
                                                   ``LEAK_It`` at 0x0A0 + 8t, ``LEAK_Qt`` at
                                                   0x0A4 + 8t
@@ -136,8 +140,11 @@ Writing ``CAPTURE`` with ``ARM`` = 1 while no capture runs clears ``CAPTURE_COUN
 ``TONE`` and starts a capture; ``TONE`` is stored only by such a write. Each kept window
 then writes one entry, and after 256 entries the capture ends and sets ``CAPTURE_DONE``. Writing ``ARM`` = 0 while it runs
 stops it without ``CAPTURE_DONE``; writing ``ARM`` = 1 while it runs changes nothing.
+A ``TONE`` at or above the tone count arms a capture that writes nothing until ``ARM`` is
+written 0.
 
 ``irq`` is high while any ``STATUS`` bit 4:0 and its ``IRQ_ENABLE`` bit are both set.
+``irq`` is registered on cfg_clk and follows them at the next cfg_clk edge.
 
 Record
 ------
@@ -157,7 +164,7 @@ Flag bit    Name              Set when
 0           ``DARK``          the window was dark
 1           ``OVR_MEAS``      a measurement sample of the window was over range
 2           ``OVR_REF``       a reference sample of the window was over range
-3           ``SHORT_BEFORE``  a window was discarded since the previous record
+3           ``SHORT_BEFORE``  a window was discarded after the previous kept window ended
 4           ``LOST_BEFORE``   a record was lost since the previous record
 5 to 8      ``UNWRAP_ERR``    step t (tone t-1 to tone t) is inconsistent, bit 4+t
                               (bit 8 is 0 with four tones)
@@ -176,8 +183,17 @@ changing per ts_clk edge, so no third value can appear, and since the two clocks
 asynchronous no crossing can remove the choice. In a simulation without delays the
 choice arises only when both edges fall at the same instant.
 
+A ts_clk reset clears the count only at ts_clk edges, from the third after ``ts_rst_n``
+falls (section Resets). The ts_clk reset state holds from the second ts_clk edge after
+``ts_rst_n`` falls until the fourth after it rises and crosses to adc_clk in a two-stage
+synchronizer. A window whose timestamp is sampled at an adc_clk edge at which the first
+stage of that synchronizer takes the reset state has ``TIMESTAMP`` 0. Since that state
+arrives a ts_clk period before the first clear, a window that starts around a ts_clk
+reset carries the count from before the clear, by the rule above, or 0.
+
 ``res_valid`` stays high, with ``res_data`` unchanged, until ``res_ready`` takes the
-record. The record FIFO holds four records. A record that finds it full is lost:
+record. The record FIFO holds four records, the one on ``res_data`` included. A record
+that finds it full is lost:
 ``LOST_COUNT`` counts it, ``RECORD_LOST`` is set and the next record has ``LOST_BEFORE``.
 
 Changes of mode
@@ -264,7 +280,9 @@ A full record FIFO                         The new record is lost (see Record). 
 ``STATUS`` write and a hardware event      The event wins: the bit stays set.
 Counter write and a counted event          The write clears, and the event is counted after it, so
                                            the counter reads 1.
-A read and a write in the same cycle       The write goes first.
+A read and a write in the same cycle       While the slave is free, the write goes first. A
+                                           transfer presented while the other's ready is high
+                                           waits (see Host bus).
 =========================================  =========================================================
 
 Resets
@@ -280,28 +298,40 @@ the cfg_clk logic is in reset.
 Reset             Minimum     Effect of this reset alone
 ================  ==========  ==============================================================
 ``adc_rst_n``     16 adc_clk  All adc_clk logic returns to reset: windows stop, registers
-                  cycles      take their reset values, leakage estimates, status and counters
-                              clear, post-processing stops and its record is not produced, a
-                              capture stops. SRAM contents are kept. Every AXI transfer that
-                              was accepted and not yet answered gets SLVERR. Records already in
-                              the FIFO are delivered. A record in transfer to the FIFO arrives
+                  cycles      take their reset values, leakage estimates, status, counters
+                              and a pending ``LOST_BEFORE`` clear, post-processing stops and
+                              its record is not produced, a capture stops. SRAM contents are
+                              kept. A transfer whose ``bvalid`` or ``rvalid`` rises less than
+                              two adc_clk cycles after ``adc_rst_n`` falls completes
+                              normally. Every other open transfer gets SLVERR at the second
+                              cfg_clk edge after the fall, and a table write among them may
+                              or may not have been written. Records already in the FIFO are
+                              delivered. A record in transfer to the FIFO arrives
                               whole or not at all.
 ``cfg_rst_n``     8 cfg_clk   The AXI slave, the record FIFO and ``irq`` clear; a transfer in
                   cycles      progress gets no response. A write that the adc_clk side has
                               already taken stays done; one not yet taken is dropped whole.
-                              Windows keep running. Records produced while the cfg_clk logic
-                              is in reset are lost and counted.
-``ts_rst_n``      4 ts_clk    The timestamp counter and the sync capture clear. The reset
-                  cycles      starts no window, and a ``ts_sync`` edge during it is ignored.
-                              Windows keep running.
+                              Windows keep running. Records in the FIFO are dropped
+                              uncounted. Records produced while the cfg_clk logic is in
+                              reset are lost and counted.
+``ts_rst_n``      4 ts_clk    The sync capture clears at once. The timestamp counter clears
+                  cycles      at the third ts_clk edge after the fall and counts again from
+                              the third after the rise (see Record). The reset starts no
+                              window, and a ``ts_sync`` edge during it is ignored. A
+                              ``ts_sync`` edge taken at one of the first three ts_clk edges
+                              after ``ts_rst_n`` rises is ignored, and one at the fourth may
+                              be. A sync taken at edge E before the reset starts its window
+                              if the first adc_clk edge after E comes before ``ts_rst_n``
+                              falls, and is dropped otherwise. Windows keep running.
 ================  ==========  ==============================================================
 
 The minimum lengths cover the synchronizers and the synchronous clears of the
 registers that launch a request or a valid between cfg_clk and adc_clk, with every
 regional gate held open during an adc_clk reset. Resets may overlap in any order.
 After each reset ends the block accepts an AXI transfer presented in the next cycle:
-the ready signal rises once the logic is out of reset, and the transfer then completes
-normally.
+the ready signal of a waiting transfer rises at the fourth cfg_clk edge after
+``adc_rst_n`` rises, or at the fifth after ``cfg_rst_n`` rises, and the transfer then
+completes normally.
 
 Five-tone derivative
 --------------------
@@ -350,10 +380,19 @@ fifth tone (section Five-tone derivative).
 Version 3 (release 1.2, ``borax_adm_lp``) reads 0xB0AD0304 and behaves as version 2 at
 every port and register.
 
+Versions 1, 2, 3 and 0x20 clear the timestamp counter at once when ``ts_rst_n`` falls. A
+window whose timestamp is sampled within an adc_clk cycle of that fall can then carry a
+value that is neither the count nor zero, which deviates from this specification.
+Version 4 (``borax_adm``, release 1.3) reads 0xB0AD0404. It clears the count at ts_clk
+edges only, as the sections Record and Resets give, and differs from version 2 in nothing
+else. Version 5 (``borax_adm_lp``, release 1.4) reads 0xB0AD0504 and behaves as version
+4 at every port and register. Version 0x21 (``borax_adm5``) reads 0xB0AD2105 and differs
+from version 4 only by the fifth tone.
+
 Version 0x30 is ``borax_adm_100``, the speed grade for adc_clk at 100 MHz and cfg_clk at
-50 MHz, built from release 1.2's RTL, so its ``ID`` reads 0xB0AD3004. Its records, flags,
-registers and collision outcomes are those of version 3, bit for bit. A record leaves one
-adc_clk cycle later per window and one more per tone (351 cycles after the window's end in
-the testbench's worst case, against the limit of 150 cycles a tone), and a sync-started
-window still
-takes its first sample at the fifth adc_clk edge after its ts_clk edge.
+50 MHz, built from version 5's RTL, so its ``ID`` reads 0xB0AD3004. Its records, flags,
+registers and collision outcomes are those of version 5, bit for bit. A record leaves one
+adc_clk cycle later per window and one more per tone (352 cycles after the edge that takes
+the window's last sample in the testbench's worst case, against the limit of 150 cycles a
+tone), and a sync-started window still takes its first sample at the fifth adc_clk edge
+after its ts_clk edge.

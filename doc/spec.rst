@@ -52,7 +52,9 @@ the adc_clk reset. For each sample ``x``::
 
 ``y`` uses the estimate from before the update of the same sample. ``DC_SHIFT`` lies
 between 8 and 16. The loop runs on every sample from the end of the adc_clk reset,
-whether a window runs or not, on the ungated trunk. A channel is over range for a window when any of its raw samples in
+whether a window runs or not, on the ungated trunk. After an adc_clk reset the loop starts
+with the sample that the input register takes at the second adc_clk edge after
+``adc_rst_n`` rises. A channel is over range for a window when any of its raw samples in
 the window has ``x > OVR_THRESH`` or ``x < -OVR_THRESH``.
 
 Oscillators
@@ -138,9 +140,10 @@ The phase unit is 2^-16 turn and so is the resolution: every phase value occurs.
 iteration adds or subtracts ``a[i]``, so the parity of Z after the last one is fixed by
 the table. Without bits below the phase unit that would leave every phase even, and the
 six fractional bits of Z move this fixed bit out of the result. Against ``atan2`` of the
-input the vectoring phase is within one unit for magnitudes of 3,000 and more, and within
-1.5 units down to 800, where the flooring shifts of the iterations start to show (the
-model's own test). Both modes keep the CORDIC gain of about 1.647. We do not compensate
+input the vectoring phase is within 1.03 units for magnitudes of 3,000 and more, and
+within 1.63 units down to 800, where the flooring shifts of the iterations start to show.
+Over every 16-bit input the worst cases are 1.029 units at (-3032, -233), magnitude
+3,041, and 1.623 units at (816, 12). Both modes keep the CORDIC gain of about 1.647. We do not compensate
 it: the cancellation works in the rotated scale, and the level is a relative figure.
 
 In the RTL a vectoring pass loads Z with 32, half a phase unit, so that the top 16 bits
@@ -246,8 +249,8 @@ Sync mode (``SYNC_MODE`` = 1)
 
 A sync that arrives while a window runs ends it on the same strobe that starts the new
 one. A window that has reached 1,024 samples is then kept with its count. A shorter one,
-whatever ``WIN_LEN`` is, is discarded: no dump, no leakage update, no capture, no record. The next record has
-``SHORT_BEFORE`` set, and ``SHORT_COUNT`` counts it. Clearing ``RUN`` starts no new
+whatever ``WIN_LEN`` is, is discarded: no dump, no leakage update, no capture, no record. The record of the next
+kept window has ``SHORT_BEFORE`` set, and ``SHORT_COUNT`` counts it. Clearing ``RUN`` starts no new
 window and lets a running one end normally. ``RUN`` and ``SYNC_MODE`` are read at each
 strobe decision, and a sync edge is ignored while ``RUN`` is 0 or in free-running mode.
 
@@ -292,15 +295,26 @@ window has been added.
 Timestamp
 ~~~~~~~~~
 
-``ts_timebase`` counts ``ts_clk`` rising edges in 32 bits. The count is zero while
-``ts_rst_n`` is low and for the first two rising edges after it rises, and increments
-at every later rising edge. A sync-started window's timestamp is the count just after
-edge E. A free-running window takes the count that the first synchronizer stage holds at
-the adc_clk edge three before its first sample. That count is exact unless a ts_clk edge
-meets that adc_clk edge, when it is the count before or after that ts_clk edge. The
-count crosses as a Gray code with one synchronizer per bit, so no third value can
-appear. The interface specification, section Record, gives the rule that the testbench
-checks.
+``ts_timebase`` counts ``ts_clk`` rising edges in 32 bits. A sync-started window's
+timestamp is the count just after edge E. A free-running window takes the count that the
+first synchronizer stage holds at the adc_clk edge three before its first sample. That
+count is exact unless a ts_clk edge meets that adc_clk edge, when it is the count before
+or after that ts_clk edge. The count crosses as a Gray code with one synchronizer per
+bit, and the Gray word changes one bit at a ts_clk edge, so no third value can appear.
+
+A ts_clk reset must not tear that word, so the count has no asynchronous reset. It
+clears at the ts_clk edges at which the synchronized reset state ``ts_srst_n`` is low,
+the first being the third edge after ``ts_rst_n`` falls, and it is 1 at the third edge
+after ``ts_rst_n`` rises and counts on from there. A pulse shorter than a ts_clk period
+clears it once, at the third edge after the fall, and it is 1 at the fourth. The reset
+state crosses to adc_clk in a synchronizer of its own and arrives one ts_clk period
+before the first clear. A window whose timestamp is sampled at an adc_clk edge at which
+the first stage of that synchronizer takes the reset state stages zero, and the record
+carries it. So a window that starts around a ts_clk reset carries the running count from
+before the clear, or zero. The reset state is released at the fourth ts_clk edge after
+``ts_rst_n`` rises, when the count is 2. The interface specification, section Record,
+gives the rule, and the timestamp crossing test (``make check-ts-crossing``) checks it
+with the Gray bits delayed apart within the crossing's bound.
 
 Post-processing
 ---------------
@@ -309,7 +323,9 @@ Post-processing
 95 cycles a tone: reciprocal (once a window), normalization of four sums, vectoring of
 R, rotation of M, cancellation and leakage update, vectoring of Mc, table reads and
 interpolation, and the unwrap step. The record is then handed to ``result_port``. From
-the end of a window to ``res_valid`` takes at most 150 adc_clk cycles per tone. When
+the adc_clk edge that takes a window's last sample to the edge at which ``res_valid``
+rises takes at most 150 adc_clk cycles per tone, 347 cycles at four tones in the
+testbench's worst case. Every latency figure in these documents is counted that way. When
 capture is armed, the selected tone's ``Mc`` and ``R`` are written to the capture
 buffers as the tone passes.
 
@@ -505,9 +521,9 @@ stage. ``scan_en`` has its own buffer tree.
 Five-tone derivative
 --------------------
 
-``borax_adm5`` is the block at ``NUM_TONES`` = 5. It is built from the same RTL with the
-release 1.1 patch and a patch of its own, which names the top module ``borax_adm5`` and
-sets the ``ID`` version byte to 0x20. The fifth tone is the finest, so ``RATIO[4]`` is the
+``borax_adm5`` is the block at ``NUM_TONES`` = 5. It is built from the same RTL with a
+patch of its own, which names the top module ``borax_adm5`` and sets the ``ID`` version
+byte to 0x21. The fifth tone is the finest, so ``RATIO[4]`` is the
 wavelength of tone 3 over that of tone 4, and the record's ``DISTANCE`` counts turns of
 tone 4. The arithmetic of every step, the windows, the clocks and modes and the
 regional gates are those of the four-tone block. The registers, the table address and the record
@@ -541,16 +557,16 @@ Post-processing at five tones
 normalization of the four sums, vectoring of R, rotation of M, cancellation and leakage
 update, vectoring of Mc, the reads of ``u_table_4`` and the unwrap step. The reciprocal
 is still computed once a window, and the record is handed to ``result_port`` after tone
-4. The limit stays 150 adc_clk cycles a tone, which is 750 cycles from the end of a
-window to ``res_valid``. The fifth pass adds 78 cycles to the four-tone 346, so each
+4. The limit stays 150 adc_clk cycles a tone, which is 750 cycles from a window's last
+sample to ``res_valid``. The fifth pass adds 78 cycles to the four-tone 347, so each
 tone's pass takes 78 cycles and 34 are spent once a window. A window's post-processing
 therefore ends long before the next kept window, which holds at least 1,024 samples.
 
 ================================  ==========  ==================================================
-Figure                            Limit       Measured (derivative's workload run, run 26)
+Figure                            Limit       Measured (derivative's workload run, run 39)
 ================================  ==========  ==================================================
-window end to ``res_valid``       750 cycles  424 cycles, worst 425 over all bench runs
-cycles a tone                     150         84.8
+last sample to ``res_valid``      750 cycles  425 cycles, worst 426 over all bench runs
+cycles a tone                     150         85.0
 ================================  ==========  ==================================================
 
 Floorplan and clocking at five tones
@@ -754,9 +770,8 @@ The port budgets keep their figures in ns (ADC data 5.0, result stream 6.25, AXI
 11.25, sync pulse 45), since the converter's and the SoC's delays do not shrink with our
 clock. Crossings and the asynchronous inputs are bounded by 10 ns. The constraints are the
 block's own, sourced with ``adc_clk_period`` set to 10 ns (``constraints/func_100.sdc`` and
-``shift_100.sdc``). The grade is built from release 1.2's RTL with the release 3.0 patch,
-not by a parameter, so the RTL files of releases 1.0 to 2.0 stay as they are and their
-netlists and layouts rebuild to the byte.
+``shift_100.sdc``). The grade is built from the power-recovery layout's RTL with the
+release 3.0 patch, not by a parameter, so the block's RTL files stay as they are.
 
 Where the time goes at 10 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -831,8 +846,9 @@ The far-side read registers of port 1 stand in the strips beyond the tables, so 
 words cross a table (about 450 um) and the tone multiplexer on their way to the
 difference. At 10 ns that did not fit with the subtraction in one cycle (-0.47 ns after the
 ECO on a trial of run 37), so the words are registered in the band first. The worst latency
-from a window's end to ``res_valid`` grows by the one cycle of the mixer stage and one cycle
-a tone of the table stage, from 346 to 351 cycles at four tones (87.75 a tone, against 150). The
+from a window's last sample to ``res_valid`` grows by the one cycle of the mixer stage and one
+cycle a tone of the table stage, from 347 to 352 cycles at four tones (88.0 a tone, against
+150). The
 sync-started window still takes its first sample at the fifth adc_clk edge after its
 ts_clk edge (``align``). At 100 MHz the demodulator bank loads as follows:
 

@@ -14,49 +14,57 @@ Gate                  x (core width)   y (band)     Region latency  Target arriv
 ``u_cg_demod``        0.20             centre       1.35 ns         1.85 ns
 ``u_cg_table``        0.42             centre       1.55 ns         1.65 ns
 ``u_cg_post``         0.56             centre       1.70 ns         1.50 ns
+``u_cg_post_south``   0.747            -628.32 um   1.59 ns         1.61 ns
 ``u_cg_host``         0.74             +100 um      1.40 ns         1.80 ns
 ``u_cg_capture``      0.76             -60 um       1.05 ns         2.15 ns
 ====================  ===============  ===========  ==============  ==============
 
-This is the fifth pl  an, written for the 48% outline before its first placement. The core
-is 1,914.5 um wide,   and the band 1,512 by 395 um between the table rows. The trunk runs
-east along the band'  s centre line from the adc_clk pin at the band's west edge to the
-band's east end at a  bout 0.76 of the core width, where ``u_cg_capture`` sits south of the
-centre line toward t  he capture buffers' port-0 clock pins and ``u_cg_host`` north of it,
-beside the neck to t  he host pocket. The demodulator bank fills the band's west part, the
+This is the fifth plan, written for the 48% outline before its first placement. The core
+is 1,914.5 um wide, and the band 1,512 by 395 um between the table rows. The trunk runs
+east along the band's centre line from the adc_clk pin at the band's west edge to the
+band's east end at about 0.76 of the core width, where ``u_cg_capture`` sits south of the
+centre line toward the capture buffers' port-0 clock pins and ``u_cg_host`` north of it,
+beside the neck to the host pocket. The demodulator bank fills the band's west part, the
 table port logic and   post-processing its middle. The farthest SRAM clock pins are the
-tables' ``clk1`` on   their far edges: ``u_table_1`` and ``u_table_3`` at the east end of
-the table rows, abou  t 2.2 mm of wire from the root, reached through the table channel
-and the edge gaps. E  ach gate's enable flop sits beside the gate and is an adc_clk sink
-like any other, aime  d at 3.2 ns with the rest. Region latencies are those that the
+tables' ``clk1`` on their far edges: ``u_table_1`` and ``u_table_3`` at the east end of
+the table rows, about 2.2 mm of wire from the root, reached through the table channel
+and the edge gaps. Each gate's enable flop sits beside the gate and is an adc_clk sink
+like any other, aimed at 3.2 ns with the rest. Region latencies are those that the
 fourth plan measured   on the first floorplan.
 
-The earlier plans we  re for the first floorplan, each made before the placement that
+From release 1.3 the post-processing gate has a clone at the foot of the corridor east of
+``u_table_3``, as in the power-recovery layout's plan (section Power-recovery layout). The
+block rebuilt with the timestamp mend placed the CORDIC's input registers below the south
+tables and in the corridor, and their branch from ``u_cg_post`` set the insertion at 3.696
+ns. The clone takes the post-processing loads whose location lies below 380 um, and its
+row takes the latency that release 1.2's plan measured (run 39).
+
+The earlier plans were for the first floorplan, each made before the placement that
 used it (runs 04 and   05):
 
-- The first plan pla  ced ``u_cg_post`` at 0.50 of the core width with a region latency of
-  0.9 ns. Its 1,495   registers were placed between 0.55 and 0.87, so its tree took 1.7 ns
-  and set the insert  ion at 3.64 ns and the skew at 0.88 ns. The second moved the gate to
-  0.70, among its re  gisters.
+- The first plan placed ``u_cg_post`` at 0.50 of the core width with a region latency of
+  0.9 ns. Its 1,495 registers were placed between 0.55 and 0.87, so its tree took 1.7 ns
+  and set the insertion at 3.64 ns and the skew at 0.88 ns. The second moved the gate to
+  0.70, among its registers.
 - The host tree then   took 1.41 ns against 0.9. A tree that comes out later than planned
   cannot be sped up,   while an early one takes delay cells, so the third plan took the
-  longer latency see  n for each region.
-- The trunk reaches   ``u_cg_post`` at 1.10 ns at the earliest, so with 1.8 ns below it the
-  post-processing re  gisters could not come in under about 3.25 ns, and at a 3.0 ns aim the
-  skew reached 0.61   ns. The fourth plan aims every sink at 3.2 ns, 0.3 ns under the
-  limit.              
+  longer latency seen for each region.
+- The trunk reaches ``u_cg_post`` at 1.10 ns at the earliest, so with 1.8 ns below it the
+  post-processing registers could not come in under about 3.25 ns, and at a 3.0 ns aim the
+  skew reached 0.61 ns. The fourth plan aims every sink at 3.2 ns, 0.3 ns under the
+  limit.
 
 The trunk is a chain   of inverters about 450 um apart on the gates' centre line, each gate
-on its own tap, and   the ungated registers of each stretch on a shared tap. The trees
-behind synthesis's f  ine gates are built first, so that the upper trees balance them.
-cfg_clk and ts_clk a  re delayed to adc_clk's insertion, cfg_clk within 0.5 ns of it at the
-crossing registers.   
+on its own tap, and the ungated registers of each stretch on a shared tap. The trees
+behind synthesis's fine gates are built first, so that the upper trees balance them.
+cfg_clk and ts_clk are delayed to adc_clk's insertion, cfg_clk within 0.5 ns of it at the
+crossing registers.
 
-Built figures         
--------------         
+Built figures
+-------------
 
-From ``reports/gate_  arrival.rpt`` and ``reports/clock_report.rpt`` of the release rebuild
-(run 17; slow corner  , extracted parasitics):
+From ``reports/gate_arrival.rpt`` and ``reports/clock_report.rpt`` of the release rebuild
+(run 17; slow corner, extracted parasitics):
 
 ====================  ===========  ==========  ==========
 Gate                  Target       Built       Gap
@@ -69,49 +77,49 @@ Gate                  Target       Built       Gap
 ====================  ===========  ==========  ==========
 
 adc_clk insertion is   3.395 ns (limit 3.5 ns, 105 ps to spare) and the skew over all 5,824
-sinks is 0.285 ns (l  imit 0.6 ns). An SRAM takes its inputs on the rising edge and launches
-its outputs on the f  alling one, so its clock pins count at the later of the two. They
+sinks is 0.285 ns (limit 0.6 ns). An SRAM takes its inputs on the rising edge and launches
+its outputs on the falling one, so its clock pins count at the later of the two. They
 arrive between 3.192   ns (``u_table_1`` ``clk0``) and 3.395 ns (``u_capture_0`` ``clk0``),
-and the worst cfg_cl  k crossing pair is 0.160 ns apart (limit 0.5 ns).
+and the worst cfg_clk crossing pair is 0.160 ns apart (limit 0.5 ns).
 
-The tree stage aims   each region's mean arrival on placement estimates, and the routed
-wires move the regio  ns apart by up to 0.1 ns. The ECO stage therefore trims the clock once
-more on the extracte  d wires (run 16). A region whose latest sink is above 3.38 ns gets a
+The tree stage aims each region's mean arrival on placement estimates, and the routed
+wires move the regions apart by up to 0.1 ns. The ECO stage therefore trims the clock once
+more on the extracted wires (run 16). A region whose latest sink is above 3.38 ns gets a
 faster cell ahead of   its gate, as long as the gate stays within 0.25 ns of its plan, and
-the latest sinks the  n get larger leaf buffers while that brings their branch down. In the
-release layout this   moved ``u_cg_table`` 0.13 ns earlier and sized up the leaf buffers of
-two capture-buffer c  lock pins. The capture region now sets the insertion. Its tree came
-out about 1.5 ns dee  p against the 1.05 ns planned, and its gate is already 0.237 ns ahead
-of plan, so it canno  t come earlier without leaving the 0.3 ns tolerance. That depth and
-the tolerance set th  e remaining margin. The margin on skew is set by the earliest sinks,
-the ungated register  s on the trunk's taps (3.109 ns). With the tree builder free to use
-low-power inverters   the same floorplan gave 3.680 ns (run 15), so the tree's cell list,
+the latest sinks then get larger leaf buffers while that brings their branch down. In the
+release layout this moved ``u_cg_table`` 0.13 ns earlier and sized up the leaf buffers of
+two capture-buffer clock pins. The capture region now sets the insertion. Its tree came
+out about 1.5 ns deep against the 1.05 ns planned, and its gate is already 0.237 ns ahead
+of plan, so it cannot come earlier without leaving the 0.3 ns tolerance. That depth and
+the tolerance set the remaining margin. The margin on skew is set by the earliest sinks,
+the ungated registers on the trunk's taps (3.109 ns). With the tree builder free to use
+low-power inverters the same floorplan gave 3.680 ns (run 15), so the tree's cell list,
 not the trunk, moved   the figure most between layouts.
 
 ``make check-gates``   reports each gate's planned and built location and its built
-arrival against its   target (within 0.3 ns), and fails on a gate that the plan or the
+arrival against its target (within 0.3 ns), and fails on a gate that the plan or the
 layout lacks. ``make   check-clocks`` reports the insertion (at most 3.5 ns) and the skew
-over all sinks (at m  ost 0.6 ns) in both modes, with every SRAM clock pin's arrival. Both
-read the routed layo  ut with the slow corner's extracted parasitics. ``make
-release-reports`` co  pies their reports into ``reports/``, and the README gives the
-figures of the last   run.
+over all sinks (at most 0.6 ns) in both modes, with every SRAM clock pin's arrival. Both
+read the routed layout with the slow corner's extracted parasitics. ``make
+release-reports`` copies their reports into ``reports/``, and the README gives the
+figures of the last run.
 
-Five-tone derivative  
---------------------  
+Five-tone derivative
+--------------------
 
-``borax_adm5`` has i  ts own plan in ``flow/borax_adm5/trunk_plan.tcl``, read in place of
-``flow/trunk_plan.tc  l``. Its core is 2,086.1 um wide and the band 498.6 um tall between
-the table rows. ``u_  capture_1`` stands at the band's west end, so the adc_clk pin sits on
-the west edge above   it. Every branch aims at 3.25 ns, and the clock stage stops when its
-latest sink, SRAM pi  ns at their later edge, comes out after 3.5 ns.
+``borax_adm5`` has its own plan in ``flow/borax_adm5/trunk_plan.tcl``, read in place of
+``flow/trunk_plan.tcl``. Its core is 2,086.1 um wide and the band 498.6 um tall between
+the table rows. ``u_capture_1`` stands at the band's west end, so the adc_clk pin sits on
+the west edge above it. Every branch aims at 3.25 ns, and the clock stage stops when its
+latest sink, SRAM pins at their later edge, comes out after 3.5 ns.
 
-The table gate is sp  lit by where its ten SRAM clock pins are. One gate at 0.52 of the core
-width had to reach b  ack 1.3 mm west to the west tables' ``clk0``, and its region came out
-2.2 to 2.3 ns deep (  runs 24 to 26). A netlist step in the floorplan stage
-(``flow/gate_clones.  tcl``) makes two clones of ``u_cg_table`` on its enable, clock and
-test-mode nets and m  oves the named SRAM pins to them. The registers of the table region go
-to the nearest of th  e three at the tree stage. The one enable flop drives all three, with
-7.3 ns of setup slac  k to the far clones.
+The table gate is split by where its ten SRAM clock pins are. One gate at 0.52 of the core
+width had to reach back 1.3 mm west to the west tables' ``clk0``, and its region came out
+2.2 to 2.3 ns deep (runs 24 to 26). A netlist step in the floorplan stage
+(``flow/gate_clones.tcl``) makes two clones of ``u_cg_table`` on its enable, clock and
+test-mode nets and moves the named SRAM pins to them. The registers of the table region go
+to the nearest of the three at the tree stage. The one enable flop drives all three, with
+7.3 ns of setup slack to the far clones.
 
 ====================  ===============  ===========  ==============  ==============
 Gate                  x (core width)   y (band)     Region latency  Target arrival
