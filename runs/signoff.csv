@@ -1,20 +1,20 @@
 name,figure,value
-borax_adm,bench_record_cycles_per_tone,86.5
+borax_adm,bench_record_cycles_per_tone,86.75
 borax_adm,bench_workload_end_ns,498175
 borax_adm,bench_workload_start_ns,361806
-borax_adm,cell_area_um2,428660
+borax_adm,cell_area_um2,431204
 borax_adm,core_area_um2,2.42669e+06
 borax_adm,die_area_um2,2.49659e+06
 borax_adm,excepted_endpoints,96
 borax_adm,exceptions,9
-borax_adm,hold_slack_ns,0.095284
+borax_adm,hold_slack_ns,0.088736
 borax_adm,max_delays_ns,12.5
 borax_adm,period_ns,12.5
-borax_adm,power_mw,59.8619
-borax_adm,setup_slack_ns,0.390211
-borax_adm,synth_cells,34018
-borax_adm,timed_endpoints,27892
-borax_adm,wire_length_um,2.24034e+06
+borax_adm,power_mw,59.6291
+borax_adm,setup_slack_ns,0.471701
+borax_adm,synth_cells,34556
+borax_adm,timed_endpoints,27833
+borax_adm,wire_length_um,2.16432e+06
 borax_adm5,bench_record_cycles_per_tone,84.8
 borax_adm5,bench_workload_end_ns,589000
 borax_adm5,bench_workload_start_ns,451656
@@ -31,22 +31,22 @@ borax_adm5,setup_slack_ns,0.584256
 borax_adm5,synth_cells,39612
 borax_adm5,timed_endpoints,31809
 borax_adm5,wire_length_um,2.99301e+06
-borax_adm_100,bench_record_cycles_per_tone,87.5
+borax_adm_100,bench_record_cycles_per_tone,87.75
 borax_adm_100,bench_workload_end_ns,398580
 borax_adm_100,bench_workload_start_ns,289445
-borax_adm_100,cell_area_um2,445385
+borax_adm_100,cell_area_um2,441522
 borax_adm_100,core_area_um2,2.47925e+06
 borax_adm_100,die_area_um2,2.54989e+06
 borax_adm_100,excepted_endpoints,96
 borax_adm_100,exceptions,9
-borax_adm_100,hold_slack_ns,0.092244
+borax_adm_100,hold_slack_ns,0.08397
 borax_adm_100,max_delays_ns,10
 borax_adm_100,period_ns,10
-borax_adm_100,power_mw,65.4754
-borax_adm_100,setup_slack_ns,0.457774
-borax_adm_100,synth_cells,36039
-borax_adm_100,timed_endpoints,29950
-borax_adm_100,wire_length_um,2.07082e+06
+borax_adm_100,power_mw,66.8394
+borax_adm_100,setup_slack_ns,0.496805
+borax_adm_100,synth_cells,36268
+borax_adm_100,timed_endpoints,29889
+borax_adm_100,wire_length_um,2.20741e+06
 borax_adm_eco,bench_record_cycles_per_tone,86.5
 borax_adm_eco,bench_workload_end_ns,498175
 borax_adm_eco,bench_workload_start_ns,361806
@@ -63,19 +63,19 @@ borax_adm_eco,setup_slack_ns,0.390211
 borax_adm_eco,synth_cells,34302
 borax_adm_eco,timed_endpoints,27892
 borax_adm_eco,wire_length_um,2.25184e+06
-borax_adm_lp,bench_record_cycles_per_tone,86.5
+borax_adm_lp,bench_record_cycles_per_tone,86.75
 borax_adm_lp,bench_workload_end_ns,498175
 borax_adm_lp,bench_workload_start_ns,361806
-borax_adm_lp,cell_area_um2,429491
+borax_adm_lp,cell_area_um2,417821
 borax_adm_lp,core_area_um2,2.42669e+06
 borax_adm_lp,die_area_um2,2.49659e+06
-borax_adm_lp,excepted_endpoints,96
+borax_adm_lp,excepted_endpoints,94
 borax_adm_lp,exceptions,9
-borax_adm_lp,hold_slack_ns,0.102915
+borax_adm_lp,hold_slack_ns,0.094621
 borax_adm_lp,max_delays_ns,12.5
 borax_adm_lp,period_ns,12.5
-borax_adm_lp,power_mw,55.7525
-borax_adm_lp,setup_slack_ns,0.677788
-borax_adm_lp,synth_cells,34833
-borax_adm_lp,timed_endpoints,27908
-borax_adm_lp,wire_length_um,2.14134e+06
+borax_adm_lp,power_mw,55.7441
+borax_adm_lp,setup_slack_ns,0.571921
+borax_adm_lp,synth_cells,33699
+borax_adm_lp,timed_endpoints,27841
+borax_adm_lp,wire_length_um,2.19216e+06
