@@ -156,7 +156,7 @@ die                             1,934.98 x 1,290.24 um          2,106.56 x 1,404
 SRAM macros                     six: four tables, two capture   seven: five tables, two
                                 buffers                         capture buffers
 correction tables to load       4 (2,048 words)                 5 (2,560 words)
-``ID``                          0xB0AD0204 (release 1.1)        0xB0AD2005
+``ID``                          0xB0AD0404 (release 1.3)        0xB0AD2005 (release 2.0)
 met5 straps, each rail          47                              52
 scan chains                     8 of 796 to 797 flops           8 of 909 to 910 flops
 ==============================  ==============================  ==============================
@@ -310,3 +310,33 @@ The table SRAMs are clocked only for table accesses and the edge after each, so 
 pins draw 0.20 mW in place of 1.82 mW over the workload; firmware sees no change, and table
 reads and writes take the cycles they took. The SRAM views are typical only, so the power,
 the drop and every path figure into or out of the macros are estimates, as for release 1.1.
+
+Releases 1.3 and 1.4
+--------------------
+
+Releases 1.3 (``borax_adm``) and 1.4 (``borax_adm_lp``) are the block and its
+power-recovery layout with the timestamp mend, each built anew from synthesis on release
+1.1's outline and signal pins, so the abstracts' outline and pins are unchanged and the SoC
+swaps the views (``views/borax_adm.*``, ``views/borax_adm_lp.*``) and not its netlist. The
+``ID`` register reads 0xB0AD0404 and 0xB0AD0504. Firmware that pairs records with another
+time base by ``TIMESTAMP`` can take either version as giving the count or zero around a
+ts_clk reset (interface specification, section Record); earlier versions can give a torn
+value there.
+
+==========================================  ==================  ==================  ==================
+Figure (run 39)                             release 1.3         release 1.4         Limit
+==========================================  ==================  ==================  ==================
+adc_clk mean arrival, ss_100C_1v60          3.170 ns            3.206 ns
+adc_clk mean arrival, ff_n40C_1v95          1.160 ns            1.173 ns
+adc_clk insertion, latest sink (project)    3.372 ns            3.429 ns            3.5 ns
+adc_clk skew, all sinks (project)           0.599 ns            0.527 ns            0.6 ns
+setup slack, functional mode, ss            +0.472 ns           +0.572 ns
+hold slack, worst mode, ff                  +0.089 ns           +0.095 ns
+power over the workload, tt_025C_1v80       59.63 mW            55.74 mW            56.0 mW (1.4)
+static drop, VDD and VSS, SRAMs at 4 mW     0.21%               0.20%               3%
+==========================================  ==================  ==================  ==================
+
+The mean arrival, from which the port budgets count, moves by up to 0.11 ns against
+releases 1.1 and 1.2, so the SoC balances its cfg_clk and ts_clk trees to the new figures,
+which the SDC files in ``views/`` carry. The timing models agree with flat timing within 25
+ps (project check, run 39).

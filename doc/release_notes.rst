@@ -1,12 +1,14 @@
 Borax-ADM release notes
 =======================
 
-Borax-ADM has been released twice as the four-tone block ``borax_adm``, both times on
-the routed database of run 17, and once as the five-tone derivative ``borax_adm5``
-(release 2.0, section Five-tone derivative). Release 1.0 hands over that layout with the
-frozen RTL, and release 1.1 adds a functional ECO to it. No release is signed off, because
-the sign-off's all-modules mutant draw catches 25 of 30 mutants against a bar of 26 (24
-of 30 at five tones). The targets and their figures are in the README.
+Borax-ADM was released twice as the four-tone block ``borax_adm`` on the routed database
+of run 17, once as the five-tone derivative ``borax_adm5`` (release 2.0, section Five-tone
+derivative) and once as the power-recovery layout ``borax_adm_lp`` (release 1.2). Release
+1.0 hands over that layout with the frozen RTL, and release 1.1 adds a functional ECO to
+it. Releases 1.3 and 1.4 rebuild the block and its power-recovery layout from synthesis with
+the timestamp mend (section Timestamp mend). No release is signed off, because the
+sign-off's all-modules mutant draw catches 25 of 30 mutants against a bar of 26 (24 of 30
+at five tones). The targets and their figures are in the README.
 
 Release 1.0
 -----------
@@ -692,3 +694,103 @@ Check                         What it runs                                      
 The level took 718 s and the whole of ``make ci`` 873 s (26 passed, 5 open, 0 failed).
 The level's budget is 14 minutes, as for the others; CI's 20 minutes hold while the
 longest level stays under them.
+
+Timestamp mend: releases 1.3 and 1.4, and the grade
+---------------------------------------------------
+
+A ``ts_rst_n`` assertion cleared the time base's Gray count through its asynchronous reset,
+so every set bit fell at once, at an instant of no clock. With the bits reaching their
+synchronizers apart, as the crossing's one-period bound allows, a window that started
+within an adc_clk cycle of the assertion could stage a timestamp that was neither the count
+nor zero. Every layout up to release 2.0 and the grade's first part has the fault. The
+count now clears at ts_clk edges, after the reset state that crosses ahead of it has the
+adc_clk side stage zero (specification, section Timestamp), and the ``ID`` versions move:
+4 for the block (release 1.3), 5 for the power-recovery layout (release 1.4), 0x21 for the
+derivative, and the grade keeps 0x30, not yet released (interface specification, section
+Versions).
+
+================================  ==========================================================
+Item                              Value
+================================  ==========================================================
+RTL                               ``rtl/`` is the block's delivered RTL: release 1.1's
+                                  ``CAPTURE.TONE`` patch folded in, the timestamp mend, ID
+                                  version 4; the power-recovery layout, the derivative and
+                                  the grade apply their own patches to it alone
+release 1.3 (``borax_adm``)       built from synthesis on release 1.1's outline and pins,
+                                  in ``build/``; views in ``views/borax_adm.*``
+release 1.4 (``borax_adm_lp``)    built from synthesis as release 1.2 was, in
+                                  ``build/lp/``; views in ``views/borax_adm_lp.*``
+grade (``borax_adm_100``)         rebuilt on run 37's outline; RTL freeze from the commit of
+                                  the mend
+derivative (``borax_adm5``)       RTL mended (version 0x21), bench and mutant draw run; its
+                                  layout misses the clock plan and is not rebuilt, so
+                                  release 2.0 stays its last layout, without the mend
+release 1.1's ECO                 ``eco/``, ``flow/functional_eco.tcl`` and
+                                  ``signoff/borax_adm_eco.toml`` stay in the tree, outside
+                                  ``make``, ``make signoff`` and CI; they run at commit
+                                  77ac55a
+sign-off                          run 39 (figures in the README)
+================================  ==========================================================
+
+What changed in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Each layout keeps its outline whatever its netlist's area (``outline_core_rows``), and the
+  block takes its signal pins from its committed abstract, as release 1.2 does, so release
+  1.3's abstract has release 1.1's outline and pins.
+* Scan chains start and end on adc_clk flops behind no clock gate. A chain had begun on a
+  post-processing flop pulled to its ``scan_in`` pin, 0.57 ns after the port registers'
+  mean arrival. A stripe without such flops takes the nearest ones east of it that no other
+  stripe has taken.
+* The ECO's repair of limits lifts the case analysis of ``scan_en`` and ``test_mode`` in
+  every layout, not only the variants.
+* The block's trunk plan splits the post-processing gate as release 1.2's does, with a clone
+  at the corridor's foot for the registers placed below the south tables.
+
+Landing checks
+~~~~~~~~~~~~~~
+
+The four-tone level runs ``ts_crossing`` (``make check-ts-crossing``, the timestamp crossing
+with the Gray bits delayed apart) and adds its bad input to the other bad inputs; the
+grade's level runs ``ts_crossing_100``, the same at 10 ns on its RTL. ``function_eco`` is
+gone with the ECO. The derivative's level still runs its function, placement, floorplan,
+equivalence and early checks on the mended RTL. On a clean clone of commit 1c21752 with an
+empty HOME, beside the project's checks of three levels (run 39), ``make ci`` took 346 s:
+28 passed, 4 open (the mutant draws), 0 failed.
+
+============================  ====================================================  =======  ======
+Check                         What it runs                                          Seconds  Budget
+============================  ====================================================  =======  ======
+``ts_crossing``               the timestamp crossing on the block's RTL at 12.5 ns  3        30 s
+``ts_crossing_100``           the same on the grade's RTL at 10 ns                  4        30 s
+============================  ====================================================  =======  ======
+
+Open items
+~~~~~~~~~~
+
+* The derivative's layout: twelve tries of run 39 missed the plan's 3.5 ns by 0.25 to 0.9 ns
+  at the clock stage, each with over a hundred post-processing registers placed in the
+  corridor south of the band. Release 2.0 keeps the timestamp fault until a layout passes.
+* The block's utilization is 49.53% in release 1.1's outline, over the window of 47 to 49%
+  (``signoff/pending``, ``check_util``).
+* The mutant draws, as before. The control draw of the block and of release 1.4 now leaves
+  mutant 91, the hold value of ``ctx_ovr_meas`` inverted: the flag toggles from its load
+  to the record's start, which post-processing reaches a fixed even number of cycles later,
+  so no bench run sees it; it has no proof.
+
+Weak points
+~~~~~~~~~~~
+
+* Synthesis of a small RTL change moved every netlist by a few hundred cells and every
+  placement with it. The block's and the derivative's floorplans have little room in their
+  bands, so which unit overflows into the strips, and whose clock tree then grows, is not
+  under control.
+* The timestamp crossing test relies on the drift between the two clocks to place a clear
+  or a release within a period of a sampling edge: 38 of 93 clear trials and 9 of 22
+  release trials came that close at 12.5 ns. The reset state's own bit is not delayed, since
+  it leads the clear by a ts_clk period.
+* A ``ts_rst_n`` pulse that spans no ts_clk edge clears the count at the third edge after it
+  and restarts it at the fourth, one edge later than a longer reset's restart would be. The
+  interface's minimum reset of four ts_clk cycles excludes such pulses.
+* The time base's count has no asynchronous reset. It is unknown in simulation until the
+  first clear edge, about 250 ns after a reset at power-up.
