@@ -102,10 +102,12 @@ Try   Change                                                            Latest s
 10    8 with the chains' fallback mended                                4.381 ns
 11    10 with the clone in the band's bottom rows                       4.055 ns
 12    11 with an express trunk line to the clone                       3.900 ns
+13    3 with post-processing's registers held in the band (a region)    no placement
 ====  ================================================================  =============
 
 Try 4 gives the mean of the post-processing tree's sinks, since the stage's own line was not
-kept. With the plan's limit raised to 3.8 ns, try 8's layout went on to GDS (setup +0.340
+kept. Try 13 stopped in global placement (GPL-0301, the top level at 441%), since the placer
+takes a region out of the other cells' area. With the plan's limit raised to 3.8 ns, try 8's layout went on to GDS (setup +0.340
 ns, hold +0.118 ns at the flow's extraction), and its floorplan check then failed on the
 flop that two chains shared; once that was mended (try 10) the placement moved again, and no
 later try came under 3.8 ns.
@@ -169,5 +171,8 @@ Not done
 --------
 
 * The derivative's layout (above) and so its sign-off, views and project checks.
-* No clean clone rebuilt the layouts, and no ``--release`` run was made; ``make signoff``
-  was not run whole.
+* A clean clone of commit 24c7e8d rebuilt the block with ``make views``: its
+  ``6_final.def`` (md5 9c0aab13c8c0445f4dd50f1a797c8400) and its six views equal the ones
+  signed off and committed, so the abstract that the block reads its pins from is a fixed
+  point. The other layouts were not rebuilt on a clean clone, no ``--release`` run was
+  made, and ``make signoff`` was not run whole.

@@ -30,8 +30,9 @@ power-recovery layout `borax_adm_lp` built the same way: SIGNOFF OPEN, 29 passed
 against the goal of 56.0, open on `mutants` alone. The speed grade `borax_adm_100` (release 3.0, first
 part, not released) was rebuilt with the mend: SIGNOFF OPEN, 28 passed, open on `mutants`
 alone; its RTL freeze moves to commit 71ba586. The derivative `borax_adm5` carries the mend in its RTL
-(version 0x21), whose bench and mutant draw were run, but twelve layout tries missed its
-clock plan (latest sink 3.75 to 4.38 ns against 3.5), so `make` does not build it and
+(version 0x21), whose bench and mutant draw were run, but none of thirteen layout tries met
+its clock plan (the twelve that reached it put the latest sink at 3.75 to 4.38 ns against
+3.5), so `make` does not build it and
 release 2.0, without the mend, stays its last layout. Release 1.1's functional ECO left the
 build; its scripts stay in `eco/` and run at commit 77ac55a. Open items stand in
 `signoff/pending`, and the [release notes](doc/release_notes.rst) discuss each.
