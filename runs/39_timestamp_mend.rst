@@ -171,8 +171,9 @@ Not done
 --------
 
 * The derivative's layout (above) and so its sign-off, views and project checks.
-* A clean clone of commit 24c7e8d rebuilt the block with ``make views``: its
-  ``6_final.def`` (md5 9c0aab13c8c0445f4dd50f1a797c8400) and its six views equal the ones
-  signed off and committed, so the abstract that the block reads its pins from is a fixed
-  point. The other layouts were not rebuilt on a clean clone, no ``--release`` run was
-  made, and ``make signoff`` was not run whole.
+* A clean clone of commit 24c7e8d rebuilt the three layouts (``make views``, ``make
+  lp-views``, ``make adm100``) to the byte: ``6_final.def`` md5 9c0aab13c8c0445f4dd50f1a797c8400
+  (block), 11d26ae1826405c1b16d510f77b6477e (release 1.4) and
+  0fd32ac0b6605bcd43e70c7e53c66a5d (grade), and the committed views of releases 1.3 and 1.4
+  came out equal, so the abstract that the block reads its pins from is a fixed point. No
+  ``--release`` run was made, and ``make signoff`` was not run whole.

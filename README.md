@@ -41,8 +41,8 @@ build; its scripts stay in `eco/` and run at commit 77ac55a. Open items stand in
 
 Figures are the sign-off command's own unless marked "project" (`make checks-summary` and
 the levels' own), from run 39: release 1.3 and release 1.4 from the layout inputs of commit
-2b9cdfe, and the speed grade from the same, all three in one build folder (not a clean
-clone). The 2.0 column is run 30's, release 2.0 without the mend. The speed grade's limits
+2b9cdfe, and the speed grade from the same, all three in one build folder; a clean clone
+of commit 24c7e8d rebuilt the three layouts to the byte. The 2.0 column is run 30's, release 2.0 without the mend. The speed grade's limits
 are the block's at adc_clk 10 ns and cfg_clk 20 ns, with the port budgets in the same ns and
 crossings bounded by 10 ns. SRAM paths and power are estimates, since the SRAM views are
 typical only. A figure that misses its limit is in bold.
