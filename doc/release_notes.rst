@@ -768,10 +768,10 @@ Check                         What it runs                                      
 Open items
 ~~~~~~~~~~
 
-* The derivative's layout: twelve of run 39's thirteen tries missed the plan's 3.5 ns by 0.25
-  to 0.9 ns at the clock stage, each with over a hundred post-processing registers placed in
-  the corridor south of the band, and the thirteenth, which held them in the band by a
-  region, stopped in placement. Release 2.0 keeps the timestamp fault until a layout passes.
+* The derivative's layout: thirteen of run 39's fourteen tries missed the plan's 3.5 ns by
+  0.25 to 0.9 ns at the clock stage, each with over a hundred post-processing registers
+  placed in the corridor south of the band, and the one that held them in the band by a
+  region stopped in placement. Release 2.0 keeps the timestamp fault until a layout passes.
 * The block's utilization is 49.53% in release 1.1's outline, over the window of 47 to 49%
   (``signoff/pending``, ``check_util``).
 * The mutant draws, as before. The control draw of the block and of release 1.4 now leaves

@@ -103,25 +103,28 @@ Try   Change                                                            Latest s
 11    10 with the clone in the band's bottom rows                       4.055 ns
 12    11 with an express trunk line to the clone                       3.900 ns
 13    3 with post-processing's registers held in the band (a region)    no placement
+14    10 with release 1.2's leaf clock for the finer gates' branches    4.058 ns
 ====  ================================================================  =============
 
-Try 4 gives the mean of the post-processing tree's sinks, since the stage's own line was not
-kept. Try 13 stopped in global placement (GPL-0301, the top level at 441%), since the placer
-takes a region out of the other cells' area. With the plan's limit raised to 3.8 ns, try 8's layout went on to GDS (setup +0.340
-ns, hold +0.118 ns at the flow's extraction), and its floorplan check then failed on the
-flop that two chains shared; once that was mended (try 10) the placement moved again, and no
-later try came under 3.8 ns.
+Try 4 gives the mean of the post-processing tree's sinks, since the stage's own line was
+not kept. Try 13 stopped in global placement (GPL-0301, the top level at 441%), since the
+placer takes a region out of the other cells' area. Try 14 took the clone's express line
+and release 1.2's and the grade's clkbuf_8 leaves for the finer gates, and the
+post-processing gate's own tree then came out at 3.878 ns. With the plan's limit raised to
+3.8 ns, try 8's layout went on to GDS (setup +0.340 ns, hold +0.118 ns at the flow's
+extraction), and its floorplan check then failed on the flop that two chains shared; once
+that was mended (try 10) the placement moved again, and no later try came under 3.8 ns.
 
-In every try over a hundred registers of one post-processing unit stood in the corridor
-between ``u_table_3`` and ``u_table_4`` or in the strip below them (``phasor_norm``'s in the
-early tries, the CORDIC's in tries 10 to 12), up to 700 um from ``u_cg_post``. In release 2.0's
-layout the same corridor held the host registers, whose gate has the shortest tree. The
-derivative's free area outside its partial blockages is about 70% full, so the band's
-overflow has to go somewhere, and which unit goes there follows the netlist. No try met
-the plan, so its flow files stay as they were before the tries, the derivative's layout is
-not built by ``make`` or signed off in this run, and release 2.0, without the mend, stays
-its last layout. Its RTL carries the mend, and its bench, coverage and mutants were run
-on it.
+In every try that was placed, over a hundred registers of one post-processing unit stood in
+the corridor between ``u_table_3`` and ``u_table_4`` or in the strip below them
+(``phasor_norm``'s in the early tries and in try 14, the CORDIC's in tries 10 to 12), up to 700 um from
+``u_cg_post``. In release 2.0's layout the same corridor held the host registers, whose
+gate has the shortest tree. The derivative's free area outside its partial blockages is
+about 70% full, so the band's overflow has to go somewhere, and which unit goes there
+follows the netlist. No try met the plan, so its flow files stay as they were before the
+tries, the derivative's layout is not built by ``make`` or signed off in this run, and
+release 2.0, without the mend, stays its last layout. Its RTL carries the mend, and its
+bench, coverage and mutants were run on it.
 
 Sign-off of the rebuilt levels
 ------------------------------

@@ -20,22 +20,21 @@ orange, cells blue, met5 red.
 
 **Status: releases 1.3 and 1.4 are SIGNOFF OPEN, and no release is signed off; the
 derivative's mended layout is open.** A `ts_rst_n` assertion could tear the Gray timestamp
-in every earlier layout; the time base now clears its count only at ts_clk edges, and
-every level's RTL carries the mend (specification, section Timestamp). Release 1.3 is the
+in every earlier layout; the time base now clears its count only at ts_clk edges, and every
+level's RTL carries the mend (specification, section Timestamp). Release 1.3 is the
 four-tone block built from synthesis with it, on release 1.1's outline and pins (run 39):
 SIGNOFF OPEN, 29 passed, open on `mutants` alone (25 of 30 against 26), and every project
 check passes but utilization (49.16% against 47 to 49%) and mutant 0's module proof, both
-listed. Release 1.4 is the
-power-recovery layout `borax_adm_lp` built the same way: SIGNOFF OPEN, 29 passed, 55.74 mW
-against the goal of 56.0, open on `mutants` alone. The speed grade `borax_adm_100` (release 3.0, first
-part, not released) was rebuilt with the mend: SIGNOFF OPEN, 28 passed, open on `mutants`
-alone; its RTL freeze moves to commit 71ba586. The derivative `borax_adm5` carries the mend in its RTL
-(version 0x21), whose bench and mutant draw were run, but none of thirteen layout tries met
-its clock plan (the twelve that reached it put the latest sink at 3.75 to 4.38 ns against
-3.5), so `make` does not build it and
-release 2.0, without the mend, stays its last layout. Release 1.1's functional ECO left the
-build; its scripts stay in `eco/` and run at commit 77ac55a. Open items stand in
-`signoff/pending`, and the [release notes](doc/release_notes.rst) discuss each.
+listed. Release 1.4 is the power-recovery layout `borax_adm_lp` built the same way: SIGNOFF
+OPEN, 29 passed, 55.74 mW against the goal of 56.0, open on `mutants` alone. The speed
+grade `borax_adm_100` (release 3.0, first part, not released) was rebuilt with the mend:
+SIGNOFF OPEN, 28 passed, open on `mutants` alone; its RTL freeze moves to commit 71ba586.
+The derivative `borax_adm5` carries the mend in its RTL (version 0x21), whose bench and
+mutant draw were run, but none of fourteen layout tries met its clock plan (the thirteen
+that reached it put the latest sink at 3.75 to 4.38 ns against 3.5), so `make` does not
+build it and release 2.0, without the mend, stays its last layout. Release 1.1's functional
+ECO left the build; its scripts stay in `eco/` and run at commit 77ac55a. Open items stand
+in `signoff/pending`, and the [release notes](doc/release_notes.rst) discuss each.
 
 ## Targets and results
 
