@@ -117,14 +117,14 @@ that was mended (try 10) the placement moved again, and no later try came under 
 
 In every try that was placed, over a hundred registers of one post-processing unit stood in
 the corridor between ``u_table_3`` and ``u_table_4`` or in the strip below them
-(``phasor_norm``'s in the early tries and in try 14, the CORDIC's in tries 10 to 12), up to 700 um from
-``u_cg_post``. In release 2.0's layout the same corridor held the host registers, whose
-gate has the shortest tree. The derivative's free area outside its partial blockages is
-about 70% full, so the band's overflow has to go somewhere, and which unit goes there
-follows the netlist. No try met the plan, so its flow files stay as they were before the
-tries, the derivative's layout is not built by ``make`` or signed off in this run, and
-release 2.0, without the mend, stays its last layout. Its RTL carries the mend, and its
-bench, coverage and mutants were run on it.
+(``phasor_norm``'s in the early tries and in try 14, the CORDIC's in tries 10 to 12), up to
+700 um from ``u_cg_post``. In release 2.0's layout the same corridor held the host
+registers, whose gate has the shortest tree. The derivative's free area outside its partial
+blockages is about 70% full, so the band's overflow has to go somewhere, and which unit
+goes there follows the netlist. No try met the plan, so its flow files stay as they were
+before the tries, the derivative's layout is not built by ``make`` or signed off in this
+run, and release 2.0, without the mend, stays its last layout. Its RTL carries the mend,
+and its bench, coverage and mutants were run on it.
 
 Sign-off of the rebuilt levels
 ------------------------------
