@@ -305,7 +305,7 @@ bit, and the Gray word changes one bit at a ts_clk edge, so no third value can a
 A ts_clk reset must not tear that word, so the count has no asynchronous reset. It
 clears at the ts_clk edges at which the synchronized reset state ``ts_srst_n`` is low,
 the first being the third edge after ``ts_rst_n`` falls, and it is 1 at the third edge
-after ``ts_rst_n`` rises and counts on from there. A pulse shorter than a ts_clk period
+after ``ts_rst_n`` rises and counts on from there. A pulse that spans no ts_clk edge
 clears it once, at the third edge after the fall, and it is 1 at the fourth. The reset
 state crosses to adc_clk in a synchronizer of its own and arrives one ts_clk period
 before the first clear. A window whose timestamp is sampled at an adc_clk edge at which
