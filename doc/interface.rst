@@ -57,7 +57,7 @@ byte mask.
 A register access raises ``bvalid`` or ``rvalid`` at the second cfg_clk edge after the
 handshake, and the ready signals rise again one cycle after the response is taken. A
 table access raises it at the fourth cfg_clk edge after the handshake, and later while
-post-processing holds that table, at the 17th at the latest.
+post-processing holds that table, at the 17th at the latest (the 18th in ``borax_adm_100``).
 
 Address map
 -----------

@@ -38,6 +38,12 @@ read a window in steps of one adc_clk cycle around the hold's start (free-runnin
 of 1,024 samples, four-tone RTL). The read answered at most 34 adc_clk cycles after its
 handshake, the 17th cfg_clk edge, against 8 cycles (the fourth edge) when the table is free.
 The copy is not kept; the figure is the one the interface specification gives.
+It holds for the four-tone RTL it was measured on. The grade registers the far-side table
+words once more before the difference (specification, section 100 MHz speed grade), so
+post-processing holds each table one adc_clk cycle longer, and a later sweep outside the
+tree found its table access answering at the 18th cfg_clk edge at one handshake offset a
+tone; the interface specification, section Host bus, gives that figure for the grade. No
+sweep of the grade was run in this record.
 
 Record latency is counted from the adc_clk edge that takes a window's last sample, one
 cycle more than the bench counted before: 347 cycles at four tones (86.75 a tone) on the
